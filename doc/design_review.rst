@@ -1,0 +1,170 @@
+Pieris-LDC design review
+========================
+
+The plan was reviewed against the requirements for faults in normal
+operation, at the limits, after errors and at mode changes, and against its
+budgets. Each row gives a failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Rows P1 to P5 come from a
+second reading of the plan; rows D1 onwards from our own review while the
+specification was written. Where a row names a bench run, the run is one of
+the top-level testbench's plusargs entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Control words and unused payload bits passed at each port's own receive
+       timing while containers follow the east timing, so K28.5 of a port
+       framed 13 cycles later landed on containers 9 and 10 of the east frame.
+     - blocks function
+     - The east frame is built from the east counters alone; received control
+       words are dropped and unused bits are zero.
+     - bench workload and phases: K28.5 in the same cycle on all four east
+       streams, every container at its target
+   * - R2
+     - The delay had no receive-to-east reference, so a phase difference of
+       24 cycles added 24 cycles, and fills 3 and 11 put equal fibres 8 cycles
+       apart.
+     - blocks latency and alignment
+     - Delay defined at the pins; PHASE and the fill enter the compensation;
+       the write index is sampled once per east basic frame.
+     - bench phases and workload measure pin-to-pin delay; FIGURE
+       latency_cycles
+   * - R3
+     - T14 known only modulo one hyperframe: a 69.2 us round trip read as
+       2.5 us.
+     - blocks long rings
+     - Timestamps paired by hyperframe number; eight transmit timestamps
+       kept, T14 up to eight hyperframes.
+     - bench long_t14 against the reference model
+   * - R4
+     - Above 16 containers the slot field halves the buffer to 8.3 us.
+     - blocks function for N > 16
+     - ``N_CONTAINERS`` capped at 16.
+     - specification Sizing; bench limits at the maximum delay
+   * - R5
+     - No maximum delay, so a target of 63.5 samples read a slot after it was
+       overwritten, every frame.
+     - minor
+     - Usable delay 64 to 4,028 steps derived from the pipeline; every target
+       clamped.
+     - bench limits (minimum, maximum and beyond)
+   * - R6
+     - After reset or re-lock the pointer could only creep at 1/64 sample per
+       frame, up to 1.05 ms of wrong samples.
+     - blocks function after reset
+     - Direct pointer load when a container opens; zero samples until then.
+     - bench core_reset and relock
+   * - R7
+     - Clock-gate test enable ``test_mode | scan_en`` opened every gate in
+       capture, hiding a stuck gate enable.
+     - test escape
+     - Test enable ``scan_en & test_mode``.
+     - capture-mode netlist simulation (later work)
+   * - R8
+     - Uniform Metal5 straps miss the 18.9 um ``VDDARRAY!`` band of a map
+       macro with a probability of about 0.6.
+     - blocks sign-off
+     - Metal5 straps placed per macro by query, at least two per band.
+     - floorplan check counts straps per band; sign-off grid and lvs
+   * - R9
+     - TopMetal1 edge bars for both rails crossed every strap of the other
+       rail.
+     - blocks sign-off
+     - Parallel Metal5 edge bars, TopMetal1 straps on their own bar, a stub
+       per tap.
+     - sign-off routing, lvs and ir with the eight feed points
+   * - R10
+     - The row did not fit the core, which was sized from synthesized area.
+     - blocks floorplan
+     - Core from the expected placed area, 60 um gaps, 120 um columns.
+     - floorplan check at the first placement
+   * - R11
+     - A 0.5 ns macro clock advance left up to 3,400 SRAM input pins short of
+       hold, 8.5% of cell area in delay cells.
+     - breaks the hold-buffer limit
+     - Advance of about 1.0 ns, mask pins tied, one net per BIST data bus.
+     - macro advance and hold-buffer share reported at every layout
+   * - R12
+     - The read budget used the smallest table entry, and a collar compare on
+       raw ``DOUT`` failed MBIST timing by 0.4 ns.
+     - costs margin
+     - Budget corrected to 0.62 ns; the collar compares the capture register
+       one cycle later.
+     - placed timing and sign-off setup in ``mbist``
+   * - R13
+     - A separate ``*_BIST_CLK`` net times BIST reads against the wrong pin.
+     - minor
+     - ``*_BIST_CLK`` on the ``*_CLK`` net.
+     - sign-off timing in ``mbist``
+   * - R14
+     - A swap reached each port at its own hyperframe boundary with no
+       pending indication.
+     - minor
+     - Swap at the east hyperframe start with ``swap_pending`` per port.
+     - bench swap
+   * - P1
+     - ``txhf`` was a bare strobe, so after a core reset the local transmit
+       count started anywhere and paired received number 10 with the wrong
+       transmit hyperframe, a plausible T14 wrong by 133 us.
+     - blocks function after reset
+     - The framer holds ``txhf`` high for two cycles at hyperframe 0; the
+       count loads from that mark and T14 stays invalid until it is seen.
+     - bench core_reset; reference model test
+   * - P2
+     - Containers opened at lock with a compensation of 0, sending unwritten
+       rows and then samples 7.8 us early until the pointer crept back.
+     - blocks function after reset and re-lock
+     - A container opens only once a compensation measured wholly since the
+       lock is valid and 64 frames have been written; every slot is written.
+     - bench core_reset and relock; reference model test
+   * - P3
+     - No production test reached the SRAMs' functional input pins: MBIST
+       uses the BIST port, and scan shift makes random accesses.
+     - test escape
+     - In ``test_mode`` ``BIST_EN`` is held at 0 and ``MEN`` at 0 while
+       ``scan_en`` is 1, so capture cycles can write and read through the
+       functional pins. Patterns that write and then read every macro belong
+       to the chain description for the tester.
+     - not built yet: capture-mode netlist simulation and the pattern set
+   * - P4
+     - Capture timed the three clock ports as one source with 50 ps hold
+       uncertainty, although they enter on three edges with no skew bound.
+     - test escape
+     - Each capture pulses one clock port and holds the other two, a rule of
+       the chain description.
+     - chain description (later work)
+   * - P5
+     - A second partial map update reverted the first, because the shadow
+       half was the old active half.
+     - corrupts settings
+     - After a swap the new active half is copied into the shadow half;
+       ``swap_pending`` stays set and map writes wait until the copy ends.
+     - bench swap; reference model test
+   * - D1
+     - The minimum and maximum delay depend on the receive phase when stated
+       as pointer distances.
+     - minor
+     - The range is stated as applied delay at the pins (64 to 4,028 steps),
+       which is safe at every phase.
+     - bench limits at several phases
+   * - D2
+     - After a core reset the clk_reg side of the register port could see the
+       core's old acknowledge and complete a new request at once.
+     - corrupts a register read
+     - After its reset the clk_reg side waits for the core's acknowledge to be
+       low; ``reg_ack`` is cleared by either reset.
+     - bench reg_reset and core_reset
+   * - D3
+     - MBIST overwrites the delay banks and map halves, so containers opened
+       after MBIST would send old test patterns.
+     - minor
+     - Containers close while MBIST runs, the 64-frame fill count restarts
+       after it, and the map must be written again.
+     - bench mbist

@@ -1,0 +1,391 @@
+Pieris-LDC interface
+====================
+
+Pieris-LDC takes four CPRI receive streams on its west edge, delays every
+antenna-carrier container of each stream by its own programmed amount, and
+drives four streams on its east edge that share one common frame timing. This
+note gives what is seen at the pins and in the registers, fully enough to
+build a testbench from. All times are in ``clk_core`` cycles (8.138 ns)
+unless a unit is given.
+
+Notation and units
+------------------
+
+We use these units throughout.
+
+========== ================================= ===================================
+unit       size                              used for
+========== ================================= ===================================
+cycle      one ``clk_core`` period, 20 UI    stream timing, pipeline
+tu         1/64 UI (0.0064 ns)               timestamps, T14, Toffset, asymmetry
+step       1/64 sample = 10 UI = 640 tu      applied delay, container offsets
+sample     one basic frame, 32 cycles        buffer depth
+========== ================================= ===================================
+
+One cycle is two steps. ``N`` is the parameter ``N_CONTAINERS`` (16 in this
+block) and ``W = min(16, 240 / N)`` is the sample width (integer division; 15
+at 16 containers).
+
+Ports
+-----
+
+========================= ===== ====== ======= ==========================================
+port                      dir   width  clock   meaning
+========================= ===== ====== ======= ==========================================
+``clk_core``              in    1              core clock, 122.88 MHz
+``rst_core_n``            in    1      async   core reset, active low
+``rxN_data``              in    16     core    receive word of port N (N = 0 to 3)
+``rxN_k``                 in    2      core    K-character flag per byte (bit 0: low byte)
+``rxN_comma``             in    5      core    framer's comma bit position, 0 to 19 UI
+``rxN_phase``             in    6      core    CDR phase code, 1/64 UI
+``rxN_fill``              in    4      core    framer elastic buffer fill, words
+``txhf``                  in    4      core    transmit hyperframe strobe per port
+``cmbN_data``             out   16     core    east word of port N
+``cmbN_k``                out   2      core    east K-character flags
+``clk_reg``               in    1              register port clock, 50 MHz
+``rst_reg_n``             in    1      async   register port reset, active low
+``reg_req``               in    1      reg     request, four-phase
+``reg_we``                in    1      reg     1 for a write
+``reg_addr``              in    16     reg     register address (32-bit words)
+``reg_wdata``             in    32     reg     write data
+``reg_ack``               out   1      reg     acknowledge, four-phase
+``reg_rdata``             out   32     reg     read data, valid while ``reg_ack`` is 1
+``tck``                   in    1              test clock, 25 MHz
+``trst_n``                in    1      async   TAP reset, active low
+``tms``, ``tdi``          in    1      tck     IEEE 1149.1
+``tdo``, ``tdo_en``       out   1      tck     changed on the falling edge of ``tck``
+``scan_en``               in    1      test    scan shift enable
+``scan_in``               in    8      test    scan chain inputs
+``scan_out``              out   8      test    scan chain outputs
+========================= ===== ====== ======= ==========================================
+
+Inputs on the core clock are sampled on the rising edge of ``clk_core`` at the
+pins; outputs change after the rising edge. Every input cycle carries a word:
+the stream has no valid flag.
+
+Stream format
+-------------
+
+A basic frame is 32 words. A hyperframe is 256 basic frames (8,192 cycles);
+its first word is K28.5. Words 0 and 1 of each basic frame are the control
+word and words 2 to 31 carry a 480-bit payload. Payload bit ``b`` is bit
+``b mod 16`` of word ``2 + b / 16``.
+
+Container ``k`` (0 to N-1) carries one sample per basic frame: I in payload
+bits ``2Wk`` to ``2Wk + W - 1`` and Q in the next ``W`` bits, each two's
+complement with its least significant bit first in the payload. Its first word
+is ``first(k) = 2 + (2Wk) / 16`` and its last word is
+``last(k) = 2 + (2Wk + 2W - 1) / 16``. At N = 16 every first word differs, and
+a container spans two or three words.
+
+A word is K28.5 when ``rxN_k`` is ``01`` and ``rxN_data[7:0]`` is ``8'hBC``;
+the high byte is not checked. The receive hyperframe number is the low byte of
+word 0 of basic frame 64 (control word Z.64.0), 0 to 149.
+
+The east frame is built from the east timing alone. Its control words are:
+
+============ ============== =================== ===============
+basic frame  word 0         ``cmbN_k`` in word 0 word 1
+============ ============== =================== ===============
+0            ``16'h50BC``   ``01``              0
+64           east HFN       ``00``              0
+128          BFN[7:0]       ``00``              0
+192          BFN[11:8]      ``00``              0
+others       0              ``00``              0
+============ ============== =================== ===============
+
+``cmbN_k`` is ``00`` in every other word. Payload bits that no container uses
+are 0. The east HFN counts 0 to 149 and starts at 0, and the BFN counts 0 to
+4,095 and steps when the HFN wraps. Received control words are not forwarded.
+
+Port front end
+--------------
+
+Lock
+~~~~
+
+A port hunts for K28.5. A K28.5 word makes its cycle the candidate position.
+When the next K28.5 word comes exactly 8,192 cycles after the candidate, the
+port is locked, and that word is word 0 of basic frame 0. While locked, the
+word at each expected hyperframe start must be K28.5. A missing K28.5 there,
+or a K28.5 at any other cycle, drops lock in that cycle; a K28.5 at another
+cycle becomes the new candidate. ``PORT_STATUS.lock_losses`` counts the drops.
+
+Timestamps
+~~~~~~~~~~
+
+The cycle counter is a free-running 32-bit count of ``clk_core`` cycles. For
+each locked hyperframe the front end records the receive timestamp: the
+counter value of the cycle in which the K28.5 word is at the pins, with
+``rxN_comma``, ``rxN_phase`` and ``rxN_fill`` of that cycle.
+
+``txhf[N]`` is high for one cycle at the start of each transmit hyperframe of
+port N, and for two cycles at the start of the hyperframe numbered 0. The
+transmit timestamp is the counter value of the first high cycle. The transmit
+number is 0 after a two-cycle pulse and the previous number plus one (modulo
+150) after a one-cycle pulse. Until the first two-cycle pulse after a core
+reset the transmit number is unknown (``tx_synced`` is 0) and no transmit
+timestamp is kept. A pulse longer than two cycles counts as a two-cycle pulse.
+The front end keeps the last eight transmit timestamps of each port, with
+their numbers.
+
+Delay calculation
+-----------------
+
+When a locked port receives its hyperframe number (basic frame 64), the delay
+calculator pairs the receive timestamp of that hyperframe with the kept
+transmit timestamp of the same number. With ``rx``, ``comma``, ``phase`` and
+``fill`` from the receive timestamp and ``tx`` from the transmit one:
+
+.. code-block:: text
+
+   delta   = (rx - fill - tx) mod 2**32                   cycles
+   T14     = delta * 1280 + comma * 64 + phase            tu
+   T12     = floor((T14 - TOFFSET + ASYM) / 2)            tu, cable delay west of the port
+   age     = (rx - tx) * 1280 - T12                       tu
+   D       = RING_TARGET - age - 11 * 1280                tu
+   COMP    = floor((D + 320) / 640)                       steps, saturated to 16 bits signed
+
+The pairing fails when no kept transmit timestamp has the number, or when
+``delta`` is 65,536 or more (eight hyperframes). A failed pairing sets
+``PORT_STATUS.pair_error`` and leaves T14, CABLE and COMP as they were. A
+successful one clears ``pair_error``, updates all three and sets
+``comp_valid``. The new values are visible no later than the end of receive
+basic frame 72 of that hyperframe. Loss of lock clears ``comp_valid``, so the
+first compensation after a lock is always measured wholly after it.
+
+``age`` is the time from the remote node's frame reference (its receipt of our
+transmit hyperframe) to the hyperframe's arrival at our west pins, and
+``COMP`` is the applied delay that brings a container with offset 0 to the
+ring target at the east pins.
+
+Applied delay and latency
+-------------------------
+
+The applied delay ``D`` of a container (in steps) is defined at the pins. With
+``L`` = 11 cycles, for ``D`` a multiple of 64, the sample whose first word is
+at the west pins in cycle ``t`` has its first word at the east pins in cycle
+``t + L + D/2``. ``L`` does not depend on the settings, the receive phase or
+the framer fill.
+
+In general, at an east basic frame that starts at the east pins in cycle
+``E``, let ``A`` be the receive basic frame start (west pins) for which
+``2 (E - L - A)`` lies in ``D`` to ``D + 63``, let ``f = 2 (E - L - A) - D``,
+and let ``a`` and ``b`` be the container's samples of the basic frames that
+start at ``A`` and ``A + 32``. The east sample is, for I and Q alike:
+
+.. code-block:: text
+
+   y = a + ((f * (b - a) + 32) >>> 6)          arithmetic shift, saturated to W bits
+
+The receive-to-east phase of a port is ``PHASE = (E - A - 6) mod 32`` for any
+east basic frame start ``E`` and receive basic frame start ``A``. It is
+constant while the port stays locked and the east timing runs, and is
+reported in ``PORT_STATUS``.
+
+The usable delay is 64 to 4,028 steps (1 to 62.9 samples, 0.26 to 16.4 us).
+Below 64 the newer sample ``b`` may not be written yet, and above 4,028 the
+older sample ``a`` may already be overwritten. The hitless controller clamps
+every target into this range.
+
+Containers
+----------
+
+Each container's target is ``clamp(COMP + OFFSET, 64, 4028)``, where OFFSET
+is the container's entry in the port's active map half.
+
+A container is open while all of these hold: the east timing runs, the port
+is locked, ``comp_valid`` is 1, 64 receive basic frames have passed since the
+lock (or since the end of MBIST), MBIST is not running, and the ``enable`` bit
+of its active map entry is 1. A closed container sends zero I and Q. A
+container opens at an east basic frame start with its applied delay set
+exactly to its target, and sends samples from that basic frame on. It closes
+within two east basic frames of a condition failing.
+
+While a container is open, its applied delay moves toward its target by at
+most one step per east basic frame: it goes up by one step when it is below
+the target, down by one when it is above, and stays when equal. A target
+change (a new COMP, a map write to the active half, or a swap) starts moving
+the delay within two east basic frames. Every container slot is written every
+basic frame, enabled or not.
+
+Map halves and swap
+~~~~~~~~~~~~~~~~~~~
+
+Each port has 64 map entries in its map SRAM: entries 0 to 31 form half 0 and
+entries 32 to 63 half 1. Container ``k`` uses entry ``k`` of a half; entries N
+to 31 of each half are unused. ``PORT_STATUS.active`` gives the active half
+(0 after reset); the other half is the shadow.
+
+Writing 1 to bit N of ``SWAP`` sets the port's ``swap_pending``. At the next
+east hyperframe start the active half changes; the block then copies the new
+active half into the new shadow half, so that the shadow again starts from the
+current settings, and clears ``swap_pending`` when the copy is done (within
+four east basic frames of the hyperframe start). A swap request while
+``swap_pending`` is set is ignored. A map write of that port is held (not
+acknowledged) while ``swap_pending`` is set, and completes after it clears.
+
+East timing
+-----------
+
+The east timing starts at the first rising edge of ``txhf[EAST_CTRL.source]``
+after ``EAST_CTRL.enable`` is set. The first east hyperframe starts at the
+east pins ``EAST_OFFSET + 12`` cycles after that edge is at the west pins, and
+hyperframes then follow every 8,192 cycles; later strobes do not move them.
+Clearing ``enable`` stops the east timing at once. While it is stopped, every
+east word is 0 with ``cmbN_k`` at ``00``, and every container is closed.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``clk_reg``. The host sets
+``reg_addr``, ``reg_we`` and ``reg_wdata``, then raises ``reg_req`` and holds
+all four until it sees ``reg_ack`` high. The block raises ``reg_ack`` when the
+access is done, with read data on ``reg_rdata``, and holds both until the host
+drops ``reg_req``. The block then drops ``reg_ack``, and the host may start
+the next access once ``reg_ack`` is low. A read or write normally takes about
+8 ``clk_reg`` cycles; a map access can wait for a map copy or a pending swap.
+Unmapped addresses read 0 and ignore writes, and are acknowledged like the
+others. Reserved bits read 0.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses count 32-bit registers. ``0x010n`` stands for the registers of
+port ``n`` at ``0x0100 + 0x10 * n``.
+
+=========== ================ ==== ====================================================
+address     name             type fields
+=========== ================ ==== ====================================================
+0x0000      ``LDC_ID``       RO   ``32'h4C44_0100``
+0x0001      ``EAST_CTRL``    RW   [0] enable, [5:4] source port
+0x0002      ``EAST_OFFSET``  RW   [12:0] cycles
+0x0003      ``RING_TARGET``  RW   [27:0] tu, unsigned
+0x0004      ``SWAP``         W1   [3:0] swap request per port; reads ``swap_pending``
+0x0005      ``STATUS``       RO   [3:0] locked, [7:4] comp_valid, [11:8] swap_pending,
+                                  [15:12] tx_synced, [16] east running, [17] MBIST running
+0x0006      ``CYCLE``        RO   cycle counter
+0x0100 + n  ``PORT_STATUS``  RO   [0] locked, [1] comp_valid, [2] tx_synced,
+                                  [3] pair_error, [4] active, [5] swap_pending,
+                                  [15:8] lock_losses (saturates at 255),
+                                  [20:16] PHASE, [31:24] last received HFN
+0x0101 + n  ``TOFFSET``      RW   [23:0] tu, unsigned
+0x0102 + n  ``ASYM``         RW   [23:0] tu, two's complement (T12 - T34)
+0x0103 + n  ``T14``          RO   [26:0] tu, [31] valid
+0x0104 + n  ``CABLE``        RO   [27:0] T12 in tu, two's complement, [31] valid
+0x0105 + n  ``COMP``         RO   [15:0] steps, two's complement, [31] comp_valid
+0x0106 + n  ``OPEN``         RO   [15:0] open containers, bit k for container k
+0x1000 +    ``MAP``          RW   [15:0] OFFSET in steps, two's complement,
+64 n + e                          [16] enable; entry e of port n
+=========== ================ ==== ====================================================
+
+Port ``n``'s registers sit at ``0x0100 + 0x10 n + i``; the table writes
+``0x0100 + n`` for ``i`` = 0 and so on. All RW registers reset to 0. ``SWAP``
+bits written 0 have no effect.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=============================================== ==========================================================
+requests                                        outcome
+=============================================== ==========================================================
+register map access and the hitless controller  the controller has one fixed SRAM cycle per container per
+                                                basic frame; a register access takes the next free cycle
+                                                and is never refused
+register map access and the copy after a swap   the access waits until the copy is done
+map write and a pending swap                    the write waits until ``swap_pending`` clears
+swap and stepping                               the targets change at the hyperframe start; each delay
+                                                keeps stepping from where it is, with no reload
+read of a register that the core updates        all fields of one register come from one cycle
+two swap requests before the boundary           one swap
+MBIST and functional traffic                    MBIST owns all twelve macros while it runs: containers
+                                                close, map reads return 0 and map writes are ignored;
+                                                afterwards the map contents are undefined and the host
+                                                writes both halves again
+register access and a core reset                the access completes after the core leaves reset, on the
+                                                reset register values
+=============================================== ==========================================================
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer on its own clock. In ``test_mode``
+the synchronizers are bypassed. Every register of a domain is cleared by its
+reset; the SRAM contents are kept.
+
+================ ============================================================== ==================
+reset            what it does alone                                             minimum length
+================ ============================================================== ==================
+``rst_core_n``   all ports unlock, transmit numbers become unknown, COMP and    2 ``clk_core``
+                 T14 invalid, registers to reset values, east timing stopped,   cycles
+                 east words 0, MBIST stopped and its results cleared,
+                 ``reg_ack`` low. A transfer in progress waits and completes
+                 after the release.
+``rst_reg_n``    ``reg_ack`` low and the request to the core withdrawn; after   2 ``clk_reg``
+                 the release the port takes a new request once the core's      cycles
+                 side is idle. Core registers are kept.
+``trst_n``       TAP to Test-Logic-Reset, instruction IDCODE, MBIST ``run``     2 ``tck`` cycles
+                 cleared (MBIST stops), ``test_mode`` 0.
+================ ============================================================== ==================
+
+The minimum lengths cover every register, because each is reset
+asynchronously, and every handshake, because each side of a crossing returns
+to idle on its own once the other side's reset is seen. While ``rst_core_n``
+is low, ``reg_ack`` is held low and the east streams carry zero words. The
+first access after a reset's release is served normally.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+``0101``. Test-Logic-Reset loads IDCODE. Data registers shift least
+significant bit first; ``tdo`` changes on the falling edge of ``tck``, and
+``tdo_en`` is high in Shift-IR and Shift-DR.
+
+=========== ================ ======= =====================================================
+instruction name             length  data register
+=========== ================ ======= =====================================================
+``0001``    IDCODE           32      ``{4'h1, 16'h4C44, MANUFACTURER_ID[10:0], 1'b1}``
+``1000``    MBIST_CTRL       1       [0] run, applied at Update-DR
+``1001``    MBIST_STATUS     110     captured at Capture-DR, read only
+``1010``    SCAN_MODE        1       [0] ``test_mode``, applied at Update-DR
+``1111``    BYPASS           1       0 at Capture-DR
+others      BYPASS           1
+=========== ================ ======= =====================================================
+
+``MANUFACTURER_ID`` is a parameter of ``ldc_top`` set by chip integration
+(default 0). MBIST_STATUS holds, from bit 0: done, pass (done and no macro
+failed), then for each delay bank (port 0 bank 0, port 0 bank 1, port 1 bank
+0 and so on) a fail bit and its 9-bit first failing address, then for each
+map SRAM (port 0 to 3) a fail bit and its 6-bit first failing address. The
+fields other than done read 0 until done is 1.
+
+MBIST
+-----
+
+Setting MBIST_CTRL.run starts MBIST, and clearing it returns the macros to
+functional use. It runs March C- on all twelve macros in parallel at
+``clk_core``: ⇑(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0) ⇑(r0), with
+all-zero and all-one words. The two-port banks write through port A and read
+through port B. Each macro's collar compares the read capture register one
+cycle after the read and keeps the address of the first read that failed.
+MBIST finishes within 6,000 ``clk_core`` cycles of ``run`` reaching the core,
+and the results hold until the next start or a core reset. A core reset while
+``run`` is 1 restarts MBIST after the release.
+
+The macros' datasheet allows no access in the cycle before and after
+``BIST_EN`` changes, so on entry and exit ``MEN`` and ``BIST_MEN`` are held
+low for one cycle on each side of the change.
+
+Test mode
+---------
+
+SCAN_MODE sets ``test_mode``, which is static during test. With
+``test_mode`` at 1 the reset synchronizers are bypassed, every clock gate is
+forced open while ``scan_en`` is 1 (test enable ``scan_en & test_mode``),
+``BIST_EN`` of every macro is held at 0 so that capture exercises the
+functional SRAM pins, and every macro's ``MEN`` is held at 0 while
+``scan_en`` is 1 so that shifting causes no access. A capture cycle pulses
+only one of the three clock ports, with the other two held still, because the
+ports enter on different edges with no stated skew between them.

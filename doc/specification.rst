@@ -1,0 +1,219 @@
+Pieris-LDC design specification
+===============================
+
+Pieris-LDC is the link delay and ring calibration engine of a four-port CPRI
+hub. Each port's receive stream is written into a two-bank delay buffer, every
+antenna-carrier container is read back at its own delay, resampled by linear
+interpolation and sent east in a stream aligned to the ring's common timing.
+The block is one flat level in IHP SG13G2 at 122.88 MHz with twelve SRAM
+macros, scan, MBIST and a TAP. What is seen at the pins and registers is in
+the Pieris-LDC interface document; this note holds the structure, the
+floorplan, the clocking and the budgets behind it.
+
+Units
+-----
+
+Each of the four ports (``u_port[N].u_lane``) holds:
+
+=================== ========================================================
+unit                job
+=================== ========================================================
+front end           input registers, K28.5 search and lock, frame counters,
+                    receive and transmit timestamps, last eight transmit
+                    timestamps, the measurement handed to the calculator
+demapper            assembles each container's sample from two or three
+                    words, sign-extends I and Q to 16 bits each
+delay buffer        two 2P 512x32 banks; sample ``i`` of container ``k`` in
+                    bank ``i[0]``, row ``{i[5:1], k}``
+read sequencer      16-bit pointer per container in flops (10 integer and 6
+                    fraction bits), two reads per container per basic frame,
+                    one from each bank in the same cycle
+interpolator        ``a + f (b - a) / 64`` on I and Q, two stages
+remapper            packs samples into the east payload and adds the east
+                    control words
+hitless controller  reads each active map entry once per basic frame, clamps
+                    the target and steps the delay by at most one step
+=================== ========================================================
+
+The shared units are the cycle counter, the delay calculator, the register
+file and register interface, the east timing, MBIST (two March C- engines and
+twelve collars), the TAP and the reset and test control.
+
+The delay calculator is sequential. It serves the four ports in turn once per
+hyperframe and uses a bit-serial divider for the division by 640, so no wide
+multiplier or divider stands in one cycle.
+
+Pipeline and latency
+--------------------
+
+The fixed latency from the west pins to the east pins is ``L`` = 11 cycles:
+
+====================================================== ======
+stage                                                  cycles
+====================================================== ======
+input register                                         1
+wait for the last word of a three-word container       2
+demap register (placed at the bank pins)               1
+bank write                                             1
+bank read (address captured by the SRAM, 6.6 ns)       1
+read capture register at the ``DOUT`` pins             1
+interpolator                                           2
+remap register                                         1
+output register                                        1
+====================================================== ======
+
+The usable delay follows from the same schedule. A container's read is issued
+in read-frame cycle ``first(k)``, and its newer sample ``b`` is written two
+cycles after its last word leaves the input register. With
+``last(k) - first(k)`` at most 2, ``b`` is in the bank for every delay of 63
+steps or more, and we take 64 (one sample, 0.26 us) as the minimum. The older
+sample ``a`` is overwritten by sample ``a + 64`` in the same row; with
+``last(k) - first(k)`` at least 1, the read comes strictly before that write
+for every delay up to 4,028 steps (62.9 samples, 16.4 us), which meets the
+required 16 us. The two-port SRAM has no collision logic, and these two bounds
+also keep every read off the row written in the same cycle.
+
+Memories
+--------
+
+=================================== ===== =============== ==============================
+macro                               count size (um)       use
+=================================== ===== =============== ==============================
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` 8     685.49 x 219.77 delay banks, A writes, B reads
+``RM_IHPSG13_1P_64x64_c2_bm_bist``  4     784.48 x 64.36  container maps
+=================================== ===== =============== ==============================
+
+The macros take 1.407 mm2. Their signal pins are Metal2 on the bottom edge in
+R0, and Metal1 to Metal4 are blocked over them. Mask pins are tied high,
+``A_DLY`` and ``B_DLY`` are tied to 1, and each ``*_BIST_CLK`` shares the net
+of its ``*_CLK`` because the read data's arcs start only at ``A_CLK`` and
+``B_CLK``. Each macro's ``BIST_DIN`` bus is driven from one net per data
+background.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============ ================ ===============================
+clock       func, mbist  shift, capture   source
+=========== ============ ================ ===============================
+clk_core    8.138 ns     40 ns            jitter cleaner, west edge
+clk_reg     20 ns        40 ns            register port, north edge
+tck         40 ns        40 ns            TAP, south edge
+=========== ============ ================ ===============================
+
+The three clocks are asynchronous in ``func`` and ``mbist``. The crossings
+are the register request and acknowledge (two-flop synchronizers, with the
+address, data and read data qualified by them), the MBIST run and done levels
+between ``tck`` and ``clk_core`` (the status qualified by done), and
+``test_mode``, which is static in every mode. In ``shift`` and ``capture``
+the tester drives all three clock ports from one 25 MHz source, and chains
+change clock only through a lockup latch. A capture cycle pulses one clock
+port at a time.
+
+``func`` holds the MBIST enable inactive by case analysis, ``mbist`` times
+the MBIST paths at 8.138 ns, ``shift`` holds ``scan_en`` at 1 and
+``capture`` at 0, both with ``test_mode`` at 1.
+
+Floorplan
+---------
+
+We size the core from the expected placed cell area rather than the
+synthesized one, because scan (about 14.5 um2 more per flop), the clock tree
+and repair add 20 to 30%. With about 0.8 mm2 of placed standard cells and
+1.407 mm2 of macros, 52% utilization gives a core of 4.24 mm2, and an aspect
+ratio of 1.6 gives about 2,600 x 1,630 um. The first placement corrects these
+figures, and the outline is frozen with the RTL.
+
+Each port's three macros form one row, with the pin edge facing that port's
+channel::
+
+   north band: register interface, register file, delay calculator
+   row 0  [bank0 p0] [bank1 p0] [map p0]   R0, pins down
+          channel A: ports 0 and 1
+   row 1  [bank0 p1] [bank1 p1] [map p1]   MX, pins up
+   row 2  [bank0 p2] [bank1 p2] [map p2]   R0, pins down
+          channel B: ports 2 and 3
+   row 3  [bank0 p3] [bank1 p3] [map p3]   MX, pins up
+   south band: TAP, MBIST engines, test control
+
+A row is 120 + 685.49 + 60 + 685.49 + 60 + 784.48 + 120 = 2,515.5 um: a
+west column for the front ends and the cycle counter, the two banks, the map
+macro and an east column for the output registers. The 60 um gaps carry the
+north-south wires on Metal2 and Metal4 (40 um channels beside these SRAMs
+failed global routing on this kit). The map macros are 64 um tall, so each
+leaves 156 um of its row free, and these spaces join the channels and bands
+into an east spine. The streams run west to east inside the channels on
+Metal2 to Metal5 over standard cells and never over a macro, so the stream
+latency does not depend on the grid's Metal5 over the strips. Macros are R0
+or MX only, so their Metal2 pins are reached in the preferred direction. The
+interpolator sits in the channel below the gap between a port's banks.
+
+Power
+-----
+
+The block grid is Metal1 followpins, horizontal Metal5 straps and vertical
+TopMetal1 straps; TopMetal2 belongs to the chip. ``VDDARRAY!`` joins VDD. A
+macro's Metal4 supply pins lie in bands (2P in R0: ``VDD!`` from y 0 to 47,
+``VDDARRAY!`` from 53.4 to 219.8, ``VSS!`` full height; 1P: ``VDD!`` from 0
+to 38.8, ``VDDARRAY!`` from 45.5 to 64.4), so the macro grid places its
+Metal5 straps per macro, found by query and flipped with the orientation, with
+at least two VDD straps over each VDD band and each VDDARRAY band and two VSS
+straps. Supply enters at four taps per rail, two on the north edge and two on
+the south edge. Each edge has a VDD bar and a VSS bar on Metal5, parallel so
+that neither crosses the other, the TopMetal1 straps land only on their own
+rail's bar, and a short TopMetal1 stub over each tap is the feed point.
+Sign-off feeds the grid at these eight points only.
+
+The static drop limit is 2% per rail at 1.25 times the higher of the full
+workload and MBIST on all macros, which is 1.6% (19.2 mV at 1.2 V) at the
+load itself.
+
+Timing budgets
+--------------
+
+================================= ==================================================
+path                              budget at the slow corner
+================================= ==================================================
+bank ``DOUT`` to capture register 8.138 - 0.245 uncertainty - 6.97 access with 5%
+                                  derate - 0.30 scan flop setup = 0.62 ns, plus the
+                                  macro clock advance after OCV
+register to SRAM input, hold      up to 1.09 + 0.05 ns (slow), 0.42 + 0.05 ns (fast),
+                                  less the advance and the launch clock-to-output
+west pin to input register        8.138 - 3.7 - 0.245 = 4.19 ns
+output register to east pin       8.138 - 4.1 - 0.245 = 3.79 ns
+register port pins                40% of 20 ns
+TAP and scan pins                 40% of 40 ns
+================================= ==================================================
+
+The macro clock pins are taken from a shorter branch of the tree, about
+1.0 ns (slow corner) ahead of the mean flop arrival. The SRAM input setup
+absorbs this, the read margin gains it, and it removes most of the SRAM input
+hold. Some of the about 1,900 driven data and address pins will still need a
+delay cell each after OCV and the smaller advance at the fast corner (about 4%
+of cell area if all do), which the 8% hold-buffer limit allows for.
+
+Test
+----
+
+Every flop except the TAP controller, the instruction register and the
+SCAN_MODE register becomes ``sg13g2_sdfrbpq_1``. Eight chains, balanced
+within one flop and stitched in placement order, start and end at the south
+pins. A lockup latch (``sg13g2_dllrq_1``, open while the launching clock is
+low) stands wherever a chain changes clock, no other hop is longer than
+200 um, and no chain ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` with the test enable ``scan_en & test_mode``, so capture
+still exercises each gate's own enable.
+
+MBIST runs March C- on all twelve macros in parallel at 122.88 MHz, one
+engine per macro type driving the collars through equal pipeline stages.
+Each collar compares the read capture register one cycle after the read and
+keeps the first failing address.
+
+Sizing
+------
+
+``N_CONTAINERS`` sets the size. Each port's 1,024 buffer words hold 1,024 / N
+samples at best, so above 16 containers the buffer falls short of the required
+16 us. The parameter therefore stays at 16 or below, and if 16 containers land
+well under the planned 33,000 placed instances, the planned size is corrected
+rather than the depth given up.
