@@ -142,17 +142,20 @@ transmit timestamp of the same number. With ``rx``, ``comma``, ``phase`` and
    delta   = (rx - fill - tx) mod 2**32                   cycles
    T14     = delta * 1280 + comma * 64 + phase            tu
    T12     = floor((T14 - TOFFSET + ASYM) / 2)            tu, cable delay west of the port
-   age     = (rx - tx) * 1280 - T12                       tu
-   D       = RING_TARGET - age - 11 * 1280                tu
-   COMP    = floor((D + 320) / 640)                       steps, saturated to 16 bits signed
+   age     = ((rx - tx) mod 2**32) * 1280 - T12           tu
+   D_tu    = RING_TARGET - age - 11 * 1280                tu
+   COMP    = floor((D_tu + 320) / 640)                    steps, saturated to 16 bits signed
 
-The pairing fails when no kept transmit timestamp has the number, or when
+The pairing fails when no kept transmit timestamp has the number (the newest
+is taken if two have it), when the received number is above 149, or when
 ``delta`` is 65,536 or more (eight hyperframes). A failed pairing sets
 ``PORT_STATUS.pair_error`` and leaves T14, CABLE and COMP as they were. A
 successful one clears ``pair_error``, updates all three and sets
-``comp_valid``. The new values are visible no later than the end of receive
-basic frame 72 of that hyperframe. Loss of lock clears ``comp_valid``, so the
-first compensation after a lock is always measured wholly after it.
+``comp_valid`` and the valid bits of T14 and CABLE. The valid bits of T14
+and CABLE stay set until a core reset. The new values are visible no later than the end of receive
+basic frame 72 of that hyperframe. Loss of lock clears ``comp_valid`` and drops a calculation still in
+progress, so the first compensation after a lock is always measured wholly
+after it.
 
 ``age`` is the time from the remote node's frame reference (its receipt of our
 transmit hyperframe) to the hyperframe's arrival at our west pins, and
@@ -162,10 +165,10 @@ ring target at the east pins.
 Applied delay and latency
 -------------------------
 
-The applied delay ``D`` of a container (in steps) is defined at the pins. With
-``L`` = 11 cycles, for ``D`` a multiple of 64, the sample whose first word is
-at the west pins in cycle ``t`` has its first word at the east pins in cycle
-``t + L + D/2``. ``L`` does not depend on the settings, the receive phase or
+The applied delay ``D`` of a container (in steps) is defined at the pins.
+With ``L`` = 11 cycles, when ``f`` below is 0 (``D`` a multiple of 64 at
+``PHASE`` 5), the sample whose first word is at the west pins in cycle ``t``
+has its first word at the east pins in cycle ``t + L + D/2``. ``L`` does not depend on the settings, the receive phase or
 the framer fill.
 
 In general, at an east basic frame that starts at the east pins in cycle
@@ -181,7 +184,8 @@ start at ``A`` and ``A + 32``. The east sample is, for I and Q alike:
 The receive-to-east phase of a port is ``PHASE = (E - A - 6) mod 32`` for any
 east basic frame start ``E`` and receive basic frame start ``A``. It is
 constant while the port stays locked and the east timing runs, and is
-reported in ``PORT_STATUS``.
+reported in ``PORT_STATUS``. Otherwise the field holds its last value (0
+after reset).
 
 The usable delay is 64 to 4,028 steps (1 to 62.9 samples, 0.26 to 16.4 us).
 Below 64 the newer sample ``b`` may not be written yet, and above 4,028 the
@@ -195,8 +199,9 @@ Each container's target is ``clamp(COMP + OFFSET, 64, 4028)``, where OFFSET
 is the container's entry in the port's active map half.
 
 A container is open while all of these hold: the east timing runs, the port
-is locked, ``comp_valid`` is 1, 64 receive basic frames have passed since the
-lock (or since the end of MBIST), MBIST is not running, and the ``enable`` bit
+is locked, ``comp_valid`` is 1, 64 receive basic frames (2,048 cycles) have
+passed since the lock word (or since the first receive basic frame start after
+MBIST ends), MBIST is not running, and the ``enable`` bit
 of its active map entry is 1. A closed container sends zero I and Q. A
 container opens at an east basic frame start with its applied delay set
 exactly to its target, and sends samples from that basic frame on. It closes
@@ -217,8 +222,9 @@ entries 32 to 63 half 1. Container ``k`` uses entry ``k`` of a half; entries N
 to 31 of each half are unused. ``PORT_STATUS.active`` gives the active half
 (0 after reset); the other half is the shadow.
 
-Writing 1 to bit N of ``SWAP`` sets the port's ``swap_pending``. At the next
-east hyperframe start the active half changes; the block then copies the new
+Writing 1 to bit ``n`` of ``SWAP`` sets port ``n``'s ``swap_pending``. At the
+next east hyperframe start (at once while the east timing is stopped) the
+active half changes; the block then copies the new
 active half into the new shadow half, so that the shadow again starts from the
 current settings, and clears ``swap_pending`` when the copy is done (within
 four east basic frames of the hyperframe start). A swap request while
@@ -232,8 +238,9 @@ The east timing starts at the first rising edge of ``txhf[EAST_CTRL.source]``
 after ``EAST_CTRL.enable`` is set. The first east hyperframe starts at the
 east pins ``EAST_OFFSET + 12`` cycles after that edge is at the west pins, and
 hyperframes then follow every 8,192 cycles; later strobes do not move them.
-Clearing ``enable`` stops the east timing at once. While it is stopped, every
-east word is 0 with ``cmbN_k`` at ``00``, and every container is closed.
+Clearing ``enable`` stops the east timing at once, and the next start counts
+the east HFN and BFN from 0 again. While it is stopped, every east word is 0
+with ``cmbN_k`` at ``00``, and every container is closed.
 
 Register port
 -------------
@@ -251,8 +258,8 @@ others. Reserved bits read 0.
 Register map
 ~~~~~~~~~~~~
 
-Addresses count 32-bit registers. ``0x010n`` stands for the registers of
-port ``n`` at ``0x0100 + 0x10 * n``.
+Addresses count 32-bit registers. The registers of port ``n`` sit at
+``0x0100 + 0x10 n`` plus the offset in the table.
 
 =========== ================ ==== ====================================================
 address     name             type fields
@@ -265,22 +272,23 @@ address     name             type fields
 0x0005      ``STATUS``       RO   [3:0] locked, [7:4] comp_valid, [11:8] swap_pending,
                                   [15:12] tx_synced, [16] east running, [17] MBIST running
 0x0006      ``CYCLE``        RO   cycle counter
-0x0100 + n  ``PORT_STATUS``  RO   [0] locked, [1] comp_valid, [2] tx_synced,
++0x0        ``PORT_STATUS``  RO   [0] locked, [1] comp_valid, [2] tx_synced,
                                   [3] pair_error, [4] active, [5] swap_pending,
                                   [15:8] lock_losses (saturates at 255),
                                   [20:16] PHASE, [31:24] last received HFN
-0x0101 + n  ``TOFFSET``      RW   [23:0] tu, unsigned
-0x0102 + n  ``ASYM``         RW   [23:0] tu, two's complement (T12 - T34)
-0x0103 + n  ``T14``          RO   [26:0] tu, [31] valid
-0x0104 + n  ``CABLE``        RO   [27:0] T12 in tu, two's complement, [31] valid
-0x0105 + n  ``COMP``         RO   [15:0] steps, two's complement, [31] comp_valid
-0x0106 + n  ``OPEN``         RO   [15:0] open containers, bit k for container k
++0x1        ``TOFFSET``      RW   [23:0] tu, unsigned
++0x2        ``ASYM``         RW   [23:0] tu, two's complement (T12 - T34)
++0x3        ``T14``          RO   [26:0] tu, [31] valid
++0x4        ``CABLE``        RO   [27:0] T12 in tu, two's complement, [31] valid
++0x5        ``COMP``         RO   [15:0] steps, two's complement, [31] comp_valid
++0x6        ``OPEN``         RO   [15:0] open containers, bit k for container k
 0x1000 +    ``MAP``          RW   [15:0] OFFSET in steps, two's complement,
 64 n + e                          [16] enable; entry e of port n
 =========== ================ ==== ====================================================
 
-Port ``n``'s registers sit at ``0x0100 + 0x10 n + i``; the table writes
-``0x0100 + n`` for ``i`` = 0 and so on. All RW registers reset to 0. ``SWAP``
+All RW registers reset to 0. ``STATUS`` bit 16 is set from the ``txhf`` edge
+that starts the east timing until ``enable`` is cleared, and bit 17 follows
+MBIST_CTRL.run as seen by the core. ``SWAP``
 bits written 0 have no effect.
 
 Where requests meet
@@ -322,9 +330,10 @@ reset            what it does alone                                             
                  east words 0, MBIST stopped and its results cleared,
                  ``reg_ack`` low. A transfer in progress waits and completes
                  after the release.
-``rst_reg_n``    ``reg_ack`` low and the request to the core withdrawn; after   2 ``clk_reg``
-                 the release the port takes a new request once the core's      cycles
-                 side is idle. Core registers are kept.
+``rst_reg_n``    ``reg_ack`` low and the request to the core withdrawn (an      2 ``clk_reg``
+                 access the core has carried out stays done); after the         cycles
+                 release the port takes a new request once the core's side
+                 is idle. Core registers are kept.
 ``trst_n``       TAP to Test-Logic-Reset, instruction IDCODE, MBIST ``run``     2 ``tck`` cycles
                  cleared (MBIST stops), ``test_mode`` 0.
 ================ ============================================================== ==================
