@@ -223,13 +223,15 @@ to 31 of each half are unused. ``PORT_STATUS.active`` gives the active half
 (0 after reset); the other half is the shadow.
 
 Writing 1 to bit ``n`` of ``SWAP`` sets port ``n``'s ``swap_pending``. At the
-next east hyperframe start (at once while the east timing is stopped) the
-active half changes; the block then copies the new
+next east hyperframe start the active half changes; the block then copies the new
 active half into the new shadow half, so that the shadow again starts from the
 current settings, and clears ``swap_pending`` when the copy is done (within
 four east basic frames of the hyperframe start). A swap request while
 ``swap_pending`` is set is ignored. A map write of that port is held (not
 acknowledged) while ``swap_pending`` is set, and completes after it clears.
+A swap requested while the east timing is stopped waits for the first east
+hyperframe after it starts, so the host must not write that port's map in
+the meantime, or the register port waits with it.
 
 East timing
 -----------
