@@ -1,0 +1,59 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TOOL_THREADS ?= 8
+
+# SYNTHESIS
+SYNTH_DIR ?= build/synth
+RTL_LIST ?= rtl/files.f
+SYNTH_SDC ?= constraints/ldc_func.sdc
+SYNTH_NETLIST ?= $(SYNTH_DIR)/ldc_top.v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST) 2>/dev/null) $(wildcard constraints/*.sdc)
+	mkdir -p $(SYNTH_DIR)/stages
+	PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl $@ $(SYNTH_SDC) $(RTL_LIST) $(SYNTH_DIR)/stages $(SYNTH_DIR) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+# The stock flow runs with laypnr in place of openroad, and its stages pass their databases on.
+FLOW_WORK ?= build/flow
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC))
+LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(TOOL_THREADS) -exit
+
+# EQUIVALENCE
+# The checker refuses inputs behind a symbolic link or in its own folder, so the job runs in the
+# resolved synthesis folder with its inputs one level down.
+EQ_DIR = $(realpath $(SYNTH_DIR))/eq
+EQ_CLOCKS ?= clk_core clk_reg tck
+# Scan outputs leave the reference only once the chains are stitched; until then both tie them low.
+EQ_REMOVE_PORTS ?=
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+$(SYNTH_DIR)/reference.v: $(RTL_LIST) $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST) 2>/dev/null)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) ref --top ldc_top $(addprefix --lib ,$(EQ_LIBS)) \
+	    $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) --findings $(SYNTH_DIR)/reference.findings -o $@ \
+	    $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
+
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQ_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/netlist.v
+	sed -e "s|@LIBERTY@|$(shell echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
+	    -e 's|@CLOCKS@|$(shell echo $(EQ_CLOCKS) | sed 's/ /, /g')|' \
+	    -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
