@@ -1,0 +1,54 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LDC_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME = ldc_top
+export DESIGN_NICKNAME = ldc
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES ?= $(LDC_ROOT)/build/synth/ldc_top.v
+export SDC_FILE ?= $(LDC_ROOT)/constraints/ldc_func.sdc
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LDC_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(LDC_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(LDC_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(LDC_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(LDC_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(LDC_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Core of 2,624.64 x 1,640.52 um (5,468 sites by 434 rows), 1.6:1, for 52% utilization of the first
+# placement's 0.832 mm2 of cells and the 1.407 mm2 of macros. The margins hold the supply ring, whose
+# Metal5 sides are the north and south bars.
+export CORE_AREA = 25.44 68.04 2650.08 1708.56
+export DIE_AREA = 0 0 2675.52 1776.60
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export MACRO_PLACE_HALO = 5 5
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_feeds.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FILL
+# Decap cells are left out because they break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,110 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set site_height [expr {[$site getHeight] / double($dbu)}]
+
+# MACROS
+# Each port's row holds bank0, bank1 and its map from west to east.
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set map_master [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
+set macros {}
+set macro_insts {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}} continue
+    if {![regexp {u_port\W*(\d+)\W.*u_(bank0|bank1|map)\W} [$inst getName] -> port role]} {
+        utl::error FLW 901 "Macro [$inst getName] names no port and bank."
+    }
+    if {[dict exists $macros $port $role]} {
+        utl::error FLW 902 "Two macros for port $port $role."
+    }
+    dict set macros $port $role $inst
+    lappend macro_insts $inst
+}
+foreach port {0 1 2 3} {
+    foreach role {bank0 bank1 map} {
+        if {![dict exists $macros $port $role]} { utl::error FLW 903 "No macro for port $port $role." }
+    }
+}
+
+# The orientation that turns a master's signal pins to the wanted edge.
+proc pin_orientation {master wanted} {
+    set height [$master getHeight]
+    set low 0
+    set high 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box yMax] < $height / 2} { incr low } else { incr high }
+            }
+        }
+    }
+    set native [expr {$low > $high ? "down" : "up"}]
+    return [expr {$native eq $wanted ? "R0" : "MX"}]
+}
+
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set map_width [expr {[$map_master getWidth] / double($dbu)}]
+set map_height [expr {[$map_master getHeight] / double($dbu)}]
+
+# Rows from north to south: row 0, channel A, rows 1 and 2 back to back, channel B, row 3.
+# Rows 0 and 2 face down and rows 1 and 3 face up, so every pin edge lies on its channel.
+set macro_gap 60.0
+set channel_height 200.0
+set band_height [expr {($core_height - 4 * $bank_height - 2 * $channel_height) / 2}]
+set on_rows [list {y base step} {expr {$base + round(($y - $base) / $step) * $step}}]
+set row3_bottom [apply $on_rows [expr {$core_bottom + $band_height}] $core_bottom $site_height]
+set row2_bottom [apply $on_rows [expr {$row3_bottom + $bank_height + $channel_height}] $core_bottom $site_height]
+set row1_bottom [expr {$row2_bottom + $bank_height}]
+set row0_bottom [apply $on_rows [expr {$row1_bottom + $bank_height + $channel_height}] $core_bottom $site_height]
+set row_bottoms [list $row0_bottom $row1_bottom $row2_bottom $row3_bottom]
+set pin_edges {down up down up}
+
+# The row is centred, which leaves more than the planned 120 um columns at both ends.
+set row_width [expr {2 * $bank_width + $map_width + 2 * $macro_gap}]
+set column [expr {($core_width - $row_width) / 2}]
+set bank0_x [expr {$core_left + ceil($column / $site_width) * $site_width}]
+set bank1_x [expr {$bank0_x + ceil(($bank_width + $macro_gap) / $site_width) * $site_width}]
+set map_x [expr {$bank1_x + ceil(($bank_width + $macro_gap) / $site_width) * $site_width}]
+
+foreach port {0 1 2 3} {
+    set bottom [lindex $row_bottoms $port]
+    set edge [lindex $pin_edges $port]
+    set bank_orient [pin_orientation $bank_master $edge]
+    set map_orient [pin_orientation $map_master $edge]
+    set map_y [expr {$edge eq "down" ? $bottom : $bottom + $bank_height - $map_height}]
+    place_macro -macro_name [[dict get $macros $port bank0] getName] -location [list $bank0_x [format %.3f $bottom]] -orientation $bank_orient -exact
+    place_macro -macro_name [[dict get $macros $port bank1] getName] -location [list $bank1_x [format %.3f $bottom]] -orientation $bank_orient -exact
+    place_macro -macro_name [[dict get $macros $port map] getName] -location [list $map_x [format %.3f $map_y]] -orientation $map_orient -exact
+}
+
+# KEEP-OUTS
+# A 5 um ring keeps cells off each macro edge, so the pins along the channel edge stay reachable.
+set keep_out 5.0
+foreach macro $macro_insts {
+    $macro setPlacementStatus FIRM
+    set box [$macro getBBox]
+    create_blockage -region [list \
+        [expr {max([$core xMin], [$box xMin] - $keep_out * $dbu) / double($dbu)}] \
+        [expr {max([$core yMin], [$box yMin] - $keep_out * $dbu) / double($dbu)}] \
+        [expr {min([$core xMax], [$box xMax] + $keep_out * $dbu) / double($dbu)}] \
+        [expr {min([$core yMax], [$box yMax] + $keep_out * $dbu) / double($dbu)}]]
+}
+
+# FIXED CELLS
+# The case-analysis buffers carry the mode settings of every SDC, and buffer removal would take them.
+foreach name {u_test.u_test_mode_buf u_mbist.u_active_buf} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 904 "Case-analysis buffer $name is missing." }
+    $inst setDoNotTouch 1
+}
+
+source [file join [file dirname [info script]] scan_swap.tcl]

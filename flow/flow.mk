@@ -1,0 +1,65 @@
+# Expects tools/tools.mk first, for SYNTH_NETLIST, SYNTH_SDC, FLOW_WORK, ORFS_MAKE and LAYOUT_RUN.
+FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/base
+FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl
+
+# NETLIST
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SYNTH_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# FLOORPLAN
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SETTINGS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	$(ORFS_MAKE) $(FLOW_KEEP) floorplan
+
+.PHONY: floorplan
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+# Global placement, then the flow's repair and legal placement, which the grid analysis needs on its rows.
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_WORK)/placed.def: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
+	FLOW_DB=$< FLOW_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl
+
+.PHONY: global-place place
+global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+place: $(FLOW_WORK)/placed.def $(FLOW_WORK)/place_timing.txt $(FLOW_WORK)/ir_estimate.txt $(FLOW_WORK)/placed.png
+
+$(FLOW_WORK)/place_timing.txt: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
+	FLOW_DB=$< FLOW_REPORT=$@ LDC_SDC=$(SYNTH_SDC) $(LAYOUT_RUN) flow/place_report.tcl > $(FLOW_WORK)/place_report.log 2>&1 \
+	    || (tail -20 $(FLOW_WORK)/place_report.log; exit 1)
+
+# The flow itself times func alone, so the other modes get their own report of the placed layout.
+.PHONY: place-modes
+place-modes: $(foreach mode,mbist shift capture,$(FLOW_WORK)/place_timing_$(mode).txt)
+
+$(FLOW_WORK)/place_timing_%.txt: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl constraints/ldc_%.sdc
+	FLOW_DB=$< FLOW_REPORT=$@ LDC_SDC=constraints/ldc_$*.sdc $(LAYOUT_RUN) flow/place_report.tcl > $(FLOW_WORK)/place_report_$*.log 2>&1 \
+	    || (tail -20 $(FLOW_WORK)/place_report_$*.log; exit 1)
+	sed -n 1,3p $@
+
+$(FLOW_WORK)/ir_estimate.txt: $(FLOW_RESULTS)/3_place.odb flow/ir_estimate.tcl
+	FLOW_DB=$< FLOW_REPORT=$@ LDC_SDC=$(SYNTH_SDC) $(LAYOUT_RUN) flow/ir_estimate.tcl > $(FLOW_WORK)/ir_estimate.log 2>&1 \
+	    || (tail -20 $(FLOW_WORK)/ir_estimate.log; exit 1)
+	cat $@
+
+# PICTURE
+$(FLOW_WORK)/placed.png: $(FLOW_WORK)/placed.def flow/placed_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/placed_image.tcl \
+	    > $(FLOW_WORK)/placed_image.log 2>&1 || (tail -20 $(FLOW_WORK)/placed_image.log; exit 1)
+
+# CHECKS
+.PHONY: floorplan-check
+floorplan-check: $(FLOW_WORK)/placed.def
+	python3 checks/floorplan_check.py --def $< --config flow/config.mk
+
+.PHONY: early
+early: $(FLOW_WORK)/placed.def
+	signoff run signoff/ldc.toml --early $<
