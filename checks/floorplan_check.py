@@ -1,0 +1,444 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+MAP = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+ROLES = ("bank0", "bank1", "map")
+
+# Targets of the floorplan
+UTILIZATION = 0.52
+UTILIZATION_BAND = 0.05
+MACRO_GAP = 60.0
+COLUMN = 120.0
+KEEP_OUT = 5.0
+TOLERANCE = 0.01
+SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+TOP_ROUTING_LAYER = "Metal5"
+PIN_EDGES = {0: "down", 1: "up", 2: "down", 3: "up"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef(path, wanted=None):
+    masters = {}
+    name = None
+    pin = None
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": None, "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE" and pin is None:
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = []
+            elif words[0] == "LAYER" and pin is not None:
+                layer = words[1]
+            elif words[0] == "RECT" and pin is not None and (wanted is None or name in wanted):
+                masters[name]["pins"][pin].append((layer, *map(float, words[1:5])))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return masters
+
+
+def tokens(path):
+    with open(path) as handle:
+        for line in handle:
+            for word in line.split():
+                yield word
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "special": [], "routed_layers": set(), "blockages": []}
+    words = list(tokens(path))
+    index = 0
+    units = None
+
+    def statement(start):
+        end = start
+        while words[end] != ";":
+            end += 1
+        return words[start:end], end + 1
+
+    while index < len(words):
+        word = words[index]
+        if word == "UNITS":
+            units = float(words[index + 3])
+            index += 5
+        elif word == "DIEAREA":
+            body, index = statement(index + 1)
+            numbers = [float(item) for item in body if re.match(r"-?\d", item)]
+            design["die"] = [value / units for value in numbers[:4]]
+        elif word == "COMPONENTS":
+            index += 3
+            while words[index] != "END":
+                body, index = statement(index)
+                name, master = body[1].replace("\\", ""), body[2]
+                placed = None
+                for position, item in enumerate(body):
+                    if item in ("PLACED", "FIXED", "COVER"):
+                        placed = (float(body[position + 2]) / units, float(body[position + 3]) / units,
+                                  body[position + 5])
+                design["components"][name] = (master, placed)
+            index += 2
+        elif word == "PINS":
+            index += 3
+            while words[index] != "END":
+                body, index = statement(index)
+                name = body[1].replace("\\", "")
+                special = "SPECIAL" in body
+                layer = None
+                shape = None
+                placed = None
+                for position, item in enumerate(body):
+                    if item == "LAYER" and layer is None:
+                        layer = body[position + 1]
+                        shape = [float(body[position + offset]) / units for offset in (3, 4, 7, 8)]
+                    if item in ("PLACED", "FIXED", "COVER") and placed is None:
+                        placed = (float(body[position + 2]) / units, float(body[position + 3]) / units)
+                design["pins"][name] = {"layer": layer, "shape": shape, "at": placed, "special": special}
+            index += 2
+        elif word == "BLOCKAGES":
+            index += 3
+            while words[index] != "END":
+                body, index = statement(index)
+                if body[1] == "PLACEMENT" and "SOFT" not in body and "RECT" in body:
+                    at = body.index("RECT")
+                    design["blockages"].append([float(body[at + offset]) / units for offset in (2, 3, 6, 7)])
+            index += 2
+        elif word == "SPECIALNETS":
+            index += 3
+            while words[index] != "END":
+                body, index = statement(index)
+                read_special(body, units, design["special"])
+            index += 2
+        elif word == "NETS":
+            index += 3
+            while words[index] != "END":
+                body, index = statement(index)
+                for position, item in enumerate(body):
+                    if item in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(body):
+                        design["routed_layers"].add(body[position + 1])
+            index += 2
+        else:
+            index += 1
+    if units is None or "die" not in design:
+        raise CheckError("the DEF has no UNITS or DIEAREA")
+    if not design["components"] or not design["pins"]:
+        raise CheckError("the DEF has no COMPONENTS or PINS section")
+    if not design["special"]:
+        raise CheckError("the DEF has no SPECIALNETS wires")
+    return design
+
+
+def read_special(body, units, wires):
+    net = body[1]
+    position = 2
+    while position < len(body):
+        if body[position] in ("ROUTED", "NEW", "FIXED", "COVER"):
+            layer = body[position + 1]
+            width = float(body[position + 2]) / units
+            position += 3
+            points = []
+            while position < len(body) and body[position] not in ("NEW", "+") or (
+                    position < len(body) and body[position] == "+" and body[position + 1] == "SHAPE"):
+                if body[position] == "+" and body[position + 1] == "SHAPE":
+                    position += 3
+                    continue
+                if body[position] == "(":
+                    x, y = body[position + 1], body[position + 2]
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else float(x) / units,
+                                   last[1] if y == "*" else float(y) / units))
+                    position += 4
+                    continue
+                position += 1
+            if width > 0 and len(points) >= 2:
+                for start, end in zip(points, points[1:]):
+                    wires.append((net, layer, width, start, end))
+        else:
+            position += 1
+
+
+def placed_box(master_size, placed):
+    x, y, orient = placed
+    width, height = master_size
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def pin_edge(master):
+    _, height = master["size"]
+    low = high = 0
+    for pin, rects in master["pins"].items():
+        if pin.endswith("!"):
+            continue
+        for _, _, y1, _, y2 in rects:
+            if y2 < height / 2:
+                low += 1
+            else:
+                high += 1
+    if low + high == 0:
+        raise CheckError("macro LEF has no signal pins")
+    return "down" if low > high else "up"
+
+
+def supply_bands(master):
+    _, height = master["size"]
+    bands = {}
+    for pin in ("VDD!", "VDDARRAY!"):
+        spans = [(y1, y2) for layer, _, y1, _, y2 in master["pins"].get(pin, [])
+                 if layer == "Metal4" and y2 - y1 < height - TOLERANCE]
+        if not spans:
+            raise CheckError(f"macro LEF has no Metal4 band for {pin}")
+        bands[pin] = (min(low for low, _ in spans), max(high for _, high in spans))
+    return bands
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    args = parser.parse_args()
+
+    failures = []
+
+    def verdict(name, problems, detail):
+        print(f"{'PASS' if not problems else 'FAIL'} {name}: {detail}")
+        for problem in problems[:20]:
+            print(f"    {problem}")
+        if len(problems) > 20:
+            print(f"    ... {len(problems) - 20} more")
+        if problems:
+            failures.append(name)
+
+    settings = read_settings(args.config)
+    for key in ("CORE_AREA", "MAX_ROUTING_LAYER"):
+        if key not in settings:
+            raise CheckError(f"{args.config} sets no {key}")
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    if len(core) != 4:
+        raise CheckError("CORE_AREA is not four numbers")
+    core_left, core_bottom, core_right, core_top = core
+
+    sram = os.path.join(args.pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    cells = read_lef(os.path.join(args.platform, "lef", "sg13g2_stdcell.lef"), wanted=())
+    macros_lef = {}
+    for master in (BANK, MAP):
+        macros_lef.update(read_lef(os.path.join(sram, master + ".lef")))
+    design = read_def(args.def_file)
+    die = design["die"]
+
+    # MACROS BY PORT AND ROLE
+    macros = {}
+    cell_area = 0.0
+    cell_boxes = []
+    unplaced = []
+    for name, (master, placed) in design["components"].items():
+        if master in (BANK, MAP):
+            match = re.search(r"u_port\W*(\d+)\W.*u_(bank0|bank1|map)\W", name)
+            if not match or placed is None:
+                raise CheckError(f"macro {name} names no port and bank, or is not placed")
+            key = (int(match.group(1)), match.group(2))
+            if key in macros:
+                raise CheckError(f"two macros for port {key[0]} {key[1]}")
+            macros[key] = (name, master, placed_box(macros_lef[master]["size"], placed), placed[2])
+        elif master in cells:
+            if placed is None:
+                unplaced.append(name)
+                continue
+            if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            width, height = cells[master]["size"]
+            cell_area += width * height
+            cell_boxes.append((name, placed_box((width, height), placed)))
+        else:
+            raise CheckError(f"component {name} has master {master}, which no LEF read here defines")
+    missing = [f"port {port} {role}" for port in range(4) for role in ROLES if (port, role) not in macros]
+    if missing:
+        raise CheckError("no macro for " + ", ".join(missing))
+
+    # UTILIZATION
+    core_area = (core_right - core_left) * (core_top - core_bottom)
+    macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, box, _ in macros.values())
+    utilization = (cell_area + macro_area) / core_area
+    problems = [f"{len(unplaced)} cells unplaced, such as {unplaced[0]}"] if unplaced else []
+    if abs(utilization - UTILIZATION) > UTILIZATION_BAND:
+        problems.append(f"utilization {utilization:.1%} is outside {UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%}")
+    verdict("utilization", problems,
+            f"{cell_area / 1e6:.3f} mm2 cells + {macro_area / 1e6:.3f} mm2 macros over {core_area / 1e6:.3f} mm2 core"
+            f" = {utilization:.1%} (target {UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%})")
+
+    # ROWS, GAPS AND COLUMNS
+    problems = []
+    for (port, role), (name, _, box, _) in macros.items():
+        if box[0] < core_left - TOLERANCE or box[1] < core_bottom - TOLERANCE or \
+                box[2] > core_right + TOLERANCE or box[3] > core_top + TOLERANCE:
+            problems.append(f"{name} lies outside the core")
+    for port in range(4):
+        boxes = [macros[(port, role)][2] for role in ROLES]
+        if not (boxes[0][2] <= boxes[1][0] and boxes[1][2] <= boxes[2][0]):
+            problems.append(f"port {port}: bank0, bank1 and map are not in order from west to east")
+        for west, east, label in ((boxes[0], boxes[1], "bank0-bank1"), (boxes[1], boxes[2], "bank1-map")):
+            gap = east[0] - west[2]
+            if gap < MACRO_GAP - TOLERANCE:
+                problems.append(f"port {port}: {label} gap {gap:.2f} um < {MACRO_GAP} um")
+        if boxes[0][0] - core_left < COLUMN - TOLERANCE:
+            problems.append(f"port {port}: west column {boxes[0][0] - core_left:.2f} um < {COLUMN} um")
+        if core_right - boxes[2][2] < COLUMN - TOLERANCE:
+            problems.append(f"port {port}: east column {core_right - boxes[2][2]:.2f} um < {COLUMN} um")
+    banks = {port: macros[(port, "bank0")][2] for port in range(4)}
+    for upper, lower in ((0, 1), (1, 2), (2, 3)):
+        if banks[upper][1] < banks[lower][3] - TOLERANCE:
+            problems.append(f"row {upper} is not north of row {lower}")
+    if abs(banks[1][1] - banks[2][3]) > TOLERANCE:
+        problems.append(f"rows 1 and 2 are not back to back ({banks[1][1]:.2f} against {banks[2][3]:.2f})")
+    names = list(macros.values())
+    for first in range(len(names)):
+        for second in range(first + 1, len(names)):
+            a, b = names[first][2], names[second][2]
+            if a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE:
+                problems.append(f"{names[first][0]} overlaps {names[second][0]}")
+    verdict("macro rows", problems, f"gaps >= {MACRO_GAP} um, columns >= {COLUMN} um, rows 0 to 3 north to south")
+
+    # ORIENTATION AND PIN EDGES
+    problems = []
+    for (port, role), (name, master, box, orient) in sorted(macros.items()):
+        if orient not in ("N", "FS"):
+            problems.append(f"{name} is {orient}, not R0 (N) or MX (FS)")
+            continue
+        native = pin_edge(macros_lef[master])
+        facing = native if orient == "N" else {"down": "up", "up": "down"}[native]
+        if facing != PIN_EDGES[port]:
+            problems.append(f"{name} pins face {facing}, not {PIN_EDGES[port]} to its channel")
+    for port in range(4):
+        edge = [macros[(port, role)][2][1 if PIN_EDGES[port] == "down" else 3] for role in ROLES]
+        if max(edge) - min(edge) > TOLERANCE:
+            problems.append(f"port {port}: pin edges of the row are not aligned ({', '.join(f'{e:.2f}' for e in edge)})")
+    verdict("macro orientation", problems, "R0 or MX only, pins of rows 0 and 2 down, rows 1 and 3 up")
+
+    # KEEP-OUTS
+    problems = []
+    for (port, role), (name, _, box, _) in macros.items():
+        ring = (max(core_left, box[0] - KEEP_OUT), max(core_bottom, box[1] - KEEP_OUT),
+                min(core_right, box[2] + KEEP_OUT), min(core_top, box[3] + KEEP_OUT))
+        if not any(b[0] <= ring[0] + TOLERANCE and b[1] <= ring[1] + TOLERANCE and
+                   b[2] >= ring[2] - TOLERANCE and b[3] >= ring[3] - TOLERANCE for b in design["blockages"]):
+            problems.append(f"{name} has no hard placement blockage {KEEP_OUT} um round it")
+        for cell, cell_box in cell_boxes:
+            if cell_box[0] < ring[2] - TOLERANCE and ring[0] < cell_box[2] - TOLERANCE and \
+                    cell_box[1] < ring[3] - TOLERANCE and ring[1] < cell_box[3] - TOLERANCE:
+                problems.append(f"cell {cell} lies within {KEEP_OUT} um of {name}")
+    verdict("macro keep-outs", problems, f"{KEEP_OUT} um round each macro, free of cells")
+
+    # PIN SIDES
+    channel_a = (banks[1][3], banks[0][1])
+    channel_b = (banks[3][3], banks[2][1])
+    groups = [
+        ("west", r"(clk_core|rst_core_n|rx\d_.*|txhf\[\d\])$"),
+        ("east", r"cmb\d_.*"),
+        ("north", r"(clk_reg|rst_reg_n|reg_.*)$"),
+        ("south", r"(tck|trst_n|tms|tdi|tdo|tdo_en|scan_.*)$"),
+    ]
+    problems = []
+    counted = 0
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        counted += 1
+        expected = next((side for side, pattern in groups if re.match(pattern, name)), None)
+        if expected is None:
+            problems.append(f"{name} belongs to no pin group")
+            continue
+        if pin["at"] is None or pin["layer"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        x, y = pin["at"]
+        side = {abs(x - die[0]): "west", abs(x - die[2]): "east", abs(y - die[1]): "south", abs(y - die[3]): "north"}
+        actual = side[min(side)]
+        if actual != expected:
+            problems.append(f"{name} is on the {actual} edge, not {expected}")
+        if pin["layer"] not in SIGNAL_LAYERS:
+            problems.append(f"{name} is on {pin['layer']}, outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+        match = re.match(r"(?:rx|cmb)(\d)_|txhf\[(\d)\]", name)
+        if match:
+            port = int(match.group(1) or match.group(2))
+            low, high = channel_a if port < 2 else channel_b
+            if not low <= y <= high:
+                problems.append(f"{name} at y {y:.2f} does not face channel {'A' if port < 2 else 'B'} ({low:.2f} to {high:.2f})")
+    verdict("pin sides", problems, f"{counted} signal pins in the west, east, north and south groups, Metal2 to Metal5")
+
+    # ROUTING LAYERS
+    problems = []
+    if settings["MAX_ROUTING_LAYER"] != TOP_ROUTING_LAYER:
+        problems.append(f"MAX_ROUTING_LAYER is {settings['MAX_ROUTING_LAYER']}, not {TOP_ROUTING_LAYER}")
+    high_layers = sorted(layer for layer in design["routed_layers"] if layer.startswith("Top"))
+    if high_layers:
+        problems.append("signal wires on " + ", ".join(high_layers))
+    verdict("routing layers", problems, f"MAX_ROUTING_LAYER {settings['MAX_ROUTING_LAYER']}, signal wires up to {TOP_ROUTING_LAYER}")
+
+    # STRAPS OVER SUPPLY BANDS
+    problems = []
+    for (port, role), (name, master, box, orient) in sorted(macros.items()):
+        height = box[3] - box[1]
+        bands = supply_bands(macros_lef[master])
+        straps = [(net, min(start[1], end[1]) - width / 2, max(start[1], end[1]) + width / 2)
+                  for net, layer, width, start, end in design["special"]
+                  if layer == "Metal5" and start[1] == end[1]
+                  and min(start[0], end[0]) <= box[0] + 0.5 * (box[2] - box[0])
+                  and max(start[0], end[0]) >= box[2] - 0.5 * (box[2] - box[0])]
+        for pin, (low, high) in bands.items():
+            if orient == "FS":
+                low, high = height - high, height - low
+            low, high = box[1] + low, box[1] + high
+            count = sum(1 for net, bottom, top in straps
+                        if net == "VDD" and bottom >= low - TOLERANCE and top <= high + TOLERANCE)
+            if count < 2:
+                problems.append(f"{name}: {count} VDD straps over the {pin} band ({low:.2f} to {high:.2f})")
+        ground = sum(1 for net, bottom, top in straps
+                     if net == "VSS" and bottom >= box[1] - TOLERANCE and top <= box[3] + TOLERANCE)
+        if ground < 2:
+            problems.append(f"{name}: {ground} VSS straps")
+    verdict("macro straps", problems, "Metal5, at least two VDD over each VDD! and VDDARRAY! band and two VSS per macro")
+
+    if failures:
+        print(f"FLOORPLAN CHECK FAIL: {', '.join(failures)}")
+        return 1
+    print("FLOORPLAN CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
+        print(f"FLOORPLAN CHECK FAIL: cannot run: {error}")
+        sys.exit(2)
