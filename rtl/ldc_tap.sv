@@ -3,7 +3,7 @@ module ldc_tap #(
   parameter logic [10:0] MANUFACTURER_ID = 11'h000
 ) (
   input  logic           tck,
-  input  logic           rst_n,            // trst_n, synchronised to tck
+  input  logic           rst_n,            // trst_n from the pin
   input  logic           tms,
   input  logic           tdi,
   output logic           tdo,

@@ -403,11 +403,13 @@ module ldc_top #(
   );
 
   // TEST ACCESS PORT
+  // The TAP takes trst_n straight from the pin, as IEEE 1149.1 asks. Through
+  // u_rst_tck its own SCAN_MODE register would select the bypass of its reset.
   ldc_tap #(
     .MANUFACTURER_ID(MANUFACTURER_ID)
   ) u_tap (
     .tck(tck),
-    .rst_n(tck_rst_n),
+    .rst_n(trst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
