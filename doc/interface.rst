@@ -22,9 +22,9 @@ step       1/64 sample = 10 UI = 640 tu      applied delay, container offsets
 sample     one basic frame, 32 cycles        buffer depth
 ========== ================================= ===================================
 
-One cycle is two steps. ``N`` is the parameter ``N_CONTAINERS`` (16 in this
-block) and ``W = min(16, 240 / N)`` is the sample width (integer division; 15
-at 16 containers).
+One cycle is two steps. ``N`` is the parameter ``N_CONTAINERS`` (12 in this
+block, legal from 12 to 16) and ``W = min(16, 240 / N)`` is the sample width
+(integer division; 16 at 12 containers, 15 at 16).
 
 Ports
 -----
@@ -75,8 +75,9 @@ Container ``k`` (0 to N-1) carries one sample per basic frame: I in payload
 bits ``2Wk`` to ``2Wk + W - 1`` and Q in the next ``W`` bits, each two's
 complement with its least significant bit first in the payload. Its first word
 is ``first(k) = 2 + (2Wk) / 16`` and its last word is
-``last(k) = 2 + (2Wk + 2W - 1) / 16``. At N = 16 every first word differs, and
-a container spans two or three words.
+``last(k) = 2 + (2Wk + 2W - 1) / 16``. Every container has its own first
+word. At N = 12 a container spans exactly two words (``first(k) = 2 + 2k``)
+and payload words 26 to 31 are unused; at N = 16 it spans two or three.
 
 A word is K28.5 when ``rxN_k`` is ``01`` and ``rxN_data[7:0]`` is ``8'hBC``;
 the high byte is not checked. The receive hyperframe number is the low byte of
