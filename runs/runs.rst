@@ -1,0 +1,14 @@
+Runs
+====
+
+============ ============================= ========= ========= ========= ========== ======== ===== =============
+run          stage reached                 WNS (ns)  TNS (ns)  hold (ns) overflow   DRC      cells area (mm2)
+============ ============================= ========= ========= ========= ========== ======== ===== =============
+synth-16     synthesis, 16 containers      +0.10 est                                          34875 2.055
+place-16     legal placement, 16 cont.     +0.256    0         -0.634    238 (trial)          42926 0.823 cells
+synth-12     synthesis, 12 containers      +0.11 est                                          32279 2.012
+============ ============================= ========= ========= ========= ========== ======== ===== =============
+
+WNS, TNS and hold are at the slow corner in ``func``; "est" is synthesis's own
+estimate of the layout. Records: sizing.rst (synth-16, synth-12) and
+placement.rst (place-16).
