@@ -18,8 +18,12 @@ bench:
 test: model-test bench
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
-.PHONY: placed
-placed: place floorplan-check early
+# Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected supplies fail.
+.PHONY: placed-checks placed
+placed-checks: $(FLOW_RESULTS)/3_3_place_gp.odb flow/placed_checks.tcl
+	FLOW_DB=$< $(LAYOUT_RUN) flow/placed_checks.tcl
+
+placed: place placed-checks floorplan-check early
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
