@@ -1,0 +1,59 @@
+# NETLIST SIMULATION
+POPPY ?= poppy
+NETLIST ?= $(SYNTH_NETLIST)
+NETSIM_DIR ?= build/netsim
+NETSIM_THREADS ?= 3
+NETSIM_SEED ?= 1
+NETSIM_ARGS ?=
+
+# Four states from an unknown start, on the kit's cell models with their specify blocks off and
+# the functional views of the two SRAM macros.
+CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+NETSIM_MODELS = $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
+    $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+NETSIM_INCLUDE = $(NETSIM_DIR)/include
+NETSIM_CHAINS = $(NETSIM_INCLUDE)/scan_chains.svh
+
+# A run passes only when the simulator exits 0 and the testbench printed its own pass line,
+# so a run that stops early is never taken for a pass.
+# $(1) test name, $(2) testbench top
+define netsim_run
+	@test -f $(NETLIST) || { echo "netsim: no netlist $(NETLIST)"; exit 1; }
+	mkdir -p $(NETSIM_DIR)
+	echo "netlist $(NETLIST)" > $(NETSIM_DIR)/$(1).log
+	$(POPPY) sim -nospecify -DFUNCTIONAL +incdir+tests/netlist +incdir+$(NETSIM_INCLUDE) \
+	    --threads $(NETSIM_THREADS) --seed $(NETSIM_SEED) --top $(2) \
+	    $(NETSIM_MODELS) $(NETLIST) tests/netlist/$(2).sv $(NETSIM_ARGS) >> $(NETSIM_DIR)/$(1).log 2>&1; \
+	    status=$$?; tail -12 $(NETSIM_DIR)/$(1).log; \
+	    test $$status -eq 0 && grep -q '^NETSIM PASS $(1)$$' $(NETSIM_DIR)/$(1).log
+endef
+
+.PHONY: sim-xprop sim-mbist sim-tap sim-scan sim-capture netsim scan-chains
+
+sim-xprop:
+	$(call netsim_run,xprop,ldc_xprop_tb)
+
+sim-mbist:
+	$(call netsim_run,mbist,ldc_mbist_tb)
+
+sim-tap:
+	$(call netsim_run,tap,ldc_tap_tb)
+
+# The chains are traced from the netlist itself, and a stale description is removed first.
+scan-chains:
+	@test -f $(NETLIST) || { echo "netsim: no netlist $(NETLIST)"; exit 1; }
+	mkdir -p $(NETSIM_INCLUDE)
+	rm -f $(NETSIM_CHAINS)
+	python3 checks/scan_chains.py --netlist $(NETLIST) --models $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
+	    --include $(NETSIM_CHAINS)
+
+sim-scan: scan-chains
+	$(call netsim_run,scan,ldc_scan_tb)
+
+sim-capture: scan-chains
+	$(call netsim_run,capture,ldc_capture_tb)
+
+netsim: sim-xprop sim-tap sim-mbist sim-scan sim-capture
