@@ -1,0 +1,186 @@
+// MBIST through the TAP pins, clean and with a stuck cell in one macro.
+`timescale 1ns / 1ps
+
+module ldc_mbist_tb;
+
+`include "ldc_netsim.svh"
+
+  // MACRO INDEX
+  // 0 to 7 are the delay banks (port 0 bank 0, port 0 bank 1, port 1 bank 0 and so on), 8 to 11 the
+  // map SRAMs of ports 0 to 3, in the order of MBIST_STATUS.
+  localparam int MACROS = 12;
+  localparam int STATUS_BITS = 110;
+  localparam int RUN_LIMIT = 8000;
+
+  int          fault_macro = -1;
+  int          fault_address = 0;
+  int          fault_bit = 0;
+  logic        fault_value = 1'b0;
+  bit          fault_on = 1'b0;
+  bit          inject = 1'b1;
+  int          core_cycles = 0;
+
+  always @(posedge clk_core) core_cycles++;
+
+  // STUCK CELL
+  // The kit's behavioural cores declare P_FORCE_ERROR, P_ERROR_ADDR and P_ERROR_PATTERN but never
+  // read them, so the bench forces the cell itself. Rewriting it after every falling edge holds it
+  // against writes, and the next rising edge reads the stuck value.
+  `define LDC_STUCK_BANK(INDEX, ARRAY) \
+    always @(negedge clk_core) if (fault_on && inject && fault_macro == INDEX) \
+      ARRAY[fault_address][fault_bit] = fault_value;
+
+  `LDC_STUCK_BANK(0, dut.\u_port[0].u_lane.u_dbuf.u_bank0.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
+  `LDC_STUCK_BANK(1, dut.\u_port[0].u_lane.u_dbuf.u_bank1.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
+  `LDC_STUCK_BANK(2, dut.\u_port[1].u_lane.u_dbuf.u_bank0.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
+  `LDC_STUCK_BANK(3, dut.\u_port[1].u_lane.u_dbuf.u_bank1.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
+  `LDC_STUCK_BANK(4, dut.\u_port[2].u_lane.u_dbuf.u_bank0.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
+  `LDC_STUCK_BANK(5, dut.\u_port[2].u_lane.u_dbuf.u_bank1.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
+  `LDC_STUCK_BANK(6, dut.\u_port[3].u_lane.u_dbuf.u_bank0.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
+  `LDC_STUCK_BANK(7, dut.\u_port[3].u_lane.u_dbuf.u_bank1.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
+  `LDC_STUCK_BANK(8, dut.\u_port[0].u_lane.u_hitless.u_map.u_ram .i_SRAM_1P_behavioral_bm_bist.memory)
+  `LDC_STUCK_BANK(9, dut.\u_port[1].u_lane.u_hitless.u_map.u_ram .i_SRAM_1P_behavioral_bm_bist.memory)
+  `LDC_STUCK_BANK(10, dut.\u_port[2].u_lane.u_hitless.u_map.u_ram .i_SRAM_1P_behavioral_bm_bist.memory)
+  `LDC_STUCK_BANK(11, dut.\u_port[3].u_lane.u_hitless.u_map.u_ram .i_SRAM_1P_behavioral_bm_bist.memory)
+
+  // STATUS FIELDS
+  function automatic logic macro_fail(input logic [STATUS_BITS-1:0] status, input int macro);
+    return macro < 8 ? status[2 + 10 * macro] : status[82 + 7 * (macro - 8)];
+  endfunction
+
+  function automatic int macro_address(input logic [STATUS_BITS-1:0] status, input int macro);
+    return macro < 8 ? int'(status[3 + 10 * macro +: 9]) : int'(status[83 + 7 * (macro - 8) +: 6]);
+  endfunction
+
+  function automatic string macro_name(input int macro);
+    return macro < 8 ? $sformatf("port %0d bank %0d", macro / 2, macro % 2) : $sformatf("port %0d map", macro - 8);
+  endfunction
+
+  task automatic read_status(output logic [STATUS_BITS-1:0] status);
+    logic [127:0] data_out;
+    tap_dr(STATUS_BITS, '0, data_out);
+    status = data_out[STATUS_BITS-1:0];
+  endtask
+
+  task automatic write_run(input logic run);
+    logic [127:0] data_out;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 128'(run), data_out);
+    tap_dr(1, 128'(run), data_out);
+    if (data_out[0] !== run) fail($sformatf("MBIST_CTRL reads %b after writing %b", data_out[0], run));
+  endtask
+
+  // ONE MBIST RUN
+  // Every macro must pass but the faulty one, which must fail at exactly the injected address:
+  // March C- first reads a stuck-at-1 cell wrong in its r0 of element 1 and a stuck-at-0 cell in its
+  // r1 of element 2, and every address below it reads right before that.
+  task automatic mbist_run(input string name, input int faulty, input int address);
+    logic [STATUS_BITS-1:0] status;
+    logic [127:0] data_out;
+    int started;
+    bit expect_pass;
+
+    write_run(1'b0);
+    fault_on = (faulty >= 0);
+    tap_dr(1, 128'd1, data_out);
+    started = core_cycles;
+    tap_instruction(IR_MBIST_STATUS);
+    read_status(status);
+    if (status !== '0) fail($sformatf("%s: MBIST_STATUS %h while running, expected 0", name, status));
+    while (status[0] !== 1'b1 && core_cycles - started < RUN_LIMIT) read_status(status);
+    $display("%s: done seen %0d clk_core cycles after run was set (status polled every %0d tck)",
+        name, core_cycles - started, STATUS_BITS + 5);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("%s: MBIST not done after %0d clk_core cycles", name, RUN_LIMIT));
+      return;
+    end
+
+    expect_pass = (faulty < 0);
+    if (status[1] !== expect_pass) fail($sformatf("%s: pass is %b, expected %b", name, status[1], expect_pass));
+    for (int macro = 0; macro < MACROS; macro++) begin
+      logic expected_fail;
+      int expected_address;
+      expected_fail = (macro == faulty);
+      expected_address = expected_fail ? address : 0;
+      if (macro_fail(status, macro) !== expected_fail || macro_address(status, macro) != expected_address) begin
+        fail($sformatf("%s: %s fail %b address %0d, expected fail %b address %0d", name, macro_name(macro),
+            macro_fail(status, macro), macro_address(status, macro), expected_fail, expected_address));
+      end
+    end
+    $display("%s: pass %b, failing macros:%s", name, status[1], failing_list(status));
+  endtask
+
+  function automatic string failing_list(input logic [STATUS_BITS-1:0] status);
+    string list = "";
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_fail(status, macro) !== 1'b0) begin
+        list = {list, $sformatf(" %s at %0d", macro_name(macro), macro_address(status, macro))};
+      end
+    end
+    return list == "" ? " none" : list;
+  endfunction
+
+  int bank_fault = 2;
+  int bank_address = 301;
+  int bank_bit = 17;
+  int bank_value = 0;
+  int map_fault = 10;
+  int map_address = 45;
+  int map_bit = 40;
+  int map_value = 1;
+
+  initial begin
+    logic [127:0] data_out;
+    logic [STATUS_BITS-1:0] status;
+
+    // A fault placed by other means than the bench (+inject=0) is still expected in the status.
+    void'($value$plusargs("inject=%d", inject));
+    void'($value$plusargs("bank_fault=%d", bank_fault));
+    void'($value$plusargs("bank_address=%d", bank_address));
+    void'($value$plusargs("bank_bit=%d", bank_bit));
+    void'($value$plusargs("bank_value=%d", bank_value));
+    void'($value$plusargs("map_fault=%d", map_fault));
+    void'($value$plusargs("map_address=%d", map_address));
+    void'($value$plusargs("map_bit=%d", map_bit));
+    void'($value$plusargs("map_value=%d", map_value));
+
+    reset_all();
+    tap_reset_tms();
+
+    // IDCODE AND IDLE STATUS
+    tap_dr(32, '0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %h, expected %h", data_out[31:0], IDCODE_VALUE));
+    tap_instruction(IR_MBIST_STATUS);
+    read_status(status);
+    if (status !== '0) fail($sformatf("MBIST_STATUS %h after reset, expected 0", status));
+
+    // CLEAN RUN
+    mbist_run("clean run", -1, 0);
+
+    // STUCK CELL IN A DELAY BANK
+    if (bank_fault >= 0) begin
+      fault_macro = bank_fault;
+      fault_address = bank_address;
+      fault_bit = bank_bit;
+      fault_value = bank_value[0];
+      mbist_run($sformatf("%s stuck at %0d, address %0d bit %0d", macro_name(bank_fault), bank_value,
+          bank_address, bank_bit), bank_fault, bank_address);
+    end
+
+    // STUCK CELL IN A MAP SRAM
+    if (map_fault >= 0) begin
+      fault_macro = map_fault;
+      fault_address = map_address;
+      fault_bit = map_bit;
+      fault_value = map_value[0];
+      mbist_run($sformatf("%s stuck at %0d, address %0d bit %0d", macro_name(map_fault), map_value,
+          map_address, map_bit), map_fault, map_address);
+    end
+
+    // MBIST OFF
+    fault_on = 1'b0;
+    write_run(1'b0);
+    finish_test("mbist");
+  end
+
+endmodule
