@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 
 SIGNOFF_CONFIG = signoff/ldc.toml
