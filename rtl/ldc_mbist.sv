@@ -44,11 +44,13 @@ module ldc_mbist (
 
   // ENTRY AND EXIT
   // The macros allow no access in the cycle before and after BIST_EN changes, so the active level
-  // leads the enable by one cycle on entry and trails it by one cycle on exit.
+  // leads the enable by one cycle on entry and trails it by one cycle on exit. The macros stay with
+  // MBIST after it finishes, until run is cleared.
   typedef enum logic [2:0] {
     M_IDLE,
     M_ENTER,
     M_RUN,
+    M_HOLD,
     M_EXIT,
     M_DRAIN,
     M_DONE
@@ -57,7 +59,6 @@ module ldc_mbist (
   mbist_state_t state;
   logic         active;
   logic         bist_en;
-  logic         complete;
   logic         engine_start;
   logic         engine_stop;
   logic         busy_2p;
@@ -71,7 +72,6 @@ module ldc_mbist (
       state <= M_IDLE;
       active <= 1'b0;
       bist_en <= 1'b0;
-      complete <= 1'b0;
       done <= 1'b0;
       mbist_clear <= 1'b0;
     end else begin
@@ -81,7 +81,6 @@ module ldc_mbist (
           if (run) begin
             active <= 1'b1;
             done <= 1'b0;
-            complete <= 1'b0;
             mbist_clear <= 1'b1;
             state <= M_ENTER;
           end
@@ -98,7 +97,12 @@ module ldc_mbist (
           if (!run) begin
             state <= M_EXIT;
           end else if (!busy_2p && !busy_1p) begin
-            complete <= 1'b1;
+            done <= 1'b1;
+            state <= M_HOLD;
+          end
+        end
+        M_HOLD: begin
+          if (!run) begin
             state <= M_EXIT;
           end
         end
@@ -108,7 +112,6 @@ module ldc_mbist (
         end
         M_DRAIN: begin
           active <= 1'b0;
-          done <= complete;
           state <= M_DONE;
         end
         default: begin
