@@ -70,10 +70,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phases",
+      "+test=long_t14",
+      "+test=limits",
+      "+test=swap",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=all_resets",
+      "+test=relock",
+      "+test=mbist",
+      "+test=tap"
     ]
   },
   "spec": "doc/interface.rst",
