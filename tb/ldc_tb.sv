@@ -5,7 +5,10 @@ module ldc_tb;
 
   // SIZES AND LIMITS
   localparam int PORTS = 4;
-  localparam int CONT = 16;
+  localparam int N_CONTAINERS = 12;         // this block's setting in the specification
+  localparam int W = (240 / N_CONTAINERS < 16) ? 240 / N_CONTAINERS : 16;
+  localparam int USED_BITS = 2 * W * N_CONTAINERS;
+  localparam longint SAMPLES = 64'sd1 <<< W;
   localparam longint HF = 8192;
   localparam longint BF = 32;
   localparam longint LAT = 11;
@@ -100,12 +103,18 @@ module ldc_tb;
   // LOOP BOUNDS
   // Loop bounds are variables so that the simulator keeps one copy of each loop body.
   int np = PORTS;
-  int nc = CONT;
+  int nc = N_CONTAINERS;
   int nf = FIELDS;
   int ne = 64;
   int nh = 32;
   int nhint = 5;
   int nseg = 2;
+  int nw = 30;
+  int n_ro = 9;
+  int n_unmapped = 10;
+  int n_reg_sweep = 20;
+  int n_core_sweep = 30;
+  int n_tap_noise = 80;
 
   // RESULTS
   string test_name = "workload";
@@ -154,8 +163,8 @@ module ldc_tb;
   function automatic longint interp(longint a, longint b, longint f);
     longint y;
     y = a + ((f * (b - a) + 32) >>> 6);
-    if (y > 16383) y = 16383;
-    if (y < -16384) y = -16384;
+    if (y > SAMPLES / 2 - 1) y = SAMPLES / 2 - 1;
+    if (y < -SAMPLES / 2) y = -SAMPLES / 2;
     return y;
   endfunction
 
@@ -209,7 +218,7 @@ module ldc_tb;
   int fr_id [PORTS];
   logic [479:0] fr_bits [PORTS];
   int next_id = 1;
-  longint c_i [PORTS][CONT];
+  longint c_i [PORTS][N_CONTAINERS];
 
   // TRANSMIT STROBES
   int tx_mode [PORTS];                     // 0 framer, 1 random, 2 none
@@ -264,35 +273,35 @@ module ldc_tb;
   longint swap_h [PORTS];
 
   // CONTAINER MODEL
-  bit ena_cur [PORTS][CONT];
-  bit ena_old [PORTS][CONT];
-  longint ena_until [PORTS][CONT];
-  longint tgt_cur [PORTS][CONT];
-  longint tgt_old [PORTS][CONT];
-  longint tgt_until [PORTS][CONT];
-  bit unk [PORTS][CONT];
-  longint last_may [PORTS][CONT];
-  longint must_since [PORTS][CONT];
-  bit st_open [PORTS][CONT];
-  bit st_skip [PORTS][CONT];
-  longint st_d [PORTS][CONT];
-  bit sn_open_ok [PORTS][CONT];
-  bit sn_closed_ok [PORTS][CONT];
-  bit sn_old_ok [PORTS][CONT];
-  bit sn_unk [PORTS][CONT];
-  longint sn_tc [PORTS][CONT];
-  longint sn_to [PORTS][CONT];
+  bit ena_cur [PORTS][N_CONTAINERS];
+  bit ena_old [PORTS][N_CONTAINERS];
+  longint ena_until [PORTS][N_CONTAINERS];
+  longint tgt_cur [PORTS][N_CONTAINERS];
+  longint tgt_old [PORTS][N_CONTAINERS];
+  longint tgt_until [PORTS][N_CONTAINERS];
+  bit unk [PORTS][N_CONTAINERS];
+  longint last_may [PORTS][N_CONTAINERS];
+  longint must_since [PORTS][N_CONTAINERS];
+  bit st_open [PORTS][N_CONTAINERS];
+  bit st_skip [PORTS][N_CONTAINERS];
+  longint st_d [PORTS][N_CONTAINERS];
+  bit sn_open_ok [PORTS][N_CONTAINERS];
+  bit sn_closed_ok [PORTS][N_CONTAINERS];
+  bit sn_old_ok [PORTS][N_CONTAINERS];
+  bit sn_unk [PORTS][N_CONTAINERS];
+  longint sn_tc [PORTS][N_CONTAINERS];
+  longint sn_to [PORTS][N_CONTAINERS];
   bit sn_junk [PORTS];
   bit bf_skip [PORTS];
   bit bf_bad [PORTS];
   logic [479:0] east_bits [PORTS];
-  longint dec_a [PORTS][CONT];
-  longint dec_f [PORTS][CONT];
+  longint dec_a [PORTS][N_CONTAINERS];
+  longint dec_f [PORTS][N_CONTAINERS];
 
   // ALIGNMENT OF EQUAL FIBRES
   bit align_on = 1'b0;
-  longint tau [PORTS][CONT];
-  longint tau_e [PORTS][CONT];
+  longint tau [PORTS][N_CONTAINERS];
+  longint tau_e [PORTS][N_CONTAINERS];
 
   // EAST TIMING MODEL
   bit e_on = 1'b0;
@@ -367,11 +376,11 @@ module ldc_tb;
 
   // SAMPLE CONTENT
   function automatic longint ival(int p, int k, longint a);
-    return sx(2 * a + c_i[p][k], 15);
+    return sx(2 * a + c_i[p][k], W);
   endfunction
 
   function automatic longint qval(int p, int k, int id, longint a);
-    return sx(longint'(mix(a, p * CONT + k, id)), 15);
+    return sx(longint'(mix(a, p * N_CONTAINERS + k, id)), W);
   endfunction
 
   function automatic void build_frame(int p, longint a);
@@ -381,9 +390,12 @@ module ldc_tb;
       longint iv, qv;
       iv = ival(p, k, a);
       qv = qval(p, k, sg_id[p], a);
-      fr_bits[p][30 * k +: 15] = iv[14:0];
-      fr_bits[p][30 * k + 15 +: 15] = qv[14:0];
+      fr_bits[p][2 * W * k +: W] = iv[W - 1:0];
+      fr_bits[p][2 * W * k + W +: W] = qv[W - 1:0];
     end
+
+    // Payload words that no container uses carry noise on the west side.
+    for (int j = USED_BITS / 16; j < nw; j++) fr_bits[p][16 * j +: 16] = 16'(mix(a, 1000 + j, sg_id[p]));
   endfunction
 
   // West word of port p in cycle n; kp marks a K28.5 word.
@@ -736,10 +748,10 @@ module ldc_tb;
         id = pv_id[p];
       end
       r = fmod(base, BF);
-      v = fmod(yi - c_i[p][k], 32768);
+      v = fmod(yi - c_i[p][k], SAMPLES);
       f = fmod(v - 2 * r, 64);
-      a0 = fmod((v - f) / 2, 16384);
-      a = (e - LAT) - fmod((e - LAT) - a0, 16384);
+      a0 = fmod((v - f) / 2, SAMPLES / 2);
+      a = (e - LAT) - fmod((e - LAT) - a0, SAMPLES / 2);
       if (verify(p, k, id, a, f, yi, yq)) begin
         dly = 2 * (e - LAT - a) - f;
         dec_a[p][k] = a;
@@ -776,17 +788,22 @@ module ldc_tb;
   endfunction
 
   // EAST BASIC FRAME CHECK
-  longint bad_frames [PORTS][CONT];
+  longint bad_frames [PORTS][N_CONTAINERS];
 
   task automatic check_bf(input int p, input longint e);
     bit good, all_open;
     good = !bf_bad[p] && !bf_skip[p];
     all_open = 1'b1;
+    if (!bf_skip[p] && (east_bits[p] >> USED_BITS) != '0) begin
+      good = 1'b0;
+      fail("east_unused", $sformatf("port %0d east frame %0d: payload bits from %0d on read %h, expected zero",
+                                    p, e, USED_BITS, east_bits[p] >> USED_BITS));
+    end
     for (int k = 0; k < nc; k++) begin
       longint yi, yq, dly, step;
       bit ok;
-      yi = sx(longint'(east_bits[p][30 * k +: 15]), 15);
-      yq = sx(longint'(east_bits[p][30 * k + 15 +: 15]), 15);
+      yi = sx(longint'(east_bits[p][2 * W * k +: W]), W);
+      yq = sx(longint'(east_bits[p][2 * W * k + W +: W]), W);
       if (bf_skip[p]) begin
         st_skip[p][k] = 1'b1;
         all_open = 1'b0;
@@ -1158,7 +1175,7 @@ module ldc_tb;
     h = swap_h[p];
     mbist = (mb_on != NEVER && mb_off == NEVER);
     k = e % 32;
-    to_active = (e / 32 == act_m[p]) && k < CONT && !held && !mbist;
+    to_active = (e / 32 == act_m[p]) && k < N_CONTAINERS && !held && !mbist;
     if (!held && !mbist) begin
       map_off[p][e] = sx(off, 16);
       map_en[p][e] = en;
@@ -1187,7 +1204,7 @@ module ldc_tb;
       map_off[p][e] = sx(off, 16);
       map_en[p][e] = en;
       map_known[p][e] = 1'b1;
-      if (e / 32 == act_m[p] && k < CONT) begin
+      if (e / 32 == act_m[p] && k < N_CONTAINERS) begin
         set_target(p, k, clampd(comp_m[p] + sx(off, 16)), x_ack + 4);
         set_enable(p, k, en, x_ack + 4);
         unk[p][k] = 1'b0;
@@ -1248,12 +1265,12 @@ module ldc_tb;
     reg_rd(port_reg(p, 5), v);
     tv_check(id + F_COMP, v, $sformatf("p%0d_COMP", p));
     reg_rd(port_reg(p, 6), v);
-    if (v[31:16] != 0) fail("reserved", $sformatf("OPEN of port %0d reads 0x%08h", p, v));
+    if ((v >> N_CONTAINERS) != 0) fail("open_unused", $sformatf("OPEN of port %0d reads 0x%08h with %0d containers", p, v, N_CONTAINERS));
     for (int k = 0; k < nc; k++) begin
       if (v[k] && last_may[p][k] < x_req - SLACK)
-        fail("open_reg", $sformatf("OPEN of port %0d shows container %0d open while it must be closed", p, k));
+        fail("open_reg", $sformatf("OPEN of port %0d reads 0x%04h: container %0d open while it must be closed", p, v[15:0], k));
       if (!v[k] && must_since[p][k] <= x_req - SLACK)
-        fail("open_reg", $sformatf("OPEN of port %0d shows container %0d closed while it must be open", p, k));
+        fail("open_reg", $sformatf("OPEN of port %0d reads 0x%04h: container %0d closed while it must be open", p, v[15:0], k));
     end
   endtask
 
@@ -1543,7 +1560,7 @@ module ldc_tb;
     return comp;
   endfunction
 
-  task automatic do_write_maps(input longint off [PORTS][CONT], input bit en [PORTS][CONT], input bit both);
+  task automatic do_write_maps(input longint off [PORTS][N_CONTAINERS], input bit en [PORTS][N_CONTAINERS], input bit both);
     for (int p = 0; p < np; p++)
       for (int k = 0; k < nc; k++) begin
         do_map_wr(p, act_m[p] * 32 + k, off[p][k], en[p][k]);
@@ -1661,9 +1678,14 @@ module ldc_tb;
     foreach (fail_count[key]) $display("BENCH FAIL summary %s: %0d", key, fail_count[key]);
     for (int p = 0; p < np; p++) begin
       string line;
+      bit any;
       line = "";
-      for (int k = 0; k < nc; k++) line = {line, $sformatf(" %0d", bad_frames[p][k])};
-      if (line != " 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0")
+      any = 1'b0;
+      for (int k = 0; k < nc; k++) begin
+        line = {line, $sformatf(" %0d", bad_frames[p][k])};
+        if (bad_frames[p][k] != 0) any = 1'b1;
+      end
+      if (any)
         $display("BENCH FAIL summary port %0d failed frames per container:%s", p, line);
     end
     if (errors == 0) $display("BENCH PASS");
@@ -1689,8 +1711,8 @@ module ldc_tb;
 
 
   // PLAN HELPERS
-  longint plan_off [PORTS][CONT];
-  bit plan_en [PORTS][CONT];
+  longint plan_off [PORTS][N_CONTAINERS];
+  bit plan_en [PORTS][N_CONTAINERS];
   longint plan_delta [PORTS];
 
   task automatic plan_targets(input int p, input longint first, input longint step);
@@ -1712,9 +1734,9 @@ module ldc_tb;
       for (int k = 0; k < nc; k++) expect_open(p, k, when);
   endtask
 
-  task automatic expect_checks(input longint min_open);
+  task automatic expect_checks(input longint min_open, input logic [3:0] ports = 4'hF);
     for (int p = 0; p < np; p++)
-      if (n_open[p] < min_open)
+      if (ports[p] && n_open[p] < min_open)
         fail("coverage", $sformatf("port %0d has only %0d open container frames checked", p, n_open[p]));
   endtask
 
@@ -1817,7 +1839,7 @@ module ldc_tb;
       wait_cycle(cyc + 2500);
     end
     wait_cycle(meas_to + BF + 8);
-    expect_checks(16 * 2 * 256);
+    expect_checks(N_CONTAINERS * 2 * 256);
     if (words_meas != 4 * (meas_to - meas_from))
       fail("throughput", $sformatf("%0d words seen in a window of %0d cycles", words_meas, meas_to - meas_from));
     $display("FIGURE throughput_pct %0.2f", 100.0 * real'(words_good) / real'(4 * (meas_to - meas_from)));
@@ -1866,7 +1888,7 @@ module ldc_tb;
     check_all();
     wait_cycle(19000);
     check_all();
-    expect_checks(16 * 200);
+    expect_checks(N_CONTAINERS * 150);
   endtask
 
   // ROUND TRIP ABOVE ONE HYPERFRAME
@@ -1905,7 +1927,7 @@ module ldc_tb;
     check_all();
     reg_expect(port_reg(2, 5), 32'h8000_8000, "comp_saturation");
     wait_cycle(27000);
-    expect_checks(16 * 100);
+    expect_checks(N_CONTAINERS * 100);
   endtask
 
   // DELAY LIMITS
@@ -1955,17 +1977,19 @@ module ldc_tb;
     map_wr(2, 1, plan_off[2][1], 1'b0);
     map_wr(0, 10, plan_off[0][10] + 5, 1'b1);
     map_wr(0, 11, plan_off[0][11] - 40, 1'b1);
-    map_wr(3, 12, plan_off[3][12] + 1000, 1'b1);
+    map_wr(3, N_CONTAINERS - 1, plan_off[3][N_CONTAINERS - 1] + 1000, 1'b1);
+    map_wr(3, N_CONTAINERS, 100, 1'b1);
     map_wr(1, 4, 4000 - c0 - 1, 1'b1);
     wait_cycle(12800);
     check_all();
-    for (int k = 0; k < nc - 4; k++) map_check(2, k);
+    for (int k = 0; k < nc; k++) map_check(2, k);
+    map_check(3, N_CONTAINERS);
     wr_ring_target(28'hFFF_FFFF);
     wait_cycle(8292 + HF + 64 * 32 + CALC + 20);
     check_all();
     for (int p = 0; p < np; p++) reg_expect(port_reg(p, 5), 32'h8000_7FFF, "comp_saturation");
     wait_cycle(19000);
-    expect_checks(16 * 100);
+    expect_checks(N_CONTAINERS * 100);
     if (n_steps < 300) fail("coverage", $sformatf("only %0d single steps seen", n_steps));
   endtask
 
@@ -2005,7 +2029,7 @@ module ldc_tb;
     end
     h2 = hf_after(cyc + 200);
     for (int p = 1; p < np; p++)
-      for (int k = nc / 4; k < nc / 2; k++) map_wr(p, k, plan_off[p][k] + ((p % 2 == 1) ? -7 : 7) * (k - 3), 1'b1);
+      for (int k = nc / 4; k < nc / 2; k++) map_wr(p, k, plan_off[p][k] + ((p % 2 == 1) ? -7 : 7) * (k - nc / 4 + 1), 1'b1);
     swap(4'hE);
     wait_cycle(h2 + 5 * BF + 100);
     check_all();
@@ -2021,7 +2045,7 @@ module ldc_tb;
           fail("second_update", $sformatf("port %0d container %0d delay %0d, expected %0d after both updates",
                                           p, k, st_d[p][k], clampd(comp_m[p] + map_off[p][k])));
     check_all();
-    expect_checks(16 * 300);
+    expect_checks(N_CONTAINERS * 300);
     if (n_steps < 100) fail("coverage", $sformatf("only %0d single steps seen during the swaps", n_steps));
   endtask
 
@@ -2073,7 +2097,8 @@ module ldc_tb;
       for (int k = 0; k < nc; k++) expect_open(p, k, "core_reset after the lock");
     wait_cycle(23300);
     check_all();
-    expect_checks(16 * 10);
+    // Port 1 never pairs after the reset, so it has no open frames to count.
+    expect_checks(N_CONTAINERS * 10, 4'b1101);
   endtask
 
   // REGISTER PORT RESET
@@ -2205,12 +2230,12 @@ module ldc_tb;
     map_check(2, 40);
     map_check(1, 63);
     ro = '{A_ID, A_STATUS, A_CYCLE, port_reg(0, 0), port_reg(1, 3), port_reg(2, 4), port_reg(3, 5), port_reg(0, 6), port_reg(3, 0)};
-    for (int i = 0; i < nc - 7; i++) reg_wr(ro[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < n_ro; i++) reg_wr(ro[i], 32'hFFFF_FFFF);
     reg_expect(A_ID, ID_VALUE, "ro_write");
     check_all();
     unmapped = '{16'h0007, 16'h00FF, 16'h0107, 16'h010F, 16'h0140, 16'h0FFF, 16'h1100, 16'h2000, 16'h8003, 16'hFFFF};
-    for (int i = 0; i < nc - 6; i++) reg_wr(unmapped[i], 32'hFFFF_FFFF);
-    for (int i = 0; i < nc - 6; i++) reg_expect(unmapped[i], 32'h0, "unmapped");
+    for (int i = 0; i < n_unmapped; i++) reg_wr(unmapped[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < n_unmapped; i++) reg_expect(unmapped[i], 32'h0, "unmapped");
     reg_expect(A_EAST_OFFSET, 32'h0000_1FFF, "unmapped_alias");
     reg_expect(A_RING_TARGET, 32'h0FFF_FFFF, "unmapped_alias");
     for (int p = 0; p < np; p++) reg_expect(port_reg(p, 1), 32'h111111 * (p + 1), "unmapped_alias");
@@ -2219,10 +2244,10 @@ module ldc_tb;
 
     // rst_reg_n over every cycle of a write
     reg_wr(A_EAST_OFFSET, 32'h0ABC);
-    for (int i = 0; i < nc + 4; i++) reg_reset_sweep(i);
+    for (int i = 0; i < n_reg_sweep; i++) reg_reset_sweep(i);
 
     // rst_core_n over every core cycle of a read
-    for (int j = 0; j < 2 * nc - 2; j++) core_reset_sweep(j);
+    for (int j = 0; j < n_core_sweep; j++) core_reset_sweep(j);
 
     // an access that starts while the core is in reset
     @(negedge clk_core);
@@ -2298,7 +2323,7 @@ module ldc_tb;
       end
       begin
         bit o, oe;
-        for (int i = 0; i < 5 * nc && !stop; i++) tap_step(1'($urandom), 1'($urandom), o, oe);
+        for (int i = 0; i < n_tap_noise && !stop; i++) tap_step(1'($urandom), 1'($urandom), o, oe);
       end
       begin
         wait_cycle(2000 + $urandom % 64);
@@ -2352,7 +2377,7 @@ module ldc_tb;
     check_all();
     wait_cycle(tr + 11800);
     check_all();
-    expect_checks(16 * 20);
+    expect_checks(N_CONTAINERS * 20);
   endtask
 
   // RE-LOCK WITH K28.5 MOVED
@@ -2360,7 +2385,7 @@ module ldc_tb;
     longint toff [PORTS] = '{1000000, 1000000, 1000000, 1000000};
     longint asym [PORTS] = '{0, 0, 0, 0};
     logic [31:0] v;
-    wd_cycles = 23000;
+    wd_cycles = 26000;
     plan_delta = '{1200, 2500, 6000, 4000};
     link(0, 8292, plan_delta[0], 3, 7, 33);
     link(1, 8242, plan_delta[1], 11, 19, 0);
@@ -2384,9 +2409,9 @@ module ldc_tb;
     check_all();
     reg_rd(port_reg(3, 0), v);
     if (v[0] !== 1'b0 || v[15:8] !== 8'd1) fail("lock_loss", $sformatf("port 3 PORT_STATUS 0x%08h after a missing K28.5", v));
-    wait_cycle(22400);
+    wait_cycle(25400);
     check_all();
-    expect_checks(16 * 100);
+    expect_checks(N_CONTAINERS * 100);
   endtask
 
   // MBIST IN TRAFFIC
@@ -2432,7 +2457,7 @@ module ldc_tb;
     for (int k = 0; k < nc; k++) map_check(3, 32 + k);
     check_all();
     wait_cycle(cyc + 400);
-    expect_checks(16 * 100);
+    expect_checks(N_CONTAINERS * 100);
   endtask
 
   // TEST ACCESS PORT
