@@ -204,8 +204,9 @@ is locked, ``comp_valid`` is 1, 64 receive basic frames (2,048 cycles) have
 passed since the lock word (or since the first receive basic frame start after
 MBIST ends), MBIST is not running, and the ``enable`` bit
 of its active map entry is 1. A closed container sends zero I and Q. A
-container opens at an east basic frame start with its applied delay set
-exactly to its target, and sends samples from that basic frame on. It closes
+container opens at the first or second east basic frame start after all of
+these hold, with its applied delay set exactly to its target, and sends
+samples from that basic frame on. It closes
 within two east basic frames of a condition failing.
 
 While a container is open, its applied delay moves toward its target by at

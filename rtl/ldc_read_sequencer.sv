@@ -36,20 +36,26 @@ module ldc_read_sequencer
   logic [15:0] frame_base;
   logic        frame_ok;
   logic        primed;
+  logic        comp_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_base <= '0;
       frame_ok <= 1'b0;
       primed <= 1'b0;
+      comp_seen <= 1'b0;
       phase <= '0;
     end else if (!east_run) begin
       frame_ok <= 1'b0;
       primed <= 1'b0;
+      comp_seen <= 1'b0;
     end else if (east_word == '0) begin
       frame_base <= {word_position, 1'b0} - 16'd6;
-      frame_ok <= primed && locked && comp_valid && filled && !mbist_active;
+      // The targets of the first containers are formed late in the frame before, so a container
+      // opens only once COMP was valid at the start of that frame too.
+      frame_ok <= primed && locked && comp_valid && comp_seen && filled && !mbist_active;
       primed <= 1'b1;
+      comp_seen <= comp_valid;
       if (locked) begin
         phase <= word_position[4:0] + 5'd2;
       end
@@ -183,6 +189,8 @@ module ldc_read_sequencer
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        open[k] <= 1'b0;
+      end else if (!east_run) begin
         open[k] <= 1'b0;
       end else if (stage2_valid && (stage2_container == 4'(k))) begin
         open[k] <= stage2_open;
