@@ -1,0 +1,165 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set scan_dir [file join $::env(WORK_HOME) scan]
+file mkdir $scan_dir
+set chain_count 8
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates.
+proc ::scan_clock_port {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set input NULL
+        foreach pin {A CLK GATE} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} break
+        }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc ::scan_q_net {block inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+# FLOPS
+set flops_file [file join $scan_dir flops.txt]
+set handle [open $flops_file w]
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+    set port [::scan_clock_port [[$inst findITerm CLK] getNet]]
+    if {$port eq ""} { utl::error FLW 950 "Scan flop [$inst getName] has no clock port behind its clock pin." }
+    set box [$inst getBBox]
+    puts $handle [format "flop %s %.3f %.3f %s" [$inst getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $port]
+    dict set ::scan_domain [$inst getName] $port
+    incr flop_count
+}
+close $handle
+
+# ORDER
+set die [$block getDieArea]
+set order_file [file join $scan_dir order.txt]
+set log [exec python3 [file join [file dirname [info script]] scan_order.py] --flops $flops_file \
+    --chains $chain_count --die-bottom [expr {[$die yMin] / double($dbu)}] --out $order_file 2>@1]
+puts $log
+
+# STITCH
+# Each flop's scan input takes the previous flop's output. Where the clock port changes, a lockup
+# latch on the launching flop's clock holds the bit through the high phase, so a capturing clock that
+# arrives later still sees the old value.
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set summary [open [file join $scan_dir chains.txt] w]
+puts $summary "chain scan_in scan_out flops lockups order"
+set handle [open $order_file]
+set pin_places {}
+while {[gets $handle line] >= 0} {
+    # Names keep their escapes, so the line is split on spaces rather than read as a Tcl list.
+    set names [lassign [regexp -all -inline {\S+} $line] keyword chain in_x out_x]
+    if {$keyword ne "chain"} { utl::error FLW 951 "Unparsed line in the scan order: $line" }
+    set elements [list "scan_in\[$chain\]"]
+    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        [$block findBTerm "scan_in\[$chain\]"] connect $previous_net
+    }
+    set previous NULL
+    set lockups 0
+    foreach name $names {
+        set flop [$block findInst $name]
+        if {$flop eq "NULL"} { utl::error FLW 952 "Scan order names $name, which is not in the design." }
+        if {$previous ne "NULL" && [dict get $::scan_domain [$previous getName]] ne [dict get $::scan_domain $name]} {
+            set latch_name "scan_lockup_${chain}_$lockups"
+            set latch [odb::dbInst_create $block $latch_master $latch_name]
+            set tie [odb::dbInst_create $block $tie_master ${latch_name}_tie]
+            set high [odb::dbNet_create $block ${latch_name}_high]
+            [$tie findITerm L_HI] connect $high
+            [$latch findITerm RESET_B] connect $high
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            set latch_net [odb::dbNet_create $block ${latch_name}_q]
+            [$latch findITerm Q] connect $latch_net
+            lassign [$previous getLocation] x1 y1
+            lassign [$flop getLocation] x2 y2
+            foreach cell [list $latch $tie] {
+                $cell setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+                $cell setPlacementStatus PLACED
+            }
+            lappend elements $latch_name
+            set previous_net $latch_net
+            incr lockups
+        }
+        set scan_in [$flop findITerm SCD]
+        $scan_in disconnect
+        $scan_in connect $previous_net
+        lappend elements $name
+        set previous $flop
+        set previous_net [::scan_q_net $block $flop]
+    }
+
+    # The scan output leaves its tie cell for the last flop's output.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$port getNet]
+    $port disconnect
+    if {$old_net ne "NULL"} {
+        foreach iterm [$old_net getITerms] {
+            set inst [$iterm getInst]
+            $iterm disconnect
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+        }
+        odb::dbNet_destroy $old_net
+    }
+    $port connect $previous_net
+    lappend elements "scan_out\[$chain\]"
+
+    set order_name [file join $scan_dir chain$chain.order]
+    set order [open $order_name w]
+    puts $order [join $elements "\n"]
+    close $order
+    puts $summary "$chain scan_in\[$chain\] scan_out\[$chain\] [llength $names] $lockups [file tail $order_name]"
+    utl::info FLW 953 "Scan chain $chain: [llength $names] flops, $lockups lockup latches."
+    lappend pin_places [list "scan_in\[$chain\]" $in_x] [list "scan_out\[$chain\]" $out_x]
+}
+close $handle
+close $summary
+
+# PINS
+# Each scan pin moves onto the south edge below its end of the chain, at least 2 um from any other pin there.
+set bottom [$die yMin]
+set taken {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box yMin] == $bottom} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
+    }
+}
+foreach place $pin_places {
+    lassign $place name x
+    set clear 0
+    while {!$clear} {
+        set clear 1
+        foreach other $taken {
+            if {abs($other - $x) < 2.0} { set x [expr {$x + 2.0}]; set clear 0 }
+        }
+    }
+    lappend taken $x
+    place_pin -pin_name $name -layer Metal2 -location [list $x 0.0] -force_to_die_boundary
+}
+utl::info FLW 954 "Scan: $flop_count flops in $chain_count chains, description in $scan_dir."
