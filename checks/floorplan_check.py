@@ -19,6 +19,16 @@ SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 TOP_ROUTING_LAYER = "Metal5"
 PIN_EDGES = {0: "down", 1: "up", 2: "down", 3: "up"}
 
+# Targets of the scan chains
+SCAN_CHAINS = 8
+SCAN_FLOP = "sg13g2_sdfrbpq_"
+LOCKUP = "sg13g2_dllrq_"
+HOP_LIMIT = 200.0
+FIRST_STAGE = re.compile(r"(sync|rst)_stage1")
+OFF_CHAIN = "u_tap."
+PASS_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_clkbuf_")
+INVERTERS = ("sg13g2_inv_", "sg13g2_clkinv_")
+
 
 class CheckError(Exception):
     pass
@@ -54,6 +64,8 @@ def read_lef(path, wanted=None):
             elif words[0] == "PIN":
                 pin = words[1]
                 masters[name]["pins"][pin] = []
+            elif words[0] == "DIRECTION" and pin is not None:
+                masters[name].setdefault("directions", {})[pin] = words[1]
             elif words[0] == "LAYER" and pin is not None:
                 layer = words[1]
             elif words[0] == "RECT" and pin is not None and (wanted is None or name in wanted):
@@ -74,7 +86,7 @@ def tokens(path):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "special": [], "routed_layers": set(), "blockages": []}
+    design = {"components": {}, "pins": {}, "special": [], "routed_layers": set(), "blockages": [], "nets": {}}
     words = list(tokens(path))
     index = 0
     units = None
@@ -121,7 +133,9 @@ def read_def(path):
                         shape = [float(body[position + offset]) / units for offset in (3, 4, 7, 8)]
                     if item in ("PLACED", "FIXED", "COVER") and placed is None:
                         placed = (float(body[position + 2]) / units, float(body[position + 3]) / units)
-                design["pins"][name] = {"layer": layer, "shape": shape, "at": placed, "special": special}
+                direction = body[body.index("DIRECTION") + 1] if "DIRECTION" in body else None
+                design["pins"][name] = {"layer": layer, "shape": shape, "at": placed, "special": special,
+                                        "direction": direction}
             index += 2
         elif word == "BLOCKAGES":
             index += 3
@@ -141,6 +155,12 @@ def read_def(path):
             index += 3
             while words[index] != "END":
                 body, index = statement(index)
+                pins = []
+                position = 2
+                while position + 3 < len(body) and body[position] == "(":
+                    pins.append((body[position + 1].replace("\\", ""), body[position + 2]))
+                    position += 4
+                design["nets"][body[1].replace("\\", "")] = pins
                 for position, item in enumerate(body):
                     if item in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(body):
                         design["routed_layers"].add(body[position + 1])
@@ -219,6 +239,97 @@ def supply_bands(master):
             raise CheckError(f"macro LEF has no Metal4 band for {pin}")
         bands[pin] = (min(low for low, _ in spans), max(high for _, high in spans))
     return bands
+
+
+def trace_chains(design, cells):
+    """Follows each chain from its scan input through flops, lockup latches and buffers to its output."""
+    on_net = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            on_net[pin] = net
+    components = design["components"]
+
+    def master(name):
+        return components[name][0]
+
+    def centre(name):
+        if name in design["pins"]:
+            return design["pins"][name]["at"]
+        kind, placed = components[name]
+        box = placed_box(cells[kind]["size"], placed)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def clock_port(net):
+        for _ in range(60):
+            if net is None:
+                return None
+            pins = design["nets"].get(net, [])
+            for comp, pin in pins:
+                if comp == "PIN" and design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    return pin
+            drivers = [(comp, pin) for comp, pin in pins if comp != "PIN" and
+                       cells.get(master(comp), {}).get("directions", {}).get(pin) == "OUTPUT"]
+            if len(drivers) != 1:
+                return None
+            comp = drivers[0][0]
+            inputs = [pin for pin in ("A", "CLK", "GATE") if pin in cells[master(comp)].get("directions", {})]
+            if not inputs:
+                return None
+            net = on_net.get((comp, inputs[0]))
+        return None
+
+    def scan_loads(net, problems):
+        found = []
+        queue = [(net, False)]
+        seen = set()
+        while queue:
+            net, inverted = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for comp, pin in design["nets"].get(net, []):
+                if comp == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append((pin, inverted))
+                    continue
+                kind = master(comp)
+                if kind.startswith(SCAN_FLOP) and pin == "SCD" or kind.startswith(LOCKUP) and pin == "D":
+                    found.append((comp, inverted))
+                elif kind.startswith(PASS_CELLS) and pin == "A":
+                    queue.append((on_net.get((comp, "X")), inverted))
+                elif kind.startswith(INVERTERS) and pin == "A":
+                    queue.append((on_net.get((comp, "Y")), not inverted))
+        return found
+
+    chains = []
+    problems = []
+    for chain in range(SCAN_CHAINS):
+        port = f"scan_in[{chain}]"
+        if port not in design["pins"]:
+            problems.append(f"no port {port}")
+            chains.append([])
+            continue
+        elements = [port]
+        net = on_net.get(("PIN", port))
+        while True:
+            loads = scan_loads(net, problems)
+            if len(loads) != 1:
+                problems.append(f"chain {chain}: {elements[-1]} reaches {len(loads)} scan inputs, not one")
+                break
+            name, inverted = loads[0]
+            if inverted:
+                problems.append(f"chain {chain}: the bit is inverted between {elements[-1]} and {name}")
+            if name in elements:
+                problems.append(f"chain {chain}: {name} closes a loop")
+                break
+            elements.append(name)
+            if name.startswith("scan_out"):
+                break
+            net = on_net.get((name, "Q"))
+        chains.append([(name, master(name) if name in components else "port", centre(name),
+                        clock_port(on_net.get((name, "GATE_N" if master(name).startswith(LOCKUP) else "CLK")))
+                        if name in components else None) for name in elements])
+    return chains, problems
 
 
 def main():
@@ -428,6 +539,74 @@ def main():
         if ground < 2:
             problems.append(f"{name}: {ground} VSS straps")
     verdict("macro straps", problems, "Metal5, at least two VDD over each VDD! and VDDARRAY! band and two VSS per macro")
+
+    # SCAN CHAINS
+    chains, problems = trace_chains(design, cells)
+    for chain, elements in enumerate(chains):
+        if elements and elements[-1][0] != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} ends at {elements[-1][0]}, not scan_out[{chain}]")
+        for name, _, at, _ in elements:
+            if name in design["pins"] and (at is None or abs(at[1] - die[1]) > 1.0):
+                problems.append(f"{name} is not on the south edge")
+    flops = {name for name, (master, _) in design["components"].items() if master.startswith(SCAN_FLOP)}
+    stitched = [name for elements in chains for name, master, _, _ in elements if master.startswith(SCAN_FLOP)]
+    missing = flops - set(stitched)
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    if len(stitched) != len(set(stitched)):
+        problems.append("a flop stands on two chains")
+    problems += [f"{name} of the test controller is on a chain" for name in stitched if name.startswith(OFF_CHAIN)]
+    lengths = [sum(1 for _, master, _, _ in elements if master.startswith(SCAN_FLOP)) for elements in chains]
+    verdict("scan chains", problems, f"{len(chains)} chains from scan_in to scan_out on the south edge, "
+            f"{len(stitched)} of {len(flops)} scan flops")
+
+    problems = []
+    if not lengths or max(lengths) - min(lengths) > 1:
+        problems.append(f"lengths {lengths} differ by more than one flop")
+    verdict("scan balance", problems, f"lengths {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+
+    problems = []
+    lockups = 0
+    for chain, elements in enumerate(chains):
+        flops_only = [item for item in elements if item[1].startswith(SCAN_FLOP)]
+        for position in range(1, len(elements) - 1):
+            name, master, _, domain = elements[position]
+            if master.startswith(SCAN_FLOP) and domain is None:
+                problems.append(f"chain {chain}: {name} has no clock port behind its clock pin")
+            if not master.startswith(LOCKUP):
+                continue
+            lockups += 1
+            launch = elements[position - 1]
+            capture = elements[position + 1]
+            if not launch[1].startswith(SCAN_FLOP) or not capture[1].startswith(SCAN_FLOP):
+                problems.append(f"chain {chain}: lockup {name} is not between two flops")
+            elif domain != launch[3] or launch[3] == capture[3]:
+                problems.append(f"chain {chain}: lockup {name} on {domain} between {launch[3]} and {capture[3]}")
+        for first, second in zip(flops_only, flops_only[1:]):
+            if first[3] != second[3]:
+                between = elements[elements.index(first) + 1:elements.index(second)]
+                if not any(item[1].startswith(LOCKUP) for item in between):
+                    problems.append(f"chain {chain}: {first[0]} ({first[3]}) to {second[0]} ({second[3]}) has no lockup")
+    verdict("scan lockups", problems, f"{lockups} lockup latches, one at every change of clock")
+
+    problems = []
+    longest = 0.0
+    for chain, elements in enumerate(chains):
+        for first, second in zip(elements, elements[1:]):
+            if first[2] is None or second[2] is None:
+                continue
+            hop = abs(first[2][0] - second[2][0]) + abs(first[2][1] - second[2][1])
+            longest = max(longest, hop)
+            if hop > HOP_LIMIT:
+                problems.append(f"chain {chain}: {first[0]} to {second[0]} is {hop:.0f} um")
+    verdict("scan hops", problems, f"longest hop {longest:.0f} um (limit {HOP_LIMIT:.0f} um, Manhattan, cell centres)")
+
+    problems = []
+    for chain, elements in enumerate(chains):
+        last = [item for item in elements if item[1].startswith(SCAN_FLOP)]
+        if last and FIRST_STAGE.search(last[-1][0]):
+            problems.append(f"chain {chain} ends on the first stage {last[-1][0]}")
+    verdict("scan ends", problems, "no chain ends on a synchroniser's first stage")
 
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {', '.join(failures)}")
