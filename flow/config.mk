@@ -28,6 +28,8 @@ export CORE_AREA = 25.44 68.04 2650.08 1708.56
 export DIE_AREA = 0 0 2675.52 1776.60
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+# The platform's tracks miss the cells' grid, so Metal1 to Metal5 get pitches of 0.48 um across and 0.42 um up.
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export MACRO_PLACE_HALO = 5 5
@@ -41,6 +43,21 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# SCAN
+# The flops were swapped after the floorplan. The chains are stitched by location once the cells are spread.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# The sink clusters stay within the fanout limit of 8, which binds clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LDC_FLOW_SDC = $(LDC_ROOT)/constraints/ldc_func.sdc
+
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
@@ -48,6 +65,10 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# The layer and gap adjustments are read at the floorplan, for the placer, and again before global routing.
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FILL
 # Decap cells are left out because they break rule M1.b.

@@ -68,12 +68,15 @@ set row0_bottom [apply $on_rows [expr {$row1_bottom + $bank_height + $channel_he
 set row_bottoms [list $row0_bottom $row1_bottom $row2_bottom $row3_bottom]
 set pin_edges {down up down up}
 
-# The row is centred, which leaves more than the planned 120 um columns at both ends.
-set row_width [expr {2 * $bank_width + $map_width + 2 * $macro_gap}]
+# The row is centred, which leaves more than the planned 120 um columns at both ends. The gap between
+# bank1 and the map is widened to 100 um, because the logic round the maps sends more wires north and
+# south through it than 60 um held at global routing.
+set map_gap 100.0
+set row_width [expr {2 * $bank_width + $map_width + $macro_gap + $map_gap}]
 set column [expr {($core_width - $row_width) / 2}]
 set bank0_x [expr {$core_left + ceil($column / $site_width) * $site_width}]
 set bank1_x [expr {$bank0_x + ceil(($bank_width + $macro_gap) / $site_width) * $site_width}]
-set map_x [expr {$bank1_x + ceil(($bank_width + $macro_gap) / $site_width) * $site_width}]
+set map_x [expr {$bank1_x + ceil(($bank_width + $map_gap) / $site_width) * $site_width}]
 
 foreach port {0 1 2 3} {
     set bottom [lindex $row_bottoms $port]
@@ -97,6 +100,22 @@ foreach macro $macro_insts {
         [expr {max([$core yMin], [$box yMin] - $keep_out * $dbu) / double($dbu)}] \
         [expr {min([$core xMax], [$box xMax] + $keep_out * $dbu) / double($dbu)}] \
         [expr {min([$core yMax], [$box yMax] + $keep_out * $dbu) / double($dbu)}]]
+}
+
+# GAP MOUTHS
+# The 60 um gaps between the macros of a row carry the north-south wires on Metal2 and Metal4, and the
+# first global route overflowed where the placer had filled them with cells. Soft blockages keep the
+# global placer out of them, and the legalizer can still use their edges.
+foreach port {0 1 2 3} {
+    set row [list [dict get $macros $port bank0] [dict get $macros $port bank1] [dict get $macros $port map]]
+    set bank_box [[lindex $row 0] getBBox]
+    foreach west [lrange $row 0 1] east [lrange $row 1 2] {
+        create_blockage -soft -region [list \
+            [expr {([[$west getBBox] xMax] + $keep_out * $dbu) / double($dbu)}] \
+            [expr {[$bank_box yMin] / double($dbu)}] \
+            [expr {([[$east getBBox] xMin] - $keep_out * $dbu) / double($dbu)}] \
+            [expr {[$bank_box yMax] / double($dbu)}]]
+    }
 }
 
 # FIXED CELLS

@@ -1,7 +1,8 @@
 # Expects tools/tools.mk first, for SYNTH_NETLIST, SYNTH_SDC, FLOW_WORK, ORFS_MAKE and LAYOUT_RUN.
 FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/base
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
-FLOW_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl
+FLOW_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
+    flow/make_tracks.tcl
 
 # NETLIST
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SYNTH_SDC)
@@ -19,7 +20,8 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 # Global placement, then the flow's repair and legal placement, which the grid analysis needs on its rows.
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_order.py
+	rm -f $(FLOW_RESULTS)/3_3_* $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -63,3 +65,42 @@ floorplan-check: $(FLOW_WORK)/placed.def
 .PHONY: early
 early: $(FLOW_WORK)/placed.def
 	signoff run signoff/ldc.toml --early $<
+
+# CLOCK TREE
+# The tree, the macro branch, the constraints read again against the built tree, and timing repair.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/4_cts.odb
+
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# ROUTING
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_route.odb
+
+.PHONY: global-route route
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+
+# FINAL
+# The flow's last report writes the DEF in the layout tool, and KLayout merges the cells' and macros' GDS.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_MAKE) $(FLOW_KEEP) finish
+
+$(FLOW_WORK)/results/final.def: $(FLOW_RESULTS)/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(FLOW_WORK)/results/final.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+$(FLOW_WORK)/final.png: $(FLOW_WORK)/results/final.def flow/placed_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/placed_image.tcl \
+	    > $(FLOW_WORK)/final_image.log 2>&1 || (tail -20 $(FLOW_WORK)/final_image.log; exit 1)
+
+.PHONY: final
+final: $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds $(FLOW_WORK)/final.png
