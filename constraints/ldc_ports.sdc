@@ -27,12 +27,25 @@ set_output_delay {*}$reg_outside -max $reg_budget $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # TAP AND SCAN
-# The scan pins are timed against tck in every mode, since the tester clock is tck's source.
-set test_inputs [get_ports {tms tdi scan_en scan_in*}]
-set test_outputs [get_ports {tdo tdo_en scan_out*}]
+# The TAP pins and the scan enable are timed against tck in every mode.
+set test_inputs [get_ports {tms tdi scan_en}]
+set test_outputs [get_ports {tdo tdo_en}]
 set tck_budget [expr {0.40 * [get_property [get_clocks tck] period]}]
 set tck_outside [at_mean_arrival tck]
 set_input_delay {*}$tck_outside -max $tck_budget $test_inputs
 set_input_delay {*}$tck_outside -min 0.0 $test_inputs
 set_output_delay {*}$tck_outside -max $tck_budget $test_outputs
 set_output_delay {*}$tck_outside -min 0.0 $test_outputs
+
+# In the scan modes the tester clock drives all three clock ports, and the chain ports follow tck. In func
+# and mbist the chains hold still (scan_en is low), and the chain ports are timed against clk_core, the
+# clock of nearly every chain flop, so that their paths stay inside the crossing bounds.
+set chain_inputs [get_ports scan_in*]
+set chain_outputs [get_ports scan_out*]
+set chain_clock [expr {$ldc_mode in {func mbist} ? "clk_core" : "tck"}]
+set chain_budget [expr {0.40 * [get_property [get_clocks $chain_clock] period]}]
+set chain_outside [at_mean_arrival $chain_clock]
+set_input_delay {*}$chain_outside -max $chain_budget $chain_inputs
+set_input_delay {*}$chain_outside -min 0.0 $chain_inputs
+set_output_delay {*}$chain_outside -max $chain_budget $chain_outputs
+set_output_delay {*}$chain_outside -min 0.0 $chain_outputs

@@ -129,8 +129,6 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # REPAIR
-# The functional constraints do not yet leave out the scan paths, so the flow adds that here.
-source [file join [file dirname [info script]] scan_exceptions.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

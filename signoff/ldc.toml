@@ -41,6 +41,11 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 
 # STRUCTURE
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock, open while the launching clock is low"
+
+[[allow]]
 what = "unread_input"
 names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest register field is 28 bits (RING_TARGET), so the top four write data bits have no register behind them"
