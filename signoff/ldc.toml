@@ -4,10 +4,10 @@ design = "design.json"
 [files]
 synth = "build/synth/ldc_top.v"
 def = "$def"
-gds = "build/flow/final.gds"
+gds = "build/flow/results/final.gds"
 
 [vars]
-def = "build/flow/final.def"
+def = "build/flow/results/final.def"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
