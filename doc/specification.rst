@@ -136,17 +136,25 @@ channel::
    row 3  [bank0 p3] [bank1 p3] [map p3]   MX, pins up
    south band: TAP, MBIST engines, test control
 
-A row is 120 + 685.49 + 60 + 685.49 + 60 + 784.48 + 120 = 2,515.5 um: a
-west column for the front ends and the cycle counter, the two banks, the map
-macro and an east column for the output registers. The 60 um gaps carry the
-north-south wires on Metal2 and Metal4 (40 um channels beside these SRAMs
-failed global routing on this kit). The map macros are 64 um tall, so each
-leaves 156 um of its row free, and these spaces join the channels and bands
-into an east spine. The streams run west to east inside the channels on
-Metal2 to Metal5 over standard cells and never over a macro, so the stream
-latency does not depend on the grid's Metal5 over the strips. Macros are R0
-or MX only, so their Metal2 pins are reached in the preferred direction. The
-interpolator sits in the channel below the gap between a port's banks.
+A row fills the core width of 2,624.64 um as 132.48 + 685.49 + 74.35 + 685.49
++ 134.35 + 784.48 + 128.00 um: a west column for the front ends and the cycle
+counter, the two banks, the map macro and an east column for the output
+registers. The columns stay at least 120 um wide. The gaps carry the north-
+south wires on Metal2 and Metal4 (40 um channels beside these SRAMs failed
+global routing on this kit). The gap between bank1 and the map is the widest,
+because the logic round the maps sends most of its wires north and south
+through it, and global routing overflowed there at 60 um and again at 100 um.
+Every macro edge is kept at least 6 um from the centre of a TopMetal1 strap. A
+strap over a macro edge carries both the core grid's via stack down to Metal1
+and the macro grid's vias to its Metal5 straps, and their cuts clash, so the
+columns and gaps are rounded up to the next clear position. The map macros are
+64 um tall, so each leaves 156 um of its row free, and these spaces join the
+channels and bands into an east spine. The streams run west to east inside the
+channels on Metal2 to Metal5 over standard cells and never over a macro, so
+the stream latency does not depend on the grid's Metal5 over the strips.
+Macros are R0 or MX only, so their Metal2 pins are reached in the preferred
+direction. The interpolator sits in the channel below the gap between a port's
+banks.
 
 Power
 -----
@@ -188,9 +196,14 @@ TAP and scan pins                 40% of 40 ns
 The macro clock pins are taken from a shorter branch of the tree, about
 1.0 ns (slow corner) ahead of the mean flop arrival. The SRAM input setup
 absorbs this, the read margin gains it, and it removes most of the SRAM input
-hold. Some of the about 1,900 driven data and address pins will still need a
-delay cell each after OCV and the smaller advance at the fast corner (about 4%
-of cell area if all do), which the 8% hold-buffer limit allows for.
+hold. The branch is built of repeaters at most 200 um apart, with the same
+number of stages to every row and to every macro, because long wires keep
+their delay at the fast corner while the flop tree, which is nearly all
+cells, speeds up. With wires in the branch the advance fell to nothing at
+the fast corner. Some of the about 1,900 driven data and address pins will
+still need a delay cell each after OCV and the smaller advance at the fast
+corner (about 4% of cell area if all do), which the 8% hold-buffer limit
+allows for.
 
 Test
 ----

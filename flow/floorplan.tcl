@@ -57,7 +57,6 @@ set map_height [expr {[$map_master getHeight] / double($dbu)}]
 
 # Rows from north to south: row 0, channel A, rows 1 and 2 back to back, channel B, row 3.
 # Rows 0 and 2 face down and rows 1 and 3 face up, so every pin edge lies on its channel.
-set macro_gap 60.0
 set channel_height 200.0
 set band_height [expr {($core_height - 4 * $bank_height - 2 * $channel_height) / 2}]
 set on_rows [list {y base step} {expr {$base + round(($y - $base) / $step) * $step}}]
@@ -68,15 +67,37 @@ set row0_bottom [apply $on_rows [expr {$row1_bottom + $bank_height + $channel_he
 set row_bottoms [list $row0_bottom $row1_bottom $row2_bottom $row3_bottom]
 set pin_edges {down up down up}
 
-# The row is centred, which leaves more than the planned 120 um columns at both ends. The gap between
-# bank1 and the map is widened to 100 um, because the logic round the maps sends more wires north and
-# south through it than 60 um held at global routing.
-set map_gap 100.0
-set row_width [expr {2 * $bank_width + $map_width + $macro_gap + $map_gap}]
-set column [expr {($core_width - $row_width) / 2}]
-set bank0_x [expr {$core_left + ceil($column / $site_width) * $site_width}]
-set bank1_x [expr {$bank0_x + ceil(($bank_width + $macro_gap) / $site_width) * $site_width}]
-set map_x [expr {$bank1_x + ceil(($bank_width + $map_gap) / $site_width) * $site_width}]
+# Columns of at least 120 um stay at both ends. The bank1-to-map gap is wider than the 60 um between the
+# banks, because the logic round the maps sends more wires north and south through it than 60 um held
+# at global routing.
+set west_column 130.0
+set bank_gap 70.0
+set map_gap 130.0
+
+# A macro edge under a TopMetal1 strap (8 um wide, every 20 um from 6 um into the core) gets the core
+# grid's via stack to Metal1 beside the macro grid's vias to its Metal5 straps, and their cuts clash.
+# Every macro edge is therefore kept at least 6 um from a strap centre.
+proc clear_of_straps {x width core_left site_width} {
+    set x [expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}]
+    while 1 {
+        set clear 1
+        foreach edge [list $x [expr {$x + $width}]] {
+            set phase [expr {fmod($edge - $core_left - 6.0, 20.0)}]
+            if {$phase < 6.0 || $phase > 14.0} { set clear 0 }
+        }
+        if {$clear} { return $x }
+        set x [expr {$x + $site_width}]
+    }
+}
+set bank0_x [clear_of_straps [expr {$core_left + $west_column}] $bank_width $core_left $site_width]
+set bank1_x [clear_of_straps [expr {$bank0_x + $bank_width + $bank_gap}] $bank_width $core_left $site_width]
+set map_x [clear_of_straps [expr {$bank1_x + $bank_width + $map_gap}] $map_width $core_left $site_width]
+set east_column [expr {$core_left + $core_width - $map_x - $map_width}]
+if {$east_column < 120.0} {
+    utl::error FLW 905 [format "The east column is %.2f um, under 120 um." $east_column]
+}
+utl::info FLW 906 [format "Macro columns at %.2f, %.2f and %.2f um; gaps %.2f and %.2f um, east column %.2f um." \
+    $bank0_x $bank1_x $map_x [expr {$bank1_x - $bank0_x - $bank_width}] [expr {$map_x - $bank1_x - $bank_width}] $east_column]
 
 foreach port {0 1 2 3} {
     set bottom [lindex $row_bottoms $port]
