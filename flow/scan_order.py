@@ -7,6 +7,8 @@ import re
 import sys
 
 FIRST_STAGE = re.compile(r"(sync|rst)_stage1")
+# The layout moves the lowest possible chain ends to this height above the die edge, in um.
+END_LINE = 130.5
 
 
 class OrderError(Exception):
@@ -18,40 +20,20 @@ def read_flops(path):
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if len(words) != 5 or words[0] != "flop":
+            if len(words) != 6 or words[0] != "flop" or words[5] not in ("end", "inner"):
                 raise OrderError(f"unparsed line in {path}: {line.strip()}")
-            flops.append((words[1], float(words[2]), float(words[3]), words[4]))
+            flops.append((words[1], float(words[2]), float(words[3]), words[4], words[5] == "end"))
     if not flops:
         raise OrderError(f"{path} lists no flops")
     return flops
 
 
-def stem(name):
-    return name.split("$")[0]
-
-
 def make_units(flops):
-    """Each synchroniser's first stage travels with its second stage, so a chain never ends on it."""
-    by_stem = {stem(name): index for index, (name, *_rest) in enumerate(flops)}
-    partner = {}
-    for index, (name, _, _, domain) in enumerate(flops):
-        if FIRST_STAGE.search(name):
-            second = by_stem.get(stem(FIRST_STAGE.sub(lambda m: m.group(1) + "_stage2", name)))
-            if second is None:
-                raise OrderError(f"no second stage found for {name}")
-            if flops[second][3] != domain:
-                raise OrderError(f"{name} and its second stage are clocked apart")
-            partner[index] = second
-    taken = set(partner.values())
-    units = []
-    for index, (name, x, y, domain) in enumerate(flops):
-        if index in taken:
-            continue
-        names = [name]
-        if index in partner:
-            names.append(flops[partner[index]][0])
-        units.append({"names": names, "x": x, "y": y, "domain": domain, "pair": len(names) > 1})
-    return units
+    """One unit a flop. A chain may end only on a flop that reset defines and that is no synchroniser's
+    first stage, since that stage's value is unknown whenever its input changes."""
+    return [{"names": [name], "x": x, "y": y, "domain": domain,
+             "end": defined and not FIRST_STAGE.search(name)}
+            for name, x, y, domain, defined in flops]
 
 
 def distance(a, b):
@@ -224,25 +206,6 @@ def tour(units, nodes, root, parent, children, centre, skip):
     return sequence
 
 
-def segment_end(units, sequence, start, want):
-    """End of a segment of exactly want flops. A pair that would overrun it changes places with the
-    next single unit."""
-    have = 0
-    index = start
-    while have < want:
-        if index >= len(sequence):
-            raise OrderError("the walk ran out before the chains were full")
-        if have + len(units[sequence[index]]["names"]) > want:
-            single = next((later for later in range(index + 1, min(index + 20, len(sequence)))
-                           if len(units[sequence[later]]["names"]) == 1), None)
-            if single is None:
-                raise OrderError("no single flop near a pair to close a chain")
-            sequence.insert(index, sequence.pop(single))
-        have += len(units[sequence[index]]["names"])
-        index += 1
-    return index
-
-
 def shorten(units, chain, limit):
     """Reverses stretches of a chain that join a long hop to another hop, where both new hops are shorter."""
     def place(index):
@@ -289,18 +252,18 @@ def pad(units, grid, free, path):
     return path[:best[1] + 1] + [best[2]] + path[best[1] + 1:]
 
 
-def trunk(units, grid, free, spare, bottom, goal, reach, limit):
+def trunk(units, grid, free, spare, bottom, goal, reach, limit, last=False):
     """Fewest hops of at most reach from the south edge to a unit within reach of goal, over free
-    units, and else over spare ones. The pin goes below the first unit. Where both leave a gap, the
-    reach grows up to the limit, and beyond it with a warning."""
+    units, and else over spare ones. The pin goes below the first unit, which must be a chain end where
+    last is set. Where both leave a gap, the reach grows up to the limit, and beyond it with a warning."""
     try:
-        return trunk_within(units, grid, free, bottom, goal, reach)
+        return trunk_within(units, grid, free, bottom, goal, reach, last)
     except OrderError:
         pass
     step = reach
     while True:
         try:
-            return trunk_within(units, grid, spare, bottom, goal, step)
+            return trunk_within(units, grid, spare, bottom, goal, step, last)
         except OrderError:
             step += 10.0
             if step > limit:
@@ -309,13 +272,19 @@ def trunk(units, grid, free, spare, bottom, goal, reach, limit):
                 raise
 
 
-def trunk_within(units, grid, free, bottom, goal, reach):
-    if goal[1] - bottom <= reach:
+def trunk_within(units, grid, free, bottom, goal, reach, last=False):
+    if goal[1] - bottom <= reach and not last:
         return []
     seen = {}
     frontier = collections.deque()
+    # Chain ends near the south edge are few, so only the trunks back to a pin take them.
+    def end_spot(index):
+        return units[index]["end"] and units[index]["y"] - bottom <= END_LINE
+
+    if not last:
+        free = {index for index in free if not end_spot(index)}
     for index in sorted(free, key=lambda index: distance((units[index]["x"], units[index]["y"]), goal)):
-        if units[index]["y"] - bottom <= reach:
+        if units[index]["y"] - bottom <= reach and (end_spot(index) or not last):
             seen[index] = None
             frontier.append(index)
     while frontier:
@@ -363,23 +332,22 @@ def main():
         return (units[index]["x"], units[index]["y"])
 
     # POOL
-    # Every second single flop of the main domain stays out of the walk. Trunks run over these, and the
+    # Every second flop of the main domain stays out of the walk. Trunks run over these, and the
     # rest are put back where they cost least.
     pool = set()
     for node, members in nodes.items():
         if node[2] != main_domain:
             continue
-        singles = sorted((index for index in members if not units[index]["pair"]), key=lambda index: place(index))
-        pool.update(singles[1::2])
+        pool.update(sorted(members, key=lambda index: place(index))[1::2])
     sequence = tour(units, nodes, root, parent, children, centre, pool)
 
     # CUTS AND TRUNKS
     # The walk is cut into equal parts. Every chain but the first runs out to its first flop along a
-    # trunk of pool flops, and every chain but the last comes back along another.
+    # trunk of pool flops, and every chain comes back along another, which ends on a flop that reset defines.
     share = len(sequence) / args.chains
     cuts = [0] + [int(round(share * k)) for k in range(1, args.chains)] + [len(sequence)]
     free = set(pool)
-    spare = {index for index, unit in enumerate(units) if not unit["pair"] and unit["domain"] == main_domain}
+    spare = {index for index, unit in enumerate(units) if unit["domain"] == main_domain}
     bodies = [sequence[cuts[k]:cuts[k + 1]] for k in range(args.chains)]
     ends = []
     for k in range(args.chains):
@@ -391,8 +359,7 @@ def main():
             down = trunk(units, grid, free, spare, args.die_bottom, place(bodies[k][0]), args.reach, args.aim)
         free -= set(down)
         spare -= set(down)
-        if k < args.chains - 1:
-            up = trunk(units, grid, free, spare, args.die_bottom, place(bodies[k][-1]), args.reach, args.aim)[::-1]
+        up = trunk(units, grid, free, spare, args.die_bottom, place(bodies[k][-1]), args.reach, args.aim, last=True)[::-1]
         free -= set(up)
         spare -= set(up)
         ends.append((down, up))
@@ -436,7 +403,7 @@ def main():
             if near not in owner or near == index or (only is not None and owner[near] != only):
                 continue
             for first, second in ((before[near], near), (near, after[near])):
-                if first == index or second == index:
+                if first == index or second == index or isinstance(second, tuple) and second[0] == "out":
                     continue
                 if other_domain(first) and other_domain(second):
                     continue
@@ -483,7 +450,7 @@ def main():
 
     def find_move(donor, taker):
         for item in members(donor):
-            if units[item]["pair"] or other_domain(item):
+            if other_domain(item) or after[item] == tails[donor]:
                 continue
             if distance(where(before[item]), where(after[item])) > args.aim:
                 continue
@@ -533,6 +500,9 @@ def main():
         chains.append(shorten(units, chain, args.aim))
     if max(size(chain) for chain in chains) - min(size(chain) for chain in chains) > 1:
         raise OrderError(f"chain lengths {[size(chain) for chain in chains]} are not balanced")
+    for k, chain in enumerate(chains):
+        if not units[chain[-1]]["end"]:
+            raise OrderError(f"chain {k} ends on {units[chain[-1]]['names'][0]}, which reset alone does not define")
     if len({index for chain in chains for index in chain}) != len(units):
         raise OrderError("the chains do not hold every flop exactly once")
 

@@ -36,6 +36,90 @@ proc ::scan_q_net {block inst} {
     return $net
 }
 
+# Whether a net comes from a tie cell, through buffers.
+proc ::scan_tied {net} {
+    for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $master]} { return 1 }
+        if {![string match sg13g2_buf_* $master]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# CHAIN ENDS
+# A chain's last flop drives its scan output in functional operation too, so it must be one whose value
+# reset alone defines. Unknowns come from the macros' read data and from flops without a reset (their
+# RESET_B on a tie cell); every flop they reach through logic, clocks or data is no chain end. The scan
+# inputs and the two case-analysis buffers stop the search, because scan_en, test_mode and the MBIST
+# enable are low in functional operation once reset has cleared the test registers.
+set unknown_nets {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set sources {}
+    if {[string match RM_IHPSG13_* $master]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { lappend sources $iterm }
+        }
+    } elseif {[string match sg13g2_sdfrbpq_* $master]} {
+        if {[::scan_tied [[$inst findITerm RESET_B] getNet]]} { lappend sources [$inst findITerm Q] }
+    }
+    foreach iterm $sources {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set unknown_nets [$net getName] $net }
+    }
+}
+set pending [dict values $unknown_nets]
+set unknown_flops {}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match RM_IHPSG13_* $master]} continue
+        if {[$inst getName] in {u_test.u_test_mode_buf u_mbist.u_active_buf}} continue
+        if {[string match sg13g2_sdfrbpq_* $master]} {
+            if {[[$iterm getMTerm] getName] in {SCD SCE}} continue
+            dict set unknown_flops [$inst getName] 1
+        }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal]} continue
+            set next [$output getNet]
+            if {$next eq "NULL" || [dict exists $unknown_nets [$next getName]]} continue
+            dict set unknown_nets [$next getName] $next
+            lappend pending $next
+        }
+    }
+}
+utl::info FLW 955 "Scan: [dict size $unknown_flops] flops can hold an unknown value after reset and end no chain."
+
+# The scan outputs are on the south edge, and few flops there qualify as chain ends. The lowest ones of
+# clk_core, a few more than there are chains, move to 130 um above the die edge, so that each chain can
+# end within a hop of its pin; the detailed placement legalises them.
+set die_bottom [[$block getDieArea] yMin]
+set end_flops {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+    if {[dict exists $unknown_flops [$inst getName]] || [regexp {(sync|rst)_stage1} [$inst getName]]} continue
+    if {[::scan_clock_port [[$inst findITerm CLK] getNet]] ne "clk_core"} continue
+    lappend end_flops [list [lindex [$inst getLocation] 1] $inst]
+}
+set end_y [expr {$die_bottom + round(130.0 * $dbu)}]
+foreach entry [lrange [lsort -integer -index 0 $end_flops] 0 [expr {$chain_count + 3}]] {
+    lassign $entry y inst
+    set height [[$inst getMaster] getHeight]
+    if {$y + $height / 2 <= $end_y} continue
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {$end_y - $height / 2}]
+    utl::info FLW 956 [format "Scan: chain end %s moved %.1f um south." [$inst getName] [expr {($y + $height / 2 - $end_y) / double($dbu)}]]
+}
+
 # FLOPS
 set flops_file [file join $scan_dir flops.txt]
 set handle [open $flops_file w]
@@ -45,8 +129,9 @@ foreach inst [$block getInsts] {
     set port [::scan_clock_port [[$inst findITerm CLK] getNet]]
     if {$port eq ""} { utl::error FLW 950 "Scan flop [$inst getName] has no clock port behind its clock pin." }
     set box [$inst getBBox]
-    puts $handle [format "flop %s %.3f %.3f %s" [$inst getName] \
-        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $port]
+    set role [expr {[dict exists $unknown_flops [$inst getName]] ? "inner" : "end"}]
+    puts $handle [format "flop %s %.3f %.3f %s %s" [$inst getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $port $role]
     dict set ::scan_domain [$inst getName] $port
     incr flop_count
 }
