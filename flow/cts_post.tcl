@@ -4,7 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # MACRO BRANCH
 # The macro clock pins hang from a branch of their own that leaves the root at the port: one buffer
-# near the port, one per macro row and one per macro beside its clock pins. The branch reaches the
+# near the port, repeaters, one per macro row and one per macro beside its clock pins. The branch reaches the
 # macros about 1.0 ns before the mean flop arrival at the slow corner (specification, Timing budgets), which the
 # read paths gain and the SRAM input hold no longer needs.
 set root_name [lindex $::macro_clock_pins 0 2]
@@ -27,10 +27,37 @@ proc ::branch_buffer {block master name x y input_net} {
     return $net
 }
 
+# Repeaters split an L-shaped path, the axes taken in the given order, into equal stages. Long wires
+# do not speed up at the fast corner as cells do, and the flop tree is nearly all cells, so the branch
+# keeps its wires short to hold its advance at both corners. Every path of a level gets the same
+# number of stages, so the macros stay level with each other.
+proc ::path_length {from to} {
+    expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
+}
+
+proc ::branch_path {block name from to input_net axes stages} {
+    lassign $from x y
+    set step [expr {[::path_length $from $to] / $stages}]
+    set net $input_net
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        lassign $from x y
+        set left [expr {$step * $stage}]
+        foreach axis $axes {
+            set index [expr {$axis eq "x" ? 0 : 1}]
+            set span [expr {[lindex $to $index] - [lindex $from $index]}]
+            set move [expr {min(abs($span), $left)}]
+            set $axis [expr {[set $axis] + ($span < 0 ? -$move : $move)}]
+            set left [expr {$left - $move}]
+        }
+        set net [::branch_buffer $block sg13g2_buf_8 ${name}_$stage $x $y $net]
+    }
+    return $net
+}
+
 set core [$block getCoreArea]
 set port_box [[lindex [[$block findBTerm $root_name] getBPins] 0] getBBox]
-set branch_root [::branch_buffer $block sg13g2_buf_16 macro_clock_root \
-    [expr {[$core xMin] / double($dbu) + 10}] [expr {[$port_box yMin] / double($dbu)}] $root_net]
+set root_place [list [expr {[$core xMin] / double($dbu) + 10}] [expr {[$port_box yMin] / double($dbu)}]]
+set branch_root [::branch_buffer $block sg13g2_buf_16 macro_clock_root {*}$root_place $root_net]
 
 set rows {}
 foreach entry $::macro_clock_pins {
@@ -39,11 +66,15 @@ foreach entry $::macro_clock_pins {
     if {![regexp {u_port\W*(\d+)\W} $inst_name -> port]} { utl::error FLW 963 "Macro $inst_name names no port." }
     dict lappend rows $port $inst_name $pin
 }
+set row_places {}
+set macro_places {}
+set macro_pins {}
 dict for {port pins} $rows {
-    set macro_places {}
-    set macro_pins {}
-    foreach {inst_name pin} $pins { dict lappend macro_pins $inst_name $pin }
-    dict for {inst_name names} $macro_pins {
+    set row_pins {}
+    foreach {inst_name pin} $pins { dict lappend row_pins $inst_name $pin }
+    set macro_pins [dict merge $macro_pins $row_pins]
+    set places {}
+    dict for {inst_name names} $row_pins {
         set inst [$block findInst $inst_name]
         set box [$inst getBBox]
         set x 0.0
@@ -59,14 +90,33 @@ dict for {port pins} $rows {
         } else {
             set y [expr {[$box yMax] / double($dbu) + 10}]
         }
-        dict set macro_places $inst_name [list $x $y]
+        dict set places $inst_name [list $x $y]
     }
-    set row_x [expr {[tcl::mathop::+ {*}[lmap {name place} $macro_places {lindex $place 0}]] / [dict size $macro_places]}]
-    set row_y [expr {[tcl::mathop::+ {*}[lmap {name place} $macro_places {lindex $place 1}]] / [dict size $macro_places]}]
-    set row_net [::branch_buffer $block sg13g2_buf_16 macro_clock_row$port $row_x $row_y $branch_root]
+    dict set macro_places $port $places
+    set row_x [expr {[tcl::mathop::+ {*}[lmap {name place} $places {lindex $place 0}]] / [dict size $places]}]
+    set row_y [expr {[tcl::mathop::+ {*}[lmap {name place} $places {lindex $place 1}]] / [dict size $places]}]
+    dict set row_places $port [list $row_x $row_y]
+}
+
+# STAGES
+# The root climbs the west column and runs along the row's channel, both free of macros.
+set stage_length 200.0
+set row_stages 1
+set macro_stages 1
+dict for {port row_place} $row_places {
+    set row_stages [expr {max($row_stages, int(ceil([::path_length $root_place $row_place] / $stage_length)))}]
+    dict for {inst_name place} [dict get $macro_places $port] {
+        set macro_stages [expr {max($macro_stages, int(ceil([::path_length $row_place $place] / $stage_length)))}]
+    }
+}
+utl::info FLW 966 "Macro branch: $row_stages stages to each row and $macro_stages to each macro."
+dict for {port row_place} $row_places {
+    set row_input [::branch_path $block macro_clock_path$port $root_place $row_place $branch_root {y x} $row_stages]
+    set row_net [::branch_buffer $block sg13g2_buf_16 macro_clock_row$port {*}$row_place $row_input]
     set index 0
-    dict for {inst_name place} $macro_places {
-        set macro_net [::branch_buffer $block sg13g2_buf_8 macro_clock_${port}_$index {*}$place $row_net]
+    dict for {inst_name place} [dict get $macro_places $port] {
+        set macro_input [::branch_path $block macro_clock_path${port}_$index $row_place $place $row_net {x y} $macro_stages]
+        set macro_net [::branch_buffer $block sg13g2_buf_8 macro_clock_${port}_$index {*}$place $macro_input]
         foreach pin [dict get $macro_pins $inst_name] { [[$block findInst $inst_name] findITerm $pin] connect $macro_net }
         incr index
     }
