@@ -59,7 +59,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_FLOW_SDC = $(LDC_ROOT)/constraints/ldc_func.sdc
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 0.1
+# Hold read about 0.17 ns worse once extracted than at global route, so repair keeps 0.25 ns in hand.
+export HOLD_SLACK_MARGIN = 0.25
 export TNS_END_PERCENT = 100
 
 # ROUTING
@@ -68,6 +69,7 @@ export MAX_ROUTING_LAYER = Metal5
 # The layer and gap adjustments are read at the floorplan, for the placer, and again before global routing.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FILL

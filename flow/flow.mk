@@ -76,7 +76,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl flow/grt_post.tcl
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_1_grt.odb
 
@@ -98,9 +98,14 @@ $(FLOW_WORK)/results/final.def: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_WORK)/results/final.gds: $(FLOW_RESULTS)/6_final.gds
 	cp $< $@
 
+# The netlist simulations and the scan chain trace read the final netlist.
+$(FLOW_WORK)/results/final.v: $(FLOW_RESULTS)/6_final.gds flow/write_netlist.tcl
+	FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_NETLIST=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $(FLOW_WORK)/write_netlist.log 2>&1 \
+	    || (tail -20 $(FLOW_WORK)/write_netlist.log; exit 1)
+
 $(FLOW_WORK)/final.png: $(FLOW_WORK)/results/final.def flow/placed_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/placed_image.tcl \
 	    > $(FLOW_WORK)/final_image.log 2>&1 || (tail -20 $(FLOW_WORK)/final_image.log; exit 1)
 
 .PHONY: final
-final: $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds $(FLOW_WORK)/final.png
+final: $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds $(FLOW_WORK)/results/final.v $(FLOW_WORK)/final.png

@@ -64,7 +64,7 @@ foreach corner {slow fast} {
         set sinks [all_registers -clock $clock -clock_pins]
         set times {}
         foreach pin $sinks {
-            if {[get_property [$pin instance] is_macro]} continue
+            if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
             with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
             if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
                 lappend times [expr {($early + $late) / 2}]
