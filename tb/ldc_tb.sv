@@ -17,6 +17,7 @@ module ldc_tb;
   localparam longint NEVER = 64'sd1 <<< 60;
   localparam longint SLACK = 76;           // two east basic frames and the latency
   localparam longint CALC = 292;           // receive basic frames 64 to 72 and a margin
+  localparam longint TRAIN = 608;          // strobe train of 150 pulses, four cycles apart
   localparam logic [31:0] ID_VALUE = 32'h4C44_0100;
   localparam logic [31:0] IDCODE_VALUE = {4'h1, 16'h4C44, 11'h000, 1'b1};
 
@@ -225,6 +226,7 @@ module ldc_tb;
   longint tx_t0 [PORTS];                   // a pulse of hyperframe number 0
   longint tx_from [PORTS];
   int tx_len0 [PORTS];
+  bit tx_wrap [PORTS];                     // strobe train ahead of tx_t0
   bit tx_now [PORTS];
   int rnd_txlen [PORTS];
 
@@ -473,9 +475,19 @@ module ldc_tb;
     end
     if (n < tx_from[p]) return 1'b0;
     rel = n - tx_t0[p];
+
+    // A two-cycle pulse and 149 one-cycle pulses, so that the hyperframe at tx_t0 takes
+    // number 0 from a one-cycle pulse after number 149.
+    if (tx_wrap[p] && rel < 0) begin
+      pos = rel + TRAIN;
+      if (pos < 0) return 1'b0;
+      return pos < 2 || (pos % 4 == 0 && pos <= 4 * 149);
+    end
+
     j = fdiv(rel, HF);
     pos = rel - j * HF;
     hfn = fmod(j, 150);
+    if (tx_wrap[p] && j == 0) return pos == 0;
     return (pos == 0) || (hfn == 0 && pos < tx_len0[p]);
   endfunction
 
@@ -721,6 +733,14 @@ module ldc_tb;
     end
   endfunction
 
+  // Second east basic frame start after cycle c: the last frame at which a container whose
+  // conditions hold from c may still be closed is the first one.
+  function automatic longint second_frame(longint c);
+    if (c == NEVER || e0 == NEVER) return NEVER;
+    if (c < e0) return e0 + BF;
+    return e0 + (fdiv(c - e0, BF) + 2) * BF;
+  endfunction
+
   // APPLIED DELAY DECODE
   function automatic bit verify(int p, int k, int id, longint a, longint f, longint yi, longint yq);
     if (interp(ival(p, k, a), ival(p, k, a + BF), f) != yi) return 1'b0;
@@ -809,7 +829,8 @@ module ldc_tb;
         all_open = 1'b0;
         continue;
       end
-      if (yi == 0 && yq == 0 && sn_closed_ok[p][k]) begin
+      // A condition that fails during the frame may close the container at once.
+      if (yi == 0 && yq == 0 && (sn_closed_ok[p][k] || must_since[p][k] > e)) begin
         st_open[p][k] = 1'b0;
         st_skip[p][k] = 1'b0;
         n_closed[p]++;
@@ -1047,7 +1068,7 @@ module ldc_tb;
         sn_junk[p] = (n >= junk_from[p]) && (n < junk_until[p] + 64 * BF + 2200);
         for (int k = 0; k < nc; k++) begin
           sn_open_ok[p][k] = (last_may[p][k] >= n - SLACK);
-          sn_closed_ok[p][k] = !(must_since[p][k] <= n - SLACK);
+          sn_closed_ok[p][k] = (n < second_frame(must_since[p][k]));
           sn_tc[p][k] = tgt_cur[p][k];
           sn_to[p][k] = tgt_old[p][k];
           sn_old_ok[p][k] = (n < tgt_until[p][k] + SLACK);
@@ -1183,7 +1204,6 @@ module ldc_tb;
       if (to_active) begin
         set_target(p, k, clampd(comp_m[p] + sx(off, 16)), NEVER);
         set_enable(p, k, en, NEVER);
-        if (!unk[p][k]) ;
       end
     end
     reg_wr(map_addr(p, e), {15'h0, en, 16'(off)});
@@ -1269,7 +1289,7 @@ module ldc_tb;
     for (int k = 0; k < nc; k++) begin
       if (v[k] && last_may[p][k] < x_req - SLACK)
         fail("open_reg", $sformatf("OPEN of port %0d reads 0x%04h: container %0d open while it must be closed", p, v[15:0], k));
-      if (!v[k] && must_since[p][k] <= x_req - SLACK)
+      if (!v[k] && second_frame(must_since[p][k]) <= x_req)
         fail("open_reg", $sformatf("OPEN of port %0d reads 0x%04h: container %0d closed while it must be open", p, v[15:0], k));
     end
   endtask
@@ -1527,6 +1547,14 @@ module ldc_tb;
     tx_t0[p] = rx0 - delta - fill;
     tx_from[p] = cyc + 30;
     tx_len0[p] = 2;
+    tx_wrap[p] = 1'b0;
+  endtask
+
+  // Transmit numbers run through 149 before the link's hyperframe 0, which then wraps to 0.
+  task automatic wrap_numbers(input int p);
+    if (tx_t0[p] - TRAIN < tx_from[p])
+      fail("bench_plan", $sformatf("port %0d has no room for its strobe train before cycle %0d", p, tx_t0[p]));
+    tx_wrap[p] = 1'b1;
   endtask
 
   // The remote node moves its frame by shift cycles from cycle at onwards.
@@ -1590,6 +1618,7 @@ module ldc_tb;
       tx_t0[p] = 0;
       tx_from[p] = NEVER;
       tx_len0[p] = 2;
+      tx_wrap[p] = 1'b0;
       rnd_txlen[p] = 0;
       tx_last[p] = 1'b0;
       junk_from[p] = NEVER;
@@ -1896,12 +1925,15 @@ module ldc_tb;
     longint toff [PORTS] = '{1500000, 3000000, 24'hFFFFFF, 800000};
     longint asym [PORTS] = '{3000, -7, -24'sh800000, 64};
     logic [31:0] v;
-    wd_cycles = 28000;
-    plan_delta = '{20517, 9007, 14000, 300};
+    longint rt;
+    wd_cycles = 48000;
+    plan_delta = '{20517, 9007, 14000, 37000};
     link(0, 300 + 20517 + 5, plan_delta[0], 5, 17, 9);
     link(1, 900 + 9007 + 2, plan_delta[1], 2, 3, 51);
     link(2, 2000 + 14000 + 9, plan_delta[2], 9, 19, 33);
-    link(3, 4000 + 300 + 1, plan_delta[3], 1, 0, 0);
+    link(3, 4000 + 37000 + 1, plan_delta[3], 1, 0, 0);
+    wrap_numbers(1);
+    wrap_numbers(2);
     config_links(3, 4000, toff, asym, 0, 1234, 400);
     plan_targets(0, 500, 201);
     plan_targets(1, 3000, -180);
@@ -1919,14 +1951,24 @@ module ldc_tb;
     expect_calc(0, 26262857, 12382928, 1234);
     expect_calc(1, 11529203, 4264598, 11575);
     expect_calc(2, 17921249, -3622287, -10748);
-    expect_calc(3, 384000, -207968, 22003);
     wait_cycle(23300);
-    expect_all_open("long_t14");
+    for (int p = 0; p < np - 1; p++)
+      for (int k = 0; k < nc; k++) expect_open(p, k, "long_t14");
+    rt = rt_m;
     wr_ring_target(0);
     wait_cycle(16009 + HF + 64 * 32 + CALC + 10);
     check_all();
     reg_expect(port_reg(2, 5), 32'h8000_8000, "comp_saturation");
-    wait_cycle(27000);
+    wr_ring_target(rt);
+
+    // Port 3 pairs its hyperframe 0 with the strobe four hyperframes back, the fifth kept one.
+    wait_cycle(41001 + 64 * 32 + CALC + 10);
+    check_all();
+    expect_calc(3, 47360000, 23280032, -14697);
+    wait_cycle(cyc + 3 * BF);
+    for (int k = 0; k < nc; k++) expect_open(3, k, "long_t14 after the long round trip");
+    wait_cycle(47300);
+    check_all();
     expect_checks(N_CONTAINERS * 100);
   endtask
 
@@ -2420,7 +2462,8 @@ module ldc_tb;
     longint asym [PORTS] = '{0, 0, 0, 0};
     logic [31:0] v;
     longint start;
-    wd_cycles = 24500;
+    logic [159:0] dout;
+    wd_cycles = 26000;
     plan_delta = '{1200, 2500, 700, 4000};
     link(0, 8292, plan_delta[0], 3, 7, 33);
     link(1, 8302, plan_delta[1], 11, 19, 0);
@@ -2456,6 +2499,15 @@ module ldc_tb;
       for (int k = 0; k < nc; k++) map_wr(p, 32 + k, plan_off[p][k], 1'b1);
     for (int k = 0; k < nc; k++) map_check(3, 32 + k);
     check_all();
+
+    // Test mode with scan_en low leaves the function as it is.
+    tap_idle(2);
+    tap_ir(4'b1010);
+    tap_dr(1, 160'h1, dout);
+    wait_cycle(cyc + 800);
+    check_all();
+    tap_dr(1, 160'h0, dout);
+    if (dout[0] !== 1'b1) fail("scan_mode", "SCAN_MODE does not read back 1 in traffic");
     wait_cycle(cyc + 400);
     expect_checks(N_CONTAINERS * 100);
   endtask
