@@ -141,6 +141,7 @@ module ldc_port
   logic        read_valid;
   logic        read_en;
   logic        read_open;
+  logic        read_taken;
   logic [8:0]  read_addr0;
   logic [8:0]  read_addr1;
   logic        read_swap;
@@ -247,13 +248,16 @@ module ldc_port
   logic [W-1:0] sample_i;
   logic [W-1:0] sample_q;
 
+  // A read that MBIST entry blocks at the bank pins carries no sample, so the container sends zero.
+  assign read_taken = read_open && !mbist_block;
+
   ldc_interpolator #(
     .N_CONTAINERS(N_CONTAINERS)
   ) u_interp (
     .clk(clk),
     .rst_n(rst_n),
     .read_valid(read_valid),
-    .read_open(read_open),
+    .read_open(read_taken),
     .read_swap(read_swap),
     .read_fraction(read_fraction),
     .read_data0(read_data0),

@@ -109,6 +109,7 @@ module ldc_read_sequencer
 
   // STAGE 1: STEP DECISION
   logic [N_CONTAINERS-1:0] open;
+  logic [15:0]             open_lookup;   // every container index reads a defined bit
   logic [15:0] difference;   // applied delay less target
   logic        condition;
   logic        stage2_valid;
@@ -137,9 +138,9 @@ module ldc_read_sequencer
       stage2_valid <= stage1_valid;
       stage2_container <= stage1_container;
       stage2_open <= condition;
-      stage2_load <= condition && !open[stage1_container];
-      stage2_up <= condition && open[stage1_container] && !difference[15] && (difference != '0);
-      stage2_down <= condition && open[stage1_container] && difference[15];
+      stage2_load <= condition && !open_lookup[stage1_container];
+      stage2_up <= condition && open_lookup[stage1_container] && !difference[15] && (difference != '0);
+      stage2_down <= condition && open_lookup[stage1_container] && difference[15];
       stage2_pointer <= stage1_pointer;
       stage2_load_value <= frame_base - 16'(stage1_target);
     end
@@ -198,7 +199,8 @@ module ldc_read_sequencer
     end
   end
 
-  assign open_mask = 16'(open);
+  assign open_lookup = 16'(open);
+  assign open_mask = open_lookup;
 
   // READ REGISTERS
   // Bank 1 always holds the odd one of the two samples, at row index[5:1].
