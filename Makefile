@@ -18,6 +18,13 @@ bench:
 
 test: model-test bench
 
+.PHONY: mutants coverage
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j 4
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j 4
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 # Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected supplies fail.
 .PHONY: placed-checks placed
