@@ -7,7 +7,7 @@ run          stage reached                 WNS (ns)  TNS (ns)  hold (ns) overflo
 synth-16     synthesis, 16 containers      +0.10 est                                          34875 2.055
 place-16     legal placement, 16 cont.     +0.256    0         -0.634    238 (trial)          42926 0.823 cells
 synth-12     synthesis, 12 containers      +0.11 est                                          32279 2.012
-route-1      routed, 16 containers         +1.183    0         -0.099    5206       45       43603 0.820 cells
+route-1      routed, 12 containers         +1.183    0         -0.099    5206       45       43603 0.820 cells
 route-2      routed, 12 containers         +0.992    0         -0.337    2042       0        51559 0.910 cells
 ============ ============================= ========= ========= ========= ========== ======== ===== =============
 
