@@ -66,7 +66,8 @@ the top-level testbench's plusargs entries.
        capture, hiding a stuck gate enable.
      - test escape
      - Test enable ``scan_en & test_mode``.
-     - capture-mode netlist simulation (later work)
+     - capture-mode netlist simulation (``make sim-capture``): gated pointer
+       registers hold while their enable is low
    * - R8
      - Uniform Metal5 straps miss the 18.9 um ``VDDARRAY!`` band of a map
        macro with a probability of about 0.6.
@@ -132,14 +133,15 @@ the top-level testbench's plusargs entries.
        ``scan_en`` is 1, so capture cycles can write and read through the
        functional pins. Patterns that write and then read every macro belong
        to the chain description for the tester.
-     - not built yet: capture-mode netlist simulation and the pattern set
+     - the holds are built and shown by the capture-mode netlist simulation;
+       the pattern set for the tester is not built yet
    * - P4
      - Capture timed the three clock ports as one source with 50 ps hold
        uncertainty, although they enter on three edges with no skew bound.
      - test escape
      - Each capture pulses one clock port and holds the other two, a rule of
        the chain description.
-     - chain description (later work)
+     - the chain description (scan chains document, shift and capture)
    * - P5
      - A second partial map update reverted the first, because the shadow
        half was the old active half.
