@@ -37,14 +37,12 @@ set_input_delay {*}$tck_outside -min 0.0 $test_inputs
 set_output_delay {*}$tck_outside -max $tck_budget $test_outputs
 set_output_delay {*}$tck_outside -min 0.0 $test_outputs
 
-# In the scan modes the tester clock drives all three clock ports, and the chain ports follow tck. In func
-# and mbist the chains hold still (scan_en is low), and the chain ports are timed against clk_core, the
-# clock of nearly every chain flop, so that their paths stay inside the crossing bounds.
+# The chains start and end on clk_core flops, so the chain ports are timed against clk_core in every mode.
+# In the scan modes one source drives all three clock ports, so this is also the tester's clock there.
 set chain_inputs [get_ports scan_in*]
 set chain_outputs [get_ports scan_out*]
-set chain_clock [expr {$ldc_mode in {func mbist} ? "clk_core" : "tck"}]
-set chain_budget [expr {0.40 * [get_property [get_clocks $chain_clock] period]}]
-set chain_outside [at_mean_arrival $chain_clock]
+set chain_budget [expr {0.40 * [get_property [get_clocks clk_core] period]}]
+set chain_outside [at_mean_arrival clk_core]
 set_input_delay {*}$chain_outside -max $chain_budget $chain_inputs
 set_input_delay {*}$chain_outside -min 0.0 $chain_inputs
 set_output_delay {*}$chain_outside -max $chain_budget $chain_outputs
