@@ -59,9 +59,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_FLOW_SDC = $(LDC_ROOT)/constraints/ldc_func.sdc
 
 # REPAIR
-# Hold read about 0.17 ns worse once extracted than at global route, so repair keeps 0.25 ns in hand.
-export HOLD_SLACK_MARGIN = 0.25
+# Repair keeps 0.12 ns of hold in hand against extraction. The scan clocks are balanced at the tree, so the
+# margin no longer pays for the gap between their insertions.
+export HOLD_SLACK_MARGIN = 0.12
 export TNS_END_PERCENT = 100
+# The repair after global routing runs in the hook, where every mode is timed.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
@@ -71,6 +74,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl
 
 # FILL
 # Decap cells are left out because they break rule M1.b.

@@ -160,7 +160,9 @@ proc ::delay_cell {gap} {
     }
     return sg13g2_buf_2
 }
-set target 1.0
+# The branch was measured 0.4 ns later against the flop tree once routed and extracted than on this
+# estimate, so the estimate aims at 1.4 ns to leave about 1.0 ns.
+set target 1.4
 for {set round 0} {$round < 12} {incr round} {
     set advances [lmap {pin values} [::macro_advance slow] {lindex $values 0}]
     set least [tcl::mathfunc::min {*}$advances]
@@ -178,8 +180,35 @@ for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
 }
 
+# Later repairs would size or drop these cells, so they are kept as built.
+set_dont_touch [get_cells {macro_clock_* clk_core_tree_delay*}]
+
+# SCAN CLOCK BALANCE
+# The tester drives all three clock ports from one source in shift and capture, so the clk_reg and tck trees
+# get delay cells at their roots until their mean insertion at the slow corner matches clk_core's. Hold
+# between the domains then needs few buffers. The functional modes are asynchronous between these clocks
+# and count their port budgets from the mean arrival, so they lose nothing. Once routed and extracted the
+# delayed roots were measured 0.5 ns later than on this estimate, so the estimate leaves them 0.5 ns early.
+set routed_lag 0.5
+foreach clock {clk_reg tck} {
+    for {set round 0} {$round < 12} {incr round} {
+        set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow] - $routed_lag}]
+        utl::info FLW 967 [format "Clock %s: mean insertion %.3f ns short of its aim at the slow corner." $clock $gap]
+        if {$gap < 0.1} break
+        set loads {}
+        foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        insert_buffer -buffer_cell [::delay_cell $gap] -load_pins [get_pins $loads] \
+            -buffer_name ${clock}_balance_$round -net_name ${clock}_balance_$round
+        estimate_parasitics -placement
+    }
+}
+set_dont_touch [get_cells {clk_reg_balance_* tck_balance_*}]
+
 # REPAIR
-repair_timing_helper
+# Cells stay where they are, so the scan order made after global placement keeps its short hops.
+repair_timing_helper -skip_cell_moves
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
