@@ -1,20 +1,16 @@
-# HOLD IN EVERY MODE
-# The flow times func alone, so the other modes get their own hold repair on the global routes. Each
-# file sets its own case analysis over the last one, and func is read again at the end for the stages
-# that follow. Shift paths end at the scan inputs, so their buffers leave the functional paths alone.
-set ::clock_tree_built 1
-foreach mode {shift capture mbist} {
-    source [file join [file dirname $::env(LDC_FLOW_SDC)] ldc_$mode.sdc]
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
-    utl::info FLW 970 [format "Hold in %s before repair: %.3f ns." $mode [worst_slack -min]]
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-}
-source $::env(LDC_FLOW_SDC)
-set_propagated_clock [all_clocks]
+# MODES
+source [file join [file dirname [info script]] modes.tcl]
+
+# REPAIR
+estimate_parasitics -global_routing
+::mode_slacks "Before repair"
+repair_design_helper
+repair_timing_helper -skip_cell_moves
+estimate_parasitics -global_routing
+::mode_slacks "After repair"
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_modes.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
