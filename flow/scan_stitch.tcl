@@ -101,8 +101,9 @@ while {[llength $pending]} {
 utl::info FLW 955 "Scan: [dict size $unknown_flops] flops can hold an unknown value after reset and end no chain."
 
 # The scan outputs are on the south edge, and few flops there qualify as chain ends. The lowest ones of
-# clk_core, a few more than there are chains, move to 130 um above the die edge, so that each chain can
-# end within a hop of its pin; the detailed placement legalises them.
+# clk_core, one for each chain, move to 130 um above the die edge, so that each chain can end within a hop
+# of its pin; the detailed placement legalises them. A spare end moved as well would have to join a
+# chain far from its old neighbours, which the order can miss.
 set die_bottom [[$block getDieArea] yMin]
 set end_flops {}
 foreach inst [$block getInsts] {
@@ -112,7 +113,7 @@ foreach inst [$block getInsts] {
     lappend end_flops [list [lindex [$inst getLocation] 1] $inst]
 }
 set end_y [expr {$die_bottom + round(130.0 * $dbu)}]
-foreach entry [lrange [lsort -integer -index 0 $end_flops] 0 [expr {$chain_count + 3}]] {
+foreach entry [lrange [lsort -integer -index 0 $end_flops] 0 [expr {$chain_count - 1}]] {
     lassign $entry y inst
     set height [[$inst getMaster] getHeight]
     if {$y + $height / 2 <= $end_y} continue
