@@ -66,17 +66,44 @@ foreach corner {slow fast} {
         foreach pin $sinks {
             if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
             with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-            if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            if {[regexp "\\($clock \\^\\) r (-?\[0-9\]+\\.\[0-9\]+):(-?\[0-9\]+\\.\[0-9\]+)" $text -> early late]} {
                 lappend times [expr {($early + $late) / 2}]
             }
         }
         if {![llength $times]} continue
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set means $corner $clock $mean
         note [format "%s %s: %d register clock pins, insertion mean %.3f ns, from %.3f to %.3f ns (spread %.3f ns)" \
             $corner $clock [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
             [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
     }
 }
+
+# MACRO CLOCK ADVANCE
+# The advance is the mean flop arrival less the late arrival at the macro clock pin, derates included.
+proc macro_advance {iterm corner} {
+    global means
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(clk_core \^\) r (-?[0-9]+\.[0-9]+):(-?[0-9]+\.[0-9]+)} $text -> early late]} {
+        error "No clock arrival found at [get_full_name $pin]."
+    }
+    return [expr {[dict get $means $corner clk_core] - $late}]
+}
+
+foreach corner {slow fast} {
+    set advances {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[string match *CLK [[$iterm getMTerm] getName]]} { lappend advances [macro_advance $iterm $corner] }
+        }
+    }
+    if {[llength $advances] != 40} { error "Found [llength $advances] macro clock pins, not 40." }
+    note [format "%s macro clock advance after OCV: 40 pins, from %.3f to %.3f ns" $corner \
+        [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
+}
+
 with_output_to_variable text {report_clock_skew}
 note $text
 close $report
