@@ -33,6 +33,29 @@ placed-checks: $(FLOW_RESULTS)/3_3_place_gp.odb flow/placed_checks.tcl
 
 placed: place placed-checks floorplan-check early
 
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks of that layout: the layout
+# figures that sign-off does not judge, the floorplan and chain check, and the netlist simulations.
+FINAL_DEF = $(FLOW_WORK)/results/final.def
+FINAL_NETLIST = $(FLOW_WORK)/results/final.v
+
+$(FLOW_WORK)/final_report_%.txt: $(FINAL_DEF) flow/stage_report.tcl constraints/ldc_%.sdc
+	FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_ROUTED=1 LDC_SDC=constraints/ldc_$*.sdc FLOW_REPORT=$@ \
+	    $(LAYOUT_RUN) flow/stage_report.tcl > $(FLOW_WORK)/final_report_$*.log 2>&1 \
+	    || (tail -20 $(FLOW_WORK)/final_report_$*.log; exit 1)
+
+.PHONY: layout-limits signoff
+layout-limits: $(FLOW_WORK)/final_report_func.txt
+	python3 checks/layout_limits.py $<
+
+signoff: $(FINAL_DEF) $(FLOW_WORK)/results/final.gds $(FINAL_NETLIST)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/ldc || status=1; \
+	$(MAKE) layout-limits || status=1; \
+	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk || status=1; \
+	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: test synth equivalence placed
