@@ -8,21 +8,43 @@ streams aligned to the ring's common timing. It is one flat block in IHP
 SG13G2 at 122.88 MHz with twelve SRAM macros, scan, MBIST and an IEEE 1149.1
 TAP.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The design is not signed off. The table gives the targets of the
-specification against what the runs measured so far.
+**The design is not signed off.** The routed layout is complete (router
+violations 0) and the whole sign-off has run on it, with the misses listed in
+`signoff/pending`. The table gives the specification's targets against the
+figures measured so far; the last column names the run (see `runs/`) and the
+commit it was made from.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 100% (one word per port per cycle) | see runs/ | bench workload |
-| latency beyond the programmed delay | at most 12 cycles | see runs/ | bench workload |
-| setup, slow corner with OCV, all modes | no negative slack | placed (ideal clocks): see runs/ | runs/placement.rst |
-| hold, slow and fast, all modes | no negative slack | open: clock tree not built yet | |
-| static IR drop per rail, at 1.25 times the load | 2% (1.6% at the load) | estimate at the floorplan: see runs/ | runs/placement.rst |
-| hold buffers | under 8% of cell area | not measured yet | |
-| utilization | 52% | see runs/ | runs/placement.rst |
-| instances | about 33,000 placed | see runs/sizing.rst | runs/sizing.rst |
+| throughput | one word per port per cycle (100%) | 100% | bench workload, d658576 |
+| latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, d658576 |
+| setup, slow corner with OCV, all modes | no negative slack | +1.458 ns func and mbist, +2.248 ns shift and capture | route-3 final report, 70849b2 |
+| hold, slow and fast, all modes | no negative slack | -0.016 ns slow, -0.046 ns fast (open) | route-3 final report, 70849b2 |
+| static IR drop per rail, 1.25 times the load | 2% (1.6% at the load) | 0.51% VDD, 0.52% VSS at the workload | sign-off ir on route-2, b382133 |
+| hold buffers | under 8% of cell area | 1.67% | route-3 final report, 70849b2 |
+| utilization | 52% | 51.9% | floorplan check on route-3, 70849b2 |
+| scan hops | at most 200 um but through a lockup | 390 um (open) | floorplan check on route-3, 70849b2 |
+| placed instances | about 33,000 | 44,010 without fill | route-3, 70849b2 (see runs/sizing.rst) |
+
+The outline is a die of 2,675.52 x 1,776.60 um with a core of 2,624.64 x
+1,640.52 um (4.306 mm2), derived in the specification's Floorplan section.
+
+## Closed and open
+
+Closed: the specification, interface and design review; the reference model;
+the RTL at 12 containers; the testbench (eleven runs, all passing, coverage
+97.96% of lines and 97.47% of branches); equivalence of the synthesized
+netlist; placement within the floorplan; the routed layout with zero router
+violations; LVS, antennas, the power grid, IR drop, gate-level simulation and
+clock checks of the whole sign-off run on route-2.
+
+Open, each listed in `signoff/pending` with its figure: the all-modules mutant
+bar (23 of 30 against 26), hold misses of a few tens of picoseconds, the scan
+hop length, synchroniser first stages followed by a lockup in a chain, and
+the global-route overflow ahead of detailed routing. `runs/` records what was
+run and what each run decided.
 
 ## Layout of the repository
 
@@ -31,12 +53,12 @@ specification against what the runs measured so far.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them in order |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model of the block at the pins |
-| `tests/` | the reference model's tests; `tests/cases/` holds the project's own test inputs |
+| `tests/` | the reference model's tests and the netlist testbenches |
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift`, `capture` |
-| `flow/` | floorplan, pins, power grid, scan and placement hooks of the layout flow |
-| `checks/` | the project's own checks of the placed design |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, repair and routing hooks of the layout flow |
+| `checks/` | the project's own checks of the placed and routed design |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and scan chain description |
 | `runs/` | run table and records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs; see `tools/README.rst` |
 
@@ -44,13 +66,15 @@ specification against what the runs measured so far.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 four programs listed in `tools/README.rst`, OpenROAD-flow-scripts with the
-ihp-sg13g2 platform, KLayout, Verilator and Python 3.11 with pytest.
+ihp-sg13g2 platform, OpenROAD, KLayout, Verilator and Python 3.11 with pytest.
 
 The test command is
 
     make test
 
 which runs the reference model's tests and `signoff run signoff/ldc.toml
---only lock,design,bench`. `make synth`, `make equivalence`, `make place`,
-`make floorplan-check` and `make early` take the design through global
-placement and check it, as CI does (`.ci/run`).
+--only lock,design,bench`. CI (`.ci/run`) also runs the mutants, synthesis,
+equivalence, the layout through placement with its checks (`make
+placed-checks floorplan-check early`). `make signoff` rebuilds the design to
+the final GDS and runs the whole sign-off, then the project's own checks of
+the final layout and the netlist simulations.
