@@ -1,0 +1,28 @@
+Own checks seen to fail
+=======================
+
+Each of the project's own checks was run once on a deliberately bad input,
+made by a script in the build folder and never committed, to see it fail.
+
+=========================== ===================================================== ==================================================
+check                       bad input                                             what it printed
+=========================== ===================================================== ==================================================
+reference model tests       20 formulas broken one at a time in a scratch copy    every fault failed at least one test
+floorplan check             bank gap of 30 um, a row with pins the wrong way, a   exit 1 with one FAIL line per fault
+                            missing keep-out, rx0_data[0] on the north edge,
+                            MAX_ROUTING_LAYER TopMetal1
+floorplan check, chains     one SCD moved onto the wrong net                      "scan chains" and "scan balance" fail, exit 1
+placed checks               a query for u_nothing.u_missing/X and a deleted       "get_pins u_nothing.u_missing/X matches nothing",
+                            tck clock in the func SDC                             "136 unconstrained endpoints", exit 1
+layout limits               hold buffers at 10.83% and a fast macro advance of    "MISS layout_hold_buffers 10.83%",
+                            -0.007 ns in a copied stage report                    "MISS layout_macro_advance_fast -0.007 ns", exit 1
+netlist X-propagation       X forced on cmb2_k                                    "cmb2_k is x0"
+netlist TAP                 tdo_en cut from its flop                              "tdo_en is z after trst_n"
+netlist MBIST               the collar's fail flop tied to 0                      "fail 0 ... expected fail 1"
+netlist scan flush          chain 3 cut, an SCE tied low, a wrong chain length    the tracer and the flush report each fault
+netlist capture             clock gate test enable from test_mode alone           "no gated flop was seen holding"
+=========================== ===================================================== ==================================================
+
+The placed checks and the layout limits were run on the placed database of
+route-1 and the stage report of route-3; the netlist checks on the
+synthesized and stitched netlists (see netsim.rst).
