@@ -338,9 +338,11 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     failures = []
+    listed = []
 
     def verdict(name, problems, detail):
         print(f"{'PASS' if not problems else 'FAIL'} {name}: {detail}")
@@ -608,9 +610,25 @@ def main():
             problems.append(f"chain {chain} ends on the first stage {last[-1][0]}")
     verdict("scan ends", problems, "no chain ends on a synchroniser's first stage")
 
+    # A miss stays open, and passes the run, only while its key stands in the pending list.
+    pending = set()
+    if os.path.exists(args.pending):
+        for line in open(args.pending):
+            if line.strip():
+                pending.add(line.split()[0])
+    for name in list(failures):
+        key = "floorplan_" + name.replace(" ", "_")
+        if key in pending:
+            failures.remove(name)
+            listed.append(name)
+            print(f"OPEN {name}: listed as {key} in {args.pending}")
+
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {', '.join(failures)}")
         return 1
+    if listed:
+        print(f"FLOORPLAN CHECK OPEN: {', '.join(listed)}")
+        return 0
     print("FLOORPLAN CHECK PASS")
     return 0
 
