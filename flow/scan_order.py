@@ -7,8 +7,9 @@ import re
 import sys
 
 FIRST_STAGE = re.compile(r"(sync|rst)_stage1")
-# The layout moves the lowest possible chain ends to this height above the die edge, in um.
-END_LINE = 130.5
+# The layout moves chain ends into the south band, below this height above the die edge in um, where
+# no other flop is placed. They stay out of the walk and carry the trunks to and from the pins.
+SOUTH_BAND = 300.0
 
 
 class OrderError(Exception):
@@ -29,11 +30,33 @@ def read_flops(path):
 
 
 def make_units(flops):
-    """One unit a flop. A chain may end only on a flop that reset defines and that is no synchroniser's
-    first stage, since that stage's value is unknown whenever its input changes."""
-    return [{"names": [name], "x": x, "y": y, "domain": domain,
-             "end": defined and not FIRST_STAGE.search(name)}
-            for name, x, y, domain, defined in flops]
+    """One unit a flop, except that a synchroniser's two stages form one unit, so that the first stage's
+    output feeds its own second stage and nothing else. A chain may end only on a flop that reset defines
+    and that is no first stage, since that stage's value is unknown whenever its input changes."""
+    by_name = {name: (x, y, domain, defined) for name, x, y, domain, defined in flops}
+    partner = {}
+    for name in by_name:
+        match = FIRST_STAGE.search(name)
+        if match:
+            second = name[:match.start()] + match.group(1) + "_stage2" + name[match.end():]
+            if second not in by_name:
+                raise OrderError(f"first stage {name} has no second stage {second}")
+            if by_name[second][2] != by_name[name][2]:
+                raise OrderError(f"the stages of {name} are on different clocks")
+            partner[name] = second
+    units = []
+    for name, x, y, domain, defined in flops:
+        if name in partner.values():
+            continue
+        if name in partner:
+            second = partner[name]
+            x2, y2, _, defined2 = by_name[second]
+            units.append({"names": [name, second], "x": (x + x2) / 2, "y": (y + y2) / 2, "domain": domain,
+                          "end": defined2})
+        else:
+            units.append({"names": [name], "x": x, "y": y, "domain": domain,
+                          "end": defined})
+    return units
 
 
 def distance(a, b):
@@ -57,13 +80,15 @@ class Grid:
                 yield from self.cells.get((i + di, j + dj), ())
 
 
-def build_tree(units, tile, steps):
+def build_tree(units, tile, steps, skip):
     """Tiles per clock domain, joined to neighbours of their own domain; the main domain is searched
     breadth first from the south, and every other domain hangs from it at a single entry."""
     nodes = collections.defaultdict(list)
     for index, unit in enumerate(units):
+        if index in skip:
+            continue
         nodes[(int(unit["x"] // tile), int(unit["y"] // tile), unit["domain"])].append(index)
-    counts = collections.Counter(unit["domain"] for unit in units)
+    counts = collections.Counter(units[index]["domain"] for members in nodes.values() for index in members)
     main = counts.most_common(1)[0][0]
     offsets = [(di, dj) for di in range(-steps, steps + 1) for dj in range(-steps, steps + 1)
                if 0 < abs(di) + abs(dj) <= steps]
@@ -277,14 +302,9 @@ def trunk_within(units, grid, free, bottom, goal, reach, last=False):
         return []
     seen = {}
     frontier = collections.deque()
-    # Chain ends near the south edge are few, so only the trunks back to a pin take them.
-    def end_spot(index):
-        return units[index]["end"] and units[index]["y"] - bottom <= END_LINE
-
-    if not last:
-        free = {index for index in free if not end_spot(index)}
+    # The trunk back to a pin starts from a chain end.
     for index in sorted(free, key=lambda index: distance((units[index]["x"], units[index]["y"]), goal)):
-        if units[index]["y"] - bottom <= reach and (end_spot(index) or not last):
+        if units[index]["y"] - bottom <= reach and (units[index]["end"] or not last):
             seen[index] = None
             frontier.append(index)
     while frontier:
@@ -317,7 +337,8 @@ def main():
 
     flops = read_flops(args.flops)
     units = make_units(flops)
-    nodes, root, parent, children, centre, main_domain, long_links = build_tree(units, args.tile, args.steps)
+    south = {index for index, unit in enumerate(units) if unit["y"] - args.die_bottom <= SOUTH_BAND}
+    nodes, root, parent, children, centre, main_domain, long_links = build_tree(units, args.tile, args.steps, south)
     for node, near, gap in long_links:
         print(f"scan_order: tile {node[:2]} joins the tree over {gap:.0f} um")
     grid = Grid(units, args.reach / 2)
@@ -339,11 +360,12 @@ def main():
         if node[2] != main_domain:
             continue
         pool.update(sorted(members, key=lambda index: place(index))[1::2])
+    pool.update(south)
     sequence = tour(units, nodes, root, parent, children, centre, pool)
 
     # CUTS AND TRUNKS
-    # The walk is cut into equal parts. Every chain but the first runs out to its first flop along a
-    # trunk of pool flops, and every chain comes back along another, which ends on a flop that reset defines.
+    # The walk is cut into equal parts. Every chain runs out to its first flop along a trunk of pool
+    # flops, and every chain comes back along another, which ends on a flop that reset defines.
     share = len(sequence) / args.chains
     cuts = [0] + [int(round(share * k)) for k in range(1, args.chains)] + [len(sequence)]
     free = set(pool)
@@ -355,8 +377,7 @@ def main():
         up = []
         # A trunk runs over pool flops where it can, and else borrows flops of the walk, which the
         # balancing below makes up for.
-        if k > 0:
-            down = trunk(units, grid, free, spare, args.die_bottom, place(bodies[k][0]), args.reach, args.aim)
+        down = trunk(units, grid, free, spare, args.die_bottom, place(bodies[k][0]), args.reach, args.aim)
         free -= set(down)
         spare -= set(down)
         up = trunk(units, grid, free, spare, args.die_bottom, place(bodies[k][-1]), args.reach, args.aim, last=True)[::-1]

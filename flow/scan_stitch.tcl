@@ -100,25 +100,50 @@ while {[llength $pending]} {
 }
 utl::info FLW 955 "Scan: [dict size $unknown_flops] flops can hold an unknown value after reset and end no chain."
 
-# The scan outputs are on the south edge, and few flops there qualify as chain ends. The lowest ones of
-# clk_core, one for each chain, move to 130 um above the die edge, so that each chain can end within a hop
-# of its pin; the detailed placement legalises them. A spare end moved as well would have to join a
-# chain far from its old neighbours, which the order can miss.
+# Global placement leaves some flops over the macros, and legalization moves them by over 100 um, so
+# the order is taken from legal places.
+detailed_placement
+
+# The scan pins are on the south edge, and no flop is placed in the band below macro row 3. Pairs of
+# clk_core flops that may end a chain move there, one 120 um and one 245 um above the die edge at a shared
+# x, so that the trunks to and from the pins step over the band in hops of about 130 um. A bank is too
+# tall to step over, so the pairs come from the lowest candidates in the west column and in the map
+# column. Each side gets half again as many pairs as there are chains, because the order decides only
+# later which side each trunk takes, and it puts the spare pairs next to the used ones.
 set die_bottom [[$block getDieArea] yMin]
-set end_flops {}
+set bank_west {}
+set bank_east {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getBBox] dy] < 150 * $dbu} continue
+    set box [$inst getBBox]
+    if {$bank_west eq "" || [$box xMin] < $bank_west} { set bank_west [$box xMin] }
+    if {$bank_east eq "" || [$box xMax] > $bank_east} { set bank_east [$box xMax] }
+}
+set west_flops {}
+set east_flops {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
     if {[dict exists $unknown_flops [$inst getName]] || [regexp {(sync|rst)_stage1} [$inst getName]]} continue
     if {[::scan_clock_port [[$inst findITerm CLK] getNet]] ne "clk_core"} continue
-    lappend end_flops [list [lindex [$inst getLocation] 1] $inst]
+    set box [$inst getBBox]
+    if {[$box xMax] < $bank_west - 10 * $dbu} { lappend west_flops [list [$box yMin] $inst] }
+    if {[$box xMin] > $bank_east + 10 * $dbu} { lappend east_flops [list [$box yMin] $inst] }
 }
-set end_y [expr {$die_bottom + round(130.0 * $dbu)}]
-foreach entry [lrange [lsort -integer -index 0 $end_flops] 0 [expr {$chain_count - 1}]] {
-    lassign $entry y inst
-    set height [[$inst getMaster] getHeight]
-    if {$y + $height / 2 <= $end_y} continue
-    $inst setLocation [lindex [$inst getLocation] 0] [expr {$end_y - $height / 2}]
-    utl::info FLW 956 [format "Scan: chain end %s moved %.1f um south." [$inst getName] [expr {($y + $height / 2 - $end_y) / double($dbu)}]]
+set pair_count [expr {$chain_count + $chain_count / 2}]
+foreach side {west_flops east_flops} {
+    set stones [lrange [lsort -integer -index 0 [set $side]] 0 [expr {2 * $pair_count - 1}]]
+    if {[llength $stones] < 2 * $pair_count} { utl::error FLW 957 "Scan: only [llength $stones] flops can step over the south band on the [lindex [split $side _] 0] side." }
+    set stones [lsort -integer -index 0 [lmap entry $stones { list [lindex [[lindex $entry 1] getLocation] 0] [lindex $entry 1] }]]
+    foreach {low high} $stones {
+        set x [expr {([lindex $low 0] + [lindex $high 0]) / 2}]
+        foreach entry [list $low $high] height {120.0 245.0} {
+            set inst [lindex $entry 1]
+            set y [expr {$die_bottom + round($height * $dbu) - [[$inst getMaster] getHeight] / 2}]
+            set moved [expr {([lindex [$inst getLocation] 1] - $y) / double($dbu)}]
+            $inst setLocation $x $y
+            utl::info FLW 956 [format "Scan: chain end %s moved %.1f um south." [$inst getName] $moved]
+        }
+    }
 }
 
 # FLOPS
@@ -248,4 +273,8 @@ foreach place $pin_places {
     lappend taken $x
     place_pin -pin_name $name -layer Metal2 -location [list $x 0.0] -force_to_die_boundary
 }
+# SUPPLIES
+# The lockup latches and their tie cells are new, so they join the supply nets here.
+global_connect
+
 utl::info FLW 954 "Scan: $flop_count flops in $chain_count chains, description in $scan_dir."
