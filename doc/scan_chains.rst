@@ -11,8 +11,9 @@ enable ``scan_en`` reaches the flops through a buffer tree.
 Chains
 ------
 
-The chains are stitched by location after the first global placement, so that
-each flop's scan input is driven by a near neighbour. Within a chain the bit
+The chains are stitched by location after the first global placement, which is
+legalized first because it leaves some flops over the macros. Each
+flop's scan input is then driven by a near neighbour. Within a chain the bit
 shifts from ``scan_in`` towards ``scan_out`` by one flop per clock cycle.
 
 ===== ============== =============== ===== =======
@@ -22,10 +23,10 @@ chain input          output          flops lockups
 1     ``scan_in[1]`` ``scan_out[1]`` 953   0
 2     ``scan_in[2]`` ``scan_out[2]`` 953   2
 3     ``scan_in[3]`` ``scan_out[3]`` 953   0
-4     ``scan_in[4]`` ``scan_out[4]`` 954   4
+4     ``scan_in[4]`` ``scan_out[4]`` 954   2
 5     ``scan_in[5]`` ``scan_out[5]`` 954   0
-6     ``scan_in[6]`` ``scan_out[6]`` 954   0
-7     ``scan_in[7]`` ``scan_out[7]`` 953   2
+6     ``scan_in[6]`` ``scan_out[6]`` 954   2
+7     ``scan_in[7]`` ``scan_out[7]`` 953   0
 ===== ============== =============== ===== =======
 
 The order of each chain, from input to output, is written by the layout flow
@@ -41,14 +42,35 @@ forward from the macros' read data and from any flop whose reset is tied off,
 through logic, clock gates and data pins, and stops at the scan inputs and at
 the two case-analysis buffers, since ``scan_en``, ``test_mode`` and the MBIST
 enable are low after reset. A flop that none of these reach may end a chain,
-unless it is the first stage of a synchroniser. The two stages of a
-synchroniser may otherwise sit anywhere in a chain.
+unless it is the first stage of a synchroniser.
 
-The pins are on the south edge, and few such flops lie near it. The layout
-therefore moves the lowest twelve clk_core candidates to 130 um above the die
-edge after global placement, and each chain ends on one of them. In this
-layout every chain ends on a port 3 configuration or valid register
-(``u_remap.control_data`` and ``u_interp.sample_valid``).
+Every synchroniser's first stage (``sync_stage1`` of ``ldc_sync``,
+``rst_stage1`` of ``ldc_reset_sync``) is followed directly by its own second
+stage, so that its output feeds that one flop and nothing else. The order
+treats the two stages as one unit, and the placement keeps them a few
+micrometres apart.
+
+Routing of the chains
+---------------------
+
+No flop is placed in the band between the south edge and macro row 3. The
+layout therefore moves clk_core candidates for chain ends into that band after
+global placement, in pairs at one x, one flop 120 um and the other 245 um
+above the die edge. A bank is too tall to step over, so twelve pairs come from
+the lowest candidates in the west column and twelve from those east of the
+banks, below the row 3 map. Each chain starts and ends on such a pair, which
+steps from its pin over the band in hops of about 130 um. The order decides
+only later which side each trunk takes, so each side has half again as many
+pairs as there are chains, and the spare pairs join the chains next to the
+used ones.
+
+The rest of each chain follows a walk over 30 um tiles in which a step never
+spans more than three tiles, so the walk passes the macro rows through the
+columns, the gaps and over the 64 um maps, never across a bank. The walk is
+cut into eight equal parts, and each part is reached from its pair and left
+towards its other pair along trunks of flops held out of the walk, with hops
+of at most 150 um. Every hop except one through a lockup latch must be at
+most 200 um on the final placement.
 
 Lockup latches
 --------------
@@ -63,14 +85,12 @@ one therefore still takes the old bit. The latches are named
 =================== ========= ========
 latch               launch    capture
 =================== ========= ========
-``scan_lockup_2_0`` clk_core  clk_reg
-``scan_lockup_2_1`` clk_reg   clk_core
+``scan_lockup_2_0`` clk_core  tck
+``scan_lockup_2_1`` tck       clk_core
 ``scan_lockup_4_0`` clk_core  clk_reg
 ``scan_lockup_4_1`` clk_reg   clk_core
-``scan_lockup_4_2`` clk_core  clk_reg
-``scan_lockup_4_3`` clk_reg   clk_core
-``scan_lockup_7_0`` clk_core  tck
-``scan_lockup_7_1`` tck       clk_core
+``scan_lockup_6_0`` clk_core  clk_reg
+``scan_lockup_6_1`` clk_reg   clk_core
 =================== ========= ========
 
 A latch adds no shift cycle, so the chain length in cycles is its flop count.
