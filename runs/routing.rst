@@ -48,3 +48,49 @@ the scan modes, repair hold per mode with each mode's constraints alone at a
 smaller margin, correct the port 3 map branch, re-stitch after detailed
 placement to bring the hops under 200 um, and clear the overflow at the
 channel A mouth by the map macro before detailed routing.
+
+Route-3 and route-4
+-------------------
+
+Route-3 delayed the clk_reg and tck roots until their insertion matched
+clk_core's (about 2.8 ns at the slow corner), so that the scan modes, where
+one source drives all three clocks, need no hold buffers between the domains.
+Hold is repaired per mode with each mode's own constraints at both corners,
+after global routing and again on the extracted routes, at a 0.12 ns margin.
+The macro branch aims at 1.4 ns on the placement estimate, because wiring
+took about 0.4 ns off it. Route-4 changed only the scan stitching: placement
+is legalized before the chains are ordered, each chain's end steps across the
+empty south band on a pair of reset-defined flops, and each synchroniser's two
+stages stay adjacent in the chain, which sign-off's crossing check needs.
+
+================================== ============= ============= ==========
+figure                             route-3       route-4       limit
+================================== ============= ============= ==========
+setup WNS, slow, func and mbist    +1.458 ns     +1.454 ns     0
+setup WNS, slow, shift and capture +2.248 ns     +2.247 ns     0
+hold WNS, slow, every mode         -0.016 ns     +0.011 ns     0
+hold WNS, fast, every mode         -0.046 ns     -0.034 ns     0
+clk_core insertion (spread), slow  2.876 (0.247) 2.587 (0.270)
+clk_reg, tck insertion, slow       2.827, 2.839  2.640, 2.587
+macro advance after OCV, slow      1.009-1.014   1.020-1.024   about 1.0
+macro advance after OCV, fast      0.464-0.466   0.470-0.472   above 0
+hold-buffer share                  1.67%         1.23%         8%
+scan hop maximum                   390 um        188 um        200 um
+synchroniser pairs adjacent        1 of 8        8 of 8        8 of 8
+global-route overflow              2,892         2,908         0
+router violations                  0             0             0
+instances without fill             44,010        43,322
+utilization                        51.9%         51.7%         52%
+================================== ============= ============= ==========
+
+These are the flow's own reports on the extracted layout. The whole sign-off
+run on route-3 read no hold miss in any mode at any corner (slack 78 of 78
+items), so the flow's fast-corner figures are slightly pessimistic against
+sign-off's extraction; signoff.rst has the sign-off figures.
+
+Open: global-route overflow of about 2,900 tracks at the mouth of the gap
+between bank 1 and the map macro of row 0 and along the map's west edge,
+where the delay calculator's buses and the four ports' map read data cross.
+Detailed routing clears it (zero router violations), but it should be zero
+before detailed routing. The next step is a placement density limit in
+channel A at the map's west end.
