@@ -121,8 +121,21 @@ We size the core from the expected placed cell area rather than the
 synthesized one, because scan (about 14.5 um2 more per flop), the clock tree
 and repair add 20 to 30%. With about 0.8 mm2 of placed standard cells and
 1.407 mm2 of macros, 52% utilization gives a core of 4.24 mm2, and an aspect
-ratio of 1.6 gives about 2,600 x 1,630 um. The first placement corrects these
-figures, and the outline is frozen with the RTL.
+ratio of 1.6 gives about 2,600 x 1,630 um. The first placement corrected
+these figures: 0.82 mm2 of placed cells at 12 containers (route-4 run), which
+at 52% gives the frozen outline below.
+
+======== ============================ ===========
+outline  size (um)                    area (mm2)
+======== ============================ ===========
+core     2,624.64 x 1,640.52 (1.6:1)  4.306
+die      2,675.52 x 1,776.60          4.753
+======== ============================ ===========
+
+The core starts 25.44 um in from the west edge and 68.04 um up from the south
+edge. The north and south margins are wider than the east and west ones
+because they hold the Metal5 supply bars and the feed points. The outline is
+frozen with the RTL.
 
 Each port's three macros form one row, with the pin edge facing that port's
 channel::

@@ -1,0 +1,16 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit d658576 (the read and MBIST fixes that the
+testbench called for), with ``N_CONTAINERS`` at 12 and the outline of the
+specification's Floorplan section (core 2,624.64 x 1,640.52 um, die
+2,675.52 x 1,776.60 um). Every RTL change after it needs a reason from a
+report, a review finding or a failing test, named in its commit message.
+
+The runs behind the freeze: all eleven testbench runs pass, coverage is
+97.96% of lines and 97.47% of branches (bar 90%), the control-logic mutants
+are 20 of 20 caught, and the whole sign-off runs on route-2 and route-3 passed
+gatesim, rtl, equiv and structure on the routed netlists. The all-modules
+mutant bar (23 of 30 against 26) stays open in the pending list; its
+survivors need sharper tests, not RTL changes (function.rst). Coverage runs
+in CI from this commit on.
