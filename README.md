@@ -20,13 +20,16 @@ commit it was made from.
 |---|---|---|---|
 | throughput | one word per port per cycle (100%) | 100% | bench workload, d658576 |
 | latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, d658576 |
-| setup, slow corner with OCV, all modes | no negative slack | +1.458 ns func and mbist, +2.248 ns shift and capture | route-3 final report, 70849b2 |
-| hold, slow and fast, all modes | no negative slack | -0.016 ns slow, -0.046 ns fast (open) | route-3 final report, 70849b2 |
-| static IR drop per rail, 1.25 times the load | 2% (1.6% at the load) | 0.51% VDD, 0.52% VSS at the workload | sign-off ir on route-2, b382133 |
-| hold buffers | under 8% of cell area | 1.67% | route-3 final report, 70849b2 |
-| utilization | 52% | 51.9% | floorplan check on route-3, 70849b2 |
-| scan hops | at most 200 um but through a lockup | 390 um (open) | floorplan check on route-3, 70849b2 |
-| placed instances | about 33,000 | 44,010 without fill | route-3, 70849b2 (see runs/sizing.rst) |
+| setup, slow corner with OCV, all modes | no negative slack | met in all four modes at all corners (sign-off slack 78 of 78) | sign-off on route-3, 70849b2 |
+| hold, slow and fast, all modes | no negative slack | met in all four modes at all corners (sign-off slack 78 of 78) | sign-off on route-3, 70849b2 |
+| static IR drop per rail, 1.25 times the load | 2% (1.6% at the load) | 0.49% VDD and VSS at the workload; MBIST load estimated at placement 1.39% VDD, 1.51% VSS | sign-off ir on route-3, 70849b2; runs/placement.rst |
+| hold buffers | under 8% of cell area | 1.23% | route-4 final report |
+| utilization | 52% | 51.7% | floorplan check on route-4 |
+| scan hops | at most 200 um but through a lockup | 188 um | floorplan check on route-4 |
+| placed instances | about 33,000 | 43,322 without fill | route-4 (see runs/sizing.rst) |
+
+Route-4 was built from commit 70849b2 with the scan stitching of the commit
+that follows it.
 
 The outline is a die of 2,675.52 x 1,776.60 um with a core of 2,624.64 x
 1,640.52 um (4.306 mm2), derived in the specification's Floorplan section.
@@ -38,12 +41,14 @@ the RTL at 12 containers; the testbench (eleven runs, all passing, coverage
 97.96% of lines and 97.47% of branches); equivalence of the synthesized
 netlist; placement within the floorplan; the routed layout with zero router
 violations; LVS, antennas, the power grid, IR drop, gate-level simulation and
-clock checks of the whole sign-off run on route-2.
+clock checks of the whole sign-off runs on route-2 and route-3; the scan
+hops and the synchroniser pairs in the chains on route-4.
+
+The RTL is frozen (runs/freeze.rst).
 
 Open, each listed in `signoff/pending` with its figure: the all-modules mutant
-bar (23 of 30 against 26), hold misses of a few tens of picoseconds, the scan
-hop length, synchroniser first stages followed by a lockup in a chain, and
-the global-route overflow ahead of detailed routing. `runs/` records what was
+bar (23 of 30 against 26) and the global-route overflow of about 2,900 tracks
+ahead of detailed routing, which detailed routing clears. `runs/` records what was
 run and what each run decided.
 
 ## Layout of the repository
