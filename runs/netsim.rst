@@ -118,3 +118,20 @@ Not run
 - A precise check of the 6,000-cycle MBIST limit. The testbench fails only when
   done is not seen within 8,000 ``clk_core`` cycles, because the status is
   polled about every 565 cycles.
+
+Final routed netlist (route-4)
+------------------------------
+
+``make netsim NETLIST=<route-4 final.v>`` on the routed netlist of route-4
+(zero-delay, cells from the kit's models, macros from the kit's functional
+models):
+
+- xprop: pass, no output unknown after the resets.
+- tap: pass.
+- mbist: the clean run passes on all twelve macros, done 5,756 clk_core cycles
+  after run; port 1 bank 0 with bit 17 of address 301 stuck at 0 fails alone
+  at 301; port 2's map with bit 40 of address 45 stuck at 1 fails alone at 45.
+- scan: pass on all eight chains (953 and 954 flops), no wrong bit.
+- capture: pass, gated pointer registers hold while their enable is low.
+
+Not run: any simulation with delays or timing checks.
