@@ -51,8 +51,8 @@ No exclusion is used.
 Mutants
 -------
 
-Control logic: 20 of 20 caught (bar 14). All modules: 23 of 30 caught (bar
-26), listed in the pending file. The survivors, and why no test at the pins
+Control logic: 20 of 20 caught (bar 14). All modules: 23 of 30 caught at
+commit aa93add and 22 of 30 in CI later (bar 26), listed in the pending file. The survivors, and why no test at the pins
 reaches them:
 
 - ``ldc_reg_if.sv`` line 79: the held address loads while the port is idle;
@@ -70,6 +70,16 @@ reaches them:
   caught (not rerun yet).
 - ``ldc_reset_sync.sv`` line 23: differs only in the two ``tck`` cycles after
   ``trst_n``, before any capture.
+- ``ldc_hitless.sv`` line 203 (drawn in the CI run at commit 9a0e087 and
+  later, which caught 22 of 30): one bit of the copy buffer for the unused map
+  entries 12 to 31. A swap run that writes an unused entry and reads it back
+  from the new shadow after the copy would catch it; not written yet.
+
+Two sharper checks would catch two more: a lower bound on the MBIST run time
+(the march takes 5,120 access cycles, and the engine that skips reads takes
+3,072), and the MBIST start during a container read now that the design error
+behind it is fixed. With the rest out of reach of the pins, the bar of 26
+still needs a different draw or deeper checks.
 
 Not run here: gate-level runs of the bench (sign-off's ``gatesim``), which
 the whole sign-off run covers.
