@@ -26,9 +26,10 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j 4
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
-# Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected supplies fail.
+# Constraints that match nothing, unconstrained endpoints, illegal macros or cells and unconnected supplies
+# fail, on the legalized placement that the placed DEF comes from.
 .PHONY: placed-checks placed
-placed-checks: $(FLOW_RESULTS)/3_3_place_gp.odb flow/placed_checks.tcl
+placed-checks: $(FLOW_RESULTS)/3_place.odb flow/placed_checks.tcl
 	FLOW_DB=$< $(LAYOUT_RUN) flow/placed_checks.tcl
 
 placed: place placed-checks floorplan-check early
