@@ -9,6 +9,10 @@ gds = "build/flow/results/final.gds"
 [vars]
 def = "build/flow/results/final.def"
 
+# The block is well over 10,000 cells, so its DRC runs the kit's main rules as a release does.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
