@@ -7,26 +7,56 @@ commit named, with the layout's DEF, GDS and synthesized netlist copied in.
 
 ======================= =============== =============== ===============
 check                   route-2         route-3         route-4
-                        (b382133)       (4877162)       (see below)
 ======================= =============== =============== ===============
 design, bench           pass            pass            pass
 size, structure, equiv  pass            pass            pass
-rtl                     pass (7 of 7)   not finished    see below
-gatesim                 pass (22)       pass (22)       see below
+rtl                     pass (7 of 7)   stopped         pass (7 of 7)
+gatesim                 pass (22)       pass (22)       pass (22)
 coverage                pass            pass            pass
-mutants                 fail, 23 of 30  not finished    see below
+mutants                 fail, 23 of 30  stopped         open, 22 of 30
 crossings               fail (2 items)  fail (2 items)  pass (15 of 15)
 placement, grid         pass            pass            pass
 antenna                 pass            pass            pass
-routing, macros         pass            pass            see below
-power, ir               pass            pass (0.49%)    see below
-lvs                     pass (11)       not finished    see below
-slack                   fail (6 items)  pass (78 of 78) see below
-electrical              fail (4 items)  pass (37 of 37) see below
-clocks, sdc             pass            not finished    see below
-constrained, exceptions pass            not finished    see below
-drc                     not finished    not finished    see below
+routing, macros         pass            pass            pass
+power, ir               pass (0.52%)    pass (0.49%)    pass (0.52%)
+lvs                     pass (11)       stopped         pass (11 of 11)
+slack                   fail (6 items)  pass (78 of 78) pass (78 of 78)
+electrical              fail (4 items)  pass (37 of 37) pass (37 of 37)
+clocks, sdc             pass            stopped         pass
+constrained, exceptions pass            stopped         pass
+drc                     stopped         stopped         pass (3 of 3)
+goals                   not reached     not reached     pass
+record                  not reached     not reached     error: no row
 ======================= =============== =============== ===============
+
+The route-2 run was made at commit b382133, route-3 at 4877162 and route-4 at
+6807470 (route-4's layout comes from the flow of 9a0e087). "Stopped" marks a
+check still running, on the kit's extra DRC rules, when the run was stopped
+to free the machine for the next layout.
+
+Route-4 is the first whole run that passed every check but two::
+
+    SIGNOFF FAIL ldc (not signed off): 28 passed; failed: record; open: mutants;
+      not applicable: frozen, rebuilt, levels, faults
+    ERROR record  error run: runs/signoff.csv has no row for ldc: run once with
+      --record, and commit it
+    figures: setup_slack_ns=0.333 hold_slack_ns=0.100 power_mw=83.09
+      ir_drop_pct=0.521 clock_skew_ns=0.325 utilisation_pct=51.71
+      placed_cells=43322 router_violations=0 clock_slew_ps=53.5
+
+The record check needs runs/signoff.csv, which only a whole run with
+``--record`` writes; the route-4 run ended too late in the session for another
+whole run, so the record stays open. The mutant bar is open as function.rst
+describes.
+
+The route-4 DRC ran the kit's main rules. Its back-end deck also marked 2,070
+Metal2 spacing (M2.b) pairs along y = 888.8 um, where the banks of rows 1 and
+2 abut: each macro's edge Metal2 lies 0.03 um inside its outline, so abutted
+macros leave 0.06 um. Sign-off counts these as inside the kit's macros, which
+it treats as black boxes, so the check passes, but a chip-level DRC that reads
+the macros' own GDS would see them. A gap of two site rows between rows 1 and 2
+routed clean in a trial run (route-5, not committed, not signed off); it is
+the first item for the next layout.
 
 Route-2, the lines that failed::
 
@@ -50,6 +80,6 @@ were also moved onto clk_core in every mode, since the chains start and end
 on clk_core flops, which removed two unlisted capture-mode crossings.
 
 The runs of route-2 and route-3 used the kit's extra DRC rules, which ran
-single-threaded for over 45 minutes on this die without finishing within the
-session's budget; they were stopped. The configuration now runs the kit's
-main rules, as a release of a block over 10,000 cells does.
+single-threaded for over 45 minutes on this die; they were stopped. The
+configuration now runs the kit's main rules, as a release of a block over
+10,000 cells does, and route-4's whole run, DRC included, took 2,360 s.

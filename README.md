@@ -10,9 +10,10 @@ TAP.
 
 ![routed layout](runs/layout.png)
 
-**The design is not signed off.** The routed layout is complete (router
-violations 0) and the whole sign-off has run on it, with the misses listed in
-`signoff/pending`. The table gives the specification's targets against the
+**The design is not signed off.** The whole sign-off run on the routed
+layout (route-4) passed 28 checks, DRC and LVS among them; the mutant bar is
+open and the record check has no recorded row yet, both listed in
+`signoff/pending` with the other open items. The table gives the specification's targets against the
 figures measured so far; the last column names the run (see `runs/`) and the
 commit it was made from.
 
@@ -20,16 +21,16 @@ commit it was made from.
 |---|---|---|---|
 | throughput | one word per port per cycle (100%) | 100% | bench workload, d658576 |
 | latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, d658576 |
-| setup, slow corner with OCV, all modes | no negative slack | met in all four modes at all corners (sign-off slack 78 of 78) | sign-off on route-3, 70849b2 |
-| hold, slow and fast, all modes | no negative slack | met in all four modes at all corners (sign-off slack 78 of 78) | sign-off on route-3, 70849b2 |
-| static IR drop per rail, 1.25 times the load | 2% (1.6% at the load) | 0.49% VDD and VSS at the workload; MBIST load estimated at placement 1.39% VDD, 1.51% VSS | sign-off ir on route-3, 70849b2; runs/placement.rst |
+| setup, slow corner with OCV, all modes | no negative slack | +0.333 ns worst, all four modes and corners | sign-off on route-4, 6807470 |
+| hold, slow and fast, all modes | no negative slack | +0.100 ns worst, all four modes and corners | sign-off on route-4, 6807470 |
+| static IR drop per rail, 1.25 times the load | 2% (1.6% at the load) | 0.52% at the workload (83.1 mW); MBIST load estimated at placement 1.39% VDD, 1.51% VSS | sign-off ir on route-4, 6807470; runs/placement.rst |
 | hold buffers | under 8% of cell area | 1.23% | route-4 final report |
-| utilization | 52% | 51.7% | floorplan check on route-4 |
+| utilization | 52% | 51.7% | sign-off placement on route-4, 6807470 |
 | scan hops | at most 200 um but through a lockup | 188 um | floorplan check on route-4 |
 | placed instances | about 33,000 | 43,322 without fill | route-4 (see runs/sizing.rst) |
 
-Route-4 was built from commit 70849b2 with the scan stitching of the commit
-that follows it.
+Route-4 was built with the flow of commit 9a0e087 and signed off with the
+configuration of 6807470.
 
 The outline is a die of 2,675.52 x 1,776.60 um with a core of 2,624.64 x
 1,640.52 um (4.306 mm2), derived in the specification's Floorplan section.
@@ -41,14 +42,16 @@ the RTL at 12 containers; the testbench (eleven runs, all passing, coverage
 97.96% of lines and 97.47% of branches); equivalence of the synthesized
 netlist; placement within the floorplan; the routed layout with zero router
 violations; LVS, antennas, the power grid, IR drop, gate-level simulation and
-clock checks of the whole sign-off runs on route-2 and route-3; the scan
-hops and the synchroniser pairs in the chains on route-4.
+timing in every mode, crossings, electrical, clock, DRC and LVS checks of the
+whole sign-off run on route-4; the netlist simulations on its routed netlist.
 
 The RTL is frozen (runs/freeze.rst).
 
 Open, each listed in `signoff/pending` with its figure: the all-modules mutant
-bar (23 of 30 against 26) and the global-route overflow of about 2,900 tracks
-ahead of detailed routing, which detailed routing clears. `runs/` records what was
+bar (22 of 30 against 26), the record row, and Metal2 spacing where the banks
+of rows 1 and 2 abut (inside the macros for sign-off, real for a chip-level
+DRC). Also open, in `runs/routing.rst`: a global-route overflow of about
+2,900 tracks ahead of detailed routing, which detailed routing clears. `runs/` records what was
 run and what each run decided.
 
 ## Layout of the repository
