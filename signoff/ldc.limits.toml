@@ -92,3 +92,16 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12.0
+
+# Outline: a rectangle about 1.6:1 wide at 52% utilization. At the frozen RTL the placed cells and the
+# twelve macros need a core of about 4.28 mm2 at 52%, and the supply ring's margins bring the die to
+# about 4.76 mm2. Utilization itself is measured by the project's own check of the core.
+[[goal]]
+figure = "die_area_um2"
+max = 4800000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.57
+max = 1.63
