@@ -5,6 +5,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
+include flow/ir.mk
 
 SIGNOFF_CONFIG = signoff/ldc.toml
 
