@@ -34,12 +34,15 @@ LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(TOOL_THREADS) -ex
 # resolved synthesis folder with its inputs one level down.
 EQ_DIR = $(realpath $(SYNTH_DIR))/eq
 EQ_CLOCKS ?= clk_core clk_reg tck
-# Scan outputs leave the reference only once the chains are stitched; until then both tie them low.
+# The synthesized netlist ties the scan outputs low as the RTL does, so they stay in its reference.
 EQ_REMOVE_PORTS ?=
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+EQ_JOB_EDITS = -e "s|@LIBERTY@|$(shell echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
+    -e 's|@CLOCKS@|$(shell echo $(EQ_CLOCKS) | sed 's/ /, /g')|' -e 's|@THREADS@|$(TOOL_THREADS)|'
 
 $(SYNTH_DIR)/reference.v: $(RTL_LIST) $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST) 2>/dev/null)
 	mkdir -p $(SYNTH_DIR)
@@ -53,7 +56,32 @@ equivalence: $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQ_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/netlist.v
-	sed -e "s|@LIBERTY@|$(shell echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
-	    -e 's|@CLOCKS@|$(shell echo $(EQ_CLOCKS) | sed 's/ /, /g')|' \
-	    -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	sed $(EQ_JOB_EDITS) tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# PLACED EQUIVALENCE
+# The job takes no synthesis stages, since repair has resized and added cells, and it proves without them.
+# The stitched chains drive the scan outputs, so these leave the reference and a copy of the netlist; one
+# written in another form is caught before the checker runs. The placement is read as it stands and never
+# remade, because a stale flow file would start the whole layout again.
+EQ_PLACED_DIR = $(realpath $(FLOW_WORK))/eq_placed
+EQ_PLACED_REMOVE_PORTS ?= scan_out
+EQ_PLACED_BUDGET_S ?= 600
+EQ_PLACED_PORTS = ($(subst $(eval) ,|,$(strip $(EQ_PLACED_REMOVE_PORTS))))
+
+.PHONY: equivalence-placed
+equivalence-placed:
+	test -s $(FLOW_RESULTS)/3_place.odb || (echo "no placement in $(FLOW_RESULTS)"; exit 1)
+	rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/in
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_NETLIST=$(EQ_PLACED_DIR)/placed.v $(LAYOUT_RUN) flow/write_netlist.tcl \
+	    > $(EQ_PLACED_DIR)/write_netlist.log 2>&1 || (tail -20 $(EQ_PLACED_DIR)/write_netlist.log; exit 1)
+	$(GATESYN) ref --top ldc_top $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_PLACED_REMOVE_PORTS)) \
+	    --findings $(EQ_PLACED_DIR)/reference.findings -o $(EQ_PLACED_DIR)/in/reference.v \
+	    $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)) > $(EQ_PLACED_DIR)/reference.log 2>&1 \
+	    || (tail -20 $(EQ_PLACED_DIR)/reference.log; exit 1)
+	sed -E -e '/^\s*$(EQ_PLACED_PORTS),$$/d' -e '/^\s*output\s+(\[[0-9]+:[0-9]+\]\s+)?$(EQ_PLACED_PORTS);$$/d' \
+	    -e '/^\s*assign $(EQ_PLACED_PORTS)(\[[0-9]+\])? = /d' $(EQ_PLACED_DIR)/placed.v > $(EQ_PLACED_DIR)/in/netlist.v
+	grep -n -w -E -m 5 '$(EQ_PLACED_PORTS)' $(EQ_PLACED_DIR)/in/netlist.v; test $$? -eq 1
+	sed $(EQ_JOB_EDITS) -e '/^hints:/d' -e 's|^budget_wall_s:.*|budget_wall_s: $(EQ_PLACED_BUDGET_S)|' \
+	    tools/eqcheck.yaml.in > $(EQ_PLACED_DIR)/job.yaml
+	cd $(EQ_PLACED_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; exit $$status
