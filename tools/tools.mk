@@ -61,8 +61,8 @@ equivalence: $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v
 
 # PLACED EQUIVALENCE
 # The job takes no synthesis stages, since repair has resized and added cells, and it proves without them.
-# The stitched chains drive the scan outputs, so these leave the reference and a copy of the netlist; one
-# written in another form is caught before the checker runs. The placement is read as it stands and never
+# The stitched chains drive the scan outputs, so these leave the reference, and in a copy of the netlist
+# they become plain wires that nothing reads; a form that the edit misses stops the target. The placement is read as it stands and never
 # remade, because a stale flow file would start the whole layout again.
 EQ_PLACED_DIR = $(realpath $(FLOW_WORK))/eq_placed
 EQ_PLACED_REMOVE_PORTS ?= scan_out
@@ -79,9 +79,11 @@ equivalence-placed:
 	    --findings $(EQ_PLACED_DIR)/reference.findings -o $(EQ_PLACED_DIR)/in/reference.v \
 	    $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)) > $(EQ_PLACED_DIR)/reference.log 2>&1 \
 	    || (tail -20 $(EQ_PLACED_DIR)/reference.log; exit 1)
-	sed -E -e '/^\s*$(EQ_PLACED_PORTS),$$/d' -e '/^\s*output\s+(\[[0-9]+:[0-9]+\]\s+)?$(EQ_PLACED_PORTS);$$/d' \
-	    -e '/^\s*assign $(EQ_PLACED_PORTS)(\[[0-9]+\])? = /d' $(EQ_PLACED_DIR)/placed.v > $(EQ_PLACED_DIR)/in/netlist.v
-	grep -n -w -E -m 5 '$(EQ_PLACED_PORTS)' $(EQ_PLACED_DIR)/in/netlist.v; test $$? -eq 1
+	sed -E -e '/^\s*$(EQ_PLACED_PORTS),$$/d' -e 's/^(\s*)output(\s+(\[[0-9]+:[0-9]+\]\s+)?$(EQ_PLACED_PORTS);)$$/\1wire\2/' \
+	    $(EQ_PLACED_DIR)/placed.v > $(EQ_PLACED_DIR)/in/netlist.v
+	test $$(grep -c -E '^\s*wire\s+(\[[0-9]+:[0-9]+\]\s+)?$(EQ_PLACED_PORTS);$$' $(EQ_PLACED_DIR)/in/netlist.v) \
+	    -eq $(words $(EQ_PLACED_REMOVE_PORTS)) || (echo "$(EQ_PLACED_REMOVE_PORTS) not all turned into wires"; exit 1)
+	grep -n -E '^\s*$(EQ_PLACED_PORTS)[,)]' $(EQ_PLACED_DIR)/in/netlist.v; test $$? -eq 1
 	sed $(EQ_JOB_EDITS) -e '/^hints:/d' -e 's|^budget_wall_s:.*|budget_wall_s: $(EQ_PLACED_BUDGET_S)|' \
 	    tools/eqcheck.yaml.in > $(EQ_PLACED_DIR)/job.yaml
 	cd $(EQ_PLACED_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; exit $$status
