@@ -21,8 +21,17 @@ netlist TAP                 tdo_en cut from its flop                            
 netlist MBIST               the collar's fail flop tied to 0                      "fail 0 ... expected fail 1"
 netlist scan flush          chain 3 cut, an SCE tied low, a wrong chain length    the tracer and the flush report each fault
 netlist capture             clock gate test enable from test_mode alone           "no gated flop was seen holding"
+placed equivalence          in copies of the placed database, the output buffer   no answer (exit 2) and make error 2 for both
+                            of cmb0_data[0] fed from that of cmb0_data[1], and    copies; without the constant a difference on
+                            one NAND2 with its A net on pin B too; scan_en not    cmb0_k[1] (exit 1)
+                            held in the job of the good netlist
 =========================== ===================================================== ==================================================
 
 The placed checks and the layout limits were run on the placed database of
 route-1 and the stage report of route-3; the netlist checks on the
 synthesized and stitched netlists (see netsim.rst).
+
+The placed equivalence was run at commit 9da7118 on copies of the reference
+layout's placed database (``build/ref5``). A proof that ends without an answer
+fails the target as a difference does. The log lines are given in Tools,
+section Equivalence.

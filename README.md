@@ -82,7 +82,10 @@ The test command is
 
 which runs the reference model's tests and `signoff run signoff/ldc.toml
 --only lock,design,bench`. CI (`.ci/run`) also runs the mutants, synthesis,
-equivalence, the layout through placement with its checks (`make
-placed-checks floorplan-check early`). `make signoff` rebuilds the design to
-the final GDS and runs the whole sign-off, then the project's own checks of
-the final layout and the netlist simulations.
+the layout through placement with its checks (`make placed-checks
+floorplan-check early`), and proves both the synthesized netlist and the
+legalized, stitched netlist of the placement equal to the RTL, with `scan_en`
+held at 0 and the scan outputs left out (`make equivalence
+equivalence-placed`, see `tools/README.rst`). `make signoff` rebuilds the
+design to the final GDS and runs the whole sign-off, then the project's own
+checks of the final layout and the netlist simulations.
