@@ -1,1 +1,33 @@
 # STATIC IR AT THE MBIST LOAD
+# The drop per rail at MBIST on all twelve macros and at full traffic, each from a simulation of the
+# final netlist, on the routed database with its extracted parasitics. Expects FLOW_WORK and
+# FLOW_RESULTS from flow/flow.mk and LAYOUT_RUN from tools/tools.mk.
+IR_DIR ?= build/ir_mbist
+IR_THREADS ?= 4
+IR_SCALE ?= 1.25
+IR_LIMIT_PCT ?= 2.0
+IR_NETLIST ?= $(FLOW_WORK)/results/final.v
+IR_DB ?= $(FLOW_RESULTS)/6_final.odb
+IR_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+include tools/ir_sim.mk
+
+# The layout files are checked here and never named as prerequisites, so this target can never
+# start a rebuild of the layout.
+# $(1) load, $(2) mode, $(3) scope of the design in the dump
+define ir_load_run
+	FLOW_DB=$(IR_DB) FLOW_SPEF=$(IR_SPEF) LDC_SDC=constraints/ldc_$(2).sdc IR_LOAD=$(1) IR_DIR=$(IR_DIR) \
+	    IR_SCOPE=$(3) IR_ACTIVITY=$(IR_DIR)/$(1).vcd \
+	    IR_END_PS=$$(awk '/^ACTIVITY WINDOW/ {print $$4}' $(IR_DIR)/$(1)_sim.log) \
+	    $(LAYOUT_RUN) flow/ir_load.tcl > $(IR_DIR)/$(1).log 2>&1 || (tail -20 $(IR_DIR)/$(1).log; exit 1)
+endef
+
+.PHONY: ir-mbist
+ir-mbist: TOOL_THREADS = $(IR_THREADS)
+ir-mbist: ir-activity
+	@for file in $(IR_DB) $(IR_SPEF); do test -f $$file || { echo "ir-mbist: no $$file"; exit 1; }; done
+	rm -f $(IR_DIR)/*.result $(IR_DIR)/*.voltage.csv $(IR_DIR)/*.vsrc $(IR_DIR)/ir_mbist.txt
+	$(call ir_load_run,mbist,mbist,ldc_mbist_activity_tb/dut)
+	$(call ir_load_run,traffic,func,ldc_traffic_activity_tb/bench/dut)
+	python3 checks/ir_loads.py --dir $(IR_DIR) --loads mbist traffic --macro-load mbist \
+	    --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --report $(IR_DIR)/ir_mbist.txt

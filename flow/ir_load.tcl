@@ -1,0 +1,107 @@
+set platform $::env(PLATFORM_DIR)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set supply 1.2
+set load $::env(IR_LOAD)
+set out_dir $::env(IR_DIR)
+
+# DESIGN
+# Typical corner, as the sign-off power check takes, with the parasitics extracted from the routed layout.
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach master $macro_masters {
+    read_liberty $sram/lib/${master}_typ_1p20V_25C.lib
+}
+read_db $::env(FLOW_DB)
+read_sdc $::env(LDC_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_SPEF)
+
+# GRID RESISTANCE
+# The flow's wire settings leave their own sheet and cut resistances in the database (Metal1 ten times
+# the kit's, Via1 a tenth), so every layer gets the technology LEF's value back before the grid is solved.
+set tech_lef [file join $platform lef sg13g2_tech.lef]
+set handle [open $tech_lef]
+set layer ""
+set kit_ohms {}
+while {[gets $handle line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} { set layer $name; continue }
+    if {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} { set layer ""; continue }
+    if {$layer ne "" && ![dict exists $kit_ohms $layer]
+        && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> unit value]} {
+        dict set kit_ohms $layer $value
+    }
+}
+close $handle
+foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
+    if {![dict exists $kit_ohms $name]} { utl::error FLW 1004 "No resistance for $name in $tech_lef." }
+    set tech_layer [[ord::get_db_tech] findLayer $name]
+    utl::info FLW 1005 [format "%s: %.4g ohm in the database, %.4g ohm in the technology LEF." $name \
+        [$tech_layer getResistance] [dict get $kit_ohms $name]]
+    $tech_layer setResistance [dict get $kit_ohms $name]
+}
+
+# ACTIVITY
+# Every net of the flat netlist is in the dump, and -nets carries each net's toggles to the macro pins on
+# it, which the SRAM Liberty needs for its enable-dependent power.
+set vcd_args [list -scope $::env(IR_SCOPE) -nets]
+if {[info exists ::env(IR_END_PS)] && $::env(IR_END_PS) ne ""} { lappend vcd_args -end_time $::env(IR_END_PS) }
+read_vcd {*}$vcd_args $::env(IR_ACTIVITY)
+with_output_to_variable annotation {report_activity_annotation}
+puts $annotation
+if {![regexp {Annotated (\d+) pin activities} $annotation -> annotated]
+    || ![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
+    utl::error FLW 1006 "No annotation counts in the activity report."
+}
+
+# POWER
+with_output_to_variable power_text {report_power -digits 5}
+puts $power_text
+if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+    utl::error FLW 1000 "No total line in the power report."
+}
+set result [open $out_dir/$load.result w]
+puts $result [format "load %s power_mw %.3f" $load [expr {$total * 1e3}]]
+puts $result "pins annotated $annotated unannotated $unannotated"
+
+set sta_corner [lindex [sta::corners] 0]
+foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    lassign [sta::instance_power $inst $sta_corner] macro_internal macro_switching macro_leakage macro_total
+    puts $result [format "macro %s %s internal_mw %.4f total_mw %.4f" [get_full_name $inst] \
+        [get_property $inst ref_name] [expr {$macro_internal * 1e3}] [expr {$macro_total * 1e3}]]
+}
+
+# FEED POINTS
+# The block is fed only at its supply pins, the TopMetal1 stubs of the power grid, so the sources are
+# read from those pins and nothing else.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {net volts} [list VDD $supply VSS 0.0] {
+    set sources $out_dir/$load.$net.vsrc
+    set file [open $sources w]
+    set count 0
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} { utl::error FLW 1001 "$net has no supply pin." }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                utl::error FLW 1002 "$net has a pin on [[$box getTechLayer] getName], not TopMetal1."
+            }
+            puts $file [format "%.3f, %.3f, %.3f, %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {min([$box dx], [$box dy]) / double($dbu)}] $volts]
+            incr count
+        }
+    }
+    close $file
+    puts $result "feeds $net $count"
+
+    # DROP
+    set_pdnsim_net_voltage -net $net -voltage $volts
+    with_output_to_variable text {analyze_power_grid -net $net -vsrc $sources \
+        -voltage_file $out_dir/$load.$net.voltage.csv}
+    puts $text
+    if {![regexp {Worstcase IR drop:\s+(\S+)\s*V} $text -> drop]} {
+        utl::error FLW 1003 "No worst-case drop in the report for $net."
+    }
+    puts $result [format "rail %s drop_mv %.4f" $net [expr {$drop * 1e3}]]
+}
+close $result
