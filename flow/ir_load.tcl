@@ -48,7 +48,7 @@ if {[info exists ::env(IR_END_PS)] && $::env(IR_END_PS) ne ""} { lappend vcd_arg
 read_vcd {*}$vcd_args $::env(IR_ACTIVITY)
 with_output_to_variable annotation {report_activity_annotation}
 puts $annotation
-if {![regexp {Annotated (\d+) pin activities} $annotation -> annotated]
+if {![regexp -line {^vcd\s+(\d+)} $annotation -> annotated]
     || ![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
     utl::error FLW 1006 "No annotation counts in the activity report."
 }
