@@ -18,6 +18,7 @@ module ldc_tb;
   localparam longint SLACK = 76;           // two east basic frames and the latency
   localparam longint CALC = 292;           // receive basic frames 64 to 72 and a margin
   localparam longint TRAIN = 608;          // strobe train of 150 pulses, four cycles apart
+  localparam longint MARCH = 5120;         // March C- on a bank: ten operations on each of 512 words
   localparam logic [31:0] ID_VALUE = 32'h4C44_0100;
   localparam logic [31:0] IDCODE_VALUE = {4'h1, 16'h4C44, 11'h000, 1'b1};
 
@@ -116,6 +117,8 @@ module ldc_tb;
   int n_reg_sweep = 20;
   int n_core_sweep = 30;
   int n_tap_noise = 80;
+  int n_first = 4;
+  int n_spare = 32 - N_CONTAINERS;
 
   // RESULTS
   string test_name = "workload";
@@ -345,6 +348,7 @@ module ldc_tb;
   bit reg_abort = 1'b0;
   bit reg_quiet = 1'b0;
   longint tap_upd = 0;
+  longint tap_cap = 0;
   time rst_time = 0;
 
   function automatic void tv_set(int id, longint v, longint tc, longint ts);
@@ -1376,6 +1380,7 @@ module ldc_tb;
     do_tap_step(1'b1, 1'b0, o, oe);
     do_tap_step(1'b0, 1'b0, o, oe);
     do_tap_step(1'b0, 1'b0, o, oe);
+    tap_cap = cyc;
     for (int i = 0; i < len; i++) begin
       do_tap_step(i == len - 1, din[i], o, oe);
       dout[i] = o;
@@ -2036,6 +2041,10 @@ module ldc_tb;
   endtask
 
   // SWAP OF MAP HALVES
+  function automatic longint spare_off(int p, int i);
+    return sx((i * 32'h2F1B) ^ (p * 32'h1357) ^ 32'h5A5A, 16);
+  endfunction
+
   task automatic test_swap();
     longint toff [PORTS] = '{1000000, 1200000, 1400000, 1600000};
     longint asym [PORTS] = '{0, 100, -100, 0};
@@ -2054,6 +2063,10 @@ module ldc_tb;
     for (int k = 0; k < nc; k++) map_wr(0, 32 + k, plan_off[0][k] + ((k * 7) % 11 - 5) * (k % 3 + 1), 1'b1);
     for (int p = 1; p < np; p++)
       for (int k = 0; k < nc / 4; k++) map_wr(p, 32 + k, plan_off[p][k] + ((p % 2 == 1) ? 10 : -10) * (k + 1), 1'b1);
+
+    // unused entries of the shadow, which the copy after the swap must carry over as well
+    for (int i = 0; i < n_spare; i++) map_wr(0, 32 + N_CONTAINERS + i, spare_off(0, i), 1'(i % 2));
+    for (int p = 1; p < np; p++) map_wr(p, 63 - p, spare_off(p, p), 1'(p % 2));
     check_all();
     swap(4'hF);
     h1 = swap_h[0];
@@ -2069,6 +2082,8 @@ module ldc_tb;
       map_check(0, 32 + k);
       map_check(1, k);
     end
+    for (int i = 0; i < n_spare; i++) map_check(0, N_CONTAINERS + i);
+    for (int p = 1; p < np; p++) map_check(p, 31 - p);
     h2 = hf_after(cyc + 200);
     for (int p = 1; p < np; p++)
       for (int k = nc / 4; k < nc / 2; k++) map_wr(p, k, plan_off[p][k] + ((p % 2 == 1) ? -7 : 7) * (k - nc / 4 + 1), 1'b1);
@@ -2332,6 +2347,75 @@ module ldc_tb;
     if (v !== ID_VALUE) fail("first_access", $sformatf("LDC_ID reads 0x%08h right after a register port reset", v));
   endtask
 
+  // FIRST ACCESS AFTER EACH RESET
+  // Each reset alone at its minimum length, with the request already up in the first cycle after the release.
+  task automatic test_first_access();
+    logic [31:0] v;
+    logic [31:0] kept;
+    logic [159:0] dout;
+    wd_cycles = 9000;
+    reg_wr(A_EAST_OFFSET, 32'h0ABC);
+
+    // rst_core_n, released at a different clk_reg phase each time
+    for (int i = 0; i < n_first; i++) begin
+      wait_cycle(cyc + 1 + i);
+      reg_quiet = 1'b1;
+      reg_addr = A_RING_TARGET;
+      reg_we = 1'b1;
+      reg_wdata = 32'h0100_0000 + i;
+      core_reset_pulse(2);
+      reg_op(1'b1, A_RING_TARGET, 32'h0100_0000 + i, v, 1'b1);
+      reg_quiet = 1'b0;
+      reg_expect(A_RING_TARGET, 32'h0100_0000 + i, "first_access");
+      reg_expect(A_EAST_OFFSET, 32'h0, "reset_value");
+      reg_wr(A_EAST_OFFSET, 32'h0ABC + i);
+    end
+
+    // rst_reg_n: core registers are kept
+    reg_rd(A_RING_TARGET, kept);
+    for (int i = 0; i < n_first; i++) begin
+      reg_quiet = 1'b1;
+      reg_addr = A_EAST_OFFSET;
+      reg_we = 1'b1;
+      reg_wdata = 32'h0200 + i;
+      @(negedge clk_reg);
+      #1;
+      rst_reg_n = 1'b0;
+      repeat (2) @(negedge clk_reg);
+      #(1 + 3 * i);
+      rst_reg_n = 1'b1;
+      reg_op(1'b1, A_EAST_OFFSET, 32'h0200 + i, v, 1'b1);
+      reg_quiet = 1'b0;
+      reg_expect(A_EAST_OFFSET, 32'h0200 + i, "first_access");
+      reg_expect(A_RING_TARGET, kept, "reg_reset_keeps");
+    end
+
+    // trst_n: TMS is low at the first tck edge after the release, which begins an IDCODE scan
+    tap_idle(1);
+    for (int i = 0; i < n_first / 2; i++) begin
+      tap_ir(4'b1010);
+      tap_dr(1, 160'h1, dout);
+      tap_ir(4'b1000);
+      @(negedge tck);
+      #1;
+      trst_n = 1'b0;
+      repeat (2) @(negedge tck);
+      #1;
+      trst_n = 1'b1;
+      fork
+        tap_dr(32, 160'h0, dout);
+        reg_op(1'b0, A_EAST_OFFSET, 32'h0, v, 1'b1);
+      join
+      if (dout[31:0] !== IDCODE_VALUE)
+        fail("first_access", $sformatf("IDCODE scan in the first tck cycle after trst_n reads %h", dout[31:0]));
+      if (v !== 32'h0200 + n_first - 1)
+        fail("first_access", $sformatf("EAST_OFFSET reads 0x%08h in the first access after trst_n", v));
+      tap_ir(4'b1010);
+      tap_dr(1, 160'h0, dout);
+      if (dout[0] !== 1'b0) fail("trst", "trst_n does not clear test_mode");
+    end
+  endtask
+
   // ALL RESETS FROM A RANDOM STATE
   task automatic test_all_resets();
     longint toff [PORTS] = '{1000000, 2000000, 1500000, 900000};
@@ -2487,6 +2571,12 @@ module ldc_tb;
     if (v !== 32'h0) fail("mbist_open", $sformatf("OPEN of port 2 reads 0x%08h during MBIST", v));
     wait_cycle(start + 2000);
     mbist_expect(1'b0, "2000 cycles into MBIST");
+
+    // One March operation per cycle gives the banks MARCH cycles at least, so done must not show earlier.
+    wait_cycle(start + MARCH - 250);
+    mbist_expect(1'b0, "before the March C- of the banks can end");
+    if (tap_cap >= start + MARCH)
+      fail("bench_plan", $sformatf("MBIST_STATUS captured %0d cycles after the start, not before the March ends", tap_cap - start));
     wait_cycle(start + 6000);
     mbist_expect(1'b1, "6000 cycles after the start");
     mbist_run(1'b0);
@@ -2640,6 +2730,7 @@ module ldc_tb;
       "relock": test_relock();
       "mbist": test_mbist();
       "tap": test_tap();
+      "first_access": test_first_access();
       default: fail("test", $sformatf("unknown test %s", test_name));
     endcase
     report();
