@@ -83,7 +83,8 @@
       "+test=all_resets",
       "+test=relock",
       "+test=mbist",
-      "+test=tap"
+      "+test=tap",
+      "+test=first_access"
     ]
   },
   "spec": "doc/interface.rst",
