@@ -3,10 +3,11 @@ Function: testbench, coverage and mutants
 
 The self-checking testbench (``tb/ldc_tb.sv``) was written from the interface
 specification and the reference model, by engineers other than the RTL's
-authors. It has eleven runs, all in Verilator as sign-off runs them. Figures
-below come from ``signoff run signoff/ldc.toml --only lock,design,bench``
-at commit d658576 (``build/signoff/bench``), from ``--only coverage`` and
-``--only mutants`` at commit aa93add.
+authors. It has twelve runs, the most that sign-off takes, all in Verilator
+as sign-off runs them. Figures below come from ``signoff run signoff/ldc.toml``
+with ``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``
+at commit 5fe61d5 (``build/mut/bench``, ``build/mut/coverage`` and
+``build/mut/mutants``).
 
 ========== =========================================================== ======
 run        what it covers                                              result
@@ -15,18 +16,20 @@ workload   four ports, all containers, sustained traffic, FIGUREs      pass
 phases     receive phases 0 to 100 cycles, fills 3 and 11, restart     pass
 long_t14   T14 of 2.5 and 4.5 hyperframes, number wrap, saturation     pass
 limits     delays 64 and 4,028 steps and a clamped target              pass
-swap       swap in traffic, two partial updates                        pass
+swap       swap in traffic, two partial updates, unused entries copied pass
 core_reset core reset alone at 2 cycles, access right after, txhf mark pass
 reg_reset  register reset in each cycle of a transfer                  pass
 all_resets all resets together from a random state                     pass
 relock     K28.5 moved on two ports, dropped on a third                pass
-mbist      MBIST through the TAP, test mode in traffic                 pass
+mbist      MBIST through the TAP, run-time bounds, test mode in traffic pass
 tap        IDCODE, BYPASS, MBIST control and status, SCAN_MODE, resets pass
+first_     an access in the first cycle after each reset alone         pass
+access
 ========== =========================================================== ======
 
 ``FIGURE throughput_pct 100.00`` and ``FIGURE latency_cycles 11`` (the
-specification allows 12). The runs take 3.4 s together and the bench builds
-in about 40 s.
+specification allows 12). The runs take 3.7 s together, and the whole bench
+check, build included, 28 s.
 
 The bench found these design errors, each fixed in the RTL:
 
@@ -51,35 +54,92 @@ No exclusion is used.
 Mutants
 -------
 
-Control logic: 20 of 20 caught (bar 14). All modules: 23 of 30 caught at
-commit aa93add and 22 of 30 in CI later (bar 26), listed in the pending file. The survivors, and why no test at the pins
-reaches them:
+Control logic: 20 of 20 caught (bar 14). All modules: 23 of 30 caught (bar
+26), against 22 before these tests on the same draw. The draw is the one of the
+last CI run: mutants 0 to 32 less two proved equivalent (24, 26) and
+one set aside (30). The run took 255 s with four jobs.
 
-- ``ldc_reg_if.sv`` line 79: the held address loads while the port is idle;
-  the core only takes it while the synchronised request is high.
-- ``ldc_mbist_engine_2p.sv`` line 45: the engine skips the reads of four
-  March elements. With fault-free macro models only the run time changes, and
-  the interface gives an upper bound on it, not an exact count.
-- ``ldc_front_end.sv`` line 73: the realignment writes the value the count
-  reaches anyway (equivalent; the proof timed out).
-- ``ldc_remapper.sv`` line 87: BFN[11:8] stays 0 for 38,400 hyperframes.
-- ``ldc_clock_gate.sv`` line 9: one pointer register clocked half a cycle
-  early, read a basic frame later.
-- ``ldc_port.sv`` line 87: the one access this lets through is the read that
-  the MBIST entry error above corrupted; with that error fixed it may now be
-  caught (not rerun yet).
-- ``ldc_reset_sync.sv`` line 23: differs only in the two ``tck`` cycles after
-  ``trst_n``, before any capture.
-- ``ldc_hitless.sv`` line 203 (drawn in the CI run at commit 9a0e087 and
-  later, which caught 22 of 30): one bit of the copy buffer for the unused map
-  entries 12 to 31. A swap run that writes an unused entry and reads it back
-  from the new shadow after the copy would catch it; not written yet.
+We added three checks for the survivors of the last draw:
 
-Two sharper checks would catch two more: a lower bound on the MBIST run time
-(the march takes 5,120 access cycles, and the engine that skips reads takes
-3,072), and the MBIST start during a container read now that the design error
-behind it is fixed. With the rest out of reach of the pins, the bar of 26
-still needs a different draw or deeper checks.
+- ``mbist`` reads MBIST_STATUS before the banks' March C- can end and expects
+  it not done. The interface gives only an upper bound (6,000 cycles). We take
+  the lower bound from its MBIST section: March C- applies ten operations to
+  each of the 512 bank words, one operation per ``clk_core`` cycle, so the
+  banks take 5,120 cycles. The read starts 4,870 cycles after MBIST_CTRL.run
+  is updated, and the bench fails if its capture lands 5,120 cycles or more
+  after it. An engine that overlapped a read and a write on the two bank ports
+  would break this bound while still meeting the interface.
+- ``swap`` writes the unused shadow entries (12 to 31 of port 0 and one of
+  each other port) before the swap and reads them back from the new shadow
+  after the copy.
+- ``first_access`` raises a register write in the first cycle after
+  ``rst_core_n`` (four releases at different ``clk_reg`` phases) and after
+  ``rst_reg_n`` alone, each at its minimum length, and reads it back. After
+  ``trst_n`` alone, TMS is low at the first ``tck`` edge and an IDCODE scan
+  follows, together with a register read, and SCAN_MODE must read 0.
+
+Each was seen to fail on a bad input. Mutant 5 (the engine that skips
+reads) now fails ``mbist``::
+
+    BENCH FAIL ... mbist_status: before the March C- of the banks can end:
+      MBIST_STATUS reads 0000000000000000000000000003 before done
+
+``first_access`` fails on mutants 93, 94, 95, 103 and 108 (a TAP output
+enable, the instruction shift, the register reset synchronizer, the
+acknowledge synchronizer and the core write strobe), each also caught by
+another run. The ``swap`` check caught no mutant, so we ran it once on a
+scratch copy of the RTL whose copy starts at entry 13 instead of 12::
+
+    BENCH FAIL ... map_read: map entry 12 of port 0 reads 0x00000000, expected 0x00005a5a
+
+The seven survivors, and why no test at the pins reaches them:
+
+=========================== ===================================================
+mutant                      reason
+=========================== ===================================================
+3 ``ldc_reg_if.sv`` 79      the held address loads while idle. It differs only
+                            in R_IDLE, where the core never takes it, and every
+                            way out of R_IDLE loads it from the pins again, so
+                            it is equivalent (the proof timed out)
+7 ``ldc_front_end.sv`` 73   the realignment writes the value the count reaches
+                            anyway (equivalent; the proof timed out)
+8 ``ldc_remapper.sv`` 87    moves BFN[11:8] from basic frame 192 to 224, which
+                            shows only once the BFN reaches 256, after 38,400
+                            hyperframes (314.6 million cycles)
+19 ``ldc_clock_gate.sv`` 9  the pointer of container 3 is written half a cycle
+                            early. It is read once per basic frame, in its own
+                            slot, and written two cycles after that read, so
+                            the earlier write changes no output
+20 ``ldc_port.sv`` 87       port 3 lets the read in the first cycle of MBIST
+                            entry through, so one frame carries a true sample
+                            instead of zero. Both fall inside the two east
+                            basic frames that the interface allows for
+                            closing. The only other effect is a functional
+                            macro access in the cycle before BIST_EN changes,
+                            which the macro's simulation model does not check
+21 ``ldc_reset_sync.sv`` 23 the ``tck`` reset of the MBIST done synchronizer
+                            is lost. It differs only while ``trst_n`` is low
+                            and for four ``tck`` edges after, while the
+                            instruction is IDCODE, and MBIST_STATUS needs
+                            thirteen edges at least to be loaded and captured
+32 ``ldc_hitless.sv`` 203   bit 9 of the second copy buffer slot. At 12
+                            containers with the east timing running the copy
+                            never fills that slot (coverage lists its lines
+                            223 and 226 as never reached), because the copy
+                            follows a fixed schedule against the east frame
+=========================== ===================================================
+
+Of these, 3, 7, 19 and 21 change no output, 8 needs 2.6 s of simulated time
+(over an hour at the bench's speed of about 0.6 ms a second, against 40 s for
+all runs), and 20 and 32 change nothing that the interface
+fixes in normal operation. With the bench held to the pins, 23 of 30 is the
+most this draw gives, so the bar of 26 stays open.
+
+Not done: a fault planted in a macro's memory array, with the first failing
+address checked through the TAP, and a BFN counter placed near its wrap and
+compared with the reference model. Both need the bench to reach inside the
+design, which the sign-off design check refuses (``bench/inside``), and the
+mutated design is flattened, so such paths would not build there either.
 
 Not run here: gate-level runs of the bench (sign-off's ``gatesim``), which
 the whole sign-off run covers.
