@@ -25,6 +25,12 @@ placed equivalence          in copies of the placed database, the output buffer 
                             of cmb0_data[0] fed from that of cmb0_data[1], and    copies; without the constant a difference on
                             one NAND2 with its A net on pin B too; scan_en not    cmb0_k[1] (exit 1)
                             held in the job of the good netlist
+IR loads                    the limit set to 0.5%                                 "MISS mbist: VDD 0.917% over 0.5%" and three more,
+                                                                                  "IR LOADS FAIL", make exits 2
+IR loads, feeds             a scratch copy of the load script that keeps one      "MISS mbist: VDD fed at 1 points, not 4",
+                            supply pin per rail                                   "VDD 5.873% over 2%", exit 1
+IR loads, MBIST window      A_BIST_MEN of port 2's map SRAM tied low in a copy    "window of 0 cycles, shorter than 500",
+                            of the final netlist                                  "MBIST pass is x", make exits 2
 =========================== ===================================================== ==================================================
 
 The placed checks and the layout limits were run on the placed database of
@@ -35,3 +41,8 @@ The placed equivalence was run at commit 9da7118 on copies of the reference
 layout's placed database (``build/ref5``). A proof that ends without an answer
 fails the target as a difference does. The log lines are given in Tools,
 section Equivalence.
+
+The IR load check was run at commit 1c3210c on the reference routed layout
+(``build/ref5``). With one feed per rail the MBIST drop rose from 8.80 mV to
+56.4 mV on VDD, which shows that the sources are the pins read from the
+database.

@@ -1,0 +1,104 @@
+Static IR drop at the MBIST and traffic loads
+=============================================
+
+The block is fed only at its eight TopMetal1 supply pins, two per rail on the
+north edge and two on the south edge. The requirement is a static drop of at
+most 2% per rail at 1.25 times the higher of two loads: full traffic on all
+containers, and MBIST on all twelve macros. The sign-off ``ir`` check judges
+only its own workload (see below), so ``make ir-mbist`` measures both loads
+on the routed layout and fails when either rail is over 2% at 1.25 times
+either load.
+
+Method
+------
+
+- The activity of each load comes from a simulation of the final routed
+  netlist (four states, kit cell models without delays, the SRAM functional
+  models), dumped as VCD over the steady part of the load only.
+- MBIST load: a netlist testbench starts MBIST through the TAP (MBIST_CTRL.run
+  set at Update-DR), as the interface describes. The dump covers exactly the
+  cycles in which all twelve macros have ``BIST_EN`` set and are accessed,
+  which is the 640-cycle March C- of the map SRAMs; the delay banks go on
+  alone for about 4,500 cycles after that. The testbench fails if that window
+  is under 500 cycles, or if MBIST does not finish and pass.
+- Traffic load: the top-level testbench's ``workload`` run at 8.138 ns, which
+  opens all 12 containers on each of the 4 ports, dumped from the start of
+  its throughput window (the first basic frame after cycle 11,000) to the end
+  of the run, 16,424 cycles. The run must print its pass line.
+- Power at the typical corner (1.20 V, 25 C, the corner of the sign-off power
+  check) with the parasitics extracted by the flow, the ``mbist`` or ``func``
+  constraints, and every pin's activity from the dump (nets are carried to
+  the macro pins, which the SRAM Liberty needs for its enable-dependent
+  internal power). Every one of the 160,846 pins was annotated in both runs.
+- Static drop per rail solved on the routed grid with only the supply pins
+  as sources, read from the database (four per rail, each checked to be on
+  TopMetal1). The worst pin voltage is read from the solver's voltage file.
+- Every instance current is linear in the power and the grid is linear, so
+  the power is scaled by 1.25 by scaling the solved drop.
+
+Results
+-------
+
+``make ir-mbist FLOW_WORK=<reference layout>`` at commit 1c3210c, on the
+reference routed layout (``build/ref5``, 46,206 instances without fill). The
+whole target took 179 s of wall time on 4 threads, most of it in the traffic
+simulation.
+
+=========== ========== ========== ============ ============ ==============
+load        power      macros     VDD drop     VSS drop     worst at 1.25x
+=========== ========== ========== ============ ============ ==============
+MBIST       102.0 mW   60.5 mW    8.80 mV      8.62 mV      0.917% (VDD)
+traffic     81.2 mW    30.5 mW    7.22 mV      7.16 mV      0.752% (VDD)
+=========== ========== ========== ============ ============ ==============
+
+At 1.25 times the load the drops are 0.917% (VDD) and 0.898% (VSS) for
+MBIST, 0.752% and 0.746% for traffic, against 2%. MBIST is the higher load.
+Each 2P bank draws 5.28 mW and each map SRAM 4.58 mW under MBIST, against
+2.9 mW and 1.8 mW in traffic. The worst pins lie midway between the two
+feed columns (x about 1,280 to 1,300 um, the feeds being at 671 and 1,991 um),
+at y 1,297 um on VDD and 476 um on VSS under MBIST. The margin is wide, so no
+change of the grid follows from it.
+
+Grid resistance
+---------------
+
+The routed database keeps the sheet and cut resistances that the flow's wire
+settings gave it, not the kit's: Metal1 1.367 ohm against 0.135, Metal2 0.507
+against 0.103, Via1 to Via4 2 ohm against 20, TopVia1 0.4 against 4. The
+check sets every layer back to the technology LEF's value before solving.
+
+=============================== ================ ================
+MBIST load, at the load         VDD drop         VSS drop
+=============================== ================ ================
+database resistances            12.57 mV         12.48 mV
+technology LEF resistances      8.80 mV          8.62 mV
+=============================== ================ ================
+
+Note that the placement estimate (first placement record) solved the grid on
+the database's resistances after the flow's wire settings, not on the kit's,
+so its 1.39% and 1.51% are not comparable with these figures.
+
+Sign-off workload
+-----------------
+
+``signoff/ldc.toml`` has no ``[power]`` table, so the sign-off power and
+``ir`` checks take their defaults: the ``func`` mode, the typical corner, the
+testbench run named after the workload (``+test=workload``, with
+``+period_ns=8.138`` added), over the whole run, and the block's supply pins
+on their highest layer as the sources. That run opens every container (12 on
+each of the 4 ports), but the whole run includes the first 11,000 cycles of
+link set-up and map writes, before the containers open, out of about 27,450.
+The sign-off figure is therefore an average over set-up and full traffic, not
+full traffic alone. Route-4's sign-off run gave 0.52% at 83.1 mW. The MBIST
+load is not judged by sign-off at all.
+
+Not checked
+-----------
+
+- Glitch power: the simulations have no cell delays.
+- The traffic window is the testbench's own workload. No other traffic
+  pattern, and no MBIST window other than the one with all twelve macros
+  running, was measured.
+- Dynamic drop and current density were not looked at.
+- The check was run on the reference layout only, not yet on the reworked
+  floorplan.
