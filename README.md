@@ -23,7 +23,7 @@ commit it was made from.
 | latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, d658576 |
 | setup, slow corner with OCV, all modes | no negative slack | +0.333 ns worst, all four modes and corners | sign-off on route-4, 6807470 |
 | hold, slow and fast, all modes | no negative slack | +0.100 ns worst, all four modes and corners | sign-off on route-4, 6807470 |
-| static IR drop per rail, 1.25 times the load | 2% (1.6% at the load) | 0.52% at the workload (83.1 mW); MBIST load estimated at placement 1.39% VDD, 1.51% VSS | sign-off ir on route-4, 6807470; runs/placement.rst |
+| static IR drop per rail, 1.25 times the load | 2% (1.6% at the load) | 0.52% at the workload (83.1 mW, at the load); at 1.25 times the MBIST load (102.0 mW) 0.917% VDD, 0.898% VSS, and the traffic load (81.2 mW) 0.752% VDD, 0.746% VSS | sign-off ir on route-4, 6807470; `make ir-mbist` on the reference layout, 1c3210c, runs/ir.rst |
 | hold buffers | under 8% of cell area | 1.23% | route-4 final report |
 | utilization | 52% | 51.7% | sign-off placement on route-4, 6807470 |
 | scan hops | at most 200 um but through a lockup | 188 um | floorplan check on route-4 |
