@@ -276,6 +276,7 @@ module ldc_tb;
   int act_m [PORTS];
   bit swp_m [PORTS];
   longint swap_h [PORTS];
+  bit copy_held [PORTS];                 // copy cut short by an east stop
 
   // CONTAINER MODEL
   bit ena_cur [PORTS][N_CONTAINERS];
@@ -541,6 +542,7 @@ module ldc_tb;
     act_m[p] = 0;
     swp_m[p] = 1'b0;
     swap_h[p] = NEVER;
+    copy_held[p] = 1'b0;
     toff_m[p] = 0;
     asym_m[p] = 0;
   endfunction
@@ -1040,6 +1042,11 @@ module ldc_tb;
         e0 = n + eoff_m + 12;
         tv_set(G_EAST, 1, n, n + 8);
         for (int p = 0; p < np; p++) phase_track(p, n);
+        for (int p = 0; p < np; p++)
+          if (copy_held[p]) begin
+            tv_set(p * FIELDS + F_SWP, 0, n, e0 + 4 * BF + 16);
+            copy_held[p] = 1'b0;
+          end
       end
       if (n == e_stop_at) begin
         e_on = 1'b0;
@@ -1189,6 +1196,14 @@ module ldc_tb;
     tv_ts[G_EAST] = x_ack + 4;
     e_stop_at = x_ack + 16;
     for (int p = 0; p < np; p++) tv_dc[p * FIELDS + F_PHASE] = 1'b1;
+
+    // A stop within four east basic frames of a swap can cut its copy short, so swap_pending
+    // is left open until four east basic frames after the restart.
+    for (int p = 0; p < np; p++)
+      if (!tv_dc[p * FIELDS + F_SWP] && tv_cur[p * FIELDS + F_SWP] == 0 && e_dc_from <= tv_ts[p * FIELDS + F_SWP]) begin
+        tv_dc[p * FIELDS + F_SWP] = 1'b1;
+        copy_held[p] = 1'b1;
+      end
   endtask
 
   // Map write with the model update; a write held by a pending swap lands after the copy.
@@ -2049,7 +2064,7 @@ module ldc_tb;
     longint toff [PORTS] = '{1000000, 1200000, 1400000, 1600000};
     longint asym [PORTS] = '{0, 100, -100, 0};
     longint h1, h2;
-    wd_cycles = 25500;
+    wd_cycles = 70000;
     plan_delta = '{1200, 2200, 3200, 4000};
     link(0, 8292, plan_delta[0], 3, 1, 2);
     link(1, 8330, plan_delta[1], 6, 3, 4);
@@ -2104,6 +2119,39 @@ module ldc_tb;
     check_all();
     expect_checks(N_CONTAINERS * 300);
     if (n_steps < 100) fail("coverage", $sformatf("only %0d single steps seen during the swaps", n_steps));
+
+    // east timing stopped during the copy, early and late in its first basic frame
+    for (int i = 0; i < 2; i++) begin
+      longint h3;
+      logic [31:0] pending;
+      for (int p = 0; p < 2; p++) begin
+        int shadow;
+        shadow = (1 - act_m[p]) * 32;
+        for (int k = 0; k < nc; k++)
+          map_wr(p, shadow + k, map_off[p][shadow + k] + (k % 4 + 1) * (i == p ? 3 : -3), map_en[p][shadow + k]);
+        map_wr(p, shadow + 31 - i, spare_off(p, 20 + i), 1'(i));
+      end
+      swap(4'h3);
+      h3 = swap_h[0];
+      wait_cycle(h3 + 10 * i);
+      east_disable();
+      wait_cycle(cyc + 300);
+      check_all();
+
+      // a copy that reports done while stopped must have filled the shadow
+      reg_rd(A_SWAP, pending);
+      for (int p = 0; p < 2; p++)
+        if (!pending[p])
+          for (int e = 0; e < ne; e++) map_check(p, e);
+
+      east_enable(3, 900);
+      while (e0 == NEVER) wait_cycle(cyc + BF);
+      wait_cycle(e0 + 5 * BF + 100);
+      check_all();
+      for (int p = 0; p < 2; p++)
+        for (int e = 0; e < ne; e++) map_check(p, e);
+    end
+    check_all();
   endtask
 
   // CORE RESET ALONE
