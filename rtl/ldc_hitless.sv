@@ -265,10 +265,16 @@ module ldc_hitless
           end
         end
         COPY_FIXED: begin
-          copy_window <= copy_window + 5'd1;
-          if (copy_window == 5'd31) begin
-            copy_state <= COPY_REST;
-            copy_next <= 6'(N_CONTAINERS);
+          // An east stop returns the east counters to word 0, so the window starts again with them
+          // and the copy takes every fixed read from one unbroken running basic frame.
+          if (!east_run) begin
+            copy_window <= '0;
+          end else begin
+            copy_window <= copy_window + 5'd1;
+            if (copy_window == 5'd31) begin
+              copy_state <= COPY_REST;
+              copy_next <= 6'(N_CONTAINERS);
+            end
           end
         end
         default: begin
