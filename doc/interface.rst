@@ -233,7 +233,11 @@ four east basic frames of the hyperframe start). A swap request while
 acknowledged) while ``swap_pending`` is set, and completes after it clears.
 A swap requested while the east timing is stopped waits for the first east
 hyperframe after it starts, so the host must not write that port's map in
-the meantime, or the register port waits with it.
+the meantime, or the register port waits with it. In the same way, if the east
+timing stops before the copy is done, the copy starts again with the first
+east hyperframe after the restart, and ``swap_pending`` stays set until then.
+Map reads and writes of that port wait for it, so the host must not access
+that port's map while the east timing is stopped.
 
 East timing
 -----------
