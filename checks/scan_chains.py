@@ -303,7 +303,8 @@ class Graph:
 
 
 def trace_chain(graph, chain):
-    """Elements of one chain from its scan input to its scan output."""
+    """Elements of one chain from its scan input to its scan output, each with the inversion from the
+    scan input to its scan data pin, and the inversion from the scan input to the scan output."""
     start = graph.find(f"scan_in[{chain}]")
     frontier = [(start, False)]
     elements = []
@@ -326,7 +327,7 @@ def trace_chain(graph, chain):
         if name in visited:
             raise NetlistError(f"chain {chain} loops back to {name}")
         visited.add(name)
-        elements.append((kind, name))
+        elements.append((kind, name, inverted))
         frontier = []
         if kind == "flop":
             q = graph.output_net(name, "Q")
@@ -418,7 +419,7 @@ def main():
         print("chain  flops  lockups  inverted  first  last")
         for chain in range(args.chains):
             elements, inverted = trace_chain(graph, chain)
-            flops = [name for kind, name in elements if kind == "flop"]
+            flops = [name for kind, name, _ in elements if kind == "flop"]
             if not flops:
                 raise NetlistError(f"chain {chain} holds no scan flop")
             lockups = len(elements) - len(flops)
