@@ -5,6 +5,9 @@ module ldc_tap_tb;
 
 `include "ldc_netsim.svh"
 
+  localparam int STATUS_BITS = 110;
+  localparam int STATUS_POLLS = 20;
+
   logic [3:0]   captured;
   logic [127:0] data_out;
   logic [127:0] pattern;
@@ -66,6 +69,30 @@ module ldc_tap_tb;
     tap_instruction(IR_MBIST_CTRL);
     tap_dr(1, 128'd0, data_out);
     if (data_out[0] !== 1'b0) fail($sformatf("MBIST_CTRL reads %b after reset", data_out[0]));
+
+    // MBIST START AND STATUS
+    // MBIST runs for about 5,800 clk_core cycles, far longer than the first status read, and every
+    // macro of the clean netlist must pass. test_mode holds BIST_EN low, so SCAN_MODE is cleared for
+    // the run and set again after it.
+    tap_instruction(IR_SCAN_MODE);
+    tap_dr(1, 128'd0, data_out);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 128'd1, data_out);
+    tap_dr(1, 128'd1, data_out);
+    if (data_out[0] !== 1'b1) fail($sformatf("MBIST_CTRL reads %b after writing 1", data_out[0]));
+    tap_instruction(IR_MBIST_STATUS);
+    tap_dr(STATUS_BITS, '0, data_out);
+    if (data_out[STATUS_BITS-1:0] !== '0) fail($sformatf("MBIST_STATUS %h while running", data_out[STATUS_BITS-1:0]));
+    for (int poll = 0; poll < STATUS_POLLS && data_out[0] !== 1'b1; poll++) tap_dr(STATUS_BITS, '0, data_out);
+    if (data_out[1:0] !== 2'b11 || data_out[STATUS_BITS-1:2] !== '0) begin
+      fail($sformatf("MBIST_STATUS %h after the run, expected done and pass alone", data_out[STATUS_BITS-1:0]));
+    end
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 128'd0, data_out);
+    tap_dr(1, 128'd0, data_out);
+    if (data_out[0] !== 1'b0) fail($sformatf("MBIST_CTRL reads %b after writing 0", data_out[0]));
+    tap_instruction(IR_SCAN_MODE);
+    tap_dr(1, 128'd1, data_out);
 
     // FIVE TMS CLOCKS
     // SCAN_MODE is set (left at 1 by the last write) and BYPASS loaded, then five clocks with tms high
