@@ -31,7 +31,7 @@ define netsim_run
 	    test $$status -eq 0 && grep -q '^NETSIM PASS $(1)$$' $(NETSIM_DIR)/$(1).log
 endef
 
-.PHONY: sim-xprop sim-mbist sim-tap sim-scan sim-capture netsim scan-chains
+.PHONY: sim-xprop sim-mbist sim-tap sim-scan sim-capture netsim scan-chains sram-patterns sim-sram-pins
 
 sim-xprop:
 	$(call netsim_run,xprop,ldc_xprop_tb)
@@ -57,3 +57,40 @@ sim-capture: scan-chains
 	$(call netsim_run,capture,ldc_capture_tb)
 
 netsim: sim-xprop sim-tap sim-mbist sim-scan sim-capture
+
+# SRAM FUNCTIONAL PINS
+# The patterns come from the chain order and the fan-in of the macro pins of this netlist, so they
+# are written again for every netlist. The clean run must pass, and every planted stuck pin must
+# fail in its own macro and no other.
+CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_FAULT_LIST = $(NETSIM_INCLUDE)/sram_faults.txt
+SRAM_WATCHDOG_US = 8000
+
+sram-patterns:
+	@test -f $(NETLIST) || { echo "netsim: no netlist $(NETLIST)"; exit 1; }
+	mkdir -p $(NETSIM_INCLUDE)
+	rm -f $(NETSIM_INCLUDE)/sram_*
+	python3 checks/sram_patterns.py --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
+	    --models $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v --out $(NETSIM_INCLUDE) \
+	    > $(NETSIM_DIR)/sram_patterns.log 2>&1; status=$$?; cat $(NETSIM_DIR)/sram_patterns.log; exit $$status
+
+sim-sram-pins: NETSIM_ARGS += +patterns=$(NETSIM_INCLUDE) +watchdog_us=$(SRAM_WATCHDOG_US)
+sim-sram-pins: sram-patterns
+	$(call netsim_run,sram,ldc_sram_tb)
+	@test -s $(SRAM_FAULT_LIST) || { echo "netsim: no fault list $(SRAM_FAULT_LIST)"; exit 1; }
+	@status=0; while read number name macro; do \
+	    log=$(NETSIM_DIR)/sram_fault_$$name.log; \
+	    echo "netlist $(NETLIST)" > $$log; \
+	    $(POPPY) sim -nospecify -DFUNCTIONAL +incdir+tests/netlist +incdir+$(NETSIM_INCLUDE) \
+	        --threads $(NETSIM_THREADS) --seed $(NETSIM_SEED) --top ldc_sram_tb \
+	        $(NETSIM_MODELS) $(NETLIST) tests/netlist/ldc_sram_tb.sv $(NETSIM_ARGS) +fault=$$number +stop_on_fail=1 \
+	        >> $$log 2>&1 < /dev/null; \
+	    if grep -q '^NETSIM PASS' $$log || ! grep -q '^NETSIM FAIL sram' $$log; then \
+	        echo "sram fault $$name: not caught"; status=1; \
+	    elif ! grep -qxF "failing macros: $$macro" $$log; then \
+	        echo "sram fault $$name: $$(grep '^failing macros' $$log || echo 'no result'), expected $$macro"; status=1; \
+	    else \
+	        echo "sram fault $$name: caught, failing macros: $$macro"; \
+	    fi; \
+	done < $(SRAM_FAULT_LIST); exit $$status
