@@ -2064,7 +2064,7 @@ module ldc_tb;
     longint toff [PORTS] = '{1000000, 1200000, 1400000, 1600000};
     longint asym [PORTS] = '{0, 100, -100, 0};
     longint h1, h2;
-    wd_cycles = 70000;
+    wd_cycles = 80000;
     plan_delta = '{1200, 2200, 3200, 4000};
     link(0, 8292, plan_delta[0], 3, 1, 2);
     link(1, 8330, plan_delta[1], 6, 3, 4);
@@ -2124,14 +2124,14 @@ module ldc_tb;
     for (int i = 0; i < 2; i++) begin
       longint h3;
       logic [31:0] pending;
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < np; p++) begin
         int shadow;
         shadow = (1 - act_m[p]) * 32;
         for (int k = 0; k < nc; k++)
-          map_wr(p, shadow + k, map_off[p][shadow + k] + (k % 4 + 1) * (i == p ? 3 : -3), map_en[p][shadow + k]);
+          map_wr(p, shadow + k, map_off[p][shadow + k] + (k % 4 + 1) * (i == p % 2 ? 3 : -3), map_en[p][shadow + k]);
         map_wr(p, shadow + 31 - i, spare_off(p, 20 + i), 1'(i));
       end
-      swap(4'h3);
+      swap(4'hF);
       h3 = swap_h[0];
       wait_cycle(h3 + 10 * i);
       east_disable();
@@ -2140,7 +2140,7 @@ module ldc_tb;
 
       // a copy that reports done while stopped must have filled the shadow
       reg_rd(A_SWAP, pending);
-      for (int p = 0; p < 2; p++)
+      for (int p = 0; p < np; p++)
         if (!pending[p])
           for (int e = 0; e < ne; e++) map_check(p, e);
 
@@ -2148,7 +2148,7 @@ module ldc_tb;
       while (e0 == NEVER) wait_cycle(cyc + BF);
       wait_cycle(e0 + 5 * BF + 100);
       check_all();
-      for (int p = 0; p < 2; p++)
+      for (int p = 0; p < np; p++)
         for (int e = 0; e < ne; e++) map_check(p, e);
     end
     check_all();
