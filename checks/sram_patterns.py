@@ -693,8 +693,10 @@ def run(design, args):
                 in_shift |= load_pin.endswith("MEN") and (value ^ inverted) == 1
             else:
                 in_shift |= not (load in design.scan_flops and load_pin == "D")
+        capture_flops = {capture[0] for capture in captures[macro.name] if capture is not None}
         others = sorted({load.lstrip(chr(92)) + " " + load_pin
-                         for load, load_pin, _ in design.buffered_loads(design.net_of(net)) if load != macro.name})
+                         for load, load_pin, _ in design.buffered_loads(design.net_of(net))
+                         if load != macro.name and load not in capture_flops})
         entries.append((name, macro, pin, bit, value, net, in_shift, others))
 
     lines = [f"// SRAM functional pin patterns for {args.netlist}, written by checks/sram_patterns.py.",
