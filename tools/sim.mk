@@ -64,6 +64,8 @@ netsim: sim-xprop sim-tap sim-mbist sim-scan sim-capture
 # fail in its own macro and no other.
 CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_FAULT_LIST = $(NETSIM_INCLUDE)/sram_faults.txt
+# Stuck pins to plant instead of the six of the generator, each NAME=INSTANCE:PIN[BIT]:VALUE
+SRAM_FAULTS ?=
 SRAM_WATCHDOG_US = 8000
 
 sram-patterns:
@@ -73,6 +75,7 @@ sram-patterns:
 	python3 checks/sram_patterns.py --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
 	    --models $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v --out $(NETSIM_INCLUDE) \
+	    $(foreach fault,$(SRAM_FAULTS),--fault '$(fault)') \
 	    > $(NETSIM_DIR)/sram_patterns.log 2>&1; status=$$?; cat $(NETSIM_DIR)/sram_patterns.log; exit $$status
 
 sim-sram-pins: NETSIM_ARGS += +patterns=$(NETSIM_INCLUDE) +watchdog_us=$(SRAM_WATCHDOG_US)
