@@ -734,6 +734,22 @@ def run(design, args):
             if pin in macro.pins and design.evaluate(design.net_of(macro.pins[pin][0]), {}) != 0:
                 raise PatternError(f"{macro.label} {pin} is not held low while {args.scan_enable} is high")
 
+    # PIN SOURCES
+    with open(os.path.join(args.out, "sram_pins.txt"), "w") as handle:
+        for macro in macros:
+            for pin in PORT_PINS[macro.kind]:
+                for index, bit in enumerate(macro.pins[pin]):
+                    if (pin, index) in tied[macro.name]:
+                        value = tied[macro.name][(pin, index)]
+                        handle.write(f"{macro.label} {pin}[{index}] tied {'off' if value is None else value}\n")
+                    else:
+                        flops = design.cone(design.net_of(bit))[2]
+                        handle.write(f"{macro.label} {pin}[{index}] from " + " ".join(f.lstrip(chr(92)) for f in flops)
+                                     + "\n")
+            for index, capture in enumerate(captures[macro.name]):
+                target = capture[0].lstrip(chr(92)) + (" inverted" if capture[1] else "") if capture else "none"
+                handle.write(f"{macro.label} {READ_DATA[macro.kind]}[{index}] to {target}\n")
+
     # REPORT
     report = [f"{len(macros)} macros clocked by {clock_port}, {count} patterns of one capture each, "
               f"{shift} shift cycles a load",
