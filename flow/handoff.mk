@@ -1,1 +1,139 @@
 # HAND-OFF VIEWS
+# The views are built from the final layout of FLOW_WORK. The layout files are passed to the inner make
+# as old (-o), so a flow setting newer than the layout never starts the layout flow from here.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func mbist shift capture
+HANDOFF_LAYOUT = $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds \
+    $(FLOW_WORK)/results/final.v
+HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_TIMED = /usr/bin/time -a -o $(HANDOFF_DIR)/logs/times.txt -f "%e s $@" env
+# The kit has one set of extraction rules. The slow and fast corners scale its capacitance by 12%, as the
+# max and min RC corners of sign-off do.
+HANDOFF_RCX = $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_CAP_slow = 1.12
+HANDOFF_CAP_typ = 1.00
+HANDOFF_CAP_fast = 0.88
+# The model may err by 3 ps towards optimism. Its late clock-to-output groups read up to 10 ps later than the
+# block even at the tables' own points, and interpolation at the SDC's 10 to 20 fF loads moves an arc by about
+# 5 ps, so 12 ps towards pessimism are allowed and each difference is listed.
+HANDOFF_OPTIMISM_PS = 3
+HANDOFF_PESSIMISM_PS = 12
+HANDOFF_TREE_PS = 3
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/ldc_top.gds $(HANDOFF_DIR)/ldc_top.lef $(HANDOFF_DIR)/ldc_top.v \
+    $(HANDOFF_DIR)/ldc_top.chains \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldc_top_$(corner).lib $(HANDOFF_DIR)/ldc_top_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ldc_top_$(mode).sdc)
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks/lef.ok $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/timing_$(corner).ok) \
+    $(HANDOFF_DIR)/clock_insertion.txt
+
+.PHONY: handoff handoff-views
+handoff:
+	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/checks $(HANDOFF_DIR)/run
+	rm -f $(HANDOFF_DIR)/logs/times.txt
+	status=0; \
+	$(MAKE) --no-print-directory -k handoff-views FLOW_WORK=$(FLOW_WORK) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(addprefix -o ,$(HANDOFF_LAYOUT)) || status=1; \
+	tail -n 1 $(HANDOFF_DIR)/checks/*.txt; \
+	cat $(HANDOFF_DIR)/clock_insertion.txt $(HANDOFF_DIR)/logs/times.txt || status=1; \
+	exit $$status
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+
+# Thread budget of the hand-off sessions
+$(HANDOFF_DIR)/%: TOOL_THREADS = 4
+
+# COPIES
+$(HANDOFF_DIR)/ldc_top.gds: $(FLOW_WORK)/results/final.gds
+	cp $< $@
+
+$(HANDOFF_DIR)/ldc_top.v: $(FLOW_WORK)/results/final.v
+	cp $< $@
+
+# ABSTRACT
+$(HANDOFF_DIR)/ldc_top.lef: $(HANDOFF_ODB) flow/handoff_lef.tcl
+	$(HANDOFF_TIMED) FLOW_DB=$< HANDOFF_LEF=$@ $(LAYOUT_RUN) flow/handoff_lef.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/lef.log; exit 1)
+
+# PARASITICS
+# One OpenROAD session a corner, on the final DEF. The layout tool's extraction read 7.6% more capacitance
+# on the clock nets than OpenROAD's, which sign-off uses.
+$(HANDOFF_DIR)/ldc_top_%.spef: $(FLOW_WORK)/results/final.def flow/handoff_spef.tcl
+	$(HANDOFF_TIMED) FLOW_DEF=$< HANDOFF_RCX=$(HANDOFF_RCX) HANDOFF_CAP_SCALE=$(HANDOFF_CAP_$*) HANDOFF_SPEF=$@ \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads $(TOOL_THREADS) -exit flow/handoff_spef.tcl \
+	    > $(HANDOFF_DIR)/logs/spef_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/spef_$*.log; exit 1)
+
+# CONSTRAINTS
+# Each mode's SDC with its sourced files in line, and the port budgets counted from the register clock
+# pin that the routed tree puts nearest the mean arrival at every corner.
+$(HANDOFF_DIR)/run/refs_%.tsv: $(HANDOFF_ODB) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldc_top_$(corner).spef) \
+    flow/handoff_refpins.tcl flow/handoff_corner.tcl $(wildcard constraints/*.sdc)
+	$(HANDOFF_TIMED) FLOW_DB=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* HANDOFF_REFS=$@ $(LAYOUT_RUN) \
+	    flow/handoff_refpins.tcl > $(HANDOFF_DIR)/logs/refs_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/refs_$*.log; exit 1)
+
+$(HANDOFF_DIR)/ldc_top_%.sdc: $(HANDOFF_DIR)/run/refs_%.tsv flow/handoff_sdc.py $(wildcard constraints/*.sdc)
+	python3 flow/handoff_sdc.py --mode $* --refs $< --out $@
+
+# The timing models and their check read the functional SDC without driving cells, the model's own
+# check its ports alone.
+$(HANDOFF_DIR)/run/ldc_func_model.sdc $(HANDOFF_DIR)/run/ldc_func_boundary.sdc &: $(HANDOFF_DIR)/run/refs_func.tsv \
+    flow/handoff_sdc.py $(wildcard constraints/*.sdc)
+	python3 flow/handoff_sdc.py --mode func --refs $< --out $(HANDOFF_DIR)/run/ldc_func.sdc \
+	    --model $(HANDOFF_DIR)/run/ldc_func_model.sdc --boundary $(HANDOFF_DIR)/run/ldc_func_boundary.sdc
+
+# TIMING MODELS
+# One session a corner.
+$(HANDOFF_DIR)/ldc_top_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/ldc_top_%.spef $(HANDOFF_DIR)/run/ldc_func_model.sdc \
+    flow/handoff_model.tcl flow/handoff_corner.tcl
+	$(HANDOFF_TIMED) FLOW_DB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) HANDOFF_LIB=$@ \
+	    $(LAYOUT_RUN) flow/handoff_model.tcl > $(HANDOFF_DIR)/logs/model_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/model_$*.log; exit 1)
+
+# SCAN CHAINS
+$(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.py
+	$(HANDOFF_TIMED) python3 flow/handoff_chains.py $< --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --out $@
+
+# CHECKS
+# A check leaves its report in checks/ and its .ok file only when it passes.
+$(HANDOFF_DIR)/checks/lef.ok: $(HANDOFF_DIR)/ldc_top.lef $(FLOW_WORK)/results/final.def checks/handoff_lef.py
+	python3 checks/handoff_lef.py --lef $< --def $(word 2,$^) --report $(HANDOFF_DIR)/checks/lef.txt
+	touch $@
+
+$(HANDOFF_DIR)/run/wrapper.v: $(FLOW_WORK)/results/final.v checks/handoff_timing.py
+	python3 checks/handoff_timing.py wrapper $< --out $@
+
+$(HANDOFF_DIR)/run/block_arcs_%.tsv $(HANDOFF_DIR)/run/block_tree_%.tsv &: $(HANDOFF_ODB) $(HANDOFF_DIR)/ldc_top_%.spef \
+    $(HANDOFF_DIR)/run/ldc_func_model.sdc checks/handoff_timing.tcl flow/handoff_corner.tcl
+	$(HANDOFF_TIMED) HANDOFF_VIEW=block FLOW_DB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
+	    HANDOFF_ARCS=$(HANDOFF_DIR)/run/block_arcs_$*.tsv HANDOFF_TREE=$(HANDOFF_DIR)/run/block_tree_$*.tsv \
+	    $(LAYOUT_RUN) checks/handoff_timing.tcl > $(HANDOFF_DIR)/logs/block_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/block_$*.log; exit 1)
+
+$(HANDOFF_DIR)/run/model_arcs_%.tsv: $(HANDOFF_DIR)/ldc_top_%.lib $(HANDOFF_DIR)/run/wrapper.v \
+    $(HANDOFF_DIR)/run/ldc_func_boundary.sdc checks/handoff_timing.tcl
+	$(HANDOFF_TIMED) HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_LIB=$< HANDOFF_WRAPPER=$(word 2,$^) \
+	    HANDOFF_SDC=$(word 3,$^) HANDOFF_ARCS=$@ $(LAYOUT_RUN) checks/handoff_timing.tcl \
+	    > $(HANDOFF_DIR)/logs/model_arcs_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/model_arcs_$*.log; exit 1)
+
+$(HANDOFF_DIR)/checks/timing_%.ok: $(HANDOFF_DIR)/run/block_arcs_%.tsv $(HANDOFF_DIR)/run/model_arcs_%.tsv \
+    $(HANDOFF_DIR)/run/block_tree_%.tsv $(HANDOFF_DIR)/ldc_top_%.lib checks/handoff_timing.py
+	python3 checks/handoff_timing.py compare --corner $* --block $< --model $(word 2,$^) --tree $(word 3,$^) \
+	    --liberty $(word 4,$^) --optimism-ps $(HANDOFF_OPTIMISM_PS) \
+	    --pessimism-ps $(HANDOFF_PESSIMISM_PS) --tree-ps $(HANDOFF_TREE_PS) --report $(HANDOFF_DIR)/checks/timing_$*.txt \
+	    --figures $(HANDOFF_DIR)/run/insertion_$*.tsv
+	touch $@
+
+# The figures of every corner, once each corner's check has passed.
+$(HANDOFF_DIR)/clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/timing_$(corner).ok)
+	( echo "# Clock insertion of ldc_top in ns for a rising edge at an ideal clock port: the mean register arrival of"; \
+	  echo "# the routed tree with the SDC's derates, and the timing model's min and max clock tree path (no derate)."; \
+	  echo "# Negative rows are the sinks behind an inverted branch, which see the edge as a fall."; \
+	  echo "# Written by make handoff from $(FLOW_WORK) at commit $$(git rev-parse --short HEAD)."; \
+	  printf "corner\tclock\tsense\tregister_mean\tmodel_min\tmodel_max\tsinks\tearliest_sink\tlatest_sink\n"; \
+	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/run/insertion_$(corner).tsv) ) > $@
+
+# The intermediate files stay for reading after a run.
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/run/refs_$(mode).tsv) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(foreach name,block_arcs block_tree model_arcs,$(HANDOFF_DIR)/run/$(name)_$(corner).tsv))
