@@ -14,3 +14,12 @@ gatesim, rtl, equiv and structure on the routed netlists. The all-modules
 mutant bar (23 of 30 against 26) stays open in the pending list; its
 survivors need sharper tests, not RTL changes (function.rst). Coverage runs
 in CI from this commit on.
+
+The freeze was reopened once, for the map half copy across an east stop
+(see the function run record, section Map half copy across an east stop).
+With the bench of commit 641c5b1 the ``swap`` run failed on the frozen RTL,
+and commit b0f15fe holds the copy window while the east timing is stopped.
+That commit names the failing run, and it is the only RTL change since the
+freeze. After it all twelve runs pass, coverage is 97.96% of lines and 97.48%
+of branches, and the control-logic mutants are 20 of 20 caught (commit
+7989dcd).

@@ -17,6 +17,7 @@ phases     receive phases 0 to 100 cycles, fills 3 and 11, restart     pass
 long_t14   T14 of 2.5 and 4.5 hyperframes, number wrap, saturation     pass
 limits     delays 64 and 4,028 steps and a clamped target              pass
 swap       swap in traffic, two partial updates, unused entries copied pass
+           and an east stop inside the copy at two points
 core_reset core reset alone at 2 cycles, access right after, txhf mark pass
 reg_reset  register reset in each cycle of a transfer                  pass
 all_resets all resets together from a random state                     pass
@@ -41,6 +42,8 @@ The bench found these design errors, each fixed in the RTL:
 - OPEN kept its last value after the east timing stopped.
 - A read blocked at the bank pins by MBIST entry still went out as an open
   sample; it now sends zero.
+- An east stop during the copy after a swap left shadow entries uncopied
+  while ``swap_pending`` cleared (below, Map half copy across an east stop).
 
 An earlier version of the bench assumed 16 containers after the specification
 had moved to 12; its first findings were that mismatch, not design errors.
@@ -140,6 +143,74 @@ address checked through the TAP, and a BFN counter placed near its wrap and
 compared with the reference model. Both need the bench to reach inside the
 design, which the sign-off design check refuses (``bench/inside``), and the
 mutated design is flattened, so such paths would not build there either.
+
+Map half copy across an east stop
+---------------------------------
+
+After a swap the hitless controller copies the new active half into the new
+shadow half. Entries 0 to 11 ride on the fixed target reads during a window
+of 32 cycles, and entries 12 to 31 follow as extra reads. The fixed reads
+only happen while ``east_run`` is high, but the window kept counting when the
+east timing stopped. A stop within about 32 cycles of the swap's hyperframe
+start therefore left some of entries 0 to 11 uncopied, and ``swap_pending``
+still cleared. The interface specification (Map halves and swap) requires
+the shadow to match the new active half before it clears.
+
+The ``swap`` run now ends with two more swaps of all four ports. Each stops
+the east timing inside the copy (the ``EAST_CTRL`` write starts at the
+hyperframe start at the pins and 10 cycles after it), reads the maps of any
+port whose ``swap_pending`` already reads 0, restarts the east timing and
+reads every map entry of the four ports back. With the bench of commit
+641c5b1 on the RTL before the fix (``build/copyfix/bench_before``) the run
+fails while the east timing is still stopped::
+
+    BENCH FAIL t=259123000 cycle 31841 map_read: map entry 32 of port 0 reads 0x0001f65d, expected 0x0001f660
+    BENCH FAIL summary map_read: 32
+
+That version swapped ports 0 and 1 only. Its mutant run at commit b0f15fe
+(``build/copyfix/mutants``) left alive the mutant that removes the fix in
+port 2 (survivor 102, ``ldc_hitless.sv`` line 270), so commit 7989dcd swaps
+all four ports.
+
+The fix (commit b0f15fe) holds ``copy_window`` at 0 in COPY_FIXED while
+``east_run`` is low. A stop returns the east counters to word 0, so after the
+restart the window covers one unbroken running basic frame and passes every
+fixed read once. The fixed reads tagged as copies before the stop still
+complete and write the shadow. Because register map accesses wait while the
+copy runs, the active half cannot change meanwhile, and the restarted window
+rewrites those entries with the same values. ``swap_pending`` stays set while
+the east timing is stopped, and map accesses of that port wait until the copy
+is done after the restart. The interface and the reference model state this
+now, and the model test ``test_copy_cut_short_by_east_stop`` was seen to fail
+on the model before that change.
+
+Figures from ``signoff run signoff/ldc.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit 7989dcd
+(``build/copyfix/final``):
+
+=================== ============================== ==============================
+item                before (commit 5fe61d5)        after (commit 7989dcd)
+=================== ============================== ==============================
+bench               12 of 12 runs pass             12 of 12 runs pass
+swap run            no east stop in the copy       stop at two points, all ports
+runs together       3.7 s                          4.8 s (load average 9)
+lines               97.956% (1,102 of 1,125)       97.961% (1,105 of 1,128)
+branches            97.474% (463 of 475)           97.484% (465 of 477)
+control mutants     20 of 20                       20 of 20
+all mutants         23 of 30 (bar 26)              24 of 30 (bar 26)
+=================== ============================== ==============================
+
+The RTL change moved the draw, so the mutant rows compare different sets.
+Mutant 102 (the hold dropped in port 2) is now caught by ``swap``. In the
+all-modules draw the survivors are 3, 7, 8, 19, 20 and 21, six of the seven
+changes in the table above (number 32 is another mutant in this draw, and
+was caught). Mutant 3 was marked hung, and so caught, in the run
+at commit b0f15fe and survived at commit 7989dcd under a load average of
+about 9. We take the survival as its result, since the change is
+equivalent. The all-modules bar stays open in the pending list.
+
+The reference model tests pass (45 of 45, ``python3 -m pytest -q
+tests/model``).
 
 Not run here: gate-level runs of the bench (sign-off's ``gatesim``), which
 the whole sign-off run covers.
