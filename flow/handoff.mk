@@ -4,9 +4,9 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func mbist shift capture
-HANDOFF_LAYOUT = $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds \
-    $(FLOW_WORK)/results/final.v
-HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
+# The final database is that of the flow's last variant (FLOW_FINAL) where one is set and written.
+HANDOFF_ODB ?= $(or $(wildcard $(FLOW_FINAL)/6_final.odb),$(FLOW_RESULTS)/6_final.odb)
+HANDOFF_LAYOUT = $(HANDOFF_ODB) $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds $(FLOW_WORK)/results/final.v
 HANDOFF_TIMED = /usr/bin/time -a -o $(HANDOFF_DIR)/logs/times.txt -f "%e s $@" env
 # The kit has one set of extraction rules. The slow and fast corners scale its capacitance by 12%, as the
 # max and min RC corners of sign-off do.
@@ -32,12 +32,11 @@ HANDOFF_CHECKS = $(HANDOFF_DIR)/checks/lef.ok $(foreach corner,$(HANDOFF_CORNERS
 handoff:
 	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/checks $(HANDOFF_DIR)/run
 	rm -f $(HANDOFF_DIR)/logs/times.txt
-	status=0; \
 	$(MAKE) --no-print-directory -k handoff-views FLOW_WORK=$(FLOW_WORK) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(addprefix -o ,$(HANDOFF_LAYOUT)) || status=1; \
-	tail -n 1 $(HANDOFF_DIR)/checks/*.txt; \
-	cat $(HANDOFF_DIR)/clock_insertion.txt $(HANDOFF_DIR)/logs/times.txt || status=1; \
-	exit $$status
+	    $(addprefix -o ,$(HANDOFF_LAYOUT)); echo $$? > $(HANDOFF_DIR)/run/status
+	tail -n 1 $(HANDOFF_DIR)/checks/*.txt
+	cat $(HANDOFF_DIR)/clock_insertion.txt $(HANDOFF_DIR)/logs/times.txt
+	exit $$(cat $(HANDOFF_DIR)/run/status)
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 
