@@ -12,7 +12,11 @@ RTL_LIST ?= rtl/files.f
 SYNTH_SDC ?= constraints/ldc_func.sdc
 SYNTH_NETLIST ?= $(SYNTH_DIR)/ldc_top.v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST) 2>/dev/null) $(wildcard constraints/*.sdc)
+$(SYNTH_DIR)/inputs.sha: tools/synth.tcl $(RTL_LIST) $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST) 2>/dev/null) \
+    $(wildcard constraints/*.sdc) FORCE
+	$(content_stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)/stages
 	PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl $@ $(SYNTH_SDC) $(RTL_LIST) $(SYNTH_DIR)/stages $(SYNTH_DIR) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
