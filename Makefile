@@ -2,6 +2,16 @@
 .DEFAULT_GOAL := test
 SHELL := /bin/bash
 
+# CONTENT STAMPS
+# A long stage depends on a stamp that holds a digest of its inputs. The stamp is rewritten only when the
+# digest changes, so new file dates alone, as in a fresh checkout, start no stage again.
+.PHONY: FORCE
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "new inputs: $@"; fi
+endef
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
@@ -42,8 +52,9 @@ placed: place placed-checks floorplan-check early
 FINAL_DEF = $(FLOW_WORK)/results/final.def
 FINAL_NETLIST = $(FLOW_WORK)/results/final.v
 
-$(FLOW_WORK)/final_report_%.txt: $(FINAL_DEF) flow/stage_report.tcl constraints/ldc_%.sdc
-	FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_ROUTED=1 LDC_SDC=constraints/ldc_$*.sdc FLOW_REPORT=$@ \
+$(FLOW_WORK)/final_report_%.txt: $(FINAL_DEF) flow/stage_report.tcl constraints/ldc_%.sdc \
+    $(FLOW_PARASITICS)/slow.spef $(FLOW_PARASITICS)/fast.spef
+	FLOW_DB=$(FLOW_FINAL)/6_final.odb FLOW_PARASITICS=$(FLOW_PARASITICS) LDC_SDC=constraints/ldc_$*.sdc FLOW_REPORT=$@ \
 	    $(LAYOUT_RUN) flow/stage_report.tcl > $(FLOW_WORK)/final_report_$*.log 2>&1 \
 	    || (tail -20 $(FLOW_WORK)/final_report_$*.log; exit 1)
 
@@ -51,12 +62,15 @@ $(FLOW_WORK)/final_report_%.txt: $(FINAL_DEF) flow/stage_report.tcl constraints/
 layout-limits: $(FLOW_WORK)/final_report_func.txt
 	python3 checks/layout_limits.py $<
 
-signoff: $(FINAL_DEF) $(FLOW_WORK)/results/final.gds $(FINAL_NETLIST)
+SIGNOFF_ARGS ?=
+signoff: $(FINAL_DEF) $(FLOW_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/ldc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/ldc $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) layout-limits || status=1; \
-	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk || status=1; \
+	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || status=1; \
+	$(MAKE) ir-mbist || status=1; \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || status=1; \
+	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

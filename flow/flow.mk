@@ -2,16 +2,30 @@
 FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/base
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
-    flow/make_tracks.tcl
+    flow/make_tracks.tcl flow/fastroute.tcl
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_SETTINGS) FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/place.sha: flow/scan_stitch.tcl flow/scan_order.py FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/cts.sha: flow/cts_pre.tcl flow/cts_post.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/grt.sha: flow/fastroute.tcl flow/grt_post.tcl flow/modes.tcl flow/cut_resistance.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl flow/modes.tcl flow/cut_resistance.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/eco.sha: flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl $(wildcard constraints/*.sdc) FORCE
+	$(content_stamp)
 
 # NETLIST
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SYNTH_SDC)
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # FLOORPLAN
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/floorplan.sha
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(ORFS_MAKE) $(FLOW_KEEP) floorplan
 
@@ -20,7 +34,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 # Global placement, then the flow's repair and legal placement, which the grid analysis needs on its rows.
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_order.py
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
 	rm -f $(FLOW_RESULTS)/3_3_* $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -68,7 +82,7 @@ early: $(FLOW_WORK)/placed.def
 
 # CLOCK TREE
 # The tree, the macro branch, the constraints read again against the built tree, and timing repair.
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/4_cts.odb
 
@@ -76,32 +90,75 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl flow/grt_post.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_route.odb
 
 .PHONY: global-route route
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 
+# ECO
+# The last violations are repaired on the routed database, with incremental global and detailed routing
+# of the nets that change. The stage reports what it changed, even when that is nothing, and its database
+# starts the finish as a flow variant of its own.
+FLOW_FINAL = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/eco
+FLOW_ECO_DIR = $(FLOW_WORK)/eco
+ECO_ENV = $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|FILL_CELLS\) = \(.*\)/\1="\2"/p' flow/config.mk)
+
+$(FLOW_FINAL)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
+	mkdir -p $(FLOW_FINAL) $(FLOW_ECO_DIR)
+	$(ECO_ENV) ECO_INPUT=$< ECO_OUTPUT=$@.tmp ECO_DIR=$(FLOW_ECO_DIR) ECO_REPORT=$(FLOW_ECO_DIR)/eco_report.txt \
+	    $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_ECO_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_ECO_DIR)/eco.log; exit 1)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_route.sdc
+	mv $@.tmp $@
+	grep -E '^(before|after|ECO)' $(FLOW_ECO_DIR)/eco_report.txt
+
+.PHONY: eco
+eco: $(FLOW_FINAL)/5_route.odb
+
 # FINAL
 # The flow's last report writes the DEF in the layout tool, and KLayout merges the cells' and macros' GDS.
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS_MAKE) $(FLOW_KEEP) finish
+$(FLOW_FINAL)/6_final.gds: $(FLOW_FINAL)/5_route.odb
+	$(ORFS_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
-$(FLOW_WORK)/results/final.def: $(FLOW_RESULTS)/6_final.gds
-	cp $(FLOW_RESULTS)/6_final.def $@
+$(FLOW_WORK)/results/final.def: $(FLOW_FINAL)/6_final.gds
+	cp $(FLOW_FINAL)/6_final.def $@
 
-$(FLOW_WORK)/results/final.gds: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_WORK)/results/final.gds: $(FLOW_FINAL)/6_final.gds
 	cp $< $@
 
 # The netlist simulations and the scan chain trace read the final netlist.
-$(FLOW_WORK)/results/final.v: $(FLOW_RESULTS)/6_final.gds flow/write_netlist.tcl
-	FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_NETLIST=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $(FLOW_WORK)/write_netlist.log 2>&1 \
+$(FLOW_WORK)/results/final.v: $(FLOW_FINAL)/6_final.gds flow/write_netlist.tcl
+	FLOW_DB=$(FLOW_FINAL)/6_final.odb FLOW_NETLIST=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $(FLOW_WORK)/write_netlist.log 2>&1 \
 	    || (tail -20 $(FLOW_WORK)/write_netlist.log; exit 1)
+
+# PARASITICS
+# One extraction of the final DEF, and a copy for each corner with its capacitance 12% over (slow) or
+# under (fast) the nominal, as the max and min RC corners. The flow's final reports read these. OpenROAD
+# extracts them, because the layout tool's own extraction read about 1% more capacitance on the clock
+# trees, which put its setup slack 57 ps under sign-off's on the route-5 layout; OpenROAD's came within
+# 2 ps of sign-off's setup and hold.
+FLOW_PARASITICS = $(FLOW_WORK)/parasitics
+CORNER_CAP_slow = 1.12
+CORNER_CAP_typ = 1.00
+CORNER_CAP_fast = 0.88
+
+$(FLOW_PARASITICS)/nominal.spef: $(FLOW_WORK)/results/final.def flow/extract.tcl flow/cut_resistance.tcl
+	mkdir -p $(@D)
+	FLOW_DEF=$< FLOW_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/extract.tcl > $(FLOW_PARASITICS)/extract.log 2>&1 \
+	    || (tail -20 $(FLOW_PARASITICS)/extract.log; exit 1)
+
+$(FLOW_PARASITICS)/%.spef: $(FLOW_PARASITICS)/nominal.spef
+	awk -v factor=$(CORNER_CAP_$*) '/^\*C_UNIT / { $$2 = $$2 * factor; scaled++ } { print } \
+	    END { if (scaled != 1) { print "no single C_UNIT line" > "/dev/stderr"; exit 1 } }' $< > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: parasitics
+parasitics: $(foreach corner,slow typ fast,$(FLOW_PARASITICS)/$(corner).spef)
 
 $(FLOW_WORK)/final.png: $(FLOW_WORK)/results/final.def flow/placed_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/placed_image.tcl \

@@ -1,5 +1,6 @@
 # MODES
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 # REPAIR
 estimate_parasitics -global_routing

@@ -1,14 +1,14 @@
 # STATIC IR AT THE MBIST LOAD
 # The drop per rail at MBIST on all twelve macros and at full traffic, each from a simulation of the
-# final netlist, on the routed database with its extracted parasitics. Expects FLOW_WORK and
-# FLOW_RESULTS from flow/flow.mk and LAYOUT_RUN from tools/tools.mk.
+# final netlist, on the routed database with its extracted parasitics. Expects FLOW_WORK, FLOW_FINAL
+# and FLOW_PARASITICS from flow/flow.mk and LAYOUT_RUN from tools/tools.mk.
 IR_DIR ?= build/ir_mbist
 IR_THREADS ?= 4
 IR_SCALE ?= 1.25
 IR_LIMIT_PCT ?= 2.0
 IR_NETLIST ?= $(FLOW_WORK)/results/final.v
-IR_DB ?= $(FLOW_RESULTS)/6_final.odb
-IR_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+IR_DB ?= $(FLOW_FINAL)/6_final.odb
+IR_SPEF ?= $(FLOW_PARASITICS)/typ.spef
 
 include tools/ir_sim.mk
 

@@ -18,9 +18,11 @@ if {[info exists ::env(FLOW_EXCEPTIONS)] && $::env(FLOW_EXCEPTIONS)} {
 }
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set wires "extracted"
+if {[info exists ::env(FLOW_PARASITICS)]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $::env(FLOW_PARASITICS) $corner.spef]
+    }
+    set wires "extracted, max RC at slow and min RC at fast"
 } else {
     estimate_parasitics -placement
     set wires "placement estimate"
