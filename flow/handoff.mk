@@ -8,12 +8,8 @@ HANDOFF_MODES = func mbist shift capture
 HANDOFF_ODB ?= $(or $(wildcard $(FLOW_FINAL)/6_final.odb),$(FLOW_RESULTS)/6_final.odb)
 HANDOFF_LAYOUT = $(HANDOFF_ODB) $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds $(FLOW_WORK)/results/final.v
 HANDOFF_TIMED = /usr/bin/time -a -o $(HANDOFF_DIR)/logs/times.txt -f "%e s $@" env
-# The kit has one set of extraction rules. The slow and fast corners scale its capacitance by 12%, as the
-# max and min RC corners of sign-off do.
+# The kit has one set of extraction rules, and each corner scales its capacitance by the flow's factor.
 HANDOFF_RCX = $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_CAP_slow = 1.12
-HANDOFF_CAP_typ = 1.00
-HANDOFF_CAP_fast = 0.88
 # The model may err by 3 ps towards optimism. Its late clock-to-output groups read up to 10 ps later than the
 # block even at the tables' own points, and interpolation at the SDC's 10 to 20 fF loads moves an arc by about
 # 5 ps, so 12 ps towards pessimism are allowed and each difference is listed.
@@ -59,7 +55,7 @@ $(HANDOFF_DIR)/ldc_top.lef: $(HANDOFF_ODB) flow/handoff_lef.tcl
 # One OpenROAD session a corner, on the final DEF. The layout tool's extraction read 7.6% more capacitance
 # on the clock nets than OpenROAD's, which sign-off uses.
 $(HANDOFF_DIR)/ldc_top_%.spef: $(FLOW_WORK)/results/final.def flow/handoff_spef.tcl
-	$(HANDOFF_TIMED) FLOW_DEF=$< HANDOFF_RCX=$(HANDOFF_RCX) HANDOFF_CAP_SCALE=$(HANDOFF_CAP_$*) HANDOFF_SPEF=$@ \
+	$(HANDOFF_TIMED) FLOW_DEF=$< HANDOFF_RCX=$(HANDOFF_RCX) HANDOFF_CAP_SCALE=$(CORNER_CAP_$*) HANDOFF_SPEF=$@ \
 	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads $(TOOL_THREADS) -exit flow/handoff_spef.tcl \
 	    > $(HANDOFF_DIR)/logs/spef_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/spef_$*.log; exit 1)
 
