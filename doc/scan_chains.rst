@@ -1,12 +1,13 @@
 Scan chains
 ===========
 
-Every flop of the block is an ``sg13g2_sdfrbpq`` scan flop, except the TAP
-controller, its instruction register and the SCAN_MODE register, which keep
-plain flops so that shifting never disturbs the test setup. The 7,627 scan
-flops form eight chains of 953 or 954 flops. A chain starts at ``scan_in[i]`` and
-ends at ``scan_out[i]``, and all sixteen pins are on the south edge. The scan
-enable ``scan_en`` reaches the flops through a buffer tree.
+Every flop of the block is an ``sg13g2_sdfrbpq`` scan flop, except the 126
+flops of the TAP (controller, instruction register, data shift register,
+MBIST run, SCAN_MODE and the ``tdo`` flops), which keep plain flops so that
+shifting never disturbs the test setup. The 7,627 scan flops form eight
+chains of 953 or 954 flops. A chain starts at ``scan_in[i]`` and ends at
+``scan_out[i]``, and all sixteen pins are on the south edge. The scan enable
+``scan_en`` reaches the flops through a buffer tree.
 
 Chains
 ------
@@ -19,19 +20,29 @@ shifts from ``scan_in`` towards ``scan_out`` by one flop per clock cycle.
 ===== ============== =============== ===== =======
 chain input          output          flops lockups
 ===== ============== =============== ===== =======
-0     ``scan_in[0]`` ``scan_out[0]`` 953   0
+0     ``scan_in[0]`` ``scan_out[0]`` 954   0
 1     ``scan_in[1]`` ``scan_out[1]`` 953   0
-2     ``scan_in[2]`` ``scan_out[2]`` 953   2
-3     ``scan_in[3]`` ``scan_out[3]`` 953   0
-4     ``scan_in[4]`` ``scan_out[4]`` 954   2
-5     ``scan_in[5]`` ``scan_out[5]`` 954   0
-6     ``scan_in[6]`` ``scan_out[6]`` 954   2
-7     ``scan_in[7]`` ``scan_out[7]`` 953   0
+2     ``scan_in[2]`` ``scan_out[2]`` 953   0
+3     ``scan_in[3]`` ``scan_out[3]`` 953   2
+4     ``scan_in[4]`` ``scan_out[4]`` 954   0
+5     ``scan_in[5]`` ``scan_out[5]`` 954   2
+6     ``scan_in[6]`` ``scan_out[6]`` 953   0
+7     ``scan_in[7]`` ``scan_out[7]`` 953   2
 ===== ============== =============== ===== =======
 
-The order of each chain, from input to output, is written by the layout flow
-to ``build/flow/scan/chainN.order``, and ``build/flow/scan/chains.txt`` lists
-the chains as above.
+The table is that of route-5, traced by ``make handoff`` at commit 840a3bc.
+The stitching places the lockup latches anew with every layout, so their
+chains change from run to run.
+
+``make handoff`` traces the chains from the final netlist and writes the
+chain file ``build/handoff/ldc_top.chains``. For each chain it gives the scan
+input and output pins, the length in flops, and every cell in shift order
+from ``scan_in`` to ``scan_out`` with the clock port that drives it. A flop is
+listed with its active edge and a lockup latch with the level at which it is
+open. The tracer stops with an error where a net reaches no scan input or
+more than one, and where the clock changes between two flops without a
+lockup latch. The layout flow also keeps its own order in
+``build/flow/scan/chainN.order``.
 
 Chain ends
 ----------
@@ -85,39 +96,78 @@ one therefore still takes the old bit. The latches are named
 =================== ========= ========
 latch               launch    capture
 =================== ========= ========
-``scan_lockup_2_0`` clk_core  tck
-``scan_lockup_2_1`` tck       clk_core
-``scan_lockup_4_0`` clk_core  clk_reg
-``scan_lockup_4_1`` clk_reg   clk_core
-``scan_lockup_6_0`` clk_core  clk_reg
-``scan_lockup_6_1`` clk_reg   clk_core
+``scan_lockup_3_0`` clk_core  clk_reg
+``scan_lockup_3_1`` clk_reg   clk_core
+``scan_lockup_5_0`` clk_core  clk_reg
+``scan_lockup_5_1`` clk_reg   clk_core
+``scan_lockup_7_0`` clk_core  tck
+``scan_lockup_7_1`` tck       clk_core
 =================== ========= ========
 
 A latch adds no shift cycle, so the chain length in cycles is its flop count.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1, and its flops stay outside the chains, so
+neither shift nor capture changes the test setup. The instruction register
+is 4 bits long and captures ``0101``, so Shift-IR shows 1, 0, 1, 0 at
+``tdo``. Test-Logic-Reset loads IDCODE.
+
+Every register shifts least significant bit first from ``tdi`` to ``tdo``.
+``tdo`` changes on the falling edge of ``tck`` and ``tdo_en`` is high in
+Shift-IR and Shift-DR. An update takes effect on the rising ``tck`` edge that
+leaves Update-IR or Update-DR.
+
+=========== ============ ====== ==================================================
+instruction register     length contents
+=========== ============ ====== ==================================================
+``0001``    IDCODE       32     ``0x14C44001`` with the default manufacturer code
+``1000``    MBIST_CTRL   1      MBIST run, captured and applied at Update-DR
+``1001``    MBIST_STATUS 110    done, pass and each macro's fail bit and first
+                                failing address, read only
+``1010``    SCAN_MODE    1      ``test_mode``, captured and applied at Update-DR
+others      BYPASS       1      0 at Capture-DR
+=========== ============ ====== ==================================================
+
+The IDCODE is ``{4'h1, 16'h4C44, MANUFACTURER_ID, 1'b1}``, where
+``MANUFACTURER_ID`` is an 11-bit parameter of ``ldc_top`` that chip
+integration sets (default 0). The MBIST_STATUS fields are listed in the
+interface description, section Test access port.
 
 Test setup
 ----------
 
 Scan runs with ``test_mode`` high, which bypasses the reset synchronisers and
 opens every clock gate while ``scan_en`` is high. ``test_mode`` is set through
-the TAP:
+the TAP with ``scan_en`` low, one ``tms`` and ``tdi`` value for each rising
+``tck`` edge:
 
 1. Reset the TAP with ``trst_n`` low, or with five ``tck`` cycles at ``tms``
-   high.
-2. Load the SCAN_MODE instruction (``1010``) through Shift-IR and Update-IR.
-3. Shift a 1 into the one-bit SCAN_MODE data register and pass Update-DR.
-4. Go to Run-Test/Idle and hold ``tms`` low from then on. The TAP stays in
-   Run-Test/Idle while ``tck`` pulses with the other clocks during shift, and
-   ``test_mode`` stays high.
+   high. ``test_mode`` is then 0.
+2. ``tms`` 0, 1, 1, 0, 0 moves through Run-Test/Idle, Select-DR and Select-IR
+   to Capture-IR and Shift-IR.
+3. Four edges in Shift-IR shift in SCAN_MODE (``1010``) as ``tdi`` 0, 1, 0, 1,
+   with ``tms`` 0, 0, 0, 1. The last one moves to Exit1-IR.
+4. ``tms`` 1, 1, 0, 0 passes Update-IR, which loads SCAN_MODE, then Select-DR
+   and Capture-DR to Shift-DR.
+5. One edge with ``tdi`` 1 and ``tms`` 1 shifts the bit in and moves to
+   Exit1-DR, ``tms`` 1 moves to Update-DR, and ``tms`` 0 leaves it for
+   Run-Test/Idle. ``test_mode`` rises on that last edge.
+6. Hold ``tms`` low from then on. The TAP stays in Run-Test/Idle while ``tck``
+   pulses with the other clocks during shift and capture, and ``test_mode``
+   stays high until ``trst_n`` or Test-Logic-Reset clears it.
 
-The tester drives ``clk_core``, ``clk_reg`` and ``tck`` from one 25 MHz source
-(40 ns period) in shift and capture.
+Reading SCAN_MODE back through Capture-DR and Shift-DR returns the current
+``test_mode``. The tester drives ``clk_core``, ``clk_reg`` and ``tck`` from one
+25 MHz source (40 ns period) in shift and capture.
 
 Shift
 -----
 
 Hold ``scan_en`` high and pulse all three clock ports together for 954 cycles.
-Chains 0 to 3 and 7, one flop shorter, take one leading filler bit.
+A chain one flop shorter than the longest takes one leading filler bit
+(chains 1, 2, 3, 6 and 7 on route-5).
 Each cycle takes the next bit at every ``scan_in[i]`` on the rising edge and
 presents the next result bit at every ``scan_out[i]``. Unloading the previous
 pattern and loading the next one share the same 954 cycles.
