@@ -276,7 +276,6 @@ module ldc_tb;
   int act_m [PORTS];
   bit swp_m [PORTS];
   longint swap_h [PORTS];
-  bit copy_held [PORTS];                 // copy cut short by an east stop
 
   // CONTAINER MODEL
   bit ena_cur [PORTS][N_CONTAINERS];
@@ -542,7 +541,6 @@ module ldc_tb;
     act_m[p] = 0;
     swp_m[p] = 1'b0;
     swap_h[p] = NEVER;
-    copy_held[p] = 1'b0;
     toff_m[p] = 0;
     asym_m[p] = 0;
   endfunction
@@ -1042,11 +1040,6 @@ module ldc_tb;
         e0 = n + eoff_m + 12;
         tv_set(G_EAST, 1, n, n + 8);
         for (int p = 0; p < np; p++) phase_track(p, n);
-        for (int p = 0; p < np; p++)
-          if (copy_held[p]) begin
-            tv_set(p * FIELDS + F_SWP, 0, n, e0 + 4 * BF + 16);
-            copy_held[p] = 1'b0;
-          end
       end
       if (n == e_stop_at) begin
         e_on = 1'b0;
@@ -1196,14 +1189,6 @@ module ldc_tb;
     tv_ts[G_EAST] = x_ack + 4;
     e_stop_at = x_ack + 16;
     for (int p = 0; p < np; p++) tv_dc[p * FIELDS + F_PHASE] = 1'b1;
-
-    // A stop within four east basic frames of a swap can cut its copy short, so swap_pending
-    // is left open until four east basic frames after the restart.
-    for (int p = 0; p < np; p++)
-      if (!tv_dc[p * FIELDS + F_SWP] && tv_cur[p * FIELDS + F_SWP] == 0 && e_dc_from <= tv_ts[p * FIELDS + F_SWP]) begin
-        tv_dc[p * FIELDS + F_SWP] = 1'b1;
-        copy_held[p] = 1'b1;
-      end
   endtask
 
   // Map write with the model update; a write held by a pending swap lands after the copy.
@@ -2064,7 +2049,8 @@ module ldc_tb;
     longint toff [PORTS] = '{1000000, 1200000, 1400000, 1600000};
     longint asym [PORTS] = '{0, 100, -100, 0};
     longint h1, h2;
-    wd_cycles = 80000;
+    int stop_delay [3] = '{-15, 0, 10};    // EAST_CTRL write start after the swap's hyperframe start
+    wd_cycles = 150000;
     plan_delta = '{1200, 2200, 3200, 4000};
     link(0, 8292, plan_delta[0], 3, 1, 2);
     link(1, 8330, plan_delta[1], 6, 3, 4);
@@ -2120,10 +2106,9 @@ module ldc_tb;
     expect_checks(N_CONTAINERS * 300);
     if (n_steps < 100) fail("coverage", $sformatf("only %0d single steps seen during the swaps", n_steps));
 
-    // east timing stopped during the copy, early and late in its first basic frame
-    for (int i = 0; i < 2; i++) begin
-      longint h3;
-      logic [31:0] pending;
+    // east timing stopped during the copy, at the swap and early and late in its first basic frame
+    for (int i = 0; i < 3; i++) begin
+      longint h3, issued;
       for (int p = 0; p < np; p++) begin
         int shadow;
         shadow = (1 - act_m[p]) * 32;
@@ -2133,16 +2118,24 @@ module ldc_tb;
       end
       swap(4'hF);
       h3 = swap_h[0];
-      wait_cycle(h3 + 10 * i);
+      wait_cycle(h3 + stop_delay[i]);
       east_disable();
+
+      // The copy must finish without the east timing, so a map read right after the stop is
+      // answered within about 200 clk_reg cycles. A read that waits for the restart holds the
+      // register port that the restart needs, so the run ends there.
+      issued = cyc;
+      map_check(i, act_m[i] * 32 + 5);
+      if (cyc - issued > 500) begin
+        fail("map_stall", $sformatf("map read of port %0d took %0d cycles with the east timing stopped", i, cyc - issued));
+        return;
+      end
       wait_cycle(cyc + 300);
       check_all();
 
-      // a copy that reports done while stopped must have filled the shadow
-      reg_rd(A_SWAP, pending);
+      // the copy is done while stopped, so the shadow must match already
       for (int p = 0; p < np; p++)
-        if (!pending[p])
-          for (int e = 0; e < ne; e++) map_check(p, e);
+        for (int e = 0; e < ne; e++) map_check(p, e);
 
       east_enable(3, 900);
       while (e0 == NEVER) wait_cycle(cyc + BF);
