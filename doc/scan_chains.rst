@@ -30,7 +30,7 @@ chain input          output          flops lockups
 7     ``scan_in[7]`` ``scan_out[7]`` 953   2
 ===== ============== =============== ===== =======
 
-The table is that of route-5, traced by ``make handoff`` at commit 840a3bc.
+The table is that of route-5, traced by ``make handoff`` at commit fbb943c.
 The stitching places the lockup latches anew with every layout, so their
 chains change from run to run.
 

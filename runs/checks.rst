@@ -31,6 +31,15 @@ IR loads, feeds             a scratch copy of the load script that keeps one    
                             supply pin per rail                                   "VDD 5.873% over 2%", exit 1
 IR loads, MBIST window      A_BIST_MEN of port 2's map SRAM tied low in a copy    "window of 0 cycles, shorter than 500",
                             of the final netlist                                  "MBIST pass is x", make exits 2
+hand-off abstract           a copy of the abstract with clk_core moved 1 um up    "FAIL clk_core: LEF shapes ... DEF shapes ...",
+                            and a TopMetal2 obstruction over the die              "FAIL TopMetal2 appears in the abstract", exit 1
+hand-off timing model       the slow corner's model given as the fast view        73 FAIL lines, among them rx0_comma[0] setup
+                                                                                  1602.9 ps optimistic and the clk_core tree
+                                                                                  +1380 ps, exit 1
+hand-off chain file         scan_lockup_3_1 taken out of chain 3 in a copy of     "u_regif.reg_rdata[30]$_DFFE_PN0P_ (clk_reg)
+                            the final netlist                                     feeds ... (clk_core) without a lockup latch",
+                                                                                  exit 1
+hand-off SDC                a reference pin list without tck                      "no reference pin for tck", exit 1
 =========================== ===================================================== ==================================================
 
 The placed checks and the layout limits were run on the placed database of
@@ -46,3 +55,8 @@ The IR load check was run at commit 1c3210c on the reference routed layout
 (``build/ref5``). With one feed per rail the MBIST drop rose from 8.80 mV to
 56.4 mV on VDD, which shows that the sources are the pins read from the
 database.
+
+The hand-off checks were run at commit 840a3bc on copies of the views of the
+reference routed layout (``build/ref5``). The bad fast view was written in a
+session with both corners loaded and the slow one named, since the layout
+tool refuses to write a model there without a named corner.
