@@ -123,10 +123,10 @@ leaves Update-IR or Update-DR.
 instruction register     length contents
 =========== ============ ====== ==================================================
 ``0001``    IDCODE       32     ``0x14C44001`` with the default manufacturer code
-``1000``    MBIST_CTRL   1      MBIST run, captured and applied at Update-DR
+``1000``    MBIST_CTRL   1      MBIST run, read at Capture-DR, set at Update-DR
 ``1001``    MBIST_STATUS 110    done, pass and each macro's fail bit and first
                                 failing address, read only
-``1010``    SCAN_MODE    1      ``test_mode``, captured and applied at Update-DR
+``1010``    SCAN_MODE    1      ``test_mode``, read at Capture-DR, set at Update-DR
 others      BYPASS       1      0 at Capture-DR
 =========== ============ ====== ==================================================
 

@@ -88,4 +88,8 @@ legalized, stitched netlist of the placement equal to the RTL, with `scan_en`
 held at 0 and the scan outputs left out (`make equivalence
 equivalence-placed`, see `tools/README.rst`). `make signoff` rebuilds the
 design to the final GDS and runs the whole sign-off, then the project's own
-checks of the final layout and the netlist simulations.
+checks of the final layout and the netlist simulations. `make handoff` writes the
+hand-off views of the final layout (GDS, abstract, timing models and SPEF of
+three corners, the SDC of each mode, netlist and scan chain file) into
+`build/handoff` and checks the abstract and the models against the layout;
+see `runs/handoff.rst`.
