@@ -265,10 +265,11 @@ module ldc_hitless
           end
         end
         COPY_FIXED: begin
-          // An east stop returns the east counters to word 0, so the window starts again with them
-          // and the copy takes every fixed read from one unbroken running basic frame.
+          // A stop ends the fixed reads, so the copy goes on with extra reads of every entry and
+          // never waits for a restart. Entries already copied by fixed reads get the same value again.
           if (!east_run) begin
-            copy_window <= '0;
+            copy_state <= COPY_REST;
+            copy_next <= '0;
           end else begin
             copy_window <= copy_window + 5'd1;
             if (copy_window == 5'd31) begin
