@@ -300,7 +300,6 @@ class _Port:
         self.swap_pending = False
         self.swap_taken = False
         self.copy_done = None
-        self.copy_held = False
         self.open = [False] * n
         self.delay = [0] * n
         self.snapshot = None
@@ -342,9 +341,10 @@ class LdcModel:
       used there too (the latest mode works one east basic frame behind,
       for opening as well);
     * swap_pending clears at the east hyperframe start, or four east basic
-      frames later, and map accesses wait during the copy. A copy cut short
-      by an east stop starts again at the first east hyperframe after the
-      restart, with the same window.
+      frames later, and map accesses wait during the copy. An east stop
+      during the copy leaves that window as it is. A restart before the
+      copy is done can delay it by up to one east basic frame more, which
+      is not modelled.
 
     Every such event is also logged in windows with both ends, so a
     testbench can accept any cycle in between with in_window(). Stepping
@@ -429,7 +429,7 @@ class LdcModel:
         if not MAP_BASE <= access.address < MAP_BASE + PORTS * MAP_ENTRIES:
             return False
         port = self.ports[(access.address - MAP_BASE) // MAP_ENTRIES]
-        if port.copy_done is not None or port.copy_held:
+        if port.copy_done is not None:
             return True
         return access.write and port.swap_pending
 
@@ -540,11 +540,6 @@ class LdcModel:
             port.open = [False] * self.n_containers
             port.plan = [None] * self.n_containers
             port.snapshot = None
-
-            # a copy cut short runs again from the next east hyperframe start
-            if port.copy_done is not None:
-                port.copy_done = None
-                port.copy_held = True
 
     def east_position(self, cycle=None):
         """(hyperframe count, basic frame, word) at the east pins, or None."""
@@ -725,16 +720,6 @@ class LdcModel:
             latest = t + COPY_BASIC_FRAMES * WORDS_PER_BASIC_FRAME
             applied = earliest if self.slack == "earliest" else latest
             self.windows.append(Window("swap", n, earliest, latest, applied))
-            if applied <= t:
-                port.swap_pending = False
-            else:
-                port.copy_done = applied
-        elif hyperframe_start and port.copy_held:
-            port.copy_held = False
-            earliest = t
-            latest = t + COPY_BASIC_FRAMES * WORDS_PER_BASIC_FRAME
-            applied = earliest if self.slack == "earliest" else latest
-            self.windows.append(Window("copy", n, earliest, latest, applied))
             if applied <= t:
                 port.swap_pending = False
             else:

@@ -698,30 +698,24 @@ class SlackTest(unittest.TestCase):
         self.assertEqual(read.cycle, boundary + 128)
         self.assertEqual(bench.read(SWAP), 0)
 
-    def test_copy_cut_short_by_east_stop(self):
+    def test_copy_across_east_stop(self):
         bench, stream, origin = basic_scenario(slack="latest")
         bench.run_to(14000)
+        bench.write(map_address(0, 32), 0x1F660)
         bench.write(SWAP, 1)
         boundary = origin + 2 * HYPERFRAME
         bench.run_to(boundary + 10)
         bench.write(EAST_CTRL, 0)
         self.assertLess(bench.cycle, boundary + 128)
 
-        # pending while stopped
-        bench.run_to(boundary + 2000)
-        self.assertEqual(bench.read(SWAP), 1)
-        self.assertEqual(bench.read(port_register(0, PORT_STATUS)) >> 4 & 3, 0b11)
-
-        # the copy runs again from the first hyperframe after the restart
-        start_east(bench, (stream.round_trip - 1) % 32)
-        self.assertEqual([w for w in bench.model.windows if w.kind == "copy"], [])
+        # the copy ends while stopped, and map reads go on
         read = bench.model.read(map_address(0, 0))
         bench.finish(read)
-        window = [w for w in bench.model.windows if w.kind == "copy"][0]
-        self.assertEqual(window.latest - window.earliest, 128)
-        self.assertGreater(window.earliest, boundary + 2000)
-        self.assertEqual(read.cycle, window.latest)
+        self.assertEqual(read.cycle, boundary + 128)
+        self.assertEqual(read.rdata, 0x1F660)
         self.assertEqual(bench.read(SWAP), 0)
+        self.assertEqual(bench.read(port_register(0, PORT_STATUS)) >> 4 & 3, 0b01)
+        self.assertEqual(bench.read(map_address(0, 32)), 0x1F660)
 
 
 class SpeedTest(unittest.TestCase):
