@@ -233,11 +233,13 @@ four east basic frames of the hyperframe start). A swap request while
 acknowledged) while ``swap_pending`` is set, and completes after it clears.
 A swap requested while the east timing is stopped waits for the first east
 hyperframe after it starts, so the host must not write that port's map in
-the meantime, or the register port waits with it. In the same way, if the east
-timing stops before the copy is done, the copy starts again with the first
-east hyperframe after the restart, and ``swap_pending`` stays set until then.
-Map reads and writes of that port wait for it, so the host must not access
-that port's map while the east timing is stopped.
+the meantime, or the register port waits with it.
+
+If the east timing stops during the copy, the copy goes on by extra reads of
+the whole new active half and ends within the same four east basic frames,
+so ``swap_pending`` clears while the east timing is stopped and map reads and
+writes of that port go on as usual. If the east timing starts again before
+the copy is done, the copy can take up to five east basic frames.
 
 East timing
 -----------
