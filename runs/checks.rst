@@ -31,6 +31,17 @@ IR loads, feeds             a scratch copy of the load script that keeps one    
                             supply pin per rail                                   "VDD 5.873% over 2%", exit 1
 IR loads, MBIST window      A_BIST_MEN of port 2's map SRAM tied low in a copy    "window of 0 cycles, shorter than 500",
                             of the final netlist                                  "MBIST pass is x", make exits 2
+netlist scan, lockups       GATE_N of scan_lockup_3_0 tied low in a copy of the   "clk_core early flush, chain 3, shift 953:
+                            reference netlist, so the latch is always open        scan_out 0, expected 1", 483 bits wrong; the
+                                                                                  aligned flush passed
+netlist TAP, MBIST          MBIST started with SCAN_MODE still at 1, so test_mode "MBIST_STATUS xxx...X after the run, expected done
+                            held every BIST_EN low                                and pass alone"
+SRAM pin patterns           B_ADDR[4] of port 1 bank 0 tied off in a copy of the  "B_ADDR[4] is tied off in the netlist, so no
+                            reference netlist                                     pattern can drive it both ways", exit 1
+SRAM pin test               six stuck macro pins forced in the reference netlist, "NETSIM FAIL sram" with the faulty macro alone
+                            one a run (see netsim.rst)                            under "failing macros", each run
+SRAM pin test, fault runs   a stuck-at-0 on a map read bit that always reads 0,   "sram fault map_read_data_high: not caught",
+                            planted through SRAM_FAULTS                           make exits 2
 hand-off abstract           a copy of the abstract with clk_core moved 1 um up    "FAIL clk_core: LEF shapes ... DEF shapes ...",
                             and a TopMetal2 obstruction over the die              "FAIL TopMetal2 appears in the abstract", exit 1
 hand-off timing model       the slow corner's model given as the fast view        73 FAIL lines, among them rx0_comma[0] setup
@@ -55,6 +66,10 @@ The IR load check was run at commit 1c3210c on the reference routed layout
 (``build/ref5``). With one feed per rail the MBIST drop rose from 8.80 mV to
 56.4 mV on VDD, which shows that the sources are the pins read from the
 database.
+
+The netlist scan, TAP and SRAM checks were run at commit 1ea321d on copies of
+the reference routed netlist (``build/ref5``). Only the skewed flushes caught
+the open lockup latch.
 
 The hand-off checks were run at commit 840a3bc on copies of the views of the
 reference routed layout (``build/ref5``). The bad fast view was written in a

@@ -1,6 +1,223 @@
 Netlist simulations
 ===================
 
+We simulate the routed netlist in four states from an unknown start, with the
+kit's cell models (specify blocks off) and the kit's functional SRAM models.
+Every simulation is a make target that takes the netlist as ``NETLIST`` and
+writes its logs to ``NETSIM_DIR``. A run passes only when the simulator exits
+0 and the testbench printed its own pass line.
+
+=================== ================= ==================================================================
+target              testbench         what it checks
+=================== ================= ==================================================================
+``sim-xprop``       ldc_xprop_tb      no output is unknown in any cycle of the 800 core cycles after
+                                      the three resets
+``sim-tap``         ldc_tap_tb        IDCODE, instruction capture, BYPASS and two unused codes,
+                                      SCAN_MODE, MBIST_CTRL, MBIST start and MBIST_STATUS polled to
+                                      done and pass, the five-TMS reset and ``trst_n``, all through
+                                      ``tck``, ``tms`` and ``tdi``
+``sim-mbist``       ldc_mbist_tb      March C- on all twelve macros in parallel, clean and with a
+                                      stuck cell in one bank and in one map
+``sim-scan``        ldc_scan_tb       three flushes of all eight chains: clocks aligned, ``clk_core``
+                                      6 ns early and 6 ns late
+``sim-capture``     ldc_capture_tb    gated registers hold in capture while their enable is low
+``sim-sram-pins``   ldc_sram_tb       every macro written and read through its functional pins in
+                                      scan capture, then six planted stuck pins
+=================== ================= ==================================================================
+
+``netsim`` runs the first five. The chain order comes from the netlist each
+time (``checks/scan_chains.py``), and so do the SRAM patterns
+(``checks/sram_patterns.py``), so the same targets serve any layout.
+
+Lockup latches
+--------------
+
+With all three clocks pulsed together the lockup latches are never needed, so
+the aligned flush alone cannot tell a working latch from a missing one. The
+two skewed flushes delay one side by 6 ns, well inside the 20 ns high phase.
+With ``clk_core`` early, the latches launched by ``clk_core`` must hold their
+bit until ``clk_reg`` or ``tck`` rises. With ``clk_core`` late, those launched
+by ``clk_reg`` and ``tck`` must do the same for ``clk_core``.
+
+SRAM functional pin test
+------------------------
+
+MBIST reaches the macros only through their BIST ports, so this test covers
+the functional data, address and enable pins. In test mode ``BIST_EN`` is held
+at 0 and every ``MEN`` at 0 while ``scan_en`` is 1, so the array keeps its
+contents through shift and the macro output holds the last word read. Each
+pattern is one load, one ``clk_core`` capture pulse and one unload. The
+generator confirmed from the netlist that ``clk_core`` alone clocks all twelve
+macros and their read capture registers, through buffers only.
+
+The generator works from the netlist alone, and lists what it found in
+``sram_pins.txt``:
+
+- It traces the eight chains with the inversion at every flop.
+- It traces the fan-in of every functional pin back to scan flops, ports and
+  tie cells, and evaluates it with the cell functions of the kit's Liberty
+  file in three values. ``scan_en`` is 0, the resets are 1 and ``test_mode``
+  is 1, while every other non-scan flop and port is unknown. Each ``MEN``, for
+  example, comes from the functional enable flop, the port's
+  ``mbist_active_d1`` and ``u_mbist.active``.
+- For every pattern it searches for flop values that set every pin, whatever
+  the other flops hold. Capture flops must also see their reset released, their
+  scan enable low and ``BIST_EN`` low.
+- It follows every read data bit through buffers and inverters to the one
+  scan flop that captures it.
+- It checks that every ``MEN`` is 0 while ``scan_en`` is 1.
+- It refuses a netlist in which an enable or address pin is tied.
+
+All twelve macros run the same plan in parallel. There are two passes, the
+second with inverse data. Each pass writes a set of addresses and then reads
+them back. The set is address 0, all ones, walking ones and walking zeros (20
+addresses on a bank, 14 on a map). The words are a checkerboard that is
+inverted from one address to the next, with the address in the low bits, so
+no two addresses hold the same word. A write address bit stuck at 0 then
+moves the walking one onto address 0 after 0 was written, and one stuck at 1
+moves the walking zero onto all ones. Either way the read fails, whatever the
+array held before. In the cycles where an enable is off, the pins are set so
+that a stuck enable shows:
+
+- A disabled bank write points at the address that is read last, with wrong
+  data.
+- A disabled read points at a word other than the last one read, so the held
+  output would change.
+- A map read drives inverse data, so a write enable stuck at 1 writes through.
+
+A read reaches its capture register at the next pattern's capture, so one
+more pattern ends the set.
+
+=============================== ============================================
+figure                          value (reference layout, commit 67f6cbd)
+=============================== ============================================
+patterns                        83, one ``clk_core`` capture each
+shift cycles                    84 loads and unloads of 954 = 80,136
+capture cycles                  83
+tester cycles                   80,219, 3.21 ms at 25 MHz (40 ns)
+read bits compared              30,208
+=============================== ============================================
+
+The test setup through the TAP (SCAN_MODE) adds about 30 ``tck`` cycles.
+
+===== ============================= ============== ========== ================================
+macro pins driven both ways         tied           read bits  read bits seen only at 0
+===== ============================= ============== ========== ================================
+bank  52: A_MEN, B_MEN, A_ADDR,     100            32         none
+      B_ADDR, A_DIN
+map   26: A_MEN, A_WEN, A_REN,      111 (of them   17         47 (bits 63 to 17)
+      A_ADDR, A_DIN[16:0]           A_DIN[63:17])
+===== ============================= ============== ========== ================================
+
+The tied pins are those the RTL ties off: the port directions of the banks
+(``A_WEN``, ``A_REN``, ``B_WEN``, ``B_REN``), ``B_DIN``, the bit masks and the
+map's upper 47 data bits. A map can therefore never hold a 1 in bits 63 to 17,
+so a stuck-at-0 on ``A_DOUT[63:17]`` escapes this test (a stuck-at-1 there is
+seen). A bit mask pin stuck at 0 blocks the write of its bit, which the data
+test sees, but we did not plant one.
+
+Faults are planted by forcing the routed net at the macro pin. A fault that
+can only act at a capture edge is forced from the fall of ``scan_en`` to the
+end of the capture pulse. That covers a net reaching only macro pins, other
+than an enable stuck at 1, and flop data pins. Any other fault is forced for
+the whole run, which the simulator runs about twenty times slower. A fault
+run stops after the first unload with a wrong bit.
+
+Reference routed layout
+-----------------------
+
+Run at commit 67f6cbd on ``build/ref5/results/final.v`` (md5 ``7ca2dc3d``),
+with ``make netsim sim-sram-pins NETLIST=build/ref5/results/final.v
+NETSIM_DIR=build/netsim_dev/head NETSIM_THREADS=4``. It took 4 min 31 s wall
+time on a shared machine. The same command at commit 1ea321d gave the same
+results line for line. The netlist has 7,627 scan flops in eight chains of 953
+and 954, and six lockup latches.
+
+=========== ====== ==========================================================================
+simulation  result details
+=========== ====== ==========================================================================
+xprop       pass   799 core cycles checked after the last reset release
+tap         pass   every step in the table above, with MBIST_STATUS at done and pass alone
+mbist       pass   done 5,756 ``clk_core`` cycles after run in all three runs, the clean run
+                   with pass 1 and no failing macro. Port 1 bank 0 with bit 17 of word 301
+                   stuck at 0 failed alone at 301, port 2 map with bit 40 of word 45 stuck at
+                   1 failed alone at 45
+scan        pass   three flushes, 1,018 or 1,019 bits compared a chain in each, none wrong
+capture     pass   four rounds, 1,483 gated flops held against a different D, 29 loaded
+sram        pass   83 patterns, 30,208 read bits compared, failing macros: none
+=========== ====== ==========================================================================
+
+=================== =========================================== =================== ========= ==========
+fault               pin stuck, net                              first wrong unload  wrong     failing
+                                                                                    bits      macros
+=================== =========================================== =================== ========= ==========
+bank_data           port 1 bank 0 ``A_DIN[5]`` at 1, net8791    pattern 21          1         that bank
+bank_address        port 1 bank 0 ``B_ADDR[4]`` at 0, net4083   pattern 22          1         that bank
+bank_write_enable   port 1 bank 0 ``A_MEN`` at 0, net5087       pattern 21          32 (x)    that bank
+map_data            port 2 map ``A_DIN[7]`` at 0, net4384       pattern 28          1         that map
+map_address         port 2 map ``A_ADDR[3]`` at 1, net13454     pattern 27          16        that map
+map_write_enable    port 2 map ``A_WEN`` at 0, ``_00876_``      pattern 27          64 (x)    that map
+=================== =========================================== =================== ========= ==========
+
+Each fault run printed ``NETSIM FAIL sram`` and named the faulty macro alone.
+The make target fails if a fault run passes or names another macro. The
+``A_WEN`` net of the map also feeds the inverter that drives ``A_REN``, so its
+writes became reads of an unwritten array.
+
+Seven more stuck pins
+~~~~~~~~~~~~~~~~~~~~~
+
+Once, at commit 1ea321d with the ``SRAM_FAULTS`` setting of commit 874cdd7
+and ``NETSIM_THREADS=2``, we planted seven other pins with ``make
+sim-sram-pins SRAM_FAULTS=...`` in ``build/netsim_dev/extra``. The run took 15
+min, most of it in the three faults forced throughout.
+
+====================== ============================================== ========== ======= =============================
+fault                  pin stuck, net, forcing                        first      wrong   result
+                                                                      unload     bits
+====================== ============================================== ========== ======= =============================
+bank_read_enable_high  port 0 bank 1 ``B_MEN`` at 1, net12790,        pattern 21 32 + 32 caught in both banks of
+                       throughout                                                        port 0, see below
+bank_write_enable_high port 3 bank 0 ``A_MEN`` at 1, net5284,         pattern 21 14      caught, that bank alone
+                       throughout
+bank_read_data         port 2 bank 1 ``B_DOUT[20]`` at 0, ``_00510_`` pattern 21 1       caught, that bank alone
+bank_write_address     port 1 bank 0 ``A_ADDR[6]`` at 0, net14178     pattern 21 1       caught, that bank alone
+map_read_enable        port 0 map ``A_REN`` at 0, ``_00826_``         pattern 27 64 (x)  caught, that map alone
+map_enable_high        port 1 map ``A_MEN`` at 1, ``_00872_``,        pattern 27 64      caught, that map alone
+                       throughout
+map_read_data_high     port 3 map ``A_DOUT[40]`` at 0, ``_00242_``    none       0       not caught, as expected
+====================== ============================================== ========== ======= =============================
+
+The make target failed, as it must, on two of them:
+
+- net12790 drives ``B_MEN`` of port 0's bank 1 and, through two buffers,
+  that of bank 0, so the stuck net failed both banks. The
+  target expects the named macro alone, so it reported a mismatch. A fault on
+  the pin alone would need the macro's own input forced.
+- ``A_DOUT[40]`` of a map is always read as 0, because the RTL ties the write
+  data bits 63 to 17 low, so a stuck-at-0 there cannot be seen. This is the
+  escape listed above. The target printed ``sram fault map_read_data_high:
+  not caught`` and exited with an error.
+
+Not run
+-------
+
+- Any simulation with delays or timing checks. At a capture edge the macro
+  samples its pins in the same time step in which the flops that drive them
+  change. The clean SRAM run shows that the macros took the loaded values,
+  but only static timing covers hold at the macro pins.
+- Stuck faults on the other pins. Those pins are covered by the plan as
+  argued above, not by simulation. Bridges, opens and delay faults at the
+  macro pins were not modelled.
+- The MBIST limit of 6,000 cycles is not checked precisely, because the status
+  is polled about every 565 ``clk_core`` cycles.
+
+Earlier netlists
+----------------
+
+These runs used the testbenches as they were before the skewed flushes, the
+TAP's MBIST steps and the SRAM pin test were added.
+
 The five netlist simulations ran on two netlists of the 12-container RTL:
 
 - the synthesized netlist (``make synth``), which has no scan chains yet;
@@ -16,7 +233,7 @@ run is a make target (``sim-xprop``, ``sim-tap``, ``sim-mbist``, ``sim-scan``,
 netlist.
 
 Results
--------
+~~~~~~~
 
 =========== ====================== ====== ======================== ======
 simulation  synthesized netlist    time   placed, stitched         time
@@ -55,7 +272,7 @@ The scan and capture times include about 2.5 s of chain tracing.
   26, and 1,520 and 8.
 
 Findings
---------
+~~~~~~~~
 
 **scan_out[7] is unknown after reset.** On the stitched netlist chain 7 ends on
 ``u_port[3].u_lane.u_interp.stage1_older_i[6]``. The interpolator's first
@@ -80,7 +297,7 @@ outputs stay known. In silicon they return to idle within a few cycles once
 run is 0. The testbenches assert all three resets together.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Each check was run once on a bad input and failed, with make exiting non-zero.
 
@@ -106,7 +323,7 @@ The scan and capture bad inputs were made from the stitched netlist, the
 others from the synthesized netlist.
 
 Not run
--------
+~~~~~~~
 
 - The final routed netlist. Its clock tree adds buffer stages between clock
   edges, which zero-delay simulation can turn into races, so the scan and
@@ -119,8 +336,8 @@ Not run
   done is not seen within 8,000 ``clk_core`` cycles, because the status is
   polled about every 565 cycles.
 
-Final routed netlist (route-4)
-------------------------------
+Routed netlist of route-4
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make netsim NETLIST=<route-4 final.v>`` on the routed netlist of route-4
 (zero-delay, cells from the kit's models, macros from the kit's functional
