@@ -27,7 +27,7 @@ HANDOFF_CHECKS = $(HANDOFF_DIR)/checks/lef.ok $(foreach corner,$(HANDOFF_CORNERS
 .PHONY: handoff handoff-views
 handoff:
 	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/checks $(HANDOFF_DIR)/run
-	rm -f $(HANDOFF_DIR)/logs/times.txt
+	: > $(HANDOFF_DIR)/logs/times.txt
 	$(MAKE) --no-print-directory -k handoff-views FLOW_WORK=$(FLOW_WORK) HANDOFF_DIR=$(HANDOFF_DIR) \
 	    $(addprefix -o ,$(HANDOFF_LAYOUT)); echo $$? > $(HANDOFF_DIR)/run/status
 	tail -n 1 $(HANDOFF_DIR)/checks/*.txt
@@ -39,22 +39,32 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 # Thread budget of the hand-off sessions
 $(HANDOFF_DIR)/%: TOOL_THREADS = 4
 
+# SOURCE
+# The stamp names the layout and is rewritten only when another one is given, so views of one layout are
+# never taken for those of another.
+HANDOFF_SOURCE = $(HANDOFF_DIR)/run/layout.txt
+.PHONY: handoff-source
+$(HANDOFF_SOURCE): handoff-source
+	mkdir -p $(@D)
+	echo "$(abspath $(HANDOFF_ODB)) $(abspath $(FLOW_WORK))" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # COPIES
-$(HANDOFF_DIR)/ldc_top.gds: $(FLOW_WORK)/results/final.gds
+$(HANDOFF_DIR)/ldc_top.gds: $(FLOW_WORK)/results/final.gds $(HANDOFF_SOURCE)
 	cp $< $@
 
-$(HANDOFF_DIR)/ldc_top.v: $(FLOW_WORK)/results/final.v
+$(HANDOFF_DIR)/ldc_top.v: $(FLOW_WORK)/results/final.v $(HANDOFF_SOURCE)
 	cp $< $@
 
 # ABSTRACT
-$(HANDOFF_DIR)/ldc_top.lef: $(HANDOFF_ODB) flow/handoff_lef.tcl
+$(HANDOFF_DIR)/ldc_top.lef: $(HANDOFF_ODB) flow/handoff_lef.tcl $(HANDOFF_SOURCE)
 	$(HANDOFF_TIMED) FLOW_DB=$< HANDOFF_LEF=$@ $(LAYOUT_RUN) flow/handoff_lef.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/lef.log; exit 1)
 
 # PARASITICS
 # One OpenROAD session a corner, on the final DEF. The layout tool's extraction read 7.6% more capacitance
 # on the clock nets than OpenROAD's, which sign-off uses.
-$(HANDOFF_DIR)/ldc_top_%.spef: $(FLOW_WORK)/results/final.def flow/handoff_spef.tcl
+$(HANDOFF_DIR)/ldc_top_%.spef: $(FLOW_WORK)/results/final.def flow/handoff_spef.tcl $(HANDOFF_SOURCE)
 	$(HANDOFF_TIMED) FLOW_DEF=$< HANDOFF_RCX=$(HANDOFF_RCX) HANDOFF_CAP_SCALE=$(CORNER_CAP_$*) HANDOFF_SPEF=$@ \
 	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads $(TOOL_THREADS) -exit flow/handoff_spef.tcl \
 	    > $(HANDOFF_DIR)/logs/spef_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/spef_$*.log; exit 1)
@@ -63,7 +73,7 @@ $(HANDOFF_DIR)/ldc_top_%.spef: $(FLOW_WORK)/results/final.def flow/handoff_spef.
 # Each mode's SDC with its sourced files in line, and the port budgets counted from the register clock
 # pin that the routed tree puts nearest the mean arrival at every corner.
 $(HANDOFF_DIR)/run/refs_%.tsv: $(HANDOFF_ODB) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldc_top_$(corner).spef) \
-    flow/handoff_refpins.tcl flow/handoff_corner.tcl $(wildcard constraints/*.sdc)
+    flow/handoff_refpins.tcl flow/handoff_corner.tcl $(wildcard constraints/*.sdc) $(HANDOFF_SOURCE)
 	$(HANDOFF_TIMED) FLOW_DB=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* HANDOFF_REFS=$@ $(LAYOUT_RUN) \
 	    flow/handoff_refpins.tcl > $(HANDOFF_DIR)/logs/refs_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/refs_$*.log; exit 1)
 
@@ -80,27 +90,28 @@ $(HANDOFF_DIR)/run/ldc_func_model.sdc $(HANDOFF_DIR)/run/ldc_func_boundary.sdc &
 # TIMING MODELS
 # One session a corner.
 $(HANDOFF_DIR)/ldc_top_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/ldc_top_%.spef $(HANDOFF_DIR)/run/ldc_func_model.sdc \
-    flow/handoff_model.tcl flow/handoff_corner.tcl
+    flow/handoff_model.tcl flow/handoff_corner.tcl $(HANDOFF_SOURCE)
 	$(HANDOFF_TIMED) FLOW_DB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) HANDOFF_LIB=$@ \
 	    $(LAYOUT_RUN) flow/handoff_model.tcl > $(HANDOFF_DIR)/logs/model_$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/model_$*.log; exit 1)
 
 # SCAN CHAINS
-$(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.py
+$(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.py $(HANDOFF_SOURCE)
 	$(HANDOFF_TIMED) python3 flow/handoff_chains.py $< --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --out $@
 
 # CHECKS
 # A check leaves its report in checks/ and its .ok file only when it passes.
-$(HANDOFF_DIR)/checks/lef.ok: $(HANDOFF_DIR)/ldc_top.lef $(FLOW_WORK)/results/final.def checks/handoff_lef.py
+$(HANDOFF_DIR)/checks/lef.ok: $(HANDOFF_DIR)/ldc_top.lef $(FLOW_WORK)/results/final.def checks/handoff_lef.py \
+    $(HANDOFF_SOURCE)
 	python3 checks/handoff_lef.py --lef $< --def $(word 2,$^) --report $(HANDOFF_DIR)/checks/lef.txt
 	touch $@
 
-$(HANDOFF_DIR)/run/wrapper.v: $(FLOW_WORK)/results/final.v checks/handoff_timing.py
+$(HANDOFF_DIR)/run/wrapper.v: $(FLOW_WORK)/results/final.v checks/handoff_timing.py $(HANDOFF_SOURCE)
 	python3 checks/handoff_timing.py wrapper $< --out $@
 
 $(HANDOFF_DIR)/run/block_arcs_%.tsv $(HANDOFF_DIR)/run/block_tree_%.tsv &: $(HANDOFF_ODB) $(HANDOFF_DIR)/ldc_top_%.spef \
-    $(HANDOFF_DIR)/run/ldc_func_model.sdc checks/handoff_timing.tcl flow/handoff_corner.tcl
+    $(HANDOFF_DIR)/run/ldc_func_model.sdc checks/handoff_timing.tcl flow/handoff_corner.tcl $(HANDOFF_SOURCE)
 	$(HANDOFF_TIMED) HANDOFF_VIEW=block FLOW_DB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
 	    HANDOFF_ARCS=$(HANDOFF_DIR)/run/block_arcs_$*.tsv HANDOFF_TREE=$(HANDOFF_DIR)/run/block_tree_$*.tsv \
 	    $(LAYOUT_RUN) checks/handoff_timing.tcl > $(HANDOFF_DIR)/logs/block_$*.log 2>&1 \
