@@ -101,7 +101,8 @@ $(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.
 	    --out $@
 
 # CHECKS
-# A check leaves its report in checks/ and its .ok file only when it passes.
+# A check leaves its report in checks/ and its .ok file only when it passes, and the clock insertion
+# figures are written again only once every corner has passed.
 $(HANDOFF_DIR)/checks/lef.ok: $(HANDOFF_DIR)/ldc_top.lef $(FLOW_WORK)/results/final.def checks/handoff_lef.py \
     $(HANDOFF_SOURCE)
 	python3 checks/handoff_lef.py --lef $< --def $(word 2,$^) --report $(HANDOFF_DIR)/checks/lef.txt
@@ -125,6 +126,7 @@ $(HANDOFF_DIR)/run/model_arcs_%.tsv: $(HANDOFF_DIR)/ldc_top_%.lib $(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/checks/timing_%.ok: $(HANDOFF_DIR)/run/block_arcs_%.tsv $(HANDOFF_DIR)/run/model_arcs_%.tsv \
     $(HANDOFF_DIR)/run/block_tree_%.tsv $(HANDOFF_DIR)/ldc_top_%.lib checks/handoff_timing.py
+	rm -f $(HANDOFF_DIR)/clock_insertion.txt
 	python3 checks/handoff_timing.py compare --corner $* --block $< --model $(word 2,$^) --tree $(word 3,$^) \
 	    --liberty $(word 4,$^) --optimism-ps $(HANDOFF_OPTIMISM_PS) \
 	    --pessimism-ps $(HANDOFF_PESSIMISM_PS) --tree-ps $(HANDOFF_TREE_PS) --report $(HANDOFF_DIR)/checks/timing_$*.txt \
