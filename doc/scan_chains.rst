@@ -31,8 +31,8 @@ chain input          output          flops lockups
 ===== ============== =============== ===== =======
 
 The table is that of route-5, traced by ``make handoff`` at commit fbb943c.
-The stitching places the lockup latches anew with every layout, so their
-chains change from run to run.
+The stitching places the lockup latches anew with every layout, so the
+chains that carry them can change from one layout to the next.
 
 ``make handoff`` traces the chains from the final netlist and writes the
 chain file ``build/handoff/ldc_top.chains``. For each chain it gives the scan
@@ -91,7 +91,7 @@ A chain changes clock only through a lockup latch, ``sg13g2_dllrq_1`` with
 ``GATE_N``, so it is open while that clock is low and holds the bit through the
 high phase. A capturing flop whose clock edge arrives later than the launching
 one therefore still takes the old bit. The latches are named
-``scan_lockup_<chain>_<n>``.
+``scan_lockup_<chain>_<n>``, and route-5 has six.
 
 =================== ========= ========
 latch               launch    capture
