@@ -1056,7 +1056,7 @@ module ldc_tb;
           end
           retarget(p, swap_h[p] + 8);
           tv_set(p * FIELDS + F_ACT, act_m[p], n, swap_h[p] + 16);
-          tv_set(p * FIELDS + F_SWP, 0, n, swap_h[p] + 4 * BF + 16);
+          tv_set(p * FIELDS + F_SWP, 0, n, swap_h[p] + 4 * BF);
           swp_m[p] = 1'b0;
           swap_h[p] = NEVER;
         end
@@ -2089,6 +2089,10 @@ module ldc_tb;
     for (int p = 1; p < np; p++)
       for (int k = nc / 4; k < nc / 2; k++) map_wr(p, k, plan_off[p][k] + ((p % 2 == 1) ? -7 : 7) * (k - nc / 4 + 1), 1'b1);
     swap(4'hE);
+
+    // swap_pending read right after the four east basic frames that the copy may take
+    wait_cycle(h2 + 4 * BF + 1);
+    check_status();
     wait_cycle(h2 + 5 * BF + 100);
     check_all();
     for (int p = 1; p < np; p++)
