@@ -18,8 +18,12 @@ in CI from this commit on.
 The freeze was reopened once, for the map half copy across an east stop
 (see the function run record, section Map half copy across an east stop).
 With the bench of commit 641c5b1 the ``swap`` run failed on the frozen RTL,
-and commit b0f15fe holds the copy window while the east timing is stopped.
-That commit names the failing run, and it is the only RTL change since the
-freeze. After it all twelve runs pass, coverage is 97.96% of lines and 97.48%
-of branches, and the control-logic mutants are 20 of 20 caught (commit
-7989dcd).
+and commit b0f15fe held the copy window while the east timing was stopped.
+That left ``swap_pending`` set and the port's map accesses waiting until the
+restart, a stall of the register port that the interface then stated. With
+the bench of commit 2aac5c0 the ``swap`` run failed on that RTL, and commit
+d8e3fff replaces the hold: a stop moves the copy on to its extra reads, which
+end while the east timing is stopped. Each of the two commits names its
+failing run, and they are the only RTL changes since the freeze. At commit
+5a5d2d5 all twelve runs pass, coverage is 97.96% of lines and 97.48% of
+branches, and the control-logic mutants are 20 of 20 caught.

@@ -17,7 +17,7 @@ phases     receive phases 0 to 100 cycles, fills 3 and 11, restart     pass
 long_t14   T14 of 2.5 and 4.5 hyperframes, number wrap, saturation     pass
 limits     delays 64 and 4,028 steps and a clamped target              pass
 swap       swap in traffic, two partial updates, unused entries copied pass
-           and an east stop inside the copy at two points
+           and an east stop inside the copy at three points
 core_reset core reset alone at 2 cycles, access right after, txhf mark pass
 reg_reset  register reset in each cycle of a transfer                  pass
 all_resets all resets together from a random state                     pass
@@ -43,7 +43,8 @@ The bench found these design errors, each fixed in the RTL:
 - A read blocked at the bank pins by MBIST entry still went out as an open
   sample; it now sends zero.
 - An east stop during the copy after a swap left shadow entries uncopied
-  while ``swap_pending`` cleared (below, Map half copy across an east stop).
+  while ``swap_pending`` cleared, and the first fix made map accesses wait
+  for the restart (below, Map half copy across an east stop).
 
 An earlier version of the bench assumed 16 containers after the specification
 had moved to 12; its first findings were that mismatch, not design errors.
@@ -149,68 +150,133 @@ Map half copy across an east stop
 
 After a swap the hitless controller copies the new active half into the new
 shadow half. Entries 0 to 11 ride on the fixed target reads during a window
-of 32 cycles, and entries 12 to 31 follow as extra reads. The fixed reads
-only happen while ``east_run`` is high, but the window kept counting when the
-east timing stopped. A stop within about 32 cycles of the swap's hyperframe
-start therefore left some of entries 0 to 11 uncopied, and ``swap_pending``
-still cleared. The interface specification (Map halves and swap) requires
-the shadow to match the new active half before it clears.
+of 32 cycles (COPY_FIXED), and entries 12 to 31 follow as extra reads in free
+cycles (COPY_REST). The fixed reads only happen while ``east_run`` is high,
+but the window kept counting when the east timing stopped. A stop within
+about 32 cycles of the swap therefore left some of entries 0 to 11 uncopied,
+and ``swap_pending`` still cleared. The interface specification (Map halves
+and swap) requires the shadow to match the new active half before it clears.
 
-The ``swap`` run now ends with two more swaps of all four ports. Each stops
-the east timing inside the copy (the ``EAST_CTRL`` write starts at the
-hyperframe start at the pins and 10 cycles after it), reads the maps of any
-port whose ``swap_pending`` already reads 0, restarts the east timing and
-reads every map entry of the four ports back. With the bench of commit
-641c5b1 on the RTL before the fix (``build/copyfix/bench_before``) the run
-fails while the east timing is still stopped::
+The first fix (commit b0f15fe) held ``copy_window`` at 0 while ``east_run``
+was low, so the window started again with the east timing. The shadow was
+then right, but ``swap_pending`` stayed set for as long as the east timing was
+stopped, and a map read or write of that port waited for the restart. The
+restart is itself an ``EAST_CTRL`` write on the same register port, so a host
+that touched the map while stopped hung the port.
+
+The fix that replaces it (commit d8e3fff) moves the copy from COPY_FIXED to
+COPY_REST with ``copy_next`` at 0 when ``east_run`` is low. The copy then
+ends by extra reads of all 32 entries, which need no east timing, and the
+entries already copied by tagged fixed reads are written again with the same
+values. The active half cannot change meanwhile, because map accesses wait
+while the copy runs. We checked the corner cases in the RTL:
+
+- A stop in the swap's first cycle finds COPY_FIXED with ``east_run`` low at
+  once, and the whole half is copied by extra reads.
+- Fixed reads tagged as copies before the stop still pass ``tag1`` to
+  ``tag3`` and the copy buffer and write the shadow. The extra reads start
+  only once the buffer is empty and at most one tag is in flight, so the
+  two-entry buffer cannot overflow.
+- After a restart during COPY_REST the fixed reads come back untagged (they
+  are tagged only in COPY_FIXED), the extra reads and buffer writes yield to
+  them, and no second swap can start before the copy is back in COPY_IDLE.
+
+Failing runs
+~~~~~~~~~~~~
+
+With the bench of commit 641c5b1 on the frozen RTL
+(``build/copyfix/bench_before``) the ``swap`` run failed while the east timing
+was still stopped::
 
     BENCH FAIL t=259123000 cycle 31841 map_read: map entry 32 of port 0 reads 0x0001f65d, expected 0x0001f660
     BENCH FAIL summary map_read: 32
 
-That version swapped ports 0 and 1 only. Its mutant run at commit b0f15fe
-(``build/copyfix/mutants``) left alive the mutant that removes the fix in
-port 2 (survivor 102, ``ldc_hitless.sv`` line 270), so commit 7989dcd swaps
-all four ports.
+The ``swap`` run now stops the east timing at three points of the copy (the
+``EAST_CTRL`` write starts 15 cycles before the hyperframe start at the pins,
+at it and 10 cycles after it, so the stop reaches the hitless controller at
+copy window cycles 0, 16 and 26). Right after each stop it reads one map
+entry of the new active half and requires the answer within 500 ``clk_core``
+cycles (about 200 ``clk_reg`` cycles). It then expects ``swap_pending`` clear
+and every map entry of the four ports matched while the east timing is still
+stopped, and reads them all again after the restart. With this bench (commit
+2aac5c0) on the RTL of commit b0f15fe (``build/copyfix2/bench_before``) the
+run fails at the first stop::
 
-The fix (commit b0f15fe) holds ``copy_window`` at 0 in COPY_FIXED while
-``east_run`` is low. A stop returns the east counters to word 0, so after the
-restart the window covers one unbroken running basic frame and passes every
-fixed read once. The fixed reads tagged as copies before the stop still
-complete and write the shadow. Because register map accesses wait while the
-copy runs, the active half cannot change meanwhile, and the restarted window
-rewrites those entries with the same values. ``swap_pending`` stays set while
-the east timing is stopped, and map accesses of that port wait until the copy
-is done after the restart. The interface and the reference model state this
-now, and the model test ``test_copy_cut_short_by_east_stop`` was seen to fail
-on the model before that change.
+    BENCH FAIL t=343103000 cycle 42160 reg_timeout: no reg_ack for  read of 0x1005
+    BENCH FAIL t=343103000 cycle 42160 map_stall: map read of port 0 took 12290 cycles with the east timing stopped
+
+A read that waits for the restart holds the register port that the restart
+needs, so the run ends there.
+
+The first sign-off run after the fix (commit d8e3fff) left control mutant 102
+alive. It holds ``copy_next`` at 0 through COPY_FIXED in port 2, so the copy
+reads entries 0 to 11 again and ``swap_pending`` clears about 146 cycles after
+the hyperframe start at the pins. The bench allowed 16 cycles beyond the four
+east basic frames (128 cycles) that the interface gives. Commit 5a5d2d5 holds
+the bench to 128 cycles and reads STATUS right at that bound after the second
+swap of the run. A scratch build of the bench with the same change in every
+port failed there (``status_swap_pending: read 0x1, expected 0x0``).
+
+Copy time
+~~~~~~~~~
+
+A scratch probe (not kept in the repository) ran the hitless controller alone
+at 12 containers in Verilator. It stopped the east timing in every cycle from
+0 to 40 after the swap, with no restart or a restart 0 to 115 cycles after
+the stop, 1,070 cases and one without a stop, and read the new shadow back
+after each. All matched. On the RTL before commit b0f15fe the same probe
+found 3,537 wrong entries. Cycles from the swap to ``swap_pending`` clear, in
+the hitless controller, which runs 6 cycles ahead of the east pins:
+
+=========================================== ==========
+case                                        cycles
+=========================================== ==========
+no stop                                     110
+stop, no restart                            87 to 125
+stop and restart 20 or more cycles later    up to 145
+stop and restart 0 to 19 cycles later       up to 155
+=========================================== ==========
+
+A restart needs a second ``EAST_CTRL`` write, about 8 ``clk_reg`` cycles or
+20 ``clk_core`` cycles, and then the start delay, so the last row cannot
+occur. At the pins this gives at most 119 cycles after the hyperframe start
+with the east timing stopped (within four east basic frames, 128 cycles) and
+139 with a restart during the copy (within five, 160 cycles), as the
+interface now states. The reference model keeps the four-frame window across
+a stop and does not model the longer copy after a restart.
+
+Figures
+~~~~~~~
 
 Figures from ``signoff run signoff/ldc.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit 7989dcd
-(``build/copyfix/final``):
+lock,design,bench,coverage,mutants -j 4`` at commit 5a5d2d5
+(``build/copyfix2/final``):
 
 =================== ============================== ==============================
-item                before (commit 5fe61d5)        after (commit 7989dcd)
+item                before (commit 7989dcd)        after (commit 5a5d2d5)
 =================== ============================== ==============================
 bench               12 of 12 runs pass             12 of 12 runs pass
-swap run            no east stop in the copy       stop at two points, all ports
-runs together       3.7 s                          4.8 s (load average 9)
-lines               97.956% (1,102 of 1,125)       97.961% (1,105 of 1,128)
-branches            97.474% (463 of 475)           97.484% (465 of 477)
+swap run            stop at two points, held       stop at three points, ends
+                    until the restart              while stopped
+swap run time       1.26 s (588 us simulated)      1.75 s (988 us simulated)
+lines               97.961% (1,105 of 1,128)       97.963% (1,106 of 1,129)
+branches            97.484% (465 of 477)           97.484% (465 of 477)
 control mutants     20 of 20                       20 of 20
-all mutants         23 of 30 (bar 26)              24 of 30 (bar 26)
+all mutants         24 of 30 (bar 26)              24 of 30 (bar 26)
 =================== ============================== ==============================
 
-The RTL change moved the draw, so the mutant rows compare different sets.
-Mutant 102 (the hold dropped in port 2) is now caught by ``swap``. In the
-all-modules draw the survivors are 3, 7, 8, 19, 20 and 21, six of the seven
-changes in the table above (number 32 is another mutant in this draw, and
-was caught). Mutant 3 was marked hung, and so caught, in the run
-at commit b0f15fe and survived at commit 7989dcd under a load average of
-about 9. We take the survival as its result, since the change is
-equivalent. The all-modules bar stays open in the pending list.
+Mutant 102 is now caught by ``swap``. In the all-modules draw the survivors
+are 3, 7, 8, 19, 20 and 21, the same six as at commit 7989dcd, each with its
+reason in the table above, so that bar stays open in the pending list. The
+bench check took 79 s and the mutant check 375 s with four jobs.
 
 The reference model tests pass (45 of 45, ``python3 -m pytest -q
-tests/model``).
+tests/model``). Its test ``test_copy_across_east_stop`` reads the new shadow
+while the east timing is stopped and expects the read at the end of the copy
+window, with ``swap_pending`` clear. On the model before this change the read
+is never acknowledged and the test fails.
 
 Not run here: gate-level runs of the bench (sign-off's ``gatesim``), which
-the whole sign-off run covers.
+the whole sign-off run covers, and a restart during the copy in the bench,
+whose start delay follows a transmit strobe that the bench cannot place
+within the copy.
