@@ -19,6 +19,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# POWER
+# The workload run's throughput window, in which every container of every port is open and carries
+# traffic; the set-up before it is left out.
+[power]
+workload = "test=workload"
+from_ns = "traffic_from_ns"
+to_ns = "traffic_to_ns"
+
 # MODES
 [[mode]]
 name = "func"

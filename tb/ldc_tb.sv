@@ -975,6 +975,14 @@ module ldc_tb;
   // CYCLE PROCESS
   always @(posedge clk_core) cyc <= cyc + 1;
 
+  // The throughput window, also the power window of the workload run
+  real traffic_from_ns = 0.0;
+  real traffic_to_ns = 0.0;
+  always @(posedge clk_core) begin
+    if (cyc == meas_from) traffic_from_ns <= $realtime;
+    if (cyc == meas_to) traffic_to_ns <= $realtime;
+  end
+
   always @(negedge clk_reg)
     if (cyc >= 2 && !rst_core_n && reg_ack === 1'b1) fail("ack_in_reset", "reg_ack is high while rst_core_n is low");
 
@@ -1877,6 +1885,8 @@ module ldc_tb;
     if (words_meas != 4 * (meas_to - meas_from))
       fail("throughput", $sformatf("%0d words seen in a window of %0d cycles", words_meas, meas_to - meas_from));
     $display("FIGURE throughput_pct %0.2f", 100.0 * real'(words_good) / real'(4 * (meas_to - meas_from)));
+    $display("FIGURE traffic_from_ns %0.1f", traffic_from_ns);
+    $display("FIGURE traffic_to_ns %0.1f", traffic_to_ns);
     if (lat2_max % 2 == 0) $display("FIGURE latency_cycles %0d", lat2_max / 2);
     else $display("FIGURE latency_cycles %0.1f", real'(lat2_max) / 2.0);
     if (lat2_max != lat2_min)
