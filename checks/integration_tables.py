@@ -21,6 +21,7 @@ BLOCKS = ("source", "outline", "pins", "supply", "loads", "clocks")
 ORIENT = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "E": (0, -1, 1, 0), "W": (0, 1, -1, 0),
           "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FE": (0, 1, 1, 0), "FW": (0, -1, -1, 0)}
 POSITION_TOLERANCE = 0.01
+COUNTS = {2: "two", 4: "four", 8: "eight"}
 
 
 class InputError(Exception):
@@ -489,7 +490,7 @@ def loads_block(report):
               f"VDD drop at {scale:g}x", f"VSS drop at {scale:g}x"]
     lines = table(header, rows)
     lines += [""] + paragraph(f"The current is the power over {volts:g} V, drawn from each rail. The drops are"
-                              f" static, with each rail fed at its {FEEDS_PER_RAIL} taps alone, against a limit"
+                              f" static, with each rail fed at its {COUNTS.get(FEEDS_PER_RAIL, FEEDS_PER_RAIL)} taps alone, against a limit"
                               f" of {report['limit_pct']:g}% ({report['limit_pct'] * volts * 10:.1f} mV) per"
                               " rail.")
     return lines
