@@ -51,6 +51,15 @@ hand-off chain file         scan_lockup_3_1 taken out of chain 3 in a copy of   
                             the final netlist                                     feeds ... (clk_core) without a lockup latch",
                                                                                   exit 1
 hand-off SDC                a reference pin list without tck                      "no reference pin for tck", exit 1
+integration tables          the route-5 DEF against the reworked outline in       "the DEF's die ... is not the DIE_AREA ... of
+                            flow/config.mk                                        flow/config.mk", make exits 2
+integration tables, inputs  no IR report; a clock insertion file naming another   "cannot read", "was written from build/flow14,
+                            layout, one lacking a row; the IR report with its     not from the DEF's layout build/ref5", "has no
+                            verdict set to fail, with a line garbled, with one    register mean for clk_reg at the typ corner",
+                            VDD source; rx0_data[0] 5 um in from the edge; the    "records a failed IR check", "unparsed line",
+                            PINS count one short; a document without an end       "so the IR report is of another layout", "touches
+                            marker                                                0 die edges", "declares 319 pins and holds
+                                                                                  320", "has no end marker", each exit 1
 =========================== ===================================================== ==================================================
 
 The placed checks and the layout limits were run on the placed database of
@@ -75,3 +84,9 @@ The hand-off checks were run at commit 840a3bc on copies of the views of the
 reference routed layout (``build/ref5``). The bad fast view was written in a
 session with both corners loaded and the slow one named, since the layout
 tool refuses to write a model there without a named corner.
+
+The integration tables were run at commit be71942 on copies of the inputs of
+the reference routed layout (``build/ref5``), one fault a run, with the
+route-5 settings read from commit fbb943c except in the outline run. The
+outline run was ``make integration-tables FLOW_WORK=build/ref5``, whose
+settings in the work tree already hold the reworked outline.
