@@ -60,6 +60,8 @@ integration tables, inputs  no IR report; a clock insertion file naming another 
                             PINS count one short; a document without an end       "so the IR report is of another layout", "touches
                             marker                                                0 die edges", "declares 319 pins and holds
                                                                                   320", "has no end marker", each exit 1
+mutant proofs               caught mutant 110 (core_we stuck at 0) given as a     "MUTANT PROOFS FAIL: core_we" with a
+                            claimed equivalence, at commit 3aba2d8                counterexample at step 17, exit 1
 =========================== ===================================================== ==================================================
 
 The placed checks and the layout limits were run on the placed database of

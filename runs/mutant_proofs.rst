@@ -1,0 +1,77 @@
+Mutant proofs
+=============
+
+The sign-off mutant check replaces a mutant when its own proof shows that no
+output changes, and counts a proof that stays undecided as a survivor. Two of
+the survivors that we hold to be equivalent are proved here, each in the
+smallest scope where the claim holds, by ``make mutant-proofs``
+(``checks/mutant_proofs.py``). The original module and a scratch copy with the
+one change, made by a text patch under ``build/mutant_proofs``, are compared
+from the same start; an undecided or timed-out proof fails the target.
+
+All runs below were made at commit 3aba2d8 against the mutant list of the
+sign-off mutant run in ``build/copyfix2``. The whole target took 84 s.
+
+Scopes and assumptions
+----------------------
+
+- Mutant 3, register port: ``ldc_reg_if`` with the two reset synchronizers of
+  ``rst_core_n`` and ``rst_reg_n`` as the top connects them. Both clocks and
+  both resets are free inputs on a global step, so the clocks are asynchronous
+  and of any phase. Every output of ``ldc_reg_if`` is compared at every step,
+  with ``core_done`` and ``core_rdata`` free. The proof is PDR on the miter.
+- Mutant 7, front end: ``ldc_front_end`` alone, every input free. Registers and
+  outputs of the two copies are paired by name and proved equal by induction,
+  which holds from any common start, a common reset included. No assumption.
+
+The register port proof assumes these, and nothing else:
+
+================ ===========================================================================
+assumption       source
+================ ===========================================================================
+start            both pin resets low at the first step, so both copies start from reset
+clock_ratio      at least two ``clk_core`` rising edges between two ``clk_reg`` rising edges
+                 (Pieris-LDC interface, Ports: 122.88 MHz against 50 MHz)
+reset_length     a pin reset stays low over two rising edges of its own clock
+                 (Pieris-LDC interface, Resets: minimum length)
+test_mode_static ``test_mode`` does not change (Pieris-LDC interface, Test mode)
+================ ===========================================================================
+
+Results
+-------
+
+======== ========================================================= ============== ======== ========
+mutant   change                                                    scope          result   time
+======== ========================================================= ============== ======== ========
+3        ``hold_addr`` loads in R_IDLE without ``req_pin``          register port  proved   82 s
+7        ``realign`` decided as if ``locked`` were 1                front end      proved   1 s
+19       ``CLK`` of the clock gate of pointer 3 inverted           not run        open
+======== ========================================================= ============== ======== ========
+
+Mutant 7 needs no sequence at all: the realignment it drops happens only at a
+hyperframe start, where the count reaches 1 by itself.
+
+Mutant 19 was not attempted. It needs a two-edge model of the gating cell and
+the east timing as the source of ``east_word``, and it stays a survivor.
+
+The clock ratio is needed
+-------------------------
+
+With ``--drop clock_ratio`` the proof of mutant 3 fails in 6 s. In the
+counterexample the request reaches the register-side ``req_level``, a
+register port reset follows, and the core sees ``req_synced`` high only after
+the register side has left reset and reached R_IDLE. Three ``clk_reg`` edges
+fall between two ``clk_core`` edges; the mutant loads the pins' address into
+``hold_addr`` in R_IDLE, and the core then takes it into ``core_addr``
+(``0x8000`` against ``0x0000``). At the stated frequencies the reset alone
+spans about five ``clk_core`` cycles, so the synchronizer has emptied before
+R_IDLE is reached. The mutant is therefore equivalent only under the
+interface's clocks, and no test at the pins can catch it.
+
+Seen to fail
+------------
+
+Caught mutant 110 (``core_we`` stuck at 0 at the core's start) was given to the
+same register port proof with all assumptions kept. It failed in 10 s with a
+counterexample at step 17, and the script printed
+``MUTANT PROOFS FAIL: core_we`` and exited 1.
