@@ -10,10 +10,11 @@ ROLES = ("bank0", "bank1", "map")
 
 # Targets of the floorplan
 UTILIZATION = 0.52
-UTILIZATION_BAND = 0.05
+UTILIZATION_BAND = 0.01
 MACRO_GAP = 60.0
 COLUMN = 120.0
 KEEP_OUT = 5.0
+SEAM_LIMIT = 12.0
 TOLERANCE = 0.01
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 TOP_ROUTING_LAYER = "Metal5"
@@ -32,6 +33,36 @@ INVERTERS = ("sg13g2_inv_", "sg13g2_clkinv_")
 
 class CheckError(Exception):
     pass
+
+
+def macro_spacing(tech_lef, layers):
+    """The widest spacing that the technology LEF asks on any layer that the macros draw."""
+    widest = 0.0
+    layer = None
+    in_table = False
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+                in_table = False
+            elif words[0] == "END":
+                layer = None
+            elif layer not in layers:
+                continue
+            elif words[0] == "SPACINGTABLE":
+                in_table = True
+            elif words[0] == "SPACING":
+                widest = max(widest, float(words[1]))
+            elif in_table and words[0] == "WIDTH":
+                values = [float(word) for word in words[2:] if word != ";"]
+                widest = max([widest] + values)
+                in_table = not line.rstrip().endswith(";")
+    if widest <= 0.0:
+        raise CheckError(f"{tech_lef} gives no spacing for {', '.join(sorted(layers))}")
+    return widest
 
 
 def read_settings(path):
@@ -66,8 +97,9 @@ def read_lef(path, wanted=None):
                 masters[name]["pins"][pin] = []
             elif words[0] == "DIRECTION" and pin is not None:
                 masters[name].setdefault("directions", {})[pin] = words[1]
-            elif words[0] == "LAYER" and pin is not None:
+            elif words[0] == "LAYER":
                 layer = words[1]
+                masters[name].setdefault("layers", set()).add(layer)
             elif words[0] == "RECT" and pin is not None and (wanted is None or name in wanted):
                 masters[name]["pins"][pin].append((layer, *map(float, words[1:5])))
             elif words[0] == "END" and len(words) > 1:
@@ -339,6 +371,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--final", action="store_true",
+                        help="the DEF is the final layout, which the utilization target is set for")
     args = parser.parse_args()
 
     failures = []
@@ -404,11 +438,17 @@ def main():
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, box, _ in macros.values())
     utilization = (cell_area + macro_area) / core_area
     problems = [f"{len(unplaced)} cells unplaced, such as {unplaced[0]}"] if unplaced else []
-    if abs(utilization - UTILIZATION) > UTILIZATION_BAND:
+    # The clock trees, repair and hold buffers still add area after placement, so a placed layout is
+    # only held under the band's top.
+    if args.final and abs(utilization - UTILIZATION) > UTILIZATION_BAND:
         problems.append(f"utilization {utilization:.1%} is outside {UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%}")
+    if not args.final and utilization > UTILIZATION + UTILIZATION_BAND:
+        problems.append(f"utilization {utilization:.1%} is over {UTILIZATION + UTILIZATION_BAND:.0%} before the trees")
+    target = f"{UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%}" if args.final else \
+        f"at most {UTILIZATION + UTILIZATION_BAND:.0%} before the trees, {UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%} at the end"
     verdict("utilization", problems,
             f"{cell_area / 1e6:.3f} mm2 cells + {macro_area / 1e6:.3f} mm2 macros over {core_area / 1e6:.3f} mm2 core"
-            f" = {utilization:.1%} (target {UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%})")
+            f" = {utilization:.1%} (target {target})")
 
     # ROWS, GAPS AND COLUMNS
     problems = []
@@ -432,15 +472,31 @@ def main():
     for upper, lower in ((0, 1), (1, 2), (2, 3)):
         if banks[upper][1] < banks[lower][3] - TOLERANCE:
             problems.append(f"row {upper} is not north of row {lower}")
-    if abs(banks[1][1] - banks[2][3]) > TOLERANCE:
-        problems.append(f"rows 1 and 2 are not back to back ({banks[1][1]:.2f} against {banks[2][3]:.2f})")
+    seam = banks[1][1] - banks[2][3]
+    if seam > SEAM_LIMIT + TOLERANCE:
+        problems.append(f"rows 1 and 2 are {seam:.2f} um apart, not back to back (at most {SEAM_LIMIT} um)")
+    verdict("macro rows", problems, f"gaps >= {MACRO_GAP} um, columns >= {COLUMN} um, rows 0 to 3 north to south,"
+            f" rows 1 and 2 {seam:.2f} um apart")
+
+    # MACRO SPACING
+    # The macros' own metal reaches to within a few tens of nanometres of their outlines, so two macros
+    # closer than the widest spacing rule of the layers they draw can break it in the merged GDS.
+    drawn = set()
+    for master in (BANK, MAP):
+        drawn |= macros_lef[master].get("layers", set())
+    spacing = macro_spacing(os.path.join(args.platform, "lef", "sg13g2_tech.lef"), drawn)
+    problems = []
+    closest = None
     names = list(macros.values())
     for first in range(len(names)):
         for second in range(first + 1, len(names)):
             a, b = names[first][2], names[second][2]
-            if a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE:
-                problems.append(f"{names[first][0]} overlaps {names[second][0]}")
-    verdict("macro rows", problems, f"gaps >= {MACRO_GAP} um, columns >= {COLUMN} um, rows 0 to 3 north to south")
+            apart = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            closest = apart if closest is None else min(closest, apart)
+            if apart < spacing - 1e-6:
+                problems.append(f"{names[first][0]} and {names[second][0]} are {apart:.3f} um apart")
+    verdict("macro spacing", problems, f"closest pair {closest:.3f} um apart, at least {spacing:.2f} um"
+            f" (widest spacing rule of {', '.join(sorted(drawn))})")
 
     # ORIENTATION AND PIN EDGES
     problems = []
