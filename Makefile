@@ -17,6 +17,8 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/ir.mk
+include mk/integration.mk
+include mk/mutant_proofs.mk
 
 SIGNOFF_CONFIG = signoff/ldc.toml
 
@@ -31,8 +33,10 @@ bench:
 test: model-test bench
 
 .PHONY: mutants coverage
+# The command's own proof leaves some mutants undecided; the project's proofs of those stand in.
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j 4
+	$(MAKE) mutant-proofs MUTANT_LIST=build/signoff/mutants/mutants/mutants.csv
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j 4
@@ -66,10 +70,12 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_DEF) $(FLOW_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/ldc $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) mutant-proofs MUTANT_LIST=build/signoff/ldc/mutants/mutants.csv || status=1; \
 	$(MAKE) layout-limits || status=1; \
 	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || status=1; \
 	$(MAKE) ir-mbist || status=1; \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || status=1; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
 	exit $$status
 

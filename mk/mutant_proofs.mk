@@ -1,7 +1,7 @@
 # MUTANT PROOFS
 # Equivalence proofs for sign-off mutants whose own proof gave no answer. The list is the newest
 # sign-off mutant run; MUTANT_LIST=path overrides it.
-MUTANT_LIST ?= $(firstword $(wildcard build/copyfix2/final/mutants/mutants.csv build/copyfix/final/mutants/mutants.csv))
+MUTANT_LIST ?= $(firstword $(wildcard build/signoff/ldc/mutants/mutants.csv build/signoff/mutants/mutants/mutants.csv))
 
 .PHONY: mutant-proofs
 mutant-proofs:
