@@ -21,11 +21,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(LDC_MACROS),$(SRAM_DIR)/lib/$(m)_typ_
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Core of 2,624.64 x 1,640.52 um (5,468 sites by 434 rows), 1.6:1, for 52% utilization of the first
-# placement's 0.832 mm2 of cells and the 1.407 mm2 of macros. The margins hold the supply ring, whose
-# Metal5 sides are the north and south bars.
-export CORE_AREA = 25.44 68.04 2650.08 1708.56
-export DIE_AREA = 0 0 2675.52 1776.60
+# Core of 2,707.20 x 1,587.60 um (5,640 sites by 420 rows) for 52% utilization of route-4's 0.819 mm2
+# of cells and the 1.407 mm2 of macros. The margins hold the supply ring, whose Metal5 sides are the
+# north and south bars, and give a die of 2,758.08 x 1,723.68 um (1.60:1).
+export CORE_AREA = 25.44 68.04 2732.64 1655.64
+export DIE_AREA = 0 0 2758.08 1723.68
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 # The platform's tracks miss the cells' grid, so Metal1 to Metal5 get pitches of 0.48 um across and 0.42 um up.
@@ -71,10 +71,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # The layer and gap adjustments are read at the floorplan, for the placer, and again before global routing.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# With over 1 ns of setup slack at global routing, the route is made without timing: timing-driven
+# routes left a few more gcell edges over capacity at the gap mouths (route-14: 6 tracks against 1).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(LDC_ROOT)/tools/drt_post.tcl
 
 # FILL
 # Decap cells are left out because they break rule M1.b.

@@ -55,24 +55,41 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set map_width [expr {[$map_master getWidth] / double($dbu)}]
 set map_height [expr {[$map_master getHeight] / double($dbu)}]
 
-# Rows from north to south: row 0, channel A, rows 1 and 2 back to back, channel B, row 3.
-# Rows 0 and 2 face down and rows 1 and 3 face up, so every pin edge lies on its channel.
-set channel_height 200.0
-set band_height [expr {($core_height - 4 * $bank_height - 2 * $channel_height) / 2}]
+# Rows from north to south: north band, row 0, channel A, rows 1 and 2 back to back, channel B, row 3
+# and the south band. Rows 0 and 2 face down and rows 1 and 3 face up, so every pin edge lies on its
+# channel. Channel A is the wider one, because the placer puts the register file and the delay
+# calculator in it, next to the maps of rows 0 and 1, and their buses to all four ports cross it. Held
+# in the north band instead, they overflowed the row 0 gaps on their way down. The south band holds
+# only the TAP, test control and the scan ports.
+set south_band 56.0
+set channel_b 240.0
+set channel_a 340.0
+
+# Rows 1 and 2 meet with two cell rows between them. Abutted, the banks' own Metal2 came within
+# 0.06 um of each other across the seam.
+set seam [expr {2 * $site_height}]
+
 set on_rows [list {y base step} {expr {$base + round(($y - $base) / $step) * $step}}]
-set row3_bottom [apply $on_rows [expr {$core_bottom + $band_height}] $core_bottom $site_height]
-set row2_bottom [apply $on_rows [expr {$row3_bottom + $bank_height + $channel_height}] $core_bottom $site_height]
-set row1_bottom [expr {$row2_bottom + $bank_height}]
-set row0_bottom [apply $on_rows [expr {$row1_bottom + $bank_height + $channel_height}] $core_bottom $site_height]
+set above_on_rows [list {y base step} {expr {$base + ceil(($y - $base) / $step - 1e-6) * $step}}]
+set row3_bottom [apply $on_rows [expr {$core_bottom + $south_band}] $core_bottom $site_height]
+set row2_bottom [apply $on_rows [expr {$row3_bottom + $bank_height + $channel_b}] $core_bottom $site_height]
+set row1_bottom [apply $above_on_rows [expr {$row2_bottom + $bank_height + $seam}] $core_bottom $site_height]
+set row0_bottom [apply $on_rows [expr {$row1_bottom + $bank_height + $channel_a}] $core_bottom $site_height]
+set north_band [expr {$core_bottom + $core_height - $row0_bottom - $bank_height}]
+if {$north_band < 50.0} {
+    utl::error FLW 907 [format "The north band is %.2f um, under 50 um." $north_band]
+}
+utl::info FLW 908 [format "Rows at %.2f, %.2f, %.2f and %.2f um; seam %.2f um, north band %.2f um." \
+    $row0_bottom $row1_bottom $row2_bottom $row3_bottom [expr {$row1_bottom - $row2_bottom - $bank_height}] $north_band]
 set row_bottoms [list $row0_bottom $row1_bottom $row2_bottom $row3_bottom]
 set pin_edges {down up down up}
 
-# Columns of at least 120 um stay at both ends. The bank1-to-map gap is wider than the 60 um between the
-# banks, because the logic round the maps sends more wires north and south through it than 60 um held
-# at global routing.
+# Columns of at least 120 um stay at both ends. The bank1-to-map gap is the widest, because the logic
+# round the maps sends most of its wires north and south through it, and its mouth on channel A was
+# the one place where global routing overflowed at 130 um.
 set west_column 130.0
 set bank_gap 70.0
-set map_gap 130.0
+set map_gap 195.0
 
 # A macro edge under a TopMetal1 strap (8 um wide, every 20 um from 6 um into the core) gets the core
 # grid's via stack to Metal1 beside the macro grid's vias to its Metal5 straps, and their cuts clash.
@@ -91,7 +108,15 @@ proc clear_of_straps {x width core_left site_width} {
 }
 set bank0_x [clear_of_straps [expr {$core_left + $west_column}] $bank_width $core_left $site_width]
 set bank1_x [clear_of_straps [expr {$bank0_x + $bank_width + $bank_gap}] $bank_width $core_left $site_width]
-set map_x [clear_of_straps [expr {$bank1_x + $bank_width + $map_gap}] $map_width $core_left $site_width]
+# The map's west edge also sits on a boundary of the global router's gcells (15 Metal2 pitches, 7.2 um).
+# Where it cut a gcell, that gcell counted the whole map against the gap's last column of north-south
+# wires, and route-14 overflowed there by a few tracks.
+set gcell [expr {15 * 0.48}]
+set map_x [expr {ceil(($bank1_x + $bank_width + $map_gap) / $gcell - 1e-6) * $gcell}]
+set map_x [clear_of_straps $map_x $map_width $core_left $site_width]
+if {abs($map_x / $gcell - round($map_x / $gcell)) > 1e-6} {
+    utl::error FLW 911 [format "The map column at %.2f um is off the gcell grid." $map_x]
+}
 set east_column [expr {$core_left + $core_width - $map_x - $map_width}]
 if {$east_column < 120.0} {
     utl::error FLW 905 [format "The east column is %.2f um, under 120 um." $east_column]
@@ -124,18 +149,20 @@ foreach macro $macro_insts {
 }
 
 # GAP MOUTHS
-# The 60 um gaps between the macros of a row carry the north-south wires on Metal2 and Metal4, and the
-# first global route overflowed where the placer had filled them with cells. Soft blockages keep the
-# global placer out of them, and the legalizer can still use their edges.
+# The gaps between the macros of a row carry the north-south wires on Metal2 and Metal4, and the first
+# global route overflowed where the placer had filled them with cells. Soft blockages keep the global
+# placer out of them and 15 um beyond the row into the channels, where the last overflow stood at the
+# mouths, and the legalizer can still use their edges.
+set mouth 15.0
 foreach port {0 1 2 3} {
     set row [list [dict get $macros $port bank0] [dict get $macros $port bank1] [dict get $macros $port map]]
     set bank_box [[lindex $row 0] getBBox]
     foreach west [lrange $row 0 1] east [lrange $row 1 2] {
         create_blockage -soft -region [list \
             [expr {([[$west getBBox] xMax] + $keep_out * $dbu) / double($dbu)}] \
-            [expr {[$bank_box yMin] / double($dbu)}] \
+            [expr {max([$core yMin], [$bank_box yMin] - $mouth * $dbu) / double($dbu)}] \
             [expr {([[$east getBBox] xMin] - $keep_out * $dbu) / double($dbu)}] \
-            [expr {[$bank_box yMax] / double($dbu)}]]
+            [expr {min([$core yMax], [$bank_box yMax] + $mouth * $dbu) / double($dbu)}]]
     }
 }
 

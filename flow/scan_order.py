@@ -7,9 +7,6 @@ import re
 import sys
 
 FIRST_STAGE = re.compile(r"(sync|rst)_stage1")
-# The layout moves chain ends into the south band, below this height above the die edge in um, where
-# no other flop is placed. They stay out of the walk and carry the trunks to and from the pins.
-SOUTH_BAND = 300.0
 
 
 class OrderError(Exception):
@@ -21,19 +18,30 @@ def read_flops(path):
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if len(words) != 6 or words[0] != "flop" or words[5] not in ("end", "inner"):
+            if len(words) != 6 or words[0] != "flop" or words[5] not in ("end", "inner", "stone"):
                 raise OrderError(f"unparsed line in {path}: {line.strip()}")
-            flops.append((words[1], float(words[2]), float(words[3]), words[4], words[5] == "end"))
+            flops.append((words[1], float(words[2]), float(words[3]), words[4], words[5]))
     if not flops:
         raise OrderError(f"{path} lists no flops")
     return flops
+
+
+def read_stones(path):
+    origins = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 4 or words[0] != "stone":
+                raise OrderError(f"unparsed line in {path}: {line.strip()}")
+            origins[words[1]] = (float(words[2]), float(words[3]))
+    return origins
 
 
 def make_units(flops):
     """One unit a flop, except that a synchroniser's two stages form one unit, so that the first stage's
     output feeds its own second stage and nothing else. A chain may end only on a flop that reset defines
     and that is no first stage, since that stage's value is unknown whenever its input changes."""
-    by_name = {name: (x, y, domain, defined) for name, x, y, domain, defined in flops}
+    by_name = {name: (x, y, domain, role) for name, x, y, domain, role in flops}
     partner = {}
     for name in by_name:
         match = FIRST_STAGE.search(name)
@@ -45,17 +53,17 @@ def make_units(flops):
                 raise OrderError(f"the stages of {name} are on different clocks")
             partner[name] = second
     units = []
-    for name, x, y, domain, defined in flops:
+    for name, x, y, domain, role in flops:
         if name in partner.values():
             continue
         if name in partner:
             second = partner[name]
-            x2, y2, _, defined2 = by_name[second]
+            x2, y2, _, role2 = by_name[second]
             units.append({"names": [name, second], "x": (x + x2) / 2, "y": (y + y2) / 2, "domain": domain,
-                          "end": defined2})
+                          "end": role2 != "inner", "stone": False})
         else:
             units.append({"names": [name], "x": x, "y": y, "domain": domain,
-                          "end": defined})
+                          "end": role != "inner", "stone": role == "stone"})
     return units
 
 
@@ -332,12 +340,15 @@ def main():
     parser.add_argument("--reach", type=float, default=150.0)
     parser.add_argument("--aim", type=float, default=170.0)
     parser.add_argument("--die-bottom", type=float, default=0.0)
+    parser.add_argument("--stones", help="places of the stones before the layout moved them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     flops = read_flops(args.flops)
     units = make_units(flops)
-    south = {index for index, unit in enumerate(units) if unit["y"] - args.die_bottom <= SOUTH_BAND}
+    # The layout moves pairs of chain ends past row 3 to the south pins. These stones stay out of the
+    # walk and carry the trunks to and from the pins.
+    south = {index for index, unit in enumerate(units) if unit["stone"]}
     nodes, root, parent, children, centre, main_domain, long_links = build_tree(units, args.tile, args.steps, south)
     for node, near, gap in long_links:
         print(f"scan_order: tile {node[:2]} joins the tree over {gap:.0f} um")
@@ -385,6 +396,19 @@ def main():
         spare -= set(up)
         ends.append((down, up))
     borrowed = {index for down, up in ends for index in down + up} - pool
+
+    # Stones that no trunk took go back to where placement left them, and join the chains there.
+    restored = []
+    if args.stones:
+        origins = read_stones(args.stones)
+        used = {index for down, up in ends for index in down + up}
+        for index in sorted(south - used):
+            name = units[index]["names"][0]
+            if name not in origins:
+                raise OrderError(f"stone {name} has no place in {args.stones}")
+            units[index]["x"], units[index]["y"] = origins[name]
+            restored.append(index)
+        grid = Grid(units, args.reach / 2)
     chains = [down + [index for index in body if index not in borrowed] + up
               for (down, up), body in zip(ends, bodies)]
 
@@ -521,6 +545,7 @@ def main():
         chains.append(shorten(units, chain, args.aim))
     if max(size(chain) for chain in chains) - min(size(chain) for chain in chains) > 1:
         raise OrderError(f"chain lengths {[size(chain) for chain in chains]} are not balanced")
+    print(f"scan_order: {len(restored)} stones that no trunk took go back to their places")
     for k, chain in enumerate(chains):
         if not units[chain[-1]]["end"]:
             raise OrderError(f"chain {k} ends on {units[chain[-1]]['names'][0]}, which reset alone does not define")
@@ -528,6 +553,8 @@ def main():
         raise OrderError("the chains do not hold every flop exactly once")
 
     with open(args.out, "w") as handle:
+        for index in restored:
+            handle.write(f"restore {units[index]['names'][0]} {units[index]['x']:.3f} {units[index]['y']:.3f}\n")
         for k, chain in enumerate(chains):
             names = [name for index in chain for name in units[index]["names"]]
             places = [(units[index]["x"], units[index]["y"]) for index in chain]

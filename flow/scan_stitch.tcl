@@ -104,22 +104,34 @@ utl::info FLW 955 "Scan: [dict size $unknown_flops] flops can hold an unknown va
 # the order is taken from legal places.
 detailed_placement
 
-# The scan pins are on the south edge, and no flop is placed in the band below macro row 3. Pairs of
+# The scan pins are on the south edge, and few flops are placed in the band below macro row 3. Pairs of
 # clk_core flops that may end a chain move there, one 120 um and one 245 um above the die edge at a shared
-# x, so that the trunks to and from the pins step over the band in hops of about 130 um. A bank is too
-# tall to step over, so the pairs come from the lowest candidates in the west column and in the map
-# column. Each side gets half again as many pairs as there are chains, because the order decides only
-# later which side each trunk takes, and it puts the spare pairs next to the used ones.
+# x, so that the trunks to and from the pins step past row 3 in hops of about 130 um. A bank is too wide
+# to step round, so the pairs stand in the west column, in the gap between the banks of row 3 and in the
+# map column. The columns get half again as many pairs as there are chains and the gap half as many,
+# because the order decides only later which way each trunk takes, and it puts the spare pairs next to
+# the used ones.
 set die_bottom [[$block getDieArea] yMin]
-set bank_west {}
-set bank_east {}
+set banks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getBBox] dy] < 150 * $dbu} continue
-    set box [$inst getBBox]
-    if {$bank_west eq "" || [$box xMin] < $bank_west} { set bank_west [$box xMin] }
-    if {$bank_east eq "" || [$box xMax] > $bank_east} { set bank_east [$box xMax] }
+    lappend banks [$inst getBBox]
 }
+set bank_west [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
+set bank_east [tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]]
+set lowest [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
+set row_banks [lsort -integer -index 0 [lmap box $banks {
+    if {[$box yMin] != $lowest} continue
+    list [$box xMin] [$box xMax]
+}]]
+if {[llength $row_banks] != 2} { utl::error FLW 958 "Scan: row 3 has [llength $row_banks] banks, not 2." }
+set gap_west [lindex $row_banks 0 1]
+set gap_east [lindex $row_banks 1 0]
+set gap_centre [expr {($gap_west + $gap_east) / 2}]
+set stone_flops {}
+set stone_places {}
 set west_flops {}
+set gap_flops {}
 set east_flops {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
@@ -128,19 +140,32 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMax] < $bank_west - 10 * $dbu} { lappend west_flops [list [$box yMin] $inst] }
     if {[$box xMin] > $bank_east + 10 * $dbu} { lappend east_flops [list [$box yMin] $inst] }
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $gap_centre) < 150 * $dbu && [$box yMin] > $lowest} {
+        lappend gap_flops [list [$box yMin] $inst]
+    }
 }
-set pair_count [expr {$chain_count + $chain_count / 2}]
-foreach side {west_flops east_flops} {
+foreach side {west_flops gap_flops east_flops} {
+    set pair_count [expr {$side eq "gap_flops" ? $chain_count / 2 : $chain_count + $chain_count / 2}]
     set stones [lrange [lsort -integer -index 0 [set $side]] 0 [expr {2 * $pair_count - 1}]]
-    if {[llength $stones] < 2 * $pair_count} { utl::error FLW 957 "Scan: only [llength $stones] flops can step over the south band on the [lindex [split $side _] 0] side." }
+    if {[llength $stones] < 2 * $pair_count} { utl::error FLW 957 "Scan: only [llength $stones] flops can step past row 3 on the [lindex [split $side _] 0] side." }
     set stones [lsort -integer -index 0 [lmap entry $stones { list [lindex [[lindex $entry 1] getLocation] 0] [lindex $entry 1] }]]
+    set column 0
     foreach {low high} $stones {
         set x [expr {([lindex $low 0] + [lindex $high 0]) / 2}]
+        # The gap is narrower than the pairs' spread, so its pairs stand in columns 16 um apart.
+        if {$side eq "gap_flops"} {
+            set x [expr {round($gap_centre + ($column - ($pair_count - 1) / 2.0) * 16.0 * $dbu)}]
+            incr column
+        }
         foreach entry [list $low $high] height {120.0 245.0} {
             set inst [lindex $entry 1]
             set y [expr {$die_bottom + round($height * $dbu) - [[$inst getMaster] getHeight] / 2}]
             set moved [expr {([lindex [$inst getLocation] 1] - $y) / double($dbu)}]
+            set origin [$inst getBBox]
+            lappend stone_places [format "stone %s %.3f %.3f" [$inst getName] \
+                [expr {([$origin xMin] + [$origin xMax]) / 2.0 / $dbu}] [expr {([$origin yMin] + [$origin yMax]) / 2.0 / $dbu}]]
             $inst setLocation $x $y
+            dict set stone_flops [$inst getName] 1
             utl::info FLW 956 [format "Scan: chain end %s moved %.1f um south." [$inst getName] $moved]
         }
     }
@@ -156,6 +181,7 @@ foreach inst [$block getInsts] {
     if {$port eq ""} { utl::error FLW 950 "Scan flop [$inst getName] has no clock port behind its clock pin." }
     set box [$inst getBBox]
     set role [expr {[dict exists $unknown_flops [$inst getName]] ? "inner" : "end"}]
+    if {[dict exists $stone_flops [$inst getName]]} { set role stone }
     puts $handle [format "flop %s %.3f %.3f %s %s" [$inst getName] \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $port $role]
     dict set ::scan_domain [$inst getName] $port
@@ -166,9 +192,26 @@ close $handle
 # ORDER
 set die [$block getDieArea]
 set order_file [file join $scan_dir order.txt]
+set stones_file [file join $scan_dir stones.txt]
+set handle [open $stones_file w]
+puts $handle [join $stone_places \n]
+close $handle
 set log [exec python3 [file join [file dirname [info script]] scan_order.py] --flops $flops_file \
-    --chains $chain_count --die-bottom [expr {[$die yMin] / double($dbu)}] --out $order_file 2>@1]
+    --chains $chain_count --die-bottom [expr {[$die yMin] / double($dbu)}] --stones $stones_file \
+    --out $order_file 2>@1]
 puts $log
+
+# Stones that no trunk took go back to their placed positions.
+set handle [open $order_file]
+while {[gets $handle line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] ne "restore"} continue
+    set inst [$block findInst [lindex $words 1]]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([lindex $words 2] * $dbu - [$master getWidth] / 2.0)}] \
+        [expr {round([lindex $words 3] * $dbu - [$master getHeight] / 2.0)}]
+}
+close $handle
 
 # STITCH
 # Each flop's scan input takes the previous flop's output. Where the clock port changes, a lockup
@@ -183,6 +226,7 @@ set pin_places {}
 while {[gets $handle line] >= 0} {
     # Names keep their escapes, so the line is split on spaces rather than read as a Tcl list.
     set names [lassign [regexp -all -inline {\S+} $line] keyword chain in_x out_x]
+    if {$keyword eq "restore"} continue
     if {$keyword ne "chain"} { utl::error FLW 951 "Unparsed line in the scan order: $line" }
     set elements [list "scan_in\[$chain\]"]
     set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
