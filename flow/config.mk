@@ -69,12 +69,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# The layer and gap adjustments are read at the floorplan, for the placer, and again before global routing.
+# The layer adjustments are read at the floorplan, for the placer, and again before global routing.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # With over 1 ns of setup slack at global routing, the route is made without timing: timing-driven
 # routes left a few more gcell edges over capacity at the gap mouths (route-14: 6 tracks against 1).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(LDC_ROOT)/tools/drt_post.tcl

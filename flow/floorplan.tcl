@@ -57,13 +57,14 @@ set map_height [expr {[$map_master getHeight] / double($dbu)}]
 
 # Rows from north to south: north band, row 0, channel A, rows 1 and 2 back to back, channel B, row 3
 # and the south band. Rows 0 and 2 face down and rows 1 and 3 face up, so every pin edge lies on its
-# channel. Channel A is the wider one, because the placer puts the register file and the delay
-# calculator in it, next to the maps of rows 0 and 1, and their buses to all four ports cross it. Held
-# in the north band instead, they overflowed the row 0 gaps on their way down. The south band holds
-# only the TAP, test control and the scan ports.
+# channel. Channel A is the widest, because the placer puts the register file and the delay calculator
+# in it, next to the maps of rows 0 and 1, and their buses to all four ports cross it where it meets
+# the bank1-to-map gap. Held in the north band instead, they overflowed the row 0 gaps on their way
+# down. The north band keeps room for the register interface and the spill of the port 0 and 1 front
+# ends, and the south band holds only the TAP, test control and the scan ports.
 set south_band 56.0
-set channel_b 240.0
-set channel_a 340.0
+set channel_b 200.0
+set channel_a 331.0
 
 # Rows 1 and 2 meet with two cell rows between them. Abutted, the banks' own Metal2 came within
 # 0.06 um of each other across the seam.
@@ -76,8 +77,8 @@ set row2_bottom [apply $on_rows [expr {$row3_bottom + $bank_height + $channel_b}
 set row1_bottom [apply $above_on_rows [expr {$row2_bottom + $bank_height + $seam}] $core_bottom $site_height]
 set row0_bottom [apply $on_rows [expr {$row1_bottom + $bank_height + $channel_a}] $core_bottom $site_height]
 set north_band [expr {$core_bottom + $core_height - $row0_bottom - $bank_height}]
-if {$north_band < 50.0} {
-    utl::error FLW 907 [format "The north band is %.2f um, under 50 um." $north_band]
+if {$north_band < 100.0} {
+    utl::error FLW 907 [format "The north band is %.2f um, under 100 um." $north_band]
 }
 utl::info FLW 908 [format "Rows at %.2f, %.2f, %.2f and %.2f um; seam %.2f um, north band %.2f um." \
     $row0_bottom $row1_bottom $row2_bottom $row3_bottom [expr {$row1_bottom - $row2_bottom - $bank_height}] $north_band]
@@ -85,8 +86,8 @@ set row_bottoms [list $row0_bottom $row1_bottom $row2_bottom $row3_bottom]
 set pin_edges {down up down up}
 
 # Columns of at least 120 um stay at both ends. The bank1-to-map gap is the widest, because the logic
-# round the maps sends most of its wires north and south through it, and its mouth on channel A was
-# the one place where global routing overflowed at 130 um.
+# round the maps sends most of its wires north and south through it, and global routing overflowed
+# at its mouth on channel A at 130 um.
 set west_column 130.0
 set bank_gap 70.0
 set map_gap 195.0

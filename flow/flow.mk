@@ -11,7 +11,7 @@ $(FLOW_STAMPS)/place.sha: flow/scan_stitch.tcl flow/scan_order.py FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/cts.sha: flow/cts_pre.tcl flow/cts_post.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/grt.sha: flow/fastroute.tcl flow/grt_post.tcl flow/modes.tcl flow/cut_resistance.tcl FORCE
+$(FLOW_STAMPS)/grt.sha: flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_fresh.tcl flow/modes.tcl flow/cut_resistance.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/route.sha: tools/drt_post.tcl flow/modes.tcl flow/cut_resistance.tcl FORCE
 	$(content_stamp)
@@ -93,6 +93,13 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_1_grt.odb
+	$(ECO_ENV) FLOW_DB=$@ FLOW_DB_OUT=$(FLOW_RESULTS)/5_1_grt_fresh.odb FLOW_REPORT=$(FLOW_WORK)/congestion_final.rpt \
+	    $(LAYOUT_RUN) flow/grt_fresh.tcl > $(FLOW_WORK)/grt_fresh.log 2>&1 || (tail -20 $(FLOW_WORK)/grt_fresh.log; exit 1)
+	grep -A9 'Final congestion report' $(FLOW_WORK)/grt_fresh.log | tail -1
+	@if grep -q 'GRT-9010' $(FLOW_WORK)/grt_fresh.log; then \
+	    grep 'GRT-9010' $(FLOW_WORK)/grt_fresh.log; echo "global routing overflows: no detailed routing"; \
+	    rm -f $(FLOW_RESULTS)/5_1_grt_fresh.odb; exit 1; fi
+	mv $(FLOW_RESULTS)/5_1_grt_fresh.odb $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_route.odb

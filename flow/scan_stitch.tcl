@@ -171,6 +171,48 @@ foreach side {west_flops gap_flops east_flops} {
     }
 }
 
+# BRIDGES
+# The north band is too low to hold flops all along it, so the walk between channel A and the flops
+# there would cross the banks of row 0 in hops of about 250 um. Flops nearest to two columns in each
+# gap of row 0, a third and two thirds of the way up the row, move into the gap, so that the walk
+# steps through it in hops of about 90 um.
+set top_row [tcl::mathfunc::max {*}[lmap box $banks {$box yMin}]]
+set top_banks [lsort -integer -index 0 [lmap box $banks {
+    if {[$box yMin] != $top_row} continue
+    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+set top_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getBBox] yMin] > [lindex $top_banks 0 3] || [[$inst getBBox] yMax] < $top_row} continue
+    lappend top_macros [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+}
+set top_macros [lsort -integer -index 0 $top_macros]
+set bridge_count 0
+foreach west [lrange $top_macros 0 end-1] east [lrange $top_macros 1 end] {
+    set gap_x [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+    set row_height [expr {[lindex $top_banks 0 3] - $top_row}]
+    foreach fraction {0.333 0.667} {
+        foreach offset {-12 12} {
+            set x [expr {round($gap_x + $offset * $dbu)}]
+            set y [expr {round($top_row + $fraction * $row_height)}]
+            set best ""
+            foreach inst [$block getInsts] {
+                if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+                if {[dict exists $stone_flops [$inst getName]] || [regexp {(sync|rst)_stage} [$inst getName]]} continue
+                if {[::scan_clock_port [[$inst findITerm CLK] getNet]] ne "clk_core"} continue
+                lassign [$inst getLocation] fx fy
+                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+            }
+            set inst [lindex $best 1]
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+            dict set stone_flops [$inst getName] 0
+            incr bridge_count
+            utl::info FLW 959 [format "Scan: %s moved %.1f um into a gap of the top row." [$inst getName] [expr {[lindex $best 0] / double($dbu)}]]
+        }
+    }
+}
+
 # FLOPS
 set flops_file [file join $scan_dir flops.txt]
 set handle [open $flops_file w]
@@ -181,7 +223,7 @@ foreach inst [$block getInsts] {
     if {$port eq ""} { utl::error FLW 950 "Scan flop [$inst getName] has no clock port behind its clock pin." }
     set box [$inst getBBox]
     set role [expr {[dict exists $unknown_flops [$inst getName]] ? "inner" : "end"}]
-    if {[dict exists $stone_flops [$inst getName]]} { set role stone }
+    if {[dict exists $stone_flops [$inst getName]] && [dict get $stone_flops [$inst getName]]} { set role stone }
     puts $handle [format "flop %s %.3f %.3f %s %s" [$inst getName] \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $port $role]
     dict set ::scan_domain [$inst getName] $port
