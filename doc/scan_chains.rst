@@ -64,16 +64,21 @@ micrometres apart.
 Routing of the chains
 ---------------------
 
-No flop is placed in the band between the south edge and macro row 3. The
-layout therefore moves clk_core candidates for chain ends into that band after
-global placement, in pairs at one x, one flop 120 um and the other 245 um
-above the die edge. A bank is too tall to step over, so twelve pairs come from
-the lowest candidates in the west column and twelve from those east of the
-banks, below the row 3 map. Each chain starts and ends on such a pair, which
-steps from its pin over the band in hops of about 130 um. The order decides
-only later which side each trunk takes, so each side has half again as many
-pairs as there are chains, and the spare pairs join the chains next to the
-used ones.
+The scan pins are on the south edge, below macro row 3 and the 56.7 um south
+band, which holds few flops. The layout therefore moves clk_core candidates for
+chain ends into pairs at one x after global placement, one flop 120 um and the
+other 245 um above the die edge, so that a trunk steps from its pin past row 3
+in hops of about 130 um. A bank is too wide to step round, so twelve pairs
+come from the lowest candidates in the west column, four from those nearest
+the gap between the banks of row 3, and twelve from those east of the banks,
+below the row 3 map. Each chain starts and ends on such a pair. The order
+decides only later which way each trunk takes, so there are more pairs than
+chains, and a pair that no trunk takes goes back to where placement left it.
+
+The north band is 109 um high and holds too few flops to step along it, so
+four flops move into each gap of row 0, a third and two thirds of the way up
+the row. The walk then passes between channel A and the north band through
+these gaps in hops of about 90 um rather than across a bank.
 
 The rest of each chain follows a walk over 30 um tiles in which a step never
 spans more than three tiles, so the walk passes the macro rows through the

@@ -117,46 +117,76 @@ the MBIST paths at 8.138 ns, ``shift`` holds ``scan_en`` at 1 and
 Floorplan
 ---------
 
-We size the core from the expected placed cell area rather than the
-synthesized one, because scan (about 14.5 um2 more per flop), the clock tree
-and repair add 20 to 30%. With about 0.8 mm2 of placed standard cells and
-1.407 mm2 of macros, 52% utilization gives a core of 4.24 mm2, and an aspect
-ratio of 1.6 gives about 2,600 x 1,630 um. The first placement corrected
-these figures: 0.82 mm2 of placed cells at 12 containers (route-4 run), which
-at 52% gives the frozen outline below.
+We size the core from the placed cell area rather than the synthesized one,
+because scan (about 14.5 um2 more per flop), the clock tree and repair add 20
+to 30%. Route-4 placed 0.819 mm2 of standard cells beside the 1.407 mm2 of
+macros, so 52% utilization needs a core of 4.28 mm2. The die must be about
+1.6 times as wide as it is tall and at most 4.8 mm2.
 
-======== ============================ ===========
-outline  size (um)                    area (mm2)
-======== ============================ ===========
-core     2,624.64 x 1,640.52 (1.6:1)  4.306
-die      2,675.52 x 1,776.60          4.753
-======== ============================ ===========
+We keep the ring margins and reshape the core. The north and south margins
+(68.04 um each) hold the Metal5 supply bars and the feed points, whose width
+sets the grid's IR drop, and the east and west margins (25.44 um) hold only the
+TopMetal1 sides of the ring, so neither can give up area. With these margins
+a 1.6:1 die puts the core at about 1,590 um in height. We round it to 420 rows
+and 5,640 sites:
+
+======== ============================== ===========
+outline  size (um)                      area (mm2)
+======== ============================== ===========
+core     2,707.20 x 1,587.60            4.298
+die      2,758.08 x 1,723.68 (1.600:1)  4.754
+======== ============================== ===========
 
 The core starts 25.44 um in from the west edge and 68.04 um up from the south
-edge. The north and south margins are wider than the east and west ones
-because they hold the Metal5 supply bars and the feed points. The outline is
-frozen with the RTL.
+edge. The earlier outline (core 2,624.64 x 1,640.52 um, die 1.506:1) was
+frozen with the RTL and is replaced by this one.
 
 Each port's three macros form one row, with the pin edge facing that port's
 channel::
 
-   north band: register interface, register file, delay calculator
-   row 0  [bank0 p0] [bank1 p0] [map p0]   R0, pins down
-          channel A: ports 0 and 1
-   row 1  [bank0 p1] [bank1 p1] [map p1]   MX, pins up
-   row 2  [bank0 p2] [bank1 p2] [map p2]   R0, pins down
-          channel B: ports 2 and 3
-   row 3  [bank0 p3] [bank1 p3] [map p3]   MX, pins up
-   south band: TAP, MBIST engines, test control
+   north band  109.09 um   register interface, front ends of ports 0 and 1
+   row 0       219.77 um   [bank0 p0] [bank1 p0] [map p0]   R0, pins down
+   channel A   332.11 um   ports 0 and 1, register file, delay calculator
+   row 1       219.77 um   [bank0 p1] [bank1 p1] [map p1]   MX, pins up
+   seam         10.81 um
+   row 2       219.77 um   [bank0 p2] [bank1 p2] [map p2]   R0, pins down
+   channel B   199.81 um   ports 2 and 3, MBIST engines, TAP
+   row 3       219.77 um   [bank0 p3] [bank1 p3] [map p3]   MX, pins up
+   south band   56.70 um   scan and TAP pins
 
-A row fills the core width of 2,624.64 um as 132.48 + 685.49 + 74.35 + 685.49
-+ 134.35 + 784.48 + 128.00 um: a west column for the front ends and the cycle
+The heights follow from where global routing ran short (routing record,
+closure layouts):
+
+- Channel A is the widest. The placer puts the register file and the delay
+  calculator in it, next to the maps of rows 0 and 1, and their buses to all
+  four ports cross it where it meets the bank1-to-map gap. At 200 um (route-4)
+  that corner overflowed by about 2,900 tracks, and at 265 to 287 um still by
+  40 to 240 tracks. Holding these units in the north band instead moved the
+  overflow into the row 0 gaps (route-8).
+- The north band was cut from 181 um to give channel A its height. Below about
+  100 um its flops were too few to step along it, and the scan walk crossed the
+  banks of row 0 in hops of 250 um, so it keeps 109 um.
+- Channel B had no east-west overflow at 200 um.
+- The south band holds only the TAP, test control and the scan pins. At 181 um
+  it was nearly empty in route-4, so it gives its height to the channels.
+- Rows 1 and 2 are separated by two cell rows, rounded up to the row grid. The
+  banks' own Metal2 reaches to within 0.03 um of their outlines, so abutted
+  banks put 2,070 Metal2 spacing pairs into the merged GDS. The floorplan check
+  holds every pair of macros at least 0.60 um apart, the widest spacing rule
+  of the metals that the macros draw.
+
+A row fills the core width of 2,707.20 um as 132.48 + 685.49 + 74.35 + 685.49
++ 196.75 + 784.48 + 148.16 um: a west column for the front ends and the cycle
 counter, the two banks, the map macro and an east column for the output
 registers. The columns stay at least 120 um wide. The gaps carry the north-
 south wires on Metal2 and Metal4 (40 um channels beside these SRAMs failed
 global routing on this kit). The gap between bank1 and the map is the widest,
 because the logic round the maps sends most of its wires north and south
-through it, and global routing overflowed there at 60 um and again at 100 um.
+through it. It overflowed at 60, 100 and 130 um. The map's west edge sits on a
+boundary of the global router's 7.2 um gcells, because a gcell that the edge
+cut counted the whole map against the gap's last column. Soft placement
+blockages keep the gaps and 15 um beyond each row end free of cells.
+
 Every macro edge is kept at least 6 um from the centre of a TopMetal1 strap. A
 strap over a macro edge carries both the core grid's via stack down to Metal1
 and the macro grid's vias to its Metal5 straps, and their cuts clash, so the
