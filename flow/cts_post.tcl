@@ -160,9 +160,10 @@ proc ::delay_cell {gap} {
     }
     return sg13g2_buf_2
 }
-# The branch was measured 0.4 ns later against the flop tree once routed and extracted than on this
-# estimate, so the estimate aims at 1.4 ns to leave about 1.0 ns.
-set target 1.4
+# Once routed and extracted with the technology LEF's cut resistances, the branch's advance over the
+# flop tree read 0.1 to 0.16 ns more than on this estimate (route-20), so the estimate aims at 1.0 ns
+# to leave about 1.1 ns.
+set target 1.0
 for {set round 0} {$round < 12} {incr round} {
     set advances [lmap {pin values} [::macro_advance slow] {lindex $values 0}]
     set least [tcl::mathfunc::min {*}$advances]
@@ -187,9 +188,10 @@ set_dont_touch [get_cells {macro_clock_* clk_core_tree_delay*}]
 # The tester drives all three clock ports from one source in shift and capture, so the clk_reg and tck trees
 # get delay cells at their roots until their mean insertion at the slow corner matches clk_core's. Hold
 # between the domains then needs few buffers. The functional modes are asynchronous between these clocks
-# and count their port budgets from the mean arrival, so they lose nothing. Once routed and extracted the
-# delayed roots were measured 0.5 ns later than on this estimate, so the estimate leaves them 0.5 ns early.
-set routed_lag 0.5
+# and count their port budgets from the mean arrival, so they lose nothing. Left 0.4 to 0.5 ns early on
+# this estimate, the delayed roots came out 0.62 to 0.69 ns early once routed and extracted (route-20),
+# so the estimate aims 0.25 ns late.
+set routed_lag -0.25
 foreach clock {clk_reg tck} {
     for {set round 0} {$round < 12} {incr round} {
         set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow] - $routed_lag}]

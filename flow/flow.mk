@@ -120,7 +120,7 @@ $(FLOW_FINAL)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
 	mkdir -p $(FLOW_FINAL) $(FLOW_ECO_DIR)
 	$(ECO_ENV) ECO_INPUT=$< ECO_OUTPUT=$@.tmp ECO_DIR=$(FLOW_ECO_DIR) ECO_REPORT=$(FLOW_ECO_DIR)/eco_report.txt \
 	    $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_ECO_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_ECO_DIR)/eco.log; exit 1)
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_FINAL)/5_route.sdc
 	mv $@.tmp $@
 	grep -E '^(before|after|ECO)' $(FLOW_ECO_DIR)/eco_report.txt
 

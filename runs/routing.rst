@@ -94,3 +94,76 @@ where the delay calculator's buses and the four ports' map read data cross.
 Detailed routing clears it (zero router violations), but it should be zero
 before detailed routing. The next step is a placement density limit in
 channel A at the map's west end.
+
+Closure layouts
+---------------
+
+Route-5 was route-4 with two cell rows between the banks of rows 1 and 2; it
+routed with no router violation, and it became the reference layout for the
+hand-off, IR and netlist scripts. Route-6 to route-21 carry the reshaped
+outline (die 2,758.08 x 1,723.68 um, 1.60:1) and were judged at global
+routing, the stage report of the router's final overflow (GRT-9010, tracks
+over the adjusted capacity) and the scan order's longest hop.
+
+The cause of route-4's 2,908 tracks was the corner where channel A meets the
+bank1-to-map gap. The register file and the delay calculator sit there, next
+to the maps of rows 0 and 1, and their buses to all four ports cross the
+channel at the map's west edge while the ports' east-west traffic passes
+along it. Route-6 gave channel A 65 um more and the bank1-to-map gap 195 um,
+and the overflow fell to 69 tracks. The rest of the runs found the height that
+clears the corner without starving the north band::
+
+   [INFO GRT-9010] 1501 gcell edges exceed the adjusted capacity by 2908 tracks   route-4
+   [INFO GRT-9010] 48 gcell edges exceed the adjusted capacity by 69 tracks       route-6
+   Total          2648186        438374           16.55%             0 /  0 /  0 route-20, main route
+
+======== ============================================== ========== =========
+run      change                                          overflow   scan hop
+======== ============================================== ========== =========
+route-4  channel A 200 um, gap 130 um                    2,908      188 um
+route-6  new outline, A 265, B 200, north 177, gap 195   69         220 um
+route-7  gap mouths blocked 15 um, 50% density cap at    142        211 um
+         the map corner, stepping pairs in row 3's gap
+route-8  register file and calculator fenced north       7,876      215 um
+route-9  fence and cap gone, A 275, B 190                53         198 um
+route-10 Metal3 reserve 0.1 in the gaps, A 287           66         170 um
+route-11 that reserve only beside the map's free rows    240        170 um
+route-12 placer's congestion target 0.85                 352        190 um
+route-13 A 390, north 64                                 13         267 um
+route-14 A 370, B 210                                    11         313 um
+route-15 map edge on the gcell grid                      18         266 um
+route-16 A 340, B 240                                    16         275 um
+route-17 gap reserves gone, route without timing,        3 before   275 um
+         fresh route after repair                        repair
+route-18 A 331, B 200, north 109                         not run    273 um
+route-19 bridges of four flops in each row 0 gap         1          186 um
+route-20 Metal5 reserve 0.1 at global routing            0 (1)      190 um
+======== ============================================== ========== =========
+
+Overflow is after the global-route repair. Route-20's main route and a fresh
+route of its repaired netlist ended at zero, but its in-session update after
+the repair left one track, so the flow now routes the repaired netlist afresh
+in a session of its own and stops before detailed routing on any overflow.
+
+What did not work, and why:
+
+- A density cap at the map corner (route-7) only moved the hot spot 100 um
+  east.
+- Fencing the register file and the calculator into the north band (route-8)
+  sent their buses down through row 0's gaps, which overflowed by 7,876.
+- Lower reserves in the gaps (route-10, route-11) drew east-west wires into
+  them, and these met the map's wall.
+- A north band under about 100 um (route-13 to route-18) held too few flops to
+  step along, so the scan walk crossed row 0's banks in hops of 250 um. Four
+  flops moved into each gap of row 0 now bridge it.
+
+Route-20 was routed to the end: 0 router violations, and the ECO stage found
+nothing to change (every mode at both corners met setup and hold on the final
+reports' extraction, worst setup +0.893 ns and hold +0.114 ns). The floorplan
+and chain check passed on its final DEF (utilization 51.6%, longest hop
+190 um), but the layout limits missed on the macro clock advance, 1.482 to
+1.628 ns at the slow corner against 0.8 to 1.4 ns. With the cut resistances
+of the technology LEF the flop tree reads slower once extracted, so the
+branch's advance grew by only 0.1 to 0.16 ns from the tree estimate, where it
+used to shrink by 0.4 ns, and the scan clocks' delayed roots came out 0.62 to
+0.69 ns early. The tree's aims were set from these figures for route-21.
