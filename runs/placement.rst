@@ -19,7 +19,8 @@ After global placement alone, the worst path was an MBIST collar compare
 (``u_port[3].u_lane.u_dbuf.u_bank1.u_collar``), where long unbuffered nets
 with slow edges dominated; the flow's repair removed it. The worst path after
 repair is the register read data (``u_regs.core_rdata[3]``) at +0.256 ns,
-inside the 5% mark of the issue (WNS no worse than about -0.4 ns). The other
+inside the placement rule that the repaired setup WNS be no worse than 5% of
+the clock period below zero (-0.41 ns at 8.138 ns). The other
 modes: ``mbist`` +0.256 ns, ``shift`` and ``capture`` +2.394 ns.
 
 SRAM paths, reported apart:
