@@ -268,11 +268,33 @@ keeps the first failing address.
 Sizing
 ------
 
-``N_CONTAINERS`` sets the size. Each port's 1,024 buffer words hold 1,024 / N
-samples at best, so above 16 containers the buffer falls short of the required
-16 us, and the parameter stays between 12 and 16. The first synthesis at 16
-containers gave 34,875 cells and 42,926 placed instances, and at 12 containers
-32,279 cells, so we set ``N_CONTAINERS`` to 12, the setting nearest the planned
-33,000 placed instances. The buffer keeps 16 slots per row at every setting,
-so the depth (64 samples per container) does not change with it. The sizing
-run record gives the figures.
+``N_CONTAINERS`` sets the size. The block implementation specification
+(Function) plans 16 containers per port and accepts 12 to 20. The buffer
+organization allows at most 16 of them. Each port's two banks hold 1,024
+words, so N containers get 1,024 / N samples each, and the required 16 us of
+stream is 64 samples (64 basic frames of 260.4 ns). Above 16 containers a
+container would get fewer than 64, so the parameter stays between 12 and 16.
+The buffer keeps 16 slots per row at every setting, so the depth does not
+change with it.
+
+The first synthesis at 16 containers gave 34,875 cells and 42,926 placed
+instances, and at 12 containers 32,279 cells, so we set ``N_CONTAINERS`` to
+12, the setting nearest the planned 33,000 placed instances. The planned count
+was an estimate. At 12 containers the block holds about 40,000 instances once
+legally placed with scan (39,994 in route-21) and about 45,000 once routed,
+with the trees, repair and hold buffers (44,997 without fill and macros in
+route-21, 43,322 in route-4). We neither padded nor trimmed any unit to reach
+a figure. The routed count divides as follows (route-21):
+
+==================================================== ======
+cells                                                count
+==================================================== ======
+scan flops and lockup latches                        7,633
+buffers (clock trees, repair, hold, delay cells)     9,497
+inverters                                            7,767
+and-or-invert gates (read multiplexers, selects)     11,149
+tie cells (mostly macro mask and test pins)          2,329
+other logic                                          6,622
+==================================================== ======
+
+The sizing run record gives the first synthesis figures.
