@@ -7,4 +7,5 @@ read_lef $sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_def $::env(FLOW_DEF)
 
 # The supply straps cover the whole core, so the picture leaves them out to show the cells.
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
+set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
