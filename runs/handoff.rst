@@ -1,10 +1,13 @@
 Hand-off views
 ==============
 
-We built the hand-off views of route-5 (``build/ref5``) with ``make handoff
-FLOW_WORK=build/ref5`` at commit fbb943c, with four threads a session. The
-whole target took 4 min 24 s from an empty ``build/handoff``, and every own
-check passed. Nothing of ``build/handoff`` is committed.
+We built the hand-off views of route-21, the final layout, with ``make
+handoff FLOW_WORK=build/flow21`` at commit f46c30e, with four threads a
+session; route-21 is the layout that ``make signoff`` rebuilds, byte for byte
+in its final DEF and netlist. Every own check passed. The target was first
+written and tried on route-5 (``build/ref5``) at commit fbb943c, in 4 min
+24 s from an empty ``build/handoff``. Nothing of ``build/handoff`` is
+committed.
 
 Views
 -----
@@ -57,14 +60,17 @@ uncertainty: 8 west inputs, 8 east outputs, 8 register inputs, 6 register
 outputs and the four TAP pins. A difference is optimistic where the model
 would let the top pass a path that the block fails.
 
-============ ============== ================= ============== =================
-corner       inputs, worst  outputs, worst    outputs, worst clock tree delays
-             either way     optimistic        pessimistic
-============ ============== ================= ============== =================
-slow         0.1 ps         0.0 ps            9.3 ps         equal to 0.1 ps
-typ          0.1 ps         0.0 ps            3.1 ps         equal to 0.1 ps
-fast         0.1 ps         0.0 ps            2.2 ps         equal to 0.1 ps
-============ ============== ================= ============== =================
+============ ============== ============== =================
+corner       inputs, worst  outputs, worst clock tree delays
+============ ============== ============== =================
+slow         0.1 ps         4.5 ps         equal to 0.1 ps
+typ          0.1 ps         2.8 ps         equal to 0.1 ps
+fast         0.1 ps         1.7 ps         equal to 0.1 ps
+============ ============== ============== =================
+
+These are route-21's figures; on route-5 the late clock-to-output groups read
+up to 9.3 ps pessimistic at the slow corner. No arc was beyond the check's
+allowance on either layout.
 
 The setup and hold constraints of the inputs carry the SDC's derates, while
 the clock-to-output arcs and the tree delays carry none, so the top's own
@@ -91,21 +97,21 @@ sink of the routed tree to 0.1 ps at every corner.
 ========= ======== ============= ========= =========
 corner    clock    register mean model min model max
 ========= ======== ============= ========= =========
-slow      clk_core 4.187         2.421     4.356
-slow      clk_reg  3.484         3.473     3.518
-slow      tck      3.613         3.593     3.628
-typ       clk_core 2.640         1.521     2.769
-typ       clk_reg  2.208         2.199     2.225
-typ       tck      2.310         2.299     2.316
-fast      clk_core 1.805         1.040     1.913
-fast      clk_reg  1.517         1.510     1.528
-fast      tck      1.600         1.594     1.605
+slow      clk_core 3.537         2.192     3.687
+slow      clk_reg  3.618         3.606     3.625
+slow      tck      3.632         3.611     3.679
+typ       clk_core 2.196         1.382     2.301
+typ       clk_reg  2.293         2.286     2.301
+typ       tck      2.319         2.310     2.334
+fast      clk_core 1.455         0.942     1.540
+fast      clk_reg  1.579         1.574     1.588
+fast      tck      1.609         1.601     1.620
 ========= ======== ============= ========= =========
 
 All times are in ns. The earliest clk_core sink is an SRAM clock pin, which
 the tree clocks ahead of the flops, so the model's range for clk_core is
-1.9 ns wide at the slow corner. A top that balances to the middle of that
-range would clock the block's flops about 0.8 ns later than its own. The
+1.5 ns wide at the slow corner. A top that balances to the middle of that
+range would clock the block's flops about 0.6 ns later than its own. The
 integration notes must state the register mean. ``tdo`` and ``tdo_en`` are
 clocked by the falling edge and appear in the file as tck's negative rows.
 
@@ -134,4 +140,5 @@ Not checked
 - The copies of the GDS and the netlist, the SPEF files and the flattened SDC
   are not compared with sign-off's own files by any check.
 - The chain file agreed with the layout flow's chain table of route-5 in
-  length and lockup latches, compared by hand.
+  length and lockup latches, compared by hand; on route-21 it was not
+  compared by hand again.
