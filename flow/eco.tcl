@@ -102,7 +102,39 @@ set limits [::limit_misses]
 ::note "before: $misses scenes miss setup or hold, $limits slew or capacitance limits broken"
 ::note [format "scenes timed: %s" [join [lmap scene [get_scenes] {get_name $scene}] " "]]
 
-if {$misses == 0 && $limits == 0} {
+# PORT BUFFERS
+# Every port meets its own buffer and nothing else but antenna diodes, but a repair can hang a load on
+# the port's net beside the buffer (route-21: the second reset stage of clk_reg on rst_reg_n). Such loads go back
+# behind the buffer.
+proc ::port_strays {} {
+    set strays {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set io [$bterm getIoType]
+        set buffer ""
+        set others {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+            set is_buffer [string match sg13g2_buf_* [[$inst getMaster] getName]]
+            if {$io eq "INPUT" && $is_buffer && [string match input* [$inst getName]] && [$iterm isInputSignal]} {
+                set buffer $inst
+            } elseif {$io eq "OUTPUT" && $is_buffer && [string match output* [$inst getName]] && [$iterm isOutputSignal]} {
+                set buffer $inst
+            } else {
+                lappend others $iterm
+            }
+        }
+        if {$buffer eq "" || ![llength $others]} continue
+        foreach iterm $others { lappend strays [list $iterm $buffer $io] }
+    }
+    return $strays
+}
+set strays [::port_strays]
+::note "before: [llength $strays] loads on port nets beside the port's buffer"
+
+if {$misses == 0 && $limits == 0 && ![llength $strays]} {
     ::note "ECO: nothing to change; the routed database passes unchanged"
     write_db $::env(ECO_OUTPUT)
     close $report
@@ -132,6 +164,15 @@ proc ::snapshot {} {
 remove_fillers
 lassign [::snapshot] insts_before nets_before
 global_route -start_incremental
+
+foreach stray $strays {
+    lassign $stray iterm buffer io
+    set side [expr {$io eq "INPUT" ? "X" : "A"}]
+    set target [[$buffer findITerm $side] getNet]
+    ::note "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName] to [$target getName]"
+    $iterm disconnect
+    $iterm connect $target
+}
 
 # Hold first at both corners of every mode, then what setup lost. The margin only covers the step
 # from this extraction to the rerouted one.
@@ -182,6 +223,9 @@ check_placement
 set misses [::scene_slacks "after"]
 set limits [::limit_misses]
 ::note "after: $misses scenes miss setup or hold, $limits slew or capacitance limits broken"
+set strays [::port_strays]
+::note "after: [llength $strays] loads on port nets beside the port's buffer"
+if {[llength $strays]} { utl::error FLW 992 "Loads are still on port nets beside their buffers." }
 if {$drc_count > 0} { utl::error FLW 991 "ECO routing left $drc_count violations." }
 write_db $::env(ECO_OUTPUT)
 close $report
