@@ -12,6 +12,16 @@ floorplan check             bank gap of 30 um, a row with pins the wrong way, a 
                             missing keep-out, rx0_data[0] on the north edge,
                             MAX_ROUTING_LAYER TopMetal1
 floorplan check, chains     one SCD moved onto the wrong net                      "scan chains" and "scan balance" fail, exit 1
+floorplan check, macros     route-4's final DEF, whose banks of rows 1 and 2      "FAIL macro spacing: closest pair 0.000 um apart,
+                            abut                                                  at least 0.60 um", exit 1
+floorplan check,            route-6's placed DEF at 50.7% against the band of     "utilization 50.7% is outside 52% +- 1%", exit 1
+utilization                 52% +- 1% (the rule now holds a placed DEF only
+                            under 53%)
+global-route stop           route-16's global route, routed afresh with the       "1 gcell edges exceed the adjusted capacity by 1
+                            final settings                                        tracks", "global routing overflows: no detailed
+                                                                                  routing"
+ECO port buffers            route-21 with antenna diodes counted as loads, so     "after: 8 loads on port nets beside the port's
+                            that the diodes put back by routing remained          buffer", FLW-0992, the stage stops
 placed checks               a query for u_nothing.u_missing/X and a deleted       "get_pins u_nothing.u_missing/X matches nothing",
                             tck clock in the func SDC                             "136 unconstrained endpoints", exit 1
 layout limits               hold buffers at 10.83% and a fast macro advance of    "MISS layout_hold_buffers 10.83%",
