@@ -8,51 +8,61 @@ streams aligned to the ring's common timing. It is one flat block in IHP
 SG13G2 at 122.88 MHz with twelve SRAM macros, scan, MBIST and an IEEE 1149.1
 TAP.
 
-![routed layout](runs/layout.png)
+![routed layout](runs/layout_small.png)
 
-**The design is not signed off.** The whole sign-off run on the routed
-layout (route-4) passed 28 checks, DRC and LVS among them; the mutant bar is
-open and the record check has no recorded row yet, both listed in
-`signoff/pending` with the other open items. The table gives the specification's targets against the
-figures measured so far; the last column names the run (see `runs/`) and the
-commit it was made from.
+Release 1.0 is the layout that `make signoff` rebuilds from an empty build
+folder (route-21 with the ECO stage's one port-buffer fix, here called the
+release layout). **Sign-off status:** every check of the whole sign-off run
+passes but the all-modules mutant bar, which stays open in `signoff/pending`
+with a reason that starts with `tool:`. The command's own proof left two
+equivalent mutants undecided, and the project's proofs (`make
+mutant-proofs`, `runs/mutant_proofs.rst`) show that they change no output,
+which makes 26 of 30 against the bar of 26. The verdict is therefore SIGNOFF
+OPEN, not SIGNOFF PASS; `runs/signoff.rst` gives both runs, the release
+configuration's verdict among them. Every own check of `make signoff` passes.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one word per port per cycle (100%) | 100% | bench workload, d658576 |
-| latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, d658576 |
-| setup, slow corner with OCV, all modes | no negative slack | +0.333 ns worst, all four modes and corners | sign-off on route-4, 6807470 |
-| hold, slow and fast, all modes | no negative slack | +0.100 ns worst, all four modes and corners | sign-off on route-4, 6807470 |
-| static IR drop per rail, 1.25 times the load | 2% (1.6% at the load) | 0.52% at the workload (83.1 mW, at the load); at 1.25 times the MBIST load (102.0 mW) 0.917% VDD, 0.898% VSS, and the traffic load (81.2 mW) 0.752% VDD, 0.746% VSS | sign-off ir on route-4, 6807470; `make ir-mbist` on the reference layout, 1c3210c, runs/ir.rst |
-| hold buffers | under 8% of cell area | 1.23% | route-4 final report |
-| utilization | 52% | 51.7% | sign-off placement on route-4, 6807470 |
-| scan hops | at most 200 um but through a lockup | 188 um | floorplan check on route-4 |
-| placed instances | about 33,000 | 43,322 without fill | route-4 (see runs/sizing.rst) |
+| throughput | one word per port per cycle (100%) | 100% | bench workload, SIGNOFF_COMMIT |
+| latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, SIGNOFF_COMMIT |
+| setup, all modes and corners, OCV | no negative slack | SETUP ns worst (func and mbist, slow) | sign-off, release layout, SIGNOFF_COMMIT |
+| hold, all modes and corners | no negative slack | HOLD ns worst (fast) | sign-off, release layout, SIGNOFF_COMMIT |
+| outline | about 1.6:1 at 52% utilization; die at most 4.8 mm2 | die 2,758.08 x 1,723.68 um (1.600:1, 4.754 mm2), utilization UTIL% | sign-off, release layout, SIGNOFF_COMMIT |
+| static IR drop per rail at 1.25 times the higher load | 2% (1.6% at the load) | at 1.25 times the MBIST load (the higher) IRM_VDD% VDD, IRM_VSS% VSS; sign-off at the traffic load IR_SO% (POWER mW, at the load) | `make ir-mbist` and sign-off ir, release layout, SIGNOFF_COMMIT |
+| hold buffers | under 8% of cell area | HOLDBUF% | layout limits, release layout, SIGNOFF_COMMIT |
+| macro clock advance, slow corner | about 1.0 ns (0.8 to 1.4) | ADV_SLOW ns; ADV_FAST ns at fast | layout limits, release layout, SIGNOFF_COMMIT |
+| scan | eight chains within one flop, lockups at clock changes, other hops at most 200 um | 953 and 954 flops, 6 lockups, longest hop 190 um | floorplan and chain check, release layout, SIGNOFF_COMMIT |
+| global-route overflow before detailed routing | none | 0 tracks | flow, release layout, SIGNOFF_COMMIT |
+| placed instances | about 33,000 (an estimate) | CELLS without fill and macros | sign-off, release layout (see the specification's Sizing) |
+| mutants, all modules | 26 of 30 | 24 caught and 2 proved equivalent by the project's proofs | sign-off and `make mutant-proofs`, SIGNOFF_COMMIT |
 
-Route-4 was built with the flow of commit 9a0e087 and signed off with the
-configuration of 6807470.
-
-The outline is a die of 2,675.52 x 1,776.60 um with a core of 2,624.64 x
-1,640.52 um (4.306 mm2), derived in the specification's Floorplan section.
+The release commit is RELEASE_COMMIT (`runs/signoff.rst` records the runs).
+The outline and the heights of its bands and channels are derived in the
+specification's Floorplan section, and `runs/routing.rst` records the
+closure layouts route-5 to route-21 that decided them.
 
 ## Closed and open
 
 Closed: the specification, interface and design review; the reference model;
-the RTL at 12 containers; the testbench (eleven runs, all passing, coverage
-97.96% of lines and 97.47% of branches); equivalence of the synthesized
-netlist; placement within the floorplan; the routed layout with zero router
-violations; LVS, antennas, the power grid, IR drop, gate-level simulation and
-timing in every mode, crossings, electrical, clock, DRC and LVS checks of the
-whole sign-off run on route-4; the netlist simulations on its routed netlist.
+the RTL at 12 containers; the testbench (twelve runs, all passing, coverage
+97.96% of lines and 97.48% of branches); equivalence of the synthesized and
+of the placed netlist in CI; the reshaped floorplan with zero global-route
+overflow; the routed layout with zero router violations and an ECO stage;
+every sign-off check but the mutant bar; the netlist simulations on the
+final netlist (scan shift, four-state reset, MBIST with planted faults, TAP,
+and the SRAM functional-pin patterns with six planted stuck pins); static IR
+at the MBIST load; the hand-off views (`make handoff`) with their checks; the
+integration notes (`doc/integration.rst`).
 
-The RTL is frozen (runs/freeze.rst).
+Open, as listed in `signoff/pending`: the all-modules mutant bar, whose cause
+lies in the command's proof. Known gaps, each in its run record: the SRAM
+pin patterns cannot see a stuck-at-0 on map output bits 63 to 17, which the
+RTL writes as 0 (`runs/netsim.rst`); the timing models are written for the
+functional mode only (`runs/handoff.rst`); the kit's macros are black boxes
+to the block's DRC (`doc/integration.rst`).
 
-Open, each listed in `signoff/pending` with its figure: the all-modules mutant
-bar (22 of 30 against 26), the record row, and Metal2 spacing where the banks
-of rows 1 and 2 abut (inside the macros for sign-off, real for a chip-level
-DRC). Also open, in `runs/routing.rst`: a global-route overflow of about
-2,900 tracks ahead of detailed routing, which detailed routing clears. `runs/` records what was
-run and what each run decided.
+The RTL freeze was reopened once, for the map half copy across an east stop
+(`runs/freeze.rst`).
 
 ## Layout of the repository
 
@@ -65,6 +75,7 @@ run and what each run decided.
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift`, `capture` |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, repair and routing hooks of the layout flow |
 | `checks/` | the project's own checks of the placed and routed design |
+| `mk/` | make includes of the mutant proofs and the integration tables |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and scan chain description |
 | `runs/` | run table and records of the runs that decided something |
@@ -74,21 +85,29 @@ run and what each run decided.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 four programs listed in `tools/README.rst`, OpenROAD-flow-scripts with the
-ihp-sg13g2 platform, OpenROAD, KLayout, Verilator and Python 3.11 with pytest.
+ihp-sg13g2 platform, OpenROAD, KLayout, Yosys with SBY (for the mutant
+proofs), Verilator and Python 3.11 with pytest. Only SIGNOFF PASS of the
+`signoff` command is signed off; where the command cannot serve, the row in
+`signoff/pending` starts with `tool:` and names the own check that stands in.
 
 The test command is
 
     make test
 
 which runs the reference model's tests and `signoff run signoff/ldc.toml
---only lock,design,bench`. CI (`.ci/run`) also runs the mutants, synthesis,
+--only lock,design,bench`. CI (`.ci/run`) also runs the mutants with the
+project's proofs of the undecided ones, synthesis,
 the layout through placement with its checks (`make placed-checks
 floorplan-check early`), and proves both the synthesized netlist and the
 legalized, stitched netlist of the placement equal to the RTL, with `scan_en`
 held at 0 and the scan outputs left out (`make equivalence
 equivalence-placed`, see `tools/README.rst`). `make signoff` rebuilds the
-design to the final GDS and runs the whole sign-off, then the project's own
-checks of the final layout and the netlist simulations. `make handoff` writes the
+design to the final GDS (global routing stops the flow on any overflow, and an
+ECO stage mends the routed database) and runs the whole sign-off, then the
+project's own checks of the final layout: layout limits, the floorplan and
+chain check, the mutant proofs, static IR at 1.25 times the MBIST and traffic
+loads, the netlist simulations and the SRAM functional-pin patterns. It ends
+with OWN CHECKS PASS or FAIL. `make handoff` writes the
 hand-off views of the final layout (GDS, abstract, timing models and SPEF of
 three corners, the SDC of each mode, netlist and scan chain file) into
 `build/handoff` and checks the abstract and the models against the layout;
