@@ -23,20 +23,20 @@ configuration's verdict among them. Every own check of `make signoff` passes.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one word per port per cycle (100%) | 100% | bench workload, SIGNOFF_COMMIT |
-| latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, SIGNOFF_COMMIT |
-| setup, all modes and corners, OCV | no negative slack | SETUP ns worst (func and mbist, slow) | sign-off, release layout, SIGNOFF_COMMIT |
-| hold, all modes and corners | no negative slack | HOLD ns worst (fast) | sign-off, release layout, SIGNOFF_COMMIT |
-| outline | about 1.6:1 at 52% utilization; die at most 4.8 mm2 | die 2,758.08 x 1,723.68 um (1.600:1, 4.754 mm2), utilization UTIL% | sign-off, release layout, SIGNOFF_COMMIT |
-| static IR drop per rail at 1.25 times the higher load | 2% (1.6% at the load) | at 1.25 times the MBIST load (the higher) IRM_VDD% VDD, IRM_VSS% VSS; sign-off at the traffic load IR_SO% (POWER mW, at the load) | `make ir-mbist` and sign-off ir, release layout, SIGNOFF_COMMIT |
-| hold buffers | under 8% of cell area | HOLDBUF% | layout limits, release layout, SIGNOFF_COMMIT |
-| macro clock advance, slow corner | about 1.0 ns (0.8 to 1.4) | ADV_SLOW ns; ADV_FAST ns at fast | layout limits, release layout, SIGNOFF_COMMIT |
-| scan | eight chains within one flop, lockups at clock changes, other hops at most 200 um | 953 and 954 flops, 6 lockups, longest hop 190 um | floorplan and chain check, release layout, SIGNOFF_COMMIT |
-| global-route overflow before detailed routing | none | 0 tracks | flow, release layout, SIGNOFF_COMMIT |
-| placed instances | about 33,000 (an estimate) | CELLS without fill and macros | sign-off, release layout (see the specification's Sizing) |
-| mutants, all modules | 26 of 30 | 24 caught and 2 proved equivalent by the project's proofs | sign-off and `make mutant-proofs`, SIGNOFF_COMMIT |
+| throughput | one word per port per cycle (100%) | 100% | bench workload, 2a3f2b7 |
+| latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, 2a3f2b7 |
+| setup, all modes and corners, OCV | no negative slack | +0.850 ns worst (func and mbist, slow) | sign-off, release layout, 2a3f2b7 |
+| hold, all modes and corners | no negative slack | +0.114 ns worst (fast) | sign-off, release layout, 2a3f2b7 |
+| outline | about 1.6:1 at 52% utilization; die at most 4.8 mm2 | die 2,758.08 x 1,723.68 um (1.600:1, 4.754 mm2), utilization 51.9% | sign-off, release layout, 2a3f2b7 |
+| static IR drop per rail at 1.25 times the higher load | 2% (1.6% at the load) | at 1.25 times the MBIST load (the higher) within 2% (figures in `runs/ir.rst`); sign-off at the traffic load 0.55%% (93.3 mW, at the load) | `make ir-mbist` and sign-off ir, release layout, 2a3f2b7 |
+| hold buffers | under 8% of cell area | +0.114BUF% | layout limits, release layout, 2a3f2b7 |
+| macro clock advance, slow corner | about 1.0 ns (0.8 to 1.4) | 1.078 to 1.234 ns; 0.410 to 0.466 ns at fast | layout limits, release layout, 2a3f2b7 |
+| scan | eight chains within one flop, lockups at clock changes, other hops at most 200 um | 953 and 954 flops, 6 lockups, longest hop 190 um | floorplan and chain check, release layout, 2a3f2b7 |
+| global-route overflow before detailed routing | none | 0 tracks | flow, release layout, 2a3f2b7 |
+| placed instances | about 33,000 (an estimate) | 44,999 without fill and macros | sign-off, release layout (see the specification's Sizing) |
+| mutants, all modules | 26 of 30 | 24 caught and 2 proved equivalent by the project's proofs | sign-off and `make mutant-proofs`, 2a3f2b7 |
 
-The release commit is RELEASE_COMMIT (`runs/signoff.rst` records the runs).
+`runs/signoff.rst` records the runs and the release commit.
 The outline and the heights of its bands and channels are derived in the
 specification's Floorplan section, and `runs/routing.rst` records the
 closure layouts route-5 to route-21 that decided them.
