@@ -39,6 +39,25 @@ Method
 Results
 -------
 
+On the release layout ``make signoff`` ran the check from a clean checkout of
+commit 2a3f2b7 (44,999 instances without fill):
+
+=========== ========== ========== ============ ============ ==============
+load        power      macros     VDD drop     VSS drop     worst at 1.25x
+=========== ========== ========== ============ ============ ==============
+MBIST       96.84 mW   60.53 mW   8.46 mV      8.43 mV      0.882% (VDD)
+traffic     76.12 mW   30.49 mW   6.92 mV      6.89 mV      0.721% (VDD)
+=========== ========== ========== ============ ============ ==============
+
+MBIST is the higher load, and its worst drop at 1.25 times is 0.882% on VDD
+and 0.878% on VSS against 2%, at the macro branch's row 1 repeater
+(1,323, 1,009 um) in channel A, midway between the feed columns. The same
+run's sign-off power check read 93.29 mW over the same traffic window, and its
+``ir`` check 0.551% on VDD at the load (0.69% at 1.25 times). The two tools
+count the same activity differently (sign-off reads more internal power into
+the flops); both stay below the MBIST load's figure. The earlier figures below
+are those of the reference layout.
+
 ``make ir-mbist FLOW_WORK=<reference layout>`` at commit 1c3210c, on the
 reference routed layout (``build/ref5``, 46,206 instances without fill). The
 whole target took 179 s of wall time on 4 threads, most of it in the traffic
@@ -81,16 +100,13 @@ so its 1.39% and 1.51% are not comparable with these figures.
 Sign-off workload
 -----------------
 
-``signoff/ldc.toml`` has no ``[power]`` table, so the sign-off power and
-``ir`` checks take their defaults: the ``func`` mode, the typical corner, the
-testbench run named after the workload (``+test=workload``, with
-``+period_ns=8.138`` added), over the whole run, and the block's supply pins
-on their highest layer as the sources. That run opens every container (12 on
-each of the 4 ports), but the whole run includes the first 11,000 cycles of
-link set-up and map writes, before the containers open, out of about 27,450.
-The sign-off figure is therefore an average over set-up and full traffic, not
-full traffic alone. Route-4's sign-off run gave 0.52% at 83.1 mW. The MBIST
-load is not judged by sign-off at all.
+``signoff/ldc.toml`` now names the sign-off workload in a ``[power]`` table:
+the testbench's ``workload`` run over its throughput window, from 89,742.8 to
+223,075.8 ns, in which every container of every port (12 on each of the 4
+ports) is open and carries traffic. The set-up before it is left out. Before
+this table the sign-off checks averaged the whole run, whose first 11,000
+cycles are link set-up and map writes with the containers closed (route-4:
+0.52% at 83.1 mW). The MBIST load is judged only by ``make ir-mbist``.
 
 Not checked
 -----------
@@ -100,5 +116,5 @@ Not checked
   pattern, and no MBIST window other than the one with all twelve macros
   running, was measured.
 - Dynamic drop and current density were not looked at.
-- The check was run on the reference layout only, not yet on the reworked
-  floorplan.
+- The two loads were not summed: the requirement asks for the higher of the
+  two, and MBIST and traffic do not run together.
