@@ -123,6 +123,35 @@ than an enable stuck at 1, and flop data pins. Any other fault is forced for
 the whole run, which the simulator runs about twenty times slower. A fault
 run stops after the first unload with a wrong bit.
 
+Release layout
+--------------
+
+``make signoff`` ran every target above on the final netlist of the release
+layout (``build/flow/results/final.v``, md5 ``0e73f5ab``), from a clean
+checkout of commit 2a3f2b7 with an empty build folder, three simulator
+threads a run. All passed:
+
+=================== ===========================================================
+target              result
+=================== ===========================================================
+``sim-xprop``       no unknown output in the 799 core cycles after the last reset
+``sim-tap``         every step passed, MBIST done and pass seen through the TAP
+``sim-mbist``       clean run passes, done 5,756 cycles after start; the stuck
+                    cell in port 1 bank 0 fails that bank alone at address 301,
+                    the one in port 2's map that map alone at address 45
+``sim-scan``        three flushes, 953 or 954 flops a chain, 0 wrong bits
+``sim-capture``     pass
+``sim-sram-pins``   83 patterns, 30,208 read bits compared, no failing macro;
+                    each of the six stuck pins failed in its own macro alone
+=================== ===========================================================
+
+The six planted faults were found by the generator on the new netlist from
+their pins (port 1 bank 0 ``A_DIN[5]`` stuck at 1, ``B_ADDR[4]`` stuck at 0,
+``A_MEN[0]`` stuck at 0; port 2 map ``A_DIN[7]`` stuck at 0, ``A_ADDR[3]``
+stuck at 1, ``A_WEN[0]`` stuck at 0). The pattern set takes 84 loads of 954
+shift cycles and 83 capture cycles, 80,219 cycles or 3.21 ms at 25 MHz, plus
+about 30 ``tck`` cycles to enter test mode.
+
 Reference routed layout
 -----------------------
 

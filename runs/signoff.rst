@@ -1,6 +1,60 @@
 Whole sign-off runs
 ===================
 
+Release layout
+--------------
+
+Each run below is ``make signoff`` from a fresh clone of the commit named,
+with an empty build folder: synthesis, the layout flow to the final GDS, the
+whole ``signoff run signoff/ldc.toml`` (four modes, three corners), then the
+project's own checks of the final layout. The layout is deterministic with
+the thread count pinned: the runs of df68134 and of the route-21 trial gave
+the same final DEF and netlist byte for byte.
+
+=================== ========================== ===========================
+check               df68134 (route-21)         2a3f2b7 (release layout)
+=================== ========================== ===========================
+checks passed       26                         27
+electrical          fail: rst_reg_n meets a    pass (37 of 37)
+                    flop with no buffer
+goals               fail: pending row on the   fail: pending row on the
+                    met die aspect             met die aspect
+record              fail: pending row; 18      fail: pending row; 18
+                    figures written            figures written (committed)
+mutants             open (tool row), 24 of 30  open (tool row), 24 of 30
+mutant proofs       pass (hold_addr, realign)  pass (hold_addr, realign)
+layout limits       pass                       pass
+floorplan, chains   pass                       pass
+IR at MBIST load    not reached                pass, 0.882% at 1.25 times
+netlist simulations not reached                all pass (five runs and the SRAM pin patterns with six faults)
+=================== ========================== ===========================
+
+Every check of the layout passed in the 2a3f2b7 run. The two failures are
+pending rows that the run itself made stale: the reshaped outline met
+``die_aspect`` (1.6001), and the run wrote the record that the ``record`` row
+waited for. The rows were removed in the next commit. The electrical failure
+of df68134 was a repair that had hung the second reset stage of ``clk_reg``
+on the ``rst_reg_n`` net beside its port buffer; the ECO stage now moves such
+loads back behind the buffer, which it did once in the 2a3f2b7 run. Every own
+check of that run passed; its closing line read OWN CHECKS FAIL only because
+the recipe counted the sign-off verdict into it.
+
+Figures of the 2a3f2b7 run (runs/signoff.csv holds the recorded ones)::
+
+    setup_slack_ns=0.850 hold_slack_ns=0.114 power_mw=93.29 ir_drop_pct=0.551
+    die_aspect=1.6001 die_area_um2=4.754e+06 utilisation_pct=51.91
+    placed_cells=44999 router_violations=0 drc_violations=0 clock_skew_ns=0.323
+    clock_slew_ps=54.9 lines_percent=97.96 branches_percent=97.48 mutants_percent=80
+
+The flow's own final report on the same layout read setup +0.849 ns and hold
++0.373 ns at the slow corner and +0.111 ns at the fast corner, against
+sign-off's +0.850, +0.373 and +0.114 ns.
+
+RELEASE_SECTION
+
+Earlier layouts
+---------------
+
 ``signoff run signoff/ldc.toml`` was run whole, in all four modes and at the
 three corners, on three routed layouts. Each ran from a clean checkout of the
 commit named, with the layout's DEF, GDS and synthesized netlist copied in.
