@@ -68,16 +68,17 @@ layout-limits: $(FLOW_WORK)/final_report_func.txt
 
 SIGNOFF_ARGS ?=
 signoff: $(FINAL_DEF) $(FLOW_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/ldc $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) mutant-proofs MUTANT_LIST=build/signoff/ldc/mutants/mutants.csv || status=1; \
-	$(MAKE) layout-limits || status=1; \
-	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || status=1; \
-	$(MAKE) ir-mbist || status=1; \
-	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || status=1; \
-	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
-	exit $$status
+	verdict=0; own=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/ldc $(SIGNOFF_ARGS) || verdict=1; \
+	$(MAKE) mutant-proofs MUTANT_LIST=build/signoff/ldc/mutants/mutants.csv || own=1; \
+	$(MAKE) layout-limits || own=1; \
+	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || own=1; \
+	$(MAKE) ir-mbist || own=1; \
+	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
+	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || own=1; \
+	if [ $$own -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
+	if [ $$verdict -ne 0 ]; then echo "the sign-off run failed: see its verdict above"; fi; \
+	exit $$((verdict | own))
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
