@@ -50,7 +50,25 @@ The flow's own final report on the same layout read setup +0.849 ns and hold
 +0.373 ns at the slow corner and +0.111 ns at the fast corner, against
 sign-off's +0.850, +0.373 and +0.114 ns.
 
-RELEASE_SECTION
+The release runs, both ``make signoff`` from fresh clones of commit 922f294
+(release 1.0) with empty build folders, rebuilt the same layout:
+
+========================== =============================================
+run                        verdict
+========================== =============================================
+``make signoff``           SIGNOFF OPEN: 29 passed, open: mutants (the
+                           ``tool:`` row); OWN CHECKS PASS
+``make signoff`` with      SIGNOFF FAIL: 29 passed, failed: mutants,
+``SIGNOFF_ARGS=--release`` since a release run allows no open row; every
+                           own check passed (its closing line counted the
+                           sign-off verdict in, as the recipe then did)
+========================== =============================================
+
+The record check passed in both against the committed runs/signoff.csv. The
+only item short of its bar is the all-modules mutant bar: 24 of 30 caught,
+two more shown equivalent by the project's proofs, which the command's own
+proof left undecided. The design is therefore not signed off by the command
+(SIGNOFF OPEN, not SIGNOFF PASS).
 
 Earlier layouts
 ---------------

@@ -18,8 +18,10 @@ with a reason that starts with `tool:`. The command's own proof left two
 equivalent mutants undecided, and the project's proofs (`make
 mutant-proofs`, `runs/mutant_proofs.rst`) show that they change no output,
 which makes 26 of 30 against the bar of 26. The verdict is therefore SIGNOFF
-OPEN, not SIGNOFF PASS; `runs/signoff.rst` gives both runs, the release
-configuration's verdict among them. Every own check of `make signoff` passes.
+OPEN, not SIGNOFF PASS, and the release configuration (`--release`, which
+allows no open row) reads SIGNOFF FAIL on that bar alone. Release 1.0 is
+commit 922f294; `runs/signoff.rst` records both release runs. Every own check
+of `make signoff` passes.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -36,7 +38,7 @@ configuration's verdict among them. Every own check of `make signoff` passes.
 | placed instances | about 33,000 (an estimate) | 44,999 without fill and macros | sign-off, release layout (see the specification's Sizing) |
 | mutants, all modules | 26 of 30 | 24 caught and 2 proved equivalent by the project's proofs | sign-off and `make mutant-proofs`, 2a3f2b7 |
 
-`runs/signoff.rst` records the runs and the release commit.
+`runs/signoff.rst` records the runs of release 1.0 (commit 922f294).
 The outline and the heights of its bands and channels are derived in the
 specification's Floorplan section, and `runs/routing.rst` records the
 closure layouts route-5 to route-21 that decided them.
