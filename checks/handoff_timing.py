@@ -82,7 +82,7 @@ def read_table(path):
 
 
 # The sign of a difference, model less block, that makes the model optimistic at the top.
-OPTIMISTIC = {"setup": -1, "hold": -1, "clock_to_output_max": -1, "clock_to_output_min": 1}
+OPTIMISTIC = {"setup": -1, "hold": -1, "clock_to_output_max": -1, "clock_to_output_min": 1, "assertion": -1}
 
 
 def compare_arcs(block_rows, model_rows, optimism, pessimism, report):
@@ -175,45 +175,53 @@ def compare_tree(tree_rows, liberty, corner, tolerance, report, figures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare a corner's timing model with the routed block.")
+    parser = argparse.ArgumentParser(description="Compare a timing model with the routed block.")
     commands = parser.add_subparsers(dest="command", required=True)
     wrapper = commands.add_parser("wrapper", help="netlist of the model alone, with the block's ports")
     wrapper.add_argument("netlist")
     wrapper.add_argument("--out", required=True)
-    compare = commands.add_parser("compare")
-    compare.add_argument("--corner", required=True)
+    compare = commands.add_parser("compare", help="port arcs of the model against the block")
     compare.add_argument("--block", required=True, help="arcs timed on the routed block")
     compare.add_argument("--model", required=True, help="the same arcs timed on the model")
-    compare.add_argument("--tree", required=True, help="clock tree figures of the routed block")
-    compare.add_argument("--liberty", required=True)
     compare.add_argument("--optimism-ps", type=float, default=3.0, help="largest optimistic difference")
     compare.add_argument("--pessimism-ps", type=float, default=3.0, help="largest pessimistic difference")
-    compare.add_argument("--tree-ps", type=float, default=3.0, help="largest clock tree difference")
-    compare.add_argument("--report", required=True)
-    compare.add_argument("--figures", required=True, help="clock insertion rows of this corner")
+    tree = commands.add_parser("tree", help="clock tree delays of the model against the routed tree")
+    tree.add_argument("--tree", required=True, help="clock tree figures of the routed block")
+    tree.add_argument("--tree-ps", type=float, default=3.0, help="largest clock tree difference")
+    tree.add_argument("--figures", required=True, help="clock insertion rows of this corner")
+    for command in (compare, tree):
+        command.add_argument("--mode", required=True)
+        command.add_argument("--corner", required=True)
+        command.add_argument("--liberty", required=True)
+        command.add_argument("--report", required=True)
     args = parser.parse_args()
 
     if args.command == "wrapper":
         write_wrapper(args.netlist, args.out)
         return
 
-    report = [f"Timing model {args.liberty} against the routed block at the {args.corner} corner.",
-              f"An arc may be {args.optimism_ps:g} ps optimistic or {args.pessimism_ps:g} ps pessimistic, "
-              f"a clock tree delay {args.tree_ps:g} ps off.", ""]
+    report = [f"Timing model {args.liberty} against the routed block in the {args.mode} mode at the {args.corner} corner."]
     figures = []
     try:
-        failures = compare_arcs(read_table(args.block), read_table(args.model), args.optimism_ps,
-                                args.pessimism_ps, report)
-        failures += compare_tree(read_table(args.tree), open(args.liberty).read(), args.corner,
-                                 args.tree_ps, report, figures)
+        if args.command == "compare":
+            report += [f"An arc may be {args.optimism_ps:g} ps optimistic or {args.pessimism_ps:g} ps pessimistic.", ""]
+            failures = compare_arcs(read_table(args.block), read_table(args.model), args.optimism_ps,
+                                    args.pessimism_ps, report)
+        else:
+            report.append(f"A clock tree delay may be {args.tree_ps:g} ps off.")
+            failures = compare_tree(read_table(args.tree), open(args.liberty).read(), args.corner,
+                                    args.tree_ps, report, figures)
     except (OSError, ValueError, KeyError) as error:
         report.append(f"FAIL cannot compare: {error}")
         failures = 1
+    what = "arc" if args.command == "compare" else "clock tree"
     report.append("")
-    report.append(f"{'FAIL' if failures else 'PASS'}: {failures} misses at the {args.corner} corner")
+    report.append(f"{'FAIL' if failures else 'PASS'}: {failures} {what} misses in the {args.mode} mode "
+                  f"at the {args.corner} corner")
     open(args.report, "w").write("\n".join(report) + "\n")
-    open(args.figures, "w").write("\n".join(figures) + ("\n" if figures else ""))
-    print("\n".join(report[-1:]))
+    if args.command == "tree":
+        open(args.figures, "w").write("\n".join(figures) + ("\n" if figures else ""))
+    print(report[-1])
     sys.exit(1 if failures else 0)
 
 

@@ -42,6 +42,11 @@ set groups {
     register_outputs clk_reg output {reg_ack reg_rdata*} 6
     tap_inputs tck input {tms tdi} 2
     tap_outputs tck output {tdo tdo_en} 2
+    chain_inputs clk_core input {scan_in*} 8
+    chain_outputs clk_core output {scan_out*} 8
+    core_reset clk_core reset rst_core_n 1
+    register_reset clk_reg reset rst_reg_n 1
+    tap_reset tck reset trst_n 1
 }
 
 # ARCS
@@ -61,11 +66,28 @@ proc path_times {args} {
     return [list {*}$edges $arrival $required]
 }
 
+# The reset assertion is bounded by a set_max_delay that ignores clock latency, so its arc is the part
+# of the bound that the path takes up: the bound less the slack.
+proc assertion_time {port} {
+    with_output_to_variable text [list report_checks -from [get_ports $port] -path_delay max -digits 4 -format full]
+    if {[regexp {No paths found} $text]} { return {} }
+    if {![regexp -line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+max_delay$} $text -> bound]} {
+        error "Reset path of $port without a max_delay bound: $text"
+    }
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} { error "Report without a slack: $text" }
+    return [expr {$bound - $slack}]
+}
+
 set out [open $::env(HANDOFF_ARCS) w]
 puts $out "group\tport\tclock\tarc\tns"
 foreach {group clock direction pattern count} $groups {
     foreach port [sample $pattern $count] {
-        if {$direction eq "input"} {
+        if {$direction eq "reset"} {
+            set_input_delay 0 -clock $clock [get_ports $port]
+            set time [assertion_time $port]
+            puts $out [format "%s\t%s\t%s\tassertion\t%s" $group $port $clock \
+                [expr {[llength $time] ? [format %.4f $time] : "none"}]]
+        } elseif {$direction eq "input"} {
             set_input_delay 0 -clock $clock [get_ports $port]
             set setup [path_times -from [get_ports $port] -path_delay max]
             set hold [path_times -from [get_ports $port] -path_delay min]

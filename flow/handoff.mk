@@ -19,9 +19,12 @@ HANDOFF_TREE_PS = 3
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/ldc_top.gds $(HANDOFF_DIR)/ldc_top.lef $(HANDOFF_DIR)/ldc_top.v \
     $(HANDOFF_DIR)/ldc_top.chains \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldc_top_$(corner).lib $(HANDOFF_DIR)/ldc_top_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ldc_top_$(mode).sdc)
-HANDOFF_CHECKS = $(HANDOFF_DIR)/checks/lef.ok $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/timing_$(corner).ok) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldc_top_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ldc_top_$(mode).sdc \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldc_top_$(mode)_$(corner).lib))
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks/lef.ok $(HANDOFF_DIR)/checks/chains.ok \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/timing_$(mode)_$(corner).ok \
+        $(HANDOFF_DIR)/checks/tree_$(mode)_$(corner).ok)) \
     $(HANDOFF_DIR)/clock_insertion.txt
 
 .PHONY: handoff handoff-views
@@ -80,20 +83,23 @@ $(HANDOFF_DIR)/run/refs_%.tsv: $(HANDOFF_ODB) $(foreach corner,$(HANDOFF_CORNERS
 $(HANDOFF_DIR)/ldc_top_%.sdc: $(HANDOFF_DIR)/run/refs_%.tsv flow/handoff_sdc.py $(wildcard constraints/*.sdc)
 	python3 flow/handoff_sdc.py --mode $* --refs $< --out $@
 
-# The timing models and their check read the functional SDC without driving cells, the model's own
+# The timing models and their check read the mode's SDC without driving cells, the model's own
 # check its ports alone.
-$(HANDOFF_DIR)/run/ldc_func_model.sdc $(HANDOFF_DIR)/run/ldc_func_boundary.sdc &: $(HANDOFF_DIR)/run/refs_func.tsv \
+$(HANDOFF_DIR)/run/ldc_%_model.sdc $(HANDOFF_DIR)/run/ldc_%_boundary.sdc: $(HANDOFF_DIR)/run/refs_%.tsv \
     flow/handoff_sdc.py $(wildcard constraints/*.sdc)
-	python3 flow/handoff_sdc.py --mode func --refs $< --out $(HANDOFF_DIR)/run/ldc_func.sdc \
-	    --model $(HANDOFF_DIR)/run/ldc_func_model.sdc --boundary $(HANDOFF_DIR)/run/ldc_func_boundary.sdc
+	python3 flow/handoff_sdc.py --mode $* --refs $< --out $(HANDOFF_DIR)/run/ldc_$*.sdc \
+	    --model $(HANDOFF_DIR)/run/ldc_$*_model.sdc --boundary $(HANDOFF_DIR)/run/ldc_$*_boundary.sdc
 
 # TIMING MODELS
-# One session a corner.
-$(HANDOFF_DIR)/ldc_top_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/ldc_top_%.spef $(HANDOFF_DIR)/run/ldc_func_model.sdc \
+# One session a mode and corner.
+define handoff_model
+$(HANDOFF_DIR)/ldc_top_$(1)_$(2).lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/ldc_top_$(2).spef $(HANDOFF_DIR)/run/ldc_$(1)_model.sdc \
     flow/handoff_model.tcl flow/handoff_corner.tcl $(HANDOFF_SOURCE)
-	$(HANDOFF_TIMED) FLOW_DB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) HANDOFF_LIB=$@ \
-	    $(LAYOUT_RUN) flow/handoff_model.tcl > $(HANDOFF_DIR)/logs/model_$*.log 2>&1 \
-	    || (tail -20 $(HANDOFF_DIR)/logs/model_$*.log; exit 1)
+	$$(HANDOFF_TIMED) FLOW_DB=$$< HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$$(word 2,$$^) \
+	    HANDOFF_SDC=$$(word 3,$$^) HANDOFF_LIB=$$@ $$(LAYOUT_RUN) flow/handoff_model.tcl \
+	    > $(HANDOFF_DIR)/logs/model_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/model_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
 # SCAN CHAINS
 $(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.py $(HANDOFF_SOURCE)
@@ -102,46 +108,66 @@ $(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.
 
 # CHECKS
 # A check leaves its report in checks/ and its .ok file only when it passes, and the clock insertion
-# figures are written again only once every corner has passed.
+# figures are written again only once the model's tree delays have passed at every corner.
 $(HANDOFF_DIR)/checks/lef.ok: $(HANDOFF_DIR)/ldc_top.lef $(FLOW_WORK)/results/final.def checks/handoff_lef.py \
     $(HANDOFF_SOURCE)
 	python3 checks/handoff_lef.py --lef $< --def $(word 2,$^) --report $(HANDOFF_DIR)/checks/lef.txt
 	touch $@
 
+# The chain file against the netlist's own scan connections, traced apart from the writer.
+$(HANDOFF_DIR)/checks/chains.ok: $(HANDOFF_DIR)/ldc_top.chains $(FLOW_WORK)/results/final.v checks/handoff_chains.py \
+    $(HANDOFF_SOURCE)
+	python3 checks/handoff_chains.py --chains $< --netlist $(word 2,$^) \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --report $(HANDOFF_DIR)/checks/chains.txt
+	touch $@
+
 $(HANDOFF_DIR)/run/wrapper.v: $(FLOW_WORK)/results/final.v checks/handoff_timing.py $(HANDOFF_SOURCE)
 	python3 checks/handoff_timing.py wrapper $< --out $@
 
-$(HANDOFF_DIR)/run/block_arcs_%.tsv $(HANDOFF_DIR)/run/block_tree_%.tsv &: $(HANDOFF_ODB) $(HANDOFF_DIR)/ldc_top_%.spef \
-    $(HANDOFF_DIR)/run/ldc_func_model.sdc checks/handoff_timing.tcl flow/handoff_corner.tcl $(HANDOFF_SOURCE)
-	$(HANDOFF_TIMED) HANDOFF_VIEW=block FLOW_DB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
-	    HANDOFF_ARCS=$(HANDOFF_DIR)/run/block_arcs_$*.tsv HANDOFF_TREE=$(HANDOFF_DIR)/run/block_tree_$*.tsv \
-	    $(LAYOUT_RUN) checks/handoff_timing.tcl > $(HANDOFF_DIR)/logs/block_$*.log 2>&1 \
-	    || (tail -20 $(HANDOFF_DIR)/logs/block_$*.log; exit 1)
+# Each mode and corner is timed in a session of its own, on the block and on the model.
+define handoff_timing
+$(HANDOFF_DIR)/run/block_arcs_$(1)_$(2).tsv $(HANDOFF_DIR)/run/block_tree_$(1)_$(2).tsv &: $(HANDOFF_ODB) \
+    $(HANDOFF_DIR)/ldc_top_$(2).spef $(HANDOFF_DIR)/run/ldc_$(1)_model.sdc checks/handoff_timing.tcl flow/handoff_corner.tcl \
+    $(HANDOFF_SOURCE)
+	$$(HANDOFF_TIMED) HANDOFF_VIEW=block FLOW_DB=$$< HANDOFF_CORNER=$(2) HANDOFF_SPEF=$$(word 2,$$^) \
+	    HANDOFF_SDC=$$(word 3,$$^) HANDOFF_ARCS=$(HANDOFF_DIR)/run/block_arcs_$(1)_$(2).tsv \
+	    HANDOFF_TREE=$(HANDOFF_DIR)/run/block_tree_$(1)_$(2).tsv $$(LAYOUT_RUN) checks/handoff_timing.tcl \
+	    > $(HANDOFF_DIR)/logs/block_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/block_$(1)_$(2).log; exit 1)
 
-$(HANDOFF_DIR)/run/model_arcs_%.tsv: $(HANDOFF_DIR)/ldc_top_%.lib $(HANDOFF_DIR)/run/wrapper.v \
-    $(HANDOFF_DIR)/run/ldc_func_boundary.sdc checks/handoff_timing.tcl
-	$(HANDOFF_TIMED) HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_LIB=$< HANDOFF_WRAPPER=$(word 2,$^) \
-	    HANDOFF_SDC=$(word 3,$^) HANDOFF_ARCS=$@ $(LAYOUT_RUN) checks/handoff_timing.tcl \
-	    > $(HANDOFF_DIR)/logs/model_arcs_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/model_arcs_$*.log; exit 1)
+$(HANDOFF_DIR)/run/model_arcs_$(1)_$(2).tsv: $(HANDOFF_DIR)/ldc_top_$(1)_$(2).lib $(HANDOFF_DIR)/run/wrapper.v \
+    $(HANDOFF_DIR)/run/ldc_$(1)_boundary.sdc checks/handoff_timing.tcl
+	$$(HANDOFF_TIMED) HANDOFF_VIEW=model HANDOFF_CORNER=$(2) HANDOFF_LIB=$$< HANDOFF_WRAPPER=$$(word 2,$$^) \
+	    HANDOFF_SDC=$$(word 3,$$^) HANDOFF_ARCS=$$@ $$(LAYOUT_RUN) checks/handoff_timing.tcl \
+	    > $(HANDOFF_DIR)/logs/model_arcs_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/model_arcs_$(1)_$(2).log; exit 1)
 
-$(HANDOFF_DIR)/checks/timing_%.ok: $(HANDOFF_DIR)/run/block_arcs_%.tsv $(HANDOFF_DIR)/run/model_arcs_%.tsv \
-    $(HANDOFF_DIR)/run/block_tree_%.tsv $(HANDOFF_DIR)/ldc_top_%.lib checks/handoff_timing.py
-	rm -f $(HANDOFF_DIR)/clock_insertion.txt
-	python3 checks/handoff_timing.py compare --corner $* --block $< --model $(word 2,$^) --tree $(word 3,$^) \
-	    --liberty $(word 4,$^) --optimism-ps $(HANDOFF_OPTIMISM_PS) \
-	    --pessimism-ps $(HANDOFF_PESSIMISM_PS) --tree-ps $(HANDOFF_TREE_PS) --report $(HANDOFF_DIR)/checks/timing_$*.txt \
-	    --figures $(HANDOFF_DIR)/run/insertion_$*.tsv
-	touch $@
+$(HANDOFF_DIR)/checks/timing_$(1)_$(2).ok: $(HANDOFF_DIR)/run/block_arcs_$(1)_$(2).tsv \
+    $(HANDOFF_DIR)/run/model_arcs_$(1)_$(2).tsv $(HANDOFF_DIR)/ldc_top_$(1)_$(2).lib checks/handoff_timing.py
+	python3 checks/handoff_timing.py compare --mode $(1) --corner $(2) --block $$< --model $$(word 2,$$^) \
+	    --liberty $$(word 3,$$^) --optimism-ps $(HANDOFF_OPTIMISM_PS) --pessimism-ps $(HANDOFF_PESSIMISM_PS) \
+	    --report $(HANDOFF_DIR)/checks/timing_$(1)_$(2).txt
+	touch $$@
 
-# The figures of every corner, once each corner's check has passed.
-$(HANDOFF_DIR)/clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/timing_$(corner).ok)
+$(HANDOFF_DIR)/checks/tree_$(1)_$(2).ok: $(HANDOFF_DIR)/run/block_tree_$(1)_$(2).tsv \
+    $(HANDOFF_DIR)/ldc_top_$(1)_$(2).lib checks/handoff_timing.py
+	$(if $(filter func,$(1)),rm -f $(HANDOFF_DIR)/clock_insertion.txt)
+	python3 checks/handoff_timing.py tree --mode $(1) --corner $(2) --tree $$< --liberty $$(word 2,$$^) \
+	    --tree-ps $(HANDOFF_TREE_PS) --report $(HANDOFF_DIR)/checks/tree_$(1)_$(2).txt \
+	    --figures $(HANDOFF_DIR)/run/insertion_$(1)_$(2).tsv
+	touch $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+# The figures of the functional mode at every corner, once the model's tree delays have passed at each.
+$(HANDOFF_DIR)/clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/tree_func_$(corner).ok)
 	( echo "# Clock insertion of ldc_top in ns for a rising edge at an ideal clock port: the mean register arrival of"; \
-	  echo "# the routed tree with the SDC's derates, and the timing model's min and max clock tree path (no derate)."; \
+	  echo "# the routed tree with the functional SDC's derates, and the functional timing model's min and max clock"; \
+	  echo "# tree path (no derate)."; \
 	  echo "# Negative rows are the sinks behind an inverted branch, which see the edge as a fall."; \
 	  echo "# Written by make handoff from $(FLOW_WORK) at commit $$(git rev-parse --short HEAD)."; \
 	  printf "corner\tclock\tsense\tregister_mean\tmodel_min\tmodel_max\tsinks\tearliest_sink\tlatest_sink\n"; \
-	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/run/insertion_$(corner).tsv) ) > $@
+	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/run/insertion_func_$(corner).tsv) ) > $@
 
 # The intermediate files stay for reading after a run.
-.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/run/refs_$(mode).tsv) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(foreach name,block_arcs block_tree model_arcs,$(HANDOFF_DIR)/run/$(name)_$(corner).tsv))
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/run/refs_$(mode).tsv \
+    $(HANDOFF_DIR)/run/ldc_$(mode)_model.sdc $(HANDOFF_DIR)/run/ldc_$(mode)_boundary.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(foreach name,block_arcs block_tree model_arcs,$(HANDOFF_DIR)/run/$(name)_$(mode)_$(corner).tsv)))

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] handoff_corner.tcl]
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 
 # DESIGN
@@ -9,9 +10,9 @@ read_db $::env(FLOW_DB)
 read_spef $::env(HANDOFF_SPEF)
 
 # CONSTRAINTS
-# The functional SDC without its driving cells, since a driving cell on the clock ports would be
+# The mode's SDC without its driving cells, since a driving cell on the clock ports would be
 # counted into every arc.
 read_sdc $::env(HANDOFF_SDC)
 
 # MODEL
-write_timing_model -library_name ldc_top_$corner -cell_name ldc_top $::env(HANDOFF_LIB)
+write_timing_model -library_name ldc_top_${mode}_$corner -cell_name ldc_top $::env(HANDOFF_LIB)
