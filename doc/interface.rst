@@ -201,13 +201,46 @@ is the container's entry in the port's active map half.
 
 A container is open while all of these hold: the east timing runs, the port
 is locked, ``comp_valid`` is 1, 64 receive basic frames (2,048 cycles) have
-passed since the lock word (or since the first receive basic frame start after
-MBIST ends), MBIST is not running, and the ``enable`` bit
-of its active map entry is 1. A closed container sends zero I and Q. A
-container opens at the first or second east basic frame start after all of
-these hold, with its applied delay set exactly to its target, and sends
-samples from that basic frame on. It closes
-within two east basic frames of a condition failing.
+passed since the lock word (or about as long since MBIST ended), MBIST
+is not running, and the ``enable`` bit of its active map entry is 1. A closed container sends zero I and Q.
+
+The conditions are sampled once per east basic frame, in its decision cycle,
+which comes 7 cycles before the frame starts at the east pins. The container
+is open in the frame when, in the decision cycle:
+
+- the east timing ran in the decision cycle of the frame before as well, so
+  the first frame after the east timing starts never opens;
+- the port is locked, and ``comp_valid`` is 1 in this decision cycle and in
+  that of the frame before;
+- the 64 receive basic frames have passed;
+- MBIST is not running;
+- the ``enable`` bit of its active map entry is 1.
+
+A container opens with its applied delay set exactly to its target, and sends
+samples from that basic frame on. ``comp_valid`` rises within the bound given
+under Delay calculation, and a change of the ``enable`` bit takes effect
+within two east basic frames of the write (as a target change does), so these
+two are not fixed to the cycle at the pins. The others are:
+
+- Lock. Lock taken or lost at the west pins in cycle ``P`` counts from the
+  decision cycle ``P + 2`` on. A loss therefore closes every container of the
+  port from the first east basic frame that starts at the east pins in cycle
+  ``P + 9`` or later, and every frame that starts earlier carries its
+  containers as before the loss. A sample of those frames whose words reach
+  the west pins after the loss carries undefined data.
+- Fill. The port counts receive basic frame starts (word 0 of a basic frame
+  at the west pins), and the 64 frames have passed from the decision cycle
+  ``A + 2,018`` on, where ``A`` is the first counted start. After the lock
+  word, the first counted start is the next one (``A = P + 32``). After
+  MBIST, it is the first start in cycle ``X - 1`` or later, where ``X`` is
+  the cycle in which MBIST ends (see MBIST).
+- MBIST entry. MBIST takes the macros in one ``clk_core`` cycle ``S``, the
+  same for every port (see MBIST). Each container's sample is read from its
+  bank 6 cycles before its first word leaves the east pins, and a read in
+  cycle ``S`` or later is refused. So every sample whose first word is at
+  the east pins in cycle ``S + 6`` or later is zero, also within the frame in
+  which MBIST starts, and every sample before it is a true sample.
+- East stop. See East timing.
 
 While a container is open, its applied delay moves toward its target by at
 most one step per east basic frame: it goes up by one step when it is below
@@ -250,7 +283,11 @@ east pins ``EAST_OFFSET + 12`` cycles after that edge is at the west pins, and
 hyperframes then follow every 8,192 cycles; later strobes do not move them.
 Clearing ``enable`` stops the east timing at once, and the next start counts
 the east HFN and BFN from 0 again. While it is stopped, every east word is 0
-with ``cmbN_k`` at ``00``, and every container is closed.
+with ``cmbN_k`` at ``00``, and every container is closed. If the write takes
+effect in ``clk_core`` cycle ``W`` (within the register access), the east
+words of all four ports are those of normal operation up to cycle ``W + 7``
+at the east pins and 0 from cycle ``W + 8`` on, whatever word of the basic
+frame that is.
 
 Register port
 -------------
@@ -392,6 +429,15 @@ cycle after the read and keeps the address of the first read that failed.
 MBIST finishes within 6,000 ``clk_core`` cycles of ``run`` reaching the core,
 and the results hold until the next start or a core reset. A core reset while
 ``run`` is 1 restarts MBIST after the release.
+
+MBIST starts, for the functional side, in the ``clk_core`` cycle ``S`` that
+begins at the third rising edge of ``clk_core`` after the rising edge of
+``tck`` that leaves Update-DR with ``run`` set, when the two edges are more
+than a setup time apart (one cycle later otherwise). From cycle ``S`` on the
+functional side makes no macro access, and the containers close as stated
+under Containers. After ``run`` is cleared, MBIST ends for the functional
+side in the cycle ``X`` that begins at the fifth rising edge of ``clk_core``
+after the ``tck`` edge that leaves Update-DR, with the same proviso.
 
 The macros' datasheet allows no access in the cycle before and after
 ``BIST_EN`` changes, so on entry and exit ``MEN`` and ``BIST_MEN`` are held

@@ -1,4 +1,6 @@
 include = "signoff/ldc.limits.toml"
+# About 45,000 instances and twelve macros: the proofs of mutants 3 and 7 ended on the default time-out.
+patience = 5
 design = "design.json"
 
 [files]
