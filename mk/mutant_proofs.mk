@@ -1,5 +1,6 @@
 # MUTANT PROOFS
-# Equivalence proofs for sign-off mutants whose own proof gave no answer. The list is the newest
+# Equivalence proofs of the surviving sign-off mutants 3 and 7, kept as the record of why they survive.
+# They stand in for no sign-off check, so neither make signoff nor CI runs them. The list is the newest
 # sign-off mutant run; MUTANT_LIST=path overrides it.
 MUTANT_LIST ?= $(firstword $(wildcard build/signoff/ldc/mutants/mutants.csv build/signoff/mutants/mutants/mutants.csv))
 

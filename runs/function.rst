@@ -280,3 +280,37 @@ Not run here: gate-level runs of the bench (sign-off's ``gatesim``), which
 the whole sign-off run covers, and a restart during the copy in the bench,
 whose start delay follows a transmit strobe that the bench cannot place
 within the copy.
+
+Mutant proofs with more patience
+--------------------------------
+
+The sign-off configuration now sets ``patience = 5`` (commit 31314f7), since
+the command's proofs of mutants 3 and 7 had ended without an answer. We ran
+``signoff run signoff/ldc.toml --only mutants -j 4`` again with the same draw
+(``build/mut11/p5``, 294 s). The draw and every verdict equal those of the
+release 1.0 run (``mutants.csv`` is identical): 24 of 30 caught, mutants 24
+and 27 proved equivalent and replaced, 31 set aside by rule, and 32 and 33
+drawn in their place, both caught.
+
+Each proof command line (``mutants/proofs/proofN.log.cmd``) still carries a
+CPU limit of 20 s, the same as without ``patience``, so the setting gave the
+proofs no more time. The command's verdict on each survivor:
+
+========== ============================================================ ==================
+mutant     proof log                                                    verdict
+========== ============================================================ ==================
+3          empty, ended at the CPU limit                                undecided
+7          empty, ended at the CPU limit                                undecided
+8          empty, ended at the CPU limit                                undecided
+19         combinational cone after the cut, CEC ``SATISFIABLE``        refuted
+20         empty, ended at the CPU limit                                undecided
+21         empty, ended at the CPU limit                                undecided
+========== ============================================================ ==================
+
+No proof decided that had not before, and none was left untried. Mutant 19
+is refuted because the proof cuts the clock gate's latch, so the half-cycle
+early write looks like a change; in the design the pointer is read only in
+the next basic frame. Mutant 3 could not be replaced even by a finished
+proof, because it is equivalent only under the interface's clock ratio
+(runs/mutant_proofs.rst), and the command asks for equivalence under any
+inputs.

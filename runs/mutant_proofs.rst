@@ -9,6 +9,13 @@ smallest scope where the claim holds, by ``make mutant-proofs``
 one change, made by a text patch under ``build/mutant_proofs``, are compared
 from the same start; an undecided or timed-out proof fails the target.
 
+The proofs are the record of why these two mutants survive. They stand in for
+no check of the sign-off command, and from release 1.1 on neither
+``make signoff`` nor CI runs them. The sign-off figure counts both mutants as
+survivors. Mutant 3 is equivalent only under the interface's clock ratio
+(without ``clock_ratio`` the proof fails in 6 s), while the command asks for
+equivalence under any inputs.
+
 All runs below were made at commit 3aba2d8 against the mutant list of the
 sign-off mutant run in ``build/copyfix2``. The whole target took 84 s.
 
