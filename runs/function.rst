@@ -307,10 +307,11 @@ mutant     proof log                                                    verdict
 21         empty, ended at the CPU limit                                undecided
 ========== ============================================================ ==================
 
-No proof decided that had not before, and none was left untried. Mutant 19
-is refuted because the proof cuts the clock gate's latch, so the half-cycle
-early write looks like a change; in the design the pointer is read only in
-the next basic frame. Mutant 3 could not be replaced even by a finished
+No proof decided that had not before, and none was left untried. The proof of
+mutant 19 sees a combinational cone, with the inverted clock as an input, and
+finds a difference there. In the design the pointer written half a cycle
+early is read only in the next basic frame, so no output changes in a
+zero-delay simulation. Mutant 3 could not be replaced even by a finished
 proof, because it is equivalent only under the interface's clock ratio
 (runs/mutant_proofs.rst), and the command asks for equivalence under any
 inputs.
