@@ -94,10 +94,57 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     close $file
     puts $result "feeds $net $count"
 
+    # TAP SHAPES
+    # Per tap, the narrowest TopMetal1 shape of the rail that it touches and the TopVia1 arrays under it,
+    # for the tap check's current densities.
+    set file [open $out_dir/$load.$net.taps w]
+    set wires {}
+    set vias {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias $box
+            } elseif {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                lappend wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {min([$box dx], [$box dy])}]]
+            }
+        }
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set width [expr {min([$box dx], [$box dy])}]
+            foreach wire $wires {
+                lassign $wire x0 y0 x1 y1 wire_width
+                if {$x0 < [lindex $pin 2] && $x1 > [lindex $pin 0] && $y0 < [lindex $pin 3] && $y1 > [lindex $pin 1]} {
+                    set width [expr {min($width, $wire_width)}]
+                }
+            }
+            puts $file [format "tap %.3f %.3f %.3f %.3f metal_width %.3f" {*}[lmap value $pin {expr {$value / double($dbu)}}] \
+                [expr {$width / double($dbu)}]]
+            foreach via $vias {
+                if {[$via xMin] >= [lindex $pin 2] || [$via xMax] <= [lindex $pin 0]
+                    || [$via yMin] >= [lindex $pin 3] || [$via yMax] <= [lindex $pin 1]} { continue }
+                set cuts 0
+                set cut_area 0.0
+                foreach cut [$via getViaBoxes] {
+                    if {[[$cut getTechLayer] getName] ne "TopVia1"} { continue }
+                    incr cuts
+                    set cut_area [expr {$cut_area + [$cut getDX] * [$cut getDY] / double($dbu) / $dbu}]
+                }
+                if {$cuts == 0} { continue }
+                puts $file [format "via %.3f %.3f %.3f %.3f cuts %d area %.4f" [expr {[$via xMin] / double($dbu)}] \
+                    [expr {[$via yMin] / double($dbu)}] [expr {[$via xMax] / double($dbu)}] \
+                    [expr {[$via yMax] / double($dbu)}] $cuts $cut_area]
+            }
+        }
+    }
+    close $file
+
     # DROP
     set_pdnsim_net_voltage -net $net -voltage $volts
+    # The wire currents of the solved grid give each tap's current to the tap check.
     with_output_to_variable text {analyze_power_grid -net $net -vsrc $sources \
-        -voltage_file $out_dir/$load.$net.voltage.csv}
+        -voltage_file $out_dir/$load.$net.voltage.csv -enable_em -em_outfile $out_dir/$load.$net.em.csv}
     puts $text
     if {![regexp {Worstcase IR drop:\s+(\S+)\s*V} $text -> drop]} {
         utl::error FLW 1003 "No worst-case drop in the report for $net."
