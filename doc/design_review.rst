@@ -133,8 +133,11 @@ the top-level testbench's plusargs entries.
        ``scan_en`` is 1, so capture cycles can write and read through the
        functional pins. Patterns that write and then read every macro belong
        to the chain description for the tester.
-     - the holds are built and shown by the capture-mode netlist simulation;
-       the pattern set for the tester is not built yet
+     - the holds are shown by the capture-mode netlist simulation; the
+       SRAM pattern set for the tester (83 patterns, written with the chain
+       file) is simulated on the final netlist with six planted stuck pins,
+       each caught (netlist simulation record); map output bits 63 to 17
+       stuck at 0 escape it, since the functional side writes them as 0
    * - P4
      - Capture timed the three clock ports as one source with 50 ps hold
        uncertainty, although they enter on three edges with no skew bound.
