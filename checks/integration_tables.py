@@ -17,10 +17,12 @@ SUPPLY_LAYER = "TopMetal1"
 FEEDS_PER_RAIL = 4
 EDGES = ("west", "north", "east", "south")
 LAYER_ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
-BLOCKS = ("source", "outline", "pins", "supply", "loads", "clocks")
+BLOCKS = ("source", "outline", "pins", "supply", "loads", "taps", "clocks")
 ORIENT = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "E": (0, -1, 1, 0), "W": (0, 1, -1, 0),
           "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FE": (0, 1, 1, 0), "FW": (0, -1, -1, 0)}
 POSITION_TOLERANCE = 0.01
+TAP_TOOL = "checks/ir_taps.py"
+VIA_LAYER = "TopVia1"
 COUNTS = {2: "two", 4: "four", 8: "eight"}
 
 
@@ -335,6 +337,80 @@ def read_ir(path):
     return report
 
 
+# TAP REPORT
+def read_taps(path):
+    number_pattern = r"(\d+(?:\.\d+)?)"
+    tap_line = re.compile(
+        rf"tap (\w+) (VDD|VSS) (north|south) {number_pattern} {number_pattern}: {number_pattern} mA, "
+        rf"{number_pattern} mA scaled, {number_pattern}% of the rail, (\d+) wires, {SUPPLY_LAYER} "
+        rf"{number_pattern} mA/um \({number_pattern}%\) over {number_pattern} um, {VIA_LAYER} {number_pattern} mA "
+        rf"scaled, {number_pattern} mA/um2 \({number_pattern}%\) over (\d+) cuts of {number_pattern} um2$")
+    rail_line = re.compile(rf"rail (\w+) (VDD|VSS): taps {number_pattern} mA, rail {number_pattern} mA, "
+                           r"difference ([+-]\d+\.\d+)%$")
+    report = {"taps": [], "rails": {}}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip():
+            continue
+        match = re.match(rf"Supply tap currents written by {re.escape(TAP_TOOL)} in make ir-mbist from (\S+) at "
+                         r"commit (\w+)( with local changes to .*)?\.$", line)
+        if match:
+            if match.group(3):
+                raise InputError(f"{path} was written{match.group(3)}, so its figures do not follow from a commit")
+            report["layout"], report["commit"] = match.group(1), match.group(2)
+            continue
+        match = re.match(r"Each rail's taps must add up to the load's power over ([\d.]+) V within ([\d.]+)%\.$", line)
+        if match:
+            report["supply_v"], report["tolerance_pct"] = float(match.group(1)), float(match.group(2))
+            continue
+        match = re.match(rf"Densities at ([\d.]+) times each load against the technology LEF: {SUPPLY_LAYER} "
+                         rf"([\d.]+) mA/um of width, {VIA_LAYER} ([\d.]+) mA/um2 of cut area\.$", line)
+        if match:
+            report["scale"] = float(match.group(1))
+            report["limits"] = (float(match.group(2)), float(match.group(3)))
+            continue
+        match = tap_line.match(line)
+        if match:
+            fields = match.groups()
+            report["taps"].append({
+                "load": fields[0], "rail": fields[1], "edge": fields[2], "centre": (float(fields[3]), float(fields[4])),
+                "milliamps": float(fields[5]), "scaled": float(fields[6]), "metal": float(fields[9]),
+                "metal_pct": float(fields[10]), "metal_width": float(fields[11]), "via": float(fields[13]),
+                "via_pct": float(fields[14]), "cuts": int(fields[15])})
+            continue
+        match = rail_line.match(line)
+        if match:
+            key = (match.group(1), match.group(2))
+            if key in report["rails"]:
+                raise InputError(f"{path}:{number}: a second sum for {' '.join(key)}")
+            report["rails"][key] = {"taps": float(match.group(3)), "rail": float(match.group(4)),
+                                    "difference_pct": float(match.group(5))}
+            continue
+        if line.startswith("A tap's current is the sum of the solved wire currents"):
+            continue
+        if line.strip() in ("IR TAPS PASS", "IR TAPS FAIL"):
+            report["verdict"] = line.strip()
+            continue
+        raise InputError(f"{path}:{number}: unparsed line: {line.strip()}")
+    for key in ("layout", "supply_v", "scale", "verdict"):
+        if key not in report:
+            raise InputError(f"{path} gives no {key.replace('_', ' ')}")
+    if report["verdict"] != "IR TAPS PASS":
+        raise InputError(f"{path} records a failed tap check, and no figure is taken from a failed run")
+    for load in LOADS:
+        for rail in RAILS:
+            found = [tap for tap in report["taps"] if tap["load"] == load and tap["rail"] == rail]
+            if len(found) != FEEDS_PER_RAIL:
+                raise InputError(f"{path} has {len(found)} taps of {rail} under the {load} load, not {FEEDS_PER_RAIL}")
+            total = report["rails"].get((load, rail))
+            if total is None:
+                raise InputError(f"{path} has no sum of {rail} under the {load} load")
+            if abs(sum(tap["milliamps"] for tap in found) - total["taps"]) > 0.001 * FEEDS_PER_RAIL:
+                raise InputError(f"{path}: the taps of {rail} under the {load} load do not add up to {total['taps']} mA")
+            if abs(total["difference_pct"]) > report["tolerance_pct"]:
+                raise InputError(f"{path}: {rail} under the {load} load is {total['difference_pct']}% off its current")
+    return report
+
+
 def read_sources(directory, load, rail):
     path = os.path.join(directory, f"{load}.{rail}.vsrc")
     points = []
@@ -496,6 +572,46 @@ def loads_block(report):
     return lines
 
 
+def taps_block(report):
+    scale = report["scale"]
+    metal_limit, via_limit = report["limits"]
+    rows = []
+    worst = {}
+    keys = sorted({(tap["rail"], tap["edge"], tap["centre"]) for tap in report["taps"]},
+                  key=lambda key: (RAILS.index(key[0]), key[1] != "north", key[2][0]))
+    for rail, edge, centre in keys:
+        found = {tap["load"]: tap for tap in report["taps"] if (tap["rail"], tap["edge"], tap["centre"]) == (rail, edge, centre)}
+        if any(load not in found for load in LOADS):
+            raise InputError(f"the {rail} tap at {centre} has no current under every load")
+        cells = [rail, edge, um(centre[0])]
+        for load in LOADS:
+            cells += [f"{found[load]['milliamps']:.2f}", f"{found[load]['scaled']:.2f}"]
+        higher = max(found.values(), key=lambda tap: tap["scaled"])
+        cells += [f"{higher['metal']:.2f} ({higher['metal_pct']:.0f}%)", f"{higher['via']:.3f} ({higher['via_pct']:.0f}%)"]
+        rows.append(cells)
+        for name in ("metal_width", "cuts"):
+            worst.setdefault(name, set()).add(higher[name])
+    header = ["rail", "edge", "x (um)"]
+    for load in LOADS:
+        label = "MBIST" if load == "mbist" else load
+        header += [f"{label} (mA)", f"at {scale:g}x (mA)"]
+    header += [f"{SUPPLY_LAYER} (mA/um)", f"{VIA_LAYER} (mA/um2)"]
+    lines = table(header, rows)
+    largest = max(abs(total["difference_pct"]) for total in report["rails"].values())
+    widths = "/".join(f"{width:.2f}" for width in sorted(worst["metal_width"]))
+    cuts = "/".join(str(count) for count in sorted(worst["cuts"]))
+    text = (f"Each tap's current is the sum of the solved wire currents that leave the tap's source nodes on"
+            f" {SUPPLY_LAYER}, into the grid on VDD and out of it on VSS. The four taps of each rail add up to the"
+            f" rail's current, the power over {report['supply_v']:g} V, within {largest:.3f}% at both loads. The"
+            f" densities are those at {scale:g} times the higher load, against the technology LEF's {metal_limit:g}"
+            f" mA/um and {via_limit:g} mA/um2 of cut area. The {SUPPLY_LAYER} figure takes the whole tap current"
+            f" through the narrowest {SUPPLY_LAYER} shape at the tap ({widths} um, its strap), which overstates it."
+            f" The {VIA_LAYER} figure is the mean over the array under the stub ({cuts} cuts), so a single cut can"
+            " carry more.")
+    lines += [""] + paragraph(text)
+    return lines
+
+
 def sink_kind(pin):
     if re.search(r"/[AB]_CLK$", pin):
         return "SRAM clock pin"
@@ -528,7 +644,7 @@ def git_commit(revision="HEAD"):
     return result.stdout.strip()
 
 
-def source_block(label, commit, def_path, config_name, clocks_path, clock_source, ir_path):
+def source_block(label, commit, def_path, config_name, clocks_path, clock_source, ir_path, taps_path, taps_commit):
     text = f"The generated tables are those of the {label} layout."
     if label != "final":
         text += (" They are not the figures of the final layout, and they will be regenerated on it, which will"
@@ -536,8 +652,9 @@ def source_block(label, commit, def_path, config_name, clocks_path, clock_source
                  " delays.")
     text += (f" They were written by {TOOL} at commit {commit} from the layout's DEF (``{def_path}``), the core"
              f" of {config_name}, the clock insertion file ``{clocks_path}`` that ``make handoff`` wrote from"
-             f" ``{clock_source[0]}`` at commit {clock_source[1]}, and the report ``{ir_path}`` of"
-             f" ``make ir-mbist``, whose supply sources are the DEF's taps.")
+             f" ``{clock_source[0]}`` at commit {clock_source[1]}, and the reports ``{ir_path}`` and"
+             f" ``{taps_path}`` of ``make ir-mbist`` (the tap currents at commit {taps_commit}), whose supply"
+             " sources are the DEF's taps.")
     return paragraph(text)
 
 
@@ -588,6 +705,7 @@ def main():
     parser.add_argument("--config-rev", help="read the settings from this commit instead of the work tree")
     parser.add_argument("--clocks", required=True, help="clock_insertion.txt of make handoff")
     parser.add_argument("--ir", required=True, help="ir_mbist.txt of make ir-mbist")
+    parser.add_argument("--taps", required=True, help="ir_taps.txt of make ir-mbist")
     parser.add_argument("--label", default="final", help="name of the layout in the text")
     parser.add_argument("--update", metavar="DOC", help="replace the generated blocks of this document")
     args = parser.parse_args()
@@ -631,17 +749,37 @@ def main():
                     raise InputError(f"the {load} load fed {rail} at {sources}, not at the DEF's taps {pins}, "
                                      f"so the IR report is of another layout")
 
+        tap_report = read_taps(args.taps)
+        tap_layout = os.path.realpath(tap_report["layout"])
+        if not tap_layout.startswith(os.path.realpath(layout_dir) + os.sep):
+            raise InputError(f"{args.taps} was written from {tap_report['layout']}, not from the DEF's layout "
+                             f"{os.path.relpath(layout_dir)}")
+        if tap_report["scale"] != report["scale"] or tap_report["supply_v"] != report["supply_v"]:
+            raise InputError(f"{args.taps} and {args.ir} take another scale or supply")
+        for tap in tap_report["taps"]:
+            if not any(pin["rail"] == tap["rail"] and same_box(pin["centre"], tap["centre"]) for pin in taps):
+                raise InputError(f"{args.taps} has a {tap['rail']} tap at {tap['centre']}, which is not one of the "
+                                 f"DEF's taps, so it is of another layout")
+        for (load, rail), total in tap_report["rails"].items():
+            if load not in report["loads"]:
+                raise InputError(f"{args.taps} has the load {load}, which {args.ir} lacks")
+            expected = report["loads"][load]["power_mw"] / report["supply_v"]
+            if abs(total["rail"] - expected) > 0.01:
+                raise InputError(f"{args.taps} gives {rail} {total['rail']} mA under the {load} load, and {args.ir} "
+                                 f"{expected:.3f} mA, so the two reports are of different runs")
+
         blocks = {
             "source": source_block(args.label, commit, args.def_file, config_name, args.clocks, clock_source,
-                                   args.ir),
+                                   args.ir, args.taps, tap_report["commit"]),
             "outline": outline_block(design, settings["CORE_AREA"], config_name),
             "pins": pins_block(design),
             "supply": supply_block(taps),
             "loads": loads_block(report),
+            "taps": taps_block(tap_report),
             "clocks": clocks_block(clock_rows),
         }
         inputs = {"source": args.def_file, "outline": args.def_file, "pins": args.def_file,
-                  "supply": args.def_file, "loads": args.ir, "clocks": args.clocks}
+                  "supply": args.def_file, "loads": args.ir, "taps": args.taps, "clocks": args.clocks}
         framed = {name: [marker(name, inputs[name]), ""] + blocks[name] + ["", marker(name, None, end=True)]
                   for name in BLOCKS}
     except InputError as error:
