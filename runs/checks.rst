@@ -41,6 +41,11 @@ IR loads, feeds             a scratch copy of the load script that keeps one    
                             supply pin per rail                                   "VDD 5.873% over 2%", exit 1
 IR loads, MBIST window      A_BIST_MEN of port 2's map SRAM tied low in a copy    "window of 0 cycles, shorter than 500",
                             of the final netlist                                  "MBIST pass is x", make exits 2
+IR taps, sum                the VDD source list of the MBIST load without its     "VDD has 3 taps, not 4", "VDD taps add up to
+                            north-east tap                                        62.370 mA, not 80.702 mA (-22.715%, tolerance
+                                                                                  0.1%)", "IR TAPS FAIL", exit 1
+IR taps, unreadable tap     the VSS wire currents of the MBIST load without the   "no current leaves the source at (2051.44,
+                            wires at the north-east tap                           1672.64)", "IR TAPS FAIL", exit 1
 netlist scan, lockups       GATE_N of scan_lockup_3_0 tied low in a copy of the   "clk_core early flush, chain 3, shift 953:
                             reference netlist, so the latch is always open        scan_out 0, expected 1", 483 bits wrong; the
                                                                                   aligned flush passed
@@ -70,6 +75,10 @@ integration tables, inputs  no IR report; a clock insertion file naming another 
                             PINS count one short; a document without an end       "so the IR report is of another layout", "touches
                             marker                                                0 die edges", "declares 319 pins and holds
                                                                                   320", "has no end marker", each exit 1
+integration tables, taps    the tap report with its verdict set to fail, with     "records a failed tap check", "not one of the
+                            one tap moved 5 um, without one rail's sum, with a    DEF's taps", "has no sum of VSS", "of different
+                            rail current 0.1 mA off the IR report; a document     runs", "has no place for the blocks taps", each
+                            without the taps markers                              exit 1
 mutant proofs               caught mutant 110 (core_we stuck at 0) given as a     "MUTANT PROOFS FAIL: core_we" with a
                             claimed equivalence, at commit 3aba2d8                counterexample at step 17, exit 1
 =========================== ===================================================== ==================================================
@@ -87,6 +96,11 @@ The IR load check was run at commit 1c3210c on the reference routed layout
 (``build/ref5``). With one feed per rail the MBIST drop rose from 8.80 mV to
 56.4 mV on VDD, which shows that the sources are the pins read from the
 database.
+
+The tap check and the integration tables' tap block were run at commit 9ba3658
+on copies of the inputs and the report of the release layout's run
+(``build/ir11``, run record Static IR drop at the MBIST and traffic loads). On
+the good inputs each rail's taps add up to its current within 0.002%.
 
 The netlist scan, TAP and SRAM checks were run at commit 1ea321d on copies of
 the reference routed netlist (``build/ref5``). Only the skewed flushes caught

@@ -78,6 +78,61 @@ feed columns (x about 1,280 to 1,300 um, the feeds being at 671 and 1,991 um),
 at y 1,297 um on VDD and 476 um on VSS under MBIST. The margin is wide, so no
 change of the grid follows from it.
 
+Supply tap currents
+-------------------
+
+The chip sizes its straps and bumps from each tap's current, so ``make
+ir-mbist`` also reports how each rail's current divides between its four
+taps (``ir_taps.txt``). The solver writes the current of every wire piece of
+the solved grid (its electromigration output). A tap's source nodes are the
+TopMetal1 nodes under its source square, 12 um wide, and are all held at the
+rail's voltage. Every piece that leaves them therefore carries current out of
+the tap (into the grid on VDD, out of it on VSS), and the tap's current is
+their sum. The check fails when current flows between two nodes of one
+source, when no current leaves a tap, or when a rail's four taps do not add up
+to the load's power over 1.2 V within 0.1%.
+
+``make ir-mbist IR_DIR=build/ir11`` ran at commit 3f17ee1 on the release
+layout (``build/flow``), in 4 min 26 s of wall time on 4 threads. The
+drops are those of the release record above (8.46 and 8.43 mV at MBIST), so
+the extra output changes nothing in the solution.
+
+==== ===== ======== ========== ============= ============ =============
+rail edge  x (um)   MBIST (mA) at 1.25x (mA) traffic (mA) at 1.25x (mA)
+==== ===== ======== ========== ============= ============ =============
+VDD  north 711.44   21.83      27.29         17.02        21.28
+VDD  north 2,071.44 18.33      22.91         14.81        18.51
+VDD  south 711.44   22.02      27.52         16.91        21.13
+VDD  south 2,071.44 18.53      23.16         14.70        18.38
+VSS  north 691.44   21.67      27.08         16.88        21.10
+VSS  north 2,051.44 18.54      23.18         14.99        18.73
+VSS  south 691.44   21.85      27.32         16.76        20.94
+VSS  south 2,051.44 18.64      23.30         14.81        18.52
+==== ===== ======== ========== ============= ============ =============
+
+The sums from the report::
+
+    rail mbist VDD: taps 80.702 mA, rail 80.702 mA, difference +0.000%
+    rail mbist VSS: taps 80.702 mA, rail 80.702 mA, difference +0.001%
+    rail traffic VDD: taps 63.439 mA, rail 63.438 mA, difference +0.002%
+    rail traffic VSS: taps 63.438 mA, rail 63.438 mA, difference +0.000%
+    IR TAPS PASS
+
+The two western taps of each rail carry about 27% of its current each and
+the two eastern taps about 23%, at both loads. The north and south taps of a
+column differ by at most 0.2 mA. The
+largest tap current is 27.52 mA at 1.25 times the MBIST load (VDD, south,
+x 711.44 um).
+
+The report also gives densities at 1.25 times each load against the
+technology LEF (TopMetal1 15 mA/um of width, TopVia1 1.4 mA/um2 of cut area).
+The whole tap current taken through the 8 um TopMetal1 strap under the stub
+gives at most 3.44 mA/um (23%). The array of 315 TopVia1 cuts under each stub
+carries at most 21.76 mA, a mean of 0.392 mA/um2 (28%). Most of a tap's
+current goes down that array into the Metal5 bar, and the rest runs along the
+strap. The strap figure overstates the density, while the via figure is a
+mean over the array, so a single cut can carry more.
+
 Grid resistance
 ---------------
 
@@ -115,6 +170,9 @@ Not checked
 - The traffic window is the testbench's own workload. No other traffic
   pattern, and no MBIST window other than the one with all twelve macros
   running, was measured.
-- Dynamic drop and current density were not looked at.
+- Dynamic drop was not looked at. Current density was looked at only at the
+  taps, and not per via cut, nor on the rest of the grid.
+- The chip's side of the taps (TopVia2 and TopMetal2) is not in the block
+  and was not checked.
 - The two loads were not summed: the requirement asks for the higher of the
   two, and MBIST and traffic do not run together.
