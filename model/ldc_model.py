@@ -19,7 +19,13 @@ PORTS = 4
 EAST_K285_WORD = 0x50BC
 K285_LOW_BYTE = 0xBC
 HFN_BASIC_FRAME = 64
-FRAMES_BEFORE_OPEN = 64
+DECISION_LEAD = 7              # decision cycle before the east basic frame start
+LOCK_DECISION_DELAY = 2        # lock taken or lost in cycle P counts from decision P + 2
+FILL_DECISION = 2018           # decision cycle after the first counted receive frame start
+READ_LEAD = 6                  # bank read before a sample's first word at the east pins
+STOP_LATENCY = 8               # east words are zero from W + 8
+MBIST_START_EDGES = 3
+MBIST_END_EDGES = 5
 CALC_LAST_BASIC_FRAME = 72
 COPY_BASIC_FRAMES = 4
 RESET_SYNC_CYCLES = 2
@@ -209,6 +215,35 @@ def east_cycle_of_sample(west_cycle, delay):
     return west_cycle + LATENCY + delay // 2
 
 
+# EXACT CYCLES
+
+def mbist_start_cycle(tck_edge_cycle):
+    """S for a tck edge leaving Update-DR in cycle c, well apart from clk_core edges."""
+    return tck_edge_cycle + MBIST_START_EDGES
+
+
+def mbist_end_cycle(tck_edge_cycle):
+    return tck_edge_cycle + MBIST_END_EDGES
+
+
+def first_counted_start(receive_start, cycle):
+    """First receive basic frame start in cycle or later, for any start of the port."""
+    return cycle + (receive_start - cycle) % WORDS_PER_BASIC_FRAME
+
+
+def fill_decision(first_start):
+    return first_start + FILL_DECISION
+
+
+def lock_loss_frame(east_start, loss_cycle):
+    """First east basic frame start that a lock loss in cycle P closes."""
+    return first_counted_start(east_start, loss_cycle + LOCK_DECISION_DELAY + DECISION_LEAD)
+
+
+def sample_refused(first_word_cycle, mbist_start):
+    return first_word_cycle - READ_LEAD >= mbist_start
+
+
 # SLACK CHECKERS
 
 def step_allowed(previous_delay, delay, targets):
@@ -267,7 +302,10 @@ class _Port:
         self.candidate = None
         self.hf_start = None
         self.next_start = None
-        self.frames_passed = 0
+        self.frame_base = None
+        self.fill_from = None
+        self.history = deque([(False, False)] * (WORDS_PER_BASIC_FRAME + 3),
+                             maxlen=WORDS_PER_BASIC_FRAME + 3)
         self.rx_stamp = None
         self.frames = {}
         self.frame_order = deque()
@@ -303,6 +341,7 @@ class _Port:
         self.open = [False] * n
         self.delay = [0] * n
         self.snapshot = None
+        self.decision = None
         self.plan = [None] * n
         self.payload = 0
 
@@ -313,8 +352,6 @@ class _Port:
         self.next_start = None
         self.comp_valid = False
         self.pending_calc = None
-        self.frames.clear()
-        self.frame_order.clear()
         self.lock_losses = min(255, self.lock_losses + 1)
 
 
@@ -328,18 +365,25 @@ class LdcModel:
     reg_latency cycles and once any map hold has cleared. The clk_reg
     handshake itself is not modelled cycle by cycle, nor are the TAP, scan,
     test_mode and the MBIST algorithm; set_mbist_run() stands for the run
-    bit as it reaches the core.
+    bit as it reaches the core: the next cycle stepped is S when it is set
+    and X when it is cleared (mbist_start_cycle() and mbist_end_cycle() give
+    them from the tck edge).
+
+    Containers decide once per east basic frame, 7 cycles before it starts,
+    on the lock and comp_valid of two cycles before, the fill, MBIST and
+    the east timing. A sample read 6 cycles before its first word in cycle
+    S or later is zero, and an east stop written in cycle W leaves the east
+    words as they were up to W + 7. These are exact in both modes.
 
     The specification leaves slack in a few places. slack="earliest" takes
     the earliest allowed behaviour and slack="latest" the latest:
 
     * new T14, CABLE and COMP (and pair_error) appear in the cycle after
       the hyperframe number is received, or at the last cycle of receive
-      basic frame 72;
-    * a failing open condition closes a container at the next east basic
-      frame start, or at the one after it, and a target change is first
-      used there too (the latest mode works one east basic frame behind,
-      for opening as well);
+      basic frame 72, so comp_valid rises at either end of that bound;
+    * a change of an enable bit or a target is used at the next decision
+      cycle, or at the one after it (the latest mode takes the map one east
+      basic frame behind);
     * swap_pending clears at the east hyperframe start, or four east basic
       frames later, and map accesses wait during the copy. An east stop
       during the copy leaves that window as it is. A restart before the
@@ -389,7 +433,10 @@ class LdcModel:
         self.east_armed = False
         self.east_started = False
         self.east_origin = None
+        self.east_halt = None
         self.mbist_running = False
+        self.mbist_start = None
+        self.mbist_end = None
 
     def reset_reg(self):
         """rst_reg_n asserted: every access not yet taken by the core is withdrawn."""
@@ -402,16 +449,28 @@ class LdcModel:
         self.set_mbist_run(False)
 
     def set_mbist_run(self, run):
-        """MBIST_CTRL.run as it reaches the core."""
+        """MBIST_CTRL.run as it reaches the core, from the next cycle stepped on."""
         if self.mbist_run and not run:
             self._mbist_end()
+        if run and not self.mbist_run and self.reset_hold == 0:
+            self.mbist_start = self.cycle
+            self.mbist_end = None
         self.mbist_run = run
         self.mbist_running = run and self.reset_hold == 0
 
     def _mbist_end(self):
+        end = self.cycle
+        self.mbist_end = end
         for port in self.ports:
             port.map = [0] * MAP_ENTRIES
-            port.frames_passed = -1
+            if port.locked:
+                first = first_counted_start(port.hf_start, end - 1)
+                port.fill_from = max(port.fill_from, fill_decision(first))
+
+    def _read_refused(self, cycle):
+        if self.mbist_start is None or cycle < self.mbist_start:
+            return False
+        return self.mbist_end is None or cycle < self.mbist_end
 
     # REGISTER PORT
 
@@ -508,7 +567,7 @@ class LdcModel:
             if enable and not self.east_enable:
                 self.east_armed = True
             if not enable:
-                self._east_stop()
+                self._east_halt()
             self.east_enable = enable
         elif address == EAST_OFFSET:
             self.east_offset = data & 0x1FFF
@@ -532,14 +591,24 @@ class LdcModel:
 
     # EAST TIMING
 
+    def _east_halt(self):
+        self.east_armed = False
+        self.east_started = False
+        if self.east_origin is None:
+            self._east_stop()
+        elif self.east_halt is None:
+            self.east_halt = self.cycle + STOP_LATENCY
+
     def _east_stop(self):
         self.east_armed = False
         self.east_started = False
         self.east_origin = None
+        self.east_halt = None
         for port in self.ports:
             port.open = [False] * self.n_containers
             port.plan = [None] * self.n_containers
             port.snapshot = None
+            port.decision = None
 
     def east_position(self, cycle=None):
         """(hyperframe count, basic frame, word) at the east pins, or None."""
@@ -563,6 +632,8 @@ class LdcModel:
             self.reset_hold -= 1
             if self.reset_hold == 0:
                 self.mbist_running = self.mbist_run
+                if self.mbist_run:
+                    self.mbist_start = self.cycle + 1
             self.cycle += 1
             return [(0, 0)] * PORTS
 
@@ -572,6 +643,7 @@ class LdcModel:
 
         for n, port in enumerate(self.ports):
             self._front_end(n, port, t, rx[n])
+            port.history.append((port.locked, port.comp_valid))
         self._transmit(t, txhf)
         outputs = self._east(t)
 
@@ -607,7 +679,7 @@ class LdcModel:
             if port.candidate is not None and t - port.candidate == CYCLES_PER_HYPERFRAME:
                 port.locked = True
                 port.candidate = None
-                port.frames_passed = -1
+                port.fill_from = fill_decision(t + WORDS_PER_BASIC_FRAME)
                 self._hyperframe_start(port, t, comma, phase, fill)
             else:
                 port.candidate = t
@@ -620,7 +692,6 @@ class LdcModel:
         word = position % WORDS_PER_BASIC_FRAME
         start = t - word
         if word == 0:
-            port.frames_passed += 1
             port.frames[start] = [0] * WORDS_PER_BASIC_FRAME
             port.frame_order.append(start)
             if len(port.frame_order) > 80:
@@ -632,6 +703,7 @@ class LdcModel:
 
     def _hyperframe_start(self, port, t, comma, phase, fill):
         port.hf_start = t
+        port.frame_base = t
         port.next_start = t + CYCLES_PER_HYPERFRAME
         port.rx_stamp = (self.counter, comma, phase, fill)
 
@@ -685,11 +757,17 @@ class LdcModel:
 
     def _east(self, t):
         origin = self.east_origin
+        if self.east_halt is not None and t >= self.east_halt:
+            self._east_stop()
+            return [(0, 0)] * PORTS
         if origin is None or t < origin:
             return [(0, 0)] * PORTS
         hyperframes, position = divmod(t - origin, CYCLES_PER_HYPERFRAME)
         basic_frame, word = divmod(position, WORDS_PER_BASIC_FRAME)
 
+        if word == WORDS_PER_BASIC_FRAME - DECISION_LEAD:
+            for port in self.ports:
+                self._decide(port, t)
         if word == 0:
             for n, port in enumerate(self.ports):
                 self._east_frame_start(n, port, t, basic_frame == 0)
@@ -700,13 +778,32 @@ class LdcModel:
         if word == 1:
             return [(0, 0)] * PORTS
 
+        refused = self._read_refused(t - READ_LEAD)
         outputs = []
         for port in self.ports:
             for k in self.first_at[word]:
-                if port.plan[k] is not None:
+                if port.plan[k] is not None and not refused:
                     port.payload |= self._east_sample(port, k) << (2 * self.width * k)
             outputs.append(((port.payload >> (16 * (word - 2))) & 0xFFFF, 0))
         return outputs
+
+    def _decide(self, port, t):
+        """Decision cycle t of the east basic frame that starts in cycle t + 7."""
+        locked, comp_valid = port.history[-1 - LOCK_DECISION_DELAY]
+        _, comp_valid_before = port.history[-1 - LOCK_DECISION_DELAY - WORDS_PER_BASIC_FRAME]
+        ready = (self.east_started and locked and comp_valid and comp_valid_before
+                 and port.fill_from is not None and t >= port.fill_from and not self.mbist_running)
+        base = port.active * 32
+        current = []
+        for k in range(self.n_containers):
+            entry = port.map[base + k]
+            current.append((bool(entry >> 16 & 1), clamp_target(port.comp, to_signed(entry, 16))))
+        if self.slack == "earliest":
+            chosen = current
+        else:
+            chosen = port.snapshot
+            port.snapshot = current
+        port.decision = (ready, chosen)
 
     def _east_frame_start(self, n, port, t, hyperframe_start):
         # swap
@@ -725,27 +822,17 @@ class LdcModel:
             else:
                 port.copy_done = applied
 
-        # conditions and targets
         if port.locked:
             port.phase = receive_phase(t, port.hf_start)
-        ready = (port.locked and port.comp_valid and port.frames_passed >= FRAMES_BEFORE_OPEN
-                 and not self.mbist_running)
-        base = port.active * 32
-        current = []
-        for k in range(self.n_containers):
-            entry = port.map[base + k]
-            current.append((ready and bool(entry >> 16 & 1),
-                            clamp_target(port.comp, to_signed(entry, 16))))
-        if self.slack == "earliest":
-            decided = current
-        else:
-            decided = port.snapshot
-            port.snapshot = current
 
-        # open, close and step
+        # open, close and step on the decision of this frame
+        decision = port.decision
+        port.decision = None
         port.payload = 0
         for k in range(self.n_containers):
-            allowed, target = decided[k] if decided is not None else (False, 0)
+            allowed, target = False, 0
+            if decision is not None and decision[0] and decision[1] is not None:
+                allowed, target = decision[1][k]
             if not allowed:
                 port.open[k] = False
                 port.plan[k] = None
@@ -757,10 +844,7 @@ class LdcModel:
                 port.delay[k] += 1
             elif port.delay[k] > target:
                 port.delay[k] -= 1
-            if port.hf_start is None:
-                port.plan[k] = (None, 0)
-            else:
-                port.plan[k] = locate(t, port.delay[k], port.hf_start)
+            port.plan[k] = locate(t, port.delay[k], port.frame_base)
 
     def _east_sample(self, port, k):
         start, f = port.plan[k]

@@ -8,8 +8,9 @@ sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..",
 from model.ldc_model import (  # noqa: E402
     ASYM, CABLE, COMP, CYCLE, EAST_CTRL, EAST_OFFSET, IDLE_INPUT, LDC_ID, OPEN,
     PORT_STATUS, RING_TARGET, STATUS, SWAP, T14, TOFFSET,
-    LdcModel, RemoteStream, clamp_target, comp, east_control_word, east_cycle_of_sample, first_word,
-    fraction, in_window, interpolate, is_k285, last_word, locate, map_address,
+    LdcModel, RemoteStream, clamp_target, comp, east_control_word, east_cycle_of_sample, first_counted_start,
+    first_word, fraction, in_window, interpolate, is_k285, last_word, locate, lock_loss_frame, map_address,
+    mbist_end_cycle, mbist_start_cycle,
     pack_payload, pair, port_register, receive_phase, sample_width, step_allowed,
     t14, unpack_payload,
 )
@@ -80,14 +81,15 @@ def start_east(bench, offset, source=0):
     bench.write(EAST_CTRL, 1 | (source << 4))
 
 
-def basic_scenario(slack="earliest", phase_five=True, steps=640, **stream_options):
+def basic_scenario(slack="earliest", phase_five=True, steps=640, offset=None, **stream_options):
     options = dict(tx_origin=100, round_trip=3000, comma=5, phase=10, fill=3)
     options.update(stream_options)
     stream = RemoteStream(**options)
     bench = Bench([stream], slack)
     bench.write(RING_TARGET, delay_ring_target(stream, steps))
     enable_all(bench, 0)
-    offset = (stream.round_trip - 1) % 32 if phase_five else (stream.round_trip + 12) % 32
+    if offset is None:
+        offset = (stream.round_trip - 1) % 32 if phase_five else (stream.round_trip + 12) % 32
     start_east(bench, offset)
     east_origin = stream.tx_origin + offset + 12
     return bench, stream, east_origin
@@ -262,6 +264,14 @@ class InterpolationTest(unittest.TestCase):
                 self.assertEqual((start - receive - shift) % 32, 0)
                 self.assertEqual(f, fraction(receive_phase(east, start), delay))
 
+    def test_exact_cycles(self):
+        self.assertEqual(mbist_start_cycle(1000), 1003)
+        self.assertEqual(mbist_end_cycle(1000), 1005)
+        self.assertEqual(first_counted_start(3100, 14108), 14108)
+        self.assertEqual(first_counted_start(3100, 14109), 14140)
+        self.assertEqual(lock_loss_frame(135, 19484), 19495)
+        self.assertEqual(lock_loss_frame(132, 19484), 19524)
+
     def test_step_checker(self):
         self.assertTrue(step_allowed(640, 641, [650]))
         self.assertTrue(step_allowed(640, 640, [640, 650]))
@@ -358,19 +368,21 @@ class ContainerTest(unittest.TestCase):
         bench, stream, origin = basic_scenario()
         bench.record = True
         bench.run_to(13700)
-        opened = min(t for t in east_frame_starts(origin, 13000, 13600) if bench.model.ports[0].open[0] and t > 13341)
-        self.assertEqual(opened, 13351)
+        # comp_valid from 13341 is seen at decision cycles 13344 and 13376, so the
+        # frame at 13383 is the first with comp_valid in its own and the previous decision
+        opened = min(t for t in east_frame_starts(origin, 13000, 13600) if any(bench.east[t + 2][0]))
+        self.assertEqual(opened, 13383)
         status = bench.read(port_register(0, PORT_STATUS))
         self.assertEqual((status >> 16) & 0x1F, 5)
         # T14 = 2997 * 1280 + 5 * 64 + 10 = 3836490, T12 = 1918245
         self.assertEqual(bench.read(port_register(0, T14)), 3836490 | 1 << 31)
         self.assertEqual(bench.read(port_register(0, CABLE)), 1918245 | 1 << 31)
         self.assertEqual(bench.read(port_register(0, COMP)), 640 | 1 << 31)
-        for west in range(3100 + 310 * 32, 3100 + 318 * 32, 32):
+        for west in range(3100 + 311 * 32, 3100 + 319 * 32, 32):
             for word in range(2, 32):
                 east = east_cycle_of_sample(west + word, 640)
                 self.assertEqual(bench.east[east][0][0], stream.rx(west + word)[0], (west, word))
-        for east in east_frame_starts(origin, 12000, 13351):
+        for east in east_frame_starts(origin, 12000, 13383):
             for word in range(2, 32):
                 self.assertEqual(bench.east[east + word][0], (0, 0))
 
@@ -399,8 +411,12 @@ class ContainerTest(unittest.TestCase):
         bench.run_to(13400)
         self.assertEqual(bench.read(port_register(0, OPEN)), 0xFFFF)
 
-        # lock lost at 19484, closed within two east basic frames
+        # lock lost at 19484: the frame at 19463 still carries its samples, and every
+        # container is closed from 19495, the first frame start at 19484 + 9 or later
         bench.run_to(19484 + 64)
+        for word in range(2, 32):
+            self.assertEqual(bench.east[19463 + word][0][0], stream.rx(19463 - 331 + word)[0])
+            self.assertEqual(bench.east[19495 + word][0], (0, 0))
         self.assertEqual(bench.read(port_register(0, OPEN)), 0)
         self.assertEqual(bench.read(port_register(0, PORT_STATUS)) & 3, 0)
         self.assertEqual(bench.read(port_register(0, COMP)), 640)
@@ -411,34 +427,88 @@ class ContainerTest(unittest.TestCase):
         self.assertEqual(status & 0xF, 0b1101)
         bench.run_to(44060 + 2048)
         self.assertEqual(bench.read(port_register(0, OPEN)), 0)
-        bench.run_to(46109 + 64)
-        for east in east_frame_starts(origin, 19484 + 64, 46109):
+        # comp_valid from 46109 holds in the decision cycles 46112 and 46144
+        reopened = 46151
+        bench.run_to(reopened + 32)
+        for east in east_frame_starts(origin, 19484 + 64, reopened):
             self.assertEqual([bench.east[east + w][0] for w in range(2, 32)], [(0, 0)] * 30)
         self.assertEqual(bench.read(port_register(0, OPEN)), 0xFFFF)
         self.assertEqual(bench.read(port_register(0, PORT_STATUS)) & 0xF, 0b0111)
-        reopened = min(e for e in east_frame_starts(origin, 46109, 46300))
         self.assertEqual(model.ports[0].delay[0], 640)
         self.assertTrue(all(bench.east[reopened + w][0] != (0, 0) for w in range(2, 32)))
 
-    def test_closed_for_64_frames_after_mbist(self):
+    def test_fill_after_mbist(self):
+        # receive frames start at 3100 + 32 j and east frames at 135 + 32 j; with X = 14109
+        # the start at 14108 (X - 1) is the first counted one, with X = 14110 it is 14140
+        for end, opening in ((14109, 16135), (14110, 16167)):
+            bench, stream, origin = basic_scenario()
+            bench.record = True
+            bench.run_to(14000)
+            bench.model.set_mbist_run(True)
+            bench.run_to(14100)
+            self.assertEqual(bench.read(port_register(0, OPEN)), 0)
+            self.assertEqual(bench.read(map_address(0, 0)), 0)
+            self.assertEqual((bench.read(STATUS) >> 17) & 1, 1)
+            bench.run_to(end)
+            bench.model.set_mbist_run(False)
+            enable_all(bench, 0)
+            bench.run_to(opening + 32)
+            self.assertEqual(bench.read(port_register(0, COMP)) >> 31, 1)
+            self.assertEqual(bench.read(port_register(0, OPEN)), 0xFFFF)
+            self.assertEqual([bench.east[opening - 32 + w][0] for w in range(2, 32)], [(0, 0)] * 30)
+            for word in range(2, 32):
+                self.assertEqual(bench.east[opening + word][0][0], stream.rx(opening - 331 + word)[0])
+
+    def test_mbist_entry_per_sample(self):
+        # frame 14023: container 5 has its first word (11) in 14034 and container 6 (13) in 14036
+        reference, stream, origin = basic_scenario()
+        reference.record = True
+        reference.run_to(14023 + 64)
+        expected = unpack_payload([reference.east[14023 + w][0][0] for w in range(2, 32)], 16)
+        for start, first_zero in ((14028, 5), (14029, 6), (14017, 0), (14048, 16)):
+            bench, stream, origin = basic_scenario()
+            bench.record = True
+            bench.run_to(start)
+            bench.model.set_mbist_run(True)
+            bench.run_to(14023 + 64)
+            got = unpack_payload([bench.east[14023 + w][0][0] for w in range(2, 32)], 16)
+            self.assertEqual(got[:first_zero], expected[:first_zero], start)
+            self.assertEqual(got[first_zero:], [(0, 0)] * (16 - first_zero), start)
+            if start < 14055 - 6:
+                self.assertEqual([bench.east[14055 + w][0] for w in range(2, 32)], [(0, 0)] * 30)
+
+    def test_east_stop_after_w_plus_7(self):
+        reference, stream, origin = basic_scenario()
+        reference.record = True
+        reference.run_to(14023 + 64)
+        for stop in (14023 + 10, 14023 + 23):
+            bench, stream, origin = basic_scenario()
+            bench.record = True
+            bench.run_to(stop)
+            access = bench.write(EAST_CTRL, 0)
+            self.assertEqual(access.cycle, stop)
+            bench.run_to(14023 + 64)
+            for t in range(14000, stop + 8):
+                self.assertEqual(bench.east[t], reference.east[t], t)
+            self.assertNotEqual(reference.east[stop + 8], [(0, 0)] * 4)
+            for t in range(stop + 8, 14023 + 64):
+                self.assertEqual(bench.east[t], [(0, 0)] * 4, t)
+            self.assertEqual(bench.read(port_register(0, OPEN)), 0)
+
+    def test_first_frame_after_east_start_never_opens(self):
         bench, stream, origin = basic_scenario()
+        bench.record = True
         bench.run_to(14000)
-        bench.model.set_mbist_run(True)
-        bench.run_to(14100)
-        self.assertEqual(bench.read(port_register(0, OPEN)), 0)
-        self.assertEqual(bench.read(map_address(0, 0)), 0)
-        self.assertEqual((bench.read(STATUS) >> 17) & 1, 1)
-        bench.model.set_mbist_run(False)
-        ended = bench.cycle
-        enable_all(bench, 0)
-        first_frame = 3100 + -(-(ended - 3100) // 32) * 32
-        ready = first_frame + 64 * 32
-        opening = min(east_frame_starts(origin, ready, ready + 64))
-        bench.run_to(opening)
-        self.assertEqual(bench.read(port_register(0, OPEN)), 0)
-        self.assertEqual(bench.read(port_register(0, COMP)) >> 31, 1)
-        bench.run_to(opening + 2)
-        self.assertEqual(bench.read(port_register(0, OPEN)), 0xFFFF)
+        bench.write(EAST_CTRL, 0)
+        bench.run_to(15000)
+        start_east(bench, 23)
+        restart = 100 + 2 * HYPERFRAME + 23 + 12
+        bench.run_to(restart + 64)
+        self.assertEqual(bench.model.east_origin, restart)
+        self.assertEqual(bench.east[restart], [(0x50BC, 0b01)] * 4)
+        self.assertEqual([bench.east[restart + w][0] for w in range(2, 32)], [(0, 0)] * 30)
+        for word in range(2, 32):
+            self.assertEqual(bench.east[restart + 32 + word][0][0], stream.rx(restart + 32 - 331 + word)[0])
 
     def test_tap_and_core_reset_on_mbist(self):
         bench = Bench([])
@@ -462,9 +532,9 @@ class ContainerTest(unittest.TestCase):
         enable_all(bench, 0)
         start_east(bench, 23)
         bench.record = True
-        bench.run_to(13351 + 3 * 32)
+        bench.run_to(13383 + 3 * 32)
         self.assertEqual(bench.read(port_register(0, OPEN)), 0x0FFF)
-        for east in (13351, 13383):
+        for east in (13383, 13415):
             for word in range(2, 26):
                 self.assertEqual(bench.east[east + word][0][0], stream.rx(east - 331 + word)[0])
             for word in range(26, 32):
@@ -478,12 +548,12 @@ class ContainerTest(unittest.TestCase):
         bench.write(map_address(0, 2), (1 << 16) | (-576 & 0xFFFF))
         bench.write(map_address(0, 3), (1 << 16) | 3388)
         bench.record = True
-        bench.run_to(13351 + 32)
+        bench.run_to(13383 + 32)
         self.assertEqual(bench.model.ports[0].delay[:4], [64, 4028, 64, 4028])
-        words = [bench.east[13351 + word][0][0] for word in range(2, 32)]
+        words = [bench.east[13383 + word][0][0] for word in range(2, 32)]
         got = unpack_payload(words, 16)
         for k, delay in enumerate([64, 4028]):
-            start, f = locate(13351, delay, 3100)
+            start, f = locate(13383, delay, 3100)
             self.assertGreaterEqual(start, 3100 + HYPERFRAME)
             frame = (start - 3100) // 32
             a = stream.sample(frame, k)
@@ -675,17 +745,17 @@ class SlackTest(unittest.TestCase):
         self.assertTrue(all(opened))
         self.assertEqual(bench.model.ports[0].delay[0], 640)
 
-    def test_closing_window(self):
-        # lock lost at 19484; the next east basic frame starts are 19495 and 19527
-        closed = {}
-        for slack in ("earliest", "latest"):
-            bench, stream, origin = basic_scenario(slack=slack, missing=(2,))
-            bench.run_to(19496)
-            closed[slack, 19495] = not any(bench.model.ports[0].open)
-            bench.run_to(19528)
-            closed[slack, 19527] = not any(bench.model.ports[0].open)
-        self.assertEqual(closed, {("earliest", 19495): True, ("earliest", 19527): True,
-                                  ("latest", 19495): False, ("latest", 19527): True})
+    def test_lock_loss_exact_in_both_modes(self):
+        # lock lost at 19484: the frames at and after 19484 + 9 close, earlier ones carry samples
+        for offset, last_open, first_closed in ((23, 19463, 19495), (21, 19461, 19493), (20, 19492, 19524)):
+            for slack in ("earliest", "latest"):
+                bench, stream, origin = basic_scenario(slack=slack, offset=offset, missing=(2,))
+                self.assertEqual(lock_loss_frame(origin, 19484), first_closed)
+                bench.record = True
+                bench.run_to(first_closed + 32)
+                payload = [bench.east[last_open + w][0][0] for w in range(2, 32)]
+                self.assertTrue(all(payload), (offset, slack))
+                self.assertEqual([bench.east[first_closed + w][0] for w in range(2, 32)], [(0, 0)] * 30)
 
     def test_latest_swap_copy(self):
         bench, stream, origin = basic_scenario(slack="latest")
