@@ -16,6 +16,11 @@ module ldc_tb;
   localparam longint DMAX = 4028;
   localparam longint NEVER = 64'sd1 <<< 60;
   localparam longint SLACK = 76;           // two east basic frames and the latency
+  localparam longint DECIDE = 7;           // decision cycle before an east basic frame start
+  localparam longint FILL = 2018;          // decision cycle after the first counted receive frame start
+  localparam longint READ_LEAD = 6;        // bank read before a sample's first word at the east pins
+  localparam longint STOP_LAT = 8;         // east words are zero from W + 8
+  localparam real EDGE_GAP = 2.0;          // ns between the tck edge that leaves Update-DR and clk_core edges
   localparam longint CALC = 292;           // receive basic frames 64 to 72 and a margin
   localparam longint TRAIN = 608;          // strobe train of 150 pulses, four cycles apart
   localparam longint MARCH = 5120;         // March C- on a bank: ten operations on each of 512 words
@@ -253,8 +258,10 @@ module ldc_tb;
   bit cv_m [PORTS];
   longint comp_m [PORTS];
   longint comp_rise [PORTS];
-  longint age_lo [PORTS];
-  longint age_hi [PORTS];
+  longint lk_from [PORTS];                 // first decision cycle with the fill after lock passed
+  longint lk_until [PORTS];                // lock loss P + 2
+  longint lk_lost [PORTS];                 // lock loss P
+  longint cv_hold [PORTS];                 // comp_valid counts until the loss counts
   longint junk_from [PORTS];
   longint junk_until [PORTS];
   longint lock_t [PORTS];
@@ -287,6 +294,8 @@ module ldc_tb;
   bit unk [PORTS][N_CONTAINERS];
   longint last_may [PORTS][N_CONTAINERS];
   longint must_since [PORTS][N_CONTAINERS];
+  longint soft_may [PORTS][N_CONTAINERS];
+  longint soft_since [PORTS][N_CONTAINERS];
   bit st_open [PORTS][N_CONTAINERS];
   bit st_skip [PORTS][N_CONTAINERS];
   longint st_d [PORTS][N_CONTAINERS];
@@ -324,6 +333,43 @@ module ldc_tb;
   // MBIST MODEL
   longint mb_on = NEVER;
   longint mb_off = NEVER;
+  longint mb_s = NEVER;                    // cycle S of the last entry
+  longint mb_x = NEVER;                    // cycle X of the last exit
+  longint mb_fill [PORTS];                 // first decision cycle with the fill after MBIST passed
+  bit ro_seen [PORTS];
+  bit ro_exact [PORTS];
+  int n_entries = 0;
+
+  // EXACT TCK EDGE
+  realtime t_clk = 0.0;
+  realtime tck_t = 0.0;
+  longint tck_cyc = 0;
+  realtime upd_t = 0.0;
+  longint upd_cyc = 0;
+
+  // EAST STOP
+  logic [15:0] hist_d [PORTS][128];
+  logic [1:0] hist_k [PORTS][128];
+  longint st_req = NEVER;
+  longint st_ack = NEVER;
+  longint st_e0 = NEVER;
+  longint st_hfi0 = 0;
+  int n_stops = 0;
+
+  // FRAME SNAPSHOTS
+  longint sv_e [4];
+  bit sv_open_ok [4][PORTS][N_CONTAINERS];
+  bit sv_closed_ok [4][PORTS][N_CONTAINERS];
+  bit sv_old_ok [4][PORTS][N_CONTAINERS];
+  bit sv_unk [4][PORTS][N_CONTAINERS];
+  bit sv_st_open [4][PORTS][N_CONTAINERS];
+  bit sv_st_skip [4][PORTS][N_CONTAINERS];
+  longint sv_st_d [4][PORTS][N_CONTAINERS];
+  longint sv_tc [4][PORTS][N_CONTAINERS];
+  longint sv_to [4][PORTS][N_CONTAINERS];
+  bit sv_junk [4][PORTS];
+  longint sv_last [4][PORTS];
+  longint last_chk [PORTS];
 
   // TRACKED REGISTER FIELDS
   longint tv_cur [TRACKED];
@@ -536,8 +582,10 @@ module ldc_tb;
     cv_m[p] = 1'b0;
     comp_m[p] = 0;
     comp_rise[p] = NEVER;
-    age_lo[p] = NEVER;
-    age_hi[p] = NEVER;
+    lk_from[p] = NEVER;
+    lk_until[p] = NEVER;
+    lk_lost[p] = NEVER;
+    cv_hold[p] = -NEVER;
     act_m[p] = 0;
     swp_m[p] = 1'b0;
     swap_h[p] = NEVER;
@@ -550,7 +598,10 @@ module ldc_tb;
     fm_cand[p] = -1;
     fm_exp[p] = NEVER;
     if (fm_losses[p] < 255) fm_losses[p]++;
+    if (cv_m[p]) cv_hold[p] = n + 2;
     cv_m[p] = 1'b0;
+    lk_until[p] = n + 2;
+    lk_lost[p] = n;
     tv_set(p * FIELDS + F_LOCK, 0, n, n + 8);
     tv_set(p * FIELDS + F_LOSS, fm_losses[p], n, n + 8);
     tv_set(p * FIELDS + F_CV, 0, n, n + 8);
@@ -660,12 +711,8 @@ module ldc_tb;
         fm_phase[p] = phase;
         fm_fill[p] = fill;
         lock_t[p] = n;
-        age_lo[p] = n + 64 * BF - BF;
-        age_hi[p] = n + 64 * BF + BF;
-        if (mb_off != NEVER && mb_off + 64 * BF + 24 + BF > age_hi[p]) begin
-          age_lo[p] = mb_off + 63 * BF;
-          age_hi[p] = mb_off + 64 * BF + 24 + BF;
-        end
+        lk_from[p] = n + BF + FILL;
+        lk_until[p] = NEVER;
         if (junk_from[p] != NEVER) junk_until[p] = n;
         tv_set(p * FIELDS + F_LOCK, 1, n, n + 8);
         phase_track(p, n);
@@ -713,22 +760,33 @@ module ldc_tb;
   endfunction
 
   // CONDITIONS OF AN OPEN CONTAINER
+  // Lock, fill and MBIST are exact at the decision cycle d; comp_valid and enable keep their bounds.
+  function automatic bit hard_port(int p, longint d);
+    return d >= lk_from[p] && d < lk_until[p] && !(d >= mb_s && d < mb_fill[p]);
+  endfunction
+
   function automatic void cond_update(longint n);
-    bit e_may, e_must, m_may, m_must;
+    bit e_may, e_must;
     e_may = e_on || (n <= e_dc_until && n >= e_dc_from);
     e_must = e_on && !(n >= e_dc_from && n <= e_dc_until);
-    m_may = (n >= mb_on) && (mb_off == NEVER || n < mb_off + 24);
-    m_must = (n >= mb_on + 24) && (n < mb_off);
     for (int p = 0; p < np; p++) begin
-      bit p_may, p_must;
-      p_may = e_may && fm_locked[p] && cv_m[p] && (n >= age_lo[p]) && !m_must;
-      p_must = e_must && fm_locked[p] && cv_m[p] && (n >= comp_rise[p] + CALC) && (n >= age_hi[p]) && !m_may;
+      bit cv, hard, s_may, s_must;
+      cv = cv_m[p] || n < cv_hold[p];
+      hard = hard_port(p, n);
+      s_may = cv;
+      s_must = cv && (n >= comp_rise[p] + CALC);
       for (int k = 0; k < nc; k++) begin
         bit en_may, en_must;
         en_may = ena_cur[p][k] || (n < ena_until[p][k] && ena_old[p][k]) || unk[p][k];
         en_must = ena_cur[p][k] && (n >= ena_until[p][k] || ena_old[p][k]) && !unk[p][k];
-        if (p_may && en_may) last_may[p][k] = n;
-        if (p_must && en_must) begin
+        if (s_may && en_may) soft_may[p][k] = n;
+        if (s_must && en_must) begin
+          if (soft_since[p][k] == NEVER) soft_since[p][k] = n;
+        end else begin
+          soft_since[p][k] = NEVER;
+        end
+        if (e_may && hard && s_may && en_may) last_may[p][k] = n;
+        if (e_must && hard && s_must && en_must) begin
           if (must_since[p][k] == NEVER) must_since[p][k] = n;
         end else begin
           must_since[p][k] = NEVER;
@@ -814,8 +872,17 @@ module ldc_tb;
   // EAST BASIC FRAME CHECK
   longint bad_frames [PORTS][N_CONTAINERS];
 
+  function automatic longint low_delay(int p, int k);
+    longint d;
+    d = sn_tc[p][k];
+    if (sn_to[p][k] < d) d = sn_to[p][k];
+    if (st_open[p][k] && st_d[p][k] < d) d = st_d[p][k];
+    return d;
+  endfunction
+
   task automatic check_bf(input int p, input longint e);
-    bit good, all_open;
+    bit good, all_open, zero, refused;
+    last_chk[p] = e;
     good = !bf_bad[p] && !bf_skip[p];
     all_open = 1'b1;
     if (!bf_skip[p] && (east_bits[p] >> USED_BITS) != '0) begin
@@ -833,12 +900,50 @@ module ldc_tb;
         all_open = 1'b0;
         continue;
       end
-      // A condition that fails during the frame may close the container at once.
-      if (yi == 0 && yq == 0 && (sn_closed_ok[p][k] || must_since[p][k] > e)) begin
+      zero = (yi == 0 && yq == 0);
+
+      // Reads from cycle S on are refused, also within the frame in which MBIST starts.
+      refused = (e + 2 + 2 * k - READ_LEAD >= mb_s) && (e - DECIDE < mb_fill[p]);
+      if (refused || !sn_open_ok[p][k]) begin
+        if (!zero) begin
+          good = 1'b0;
+          bad_frames[p][k]++;
+          if (refused && sn_open_ok[p][k])
+            fail("mbist_entry", $sformatf("port %0d container %0d sends I %0d Q %0d at east frame %0d, first word in cycle %0d, read after S = %0d",
+                                          p, k, yi, yq, e, e + 2 + 2 * k, mb_s));
+          else
+            fail("open", $sformatf("port %0d container %0d sends I %0d Q %0d at east frame %0d while a condition has failed",
+                                   p, k, yi, yq, e));
+        end
         st_open[p][k] = 1'b0;
         st_skip[p][k] = 1'b0;
         n_closed[p]++;
         all_open = 1'b0;
+        continue;
+      end
+      if (zero && sn_closed_ok[p][k]) begin
+        st_open[p][k] = 1'b0;
+        st_skip[p][k] = 1'b0;
+        n_closed[p]++;
+        all_open = 1'b0;
+        continue;
+      end
+
+      // A frame started before the lock loss counts may read words that came after it.
+      if (e < lk_lost[p] + DECIDE + 2 && e - LAT - fdiv(low_delay(p, k) - 1, 2) + BF + 3 + 2 * k > lk_lost[p]) begin
+        st_open[p][k] = 1'b0;
+        st_skip[p][k] = 1'b1;
+        all_open = 1'b0;
+        continue;
+      end
+      if (zero) begin
+        all_open = 1'b0;
+        good = 1'b0;
+        st_open[p][k] = 1'b0;
+        st_skip[p][k] = 1'b1;
+        bad_frames[p][k]++;
+        fail("closed", $sformatf("port %0d container %0d sends zero at east frame %0d while it must be open (target %0d)",
+                                 p, k, e, sn_tc[p][k]));
         continue;
       end
       ok = decode(p, k, e, yi, yq, dly);
@@ -849,10 +954,7 @@ module ldc_tb;
         st_skip[p][k] = 1'b1;
         if (!sn_junk[p]) begin
           bad_frames[p][k]++;
-          if (yi == 0 && yq == 0)
-            fail("closed", $sformatf("port %0d container %0d sends zero at east frame %0d while it must be open (target %0d)",
-                                     p, k, e, sn_tc[p][k]));
-          else begin
+          begin
             longint ei, eq;
             expect_at(p, k, e, sn_tc[p][k], ei, eq);
             fail("decode", $sformatf("port %0d container %0d at east frame %0d: I %0d Q %0d match no sample pair (target %0d gives I %0d Q %0d, last delay %0d)",
@@ -860,12 +962,6 @@ module ldc_tb;
           end
         end
         continue;
-      end
-      if (!sn_open_ok[p][k]) begin
-        good = 1'b0;
-        bad_frames[p][k]++;
-        fail("open", $sformatf("port %0d container %0d is open at east frame %0d (delay %0d) while a condition has failed",
-                               p, k, e, dly));
       end
       if (dly < DMIN || dly > DMAX) begin
         bad_frames[p][k]++;
@@ -915,6 +1011,135 @@ module ldc_tb;
   endtask
 
   // EAST STREAM CHECK
+  function automatic void control_word(longint rel, output logic [15:0] ed, output logic [1:0] ek);
+    longint w, bfi, hfi;
+    w = rel % BF;
+    bfi = (rel % HF) / BF;
+    hfi = rel / HF;
+    ed = 16'h0;
+    ek = 2'b00;
+    if (w == 0) begin
+      case (bfi)
+        0: begin ed = 16'h50BC; ek = 2'b01; end
+        64: ed = 16'(hfi % 150);
+        128: ed = 16'((hfi / 150) % 256);
+        192: ed = 16'(((hfi / 150) / 256) % 16);
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // Normal east word of port p in cycle c as seen at the frame snapshots: any marks a word without a
+  // reference, can_zero a word that may be zero, and match tells whether v is one of the values.
+  function automatic void normal_word(int p, longint c, logic [15:0] v, logic [1:0] kv,
+                                      output bit any, output bit can_zero, output bit match);
+    longint rel, e, w, m;
+    int slot, k;
+    logic [15:0] ed;
+    logic [1:0] ek;
+    any = 1'b0;
+    can_zero = 1'b0;
+    match = 1'b0;
+    rel = c - st_e0;
+    w = rel % BF;
+    e = c - w;
+    if (w < 2 || w >= 2 + 2 * N_CONTAINERS) begin
+      control_word(rel, ed, ek);
+      if (w >= 2) begin
+        ed = 16'h0;
+        ek = 2'b00;
+      end
+      can_zero = (ed == 16'h0 && ek == 2'b00);
+      match = (v === ed && kv === ek);
+      return;
+    end
+    slot = int'((rel / BF) % 4);
+    k = int'((w - 2) / 2);
+    if (sv_e[slot] != e || sv_unk[slot][p][k] || sv_st_skip[slot][p][k] || sv_junk[slot][p]) begin
+      any = 1'b1;
+      return;
+    end
+    if (kv !== 2'b00) return;
+    if (sv_closed_ok[slot][p][k]) begin
+      can_zero = 1'b1;
+      if (v == 16'h0) match = 1'b1;
+    end
+    if (!sv_open_ok[slot][p][k]) return;
+    m = (sv_last[slot][p] == NEVER) ? 1 : (e - sv_last[slot][p]) / BF;
+    for (int t = 0; t < 2; t++) begin
+      longint target, d0, d1;
+      if (t == 1 && !sv_old_ok[slot][p][k]) continue;
+      target = (t == 0) ? sv_tc[slot][p][k] : sv_to[slot][p][k];
+      if (sv_st_open[slot][p][k]) begin
+        d0 = sv_st_d[slot][p][k];
+        d1 = d0 + m * sgn(target - d0);
+        if ((d1 - target) * sgn(target - d0) > 0) d1 = target;
+      end else begin
+        d0 = target;
+        d1 = target;
+      end
+      for (longint d = (d0 < d1 ? d0 : d1); d <= (d0 < d1 ? d1 : d0); d++) begin
+        longint ei, eq, x;
+        expect_at(p, k, e, d, ei, eq);
+        x = (w % 2 == 0) ? ei : eq;
+        if (x[15:0] == 16'h0) can_zero = 1'b1;
+        if (v == x[15:0]) match = 1'b1;
+      end
+    end
+  endfunction
+
+  // East stop: words as in normal operation up to W + 7 and zero from W + 8, with W inside the access.
+  // The cut is the same on every port; where normal words are zero it is known only within a range.
+  task automatic stop_check(input longint first_cycle, input longint last_cycle);
+    longint cut_lo, cut_hi, f0;
+    longint z [PORTS];
+    longint h [PORTS];
+    string line;
+    cut_lo = st_req + STOP_LAT;
+    cut_hi = st_ack + STOP_LAT;
+    f0 = st_e0 + fdiv(first_cycle - st_e0, BF) * BF;
+    if (f0 < st_e0) f0 = st_e0;
+    if (last_cycle - f0 >= 128) begin
+      fail("bench_plan", $sformatf("east stop window of %0d cycles is longer than the word history", last_cycle - f0));
+      return;
+    end
+    line = "";
+    for (int p = 0; p < np; p++) begin
+      z[p] = last_cycle + 1;
+      for (longint c = last_cycle; c >= f0; c--) begin
+        if (hist_d[p][c % 128] !== 16'h0 || hist_k[p][c % 128] !== 2'b00) break;
+        z[p] = c;
+      end
+      if (z[p] > last_cycle) begin
+        fail("east_stop", $sformatf("port %0d east word %h in cycle %0d, %0d cycles after the EAST_CTRL write was acknowledged",
+                                    p, hist_d[p][last_cycle % 128], last_cycle, last_cycle - st_ack));
+        continue;
+      end
+      h[p] = last_cycle + 1;
+      for (longint c = f0; c <= last_cycle; c++) begin
+        bit any, can_zero, match;
+        normal_word(p, c, hist_d[p][c % 128], hist_k[p][c % 128], any, can_zero, match);
+        if (c < z[p]) begin
+          if (!any && !match)
+            fail("east_stop", $sformatf("port %0d east word %h k %b in cycle %0d before the stop is not that of normal operation",
+                                        p, hist_d[p][c % 128], hist_k[p][c % 128], c));
+        end else if (h[p] > last_cycle && !any && !can_zero) begin
+          h[p] = c;
+        end
+      end
+      if (z[p] > cut_lo) cut_lo = z[p];
+      if (h[p] < cut_hi) cut_hi = h[p];
+      line = {line, $sformatf(" port %0d %0d..%0d", p, z[p], h[p])};
+    end
+    n_stops++;
+    if (cut_lo > cut_hi)
+      fail("east_stop", $sformatf("no common cycle W + 8 within %0d..%0d for the four ports (zero first_cycle, latest cut):%s",
+                                  st_req + STOP_LAT, st_ack + STOP_LAT, line));
+    else
+      $display("east stop: words zero from pin cycle %0d on every port (latest %0d), write from cycle %0d to %0d",
+               cut_lo, cut_hi, st_req, st_ack);
+  endtask
+
   task automatic east_check(input longint n);
     for (int p = 0; p < np; p++) begin
       logic [15:0] d, ed;
@@ -922,6 +1147,8 @@ module ldc_tb;
       longint pos, w, bfi, hfi;
       d = cmb_data[p];
       k = cmb_k[p];
+      hist_d[p][n % 128] = d;
+      hist_k[p][n % 128] = k;
       if (!rst_core_n) begin
         if (n >= 2 && (d !== 16'h0 || k !== 2'b00))
           fail("east_reset", $sformatf("port %0d east word %h k %b while rst_core_n is low", p, d, k));
@@ -946,17 +1173,7 @@ module ldc_tb;
         bf_bad[p] = 1'b0;
       end
       if (w < 2) begin
-        ed = 16'h0;
-        ek = 2'b00;
-        if (w == 0) begin
-          case (bfi)
-            0: begin ed = 16'h50BC; ek = 2'b01; end
-            64: ed = 16'(hfi % 150);
-            128: ed = 16'((hfi / 150) % 256);
-            192: ed = 16'(((hfi / 150) / 256) % 16);
-            default: ;
-          endcase
-        end
+        control_word(n - e0, ed, ek);
         if (d !== ed || k !== ek) begin
           bf_bad[p] = 1'b1;
           fail("east_control", $sformatf("port %0d basic frame %0d word %0d: %h k %b, expected %h k %b", p, bfi, w, d, k, ed, ek));
@@ -974,6 +1191,7 @@ module ldc_tb;
 
   // CYCLE PROCESS
   always @(posedge clk_core) cyc <= cyc + 1;
+  always @(posedge clk_core) t_clk = $realtime;
 
   // The throughput window, also the power window of the workload run
   real traffic_from_ns = 0.0;
@@ -1049,7 +1267,7 @@ module ldc_tb;
         tv_set(G_EAST, 1, n, n + 8);
         for (int p = 0; p < np; p++) phase_track(p, n);
       end
-      if (n == e_stop_at) begin
+      if (n >= e_stop_at) begin
         e_on = 1'b0;
         e0 = NEVER;
         e_stop_at = NEVER;
@@ -1074,17 +1292,41 @@ module ldc_tb;
 
     cond_update(n);
 
-    // snapshot at each east basic frame start
+    // snapshot at each east basic frame start, on its decision cycle for the exact conditions
     if (e_on && n >= e0 && (n - e0) % BF == 0) begin
+      int slot;
+      slot = int'(((n - e0) / BF) % 4);
+      sv_e[slot] = n;
       for (int p = 0; p < np; p++) begin
+        bit hard, all_must;
+        hard = (n > e0) && hard_port(p, n - DECIDE);
         sn_junk[p] = (n >= junk_from[p]) && (n < junk_until[p] + 64 * BF + 2200);
+        all_must = 1'b1;
         for (int k = 0; k < nc; k++) begin
-          sn_open_ok[p][k] = (last_may[p][k] >= n - SLACK);
-          sn_closed_ok[p][k] = (n < second_frame(must_since[p][k]));
+          sn_open_ok[p][k] = hard && (soft_may[p][k] >= n - SLACK);
+          sn_closed_ok[p][k] = !hard || (n < second_frame(soft_since[p][k]));
+          if (sn_closed_ok[p][k]) all_must = 1'b0;
           sn_tc[p][k] = tgt_cur[p][k];
           sn_to[p][k] = tgt_old[p][k];
           sn_old_ok[p][k] = (n < tgt_until[p][k] + SLACK);
           sn_unk[p][k] = unk[p][k];
+          sv_open_ok[slot][p][k] = sn_open_ok[p][k];
+          sv_closed_ok[slot][p][k] = sn_closed_ok[p][k];
+          sv_old_ok[slot][p][k] = sn_old_ok[p][k];
+          sv_unk[slot][p][k] = sn_unk[p][k];
+          sv_st_open[slot][p][k] = st_open[p][k];
+          sv_st_skip[slot][p][k] = st_skip[p][k];
+          sv_st_d[slot][p][k] = st_d[p][k];
+          sv_tc[slot][p][k] = sn_tc[p][k];
+          sv_to[slot][p][k] = sn_to[p][k];
+        end
+        sv_junk[slot][p] = sn_junk[p];
+        sv_last[slot][p] = last_chk[p];
+
+        // first frame after the fill that follows MBIST: every container must open in it
+        if (!ro_seen[p] && n - DECIDE >= mb_fill[p]) begin
+          ro_seen[p] = 1'b1;
+          ro_exact[p] = all_must;
         end
       end
     end
@@ -1191,12 +1433,20 @@ module ldc_tb;
   task automatic do_east_disable();
     e_dc_from = cyc;
     e_dc_until = NEVER;
+    st_e0 = e0;
     tv_set(G_EAST, 0, cyc, NEVER);
     reg_wr(A_EAST_CTRL, 32'h0);
+    st_req = x_req;
+    st_ack = x_ack;
     e_dc_until = x_ack + 16;
     tv_ts[G_EAST] = x_ack + 4;
-    e_stop_at = x_ack + 16;
+    e_stop_at = x_ack + 17;
     for (int p = 0; p < np; p++) tv_dc[p * FIELDS + F_PHASE] = 1'b1;
+    if (cyc >= e_dc_until) fail("bench_plan", "the EAST_CTRL write returned after the end of the stop window");
+    if (st_e0 != NEVER) begin
+      wait_cycle(e_dc_until + 1);
+      stop_check(e_dc_from, e_dc_until);
+    end
   endtask
 
   // Map write with the model update; a write held by a pending swap lands after the copy.
@@ -1346,6 +1596,8 @@ module ldc_tb;
     tms = m;
     tdi = i;
     @(posedge tck);
+    tck_t = $realtime;
+    tck_cyc = cyc;
     o = tdo;
     oe = tdo_en;
   endtask
@@ -1397,28 +1649,66 @@ module ldc_tb;
     do_tap_step(1'b1, 1'b0, o, oe);
     if (oe !== 1'b0) fail("tdo_en", "tdo_en is high after Shift-DR");
     do_tap_step(1'b0, 1'b0, o, oe);
+    upd_t = tck_t;
+    upd_cyc = tck_cyc;
     tap_upd = cyc - 3;
   endtask
 
-  task automatic do_mbist_run(input bit run);
+  // MBIST_CTRL.run through the TAP. The scan waits in Run-Test/Idle until the edge that leaves
+  // Update-DR, 240 ns after the current tck edge, is well apart from every clk_core edge, so that S
+  // (third clk_core edge after it) and X (fifth) are exact. An entry with word 0 to 31 also waits
+  // until S + 6 falls on that word of an east basic frame.
+  task automatic do_mbist_run(input bit run, input int word);
     logic [159:0] dout;
+    realtime per, since, gap;
+    longint c_pred;
+    int guard;
     tap_ir(4'b1000);
+    per = 2.0 * half_core;
+    guard = 0;
+    forever begin
+      since = $realtime + 240.0 - t_clk;
+      c_pred = cyc + longint'($rtoi(since / per));
+      gap = since - per * $rtoi(since / per);
+      if (gap >= EDGE_GAP && per - gap >= EDGE_GAP
+          && (!run || word < 0 || e0 == NEVER || fmod(c_pred + 3 + READ_LEAD - e0, BF) == word)) break;
+      guard++;
+      if (guard > 2000) begin
+        fail("bench_plan", "no tck edge found for the MBIST_CTRL update");
+        break;
+      end
+      @(posedge tck);
+    end
     tap_dr(1, {159'h0, run}, dout);
+    gap = upd_t - t_clk;
+    if (upd_cyc != c_pred || gap < EDGE_GAP || per - gap < EDGE_GAP)
+      fail("bench_plan", $sformatf("MBIST_CTRL update edge in cycle %0d, %0.3f ns after a clk_core edge, planned in cycle %0d",
+                                   upd_cyc, gap, c_pred));
     if (run) begin
+      mb_s = upd_cyc + 3;
+      n_entries++;
+      if (e0 != NEVER)
+        $display("mbist entry: S = %0d, its read on word %0d of an east basic frame, tck edge %0.3f ns after clk_core",
+                 mb_s, fmod(mb_s + READ_LEAD - e0, BF), upd_t - t_clk);
       mb_on = tap_upd;
       mb_off = NEVER;
       tv_set(G_MBIST, 1, tap_upd, tap_upd + 24);
-      for (int p = 0; p < np; p++)
+      for (int p = 0; p < np; p++) begin
+        mb_fill[p] = NEVER;
+        ro_seen[p] = 1'b1;
         for (int e = 0; e < ne; e++) map_known[p][e] = 1'b0;
-      for (int p = 0; p < np; p++)
         for (int k = 0; k < nc; k++) unk[p][k] = 1'b1;
+      end
     end else begin
+      mb_x = upd_cyc + 5;
       mb_off = tap_upd;
       tv_dc[G_MBIST] = 1'b0;
       tv_set(G_MBIST, 0, tap_upd, tap_upd + 24);
       for (int p = 0; p < np; p++) begin
-        age_lo[p] = mb_off + 63 * BF;
-        age_hi[p] = mb_off + 64 * BF + 24 + BF;
+        if (fm_locked[p]) mb_fill[p] = (mb_x - 1) + fmod(fm_hf[p] - (mb_x - 1), BF) + FILL;
+        else mb_fill[p] = mb_x;
+        ro_seen[p] = 1'b0;
+        ro_exact[p] = 1'b0;
       end
     end
   endtask
@@ -1637,6 +1927,10 @@ module ldc_tb;
       junk_from[p] = NEVER;
       junk_until[p] = NEVER;
       lock_t[p] = NEVER;
+      mb_fill[p] = -NEVER;
+      ro_seen[p] = 1'b1;
+      ro_exact[p] = 1'b0;
+      last_chk[p] = NEVER;
       pairs_ok[p] = 0;
       pairs_bad[p] = 0;
       n_open[p] = 0;
@@ -1662,6 +1956,8 @@ module ldc_tb;
         unk[p][k] = 1'b1;
         last_may[p][k] = -NEVER;
         must_since[p][k] = NEVER;
+        soft_may[p][k] = -NEVER;
+        soft_since[p][k] = NEVER;
         st_open[p][k] = 1'b0;
         st_skip[p][k] = 1'b0;
         st_d[p][k] = 0;
@@ -1776,6 +2072,29 @@ module ldc_tb;
       for (int k = 0; k < nc; k++) expect_open(p, k, when);
   endtask
 
+  // After MBIST the maps are written again well before the fill has passed, so that the fill is the
+  // last condition and every container must open in the first east basic frame after it.
+  task automatic reopen(input string when);
+    longint first, last, f;
+    wait_cycle(mb_x + 2);
+    write_maps(1'b0);
+    first = NEVER;
+    last = 0;
+    for (int p = 0; p < np; p++) begin
+      f = bf_after(mb_fill[p] + DECIDE);
+      if (f < first) first = f;
+      if (f > last) last = f;
+    end
+    if (x_ack + 3 * BF >= first)
+      fail("bench_plan", $sformatf("%s: maps written up to cycle %0d, too late for the reopening at %0d", when, x_ack, first));
+    check_all();
+    wait_cycle(last + BF + 8);
+    for (int p = 0; p < np; p++)
+      if (!ro_exact[p])
+        fail("bench_plan", $sformatf("%s: not every container of port %0d must open in its first frame after the fill", when, p));
+    expect_all_open(when);
+  endtask
+
   task automatic expect_checks(input longint min_open, input logic [3:0] ports = 4'hF);
     for (int p = 0; p < np; p++)
       if (ports[p] && n_open[p] < min_open)
@@ -1821,7 +2140,7 @@ module ldc_tb;
         7: do_east_enable(int'(sv_a0), sv_a1);
         8: do_east_disable();
         9: do_write_maps(plan_off, plan_en, sv_a0[0]);
-        10: do_mbist_run(sv_a0[0]);
+        10: do_mbist_run(sv_a0[0], int'(sv_a1));
         11: do_mbist_expect(sv_a0[0], sv_s);
         12: do_wr_ring_target(sv_a0);
         default: do_wr_port_cal(int'(sv_a0), sv_a1, sv_a2);
@@ -1852,7 +2171,7 @@ module ldc_tb;
   task automatic east_enable(input int src, input longint off); service(7, src, off); endtask
   task automatic east_disable(); service(8); endtask
   task automatic write_maps(input bit both); service(9, both); endtask
-  task automatic mbist_run(input bit run); service(10, run); endtask
+  task automatic mbist_run(input bit run, input int word = -1); service(10, run, word); endtask
   task automatic mbist_expect(input bit done, input string when); service(11, done, 0, 0, 0, when); endtask
   task automatic wr_ring_target(input longint v); service(12, v); endtask
   task automatic wr_port_cal(input int p, input longint toff, input longint asym); service(13, p, toff, asym); endtask
@@ -2602,7 +2921,8 @@ module ldc_tb;
     logic [31:0] v;
     longint start;
     logic [159:0] dout;
-    wd_cycles = 26000;
+    int entry_word [3] = '{2, 13, 24};
+    wd_cycles = 36000;
     plan_delta = '{1200, 2500, 700, 4000};
     link(0, 8292, plan_delta[0], 3, 7, 33);
     link(1, 8302, plan_delta[1], 11, 19, 0);
@@ -2613,8 +2933,19 @@ module ldc_tb;
     write_maps(1'b1);
     wait_cycle(11000);
     expect_all_open("mbist");
+
+    // Short entries, cleared at once: S on the read of container 0, between the reads of containers
+    // 5 and 6, and on the read of container 11.
     tap_idle(2);
-    mbist_run(1'b1);
+    for (int i = 0; i < 3; i++) begin
+      mbist_run(1'b1, entry_word[i]);
+      mbist_run(1'b0);
+      reopen($sformatf("mbist entry %0d", i));
+    end
+
+    // the full run, entered on the read of container 6
+    tap_idle(2);
+    mbist_run(1'b1, 14);
     start = tap_upd;
     wait_cycle(start + 200);
     check_all();
@@ -2635,11 +2966,7 @@ module ldc_tb;
     wait_cycle(start + 6000);
     mbist_expect(1'b1, "6000 cycles after the start");
     mbist_run(1'b0);
-    write_maps(1'b0);
-    wait_cycle(mb_off + 64 * BF - 2 * BF);
-    check_all();
-    wait_cycle(mb_off + 64 * BF + 24 + BF + SLACK + 20);
-    expect_all_open("mbist after the end");
+    reopen("mbist after the end");
     for (int p = 0; p < np; p++)
       for (int k = 0; k < nc; k++) map_wr(p, 32 + k, plan_off[p][k], 1'b1);
     for (int k = 0; k < nc; k++) map_check(3, 32 + k);
