@@ -66,6 +66,14 @@ hand-off chain file         scan_lockup_3_1 taken out of chain 3 in a copy of   
                             the final netlist                                     feeds ... (clk_core) without a lockup latch",
                                                                                   exit 1
 hand-off SDC                a reference pin list without tck                      "no reference pin for tck", exit 1
+hand-off chain check        copies of the release layout's chain file with two    "2 cells differ, the first at cell 10: file flop
+                            flops of chain 2 swapped, with scan_lockup_5_1        ...stage1_sum[9]..., netlist flop
+                            taken out, and with chain 7 ending on scan_out[6],    ...stage1_sum[10]...", "the header gives 2 lockup
+                            one fault a copy                                      latches, the file lists 1", "scan output
+                                                                                  scan_out[6] in the file, scan_out[7] in the
+                                                                                  netlist", each exit 1
+hand-off model tree check   the shift mode's slow model given as its fast view    11 FAIL lines, among them clk_core "min +1250.2
+                                                                                  ps, max +2146.7 ps", exit 1
 integration tables          the route-5 DEF against the reworked outline in       "the DEF's die ... is not the DIE_AREA ... of
                             flow/config.mk                                        flow/config.mk", make exits 2
 integration tables, inputs  no IR report; a clock insertion file naming another   "cannot read", "was written from build/flow14,
@@ -110,6 +118,10 @@ The hand-off checks were run at commit 840a3bc on copies of the views of the
 reference routed layout (``build/ref5``). The bad fast view was written in a
 session with both corners loaded and the slow one named, since the layout
 tool refuses to write a model there without a named corner.
+
+The hand-off chain check and the split tree check were run at commit 153423a
+on copies of the views of the release layout (``build/flow``) in
+``build/handoff11``.
 
 The integration tables were run at commit be71942 on copies of the inputs of
 the reference routed layout (``build/ref5``), one fault a run, with the

@@ -1,98 +1,158 @@
 Hand-off views
 ==============
 
-We built the hand-off views of route-21, the final layout, with ``make
-handoff FLOW_WORK=build/flow21`` at commit f46c30e, with four threads a
-session; route-21 is the layout that ``make signoff`` rebuilds, byte for byte
-in its final DEF and netlist. Every own check passed. The target was first
-written and tried on route-5 (``build/ref5``) at commit fbb943c, in 4 min
-24 s from an empty ``build/handoff``. Nothing of ``build/handoff`` is
-committed.
+We built the hand-off views of the release layout (``build/flow``, release
+1.0) with ``make handoff FLOW_WORK=build/flow HANDOFF_DIR=build/handoff11
+TOOL_THREADS=2 -j2`` at commit 3f17ee1, whose hand-off scripts are those of
+153423a. ``make -n`` showed no layout stage before the run. The views and
+their checks were written afresh from an empty ``build/handoff11``. The lef,
+chain and clock tree checks passed, and the model comparison failed in every
+mode and corner on the three reset assertion bounds alone, so ``make handoff``
+exits 2. Nothing of ``build/handoff11`` is committed.
+
+The release layout is route-21 rebuilt. Its chain file equals that of
+route-21's hand-off (``build/handoff``) line for line apart from the netlist
+path in its first line.
 
 Views
 -----
 
-================================ =============================================================
-file                             contents
-================================ =============================================================
-``ldc_top.gds``                  copy of the merged final GDS
-``ldc_top.lef``                  abstract with 320 pins, obstructions over the die on Metal1 to
-                                 TopMetal1, four TopMetal1 feed points for each of VDD and VSS,
-                                 and no TopMetal2 shape
-``ldc_top_{slow,typ,fast}.lib``  timing model, one session a corner, from the functional SDC
-                                 without driving cells and the corner's SPEF
-``ldc_top_{slow,typ,fast}.spef`` extraction of the final DEF, one session a corner, capacitance
-                                 scaled by 1.12, 1.00 and 0.88
-``ldc_top_{mode}.sdc``           func, mbist, shift and capture with their sourced files in
-                                 line and the port budgets against fixed reference pins
-``ldc_top.v``                    copy of the final netlist
-``ldc_top.chains``               the eight chains in shift order with clocks and lockup latches
-``clock_insertion.txt``          mean register arrival and the models' tree delays per corner
-================================ =============================================================
+==================================== ==========================================================
+file                                 contents
+==================================== ==========================================================
+``ldc_top.gds``                      copy of the merged final GDS
+``ldc_top.lef``                      abstract with 320 pins, obstructions on Metal1 to TopMetal1,
+                                     four TopMetal1 feed points for each of VDD and VSS
+``ldc_top_{mode}_{corner}.lib``      timing model of one mode (func, mbist, shift, capture) at one
+                                     corner (slow, typ, fast), library ``ldc_top_{mode}_{corner}``,
+                                     each written in a session of its own from the mode's SDC
+                                     without driving cells and the corner's SPEF
+``ldc_top_{slow,typ,fast}.spef``     extraction of the final DEF, one session a corner, capacitance
+                                     scaled by 1.12, 1.00 and 0.88
+``ldc_top_{mode}.sdc``               the four modes with their sourced files in line and the port
+                                     budgets against fixed reference pins
+``ldc_top.v``                        copy of the final netlist
+``ldc_top.chains``                   the eight chains in shift order with clocks and lockup latches
+``clock_insertion.txt``              mean register arrival and the functional models' tree delays
+==================================== ==========================================================
 
-The SDC helper that counts the port budgets from the mean clock arrival is
-not part of the hand-off. Each of its calls was evaluated on the routed
-layout with all three corners loaded, and the flattened SDC names the
-register clock pin that it chose, the same in all four modes
-(``u_port[0].u_lane.u_hitless.u_map.read_data[57]$_DFF_PP0_/CLK`` for
-clk_core). OpenROAD read the four files on the final DEF without a warning.
+The twelve models have the same 318 signal pins and the same kinds of arcs
+on each pin. The mbist models equal the func models apart from their names,
+so the MBIST case analysis changes no port arc. The shift and capture
+models differ from the func ones in their values, for example in the reset
+arcs, where ``test_mode`` sends the resets past the synchronisers. No mode
+has an arc on ``scan_en``, because every mode holds it by case analysis.
 
-========================== ======== =========================== ========
-step                       time (s) step                        time (s)
-========================== ======== =========================== ========
-abstract                   0.6      timing model, each corner   6.6-7.0
-chain file                 2.4      block timing, each corner   15.3-16.1
-SPEF, each corner          42-49    model timing, each corner   0.2-0.3
-reference pins, each mode  11-16
-========================== ======== =========================== ========
+============================ ======== ============================ ========
+step                         time (s) step                         time (s)
+============================ ======== ============================ ========
+abstract                     2.0      timing model, each           9.8-11.8
+chain file                   3.4      block timing, each           26-41
+SPEF, each corner            54-58    model timing, each           0.2-0.4
+reference pins, each mode    22-23
+============================ ======== ============================ ========
 
-Checks
-------
+The times are from ``logs/times.txt`` with two sessions of two threads side
+by side, while the machine was shared.
 
-The abstract's pins equal the DEF's in name, layer, shape and place. The
-signal pins lie on Metal2 to Metal5 on all four edges, and the supply pins
-only on TopMetal1 at the north and south edges.
+Model comparison
+----------------
 
-The model check times each corner's model alone in a netlist with the
-block's ports, and the routed block with the same SPEF, each in a session of
-its own. A sample of 34 ports is compared with zero external delay and no
+Each mode's model is timed alone in a netlist with the block's ports, and the
+routed block with the same SPEF and the mode's SDC, each in a session of its
+own. A sample of 53 ports is compared with zero external delay and no
 uncertainty: 8 west inputs, 8 east outputs, 8 register inputs, 6 register
-outputs and the four TAP pins. A difference is optimistic where the model
-would let the top pass a path that the block fails.
+outputs, the four TAP pins, all 16 chain pins, and the three reset inputs.
+The tolerances are those of the functional mode in every mode, 3 ps towards
+optimism and 12 ps towards pessimism, since the same tables and loads give
+the same interpolation error. A reset arc is the part of the SDC's assertion
+bound that the path takes up, the bound less the slack.
 
-============ ============== ============== =================
-corner       inputs, worst  outputs, worst clock tree delays
-============ ============== ============== =================
-slow         0.1 ps         4.5 ps         equal to 0.1 ps
-typ          0.1 ps         2.8 ps         equal to 0.1 ps
-fast         0.1 ps         1.7 ps         equal to 0.1 ps
-============ ============== ============== =================
+======= ====== ============= ============ ============== ================
+mode    corner inputs, worst outputs,     outputs, worst reset bounds,
+                             optimistic   pessimistic    optimistic
+======= ====== ============= ============ ============== ================
+func    slow   0.1 ps        0.0 ps       8.4 ps         3,443-3,495 ps
+func    typ    0.1 ps        0.1 ps       2.8 ps         2,185-2,217 ps
+func    fast   0.1 ps        0.0 ps       1.7 ps         1,508-1,526 ps
+mbist   slow   0.1 ps        0.0 ps       8.4 ps         3,443-3,495 ps
+mbist   typ    0.1 ps        0.1 ps       2.8 ps         2,185-2,217 ps
+mbist   fast   0.1 ps        0.0 ps       1.7 ps         1,508-1,526 ps
+shift   slow   0.1 ps        0.1 ps       8.5 ps         3,398-3,495 ps
+shift   typ    0.1 ps        0.0 ps       2.8 ps         2,116-2,217 ps
+shift   fast   0.1 ps        0.1 ps       1.7 ps         1,407-1,526 ps
+capture slow   0.1 ps        0.0 ps       8.4 ps         3,398-3,495 ps
+capture typ    0.1 ps        0.1 ps       2.8 ps         2,116-2,217 ps
+capture fast   0.1 ps        0.0 ps       1.7 ps         1,407-1,526 ps
+======= ====== ============= ============ ============== ================
 
-These are route-21's figures; on route-5 the late clock-to-output groups read
-up to 9.3 ps pessimistic at the slow corner. No arc was beyond the check's
-allowance on either layout.
+An input's worst difference is the larger of its optimistic and pessimistic
+one. The largest pessimism is on the late clock-to-output of ``scan_out[3]``
+and ``scan_out[7]`` at the slow corner (5.5047 ns on the block, 5.5131 ns on
+the model in func). Every port arc of every mode lies within the tolerances.
 
-The setup and hold constraints of the inputs carry the SDC's derates, while
-the clock-to-output arcs and the tree delays carry none, so the top's own
-derates scale them. The model is therefore timed with the SDC's derates. Its
-late clock-to-output groups read up to 10.4 ps later than the block even with
-no external load, at the tables' first point. For ``cmb0_data[10]`` at the
-slow corner the block reads 5.4916 ns rising and 5.5021 ns falling without
-derates, the model's early group the same, and its late group 5.4991 ns and
-5.5116 ns. The tables' load points lie far apart (37.5 and 180 fF for that
-pin), and reading them at the SDC's 10 and 20 fF moves an arc by about 5 ps
-either way. The check allows 3 ps towards optimism and 12 ps towards
-pessimism, and lists every difference.
+The reset arcs fail by far in every mode and corner. For ``rst_core_n`` in
+capture at the slow corner the block reads 7.4339 ns of path and 0.2487 ns of
+recovery against the 20 ns bound, 12.3174 ns of slack. The model's arc is a
+setup check of 4.2850 ns against the clk_core pin, 15.7150 ns of slack. The
+SDC bounds the assertion with ``set_max_delay -ignore_clock_latency``, and
+the model's arc has the clock insertion already taken off. The model is
+therefore optimistic by the capturing register's clock latency, about 3.4 ns
+at the slow corner. In the func and mbist sessions the model writer warned
+that it leaves out exceptions with ``-through`` or ``-to``, which are the
+clock crossing bounds there. The reset bound has ``-from`` alone, draws no
+warning in any mode, and comes through in this wrong form. The check keeps the three misses in every mode.
+
+The clock tree delays of every mode's model equal the routed tree's earliest
+and latest sink to 0.1 ps at every corner, and the register mean lies in the
+model's range. The tree check is now a check of its own, so the insertion
+figures are written while the arc comparison fails.
+
+Chain check
+-----------
+
+``checks/handoff_chains.py`` compares the chain file with the final netlist.
+It reads each cell's role from the Liberty (scan input and scan enable from
+the test view, the latch's data and enable, buffers and inverters from their
+functions, clock gates from their clock pins) and traces every chain from
+``scan_in[i]`` through buffers and inverters to one scan data or latch data
+pin at a time, until ``scan_out[i]``. Each cell's clock is traced back to its
+port with its edge or open level, and each scan flop's scan enable back to
+``scan_en``. It then compares the scan pins, length, lockup count, inversion
+and every cell in order with the file, and counts the scan flops outside the
+chains. It passed on the release layout:
+
+===== ===== ======= ==================================================
+chain flops lockups lockup latches (after flop, launch to capture)
+===== ===== ======= ==================================================
+0     953   0
+1     953   0
+2     954   0
+3     954   2       ``scan_lockup_3_0`` after 408, clk_core to clk_reg,
+                    ``scan_lockup_3_1`` after 492, clk_reg to clk_core
+4     953   0
+5     954   2       ``scan_lockup_5_0`` after 34, clk_core to clk_reg,
+                    ``scan_lockup_5_1`` after 38, clk_reg to clk_core
+6     953   2       ``scan_lockup_6_0`` after 783, clk_core to tck,
+                    ``scan_lockup_6_1`` after 787, tck to clk_core
+7     953   0
+===== ===== ======= ==================================================
+
+All 7,627 scan flops are in the chains, every latch is open while its clock
+is low, and no chain inverts. Copies of the file with two flops swapped, a
+lockup latch taken out and a wrong scan output each failed it (run record Own
+checks seen to fail).
 
 Clock insertion
 ---------------
 
-The figures below are those of ``build/handoff/clock_insertion.txt``. The
-mean register arrival is taken over the rising-edge flops and latches
-without the macros, midway between early and late with the SDC's derates,
-as the port budgets are. The model's minimum and maximum are its tree delays
-at an ideal clock edge without derates, and equal the earliest and latest
-sink of the routed tree to 0.1 ps at every corner.
+The figures below are those of ``build/handoff11/clock_insertion.txt``,
+written from the functional models. The mean register arrival is taken over
+the rising-edge flops and latches without the macros, midway between early
+and late with the SDC's derates, as the port budgets are. The model's minimum
+and maximum are its tree delays at an ideal clock edge without derates, and
+equal the earliest and latest sink of the routed tree to 0.1 ps at every
+corner. The figures equal those of route-21 to the picosecond.
 
 ========= ======== ============= ========= =========
 corner    clock    register mean model min model max
@@ -132,13 +192,14 @@ session.
 Not checked
 -----------
 
-- The models are written for the functional mode alone. The tool leaves path
-  exceptions with ``-through`` or ``-to`` out of a model, so the clock
-  crossings' bounds are not in it.
-- The arcs are compared on a sample, not on every port, and at the SDC's
-  loads and an ideal input edge only.
+- ``scan_en`` is held by case analysis in every mode, so neither the block's
+  SDC nor any model times its change between shift and capture.
+- The reset assertion bounds are wrong in every model (see above).
+- The clock crossing bounds inside the block are in no model, since they
+  have ``-to``. They do not reach a port.
+- The arcs are compared on a sample of 53 ports, at the SDC's loads and an
+  ideal input edge only.
 - The copies of the GDS and the netlist, the SPEF files and the flattened SDC
   are not compared with sign-off's own files by any check.
-- The chain file agreed with the layout flow's chain table of route-5 in
-  length and lockup latches, compared by hand; on route-21 it was not
-  compared by hand again.
+- The chain check reads the same netlist and cell library as the writer, so
+  a fault common to both inputs would pass both.
