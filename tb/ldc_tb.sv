@@ -261,7 +261,7 @@ module ldc_tb;
   longint lk_from [PORTS];                 // first decision cycle with the fill after lock passed
   longint lk_until [PORTS];                // lock loss P + 2
   longint lk_lost [PORTS];                 // lock loss P
-  longint cv_hold [PORTS];                 // comp_valid counts until the loss counts
+  longint cv_hold [PORTS];                 // frames decided before the loss counts keep comp_valid
   longint junk_from [PORTS];
   longint junk_until [PORTS];
   longint lock_t [PORTS];
@@ -598,7 +598,7 @@ module ldc_tb;
     fm_cand[p] = -1;
     fm_exp[p] = NEVER;
     if (fm_losses[p] < 255) fm_losses[p]++;
-    if (cv_m[p]) cv_hold[p] = n + 2;
+    if (cv_m[p]) cv_hold[p] = n + 2 + DECIDE;
     cv_m[p] = 1'b0;
     lk_until[p] = n + 2;
     lk_lost[p] = n;
@@ -1133,7 +1133,7 @@ module ldc_tb;
     end
     n_stops++;
     if (cut_lo > cut_hi)
-      fail("east_stop", $sformatf("no common cycle W + 8 within %0d..%0d for the four ports (zero first_cycle, latest cut):%s",
+      fail("east_stop", $sformatf("no common cycle W + 8 within %0d..%0d for the four ports (zero from, latest cut):%s",
                                   st_req + STOP_LAT, st_ack + STOP_LAT, line));
     else
       $display("east stop: words zero from pin cycle %0d on every port (latest %0d), write from cycle %0d to %0d",
@@ -2890,20 +2890,24 @@ module ldc_tb;
     link(0, 8292, plan_delta[0], 3, 7, 33);
     link(1, 8242, plan_delta[1], 11, 19, 0);
     link(2, 8260, plan_delta[2], 6, 2, 9);
-    link(3, 8392, plan_delta[3], 15, 12, 17);
+    link(3, 8396, plan_delta[3], 15, 12, 17);
     config_links(0, 3000, toff, asym, 0, 2000, 1);
     for (int p = 0; p < np; p++) plan_targets(p, 200 + 20 * p, 220);
     write_maps(1'b0);
     wait_cycle(10900);
     expect_all_open("relock");
-    move_link(1, 11000, 2855);
+    // Port 1 loses lock at 11117, so its frame at P + 8 must still be open, and port 3 at 16588,
+    // so its frame at P + 9 must be closed.
+    move_link(1, 11000, 2875);
     move_link(2, 11050, -5252);
-    miss_at[3] = 8392 + HF;
+    miss_at[3] = 8396 + HF;
+    if (fmod(11117 + 8 - e0, BF) != 0 || fmod(8396 + HF + 9 - e0, BF) != 0)
+      fail("bench_plan", $sformatf("east frames from %0d do not start at the lock loss bounds", e0));
     wait_cycle(11400);
     check_all();
-    wait_cycle(16584 + 300);
+    wait_cycle(16588 + 300);
     check_all();
-    wait_cycle(8242 + 2855 + HF + 64 * 32 + CALC + SLACK + 40);
+    wait_cycle(8242 + 2875 + HF + 64 * 32 + CALC + SLACK + 40);
     for (int p = 1; p < np - 1; p++)
       for (int k = 0; k < nc; k++) expect_open(p, k, "relock after the new lock");
     check_all();
@@ -2924,15 +2928,20 @@ module ldc_tb;
     int entry_word [3] = '{2, 13, 24};
     wd_cycles = 36000;
     plan_delta = '{1200, 2500, 700, 4000};
-    link(0, 8292, plan_delta[0], 3, 7, 33);
+    link(0, 8308, plan_delta[0], 3, 7, 33);
     link(1, 8302, plan_delta[1], 11, 19, 0);
-    link(2, 8313, plan_delta[2], 0, 0, 63);
+    link(2, 8341, plan_delta[2], 0, 0, 63);
     link(3, 8392, plan_delta[3], 15, 12, 17);
     config_links(1, 50, toff, asym, 2, 1800, 320);
     for (int p = 0; p < np; p++) plan_targets(p, 300 + 40 * p, 215);
     write_maps(1'b1);
     wait_cycle(11000);
     expect_all_open("mbist");
+
+    // At PHASE 3 the decision cycle of the reopening frame is the first one after the fill, at
+    // PHASE 2 the one before it falls one cycle short.
+    if (fmod(e0 - sg_base[0] - 6, BF) != 3 || fmod(e0 - sg_base[2] - 6, BF) != 2)
+      fail("bench_plan", "ports 0 and 2 should have PHASE 3 and 2");
 
     // Short entries, cleared at once: S on the read of container 0, between the reads of containers
     // 5 and 6, and on the read of container 11.
