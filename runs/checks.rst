@@ -8,6 +8,8 @@ made by a script in the build folder and never committed, to see it fail.
 check                       bad input                                             what it printed
 =========================== ===================================================== ==================================================
 reference model tests       20 formulas broken one at a time in a scratch copy    every fault failed at least one test
+testbench, exact closing    seven pin faults planted in a scratch copy of the     "open", "closed" or "east_stop" at the planted
+                            bench (Function, section Exact closing checks)        frame or stop, and mutant 20 ("mbist_entry")
 floorplan check             bank gap of 30 um, a row with pins the wrong way, a   exit 1 with one FAIL line per fault
                             missing keep-out, rx0_data[0] on the north edge,
                             MAX_ROUTING_LAYER TopMetal1

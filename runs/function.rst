@@ -120,7 +120,9 @@ mutant                      reason
                             basic frames that the interface allows for
                             closing. The only other effect is a functional
                             macro access in the cycle before BIST_EN changes,
-                            which the macro's simulation model does not check
+                            which the macro's simulation model does not check.
+                            Caught since the interface fixed the cycle (see
+                            Exact closing checks)
 21 ``ldc_reset_sync.sv`` 23 the ``tck`` reset of the MBIST done synchronizer
                             is lost. It differs only while ``trst_n`` is low
                             and for four ``tck`` edges after, while the
@@ -144,6 +146,107 @@ address checked through the TAP, and a BFN counter placed near its wrap and
 compared with the reference model. Both need the bench to reach inside the
 design, which the sign-off design check refuses (``bench/inside``), and the
 mutated design is flattened, so such paths would not build there either.
+
+Exact closing checks
+~~~~~~~~~~~~~~~~~~~~
+
+The interface specification (Containers, East timing, MBIST) now fixes the
+cycle at which containers close and, after MBIST, reopen. The bench judges
+each east basic frame on its decision cycle, 7 cycles before the frame starts
+at the pins. Lock, fill and MBIST are exact there, while ``comp_valid`` and
+the ``enable`` bit keep their bounds. The new checks are:
+
+- Lock loss at the west pins in cycle P. Every container of the port sends a
+  true sample in frames that start before P + 9 and zero from the first frame
+  at P + 9 or later. Samples whose words reach the west pins after P are not
+  judged. In ``relock`` port 1 has a frame at P + 8 and port 3 one at P + 9.
+- MBIST entry. S is taken from the ``tck`` edge that leaves Update-DR, which
+  the bench places at least 2 ns from every ``clk_core`` edge. Every sample
+  whose first word is at the east pins before S + 6 must be true and every
+  one from S + 6 on zero, on all four ports. The ``mbist`` run enters MBIST
+  three times with ``run`` cleared at once, S + 6 falling on words 2, 13 and
+  24 of an east basic frame (the first words of containers 0 and 11, and
+  between those of containers 5 and 6), and then for the full run on word 14
+  (container 6).
+- Reopening after MBIST. The maps are written again well before the fill has
+  passed, and every container must open in the first frame whose decision
+  cycle is A + 2,018 or later. Ports 0 and 2 have PHASE 3 and 2, so their
+  reopening sits on the bound and one cycle short of it.
+- East stop. W lies somewhere within the register access, so the bench finds
+  on each port the first cycle of the final run of zero words. It then
+  requires one cycle, common to the four ports and inside the access plus 8,
+  before which every word matches normal operation and from which every
+  word is zero. ``phases`` and ``swap`` stop the east timing four times.
+- The first frame after an east start never opens (``phases`` restarts with
+  every other condition met).
+
+The reference model follows the same rules, and its tests (49, all pass)
+check each bound in both slack modes.
+
+Figures from ``signoff run signoff/ldc.toml`` at commit 57b75b8
+(``build/bench11/bench``, ``build/bench11/mutants`` with ``-j 4`` and
+``build/bench11/coverage``). The figures before come from the rows above
+(commit 5a5d2d5) and, for the run times, the bench check before this change
+(``build/bench11/bench0``).
+
+=================== ====================== ======================
+item                before                 after
+=================== ====================== ======================
+bench               12 of 12 runs pass     12 of 12 runs pass
+all mutants         24 of 30 (bar 26)      25 of 30 (bar 26)
+control mutants     20 of 20 (bar 14)      20 of 20 (bar 14)
+lines               97.963%                98.494% (1,112 of 1,129)
+branches            97.484%                98.113% (468 of 477)
+mbist run           0.50 s, 201 us         0.63 s, 262 us
+all runs            6.7 s                  6.2 s
+=================== ====================== ======================
+
+Run times in seconds (wall time in the bench check's logs): workload 0.53,
+phases 0.35, long_t14 0.91, limits 0.35, swap 2.04, core_reset 0.38,
+reg_reset 0.15, all_resets 0.18, relock 0.51, mbist 0.63, tap 0.19 and
+first_access 0.03. The bench check took 33 s with its build, the mutant check
+258 s and the coverage check 31 s.
+
+Mutant 20 now fails ``mbist`` on port 3 at the three entries whose read of S
+is that of a container::
+
+    BENCH FAIL ... mbist_entry: port 3 container 0 sends I -18614 Q 12776 at east frame 11197,
+      first word in cycle 11199, read after S = 11193
+
+The survivors are 3, 7, 8, 19 and 21, each with its reason in the table above,
+so the bar of 26 stays open. The draw is unchanged. No drawn mutant reaches
+the lock loss, reopening, east start and east stop checks, so we saw each fail
+once on a scratch copy of the bench (not kept) that alters what it reads
+from the pins:
+
+========================================= =================================================
+planted fault                             result
+========================================= =================================================
+port 3 keeps its samples at P + 9         ``open: port 3 container 0 sends I -7654 Q 2044
+                                          at east frame 16597 while a condition has failed``
+port 1 sends zero at P + 8                ``closed: port 1 container 0 sends zero at east
+                                          frame 11125 while it must be open``
+port 0 reopens one frame early            ``open`` at east frame 13277
+port 2 reopens one frame late             ``closed`` at east frame 13341
+container 5 of port 0 refused one cycle   ``closed`` at east frame 13565
+before S (the entry on word 13)
+first frame after the restart open        ``open`` at east frame 15426
+port 3 stops one cycle early              ``east_stop: no common cycle W + 8 within
+                                          11608..11623 for the four ports``
+========================================= =================================================
+
+The second fault passed on the first version of the bench, because a lock
+loss cleared ``comp_valid`` for frames decided before the loss counted. The
+bench now keeps it for those frames. The east stops gave one common cycle in
+every case (for example ``east stop: words zero from pin cycle 11616 on every
+port (latest 11616), write from cycle 11600 to 11615``). Where normal words
+are zero at the cut, the cycle is known only within a range (up to eight
+cycles in ``swap``).
+
+Not checked: the absolute cycle W + 8, which the bench cannot tell from the
+register access (16 cycles wide), and the exact opening after a lock, where
+``comp_valid`` is the last condition and only bounded. Gate-level runs were
+not made here.
 
 Map half copy across an east stop
 ---------------------------------
