@@ -208,8 +208,8 @@ The conditions are sampled once per east basic frame, in its decision cycle,
 which comes 7 cycles before the frame starts at the east pins. The container
 is open in the frame when, in the decision cycle:
 
-- the east timing ran in the decision cycle of the frame before as well, so
-  the first frame after the east timing starts never opens;
+- the frame is not the first east basic frame after the east timing starts,
+  which never opens;
 - the port is locked, and ``comp_valid`` is 1 in this decision cycle and in
   that of the frame before;
 - the 64 receive basic frames have passed;
@@ -223,7 +223,8 @@ within two east basic frames of the write (as a target change does), so these
 two are not fixed to the cycle at the pins. The others are:
 
 - Lock. Lock taken or lost at the west pins in cycle ``P`` counts from the
-  decision cycle ``P + 2`` on. A loss therefore closes every container of the
+  decision cycle ``P + 2`` on, and so does the ``comp_valid`` that a loss
+  clears. A loss therefore closes every container of the
   port from the first east basic frame that starts at the east pins in cycle
   ``P + 9`` or later, and every frame that starts earlier carries its
   containers as before the loss. A sample of those frames whose words reach
