@@ -39,8 +39,13 @@ handoff:
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 
-# Thread budget of the hand-off sessions
-$(HANDOFF_DIR)/%: TOOL_THREADS = 4
+# THREADS
+# The sessions share a budget of 4 threads, split over the jobs of make -jN (4 threads a session at -j1,
+# 2 at -j2, 1 from -j4 on and with a bare -j). HANDOFF_THREADS set on the command line overrides it.
+HANDOFF_BUDGET ?= 4
+HANDOFF_JOBS := $(if $(filter -j,$(MAKEFLAGS)),$(HANDOFF_BUDGET),$(or $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS))),1))
+HANDOFF_THREADS ?= $(shell echo $$(( $(HANDOFF_JOBS) < $(HANDOFF_BUDGET) ? $(HANDOFF_BUDGET) / $(HANDOFF_JOBS) : 1 )))
+$(HANDOFF_DIR)/%: TOOL_THREADS = $(HANDOFF_THREADS)
 
 # SOURCE
 # The stamp names the layout and is rewritten only when another one is given, so views of one layout are
@@ -91,13 +96,18 @@ $(HANDOFF_DIR)/run/ldc_%_model.sdc $(HANDOFF_DIR)/run/ldc_%_boundary.sdc: $(HAND
 	    --model $(HANDOFF_DIR)/run/ldc_$*_model.sdc --boundary $(HANDOFF_DIR)/run/ldc_$*_boundary.sdc
 
 # TIMING MODELS
-# One session a mode and corner.
+# One session a mode and corner. The session writes the model and a second one with ideal clocks, whose
+# setup and recovery arcs of the reset inputs replace the model's own (see flow/handoff_model.tcl).
+HANDOFF_RESETS = rst_core_n rst_reg_n trst_n
 define handoff_model
 $(HANDOFF_DIR)/ldc_top_$(1)_$(2).lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/ldc_top_$(2).spef $(HANDOFF_DIR)/run/ldc_$(1)_model.sdc \
-    flow/handoff_model.tcl flow/handoff_corner.tcl $(HANDOFF_SOURCE)
+    flow/handoff_model.tcl flow/handoff_corner.tcl flow/handoff_reset.py $(HANDOFF_SOURCE)
 	$$(HANDOFF_TIMED) FLOW_DB=$$< HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$$(word 2,$$^) \
-	    HANDOFF_SDC=$$(word 3,$$^) HANDOFF_LIB=$$@ $$(LAYOUT_RUN) flow/handoff_model.tcl \
+	    HANDOFF_SDC=$$(word 3,$$^) HANDOFF_LIB=$(HANDOFF_DIR)/run/ldc_top_$(1)_$(2)_writer.lib \
+	    HANDOFF_RESET_LIB=$(HANDOFF_DIR)/run/ldc_top_$(1)_$(2)_reset.lib $$(LAYOUT_RUN) flow/handoff_model.tcl \
 	    > $(HANDOFF_DIR)/logs/model_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/model_$(1)_$(2).log; exit 1)
+	python3 flow/handoff_reset.py --model $(HANDOFF_DIR)/run/ldc_top_$(1)_$(2)_writer.lib \
+	    --reset $(HANDOFF_DIR)/run/ldc_top_$(1)_$(2)_reset.lib --pins $(HANDOFF_RESETS) --out $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
