@@ -116,6 +116,14 @@ $(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.
 	$(HANDOFF_TIMED) python3 flow/handoff_chains.py $< --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --out $@
 
+# CHAIN TABLES
+# The chain tables of the scan chain document, from the chain file and the DEF as they stand. Nothing is
+# made first, so the target never starts a layout stage.
+.PHONY: handoff-chain-tables
+handoff-chain-tables:
+	python3 flow/handoff_chain_tables.py --chains $(HANDOFF_DIR)/ldc_top.chains --def $(FLOW_WORK)/results/final.def \
+	    --layout $(FLOW_WORK) --doc doc/scan_chains.rst
+
 # CHECKS
 # A check leaves its report in checks/ and its .ok file only when it passes, and the clock insertion
 # figures are written again only once the model's tree delays have passed at every corner.
