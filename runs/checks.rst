@@ -76,6 +76,11 @@ hand-off chain check        copies of the release layout's chain file with two  
                                                                                   netlist", each exit 1
 hand-off model tree check   the shift mode's slow model given as its fast view    11 FAIL lines, among them clk_core "min +1250.2
                                                                                   ps, max +2146.7 ps", exit 1
+hand-off reset arcs         the capture mode's slow model as the writer left it,  3 FAIL lines, rst_core_n "7.6826 4.2850 -3397.6
+                            before its reset arcs were replaced                   FAIL optimistic", exit 1
+hand-off reset arc splice   an ideal-clock model with rst_core_n's clk_reg arc    "the model's checks ... differ from the
+                            moved to tck, and scan_en named as a reset input      ideal-clock model's ...", "scan_en has no setup
+                                                                                  or recovery arc", each exit 1
 integration tables          the route-5 DEF against the reworked outline in       "the DEF's die ... is not the DIE_AREA ... of
                             flow/config.mk                                        flow/config.mk", make exits 2
 integration tables, inputs  no IR report; a clock insertion file naming another   "cannot read", "was written from build/flow14,
@@ -124,6 +129,11 @@ tool refuses to write a model there without a named corner.
 The hand-off chain check and the split tree check were run at commit 153423a
 on copies of the views of the release layout (``build/flow``) in
 ``build/handoff11``.
+
+The reset arc comparison and the reset arc splice were run at commit 17be6f0
+on the views of the release layout in ``build/handoff12``. The bad model was
+timed by ``checks/handoff_timing.tcl`` with the inputs that ``make handoff``
+gives its model session, and compared with the block's arcs of the same run.
 
 The integration tables were run at commit be71942 on copies of the inputs of
 the reference routed layout (``build/ref5``), one fault a run, with the
