@@ -203,3 +203,75 @@ Not checked
   are not compared with sign-off's own files by any check.
 - The chain check reads the same netlist and cell library as the writer, so
   a fault common to both inputs would pass both.
+
+Reset assertion arcs
+--------------------
+
+We ran ``make handoff FLOW_WORK=build/flow HANDOFF_DIR=build/handoff12 -j2``
+on the release layout with the hand-off scripts of commit 17be6f0, from an
+empty ``build/handoff12``. ``make -n`` showed no layout stage first. Every
+check passed and ``make handoff`` exited 0. The sessions ran at two threads
+each, which the hand-off rules now derive from ``-j2`` and a budget of four
+threads (four a session at ``-j1``).
+
+The model writer takes the capturing register's clock latency off every
+check, also off the reset bound, which ignores clock latency, so the reset
+arcs of build/handoff11 were 1.4 to 3.5 ns optimistic. A model SDC with the
+bound but without ``-ignore_clock_latency``, and one without the bound, gave
+the same ``rst_core_n`` arc in capture at the slow corner (4.2850 ns), so no
+form of the bound reaches the writer. Each model session now
+writes a second model with ideal clocks, and ``flow/handoff_reset.py`` puts
+its setup and recovery arcs of ``rst_core_n``, ``rst_reg_n`` and ``trst_n``
+in place of the writer's own. Every other arc is left as the writer wrote it,
+and the writer's model equals build/handoff11's line for line. An ideal clock
+has a sharp edge, which gives a larger recovery time than the tree's leaves.
+Each ideal clock is therefore given the sharpest slew of its tree at any
+register (0.032, 0.029 and 0.016 ns for clk_core, clk_reg and tck at the slow
+corner), which keeps the arcs on the safe side. The comparison and its
+tolerances are unchanged.
+
+======= ====== ============= ============ ============== ==============
+mode    corner inputs, worst outputs,     outputs,       reset arcs,
+                             optimistic   pessimistic    pessimistic
+======= ====== ============= ============ ============== ==============
+func    slow   0.1 ps        0.0 ps       8.4 ps         3.7-3.9 ps
+func    typ    0.1 ps        0.1 ps       2.8 ps         1.8-2.3 ps
+func    fast   0.1 ps        0.0 ps       1.7 ps         0.9-1.2 ps
+mbist   slow   0.1 ps        0.0 ps       8.4 ps         3.7-3.9 ps
+mbist   typ    0.1 ps        0.1 ps       2.8 ps         1.8-2.3 ps
+mbist   fast   0.1 ps        0.0 ps       1.7 ps         0.9-1.2 ps
+shift   slow   0.1 ps        0.1 ps       8.5 ps         2.5-7.0 ps
+shift   typ    0.1 ps        0.0 ps       2.8 ps         1.4-3.5 ps
+shift   fast   0.1 ps        0.1 ps       1.7 ps         0.8-1.7 ps
+capture slow   0.1 ps        0.0 ps       8.4 ps         2.5-7.0 ps
+capture typ    0.1 ps        0.1 ps       2.8 ps         1.4-3.5 ps
+capture fast   0.1 ps        0.0 ps       1.7 ps         0.8-1.7 ps
+======= ====== ============= ============ ============== ==============
+
+The port arcs are those of build/handoff11 to the tenth of a picosecond. In
+capture at the slow corner the block reads 7.6826, 2.3686 and 3.9234 ns for
+``rst_core_n``, ``rst_reg_n`` and ``trst_n``, and the model 7.6896, 2.3711 and
+3.9271 ns. The writer's own model of that session still reads 4.2850,
+-1.0669 and 0.4284 ns, and the comparison fails it (run record Own checks
+seen to fail). The clock tree, chain and abstract checks passed, the clock
+insertion file equals that of build/handoff11, and so does the chain file
+apart from its first line.
+
+The model sessions took 16.8 to 24.5 s against 9.8 to 11.8 s before, since
+each writes two models. The other steps took as long as in build/handoff11.
+
+With these models the chip can time every port of the block, the reset
+assertion included, against the model of the mode and corner. Timing the
+block flat with its netlist, the corner's SPEF and the mode's SDC is needed
+only for what no model holds: the clock crossing bounds inside the block,
+which reach no port.
+
+Not checked:
+
+- The larger recovery at a sharper clock edge was seen on the reset arcs of
+  this layout (with a zero slew the rst_core_n arc read 13.2 ps over the
+  block, with the sharpest leaf slew 7.0 ps), not proven for every cell.
+- A reset input is compared through its worst path alone. An arc to a
+  second clock (``rst_core_n`` to clk_reg, ``trst_n`` to the falling tck
+  edge) is compared only where it is the worst one.
+- ``scan_en`` is still timed nowhere between shift and capture.
