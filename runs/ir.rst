@@ -29,7 +29,8 @@ Method
   check) with the parasitics extracted by the flow, the ``mbist`` or ``func``
   constraints, and every pin's activity from the dump (nets are carried to
   the macro pins, which the SRAM Liberty needs for its enable-dependent
-  internal power). Every one of the 160,846 pins was annotated in both runs.
+  internal power). Every pin was annotated in both runs (158,428 on the
+  release layout in the release 1.1 run, 160,846 on the earlier layouts).
 - Static drop per rail solved on the routed grid with only the supply pins
   as sources, read from the database (four per rail, each checked to be on
   TopMetal1). The worst pin voltage is read from the solver's voltage file.

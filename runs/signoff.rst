@@ -155,3 +155,64 @@ The runs of route-2 and route-3 used the kit's extra DRC rules, which ran
 single-threaded for over 45 minutes on this die; they were stopped. The
 configuration now runs the kit's main rules, as a release of a block over
 10,000 cells does, and route-4's whole run, DRC included, took 2,360 s.
+
+Release 1.1
+-----------
+
+Both release runs were made on one build: ``make signoff`` from a fresh
+clone of commit e141076 (release 1.1) with an empty build folder
+(``/work/rel11``), and ``signoff run signoff/ldc.toml --release -j 5`` on the
+same build once the layout was written. The flow rebuilt release 1.0's final
+DEF byte for byte, with no global-route overflow before detailed routing.
+
+========================== =============================================
+run                        verdict
+========================== =============================================
+``make signoff``           SIGNOFF OPEN: 29 passed, open: mutants;
+                           OWN CHECKS PASS
+``signoff run --release``  SIGNOFF FAIL: 29 passed, failed: mutants
+========================== =============================================
+
+``make signoff`` took 62.5 minutes in all, the release run 40 minutes
+beside it. The record check passed against the committed
+runs/signoff.csv. The mutant bar is the only item short::
+
+    OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved
+          equivalent, 1 set aside)
+    SIGNOFF OPEN ldc (not signed off): 29 passed; open: mutants; not
+      applicable: frozen, rebuilt, levels, faults
+
+Its survivors (3, 7, 8, 19 and 21) and why no test at the pins sees them are
+in the pending row and in the function record. The design is therefore not
+signed off (SIGNOFF OPEN, not SIGNOFF PASS).
+
+Figures of the ``make signoff`` run::
+
+    setup_slack_ns=0.850 hold_slack_ns=0.114 power_mw=93.29 ir_drop_pct=0.551
+    die_aspect=1.6001 die_area_um2=4.754e+06 utilisation_pct=51.91
+    placed_cells=44999 router_violations=0 drc_violations=0 clock_skew_ns=0.323
+    clock_slew_ps=54.9 lines_percent=98.49 branches_percent=98.11
+    mutants_percent=83.33 control_mutants_percent=100
+
+The own checks of the same run:
+
+=================== ===================================================
+check               result
+=================== ===================================================
+layout limits       pass: hold buffers 1.99% of cell area; macro clock
+                    advance 1.078 to 1.234 ns slow, 0.410 to 0.466 ns
+                    fast
+floorplan, chains   pass: utilization 51.9%, 8 chains of 953 and 954
+                    flops, 6 lockups, longest hop 190 um
+IR at both loads    pass: 0.882% VDD and 0.878% VSS at 1.25 times the
+                    MBIST load, 0.721% and 0.717% at 1.25 times traffic;
+                    each rail's four tap currents add up to its current
+netlist simulations pass: scan, capture, four-state reset, TAP, MBIST
+                    and the SRAM pin patterns with six planted faults
+=================== ===================================================
+
+The clone was brought to commit 56a54ce (documents and hand-off scripts
+only) while the last of the SRAM pin fault runs was still going, and
+``make handoff -j2`` and ``make integration-tables`` then ran on the same
+build; the hand-off record gives their results.

@@ -10,58 +10,58 @@ TAP.
 
 ![routed layout](runs/layout_small.png)
 
-Release 1.0 is the layout that `make signoff` rebuilds from an empty build
-folder (route-21 with the ECO stage's one port-buffer fix, here called the
-release layout). **Sign-off status:** every check of the whole sign-off run
-passes but the all-modules mutant bar, which stays open in `signoff/pending`
-with a reason that starts with `tool:`. The command's own proof left two
-equivalent mutants undecided, and the project's proofs (`make
-mutant-proofs`, `runs/mutant_proofs.rst`) show that they change no output,
-which makes 26 of 30 against the bar of 26. The verdict is therefore SIGNOFF
-OPEN, not SIGNOFF PASS, and the release configuration (`--release`, which
-allows no open row) reads SIGNOFF FAIL on that bar alone. Release 1.0 is
-commit 922f294; `runs/signoff.rst` records both release runs. Every own check
-of `make signoff` passes.
+Release 1.1 is commit e141076. Its layout is that of release 1.0 (route-21
+with the ECO stage's one port-buffer fix, here called the release layout),
+which `make signoff` rebuilt byte for byte from an empty build folder; 1.1
+adds exact closing checks to the testbench, the hand-off models of every
+mode, the tap currents and the chain-file check. **Sign-off status: not
+signed off.** Every check of the whole sign-off run passes but one, the
+all-modules mutant bar: 25 of 30 mutants are caught against a bar of 26. Its
+row in `signoff/pending` lists the five survivors and why no test at the
+pins can see any of them; the command's own proofs left four undecided and
+refuted the fifth. The verdict of `make signoff` is therefore SIGNOFF OPEN,
+and the release configuration (`--release`, which allows no open row) reads
+SIGNOFF FAIL on that bar alone. This is the third attempt at that bar (runs/function.rst).
+Every own check of `make signoff` passes. `runs/signoff.rst` records both
+release runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one word per port per cycle (100%) | 100% | bench workload, 2a3f2b7 |
-| latency beyond the programmed delay | at most 12 cycles | 11 cycles | bench workload, 2a3f2b7 |
-| setup, all modes and corners, OCV | no negative slack | +0.850 ns worst (func and mbist, slow) | sign-off, release layout, 2a3f2b7 |
-| hold, all modes and corners | no negative slack | +0.114 ns worst (fast) | sign-off, release layout, 2a3f2b7 |
-| outline | about 1.6:1 at 52% utilization; die at most 4.8 mm2 | die 2,758.08 x 1,723.68 um (1.600:1, 4.754 mm2), utilization 51.9% | sign-off, release layout, 2a3f2b7 |
-| static IR drop per rail at 1.25 times the higher load | 2% (1.6% at the load) | at 1.25 times the MBIST load (the higher) within 2% (figures in `runs/ir.rst`); sign-off at the traffic load 0.55%% (93.3 mW, at the load) | `make ir-mbist` and sign-off ir, release layout, 2a3f2b7 |
-| hold buffers | under 8% of cell area | +0.114BUF% | layout limits, release layout, 2a3f2b7 |
-| macro clock advance, slow corner | about 1.0 ns (0.8 to 1.4) | 1.078 to 1.234 ns; 0.410 to 0.466 ns at fast | layout limits, release layout, 2a3f2b7 |
-| scan | eight chains within one flop, lockups at clock changes, other hops at most 200 um | 953 and 954 flops, 6 lockups, longest hop 190 um | floorplan and chain check, release layout, 2a3f2b7 |
-| global-route overflow before detailed routing | none | 0 tracks | flow, release layout, 2a3f2b7 |
-| placed instances | about 33,000 (an estimate) | 44,999 without fill and macros | sign-off, release layout (see the specification's Sizing) |
-| mutants, all modules | 26 of 30 | 24 caught and 2 proved equivalent by the project's proofs | sign-off and `make mutant-proofs`, 2a3f2b7 |
-
-`runs/signoff.rst` records the runs of release 1.0 (commit 922f294).
-The outline and the heights of its bands and channels are derived in the
-specification's Floorplan section, and `runs/routing.rst` records the
-closure layouts route-5 to route-21 that decided them.
+| throughput | one word per port per cycle (100%) | 100% | release run, bench workload, e141076 |
+| latency beyond the programmed delay | at most 12 cycles | 11 cycles | release run, bench workload, e141076 |
+| setup, all modes and corners, OCV | no negative slack | +0.850 ns worst (func and mbist, slow) | release run, sign-off slack, e141076 |
+| hold, all modes and corners | no negative slack | +0.114 ns worst (fast) | release run, sign-off slack, e141076 |
+| outline | about 1.6:1 at 52% utilization; die at most 4.8 mm2 | die 2,758.08 x 1,723.68 um (1.600:1, 4.754 mm2), utilization 51.9% | release run, sign-off, e141076 |
+| static IR drop per rail at 1.25 times the higher load | 2% (1.6% at the load) | MBIST load (the higher) at 1.25 times: VDD 0.882%, VSS 0.878%; traffic load at 1.25 times: VDD 0.721%, VSS 0.717% | release run, `make ir-mbist`, e141076 |
+| static IR drop at the sign-off workload | 2% (1.6% at the load) | 0.551% on VDD at the load (93.3 mW, traffic window) | release run, sign-off ir and power, e141076 |
+| hold buffers | under 8% of cell area | 1.99% of cell area | release run, layout limits, e141076 |
+| macro clock advance, slow corner | about 1.0 ns (0.8 to 1.4) | 1.078 to 1.234 ns; 0.410 to 0.466 ns at fast | release run, layout limits, e141076 |
+| scan | eight chains within one flop, lockups at clock changes, other hops at most 200 um | 953 and 954 flops, 6 lockups, longest hop 190 um | release run, floorplan and chain check, e141076 |
+| global-route overflow before detailed routing | none | 0 tracks | release run, flow, e141076 |
+| placed instances | about 33,000 (an estimate) | 44,999 without fill and macros | release run, sign-off, e141076 (see the specification's Sizing) |
+| mutants, all modules | 26 of 30 | 25 of 30 (open) | release run, sign-off mutants, e141076 |
+| mutants, control logic | 14 of 20 | 20 of 20 | release run, sign-off mutants, e141076 |
 
 ## Closed and open
 
 Closed: the specification, interface and design review; the reference model;
 the RTL at 12 containers; the testbench (twelve runs, all passing, coverage
-97.96% of lines and 97.48% of branches); equivalence of the synthesized and
+98.49% of lines and 98.11% of branches in the release run); equivalence of the synthesized and
 of the placed netlist in CI; the reshaped floorplan with zero global-route
 overflow; the routed layout with zero router violations and an ECO stage;
-every sign-off check but the mutant bar; the netlist simulations on the
+every sign-off check but the mutant bar; exact checks of the cycles at which
+containers close at MBIST entry, an east stop and a lock loss; the netlist simulations on the
 final netlist (scan shift, four-state reset, MBIST with planted faults, TAP,
 and the SRAM functional-pin patterns with six planted stuck pins); static IR
-at the MBIST load; the hand-off views (`make handoff`) with their checks; the
-integration notes (`doc/integration.rst`).
+at the MBIST load with each supply tap's current; the hand-off views (`make
+handoff`) with their checks; the integration notes (`doc/integration.rst`).
 
-Open, as listed in `signoff/pending`: the all-modules mutant bar, whose cause
-lies in the command's proof. Known gaps, each in its run record: the SRAM
-pin patterns cannot see a stuck-at-0 on map output bits 63 to 17, which the
-RTL writes as 0 (`runs/netsim.rst`); the timing models are written for the
-functional mode only (`runs/handoff.rst`); the kit's macros are black boxes
-to the block's DRC (`doc/integration.rst`).
+Open, as listed in `signoff/pending`: the all-modules mutant bar (25 of 30
+against 26). Known gaps, each in its run record: the SRAM pin patterns
+cannot see a stuck-at-0 on map output bits 63 to 17, which the RTL writes as
+0 (`runs/netsim.rst`); no mode times `scan_en` between shift and capture,
+since each holds it by case analysis (`doc/integration.rst`); the kit's macros are black boxes to the block's DRC
+(`doc/integration.rst`).
 
 The RTL freeze was reopened once, for the map half copy across an east stop
 (`runs/freeze.rst`).
@@ -87,8 +87,8 @@ The RTL freeze was reopened once, for the map half copy across an east stop
 
 The project needs the installed `signoff` command, which is its sign-off, the
 four programs listed in `tools/README.rst`, OpenROAD-flow-scripts with the
-ihp-sg13g2 platform, OpenROAD, KLayout, Yosys with SBY (for the mutant
-proofs), Verilator and Python 3.11 with pytest. Only SIGNOFF PASS of the
+ihp-sg13g2 platform, OpenROAD, KLayout, Yosys with SBY (for `make
+mutant-proofs`, the record of why two mutants survive), Verilator and Python 3.11 with pytest. Only SIGNOFF PASS of the
 `signoff` command is signed off; where the command cannot serve, the row in
 `signoff/pending` starts with `tool:` and names the own check that stands in.
 
@@ -97,8 +97,7 @@ The test command is
     make test
 
 which runs the reference model's tests and `signoff run signoff/ldc.toml
---only lock,design,bench`. CI (`.ci/run`) also runs the mutants with the
-project's proofs of the undecided ones, synthesis,
+--only lock,design,bench`. CI (`.ci/run`) also runs the sign-off mutant and coverage checks, synthesis,
 the layout through placement with its checks (`make placed-checks
 floorplan-check early`), and proves both the synthesized netlist and the
 legalized, stitched netlist of the placement equal to the RTL, with `scan_en`
@@ -107,10 +106,10 @@ equivalence-placed`, see `tools/README.rst`). `make signoff` rebuilds the
 design to the final GDS (global routing stops the flow on any overflow, and an
 ECO stage mends the routed database) and runs the whole sign-off, then the
 project's own checks of the final layout: layout limits, the floorplan and
-chain check, the mutant proofs, static IR at 1.25 times the MBIST and traffic
+chain check, static IR at 1.25 times the MBIST and traffic
 loads, the netlist simulations and the SRAM functional-pin patterns. It ends
 with OWN CHECKS PASS or FAIL. `make handoff` writes the
-hand-off views of the final layout (GDS, abstract, timing models and SPEF of
-three corners, the SDC of each mode, netlist and scan chain file) into
-`build/handoff` and checks the abstract and the models against the layout;
-see `runs/handoff.rst`.
+hand-off views of the final layout (GDS, abstract, a timing model for each
+mode and corner, SPEF of three corners, the SDC of each mode, netlist and
+scan chain file) into `build/handoff`, and checks the abstract, the models
+and the chain file against the layout; see `runs/handoff.rst`.
