@@ -275,3 +275,12 @@ Not checked:
   second clock (``rst_core_n`` to clk_reg, ``trst_n`` to the falling tck
   edge) is compared only where it is the worst one.
 - ``scan_en`` is still timed nowhere between shift and capture.
+
+Release 1.1 build
+-----------------
+
+``make handoff -j2`` ran once more on the build of the release 1.1 run
+(runs/signoff.rst), with the hand-off scripts of commit 56a54ce. It took
+7.2 minutes and every check passed: the abstract, the chain file, and the
+model comparison and clock tree check of each mode at each corner (``PASS:
+0 arc misses`` in all twelve).
