@@ -85,15 +85,15 @@ word 0 of basic frame 64 (control word Z.64.0), 0 to 149.
 
 The east frame is built from the east timing alone. Its control words are:
 
-============ ============== =================== ===============
+============ ============== ==================== ===============
 basic frame  word 0         ``cmbN_k`` in word 0 word 1
-============ ============== =================== ===============
-0            ``16'h50BC``   ``01``              0
-64           east HFN       ``00``              0
-128          BFN[7:0]       ``00``              0
-192          BFN[11:8]      ``00``              0
-others       0              ``00``              0
-============ ============== =================== ===============
+============ ============== ==================== ===============
+0            ``16'h50BC``   ``01``               0
+64           east HFN       ``00``               0
+128          BFN[7:0]       ``00``               0
+192          BFN[11:8]      ``00``               0
+others       0              ``00``               0
+============ ============== ==================== ===============
 
 ``cmbN_k`` is ``00`` in every other word. Payload bits that no container uses
 are 0. The east HFN counts 0 to 149 and starts at 0, and the BFN counts 0 to
@@ -312,7 +312,7 @@ Addresses count 32-bit registers. The registers of port ``n`` sit at
 =========== ================ ==== ====================================================
 address     name             type fields
 =========== ================ ==== ====================================================
-0x0000      ``LDC_ID``       RO   ``32'h4C44_0100``
+0x0000      ``LDC_ID``       RO   [31:8] ``24'h4C44_01``, [7:0] revision (see Releases)
 0x0001      ``EAST_CTRL``    RW   [0] enable, [5:4] source port
 0x0002      ``EAST_OFFSET``  RW   [12:0] cycles
 0x0003      ``RING_TARGET``  RW   [27:0] tu, unsigned
@@ -321,9 +321,10 @@ address     name             type fields
                                   [15:12] tx_synced, [16] east running, [17] MBIST running
 0x0006      ``CYCLE``        RO   cycle counter
 +0x0        ``PORT_STATUS``  RO   [0] locked, [1] comp_valid, [2] tx_synced,
-                                  [3] pair_error, [4] active, [5] swap_pending,
+                             WC   [3] pair_error, [4] active, [5] swap_pending,
                                   [15:8] lock_losses (saturates at 255),
-                                  [20:16] PHASE, [31:24] last received HFN
+                                  [20:16] PHASE, [31:24] last received HFN;
+                                  a write clears lock_losses (release 1.3)
 +0x1        ``TOFFSET``      RW   [23:0] tu, unsigned
 +0x2        ``ASYM``         RW   [23:0] tu, two's complement (T12 - T34)
 +0x3        ``T14``          RO   [26:0] tu, [31] valid
@@ -338,6 +339,16 @@ All RW registers reset to 0. ``STATUS`` bit 16 is set from the ``txhf`` edge
 that starts the east timing until ``enable`` is cleared, and bit 17 follows
 MBIST_CTRL.run as seen by the core. ``SWAP``
 bits written 0 have no effect.
+
+In release 1.3 a write of any data to a port's ``PORT_STATUS`` (WC) sets that
+port's ``lock_losses`` to 0. No other field and no other port changes, and
+later losses count from 0 up to 255 as before. Release 1.2 ignores the write,
+as release 1.1 did. The clear takes effect in the cycle ``W`` in which any
+register write takes effect (see East timing). A lock loss at the west pins
+in cycle ``P`` counts from cycle ``P + 2``, as the lock itself does, so a loss
+in cycle ``W - 2`` or earlier is cleared and one in cycle ``W - 1`` or later
+is counted. The loss of cycle ``W - 2`` would count in the very cycle of the
+clear, and the clear wins: it is not counted and the field reads 0.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -360,6 +371,12 @@ MBIST and functional traffic                    MBIST owns all twelve macros whi
                                                 writes both halves again
 register access and a core reset                the access completes after the core leaves reset, on the
                                                 reset register values
+lock loss clear and a lock loss in its cycle    the clear wins: a loss at the west pins in cycle ``W - 2``
+                                                is not counted and ``lock_losses`` reads 0; losses from
+                                                ``W - 1`` on are counted from 0 (release 1.3)
+lock loss clear and other register writes       accesses are serialised, so each write, the clear
+                                                included, is complete before ``reg_ack`` rises, and
+                                                writes take effect in the order the host issues them
 =============================================== ==========================================================
 
 Resets
@@ -403,7 +420,7 @@ significant bit first; ``tdo`` changes on the falling edge of ``tck``, and
 =========== ================ ======= =====================================================
 instruction name             length  data register
 =========== ================ ======= =====================================================
-``0001``    IDCODE           32      ``{4'h1, 16'h4C44, MANUFACTURER_ID[10:0], 1'b1}``
+``0001``    IDCODE           32      ``{VERSION, 16'h4C44, MANUFACTURER_ID[10:0], 1'b1}``
 ``1000``    MBIST_CTRL       1       [0] run, applied at Update-DR
 ``1001``    MBIST_STATUS     110     captured at Capture-DR, read only
 ``1010``    SCAN_MODE        1       [0] ``test_mode``, applied at Update-DR
@@ -412,11 +429,11 @@ others      BYPASS           1
 =========== ================ ======= =====================================================
 
 ``MANUFACTURER_ID`` is a parameter of ``ldc_top`` set by chip integration
-(default 0). MBIST_STATUS holds, from bit 0: done, pass (done and no macro
-failed), then for each delay bank (port 0 bank 0, port 0 bank 1, port 1 bank
-0 and so on) a fail bit and its 9-bit first failing address, then for each
-map SRAM (port 0 to 3) a fail bit and its 6-bit first failing address. The
-fields other than done read 0 until done is 1.
+(default 0), and ``VERSION`` is given under Releases. MBIST_STATUS holds, from
+bit 0: done, pass (done and no macro failed), then for each delay bank (port 0
+bank 0, port 0 bank 1, port 1 bank 0 and so on) a fail bit and its 9-bit first
+failing address, then for each map SRAM (port 0 to 3) a fail bit and its 6-bit
+first failing address. The fields other than done read 0 until done is 1.
 
 MBIST
 -----
@@ -455,3 +472,17 @@ functional SRAM pins, and every macro's ``MEN`` is held at 0 while
 ``scan_en`` is 1 so that shifting causes no access. A capture cycle pulses
 only one of the three clock ports, with the other two held still, because the
 ports enter on different edges with no stated skew between them.
+
+Releases
+--------
+
+The revision (the low byte of ``LDC_ID``) and the IDCODE ``VERSION`` identify
+the release. Both come from metal-programmable constants, with one tie-high
+and tie-low pair per bit, so a later metal-only change can set them.
+
+======== ================== ========== ======================================
+release  ``LDC_ID``         VERSION    write to ``PORT_STATUS``
+======== ================== ========== ======================================
+1.2      ``32'h4C44_0100``  ``4'h1``   ignored
+1.3      ``32'h4C44_0101``  ``4'h2``   clears that port's ``lock_losses``
+======== ================== ========== ======================================
