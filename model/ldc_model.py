@@ -49,7 +49,32 @@ COMP = 5
 OPEN = 6
 MAP_BASE = 0x1000
 MAP_ENTRIES = 64
-LDC_ID_VALUE = 0x4C440100
+LDC_ID_BASE = 0x4C440100
+IDCODE_PART = 0x4C44
+
+
+# RELEASES
+
+@dataclasses.dataclass(frozen=True)
+class Release:
+    revision: int            # low byte of LDC_ID
+    idcode_version: int      # version field of IDCODE
+    lock_loss_clear: bool    # a write to PORT_STATUS clears lock_losses
+
+
+RELEASES = {
+    "1.2": Release(revision=0x00, idcode_version=0x1, lock_loss_clear=False),
+    "1.3": Release(revision=0x01, idcode_version=0x2, lock_loss_clear=True),
+}
+
+
+def ldc_id(release="1.3"):
+    return LDC_ID_BASE | RELEASES[release].revision
+
+
+def idcode(release="1.3", manufacturer_id=0):
+    version = RELEASES[release].idcode_version
+    return version << 28 | IDCODE_PART << 12 | (manufacturer_id & 0x7FF) << 1 | 1
 
 
 def port_register(port, index):
@@ -328,6 +353,7 @@ class _Port:
         self.pair_error = False
         self.pending_calc = None
         self.lock_losses = 0
+        self.loss_cycle = None
         self.last_hfn = 0
         self.phase = 0
         self.toffset = 0
@@ -345,7 +371,8 @@ class _Port:
         self.plan = [None] * n
         self.payload = 0
 
-    def lose_lock(self, candidate):
+    def lose_lock(self, t, candidate):
+        self.loss_cycle = t
         self.locked = False
         self.candidate = candidate
         self.hf_start = None
@@ -353,6 +380,11 @@ class _Port:
         self.comp_valid = False
         self.pending_calc = None
         self.lock_losses = min(255, self.lock_losses + 1)
+
+    def clear_lock_losses(self, t):
+        # A loss at the pins in cycle P counts from P + 2, so a clear served in cycle W keeps only a
+        # loss of cycle W - 1; the loss of W - 2 meets the clear at the same edge and is dropped.
+        self.lock_losses = int(self.loss_cycle == t - 1)
 
 
 class LdcModel:
@@ -375,6 +407,12 @@ class LdcModel:
     S or later is zero, and an east stop written in cycle W leaves the east
     words as they were up to W + 7. These are exact in both modes.
 
+    release is "1.3" (default) or "1.2", and sets LDC_ID, idcode() and
+    whether a write to PORT_STATUS clears lock_losses. A write is served in
+    the step of the cycle W in which it takes effect, before that cycle's
+    west inputs, so a clear keeps only a loss of cycle W - 1 (see
+    clear_lock_losses).
+
     The specification leaves slack in a few places. slack="earliest" takes
     the earliest allowed behaviour and slack="latest" the latest:
 
@@ -395,9 +433,13 @@ class LdcModel:
     can be checked with step_allowed().
     """
 
-    def __init__(self, n_containers=16, slack="earliest", reg_latency=0):
+    def __init__(self, n_containers=16, slack="earliest", reg_latency=0, release="1.3"):
         if slack not in ("earliest", "latest"):
             raise ValueError(slack)
+        if release not in RELEASES:
+            raise ValueError(release)
+        self.release = RELEASES[release]
+        self.release_name = release
         self.n_containers = n_containers
         self.width = sample_width(n_containers)
         self.slack = slack
@@ -508,9 +550,12 @@ class LdcModel:
         access.done = True
         access.cycle = self.cycle
 
+    def idcode(self, manufacturer_id=0):
+        return idcode(self.release_name, manufacturer_id)
+
     def _register_read(self, address):
         if address == LDC_ID:
-            return LDC_ID_VALUE
+            return ldc_id(self.release_name)
         if address == EAST_CTRL:
             return int(self.east_enable) | (self.east_source << 4)
         if address == EAST_OFFSET:
@@ -580,7 +625,9 @@ class LdcModel:
                     port.swap_taken = False
         elif PORT_BASE <= address < PORT_BASE + PORTS * PORT_STRIDE:
             n, index = divmod(address - PORT_BASE, PORT_STRIDE)
-            if index == TOFFSET:
+            if index == PORT_STATUS and self.release.lock_loss_clear:
+                self.ports[n].clear_lock_losses(self.cycle)
+            elif index == TOFFSET:
                 self.ports[n].toffset = data & 0xFFFFFF
             elif index == ASYM:
                 self.ports[n].asym = data & 0xFFFFFF
@@ -669,11 +716,11 @@ class LdcModel:
         if port.locked:
             if t == port.next_start:
                 if not k285:
-                    port.lose_lock(None)
+                    port.lose_lock(t, None)
                     return
                 self._hyperframe_start(port, t, comma, phase, fill)
             elif k285:
-                port.lose_lock(t)
+                port.lose_lock(t, t)
                 return
         elif k285:
             if port.candidate is not None and t - port.candidate == CYCLES_PER_HYPERFRAME:

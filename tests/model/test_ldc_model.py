@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..",
 from model.ldc_model import (  # noqa: E402
     ASYM, CABLE, COMP, CYCLE, EAST_CTRL, EAST_OFFSET, IDLE_INPUT, LDC_ID, OPEN,
     PORT_STATUS, RING_TARGET, STATUS, SWAP, T14, TOFFSET,
-    LdcModel, RemoteStream, clamp_target, comp, east_control_word, east_cycle_of_sample, first_counted_start,
+    LdcModel, RemoteStream, clamp_target, idcode, ldc_id, comp, east_control_word, east_cycle_of_sample, first_counted_start,
     first_word, fraction, in_window, interpolate, is_k285, last_word, locate, lock_loss_frame, map_address,
     mbist_end_cycle, mbist_start_cycle,
     pack_payload, pair, port_register, receive_phase, sample_width, step_allowed,
@@ -19,8 +19,8 @@ HYPERFRAME = 8192
 
 
 class Bench:
-    def __init__(self, streams, slack="earliest", n_containers=16):
-        self.model = LdcModel(n_containers, slack)
+    def __init__(self, streams, slack="earliest", n_containers=16, release="1.3"):
+        self.model = LdcModel(n_containers, slack, release=release)
         self.streams = list(streams) + [None] * (4 - len(streams))
         self.east = {}
         self.record = False
@@ -639,7 +639,7 @@ class SwapTest(unittest.TestCase):
 class RegisterTest(unittest.TestCase):
     def test_reset_values(self):
         bench = Bench([])
-        self.assertEqual(bench.read(LDC_ID), 0x4C440100)
+        self.assertEqual(bench.read(LDC_ID), 0x4C440101)
         for address in (EAST_CTRL, EAST_OFFSET, RING_TARGET, SWAP, STATUS):
             self.assertEqual(bench.read(address), 0, hex(address))
         for n in range(4):
@@ -805,3 +805,117 @@ class SpeedTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+# RELEASES
+
+STRAY_K285 = (0x00BC, 0b01, 0, 0, 0)
+LOCKED_FROM = 3100 + HYPERFRAME + 40
+
+
+def lock_losses(bench, port):
+    return bench.read(port_register(port, PORT_STATUS)) >> 8 & 0xFF
+
+
+class ReleaseTest(unittest.TestCase):
+    def test_revision_and_idcode(self):
+        self.assertEqual(ldc_id("1.2"), 0x4C440100)
+        self.assertEqual(ldc_id("1.3"), 0x4C440101)
+        self.assertEqual(idcode("1.2"), 0x14C44001)
+        self.assertEqual(idcode("1.3"), 0x24C44001)
+        self.assertEqual(idcode("1.3", manufacturer_id=0x7FF), 0x24C44FFF)
+        for release, value in (("1.2", 0x4C440100), ("1.3", 0x4C440101)):
+            bench = Bench([], release=release)
+            self.assertEqual(bench.read(LDC_ID), value)
+            self.assertEqual(bench.model.idcode(), idcode(release))
+            bench.write(LDC_ID, 0)
+            self.assertEqual(bench.read(LDC_ID), value)
+
+    def test_unknown_release(self):
+        with self.assertRaises(ValueError):
+            LdcModel(release="1.1")
+
+    def losses_then_write(self, release, data):
+        """Port 0 loses lock twice and port 1 once, then port 0's PORT_STATUS is written."""
+        streams = [RemoteStream(tx_origin=100, round_trip=3000, missing=(2, 5)),
+                   RemoteStream(tx_origin=100, round_trip=3200, missing=(2,), seed=2)]
+        bench = Bench(streams, release=release)
+        bench.write(port_register(0, TOFFSET), 777)
+        bench.run_to(3100 + 5 * HYPERFRAME + 100)
+        before = [bench.read(port_register(n, PORT_STATUS)) for n in range(2)]
+        self.assertEqual([value >> 8 & 0xFF for value in before], [2, 1])
+        bench.write(port_register(0, PORT_STATUS), data)
+        after = [bench.read(port_register(n, PORT_STATUS)) for n in range(2)]
+        self.assertEqual(after[0] & ~0xFF00, before[0] & ~0xFF00)
+        self.assertEqual(after[1], before[1])
+        self.assertEqual(bench.read(port_register(0, TOFFSET)), 777)
+        return bench, after[0] >> 8 & 0xFF
+
+    def test_write_clears_lock_losses(self):
+        for data in (0, 0xFFFFFFFF, 0x0000FF00):
+            bench, count = self.losses_then_write("1.3", data)
+            self.assertEqual(count, 0, hex(data))
+
+        # later losses count from 0
+        bench.run_to(3100 + 7 * HYPERFRAME + 100)
+        self.assertEqual(lock_losses(bench, 0), 0)
+        model = bench.model
+        model.step([STRAY_K285, IDLE_INPUT, IDLE_INPUT, IDLE_INPUT], 0)
+        self.assertEqual(lock_losses(bench, 0), 1)
+        self.assertEqual(lock_losses(bench, 1), 1)
+
+    def test_release_1_2_ignores_the_write(self):
+        bench, count = self.losses_then_write("1.2", 0xFFFFFFFF)
+        self.assertEqual(count, 2)
+
+    def test_clear_from_saturation(self):
+        for release, expected in (("1.3", 0), ("1.2", 255)):
+            bench = Bench([RemoteStream(tx_origin=100, round_trip=3000)], release=release)
+            bench.run_to(LOCKED_FROM)
+            bench.model.ports[0].lock_losses = 254
+            bench.model.step([STRAY_K285] + [IDLE_INPUT] * 3, 0)
+            bench.run_to(bench.cycle + 2 * HYPERFRAME)
+            bench.model.step([STRAY_K285] + [IDLE_INPUT] * 3, 0)
+            self.assertEqual(lock_losses(bench, 0), 255)
+            bench.write(port_register(0, PORT_STATUS), 0x12345678)
+            self.assertEqual(lock_losses(bench, 0), expected, release)
+
+    def clear_near_loss(self, release, offset):
+        """lock_losses after a clear served in cycle W and a stray K28.5 in cycle W + offset."""
+        stream = RemoteStream(tx_origin=100, round_trip=3000)
+        bench = Bench([stream], release=release)
+        model = bench.model
+        bench.run_to(LOCKED_FROM)
+        write_cycle = LOCKED_FROM + 10
+        loss_cycle = write_cycle + offset
+        access = None
+        while model.cycle <= max(write_cycle, loss_cycle):
+            t = model.cycle
+            if t == write_cycle:
+                access = model.write(port_register(0, PORT_STATUS), 0)
+            rx, txhf = bench.inputs(t)
+            if t == loss_cycle:
+                rx[0] = STRAY_K285
+            model.step(rx, txhf)
+        self.assertEqual(access.cycle, write_cycle)
+        self.assertFalse(model.ports[0].locked)
+        return lock_losses(bench, 0)
+
+    def test_clear_wins_in_its_cycle(self):
+        # The loss of W - 2 counts in W, the cycle of the clear.
+        for offset, expected in ((-5, 0), (-3, 0), (-2, 0), (-1, 1), (0, 1), (3, 1)):
+            self.assertEqual(self.clear_near_loss("1.3", offset), expected, offset)
+        for offset in (-2, -1):
+            self.assertEqual(self.clear_near_loss("1.2", offset), 1, offset)
+
+    def test_writes_in_order(self):
+        bench = Bench([RemoteStream(tx_origin=100, round_trip=3000, missing=(2,))])
+        bench.run_to(3100 + 2 * HYPERFRAME + 100)
+        model = bench.model
+        first = model.write(port_register(0, TOFFSET), 5)
+        clear = model.write(port_register(0, PORT_STATUS), 0)
+        second = model.write(port_register(0, TOFFSET), 6)
+        bench.finish(second)
+        self.assertTrue(first.cycle < clear.cycle < second.cycle)
+        self.assertEqual(lock_losses(bench, 0), 0)
+        self.assertEqual(bench.read(port_register(0, TOFFSET)), 6)
