@@ -24,8 +24,17 @@ module ldc_tb;
   localparam longint CALC = 292;           // receive basic frames 64 to 72 and a margin
   localparam longint TRAIN = 608;          // strobe train of 150 pulses, four cycles apart
   localparam longint MARCH = 5120;         // March C- on a bank: ten operations on each of 512 words
-  localparam logic [31:0] ID_VALUE = 32'h4C44_0100;
-  localparam logic [31:0] IDCODE_VALUE = {4'h1, 16'h4C44, 11'h000, 1'b1};
+  localparam longint REPEAT = 10000;       // clk_core and clk_reg edges repeat every 81.38 us
+
+  // RELEASE
+`ifdef LDC_RELEASE
+  localparam int RELEASE = `LDC_RELEASE;
+`else
+  localparam int RELEASE = -1;
+`endif
+  localparam logic [31:0] ID_VALUE = (RELEASE == 13) ? 32'h4C44_0101 : 32'h4C44_0100;
+  localparam logic [3:0] VERSION = (RELEASE == 13) ? 4'h2 : 4'h1;
+  localparam logic [31:0] IDCODE_VALUE = {VERSION, 16'h4C44, 11'h000, 1'b1};
 
   // REGISTER ADDRESSES
   localparam logic [15:0] A_ID = 16'h0000;
@@ -204,7 +213,7 @@ module ldc_tb;
   endfunction
 
   // WEST STREAM MODEL
-  int sg_mode [PORTS];                     // 0 frames, 1 random words, 2 idle
+  int sg_mode [PORTS];                     // 0 frames, 1 random words, 2 idle, 3 lock and loss
   longint sg_base [PORTS];                 // a receive hyperframe start
   int sg_hfn0 [PORTS];                     // its hyperframe number
   int sg_id [PORTS];
@@ -352,6 +361,9 @@ module ldc_tb;
   logic [1:0] hist_k [PORTS][128];
   longint st_req = NEVER;
   longint st_ack = NEVER;
+  realtime st_req_t = 0.0;
+  longint st_cut_lo = NEVER;
+  longint st_cut_hi = NEVER;
   longint st_e0 = NEVER;
   longint st_hfi0 = 0;
   int n_stops = 0;
@@ -393,6 +405,8 @@ module ldc_tb;
   longint x_ack = 0;
   bit reg_abort = 1'b0;
   bit reg_quiet = 1'b0;
+  realtime x_req_t = 0.0;
+  realtime req_at = 0.0;                   // when set, the next request rises at this time
   longint tap_upd = 0;
   longint tap_cap = 0;
   time rst_time = 0;
@@ -460,6 +474,14 @@ module ldc_tb;
     k = 2'b00;
     if (sg_mode[p] == 2) begin
       d = 16'h0;
+    end else if (sg_mode[p] == 3) begin
+      // K28.5 pairs every HF + 1 cycles: the first of a pair locks and the second drops the lock
+      d = 16'h0;
+      if (fmod(n - rnd_kbase[p], HF + 1) < 2) begin
+        d[7:0] = 8'hBC;
+        k = 2'b01;
+        kp = 1'b1;
+      end
     end else if (sg_mode[p] == 1) begin
       if (fmod(n - rnd_kbase[p], HF) == 0 || r[31:22] == 10'h0) begin
         d = {r[15:8], 8'hBC};
@@ -1132,6 +1154,8 @@ module ldc_tb;
       line = {line, $sformatf(" port %0d %0d..%0d", p, z[p], h[p])};
     end
     n_stops++;
+    st_cut_lo = cut_lo;
+    st_cut_hi = cut_hi;
     if (cut_lo > cut_hi)
       fail("east_stop", $sformatf("no common cycle W + 8 within %0d..%0d for the four ports (zero from, latest cut):%s",
                                   st_req + STOP_LAT, st_ack + STOP_LAT, line));
@@ -1351,10 +1375,17 @@ module ldc_tb;
     reg_addr = addr;
     reg_we = we;
     reg_wdata = wdata;
-    if (!now) @(negedge clk_reg);
-    #1;
+    if (req_at > 0.0) begin
+      if (req_at <= $realtime) fail("bench_plan", $sformatf("request time %0t has passed", req_at));
+      else #(req_at - $realtime);
+      req_at = 0.0;
+    end else begin
+      if (!now) @(negedge clk_reg);
+      #1;
+    end
     reg_req = 1'b1;
     x_req = cyc;
+    x_req_t = $realtime;
     guard = 0;
     do begin
       @(negedge clk_reg);
@@ -1437,6 +1468,7 @@ module ldc_tb;
     tv_set(G_EAST, 0, cyc, NEVER);
     reg_wr(A_EAST_CTRL, 32'h0);
     st_req = x_req;
+    st_req_t = x_req_t;
     st_ack = x_ack;
     e_dc_until = x_ack + 16;
     tv_ts[G_EAST] = x_ack + 4;
@@ -1587,6 +1619,61 @@ module ldc_tb;
     tb = (x_req + x_ack) / 2;
     if (longint'(b - a) < tb - ta - 40 || longint'(b - a) > tb - ta + 40)
       fail("cycle", $sformatf("CYCLE advanced by %0d over about %0d cycles", b - a, tb - ta));
+  endtask
+
+  // LOCK LOSS CLEAR
+  // In release 13 a write to PORT_STATUS clears lock_losses in the cycle w in which it takes effect:
+  // a loss at the pins in w - 2 or before is cleared and one from w - 1 on counts. With w unknown
+  // (NEVER) no loss of the port may fall where the access leaves it open.
+  task automatic status_write(input int p, input logic [31:0] data, input longint w);
+    longint lost;
+    reg_wr(port_reg(p, 0), data);
+    if (RELEASE != 13) return;
+    lost = lk_lost[p];
+    if (w == NEVER) begin
+      if (lost != NEVER && lost >= x_req - 1 && lost < x_ack)
+        fail("bench_plan", $sformatf("port %0d loses lock in cycle %0d, inside the clear from %0d to %0d",
+                                     p, lost, x_req, x_ack));
+      w = x_ack;
+    end
+    fm_losses[p] = (lost != NEVER && lost >= w - 1) ? 1 : 0;
+    tv_set(p * FIELDS + F_LOSS, fm_losses[p], x_req, x_ack);
+  endtask
+
+  // The same write with its request m repeats after the east stop's, so that it takes effect in
+  // cycle W of that stop plus m * REPEAT. Both requests find the register port idle, because one
+  // that closely follows another access waits for the port to return to idle.
+  task automatic status_write_locked(input int p, input logic [31:0] data, input int m);
+    req_at = st_req_t + m * REPEAT * period_ns;
+    if (req_at < $realtime + 40 * period_ns) fail("bench_plan", "the register port may not be idle at the request");
+    status_write(p, data, lk_w + m * REPEAT);
+    if (x_req != st_req + m * REPEAT)
+      fail("bench_plan", $sformatf("request in cycle %0d, not %0d", x_req, st_req + m * REPEAT));
+  endtask
+
+  // A K28.5 at the pins in cycle at, where port p is locked and expects none: a loss in that cycle.
+  task automatic loss_at(input int p, input longint at);
+    longint expected;
+    expected = fm_exp[p];
+    while (expected < at - 64) expected += HF;
+    if (!fm_locked[p] || expected <= at || at < cyc + 80)
+      fail("bench_plan", $sformatf("port %0d cannot lose lock in cycle %0d", p, at));
+    move_link(p, at - 64, at - sg_base[p]);
+  endtask
+
+  // Every port's lock_losses against the model. A mismatch is reported once, and the model then
+  // takes the value read so that later checks do not repeat it.
+  task automatic expect_losses(input string when);
+    logic [31:0] v;
+    for (int p = 0; p < np; p++) begin
+      reg_rd(port_reg(p, 0), v);
+      if (!tv_ok(p * FIELDS + F_LOSS, v[15:8])) begin
+        fail("lock_loss_clear", $sformatf("%s: port %0d lock_losses reads %0d, expected %0d in release %0d",
+                                          when, p, v[15:8], fm_losses[p], RELEASE));
+        fm_losses[p] = v[15:8];
+        tv_set(p * FIELDS + F_LOSS, v[15:8], x_req, x_req);
+      end
+    end
   endtask
 
   // TAP DRIVER
@@ -2881,6 +2968,9 @@ module ldc_tb;
   endtask
 
   // RE-LOCK WITH K28.5 MOVED
+  longint saturated = NEVER;
+  longint lk_w = NEVER;
+
   task automatic test_relock();
     longint toff [PORTS] = '{1000000, 1000000, 1000000, 1000000};
     longint asym [PORTS] = '{0, 0, 0, 0};
@@ -2916,6 +3006,48 @@ module ldc_tb;
     wait_cycle(25400);
     check_all();
     expect_checks(N_CONTAINERS * 100);
+
+    // LOCK LOSS CLEAR
+    // Port 3 now loses lock every HF + 1 cycles, and its count passes 255 in cycle saturated.
+    rnd_kbase[3] = cyc + 100;
+    nx_mode[3] = 3;
+    nx_from[3] = cyc + 10;
+    saturated = rnd_kbase[3] + 255 * (HF + 1) + 1;
+    wd_cycles = saturated + 3000;
+
+    // a clear well after port 2's loss, then a loss after the write
+    status_write(2, 32'hFFFF_FFFF, NEVER);
+    expect_losses("a write after one loss");
+    check_all();
+    miss_at[2] = fm_exp[2];
+    if (miss_at[2] < x_ack + 100) fail("bench_plan", "port 2 misses its K28.5 too soon after the clear");
+
+    // W from an east stop; writes whose request repeats its phase take effect REPEAT cycles apart
+    if (half_core != 4.069) fail("bench_plan", "the clocks do not repeat every REPEAT cycles at this period");
+    wait_cycle(cyc + 40);
+    east_disable();
+    if (st_cut_lo != st_cut_hi) fail("bench_plan", $sformatf("the east stop lies within %0d..%0d", st_cut_lo, st_cut_hi));
+    lk_w = st_cut_lo - STOP_LAT;
+
+    // the loss of W - 2 meets the clear and is not counted, that of W - 1 is
+    loss_at(1, lk_w + REPEAT - 2);
+    status_write_locked(1, 32'h0000_FF00, 1);
+    expect_losses("a clear in cycle W and a loss in W - 2");
+    check_all();
+    wait_cycle(lk_w + REPEAT - 2 + HF + 4);
+    loss_at(1, lk_w + 2 * REPEAT - 1);
+    status_write_locked(1, 32'h1234_5678, 2);
+    expect_losses("a clear in cycle W and a loss in W - 1");
+    check_all();
+
+    // saturation, then a clear
+    wait_cycle(saturated + 20);
+    if (fm_losses[3] != 255) fail("bench_plan", $sformatf("port 3 has %0d losses in the model", fm_losses[3]));
+    reg_rd(port_reg(3, 0), v);
+    if (v[15:8] !== 8'd255) fail("lock_loss", $sformatf("port 3 lock_losses reads %0d after 256 losses", v[15:8]));
+    status_write(3, 32'h0, NEVER);
+    expect_losses("a write at saturation");
+    check_all();
   endtask
 
   // MBIST IN TRAFFIC
@@ -3108,6 +3240,12 @@ module ldc_tb;
 
   initial begin : main
     #2;
+    if (RELEASE != 12 && RELEASE != 13) begin
+      if (RELEASE == -1) fail("release", "LDC_RELEASE is not defined: the bench needs 12 or 13");
+      else fail("release", $sformatf("LDC_RELEASE is %0d: the bench needs 12 or 13", RELEASE));
+      report();
+      $finish;
+    end
     power_up();
     case (test_name)
       "workload": test_workload();
