@@ -2,9 +2,11 @@
   "top": "ldc_top",
   "files": [
     "rtl/ldc_pkg.sv",
+    "rtl/release/ldc_release_1_3.sv",
     "rtl/ldc_sync.sv",
     "rtl/ldc_reset_sync.sv",
     "rtl/ldc_clock_gate.sv",
+    "rtl/ldc_revision.sv",
     "rtl/ldc_sram_2p.sv",
     "rtl/ldc_sram_1p.sv",
     "rtl/ldc_mbist_collar.sv",
@@ -85,7 +87,10 @@
       "+test=mbist",
       "+test=tap",
       "+test=first_access"
-    ]
+    ],
+    "defines": {
+      "LDC_RELEASE": "13"
+    }
   },
   "spec": "doc/interface.rst",
   "model": "model/ldc_model.py",

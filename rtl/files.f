@@ -1,7 +1,9 @@
 rtl/ldc_pkg.sv
+rtl/release/ldc_release_1_3.sv
 rtl/ldc_sync.sv
 rtl/ldc_reset_sync.sv
 rtl/ldc_clock_gate.sv
+rtl/ldc_revision.sv
 rtl/ldc_sram_2p.sv
 rtl/ldc_sram_1p.sv
 rtl/ldc_mbist_collar.sv

@@ -12,6 +12,7 @@ module ldc_front_end
   input  logic [3:0]  rx_fill,
   input  logic        txhf,
   input  logic        mbist_active,
+  input  logic        lock_losses_clear,  // a write to PORT_STATUS: the clear wins over a loss in its cycle
   output logic [15:0] word_data,       // input register
   output logic [14:0] word_position,   // sample index and word of word_data
   output logic        locked,
@@ -107,7 +108,9 @@ module ldc_front_end
       end else begin
         word_position <= word_position + 15'd1;
       end
-      if (lock_lost && (lock_losses != 8'hFF)) begin
+      if (lock_losses_clear) begin
+        lock_losses <= '0;
+      end else if (lock_lost && (lock_losses != 8'hFF)) begin
         lock_losses <= lock_losses + 8'd1;
       end
     end

@@ -20,6 +20,7 @@ module ldc_regfile (
   input  logic [3:0]       map_active,
   input  logic [3:0]       swap_pending,
   input  logic [3:0][7:0]  lock_losses,
+  output logic [3:0]       lock_losses_clear,
   input  logic [3:0][4:0]  phase,
   input  logic [3:0][7:0]  rx_hfn,
   input  logic [3:0][15:0] open_mask,
@@ -48,7 +49,15 @@ module ldc_regfile (
   input  logic [3:0][16:0] map_rdata
 );
 
-  localparam logic [31:0] LDC_ID = 32'h4C44_0100;
+  // The low byte of LDC_ID is the revision, wired from metal-programmable ties.
+  logic [7:0] revision;
+
+  ldc_revision #(
+    .WIDTH(8),
+    .VALUE(ldc_release_pkg::REVISION)
+  ) u_revision (
+    .value(revision)
+  );
 
   // DECODE
   logic       global_space;
@@ -74,7 +83,7 @@ module ldc_regfile (
 
   always_comb begin
     case (core_addr[2:0])
-      3'h0: global_value = LDC_ID;
+      3'h0: global_value = {24'h4C44_01, revision};
       3'h1: global_value = {26'd0, east_source, 3'd0, east_enable};
       3'h2: global_value = {19'd0, east_offset};
       3'h3: global_value = {4'd0, ring_target};
@@ -137,6 +146,16 @@ module ldc_regfile (
         core_rdata <= {15'd0, map_rdata[map_port]};
         core_done <= 1'b1;
       end
+    end
+  end
+
+  // LOCK LOSS CLEAR
+  // From release 1.3 a write to a port's PORT_STATUS clears its lock_losses, in the cycle in which any
+  // register write takes effect.
+  always_comb begin
+    lock_losses_clear = '0;
+    if (ldc_release_pkg::LOCK_LOSS_CLEAR && register_write && port_space && (core_addr[3:0] == 4'h0)) begin
+      lock_losses_clear[port_select] = 1'b1;
     end
   end
 

@@ -19,7 +19,15 @@ module ldc_tap #(
   input  logic [3:0][5:0] map_fail_addr
 );
 
-  localparam logic [31:0] IDCODE_VALUE = {4'h1, 16'h4C44, MANUFACTURER_ID, 1'b1};
+  // The version field of IDCODE is wired from metal-programmable ties.
+  logic [3:0] version;
+
+  ldc_revision #(
+    .WIDTH(4),
+    .VALUE(ldc_release_pkg::IDCODE_VERSION)
+  ) u_version (
+    .value(version)
+  );
 
   // INSTRUCTIONS
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
@@ -131,7 +139,7 @@ module ldc_tap #(
       dr_shift <= '0;
     end else if (tap_state == CAPTURE_DR) begin
       case (tap_ir)
-        IR_IDCODE: dr_shift <= {78'd0, IDCODE_VALUE};
+        IR_IDCODE: dr_shift <= {78'd0, version, 16'h4C44, MANUFACTURER_ID, 1'b1};
         IR_MBIST_CTRL: dr_shift <= {109'd0, mbist_run};
         IR_MBIST_STATUS: dr_shift <= status_capture;
         IR_SCAN_MODE: dr_shift <= {109'd0, tap_scan_mode};

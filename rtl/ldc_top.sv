@@ -170,6 +170,7 @@ module ldc_top #(
   logic [3:0]       map_active;
   logic [3:0]       swap_pending;
   logic [3:0][7:0]  lock_losses;
+  logic [3:0]       lock_losses_clear;
   logic [3:0][4:0]  phase;
   logic [3:0][7:0]  rx_hfn;
   logic [3:0][15:0] open_mask;
@@ -241,6 +242,7 @@ module ldc_top #(
       .map_active(map_active[index]),
       .swap_pending(swap_pending[index]),
       .lock_losses(lock_losses[index]),
+      .lock_losses_clear(lock_losses_clear[index]),
       .phase(phase[index]),
       .rx_hfn(rx_hfn[index]),
       .open_mask(open_mask[index]),
@@ -350,6 +352,7 @@ module ldc_top #(
     .map_active(map_active),
     .swap_pending(swap_pending),
     .lock_losses(lock_losses),
+    .lock_losses_clear(lock_losses_clear),
     .phase(phase),
     .rx_hfn(rx_hfn),
     .open_mask(open_mask),

@@ -27,3 +27,20 @@ end while the east timing is stopped. Each of the two commits names its
 failing run, and they are the only RTL changes since the freeze. At commit
 5a5d2d5 all twelve runs pass, coverage is 97.96% of lines and 97.48% of
 branches, and the control-logic mutants are 20 of 20 caught.
+
+Releases 1.2 and 1.3
+--------------------
+
+The freeze was reopened a second time, for the first change after release.
+Release 1.2 adds metal-programmable revision constants: the low byte of
+``LDC_ID`` and the IDCODE version field now come from one tie-high and
+tie-low pair per bit (``ldc_revision``), with the values of release 1.0, so
+that a later change of wiring alone can set them. Release 1.3 is the
+functional change that a metal-only ECO carries on that base: a register
+write to a port's ``PORT_STATUS`` clears its ``lock_losses``, and the
+revision moves to ``LDC_ID`` 32'h4C44_0101 and IDCODE version 4'h2. Both
+releases share every RTL file but the package that sets the release
+(``rtl/release``), so the file lists ``rtl/files_1_2.f`` and ``rtl/files.f``
+differ in that one line. The clear is written with the release's own
+constant, so the logic of release 1.2 is that of release 1.1 apart from the
+revision ties.

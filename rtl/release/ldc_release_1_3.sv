@@ -1,0 +1,8 @@
+// Release 1.3: the constants that set the release.
+package ldc_release_pkg;
+
+  localparam logic [7:0] REVISION = 8'h01;        // low byte of LDC_ID
+  localparam logic [3:0] IDCODE_VERSION = 4'h2;   // version field of IDCODE
+  localparam bit LOCK_LOSS_CLEAR = 1'b1;          // a write to PORT_STATUS clears its lock_losses
+
+endpackage
