@@ -5,6 +5,8 @@ NETSIM_DIR ?= build/netsim
 NETSIM_THREADS ?= 3
 NETSIM_SEED ?= 1
 NETSIM_ARGS ?=
+# Defines of the release at hand, NAME=VALUE
+NETSIM_DEFINES ?=
 
 # Four states from an unknown start, on the kit's cell models with their specify blocks off and
 # the functional views of the two SRAM macros.
@@ -24,7 +26,7 @@ define netsim_run
 	@test -f $(NETLIST) || { echo "netsim: no netlist $(NETLIST)"; exit 1; }
 	mkdir -p $(NETSIM_DIR)
 	echo "netlist $(NETLIST)" > $(NETSIM_DIR)/$(1).log
-	$(POPPY) sim -nospecify -DFUNCTIONAL +incdir+tests/netlist +incdir+$(NETSIM_INCLUDE) \
+	$(POPPY) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(NETSIM_DEFINES)) +incdir+tests/netlist +incdir+$(NETSIM_INCLUDE) \
 	    --threads $(NETSIM_THREADS) --seed $(NETSIM_SEED) --top $(2) \
 	    $(NETSIM_MODELS) $(NETLIST) tests/netlist/$(2).sv $(NETSIM_ARGS) >> $(NETSIM_DIR)/$(1).log 2>&1; \
 	    status=$$?; tail -12 $(NETSIM_DIR)/$(1).log; \

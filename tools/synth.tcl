@@ -44,6 +44,8 @@ read_rtl -top ldc_top {*}$files
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells {u_test.u_test_mode_buf u_mbist.u_active_buf}]
+# The revision ties stay as drawn, both cells of each pair, and their nets reach the logic that reads them.
+set_dont_touch [get_cells {u_regs.u_revision.* u_tap.u_version.*}]
 
 # BUILD
 synthesize -stages $stage_dir

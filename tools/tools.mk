@@ -31,6 +31,8 @@ FLOW_WORK ?= build/flow
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC))
+# The gate on the fresh global route's overflow, from the layout tool's log
+GRT_OVERFLOW_CHECK = sh tools/grt_overflow.sh
 LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(TOOL_THREADS) -exit
 
 # EQUIVALENCE
