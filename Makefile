@@ -12,6 +12,18 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "new inputs: $@"; fi
 endef
 
+# RELEASES
+# Release 1.2 is the layout built from its RTL; release 1.3 is a metal-only ECO of it, from the newest RTL.
+# RELEASE picks the one that the sign-off, the own checks and the hand-off read.
+RELEASE ?= 1.3
+RTL_LIST = rtl/files_1_2.f
+SYNTH_DIR = build/synth
+SYNTH_1_3_DIR = build/synth_1_3
+SIGNOFF_CONFIG_1.2 = signoff/ldc_1_2.toml
+SIGNOFF_CONFIG_1.3 = signoff/ldc.toml
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
+NETSIM_DEFINES = LDC_RELEASE=$(subst .,,$(RELEASE))
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
@@ -19,8 +31,16 @@ include flow/handoff.mk
 include flow/ir.mk
 include mk/integration.mk
 include mk/mutant_proofs.mk
+-include mk/test_first.mk
 
-SIGNOFF_CONFIG = signoff/ldc.toml
+# RELEASE 1.3 NETLIST
+# The newest RTL, synthesized for the equivalence checks of the patched layout.
+.PHONY: synth-1-3 equivalence-1-3
+synth-1-3:
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_LIST=rtl/files.f
+
+equivalence-1-3: synth-1-3
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_LIST=rtl/files.f
 
 # FUNCTION
 .PHONY: model-test bench test
@@ -51,25 +71,35 @@ placed: place placed-checks floorplan-check early
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of that layout: the layout
 # figures that sign-off does not judge, the floorplan and chain check, and the netlist simulations.
-FINAL_DEF = $(FLOW_WORK)/results/final.def
-FINAL_NETLIST = $(FLOW_WORK)/results/final.v
+FINAL_DEF = $(FINAL_WORK)/results/final.def
+FINAL_NETLIST = $(FINAL_WORK)/results/final.v
 
-$(FLOW_WORK)/final_report_%.txt: $(FINAL_DEF) flow/stage_report.tcl constraints/ldc_%.sdc \
+$(FINAL_WORK)/final_report_%.txt: $(FINAL_DEF) flow/stage_report.tcl constraints/ldc_%.sdc \
     $(FLOW_PARASITICS)/slow.spef $(FLOW_PARASITICS)/fast.spef
-	FLOW_DB=$(FLOW_FINAL)/6_final.odb FLOW_PARASITICS=$(FLOW_PARASITICS) LDC_SDC=constraints/ldc_$*.sdc FLOW_REPORT=$@ \
-	    $(LAYOUT_RUN) flow/stage_report.tcl > $(FLOW_WORK)/final_report_$*.log 2>&1 \
-	    || (tail -20 $(FLOW_WORK)/final_report_$*.log; exit 1)
+	FLOW_DB=$(FINAL_DB) FLOW_PARASITICS=$(FLOW_PARASITICS) LDC_SDC=constraints/ldc_$*.sdc FLOW_REPORT=$@ \
+	    $(LAYOUT_RUN) flow/stage_report.tcl > $(FINAL_WORK)/final_report_$*.log 2>&1 \
+	    || (tail -20 $(FINAL_WORK)/final_report_$*.log; exit 1)
+
+# Spares and revision ties of the final layout; release 1.3's own patch may use spares.
+SPARES_USED_1.2 =
+SPARES_USED_1.3 = $(ECO_1_3_DIR)/used_spares.txt
+.PHONY: spares-check
+spares-check: $(FINAL_DEF)
+	python3 checks/spares.py --def $(FINAL_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE)))
 
 .PHONY: layout-limits signoff
-layout-limits: $(FLOW_WORK)/final_report_func.txt
+layout-limits: $(FINAL_WORK)/final_report_func.txt
 	python3 checks/layout_limits.py $<
 
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_DEF) $(FLOW_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
+SIGNOFF_OUT = build/signoff/ldc_$(subst .,_,$(RELEASE))
+signoff: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics $(if $(filter 1.3,$(RELEASE)),synth-1-3)
 	verdict=0; own=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/ldc $(SIGNOFF_ARGS) || verdict=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || verdict=1; \
 	$(MAKE) layout-limits || own=1; \
 	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || own=1; \
+	$(MAKE) spares-check || own=1; \
 	$(MAKE) ir-mbist || own=1; \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
 	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || own=1; \

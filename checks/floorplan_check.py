@@ -27,6 +27,7 @@ LOCKUP = "sg13g2_dllrq_"
 HOP_LIMIT = 200.0
 FIRST_STAGE = re.compile(r"(sync|rst)_stage1")
 OFF_CHAIN = "u_tap."
+SPARE = "spare_"                   # spare flops stay off the chains until an ECO uses them
 PASS_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_clkbuf_")
 INVERTERS = ("sg13g2_inv_", "sg13g2_clkinv_")
 
@@ -606,7 +607,8 @@ def main():
         for name, _, at, _ in elements:
             if name in design["pins"] and (at is None or abs(at[1] - die[1]) > 1.0):
                 problems.append(f"{name} is not on the south edge")
-    flops = {name for name, (master, _) in design["components"].items() if master.startswith(SCAN_FLOP)}
+    flops = {name for name, (master, _) in design["components"].items()
+             if master.startswith(SCAN_FLOP) and not name.startswith(SPARE)}
     stitched = [name for elements in chains for name, master, _, _ in elements if master.startswith(SCAN_FLOP)]
     missing = flops - set(stitched)
     if missing:

@@ -26,6 +26,7 @@ export CORNERS = slow fast
 # north and south bars, and give a die of 2,758.08 x 1,723.68 um (1.60:1).
 export CORE_AREA = 25.44 68.04 2732.64 1655.64
 export DIE_AREA = 0 0 2758.08 1723.68
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 # The platform's tracks miss the cells' grid, so Metal1 to Metal5 get pitches of 0.48 um across and 0.42 um up.
@@ -45,7 +46,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # SCAN
 # The flops were swapped after the floorplan. The chains are stitched by location once the cells are spread.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 
 # CLOCK TREE
 # The sink clusters stay within the fanout limit of 8, which binds clock nets too.

@@ -1,13 +1,13 @@
 # Expects tools/tools.mk first, for SYNTH_NETLIST, SYNTH_SDC, FLOW_WORK, ORFS_MAKE and LAYOUT_RUN.
 FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/base
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
-FLOW_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
+FLOW_SETTINGS = flow/config.mk flow/floorplan_pre.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
     flow/make_tracks.tcl flow/fastroute.tcl
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_SETTINGS) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/place.sha: flow/scan_stitch.tcl flow/scan_order.py FORCE
+$(FLOW_STAMPS)/place.sha: flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/detail_place_post.tcl flow/scan_order.py FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/cts.sha: flow/cts_pre.tcl flow/cts_post.tcl FORCE
 	$(content_stamp)
@@ -90,15 +90,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
+# Detailed routing starts only when global routing leaves at most a few gcell edges one track over, each
+# with a free track beside it (GRT-9010 says so). Release 1.2's base left 5 such edges at the map corner
+# of channel A, which the detailed router cleared (runs/routing.rst).
+GRT_OVERFLOW_TRACKS = 10
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_1_grt.odb
 	$(ECO_ENV) FLOW_DB=$@ FLOW_DB_OUT=$(FLOW_RESULTS)/5_1_grt_fresh.odb FLOW_REPORT=$(FLOW_WORK)/congestion_final.rpt \
 	    $(LAYOUT_RUN) flow/grt_fresh.tcl > $(FLOW_WORK)/grt_fresh.log 2>&1 || (tail -20 $(FLOW_WORK)/grt_fresh.log; exit 1)
 	grep -A9 'Final congestion report' $(FLOW_WORK)/grt_fresh.log | tail -1
-	@if grep -q 'GRT-9010' $(FLOW_WORK)/grt_fresh.log; then \
-	    grep 'GRT-9010' $(FLOW_WORK)/grt_fresh.log; echo "global routing overflows: no detailed routing"; \
-	    rm -f $(FLOW_RESULTS)/5_1_grt_fresh.odb; exit 1; fi
+	$(GRT_OVERFLOW_CHECK) $(FLOW_WORK)/grt_fresh.log $(GRT_OVERFLOW_TRACKS) || (rm -f $(FLOW_RESULTS)/5_1_grt_fresh.odb $@; exit 1)
 	mv $(FLOW_RESULTS)/5_1_grt_fresh.odb $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
@@ -132,16 +134,61 @@ eco: $(FLOW_FINAL)/5_route.odb
 $(FLOW_FINAL)/6_final.gds: $(FLOW_FINAL)/5_route.odb
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
-$(FLOW_WORK)/results/final.def: $(FLOW_FINAL)/6_final.gds
-	cp $(FLOW_FINAL)/6_final.def $@
+# RELEASE 1.3
+# A metal-only ECO on release 1.2's final database: the changed cones go onto spare cells and the revision
+# onto its tie pairs, and only the touched nets are routed again. Its database starts a flow variant of its
+# own, whose finish writes the final views of release 1.3.
+FLOW_ECO_1_3 = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/eco_1_3
+ECO_1_3_DIR = $(FLOW_WORK)/eco_1_3
+ECO_1_3_RELEASE = rtl/release/ldc_release_1_3.sv
 
-$(FLOW_WORK)/results/final.gds: $(FLOW_FINAL)/6_final.gds
+$(FLOW_STAMPS)/eco_1_3.sha: flow/eco_functional.tcl flow/extract.tcl flow/cut_resistance.tcl $(ECO_1_3_RELEASE) \
+    $(wildcard constraints/*.sdc) FORCE
+	$(content_stamp)
+
+$(FLOW_ECO_1_3)/6_1_fill.odb: $(FLOW_FINAL)/6_final.gds $(FLOW_STAMPS)/eco_1_3.sha
+	rm -rf $(FLOW_ECO_1_3) $(ECO_1_3_DIR)
+	mkdir -p $(FLOW_ECO_1_3) $(ECO_1_3_DIR)
+	$(ECO_ENV) ECO_INPUT=$(FLOW_FINAL)/6_final.odb ECO_OUTPUT=$@.tmp ECO_DIR=$(ECO_1_3_DIR) \
+	    ECO_REPORT=$(ECO_1_3_DIR)/eco_report.txt ECO_RELEASE=$(ECO_1_3_RELEASE) \
+	    $(LAYOUT_RUN) flow/eco_functional.tcl > $(ECO_1_3_DIR)/eco.log 2>&1 || (tail -20 $(ECO_1_3_DIR)/eco.log; exit 1)
+	cp $(FLOW_FINAL)/6_final.sdc $(FLOW_ECO_1_3)/6_1_fill.sdc
+	cp $(FLOW_FINAL)/6_final.sdc $(FLOW_ECO_1_3)/6_final.sdc
+	mv $@.tmp $@
+	grep -E '^(revision|patch|ECO|after)' $(ECO_1_3_DIR)/eco_report.txt
+
+$(FLOW_ECO_1_3)/6_final.gds: $(FLOW_ECO_1_3)/6_1_fill.odb
+	$(ORFS_MAKE) FLOW_VARIANT=eco_1_3 do-6_report do-gds
+
+.PHONY: eco-1-3
+eco-1-3: $(FLOW_ECO_1_3)/6_final.gds
+
+# RELEASE VIEWS
+# Release 1.2 is this flow's own layout; release 1.3's views stand in a folder of their own.
+ifeq ($(RELEASE),1.2)
+FINAL_WORK = $(FLOW_WORK)
+FINAL_VARIANT = $(FLOW_FINAL)
+else ifeq ($(RELEASE),1.3)
+FINAL_WORK = $(FLOW_WORK)/release_1_3
+FINAL_VARIANT = $(FLOW_ECO_1_3)
+else
+$(error RELEASE is 1.2 or 1.3, not '$(RELEASE)')
+endif
+FINAL_DB = $(FINAL_VARIANT)/6_final.odb
+
+$(FINAL_WORK)/results/final.def: $(FINAL_VARIANT)/6_final.gds
+	mkdir -p $(@D)
+	cp $(FINAL_VARIANT)/6_final.def $@
+
+$(FINAL_WORK)/results/final.gds: $(FINAL_VARIANT)/6_final.gds
+	mkdir -p $(@D)
 	cp $< $@
 
 # The netlist simulations and the scan chain trace read the final netlist.
-$(FLOW_WORK)/results/final.v: $(FLOW_FINAL)/6_final.gds flow/write_netlist.tcl
-	FLOW_DB=$(FLOW_FINAL)/6_final.odb FLOW_NETLIST=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $(FLOW_WORK)/write_netlist.log 2>&1 \
-	    || (tail -20 $(FLOW_WORK)/write_netlist.log; exit 1)
+$(FINAL_WORK)/results/final.v: $(FINAL_VARIANT)/6_final.gds flow/write_netlist.tcl
+	mkdir -p $(@D)
+	FLOW_DB=$(FINAL_DB) FLOW_NETLIST=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $(FINAL_WORK)/write_netlist.log 2>&1 \
+	    || (tail -20 $(FINAL_WORK)/write_netlist.log; exit 1)
 
 # PARASITICS
 # One extraction of the final DEF, and a copy for each corner with its capacitance 12% over (slow) or
@@ -149,12 +196,12 @@ $(FLOW_WORK)/results/final.v: $(FLOW_FINAL)/6_final.gds flow/write_netlist.tcl
 # extracts them, because the layout tool's own extraction read about 1% more capacitance on the clock
 # trees, which put its setup slack 57 ps under sign-off's on the route-5 layout; OpenROAD's came within
 # 2 ps of sign-off's setup and hold.
-FLOW_PARASITICS = $(FLOW_WORK)/parasitics
+FLOW_PARASITICS = $(FINAL_WORK)/parasitics
 CORNER_CAP_slow = 1.12
 CORNER_CAP_typ = 1.00
 CORNER_CAP_fast = 0.88
 
-$(FLOW_PARASITICS)/nominal.spef: $(FLOW_WORK)/results/final.def flow/extract.tcl flow/cut_resistance.tcl
+$(FLOW_PARASITICS)/nominal.spef: $(FINAL_WORK)/results/final.def flow/extract.tcl flow/cut_resistance.tcl
 	mkdir -p $(@D)
 	FLOW_DEF=$< FLOW_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/extract.tcl > $(FLOW_PARASITICS)/extract.log 2>&1 \
 	    || (tail -20 $(FLOW_PARASITICS)/extract.log; exit 1)
@@ -167,9 +214,9 @@ $(FLOW_PARASITICS)/%.spef: $(FLOW_PARASITICS)/nominal.spef
 .PHONY: parasitics
 parasitics: $(foreach corner,slow typ fast,$(FLOW_PARASITICS)/$(corner).spef)
 
-$(FLOW_WORK)/final.png: $(FLOW_WORK)/results/final.def flow/placed_image.tcl
+$(FINAL_WORK)/final.png: $(FINAL_WORK)/results/final.def flow/placed_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/placed_image.tcl \
-	    > $(FLOW_WORK)/final_image.log 2>&1 || (tail -20 $(FLOW_WORK)/final_image.log; exit 1)
+	    > $(FINAL_WORK)/final_image.log 2>&1 || (tail -20 $(FINAL_WORK)/final_image.log; exit 1)
 
 .PHONY: final
-final: $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds $(FLOW_WORK)/results/final.v $(FLOW_WORK)/final.png
+final: $(FINAL_WORK)/results/final.def $(FINAL_WORK)/results/final.gds $(FINAL_WORK)/results/final.v $(FINAL_WORK)/final.png

@@ -1,12 +1,12 @@
 # HAND-OFF VIEWS
-# The views are built from the final layout of FLOW_WORK. The layout files are passed to the inner make
+# The views are built from the final layout of the release at hand (RELEASE). The layout files are passed to the inner make
 # as old (-o), so a flow setting newer than the layout never starts the layout flow from here.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func mbist shift capture
-# The final database is that of the flow's last variant (FLOW_FINAL) where one is set and written.
-HANDOFF_ODB ?= $(or $(wildcard $(FLOW_FINAL)/6_final.odb),$(FLOW_RESULTS)/6_final.odb)
-HANDOFF_LAYOUT = $(HANDOFF_ODB) $(FLOW_WORK)/results/final.def $(FLOW_WORK)/results/final.gds $(FLOW_WORK)/results/final.v
+# The final database is that of the release at hand (RELEASE).
+HANDOFF_ODB ?= $(FINAL_DB)
+HANDOFF_LAYOUT = $(HANDOFF_ODB) $(FINAL_WORK)/results/final.def $(FINAL_WORK)/results/final.gds $(FINAL_WORK)/results/final.v
 HANDOFF_TIMED = /usr/bin/time -a -o $(HANDOFF_DIR)/logs/times.txt -f "%e s $@" env
 # The kit has one set of extraction rules, and each corner scales its capacitance by the flow's factor.
 HANDOFF_RCX = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -31,7 +31,7 @@ HANDOFF_CHECKS = $(HANDOFF_DIR)/checks/lef.ok $(HANDOFF_DIR)/checks/chains.ok \
 handoff:
 	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/checks $(HANDOFF_DIR)/run
 	: > $(HANDOFF_DIR)/logs/times.txt
-	$(MAKE) --no-print-directory -k handoff-views FLOW_WORK=$(FLOW_WORK) HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(MAKE) --no-print-directory -k handoff-views FLOW_WORK=$(FLOW_WORK) RELEASE=$(RELEASE) HANDOFF_DIR=$(HANDOFF_DIR) \
 	    $(addprefix -o ,$(HANDOFF_LAYOUT)); echo $$? > $(HANDOFF_DIR)/run/status
 	tail -n 1 $(HANDOFF_DIR)/checks/*.txt
 	cat $(HANDOFF_DIR)/clock_insertion.txt $(HANDOFF_DIR)/logs/times.txt
@@ -54,14 +54,14 @@ HANDOFF_SOURCE = $(HANDOFF_DIR)/run/layout.txt
 .PHONY: handoff-source
 $(HANDOFF_SOURCE): handoff-source
 	mkdir -p $(@D)
-	echo "$(abspath $(HANDOFF_ODB)) $(abspath $(FLOW_WORK))" > $@.new
+	echo "$(abspath $(HANDOFF_ODB)) $(abspath $(FINAL_WORK))" > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # COPIES
-$(HANDOFF_DIR)/ldc_top.gds: $(FLOW_WORK)/results/final.gds $(HANDOFF_SOURCE)
+$(HANDOFF_DIR)/ldc_top.gds: $(FINAL_WORK)/results/final.gds $(HANDOFF_SOURCE)
 	cp $< $@
 
-$(HANDOFF_DIR)/ldc_top.v: $(FLOW_WORK)/results/final.v $(HANDOFF_SOURCE)
+$(HANDOFF_DIR)/ldc_top.v: $(FINAL_WORK)/results/final.v $(HANDOFF_SOURCE)
 	cp $< $@
 
 # ABSTRACT
@@ -72,7 +72,7 @@ $(HANDOFF_DIR)/ldc_top.lef: $(HANDOFF_ODB) flow/handoff_lef.tcl $(HANDOFF_SOURCE
 # PARASITICS
 # One OpenROAD session a corner, on the final DEF. The layout tool's extraction read 7.6% more capacitance
 # on the clock nets than OpenROAD's, which sign-off uses.
-$(HANDOFF_DIR)/ldc_top_%.spef: $(FLOW_WORK)/results/final.def flow/handoff_spef.tcl $(HANDOFF_SOURCE)
+$(HANDOFF_DIR)/ldc_top_%.spef: $(FINAL_WORK)/results/final.def flow/handoff_spef.tcl $(HANDOFF_SOURCE)
 	$(HANDOFF_TIMED) FLOW_DEF=$< HANDOFF_RCX=$(HANDOFF_RCX) HANDOFF_CAP_SCALE=$(CORNER_CAP_$*) HANDOFF_SPEF=$@ \
 	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads $(TOOL_THREADS) -exit flow/handoff_spef.tcl \
 	    > $(HANDOFF_DIR)/logs/spef_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/spef_$*.log; exit 1)
@@ -112,7 +112,7 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
 # SCAN CHAINS
-$(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.py $(HANDOFF_SOURCE)
+$(HANDOFF_DIR)/ldc_top.chains: $(FINAL_WORK)/results/final.v flow/handoff_chains.py $(HANDOFF_SOURCE)
 	$(HANDOFF_TIMED) python3 flow/handoff_chains.py $< --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --out $@
 
@@ -121,25 +121,25 @@ $(HANDOFF_DIR)/ldc_top.chains: $(FLOW_WORK)/results/final.v flow/handoff_chains.
 # made first, so the target never starts a layout stage.
 .PHONY: handoff-chain-tables
 handoff-chain-tables:
-	python3 flow/handoff_chain_tables.py --chains $(HANDOFF_DIR)/ldc_top.chains --def $(FLOW_WORK)/results/final.def \
-	    --layout $(FLOW_WORK) --doc doc/scan_chains.rst
+	python3 flow/handoff_chain_tables.py --chains $(HANDOFF_DIR)/ldc_top.chains --def $(FINAL_WORK)/results/final.def \
+	    --layout $(FINAL_WORK) --doc doc/scan_chains.rst
 
 # CHECKS
 # A check leaves its report in checks/ and its .ok file only when it passes, and the clock insertion
 # figures are written again only once the model's tree delays have passed at every corner.
-$(HANDOFF_DIR)/checks/lef.ok: $(HANDOFF_DIR)/ldc_top.lef $(FLOW_WORK)/results/final.def checks/handoff_lef.py \
+$(HANDOFF_DIR)/checks/lef.ok: $(HANDOFF_DIR)/ldc_top.lef $(FINAL_WORK)/results/final.def checks/handoff_lef.py \
     $(HANDOFF_SOURCE)
 	python3 checks/handoff_lef.py --lef $< --def $(word 2,$^) --report $(HANDOFF_DIR)/checks/lef.txt
 	touch $@
 
 # The chain file against the netlist's own scan connections, traced apart from the writer.
-$(HANDOFF_DIR)/checks/chains.ok: $(HANDOFF_DIR)/ldc_top.chains $(FLOW_WORK)/results/final.v checks/handoff_chains.py \
+$(HANDOFF_DIR)/checks/chains.ok: $(HANDOFF_DIR)/ldc_top.chains $(FINAL_WORK)/results/final.v checks/handoff_chains.py \
     $(HANDOFF_SOURCE)
 	python3 checks/handoff_chains.py --chains $< --netlist $(word 2,$^) \
 	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --report $(HANDOFF_DIR)/checks/chains.txt
 	touch $@
 
-$(HANDOFF_DIR)/run/wrapper.v: $(FLOW_WORK)/results/final.v checks/handoff_timing.py $(HANDOFF_SOURCE)
+$(HANDOFF_DIR)/run/wrapper.v: $(FINAL_WORK)/results/final.v checks/handoff_timing.py $(HANDOFF_SOURCE)
 	python3 checks/handoff_timing.py wrapper $< --out $@
 
 # Each mode and corner is timed in a session of its own, on the block and on the model.
@@ -181,7 +181,7 @@ $(HANDOFF_DIR)/clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOF
 	  echo "# the routed tree with the functional SDC's derates, and the functional timing model's min and max clock"; \
 	  echo "# tree path (no derate)."; \
 	  echo "# Negative rows are the sinks behind an inverted branch, which see the edge as a fall."; \
-	  echo "# Written by make handoff from $(FLOW_WORK) at commit $$(git rev-parse --short HEAD)."; \
+	  echo "# Written by make handoff from $(FINAL_WORK) at commit $$(git rev-parse --short HEAD)."; \
 	  printf "corner\tclock\tsense\tregister_mean\tmodel_min\tmodel_max\tsinks\tearliest_sink\tlatest_sink\n"; \
 	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/run/insertion_func_$(corner).tsv) ) > $@
 

@@ -1,14 +1,14 @@
 # STATIC IR AT THE MBIST LOAD
 # The drop per rail at MBIST on all twelve macros and at full traffic, each from a simulation of the
 # final netlist, on the routed database with its extracted parasitics, and the current through each
-# supply tap. Expects FLOW_WORK, FLOW_FINAL and FLOW_PARASITICS from flow/flow.mk, LAYOUT_RUN and
+# supply tap. Expects FINAL_WORK, FINAL_DB and FLOW_PARASITICS from flow/flow.mk, LAYOUT_RUN and
 # PLATFORM_DIR from tools/tools.mk.
 IR_DIR ?= build/ir_mbist
 IR_THREADS ?= 4
 IR_SCALE ?= 1.25
 IR_LIMIT_PCT ?= 2.0
-IR_NETLIST ?= $(FLOW_WORK)/results/final.v
-IR_DB ?= $(FLOW_FINAL)/6_final.odb
+IR_NETLIST ?= $(FINAL_WORK)/results/final.v
+IR_DB ?= $(FINAL_DB)
 IR_SPEF ?= $(FLOW_PARASITICS)/typ.spef
 IR_TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 

@@ -1,6 +1,6 @@
 # INTEGRATION TABLES
 # The layout tables of the integration notes, rewritten in place between their markers from the final DEF
-# of FLOW_WORK, the flow settings, the hand-off clock insertion file and the IR and tap reports. The
+# of the release at hand, the flow settings, the hand-off clock insertion file and the IR and tap reports. The
 # layout files are only read, so this target never starts a layout stage. INTEGRATION_CONFIG_REV reads
 # the settings of an earlier commit, for a layout of an earlier floorplan.
 INTEGRATION_DOC ?= doc/integration.rst
@@ -11,7 +11,7 @@ IR_DIR ?= build/ir_mbist
 
 .PHONY: integration-tables
 integration-tables:
-	python3 checks/integration_tables.py --def $(FLOW_WORK)/results/final.def --config flow/config.mk \
+	python3 checks/integration_tables.py --def $(FINAL_WORK)/results/final.def --config flow/config.mk \
 	    $(if $(INTEGRATION_CONFIG_REV),--config-rev $(INTEGRATION_CONFIG_REV)) \
 	    --clocks $(HANDOFF_DIR)/clock_insertion.txt --ir $(IR_DIR)/ir_mbist.txt --taps $(IR_DIR)/ir_taps.txt \
 	    --label $(INTEGRATION_LAYOUT) --update $(INTEGRATION_DOC)

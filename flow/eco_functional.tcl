@@ -1,0 +1,418 @@
+set platform $::env(PLATFORM_DIR)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set flow_dir [file dirname [info script]]
+set sdc_dir [file join $flow_dir .. constraints]
+set work_dir $::env(ECO_DIR)
+file mkdir $work_dir
+
+# DESIGN
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $macro_masters {
+    read_liberty $sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty $sram/lib/${master}_fast_1p32V_m55C.lib
+}
+read_db $::env(ECO_INPUT)
+source $platform/setRC.tcl
+source [file join $flow_dir cut_resistance.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set report [open $::env(ECO_REPORT) w]
+proc ::note {text} {
+    puts $::report $text
+    puts $text
+}
+
+# MODES AND CORNERS
+# The constraints time the ports against the built tree.
+set ::clock_tree_built 1
+set slow_libs [lmap lib [get_libs *slow*] {get_name $lib}]
+set fast_libs [lmap lib [get_libs *fast*] {get_name $lib}]
+foreach mode {func mbist shift capture} {
+    set_mode $mode
+    read_sdc -mode $mode [file join $sdc_dir ldc_$mode.sdc]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+proc ::eco_parasitics {label} {
+    set nominal [file join $::work_dir $label.spef]
+    write_def [file join $::work_dir $label.def]
+    set ::env(FLOW_DEF) [file join $::work_dir $label.def]
+    set ::env(FLOW_SPEF) $nominal
+    exec openroad -exit [file join $::flow_dir extract.tcl] > [file join $::work_dir ${label}_extract.log] 2>@1
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set in [open $nominal]
+        set out [open [file join $::work_dir ${label}_$corner.spef] w]
+        set scaled 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT (\S+) (\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $factor}] $unit"
+                incr scaled
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {$scaled != 1} { utl::error FLW 980 "$nominal has $scaled C_UNIT lines." }
+        read_spef -name ${label}_$corner [file join $::work_dir ${label}_$corner.spef]
+    }
+    foreach mode {func mbist shift capture} {
+        foreach corner {slow fast} {
+            set libs [expr {$corner eq "slow" ? $::slow_libs : $::fast_libs}]
+            define_scene ${label}_${mode}_$corner -mode $mode -liberty $libs -spef ${label}_$corner
+        }
+    }
+    set_mode func
+}
+
+proc ::scene_slacks {label} {
+    set misses 0
+    foreach mode {func mbist shift capture} {
+        set_mode $mode
+        foreach corner {slow fast} {
+            set scene ${label}_${mode}_$corner
+            set setup [worst_slack -max -scene $scene]
+            set hold [worst_slack -min -scene $scene]
+            if {$setup < 0 || $hold < 0} { incr misses }
+            ::note [format "%s, %s %s: setup %.3f ns, hold %.3f ns" $label $mode $corner $setup $hold]
+        }
+    }
+    set_mode func
+    return $misses
+}
+
+# Worst slack through the patch at each corner, in functional mode.
+proc ::patch_slacks {label pins} {
+    set_mode func
+    foreach corner {slow fast} {
+        set scene ${label}_func_$corner
+        set setup [get_property [lindex [find_timing_paths -scene $scene -through [get_pins $pins] -path_delay max] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -scene $scene -through [get_pins $pins] -path_delay min] 0] slack]
+        ::note [format "%s, patch paths at %s: setup %.3f ns, hold %.3f ns" $label $corner $setup $hold]
+    }
+}
+
+proc ::limit_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Every instance with its master, place and status, fill included, and every net with its pins.
+proc ::snapshot {} {
+    set insts {}
+    foreach inst [$::block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return [list $insts $nets]
+}
+
+# BEFORE
+::eco_parasitics before
+::scene_slacks before
+::note "before: [::limit_misses] slew or capacitance limits broken"
+lassign [::snapshot] insts_before nets_before
+global_route -start_incremental
+
+# NAMES
+# Register names from the database carry escaped brackets.
+proc ::plain {name} { return [string map {\\ ""} $name] }
+array set registers {}
+foreach inst [$block getInsts] {
+    set name [::plain [$inst getName]]
+    if {[regexp {^(.*)\$_[A-Z0-9_]+$} $name -> base]} { set registers($base) $inst }
+}
+proc ::register {name} {
+    if {![info exists ::registers($name)]} { utl::error FLW 981 "No register $name in the database." }
+    return $::registers($name)
+}
+proc ::centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc ::distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc ::loads {net} {
+    return [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+}
+proc ::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# A register's output, or a copy of it behind plain buffers, with room for more loads.
+set max_fanout 8
+proc ::register_net {name extra target} {
+    set nets [list [[[::register $name] findITerm Q] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    set best ""
+    foreach net $nets {
+        if {[::loads $net] + $extra > $::max_fanout} continue
+        set cost [::distance [::centre [[::driver $net] getInst]] $target]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
+    }
+    if {$best eq ""} { utl::error FLW 982 "No copy of $name has room for $extra more loads." }
+    return [lindex $best 1]
+}
+
+# REVISION
+# The release's revision and IDCODE version are read from its package. Each bit that changes moves its
+# net from one tie of the pair to the other; the other tie takes the spare net.
+proc ::release_value {name} {
+    set handle [open $::env(ECO_RELEASE)]
+    set text [read $handle]
+    close $handle
+    if {![regexp "$name = (\\d+)'h(\[0-9A-Fa-f_\]+);" $text -> width value]} {
+        utl::error FLW 983 "No $name in $::env(ECO_RELEASE)."
+    }
+    return [list $width [expr {"0x[string map {_ ""} $value]"}]]
+}
+
+set revision_changes {}
+foreach {prefix constant} {u_regs.u_revision REVISION u_tap.u_version IDCODE_VERSION} {
+    lassign [::release_value $constant] width value
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set high [$block findInst "$prefix.g_bit\\\[$bit\\\].u_high"]
+        set low [$block findInst "$prefix.g_bit\\\[$bit\\\].u_low"]
+        if {$high eq "NULL" || $low eq "NULL"} { utl::error FLW 984 "No tie pair for $prefix bit $bit." }
+        set high_pin [$high findITerm L_HI]
+        set low_pin [$low findITerm L_LO]
+        set high_used [expr {[::loads [$high_pin getNet]] > 0}]
+        set wanted [expr {($value >> $bit) & 1}]
+        if {$high_used == $wanted} continue
+        lassign [expr {$wanted ? [list $low_pin $high_pin] : [list $high_pin $low_pin]}] from to
+        set bit_net [$from getNet]
+        set spare_net [$to getNet]
+        foreach inst [list $high $low] { $inst setDoNotTouch 0 }
+        foreach net [list $bit_net $spare_net] { if {$net ne "NULL"} { $net setDoNotTouch 0 } }
+        $from disconnect
+        $to disconnect
+        $to connect $bit_net
+        if {$spare_net ne "NULL"} { $from connect $spare_net }
+        foreach inst [list $high $low] { $inst setDoNotTouch 1 }
+        foreach net [list $bit_net $spare_net] { if {$net ne "NULL"} { $net setDoNotTouch 1 } }
+        lappend revision_changes [list "$prefix bit $bit" $wanted [::plain [$bit_net getName]] \
+            [::plain [[$to getInst] getName]]]
+    }
+}
+foreach change $revision_changes {
+    lassign $change label wanted net tie
+    ::note "revision: $label set to $wanted, net $net now on $tie"
+}
+
+# SPARES
+# A patch gate takes the free spare of its kind nearest to where its inputs and outputs are. Its inputs
+# leave the group's tie, and unused inputs stay tied.
+set ::used_spares {}
+proc ::take_spare {master target} {
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+        if {[lsearch -exact $::used_spares $inst] >= 0} continue
+        set cost [::distance [::centre $inst] $target]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $inst] }
+    }
+    if {$best eq ""} { utl::error FLW 985 "No free spare $master is left." }
+    set inst [lindex $best 1]
+    lappend ::used_spares $inst
+    $inst setDoNotTouch 0
+    return $inst
+}
+proc ::wire_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+proc ::new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    if {$net eq "NULL"} { utl::error FLW 986 "Net $name exists already." }
+    return $net
+}
+
+set patch_log {}
+proc ::place_gate {name master inputs output target} {
+    set inst [::take_spare $master $target]
+    set pins [dict get {
+        sg13g2_nand2_1 {A B Y} sg13g2_nor2_1 {A B Y} sg13g2_inv_1 {A Y} sg13g2_buf_4 {A X}
+        sg13g2_mux2_1 {A0 S X}
+    } $master]
+    foreach pin [lrange $pins 0 end-1] net $inputs { ::wire_pin $inst $pin $net }
+    ::wire_pin $inst [lindex $pins end] $output
+    lappend ::patch_log [list $name [::plain [$inst getName]] $master [lmap net $inputs {::plain [$net getName]}] \
+        [::plain [$output getName]] [lmap value [::centre $inst] {expr {$value / double($::dbu)}}]]
+    return $inst
+}
+
+# LOCK LOSS CLEAR
+# clear[n] = core_start & core_we & (core_addr[15:6] == 10'h004) & (core_addr[5:4] == n) & (core_addr[3:0] == 0),
+# the register write into port n's PORT_STATUS. Each lock_losses bit then loads 0 in that cycle: a
+# multiplexer between the old next state and its spare's tied-low input.
+set sources {}
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { lappend sources "u_regif.core_addr\[$bit\]" }
+lappend sources u_regif.core_start u_regif.core_we
+set xs 0
+set ys 0
+foreach name $sources {
+    lassign [::centre [::register $name]] x y
+    incr xs $x
+    incr ys $y
+}
+set lanes {}
+foreach port {0 1 2 3} {
+    set lx 0
+    set ly 0
+    foreach bit {0 1 2 3 4 5 6 7} {
+        lassign [::centre [::register "u_port\[$port\].u_lane.u_front.lock_losses\[$bit\]"]] x y
+        incr lx $x
+        incr ly $y
+    }
+    lappend lanes [list [expr {$lx / 8}] [expr {$ly / 8}]]
+}
+set lane_x [expr {([lindex $lanes 0 0] + [lindex $lanes 1 0] + [lindex $lanes 2 0] + [lindex $lanes 3 0]) / 4}]
+set lane_y [expr {([lindex $lanes 0 1] + [lindex $lanes 1 1] + [lindex $lanes 2 1] + [lindex $lanes 3 1]) / 4}]
+set source_centre [list [expr {$xs / [llength $sources]}] [expr {$ys / [llength $sources]}]]
+set decode_centre [list [expr {([lindex $source_centre 0] + $lane_x) / 2}] [expr {([lindex $source_centre 1] + $lane_y) / 2}]]
+
+proc ::address {bit count} {
+    return [::register_net "u_regif.core_addr\[$bit\]" $count $::decode_centre]
+}
+proc ::gate {name master inputs} {
+    set output [::new_net "eco_1_3_$name"]
+    ::place_gate $name $master $inputs $output $::decode_centre
+    return $output
+}
+
+# Port space at offset 0, with the write strobe
+set n1 [::gate n1 sg13g2_nor2_1 [list [::address 15 1] [::address 14 1]]]
+set n2 [::gate n2 sg13g2_nor2_1 [list [::address 13 1] [::address 12 1]]]
+set n3 [::gate n3 sg13g2_nor2_1 [list [::address 11 1] [::address 10 1]]]
+set n4 [::gate n4 sg13g2_nor2_1 [list [::address 9 1] [::address 7 1]]]
+set n5 [::gate n5 sg13g2_nor2_1 [list [::address 6 1] [::address 3 1]]]
+set n6 [::gate n6 sg13g2_nor2_1 [list [::address 2 1] [::address 1 1]]]
+set a0_n [::gate a0_n sg13g2_inv_1 [list [::address 0 1]]]
+set m1 [::gate m1 sg13g2_nand2_1 [list $n1 $n2]]
+set m2 [::gate m2 sg13g2_nand2_1 [list $n3 $n4]]
+set m3 [::gate m3 sg13g2_nand2_1 [list $n5 $n6]]
+set m4 [::gate m4 sg13g2_nand2_1 [list [::register_net u_regif.core_start 1 $decode_centre] \
+    [::register_net u_regif.core_we 1 $decode_centre]]]
+set m5 [::gate m5 sg13g2_nand2_1 [list [::address 8 1] $a0_n]]
+set p1 [::gate p1 sg13g2_nor2_1 [list $m1 $m2]]
+set p2 [::gate p2 sg13g2_nor2_1 [list $m3 $m4]]
+set q1 [::gate q1 sg13g2_nand2_1 [list $p1 $p2]]
+set strobe [::gate strobe sg13g2_nor2_1 [list $q1 $m5]]
+set strobe_n [::gate strobe_n sg13g2_inv_1 [list $strobe]]
+
+# Port select
+set a5 [::address 5 3]
+set a4 [::address 4 3]
+set a5_n [::gate a5_n sg13g2_inv_1 [list $a5]]
+set a4_n [::gate a4_n sg13g2_inv_1 [list $a4]]
+set selects [list [list $a5_n $a4_n] [list $a5_n $a4] [list $a5 $a4_n] [list $a5 $a4]]
+
+# One clear per port. A long run to the port's registers gets a buffer at the decoder.
+set buffer_distance [expr {400 * $dbu}]
+set mux_pins {}
+foreach port {0 1 2 3} {
+    set select_n [::gate select_n$port sg13g2_nand2_1 [lindex $selects $port]]
+    set clear [::gate clear$port sg13g2_nor2_1 [list $select_n $strobe_n]]
+    if {[::distance $decode_centre [lindex $lanes $port]] > $buffer_distance} {
+        set buffered [::new_net "eco_1_3_clear${port}_buf"]
+        ::place_gate clear${port}_buf sg13g2_buf_4 [list $clear] $buffered $decode_centre
+        set clear $buffered
+    }
+    foreach bit {0 1 2 3 4 5 6 7} {
+        set flop [::register "u_port\[$port\].u_lane.u_front.lock_losses\[$bit\]"]
+        set d_pin [$flop findITerm D]
+        set next [$d_pin getNet]
+        set patched [::new_net "eco_1_3_lock_losses${port}_$bit"]
+        $d_pin disconnect
+        $d_pin connect $patched
+        set mux [::place_gate "lock_losses${port}_$bit" sg13g2_mux2_1 [list $next $clear] $patched [::centre $flop]]
+        lappend mux_pins [$mux getName]/S
+    }
+}
+foreach inst $::used_spares { $inst setDoNotTouch 1 }
+
+# The patch as placed
+set handle [open [file join $work_dir used_spares.txt] w]
+foreach entry $patch_log { puts $handle [lindex $entry 1] }
+close $handle
+::note "patch: [llength $patch_log] spare gates"
+foreach entry $patch_log {
+    lassign $entry name spare master inputs output location
+    ::note [format "  %-18s %-44s %-16s (%s) -> %s at (%.1f, %.1f)" $name $spare $master [join $inputs ", "] \
+        $output {*}$location]
+}
+
+# NETS TO ROUTE AGAIN
+lassign [::snapshot] insts_after nets_after
+set touched {}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { lappend touched $name }
+}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[::loads $net] > $max_fanout} { utl::error FLW 987 "Net $name has [::loads $net] loads." }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+if {$insts_after ne $insts_before} { utl::error FLW 988 "The patch changed an instance, its place or its master." }
+::note "ECO: 0 instances added, removed, resized or moved; [llength $touched] nets with new pins"
+foreach name $touched { ::note "  net [::plain $name]" }
+
+# ROUTES
+global_route -end_incremental -congestion_report_file [file join $work_dir congestion_eco.rpt]
+set drc_report [file join $work_dir eco_drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+set handle [open $drc_report]
+set drc_count [regexp -all -line {^violation type} [read $handle]]
+close $handle
+::note "ECO routing: $drc_count router violations"
+global_connect
+lassign [::snapshot] insts_routed nets_routed
+if {$insts_routed ne $insts_before} { utl::error FLW 989 "Routing changed an instance." }
+
+# AFTER
+::eco_parasitics after
+set misses [::scene_slacks after]
+::patch_slacks after $mux_pins
+set limits [::limit_misses]
+::note "after: $misses scenes miss setup or hold, $limits slew or capacitance limits broken"
+if {$misses > 0 || $limits > 0} {
+    set_mode func
+    foreach corner {slow fast} {
+        with_output_to_variable paths {
+            report_checks -scene after_func_$corner -through [get_pins $mux_pins] -path_delay min_max \
+                -fields {slew cap fanout}
+            report_check_types -scene after_func_$corner -max_slew -max_capacitance -violators
+        }
+        ::note $paths
+    }
+    write_db $::env(ECO_OUTPUT).failed
+}
+if {$drc_count > 0} { utl::error FLW 990 "ECO routing left $drc_count violations." }
+if {$misses > 0 || $limits > 0} { utl::error FLW 991 "The patched layout misses timing or a limit." }
+write_db $::env(ECO_OUTPUT)
+close $report

@@ -1,0 +1,14 @@
+# Release 1.2: the base with spare cells and the revision ties, at the revision of release 1.0.
+name = "ldc"
+include = ["signoff/ldc.limits.toml", "signoff/ldc_common.toml"]
+# About 45,000 instances and twelve macros: the proofs of mutants 3 and 7 ended on the default time-out.
+patience = 5
+design = "design_1_2.json"
+
+[files]
+synth = "build/synth/ldc_top.v"
+def = "$def"
+gds = "build/flow/results/final.gds"
+
+[vars]
+def = "build/flow/results/final.def"
