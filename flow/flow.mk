@@ -78,7 +78,7 @@ floorplan-check: $(FLOW_WORK)/placed.def
 
 .PHONY: early
 early: $(FLOW_WORK)/placed.def
-	signoff run signoff/ldc.toml --early $<
+	signoff run $(SIGNOFF_CONFIG_1.2) --early $<
 
 # CLOCK TREE
 # The tree, the macro branch, the constraints read again against the built tree, and timing repair.
