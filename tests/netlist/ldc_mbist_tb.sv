@@ -133,6 +133,8 @@ module ldc_mbist_tb;
     logic [127:0] data_out;
     logic [STATUS_BITS-1:0] status;
 
+    require_release("mbist");
+
     // A fault placed by other means than the bench (+inject=0) is still expected in the status.
     void'($value$plusargs("inject=%d", inject));
     void'($value$plusargs("bank_fault=%d", bank_fault));

@@ -154,7 +154,23 @@ localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 localparam logic [3:0] IR_SCAN_MODE = 4'b1010;
 localparam logic [3:0] IR_BYPASS = 4'b1111;
 localparam logic [3:0] IR_CAPTURE = 4'b0101;
-localparam logic [31:0] IDCODE_VALUE = 32'h14C4_4001;
+
+// RELEASE
+// The IDCODE version is that of the release that LDC_RELEASE names: 4'h1 in 12, 4'h2 in 13.
+`ifdef LDC_RELEASE
+localparam int RELEASE = `LDC_RELEASE;
+`else
+localparam int RELEASE = -1;
+`endif
+localparam logic [3:0] IDCODE_VERSION = (RELEASE == 13) ? 4'h2 : 4'h1;
+localparam logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, 16'h4C44, 11'h000, 1'b1};
+
+// A bench that expects the IDCODE stops here when the release is not given.
+task automatic require_release(input string name);
+  if (RELEASE == -1) fail("LDC_RELEASE is not defined, so the IDCODE version is unknown (12 or 13)");
+  else if (RELEASE != 12 && RELEASE != 13) fail($sformatf("LDC_RELEASE is %0d, not 12 or 13", RELEASE));
+  if (errors != 0) finish_test(name);
+endtask
 
 task automatic tap_clock(input logic tms_bit, input logic tdi_bit, output logic tdo_bit, output logic tdo_en_bit);
   @(negedge tck);

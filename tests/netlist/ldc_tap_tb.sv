@@ -37,6 +37,7 @@ module ldc_tap_tb;
   endtask
 
   initial begin
+    require_release("tap");
     reset_all();
     repeat (4) @(posedge tck);
 
