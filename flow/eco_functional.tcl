@@ -152,27 +152,7 @@ proc ::driver {net} {
     return NULL
 }
 
-# A register's output, or a copy of it behind plain buffers, with room for more loads.
 set max_fanout 8
-proc ::register_net {name extra target} {
-    set nets [list [[[::register $name] findITerm Q] getNet]]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
-            }
-        }
-    }
-    set best ""
-    foreach net $nets {
-        if {[::loads $net] + $extra > $::max_fanout} continue
-        set cost [::distance [::centre [[::driver $net] getInst]] $target]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
-    }
-    if {$best eq ""} { utl::error FLW 982 "No copy of $name has room for $extra more loads." }
-    return [lindex $best 1]
-}
 
 # REVISION
 # The release's revision and IDCODE version are read from its package. Each bit that changes moves its
@@ -266,82 +246,121 @@ proc ::place_gate {name master inputs output target} {
 }
 
 # LOCK LOSS CLEAR
-# clear[n] = core_start & core_we & (core_addr[15:6] == 10'h004) & (core_addr[5:4] == n) & (core_addr[3:0] == 0),
-# the register write into port n's PORT_STATUS. Each lock_losses bit then loads 0 in that cycle: a
-# multiplexer between the old next state and its spare's tied-low input.
-set sources {}
-foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { lappend sources "u_regif.core_addr\[$bit\]" }
-lappend sources u_regif.core_start u_regif.core_we
-set xs 0
-set ys 0
-foreach name $sources {
-    lassign [::centre [::register $name]] x y
-    incr xs $x
-    incr ys $y
-}
-set lanes {}
-foreach port {0 1 2 3} {
-    set lx 0
-    set ly 0
-    foreach bit {0 1 2 3 4 5 6 7} {
-        lassign [::centre [::register "u_port\[$port\].u_lane.u_front.lock_losses\[$bit\]"]] x y
-        incr lx $x
-        incr ly $y
+# clear[n] = core_start & core_we & (core_addr[15:6] == 10'h004) & (core_addr[5:0] == {n, 4'h0}), the
+# register write into port n's PORT_STATUS. The read and write decoders already compute the write into
+# the port registers and each port's offset 0, so nets with these functions are looked up by evaluating
+# the decoders on every combination of the registers that feed them. A spare mux whose low input stays
+# tied is the AND of the two, a spare buffer near each port's counter drives its eight selects, and each
+# lock_losses bit gets a spare mux between its old next state and the tied-low input.
+write_verilog [file join $work_dir start.v]
+exec python3 [file join $flow_dir eco_nets.py] --netlist [file join $work_dir start.v] \
+    --liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib --tcl [file join $work_dir eco_nets.tcl] \
+    > [file join $work_dir eco_nets.log] 2>@1
+source [file join $work_dir eco_nets.tcl]
+array set nets_by_name {}
+foreach net [$block getNets] { set nets_by_name([::plain [$net getName]]) $net }
+
+# A net of the wanted function, true polarity, with room for one more load, nearest the target.
+proc ::found_net {target location} {
+    if {![info exists ::eco_net($target)]} {
+        utl::error FLW 992 "No net of the base computes $target; the patch expects one."
     }
-    lappend lanes [list [expr {$lx / 8}] [expr {$ly / 8}]]
+    set best ""
+    foreach candidate $::eco_net($target) {
+        lassign $candidate name polarity
+        if {$polarity != 1} continue
+        set net $::nets_by_name($name)
+        if {[::loads $net] + 1 > $::max_fanout} continue
+        set cost [::distance [::centre [[::driver $net] getInst]] $location]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
+    }
+    if {$best ne ""} { return [lindex $best 1] }
+
+    # A full net gets a spare buffer beside its driver, which takes over the load nearest to it.
+    lassign [lindex $::eco_net($target) 0] name polarity
+    set net $::nets_by_name($name)
+    set driver [[::driver $net] getInst]
+    set copy [::new_net "eco_1_3_${target}_copy"]
+    set buffer [::take_spare sg13g2_buf_4 [::centre $driver]]
+    set moved ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cost [::distance [::centre [$iterm getInst]] [::centre $buffer]]
+        if {$moved eq "" || $cost < [lindex $moved 0]} { set moved [list $cost $iterm] }
+    }
+    set moved [lindex $moved 1]
+    ::note "split: [::plain [[$moved getInst] getName]]/[[$moved getMTerm] getName] moves from [::plain $name] to the copy"
+    $moved disconnect
+    $moved connect $copy
+    ::wire_pin $buffer A $net
+    ::wire_pin $buffer X $copy
+    lappend ::patch_log [list ${target}_copy [::plain [$buffer getName]] sg13g2_buf_4 [list [::plain $name]] \
+        [::plain [$copy getName]] [lmap value [::centre $buffer] {expr {$value / double($::dbu)}}]]
+    lappend ::eco_net($target) [list [::plain [$copy getName]] 1]
+    set ::nets_by_name([::plain [$copy getName]]) $copy
+    return $copy
 }
-set lane_x [expr {([lindex $lanes 0 0] + [lindex $lanes 1 0] + [lindex $lanes 2 0] + [lindex $lanes 3 0]) / 4}]
-set lane_y [expr {([lindex $lanes 0 1] + [lindex $lanes 1 1] + [lindex $lanes 2 1] + [lindex $lanes 3 1]) / 4}]
-set source_centre [list [expr {$xs / [llength $sources]}] [expr {$ys / [llength $sources]}]]
-set decode_centre [list [expr {([lindex $source_centre 0] + $lane_x) / 2}] [expr {([lindex $source_centre 1] + $lane_y) / 2}]]
 
-proc ::address {bit count} {
-    return [::register_net "u_regif.core_addr\[$bit\]" $count $::decode_centre]
+# Spare muxes go to the counter bits, nearest pairs first.
+set flops {}
+foreach port {0 1 2 3} {
+    foreach bit {0 1 2 3 4 5 6 7} {
+        lappend flops [list $port $bit [::register "u_port\[$port\].u_lane.u_front.lock_losses\[$bit\]"]]
+    }
 }
-proc ::gate {name master inputs} {
-    set output [::new_net "eco_1_3_$name"]
-    ::place_gate $name $master $inputs $output $::decode_centre
-    return $output
+set free_muxes {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_mux2_1"} {
+        lappend free_muxes $inst
+    }
 }
+set pairs {}
+foreach flop $flops {
+    foreach mux $free_muxes {
+        lappend pairs [list [::distance [::centre [lindex $flop 2]] [::centre $mux]] $flop $mux]
+    }
+}
+array set mux_of {}
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair cost flop mux
+    set key [lindex $flop 0],[lindex $flop 1]
+    if {[info exists mux_of($key)] || [lsearch -exact $::used_spares $mux] >= 0} continue
+    set mux_of($key) $mux
+    lappend ::used_spares $mux
+}
+if {[array size mux_of] != 32} { utl::error FLW 994 "Only [array size mux_of] spare muxes for 32 counter bits." }
 
-# Port space at offset 0, with the write strobe
-set n1 [::gate n1 sg13g2_nor2_1 [list [::address 15 1] [::address 14 1]]]
-set n2 [::gate n2 sg13g2_nor2_1 [list [::address 13 1] [::address 12 1]]]
-set n3 [::gate n3 sg13g2_nor2_1 [list [::address 11 1] [::address 10 1]]]
-set n4 [::gate n4 sg13g2_nor2_1 [list [::address 9 1] [::address 7 1]]]
-set n5 [::gate n5 sg13g2_nor2_1 [list [::address 6 1] [::address 3 1]]]
-set n6 [::gate n6 sg13g2_nor2_1 [list [::address 2 1] [::address 1 1]]]
-set a0_n [::gate a0_n sg13g2_inv_1 [list [::address 0 1]]]
-set m1 [::gate m1 sg13g2_nand2_1 [list $n1 $n2]]
-set m2 [::gate m2 sg13g2_nand2_1 [list $n3 $n4]]
-set m3 [::gate m3 sg13g2_nand2_1 [list $n5 $n6]]
-set m4 [::gate m4 sg13g2_nand2_1 [list [::register_net u_regif.core_start 1 $decode_centre] \
-    [::register_net u_regif.core_we 1 $decode_centre]]]
-set m5 [::gate m5 sg13g2_nand2_1 [list [::address 8 1] $a0_n]]
-set p1 [::gate p1 sg13g2_nor2_1 [list $m1 $m2]]
-set p2 [::gate p2 sg13g2_nor2_1 [list $m3 $m4]]
-set q1 [::gate q1 sg13g2_nand2_1 [list $p1 $p2]]
-set strobe [::gate strobe sg13g2_nor2_1 [list $q1 $m5]]
-set strobe_n [::gate strobe_n sg13g2_inv_1 [list $strobe]]
-
-# Port select
-set a5 [::address 5 3]
-set a4 [::address 4 3]
-set a5_n [::gate a5_n sg13g2_inv_1 [list $a5]]
-set a4_n [::gate a4_n sg13g2_inv_1 [list $a4]]
-set selects [list [list $a5_n $a4_n] [list $a5_n $a4] [list $a5 $a4_n] [list $a5 $a4]]
-
-# One clear per port. A long run to the port's registers gets a buffer at the decoder.
-set buffer_distance [expr {400 * $dbu}]
+# One clear per port, each from the two decoder nets through a spare mux and a spare buffer.
+proc ::wire_mux {name inst inputs output} {
+    $inst setDoNotTouch 0
+    foreach pin {A0 S} net $inputs { ::wire_pin $inst $pin $net }
+    ::wire_pin $inst X $output
+    lappend ::patch_log [list $name [::plain [$inst getName]] sg13g2_mux2_1 [lmap net $inputs {::plain [$net getName]}] \
+        [::plain [$output getName]] [lmap value [::centre $inst] {expr {$value / double($::dbu)}}]]
+}
 set mux_pins {}
 foreach port {0 1 2 3} {
-    set select_n [::gate select_n$port sg13g2_nand2_1 [lindex $selects $port]]
-    set clear [::gate clear$port sg13g2_nor2_1 [list $select_n $strobe_n]]
-    if {[::distance $decode_centre [lindex $lanes $port]] > $buffer_distance} {
-        set buffered [::new_net "eco_1_3_clear${port}_buf"]
-        ::place_gate clear${port}_buf sg13g2_buf_4 [list $clear] $buffered $decode_centre
-        set clear $buffered
+    set xs 0
+    set ys 0
+    foreach bit {0 1 2 3 4 5 6 7} {
+        lassign [::centre $mux_of($port,$bit)] x y
+        incr xs $x
+        incr ys $y
     }
+    set counter [list [expr {$xs / 8}] [expr {$ys / 8}]]
+    set offset [::found_net offset0_select$port $counter]
+    set write [::found_net write_port [::centre [[::driver $offset] getInst]]]
+    set source [::centre [[::driver $offset] getInst]]
+    set clear [::new_net "eco_1_3_clear$port"]
+    set and [::take_spare sg13g2_mux2_1 $source]
+    ::wire_pin $and S $write
+    ::wire_pin $and A1 $offset
+    ::wire_pin $and X $clear
+    lappend patch_log [list clear$port [::plain [$and getName]] sg13g2_mux2_1 \
+        [list [::plain [$write getName]] [::plain [$offset getName]]] [::plain [$clear getName]] \
+        [lmap value [::centre $and] {expr {$value / double($dbu)}}]]
+    set driven [::new_net "eco_1_3_clear${port}_buf"]
+    ::place_gate clear${port}_buf sg13g2_buf_4 [list $clear] $driven $counter
     foreach bit {0 1 2 3 4 5 6 7} {
         set flop [::register "u_port\[$port\].u_lane.u_front.lock_losses\[$bit\]"]
         set d_pin [$flop findITerm D]
@@ -349,8 +368,8 @@ foreach port {0 1 2 3} {
         set patched [::new_net "eco_1_3_lock_losses${port}_$bit"]
         $d_pin disconnect
         $d_pin connect $patched
-        set mux [::place_gate "lock_losses${port}_$bit" sg13g2_mux2_1 [list $next $clear] $patched [::centre $flop]]
-        lappend mux_pins [$mux getName]/S
+        ::wire_mux "lock_losses${port}_$bit" $mux_of($port,$bit) [list $next $driven] $patched
+        lappend mux_pins [$mux_of($port,$bit) getName]/S
     }
 }
 foreach inst $::used_spares { $inst setDoNotTouch 1 }
