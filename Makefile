@@ -100,6 +100,7 @@ signoff: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitic
 	$(MAKE) layout-limits || own=1; \
 	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || own=1; \
 	$(MAKE) spares-check || own=1; \
+	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
 	$(MAKE) ir-mbist || own=1; \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
 	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || own=1; \

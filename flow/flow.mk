@@ -163,6 +163,20 @@ $(FLOW_ECO_1_3)/6_final.gds: $(FLOW_ECO_1_3)/6_1_fill.odb
 .PHONY: eco-1-3
 eco-1-3: $(FLOW_ECO_1_3)/6_final.gds
 
+# The record: release 1.3's final DEF against release 1.2's, and pictures with the rerouted nets and the
+# used spares highlighted.
+.PHONY: eco-record
+eco-record: $(FLOW_ECO_1_3)/6_final.gds
+	python3 checks/eco_compare.py --start $(FLOW_FINAL)/6_final.def --final $(FLOW_ECO_1_3)/6_final.def \
+	    --report $(ECO_1_3_DIR)/compare.txt
+	awk -F' [|] ' '/^net [|]/ { table = 1; next } table && NF >= 3 { print $$1 }' $(ECO_1_3_DIR)/compare.txt \
+	    > $(ECO_1_3_DIR)/rerouted.txt
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_ECO_1_3)/6_final.def ECO_NETS=$(ECO_1_3_DIR)/rerouted.txt \
+	    ECO_SPARES=$(ECO_1_3_DIR)/used_spares.txt FLOW_IMAGE=$(ECO_1_3_DIR)/eco.png FLOW_IMAGE_ZOOM=$(ECO_1_3_DIR)/eco_zoom.png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -exit flow/eco_image.tcl > $(ECO_1_3_DIR)/eco_image.log 2>&1 \
+	    || (tail -20 $(ECO_1_3_DIR)/eco_image.log; exit 1)
+	test -s $(ECO_1_3_DIR)/eco.png && test -s $(ECO_1_3_DIR)/eco_zoom.png
+
 # RELEASE VIEWS
 # Release 1.2 is this flow's own layout; release 1.3's views stand in a folder of their own.
 ifeq ($(RELEASE),1.2)
