@@ -10,6 +10,16 @@ check                       bad input                                           
 reference model tests       20 formulas broken one at a time in a scratch copy    every fault failed at least one test
 testbench, exact closing    seven pin faults planted in a scratch copy of the     "open", "closed" or "east_stop" at the planted
                             bench (Function, section Exact closing checks)        frame or stop, and mutant 20 ("mbist_entry")
+reference model, lock loss  the clear keeping a loss of cycle W - 2, in a scratch  "1 != 0 : -2" in the same-cycle test, and the
+clear                       copy                                                  clear from 255 fails
+testbench, release define   the bench built without LDC_RELEASE                   "release: LDC_RELEASE is not defined: the bench
+                                                                                  needs 12 or 13" in every run
+testbench, lock loss clear  release 1.2's RTL under the release 13 bench          "lock_loss_clear" at the clear after one loss, at
+                            (Function, section Release 1.3)                       W - 2 and W - 1, and at saturation
+test-first target           release 1.3's RTL (TEST_FIRST_DESIGN=design.json),    "test-first: the bench did not fail", "relock does
+                            on which the bench passes                             not fail on the lock loss clear", make exits 2
+netlist TAP, release        LDC_RELEASE left out, and 13 on the release 1.2       "LDC_RELEASE is not defined, so the IDCODE version
+                            netlist                                               is unknown"; "IDCODE 14c44001, expected 24c44001"
 floorplan check             bank gap of 30 um, a row with pins the wrong way, a   exit 1 with one FAIL line per fault
                             missing keep-out, rx0_data[0] on the north edge,
                             MAX_ROUTING_LAYER TopMetal1

@@ -418,3 +418,128 @@ zero-delay simulation. Mutant 3 could not be replaced even by a finished
 proof, because it is equivalent only under the interface's clock ratio
 (runs/mutant_proofs.rst), and the command asks for equivalence under any
 inputs.
+
+Release 1.3: lock loss clear and revision, test first
+-----------------------------------------------------
+
+Release 1.3 clears ``lock_losses`` on a write to ``PORT_STATUS`` and raises
+the revision to 1 in ``LDC_ID`` and to 2 in the IDCODE version (interface
+specification, Register map and Releases). We wrote the checks from the
+interface and saw them fail on release 1.2's RTL before passing on 1.3's. The
+bench takes the release from the define ``LDC_RELEASE``, 13 in design.json and
+12 in the release 1.2 design file. Without it every run stops with
+``BENCH FAIL ... release: LDC_RELEASE is not defined: the bench needs 12 or
+13``.
+
+The clear checks are in ``relock``, after its own checks:
+
+- Port 2, whose one loss was at cycle 11200, is cleared by a write of
+  ``32'hFFFF_FFFF`` and must read 0. Its next K28.5, after the write, is then
+  missing, and the count must be 1.
+- An east stop gives the cycle ``W`` of its EAST_CTRL write exactly (zero
+  words from ``W + 8``). Two writes to port 1's ``PORT_STATUS`` raise
+  ``reg_req`` exactly 10,000 and 20,000 cycles later, where both clocks
+  repeat their phase, with the register port idle, so they take effect in
+  ``W + 10,000`` and ``W + 20,000``. Port 1 loses lock at the pins two cycles
+  and one cycle before them. The first must read 0 (the clear wins) and the
+  second 1.
+- After each clear every port's count is read against the model, under the
+  key ``lock_loss_clear``, and every other field of every port is checked.
+- With ``+saturate`` alone, port 3 then loses lock 255 more times, must read
+  255, and a write must clear it. These 2.1 million cycles take about 25 s.
+  With them in relock (commit 9766119) the sign-off bench check noted "the
+  runs took 42 s in all; over 40 s makes gatesim and mutants slow", so the
+  sign-off runs now leave them out. ``make bench-saturation`` runs relock
+  with ``+saturate`` alone through the sign-off command, from a copy of a
+  design file.
+
+In release 12 every write must leave the count as it was. A scratch copy of
+the bench that printed the RTL's write strobe (not kept, since a bench may
+not reach inside the block) showed the clear and the loss of ``W - 2`` in the
+same ``clk_core`` cycle, and the loss of ``W - 1`` one cycle later.
+
+Runs at commit 74f6a64, on the RTL of both releases in the working tree (not
+committed here; each run's ``report.json`` holds the digests of its files).
+The test-first and saturation targets are those of ``mk/test_first.mk`` as
+committed with this record.
+
+.. code-block:: text
+
+   b13       signoff run signoff/ldc.toml --only design,bench --out build/func12/b13
+   tf        make test-first TEST_FIRST_DIR=build/func12/tf
+   b12       signoff run build/func12/b12cfg/ldc.toml --only design,bench --out build/func12/b12
+   sat13     make bench-saturation SATURATION_DIR=build/func12/sat13
+   sat12     make bench-saturation SATURATION_DIR=build/func12/sat12 SATURATION_DESIGN=design_1_2.json
+   sat13on12 make bench-saturation SATURATION_DIR=build/func12/sat13on12 \
+                 SATURATION_DESIGN=build/func12/tf/design.json
+
+``build/func12/b12cfg`` holds copies of design_1_2.json and of the sign-off
+configuration with ``design`` pointing at it. Include paths need no change,
+because the command takes them from the project's root.
+
+========== ======= ====== ==========================================
+run        RTL     bench  result
+========== ======= ====== ==========================================
+b13        1.3     13     PASS, 12 of 12 runs
+tf         1.2     13     bench FAIL on the new checks alone, target
+                          PASS
+b12        1.2     12     PASS, 12 of 12 runs
+sat13      1.3     13     PASS
+sat12      1.2     12     PASS
+sat13on12  1.2     13     FAIL, four ``lock_loss_clear``
+========== ======= ====== ==========================================
+
+``make test-first`` writes a copy of the release 1.2 design file with the
+bench define set to 13 and a copy of the sign-off configuration that points
+at it, runs ``--only design,bench``, and passes only when the design check
+passes, every run finishes, relock fails on the lock loss clear, and every
+other failing line is a read of ``LDC_ID`` or the IDCODE. Its failing lines,
+with the run in front and time and cycle left out, and its last line:
+
+.. code-block:: text
+
+   relock:    lock_loss_clear: a write after one loss: port 2 lock_losses reads 1,
+              expected 0 in release 13
+   relock:    lock_loss_clear: a clear in cycle W and a loss in W - 2: port 1
+              lock_losses reads 2, expected 0 in release 13
+   relock:    lock_loss_clear: a clear in cycle W and a loss in W - 1: port 1
+              lock_losses reads 3, expected 1 in release 13
+   reg_reset: ldc_id: register 0x0000 reads 0x4c440100, expected 0x4c440101
+   tap:       idcode: IDCODE after trst_n reads 5a14c44001
+   test-first: PASS (the new checks fail on design_1_2.json, and only they)
+
+The fourth ``lock_loss_clear`` of ``sat13on12``, at saturation, shows in the
+summary line alone, as the bench prints three lines a key. The run times on
+1.3 (``build/func12/b13``) are workload 0.53 s, phases 0.35, long_t14 0.84,
+limits 0.38, swap 2.24, core_reset 0.38, reg_reset 0.14, all_resets 0.27,
+relock 0.87, mbist 0.64, tap 0.17 and first_access 0.03, 6.9 s in all. The
+saturation run alone took 39 s of wall time on the shared machine.
+
+The netlist TAP bench reads the same define (``make sim-tap NETSIM_DEFINES=
+LDC_RELEASE=13``). It passes on the release 1.3 netlist with 13 and on 1.2's
+with 12 (``build/synth13`` and ``build/synth12``, synthesized from the same
+working tree), and on 1.2's with 13 it fails with ``after trst_n in Shift-DR:
+IDCODE 14c44001, expected 24c44001``. The netlist MBIST bench, which also
+reads the IDCODE, passes on the 1.3 netlist with 13.
+
+Coverage (``--only coverage -j 4``, ``build/func12/cov2``, at commit
+74f6a64) and mutants (``--only mutants -j 4``, ``build/func12/mut``, at commit
+9766119) are below. The RTL's seven new lines and five new branches are all
+reached, and the revision ties, which have no procedure, raised no coverage
+item of their own. The mutant draw and its five survivors (3, 7, 8, 19 and
+21) are those of commit 57b75b8, no mutant was drawn in the clear, and no
+caught mutant was first caught by relock, so the later split of the
+saturation part leaves the figure as it is.
+
+=================== ====================== ======================
+item                commit 57b75b8         this change
+=================== ====================== ======================
+lines               98.494% (1,112/1,129)  98.504% (1,119/1,136)
+branches            98.113% (468/477)      98.133% (473/482)
+all mutants         25 of 30 (bar 26)      25 of 30 (bar 26)
+control mutants     20 of 20 (bar 14)      20 of 20 (bar 14)
+mutant check        258 s                  560 s with saturation
+=================== ====================== ======================
+
+Not run here: the gate-level bench (``gatesim``) and the whole sign-off run.
+

@@ -97,7 +97,11 @@ The test command is
     make test
 
 which runs the reference model's tests and `signoff run signoff/ldc.toml
---only lock,design,bench`. CI (`.ci/run`) also runs the sign-off mutant and coverage checks, synthesis,
+--only lock,design,bench`. `make test-first` runs the release 1.3 testbench
+on release 1.2's RTL and passes only when the bench fails on its new checks
+alone, and `make bench-saturation` runs the relock run with the lock loss
+clear at saturation, which the twelve sign-off runs leave out for time (see
+`runs/function.rst`). CI (`.ci/run`) also runs the sign-off mutant and coverage checks, synthesis,
 the layout through placement with its checks (`make placed-checks
 floorplan-check early`), and proves both the synthesized netlist and the
 legalized, stitched netlist of the placement equal to the RTL, with `scan_en`
