@@ -22,6 +22,8 @@ SYNTH_1_3_DIR = build/synth_1_3
 SIGNOFF_CONFIG_1.2 = signoff/ldc_1_2.toml
 SIGNOFF_CONFIG_1.3 = signoff/ldc.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
+DESIGN_1.2 = design_1_2.json
+DESIGN_1.3 = design.json
 NETSIM_DEFINES = LDC_RELEASE=$(subst .,,$(RELEASE))
 
 include tools/tools.mk
@@ -31,7 +33,7 @@ include flow/handoff.mk
 include flow/ir.mk
 include mk/integration.mk
 include mk/mutant_proofs.mk
--include mk/test_first.mk
+include mk/test_first.mk
 
 # RELEASE 1.3 NETLIST
 # The newest RTL, synthesized for the equivalence checks of the patched layout.
@@ -81,11 +83,19 @@ $(FINAL_WORK)/final_report_%.txt: $(FINAL_DEF) flow/stage_report.tcl constraints
 	    || (tail -20 $(FINAL_WORK)/final_report_$*.log; exit 1)
 
 # Spares and revision ties of the final layout; release 1.3's own patch may use spares.
+SPARES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 SPARES_USED_1.2 =
 SPARES_USED_1.3 = $(ECO_1_3_DIR)/used_spares.txt
 .PHONY: spares-check
 spares-check: $(FINAL_DEF)
-	python3 checks/spares.py --def $(FINAL_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) \
+	    $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE)))
+
+# The spare table of the integration notes, from the final layout
+.PHONY: spares-table
+spares-table: $(FINAL_DEF)
+	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) --update doc/integration.rst \
 	    $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE)))
 
 .PHONY: layout-limits signoff
@@ -100,6 +110,7 @@ signoff: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitic
 	$(MAKE) layout-limits || own=1; \
 	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || own=1; \
 	$(MAKE) spares-check || own=1; \
+	$(MAKE) bench-saturation SATURATION_DESIGN=$(DESIGN_$(RELEASE)) TEST_FIRST_CONFIG=$(SIGNOFF_CONFIG) || own=1; \
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
 	$(MAKE) ir-mbist || own=1; \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \

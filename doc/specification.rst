@@ -248,6 +248,48 @@ still need a delay cell each after OCV and the smaller advance at the fast
 corner (about 4% of cell area if all do), which the 8% hold-buffer limit
 allows for.
 
+Spare cells and revision
+------------------------
+
+From release 1.2 the base layers carry spare cells for fixes in metal alone.
+They take about 1.5% of the standard-cell area and are added after global
+placement, so that they follow the logic. The core is cut into tiles of
+120 um. Every tile with flops gets a base group, and further groups go to the
+tiles in proportion to their cell area. Within its tile a group takes the bin
+of 24 um with the most free room near the tile's flops, which keeps spares out
+of the register file's tightest routing. Every spare input is tied low, at
+most eight pins to a ``sg13g2_tielo``, and every output is open. The gates and
+ties are dont_touch, so no repair resizes or removes them. The spare flops are
+not, because the tree builder stops at a dont_touch flop, and they stay off
+the scan chains.
+
+=================== ======================================================= ======
+group               cells                                                   count
+=================== ======================================================= ======
+base                ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, 195
+                    ``sg13g2_mux2_1``
+further             ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, 24
+                    two ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
+                    ``sg13g2_xor2_1``, ``sg13g2_buf_4``, ``sg13g2_sdfrbpq_1``
+=================== ======================================================= ======
+
+That makes 996 spare cells (219 each of NAND2, NOR2 and inverter, 243
+multiplexers, 24 each of AND-OR-invert, XOR, buffer and scan flop) and 267
+ties, 13,156 um2 or 1.57% of the cell area of release 1.2. A multiplexer with
+its low input left tied is also a two-input AND. Every flop has a free spare
+gate within about 100 um (median 43 um, worst 111 um in release 1.2).
+
+The low byte of ``LDC_ID`` and the IDCODE version field come from
+``ldc_revision``: each bit has its own ``sg13g2_tiehi`` and ``sg13g2_tielo``,
+placed side by side and held in place from the floorplan on, and the bit's
+net is wired to one of them. Moving the net to the other cell of the pair
+sets the bit with a change of wiring alone. The router makes that change on
+Metal2 and Metal3 and at the two tie pins, whose Metal1 access and Via1 it
+draws afresh; a change on Metal2 or Metal3 alone would need both pins of each
+pair brought up to Metal2 in the base, which release 1.2 does not have.
+Release 1.2 carries the revision of release 1.0 (``LDC_ID``
+32'h4C44_0100, IDCODE version 4'h1).
+
 Test
 ----
 
