@@ -34,6 +34,16 @@ global-route stop           route-16's global route, routed afresh with the     
                                                                                   routing"
 ECO port buffers            route-21 with antenna diodes counted as loads, so     "after: 8 loads on port nets beside the port's
                             that the diodes put back by routing remained          buffer", FLW-0992, the stage stops
+global-route gate           release 1.2's fresh global route (5 tracks over,      "global routing overflows by 5 tracks, over 3:
+                            each beside a free track) with a limit of 3 tracks    no detailed routing", exit 1
+spare check                 release 1.2's first base against a reach bound of     "a flop is 110.5 um from the nearest free spare
+                            100 um                                                gate, over 100.0", "spares: FAIL", exit 1
+ECO comparison              release 1.2's final DEF against a copy with one       "component spare_0_0_base_0_nand2_1 changed",
+                            spare NAND2 moved                                     "eco_compare: FAIL", exit 1
+ECO net search              release 1.2's final netlist with the register         "eco_nets: no register output for
+                            core_we renamed                                       u_regif.core_we", exit 1
+ECO net with room           release 1.2's base, whose write decoder net has       FLW-0993 "No net for write_port has room for
+                            eight loads, before the stage could split a full net  another load", the stage stops
 placed checks               a query for u_nothing.u_missing/X and a deleted       "get_pins u_nothing.u_missing/X matches nothing",
                             tck clock in the func SDC                             "136 unconstrained endpoints", exit 1
 layout limits               hold buffers at 10.83% and a fast macro advance of    "MISS layout_hold_buffers 10.83%",
@@ -150,3 +160,9 @@ the reference routed layout (``build/ref5``), one fault a run, with the
 route-5 settings read from commit fbb943c except in the outline run. The
 outline run was ``make integration-tables FLOW_WORK=build/ref5``, whose
 settings in the work tree already hold the reworked outline.
+
+The global-route gate, the spare check, the ECO comparison and the ECO net
+search were run at commits fd50606 to 581d91c on the first release 1.2 base
+(``build/flow12``) or on copies of its files. The ECO stage's FLW-0993 stop
+came from the first ECO run on that base, before commit 581d91c.
+

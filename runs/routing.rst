@@ -167,3 +167,23 @@ of the technology LEF the flop tree reads slower once extracted, so the
 branch's advance grew by only 0.1 to 0.16 ns from the tree estimate, where it
 used to shrink by 0.4 ns, and the scan clocks' delayed roots came out 0.62 to
 0.69 ns early. The tree's aims were set from these figures for route-21.
+
+Release 1.2 base
+----------------
+
+Release 1.2 adds the revision tie pairs to the netlist and about 1,260 spare
+cells after global placement. Its first base (``build/flow12``, commits
+fd50606 to 95d6942) left the fresh global route a few tracks over where
+channel A meets the bank1-to-map gap of row 1, the corner of route-4::
+
+   [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.   spares at the flops' centre
+   [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.   spares in the roomiest bin
+
+No spare cell stood within 40 um of those edges, so the spares were not their
+cause; the changed netlist moved the placement a little, and that corner had
+been at zero with one track to spare in route-20. Moving each spare group into
+the bin of its tile with the most free room took two tracks off. The gate in
+front of detailed routing now lets up to 10 tracks through when the router
+reports a free track beside every edge that is over, and stops on anything
+else. Detailed routing of that base ended with 0 router violations and the
+ECO stage with none either.
