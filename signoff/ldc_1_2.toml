@@ -1,5 +1,6 @@
 # Release 1.2: the base with spare cells and the revision ties, at the revision of release 1.0.
-name = "ldc"
+# A name of its own keeps its recorded figures apart from release 1.3's.
+name = "ldc_1_2"
 include = ["signoff/ldc.limits.toml", "signoff/ldc_common.toml"]
 # About 45,000 instances and twelve macros: the proofs of mutants 3 and 7 ended on the default time-out.
 patience = 5
