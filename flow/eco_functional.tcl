@@ -369,7 +369,7 @@ foreach port {0 1 2 3} {
         $d_pin disconnect
         $d_pin connect $patched
         ::wire_mux "lock_losses${port}_$bit" $mux_of($port,$bit) [list $next $driven] $patched
-        lappend mux_pins [$mux_of($port,$bit) getName]/S
+        lappend mux_pins [$mux_of($port,$bit) getName]/X
     }
 }
 foreach inst $::used_spares { $inst setDoNotTouch 1 }
