@@ -15,6 +15,6 @@ def = "build/flow/release_1_3/results/final.def"
 # The patch changes wiring alone: every cell of release 1.2, fill included, keeps its master and place,
 # and the pins, their order and the outline stay.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/ldc/eco/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/ldc/eco/6_final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 1.3 is a metal-only ECO of release 1.2, whose base masks stay"
