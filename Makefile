@@ -25,6 +25,12 @@ SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
 DESIGN_1.2 = design_1_2.json
 DESIGN_1.3 = design.json
 NETSIM_DEFINES = LDC_RELEASE=$(subst .,,$(RELEASE))
+# Each release's own checks and views have folders of their own, so both releases can be checked at once.
+RELEASE_TAG = $(subst .,_,$(RELEASE))
+NETSIM_DIR = build/netsim_$(RELEASE_TAG)
+IR_DIR = build/ir_mbist_$(RELEASE_TAG)
+HANDOFF_DIR = build/handoff_$(RELEASE_TAG)
+SATURATION_DIR = build/bench_saturation_$(RELEASE_TAG)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -103,10 +109,18 @@ layout-limits: $(FINAL_WORK)/final_report_func.txt
 	python3 checks/layout_limits.py $<
 
 SIGNOFF_ARGS ?=
-SIGNOFF_OUT = build/signoff/ldc_$(subst .,_,$(RELEASE))
+SIGNOFF_OUT = build/signoff/ldc_$(RELEASE_TAG)
 signoff: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics $(if $(filter 1.3,$(RELEASE)),synth-1-3)
 	verdict=0; own=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || verdict=1; \
+	$(MAKE) own-checks || own=1; \
+	if [ $$verdict -ne 0 ]; then echo "the sign-off run failed: see its verdict above"; fi; \
+	exit $$((verdict | own))
+
+# The project's own checks of the final layout of the release at hand
+.PHONY: own-checks
+own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
+	own=0; \
 	$(MAKE) layout-limits || own=1; \
 	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || own=1; \
 	$(MAKE) spares-check || own=1; \
@@ -116,8 +130,7 @@ signoff: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitic
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
 	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || own=1; \
 	if [ $$own -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
-	if [ $$verdict -ne 0 ]; then echo "the sign-off run failed: see its verdict above"; fi; \
-	exit $$((verdict | own))
+	exit $$own
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
