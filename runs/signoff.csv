@@ -3,17 +3,35 @@ ldc,bench_latency_cycles,11
 ldc,bench_throughput_pct,100
 ldc,bench_traffic_from_ns,89742.8
 ldc,bench_traffic_to_ns,223076
-ldc,cell_area_um2,823748
+ldc,cell_area_um2,835941
 ldc,core_area_um2,4.29795e+06
 ldc,die_area_um2,4.75405e+06
 ldc,die_aspect,1.60011
-ldc,excepted_endpoints,32348
+ldc,excepted_endpoints,32364
 ldc,exceptions,20
-ldc,hold_slack_ns,0.114267
+ldc,hold_slack_ns,0.122994
 ldc,max_delays_ns,68.138
 ldc,period_ns,8.138
-ldc,power_mw,93.2908
-ldc,setup_slack_ns,0.850244
-ldc,synth_cells,32573
-ldc,timed_endpoints,97008
-ldc,wire_length_um,3.17437e+06
+ldc,power_mw,94.1414
+ldc,setup_slack_ns,0.557058
+ldc,synth_cells,32737
+ldc,timed_endpoints,97024
+ldc,wire_length_um,3.30519e+06
+ldc_1_2,bench_latency_cycles,11
+ldc_1_2,bench_throughput_pct,100
+ldc_1_2,bench_traffic_from_ns,89742.8
+ldc_1_2,bench_traffic_to_ns,223076
+ldc_1_2,cell_area_um2,835941
+ldc_1_2,core_area_um2,4.29795e+06
+ldc_1_2,die_area_um2,4.75405e+06
+ldc_1_2,die_aspect,1.60011
+ldc_1_2,excepted_endpoints,32364
+ldc_1_2,exceptions,20
+ldc_1_2,hold_slack_ns,0.122994
+ldc_1_2,max_delays_ns,68.138
+ldc_1_2,period_ns,8.138
+ldc_1_2,power_mw,94.1307
+ldc_1_2,setup_slack_ns,1.16064
+ldc_1_2,synth_cells,32607
+ldc_1_2,timed_endpoints,97024
+ldc_1_2,wire_length_um,3.28562e+06
