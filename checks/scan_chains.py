@@ -16,6 +16,7 @@ COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "reg", "supply0", "supply1"}
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+SPARE = "spare_"                       # spare flops stay off the chains until an ECO uses them
 LOCKUP_LATCH = re.compile(r"sg13g2_dll\w+")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w+|dlyb\w*)_\d+")
@@ -428,7 +429,8 @@ def main():
             on_chains.update(flops)
             print(f"{chain:5}  {len(flops):5}  {lockups:7}  {int(inverted):8}  {flops[0].lstrip(chr(92))}  "
                   f"{flops[-1].lstrip(chr(92))}")
-        scan_flops = {name for name, (cell, _) in graph.cells.items() if SCAN_FLOP.fullmatch(cell)}
+        scan_flops = {name for name, (cell, _) in graph.cells.items()
+                      if SCAN_FLOP.fullmatch(cell) and not name.lstrip(chr(92)).startswith(SPARE)}
         missing = sorted(scan_flops - on_chains)
         if missing:
             raise NetlistError(f"{len(missing)} scan flops are on no chain, for example {missing[0].lstrip(chr(92))}")
