@@ -17,7 +17,7 @@ define ir_sim_run
 	@test -f $(IR_NETLIST) || { echo "ir-activity: no netlist $(IR_NETLIST)"; exit 1; }
 	mkdir -p $(IR_DIR)
 	rm -f $(IR_DIR)/$(1).vcd $(IR_DIR)/$(1)_sim.log
-	$(POPPY) sim -nospecify -DFUNCTIONAL +incdir+tests/netlist --threads $(IR_THREADS) --seed 1 --top $(2) \
+	$(POPPY) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(NETSIM_DEFINES)) +incdir+tests/netlist --threads $(IR_THREADS) --seed 1 --top $(2) \
 	    $(IR_SIM_MODELS) $(IR_NETLIST) $(3) +dump=$(IR_DIR)/$(1).vcd > $(IR_DIR)/$(1)_sim.log 2>&1; \
 	    status=$$?; tail -3 $(IR_DIR)/$(1)_sim.log; \
 	    test $$status -eq 0 && grep -q '$(4)' $(IR_DIR)/$(1)_sim.log && grep -q '^ACTIVITY WINDOW' $(IR_DIR)/$(1)_sim.log
