@@ -101,7 +101,7 @@ spares-check: $(FINAL_DEF)
 # The spare table of the integration notes, from the final layout
 .PHONY: spares-table
 spares-table: $(FINAL_DEF)
-	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) --update doc/integration.rst \
+	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) --update doc/integration.rst --label "release $(RELEASE)'s final DEF" \
 	    $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE)))
 
 .PHONY: layout-limits signoff

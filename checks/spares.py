@@ -120,7 +120,7 @@ def update_doc(doc, lines, def_path):
     if begin not in text or end not in text:
         raise SystemExit(f"spares: {doc} has no markers for the spare table")
     first, last = text.index(begin), text.index(end)
-    block = [begin, "", f"Spare gates (and spare flops, F) by region of ``{def_path}``, by cell origin.", ""]
+    block = [begin, "", f"Spare gates (and spare flops, F) by region of {def_path}, by cell origin, used ones included.", ""]
     block += lines + ["", end]
     text[first:last + 1] = block
     with open(doc, "w") as handle:
@@ -133,6 +133,7 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="cell and macro LEFs")
     parser.add_argument("--used", default="", help="spares that an ECO took, one name a line")
     parser.add_argument("--update", metavar="DOC", help="rewrite the spare table between its markers in DOC")
+    parser.add_argument("--label", help="how the table names its layout (default: the DEF's path)")
     args = parser.parse_args()
 
     sizes = {}
@@ -215,7 +216,7 @@ def main():
         values[prefix] |= (1 if high_loads > 0 else 0) << bit
 
     if args.update:
-        update_doc(args.update, region_table(components, sizes, args.def_path, used), args.def_path)
+        update_doc(args.update, region_table(components, sizes, args.def_path, used), args.label or f"``{args.def_path}``")
     print(f"spares: {len(spares)} cells, {spare_area:.0f} um2, {share:.2f}% of {cell_area:.0f} um2 of cells")
     print("mix: " + ", ".join(f"{count} {master}" for master, count in sorted(mix.items())))
     print(f"used by an ECO: {len(used)}")
