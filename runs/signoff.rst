@@ -216,3 +216,67 @@ The clone was brought to commit 56a54ce (documents and hand-off scripts
 only) while the last of the SRAM pin fault runs was still going, and
 ``make handoff -j2`` and ``make integration-tables`` then ran on the same
 build; the hand-off record gives their results.
+
+Releases 1.2 and 1.3
+--------------------
+
+Both releases were signed off from fresh clones of commit dda46c3 with one
+empty build folder (``/var/cache/pieris-ldc/relF``): ``make signoff
+SIGNOFF_ARGS=--record`` (release 1.3) built synthesis, the base layout, the
+ECO and the release 1.3 netlist and ran the whole sign-off, and ``make
+signoff RELEASE=1.2 SIGNOFF_ARGS=--record`` ran release 1.2's whole sign-off
+beside it once the ECO had started. Both rebuilt the layouts of the first
+base (``build/flow12``) byte for byte, the final DEF of each release
+included. The recorded figures are committed in ``runs/signoff.csv``, under
+``ldc`` (release 1.3) and ``ldc_1_2`` (release 1.2).
+
+========================== ============================================== ==============================================
+check                      release 1.2 (``ldc_1_2``)                      release 1.3 (``ldc``)
+========================== ============================================== ==============================================
+verdict                    SIGNOFF OPEN: 28 passed, open: mutants         SIGNOFF OPEN: 29 passed, open: mutants
+frozen                     not applicable                                 pass (7 of 7): cells added, removed, resized
+                                                                          and moved 0, nets rerouted 134
+equiv, rtl                 pass, pass                                     pass (against the release 1.3 netlist), pass
+mutants                    25 of 30 (open), control 20 of 20              25 of 30 (open), control 20 of 20
+record                     not applicable: 18 figures written             not applicable: 18 figures written
+========================== ============================================== ==============================================
+
+Figures of the two runs::
+
+    release 1.2: setup_slack_ns=1.161 hold_slack_ns=0.123 power_mw=94.13 ir_drop_pct=0.564
+                 utilisation_pct=52.19 placed_cells=45637 router_violations=0 drc_violations=0
+                 clock_skew_ns=0.299 lines_percent=98.50 branches_percent=98.13
+    release 1.3: setup_slack_ns=0.557 hold_slack_ns=0.123 power_mw=94.14 ir_drop_pct=0.564
+                 utilisation_pct=52.19 placed_cells=45637 router_violations=0 drc_violations=0
+                 clock_skew_ns=0.302 lines_percent=98.50 branches_percent=98.13
+
+The own checks of the two releases first ran together on the one build and
+overwrote each other's netlist-simulation and IR folders; they were stopped,
+and in stopping them a race of the two makes' content stamps started the base
+layout again from the floorplan. That rebuild (``make final`` for both
+releases) gave both final DEFs byte for byte again. The own checks were then
+run one release after the other with folders per release, at commit cb79eb9,
+whose only changes from dda46c3 are in the own checks (per-release folders,
+spare flops left off the chain trace, the release define in the IR activity
+runs) and the documents:
+
+=================== ================================================ ================================================
+check               release 1.2                                      release 1.3
+=================== ================================================ ================================================
+layout limits       pass: hold buffers 2.21%; macro advance 1.129 to pass: hold buffers 2.21%; macro advance 1.135 to
+                    1.268 ns slow, 0.441 to 0.493 ns fast            1.274 ns slow, 0.443 to 0.495 ns fast
+floorplan, chains   pass: utilization 52.2%, chains of 953 and 954   pass: utilization 52.2%, chains of 953 and 954
+                    flops, longest hop 183 um                        flops, longest hop 183 um
+spares              pass: 1.57%, within 110.5 um of every flop       pass: 1.57%, 41 used, free ones within 110.5 um
+                    (median 42.9, 99% 91.7)                          (median 43.1, 99% 91.8)
+saturation bench    pass                                             pass
+ECO record          not applicable                                   pass: no component, pin, die or supply changed
+IR at both loads    pass: 0.875% VDD, 0.872% VSS at 1.25 times       pass: 0.876% VDD, 0.872% VSS at 1.25 times
+                    MBIST; 0.721%, 0.714% at 1.25 times traffic      MBIST; 0.721%, 0.714% at 1.25 times traffic
+netlist simulations pass: scan, capture, four-state reset, TAP       pass: scan, capture, four-state reset, TAP
+                    (IDCODE 0x14C44001), MBIST, SRAM pins            (IDCODE 0x24C44001), MBIST, SRAM pins
+verdict             OWN CHECKS PASS                                  OWN CHECKS PASS
+=================== ================================================ ================================================
+
+The hand-off views (``make handoff``) were not rebuilt for releases 1.2 and
+1.3 in this session; the hand-off record is release 1.1's.

@@ -10,61 +10,85 @@ TAP.
 
 ![routed layout](runs/layout_small.png)
 
-Release 1.1 is commit e141076. Its layout is that of release 1.0 (route-21
-with the ECO stage's one port-buffer fix, here called the release layout),
-which `make signoff` rebuilt byte for byte from an empty build folder; 1.1
-adds exact closing checks to the testbench, the hand-off models of every
-mode, the tap currents and the chain-file check. **Sign-off status: not
-signed off.** Every check of the whole sign-off run passes but one, the
-all-modules mutant bar: 25 of 30 mutants are caught against a bar of 26. Its
-row in `signoff/pending` lists the five survivors and why no test at the
-pins can see any of them; the command's own proofs left four undecided and
-refuted the fifth. The verdict of `make signoff` is therefore SIGNOFF OPEN,
-and the release configuration (`--release`, which allows no open row) reads
-SIGNOFF FAIL on that bar alone. This is the third attempt at that bar (runs/function.rst).
-Every own check of `make signoff` passes. `runs/signoff.rst` records both
-release runs.
+There are two releases, both built from this checkout. Release 1.2 is the
+base: the design of release 1.1 with 996 spare cells in its base layers and
+the low byte of `LDC_ID` and the IDCODE version wired from metal-programmable
+tie pairs, still at release 1.0's revision. Release 1.3 is a metal-only ECO of
+release 1.2's final database: a register write to a port's `PORT_STATUS` now
+clears its `lock_losses`, and the revision moves to `LDC_ID` 32'h4C44_0101
+and IDCODE version 4'h2. The patch uses 41 spare cells and the revision ties
+and adds, moves or removes no cell, fill included (`runs/eco_1_3.rst`).
+`make signoff` builds and signs off the newest release (1.3); `make signoff
+RELEASE=1.2` does the same for the base. Both rebuild the same base layout
+byte for byte.
 
-| target | specification | measured | run, commit |
+**Sign-off status: neither release is signed off.** Both release runs (`make
+signoff SIGNOFF_ARGS=--record` from a fresh clone of commit dda46c3 with an
+empty build folder, one per release on the same build) ended SIGNOFF OPEN:
+every check passed but the all-modules mutant bar, 25 of 30 mutants caught
+against a bar of 26, whose rows in `signoff/pending` list the five survivors
+and why no test at the pins sees them. Release 1.3's run also passed the
+`frozen` check: its placement, base layers, clock tree, pins and outline are
+those of release 1.2, with nothing excepted. The own checks of both layouts
+are recorded in `runs/signoff.rst`.
+
+| target | specification | release 1.2 | release 1.3 |
 |---|---|---|---|
-| throughput | one word per port per cycle (100%) | 100% | release run, bench workload, e141076 |
-| latency beyond the programmed delay | at most 12 cycles | 11 cycles | release run, bench workload, e141076 |
-| setup, all modes and corners, OCV | no negative slack | +0.850 ns worst (func and mbist, slow) | release run, sign-off slack, e141076 |
-| hold, all modes and corners | no negative slack | +0.114 ns worst (fast) | release run, sign-off slack, e141076 |
-| outline | about 1.6:1 at 52% utilization; die at most 4.8 mm2 | die 2,758.08 x 1,723.68 um (1.600:1, 4.754 mm2), utilization 51.9% | release run, sign-off, e141076 |
-| static IR drop per rail at 1.25 times the higher load | 2% (1.6% at the load) | MBIST load (the higher) at 1.25 times: VDD 0.882%, VSS 0.878%; traffic load at 1.25 times: VDD 0.721%, VSS 0.717% | release run, `make ir-mbist`, e141076 |
-| static IR drop at the sign-off workload | 2% (1.6% at the load) | 0.551% on VDD at the load (93.3 mW, traffic window) | release run, sign-off ir and power, e141076 |
-| hold buffers | under 8% of cell area | 1.99% of cell area | release run, layout limits, e141076 |
-| macro clock advance, slow corner | about 1.0 ns (0.8 to 1.4) | 1.078 to 1.234 ns; 0.410 to 0.466 ns at fast | release run, layout limits, e141076 |
-| scan | eight chains within one flop, lockups at clock changes, other hops at most 200 um | 953 and 954 flops, 6 lockups, longest hop 190 um | release run, floorplan and chain check, e141076 |
-| global-route overflow before detailed routing | none | 0 tracks | release run, flow, e141076 |
-| placed instances | about 33,000 (an estimate) | 44,999 without fill and macros | release run, sign-off, e141076 (see the specification's Sizing) |
-| mutants, all modules | 26 of 30 | 25 of 30 (open) | release run, sign-off mutants, e141076 |
-| mutants, control logic | 14 of 20 | 20 of 20 | release run, sign-off mutants, e141076 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (28 passed, open: mutants) | SIGNOFF OPEN (29 passed, open: mutants) |
+| throughput | one word per port per cycle (100%) | 100% | 100% |
+| latency beyond the programmed delay | at most 12 cycles | 11 cycles | 11 cycles |
+| setup, all modes and corners, OCV | no negative slack | +1.161 ns | +0.557 ns (func and mbist, slow) |
+| hold, all modes and corners | no negative slack | +0.123 ns (fast) | +0.123 ns (fast) |
+| outline | about 1.6:1 at 52% utilization; die at most 4.8 mm2 | 2,758.08 x 1,723.68 um (1.600:1, 4.754 mm2), 52.2% | same |
+| static IR drop at the sign-off workload | 2% (1.6% at the load) | 0.564% (94.13 mW) | 0.564% (94.14 mW) |
+| static IR drop at 1.25 times the MBIST and traffic loads | 2% | MBIST 0.875% VDD, 0.872% VSS; traffic 0.721%, 0.714% | MBIST 0.876% VDD, 0.872% VSS; traffic 0.721%, 0.714% |
+| hold buffers | under 8% of cell area | 2.21% | 2.21% |
+| scan | eight chains within one flop, lockups at clock changes, hops at most 200 um | 953 and 954 flops, longest hop 183 um | same |
+| spares | about 1.5% of cell area, within about 100 um of every flop | 996 cells, 1.57%, worst 111 um (median 43) | 41 used; free ones within 111 um |
+| revision (`LDC_ID`, IDCODE) | 1.2: as 1.0; 1.3: 4C44_0101, version 2 | 4C44_0100, 0x14C44001 | 4C44_0101, 0x24C44001 |
+| global-route overflow before detailed routing | none | 5 tracks on 5 edges, each beside a free track; 0 router violations | unchanged (ECO: 0 router violations) |
+| placed instances | about 33,000 (an estimate) | 45,637 without fill and macros | 45,637 |
+| coverage | 90% of lines and branches | 98.50% / 98.13% | 98.50% / 98.13% |
+| mutants, all modules | 26 of 30 | 25 of 30 (open) | 25 of 30 (open) |
+| mutants, control logic | 14 of 20 | 20 of 20 | 20 of 20 |
+
+Every figure is from the release runs at dda46c3: sign-off, or, where the
+target is an own check, the own checks of the same build at cb79eb9
+(`runs/signoff.rst`). Both releases' own checks end OWN CHECKS PASS. The global-route gate
+now lets detailed routing start with at most ten tracks over when each such
+edge has a free track beside it; release 1.2's base left five at the channel
+A corner (`runs/routing.rst`).
 
 ## Closed and open
 
 Closed: the specification, interface and design review; the reference model;
-the RTL at 12 containers; the testbench (twelve runs, all passing, coverage
-98.49% of lines and 98.11% of branches in the release run); equivalence of the synthesized and
-of the placed netlist in CI; the reshaped floorplan with zero global-route
-overflow; the routed layout with zero router violations and an ECO stage;
-every sign-off check but the mutant bar; exact checks of the cycles at which
-containers close at MBIST entry, an east stop and a lock loss; the netlist simulations on the
-final netlist (scan shift, four-state reset, MBIST with planted faults, TAP,
-and the SRAM functional-pin patterns with six planted stuck pins); static IR
-at the MBIST load with each supply tap's current; the hand-off views (`make
-handoff`) with their checks; the integration notes (`doc/integration.rst`).
+the RTL at 12 containers with the release package; the testbench (twelve runs,
+all passing on both releases, with the release's `LDC_RELEASE`) and the
+lock-loss clear written test first (`make test-first` shows the release 1.3
+checks failing on release 1.2's RTL, `runs/function.rst`); equivalence of
+both releases' synthesized netlists and of the placed netlist in CI; the
+routed base with spares and revision ties; the metal-only ECO with its record
+(cones, spares, nets and layers, timing per corner and mode, pictures
+`runs/eco_1_3.png` and `runs/eco_1_3_zoom.png`); every sign-off check but the
+mutant bar, for both releases; the netlist simulations on each final
+netlist (scan shift, four-state reset, MBIST with planted faults, TAP with the
+release's IDCODE, and the SRAM functional-pin patterns); static IR at the
+MBIST and traffic loads; the integration notes (`doc/integration.rst`).
 
 Open, as listed in `signoff/pending`: the all-modules mutant bar (25 of 30
-against 26). Known gaps, each in its run record: the SRAM pin patterns
-cannot see a stuck-at-0 on map output bits 63 to 17, which the RTL writes as
-0 (`runs/netsim.rst`); no mode times `scan_en` between shift and capture,
-since each holds it by case analysis (`doc/integration.rst`); the kit's macros are black boxes to the block's DRC
-(`doc/integration.rst`).
+against 26) for each release. Known gaps, each in its run record: the
+revision change is made on Metal1 to Metal3 with Via1 and Via2, since the
+router draws the tie pins' access afresh, not on Metal2 or Metal3 alone
+(`runs/eco_1_3.rst`); the clear at saturation runs in `make bench-saturation`
+(an own check of `make signoff`), not in the twelve sign-off runs, for time;
+the SRAM pin patterns cannot see a stuck-at-0 on map output bits 63 to 17
+(`runs/netsim.rst`); no mode times `scan_en` between shift and capture; the
+kit's macros are black boxes to the block's DRC (`doc/integration.rst`).
+The hand-off views were not rebuilt for releases 1.2 and 1.3; `runs/handoff.rst`
+records those of release 1.1.
 
-The RTL freeze was reopened once, for the map half copy across an east stop
-(`runs/freeze.rst`).
+The RTL freeze was reopened twice, for the map half copy across an east stop
+and for the releases 1.2 and 1.3 (`runs/freeze.rst`).
 
 ## Layout of the repository
 
@@ -107,13 +131,18 @@ floorplan-check early`), and proves both the synthesized netlist and the
 legalized, stitched netlist of the placement equal to the RTL, with `scan_en`
 held at 0 and the scan outputs left out (`make equivalence
 equivalence-placed`, see `tools/README.rst`). `make signoff` rebuilds the
-design to the final GDS (global routing stops the flow on any overflow, and an
-ECO stage mends the routed database) and runs the whole sign-off, then the
-project's own checks of the final layout: layout limits, the floorplan and
-chain check, static IR at 1.25 times the MBIST and traffic
-loads, the netlist simulations and the SRAM functional-pin patterns. It ends
-with OWN CHECKS PASS or FAIL. `make handoff` writes the
+design to the final GDS (global routing stops the flow unless at most ten
+tracks are over, each beside a free track, and an ECO stage mends the routed
+database), for release 1.3 also the metal-only ECO (`make eco-1-3`) and the
+release 1.3 netlist, and runs the whole sign-off of the release chosen by
+`RELEASE` (1.3 by default, or 1.2), then `make own-checks`: layout limits, the
+floorplan and chain check, the spare check, the saturation bench, the ECO
+record (release 1.3), static IR at 1.25 times the MBIST and traffic loads,
+the netlist simulations and the SRAM functional-pin patterns. It ends with
+OWN CHECKS PASS or FAIL. Run one make at a time in a build folder: the
+content stamps of two makes at once can race and start the layout again.
+`make handoff` writes the
 hand-off views of the final layout (GDS, abstract, a timing model for each
 mode and corner, SPEF of three corners, the SDC of each mode, netlist and
-scan chain file) into `build/handoff`, and checks the abstract, the models
+scan chain file) into `build/handoff_1_3` (or `_1_2`), and checks the abstract, the models
 and the chain file against the layout; see `runs/handoff.rst`.
