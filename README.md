@@ -94,7 +94,7 @@ and for the releases 1.2 and 1.3 (`runs/freeze.rst`).
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them in order |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/release/` holds the package of each release, and `rtl/files.f` (1.3) and `rtl/files_1_2.f` list the files in order; `design.json` and `design_1_2.json` describe the two releases |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model of the block at the pins |
 | `tests/` | the reference model's tests and the netlist testbenches |
@@ -102,7 +102,7 @@ and for the releases 1.2 and 1.3 (`runs/freeze.rst`).
 | `flow/` | floorplan, pins, power grid, scan, clock tree, repair and routing hooks of the layout flow |
 | `checks/` | the project's own checks of the placed and routed design |
 | `mk/` | make includes of the mutant proofs and the integration tables |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations (`ldc.toml` for release 1.3, `ldc_1_2.toml` for 1.2, the shared `ldc_common.toml`), the locked limits and the open items |
 | `doc/` | specification, interface, design review and scan chain description |
 | `runs/` | run table and records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs; see `tools/README.rst` |
