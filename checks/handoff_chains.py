@@ -413,7 +413,13 @@ def main():
         for index in written:
             misses += 1
             report.append(f"FAIL chain {index} is in the file, not in the netlist")
-        scan_flops = [name for name, (master, _) in netlist.cells.items() if roles.get(master, ("",))[0] == "flop"]
+        # Spare flops stay off the chains until an ECO uses them.
+        spares = [name for name, (master, _) in netlist.cells.items()
+                  if roles.get(master, ("",))[0] == "flop" and name.lstrip(chr(92)).startswith("spare_")]
+        scan_flops = [name for name, (master, _) in netlist.cells.items()
+                      if roles.get(master, ("",))[0] == "flop" and name not in set(spares)]
+        if spares:
+            report.append(f"{len(spares)} spare flops left off the chains")
         outside = [name for name in scan_flops if name not in chained]
         if outside:
             misses += 1
