@@ -284,3 +284,15 @@ Release 1.1 build
 7.2 minutes and every check passed: the abstract, the chain file, and the
 model comparison and clock tree check of each mode at each corner (``PASS:
 0 arc misses`` in all twelve).
+
+Release 1.3
+-----------
+
+``make handoff -j2`` on the release 1.3 build (``/var/cache/pieris-ldc/relF``,
+the layout of the release run at dda46c3, views in ``build/handoff_1_3``) at
+commit b437937 passed all 26 checks: the abstract against the final DEF, the
+chain file (7,627 scan flops in the 8 chains, the 24 spare flops counted apart
+and left off), and the models and clock trees of every mode at each corner.
+The first attempt at 55c11fd stopped only on the chain check, which then
+still counted the spare flops as chain flops. Release 1.2's views were not
+built.

@@ -278,5 +278,5 @@ netlist simulations pass: scan, capture, four-state reset, TAP       pass: scan,
 verdict             OWN CHECKS PASS                                  OWN CHECKS PASS
 =================== ================================================ ================================================
 
-The hand-off views (``make handoff``) were not rebuilt for releases 1.2 and
-1.3 in this session; the hand-off record is release 1.1's.
+``make handoff`` passed on release 1.3's layout (hand-off record, section
+Release 1.3); release 1.2's views were not built.

@@ -84,8 +84,8 @@ router draws the tie pins' access afresh, not on Metal2 or Metal3 alone
 the SRAM pin patterns cannot see a stuck-at-0 on map output bits 63 to 17
 (`runs/netsim.rst`); no mode times `scan_en` between shift and capture; the
 kit's macros are black boxes to the block's DRC (`doc/integration.rst`).
-The hand-off views were not rebuilt for releases 1.2 and 1.3; `runs/handoff.rst`
-records those of release 1.1.
+`make handoff` passes on release 1.3's layout (all 26 checks, `runs/handoff.rst`); release
+1.2's views were not built.
 
 The RTL freeze was reopened twice, for the map half copy across an east stop
 and for the releases 1.2 and 1.3 (`runs/freeze.rst`).
