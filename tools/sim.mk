@@ -99,3 +99,21 @@ sim-sram-pins: sram-patterns
 	        echo "sram fault $$name: caught, failing macros: $$macro"; \
 	    fi; \
 	done < $(SRAM_FAULT_LIST); exit $$status
+
+# LONG-COUNTER BENCH
+# The self-checking bench with the east HFN and BFN preloaded by a deposit (tb/ldc_long_tb.sv), on the RTL of
+# the release at hand, in the simulator. It passes only when the simulator exits 0, both preloads were made
+# and the bench's last line is its pass line.
+BENCH_LONG_DIR ?= build/bench_long_$(RELEASE_TAG)
+BENCH_LONG_RTL ?= $(if $(filter 1.2,$(RELEASE)),rtl/files_1_2.f,rtl/files.f)
+.PHONY: bench-long
+bench-long:
+	mkdir -p $(BENCH_LONG_DIR)
+	$(POPPY) sim -nospecify -DFUNCTIONAL -D$(NETSIM_DEFINES) -I . $(NETSIM_MODELS) -f $(BENCH_LONG_RTL) tb/ldc_long_tb.sv \
+	    --top ldc_tb --seed 1 +test=long_t14 +period_ns=8.138 > $(BENCH_LONG_DIR)/long_t14.log 2>&1; \
+	    status=$$?; grep -v warning $(BENCH_LONG_DIR)/long_t14.log | tail -8; \
+	    test $$status -eq 0 && test $$(grep -c '^east preload: ' $(BENCH_LONG_DIR)/long_t14.log) -eq 2 \
+	    && test "$$(tail -n 1 $(BENCH_LONG_DIR)/long_t14.log)" = "BENCH PASS" \
+	    && ! grep -q 'BENCH FAIL' $(BENCH_LONG_DIR)/long_t14.log \
+	    || { echo "bench-long: FAIL"; exit 1; }
+	@echo "bench-long: PASS"
