@@ -55,10 +55,12 @@ equivalence-1-3: synth-1-3
 model-test:
 	python3 -m pytest -q tests/model
 
+# The long-counter bench (bench-long, in the simulator's make include) preloads the east HFN and BFN, which
+# the sign-off bench may not reach inside the design to do.
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-test: model-test bench
+test: model-test bench bench-long
 
 .PHONY: mutants coverage
 mutants:
@@ -125,6 +127,7 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || own=1; \
 	$(MAKE) spares-check || own=1; \
 	$(MAKE) bench-saturation SATURATION_DESIGN=$(DESIGN_$(RELEASE)) TEST_FIRST_CONFIG=$(SIGNOFF_CONFIG) || own=1; \
+	$(MAKE) bench-long || own=1; \
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
 	$(MAKE) ir-mbist || own=1; \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \

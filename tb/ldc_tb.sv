@@ -338,6 +338,8 @@ module ldc_tb;
   longint e_dc_until = NEVER;
   longint e_stop_at = NEVER;
   bit tx_last [PORTS];
+  longint e_hf_base = 0;                   // east hyperframe count added by a preload of the east HFN and BFN
+  longint n_long [PORTS][4];               // checked numbering words of east hyperframes 38,399, 38,400, 614,399 and 614,400
 
   // MBIST MODEL
   longint mb_on = NEVER;
@@ -1037,7 +1039,7 @@ module ldc_tb;
     longint w, bfi, hfi;
     w = rel % BF;
     bfi = (rel % HF) / BF;
-    hfi = rel / HF;
+    hfi = rel / HF + e_hf_base;
     ed = 16'h0;
     ek = 2'b00;
     if (w == 0) begin
@@ -1164,6 +1166,21 @@ module ldc_tb;
                cut_lo, cut_hi, st_req, st_ack);
   endtask
 
+  // Counts the checked numbering words (basic frames 64, 128 and 192) of the east hyperframes on both
+  // sides of the two BFN carries that only a long east count reaches. East hyperframe h has HFN h mod 150
+  // and BFN h / 150 mod 4,096: 38,399 is HFN 149 BFN 255, 38,400 HFN 0 BFN 256, 614,399 HFN 149
+  // BFN 4,095 and 614,400 HFN 0 BFN 0 again.
+  function automatic void long_count(int p, longint h, longint bfi);
+    if (bfi != 64 && bfi != 128 && bfi != 192) return;
+    case (h)
+      38399: n_long[p][0]++;
+      38400: n_long[p][1]++;
+      614399: n_long[p][2]++;
+      614400: n_long[p][3]++;
+      default: ;
+    endcase
+  endfunction
+
   task automatic east_check(input longint n);
     for (int p = 0; p < np; p++) begin
       logic [15:0] d, ed;
@@ -1198,6 +1215,7 @@ module ldc_tb;
       end
       if (w < 2) begin
         control_word(n - e0, ed, ek);
+        if (w == 0) long_count(p, (n - e0) / HF + e_hf_base, bfi);
         if (d !== ed || k !== ek) begin
           bf_bad[p] = 1'b1;
           fail("east_control", $sformatf("port %0d basic frame %0d word %0d: %h k %b, expected %h k %b", p, bfi, w, d, k, ed, ek));
@@ -1288,6 +1306,7 @@ module ldc_tb;
         e_on = 1'b1;
         e_start = n;
         e0 = n + eoff_m + 12;
+        e_hf_base = 0;
         tv_set(G_EAST, 1, n, n + 8);
         for (int p = 0; p < np; p++) phase_track(p, n);
       end
@@ -2021,6 +2040,7 @@ module ldc_tb;
       pairs_ok[p] = 0;
       pairs_bad[p] = 0;
       n_open[p] = 0;
+      for (int i = 0; i < 4; i++) n_long[p][i] = 0;
       for (int k = 0; k < nc; k++) bad_frames[p][k] = 0;
       n_closed[p] = 0;
       rx_data[p] = 16'h0;
@@ -2341,6 +2361,46 @@ module ldc_tb;
     expect_checks(N_CONTAINERS * 150);
   endtask
 
+  // PRELOAD OF A LONG COUNTER
+  // The east BFN steps once in 150 east hyperframes, so BFN 256 comes 314.6 million cycles after the east
+  // timing starts and BFN 4,095 5.03 billion cycles after it: no run can count there, and no pin sets the
+  // east HFN or BFN. The long-counter bench (tb/ldc_long_tb.sv) defines LDC_EAST_PRELOAD, which deposits
+  // both into the east timing's registers, and takes this file whole; this task then moves the bench's
+  // east hyperframe count by the same step, so that the control words are checked against the interface's
+  // table from there on. It writes at pin cycle e0 + h * HF + 8 * BF + 16, in basic frame 8 of east
+  // hyperframe h, where both registers hold until the hyperframe ends; with HFN below 150 the counters are
+  // left in a state of normal operation, that of east hyperframe BFN * 150 + HFN. Without the define (the
+  // sign-off bench, which also runs on netlists and never reaches inside the design) nothing is preloaded.
+  task automatic preload_east(input longint h, input int hfn, input int bfn);
+    if (e0 == NEVER) fail("bench_plan", "east preload before the east timing has started");
+    if (cyc > e0 + h * HF + 8 * BF) fail("bench_plan", $sformatf("east preload into hyperframe %0d comes too late", h));
+    wait_cycle(e0 + h * HF + 8 * BF + 16);
+`ifdef LDC_EAST_PRELOAD
+    `LDC_EAST_PRELOAD(hfn, bfn)
+`else
+    fail("bench_plan", "east preload asked for in a bench without LDC_EAST_PRELOAD");
+`endif
+    e_hf_base = longint'(bfn) * 150 + longint'(hfn) - h;
+    $display("east preload: HFN %0d BFN %0d into east hyperframe %0d at cycle %0d", hfn, bfn, h, cyc);
+  endtask
+
+  // East hyperframes 0 to 3 of the run are preloaded to HFN 149 BFN 255, HFN 0 BFN 256 (by counting),
+  // HFN 149 BFN 4,095 and HFN 0 BFN 0 (by counting), so that both BFN carries and both HFN wraps pass
+  // on every port.
+  task automatic long_counters();
+    wait (e0 != NEVER);
+    preload_east(0, 149, 255);
+    preload_east(2, 149, 4095);
+  endtask
+
+  task automatic expect_long_counters();
+    for (int p = 0; p < np; p++)
+      for (int i = 0; i < 4; i++)
+        if (n_long[p][i] != 3)
+          fail("long_counter", $sformatf("port %0d: %0d numbering words checked in the preloaded east hyperframe %0d, expected 3",
+                                         p, n_long[p][i], i));
+  endtask
+
   // ROUND TRIP ABOVE ONE HYPERFRAME
   task automatic test_long_t14();
     longint toff [PORTS] = '{1500000, 3000000, 24'hFFFFFF, 800000};
@@ -2356,6 +2416,11 @@ module ldc_tb;
     wrap_numbers(1);
     wrap_numbers(2);
     config_links(3, 4000, toff, asym, 0, 1234, 400);
+`ifdef LDC_EAST_PRELOAD
+    fork
+      long_counters();
+    join_none
+`endif
     plan_targets(0, 500, 201);
     plan_targets(1, 3000, -180);
     plan_targets(2, 2000, 97);
@@ -2391,6 +2456,9 @@ module ldc_tb;
     wait_cycle(47300);
     check_all();
     expect_checks(N_CONTAINERS * 100);
+`ifdef LDC_EAST_PRELOAD
+    expect_long_counters();
+`endif
   endtask
 
   // DELAY LIMITS
