@@ -27,7 +27,8 @@ set_output_delay {*}$reg_outside -max $reg_budget $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # TAP AND SCAN
-# The TAP pins and the scan enable are timed against tck in every mode.
+# The TAP pins are timed against tck in every mode. The scan enable takes the same budget; only the capture
+# mode times it, since func and mbist hold it low and shift holds it high by case analysis.
 set test_inputs [get_ports {tms tdi scan_en}]
 set test_outputs [get_ports {tdo tdo_en}]
 set tck_budget [expr {0.40 * [get_property [get_clocks tck] period]}]

@@ -30,6 +30,7 @@ set scenes {}
 foreach mode {func mbist shift capture} {
     set_mode $mode
     read_sdc -mode $mode [file join $sdc_dir ldc_$mode.sdc]
+    if {$mode eq "capture"} { source [file join $flow_dir capture_as_built.tcl] }
     set_mode $mode
     set_propagated_clock [all_clocks]
 }

@@ -11,11 +11,11 @@ $(FLOW_STAMPS)/place.sha: flow/global_place_post.tcl flow/scan_stitch.tcl flow/s
 	$(content_stamp)
 $(FLOW_STAMPS)/cts.sha: flow/cts_pre.tcl flow/cts_post.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/grt.sha: flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_fresh.tcl flow/modes.tcl flow/cut_resistance.tcl FORCE
+$(FLOW_STAMPS)/grt.sha: flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_fresh.tcl flow/modes.tcl flow/capture_as_built.tcl flow/cut_resistance.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl flow/modes.tcl flow/cut_resistance.tcl FORCE
+$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl flow/modes.tcl flow/capture_as_built.tcl flow/cut_resistance.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/eco.sha: flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl $(wildcard constraints/*.sdc) FORCE
+$(FLOW_STAMPS)/eco.sha: flow/eco.tcl flow/capture_as_built.tcl flow/extract.tcl flow/cut_resistance.tcl $(wildcard constraints/*.sdc) FORCE
 	$(content_stamp)
 
 # NETLIST
@@ -142,7 +142,7 @@ FLOW_ECO_1_3 = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/eco_1_3
 ECO_1_3_DIR = $(FLOW_WORK)/eco_1_3
 ECO_1_3_RELEASE = rtl/release/ldc_release_1_3.sv
 
-$(FLOW_STAMPS)/eco_1_3.sha: flow/eco_functional.tcl flow/extract.tcl flow/cut_resistance.tcl $(ECO_1_3_RELEASE) \
+$(FLOW_STAMPS)/eco_1_3.sha: flow/eco_functional.tcl flow/capture_as_built.tcl flow/extract.tcl flow/cut_resistance.tcl $(ECO_1_3_RELEASE) \
     $(wildcard constraints/*.sdc) FORCE
 	$(content_stamp)
 

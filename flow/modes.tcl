@@ -2,6 +2,7 @@
 # all four under their own constraints alone. Func comes first and takes the flow's scenes, and it stays
 # the mode of the stages that follow.
 set ::clock_tree_built 1
+set ::ldc_modes_script [info script]
 set sdc_dir [file dirname $::env(LDC_FLOW_SDC)]
 read_sdc -mode func [file join $sdc_dir ldc_func.sdc]
 set_mode func
@@ -13,6 +14,7 @@ foreach mode {shift capture mbist} {
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
     read_sdc -mode $mode [file join $sdc_dir ldc_$mode.sdc]
+    if {$mode eq "capture"} { source [file join [file dirname $::ldc_modes_script] capture_as_built.tcl] }
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
