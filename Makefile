@@ -119,6 +119,21 @@ signoff: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitic
 	if [ $$verdict -ne 0 ]; then echo "the sign-off run failed: see its verdict above"; fi; \
 	exit $$((verdict | own))
 
+# SCAN ENABLE PATHS
+# The capture mode times scan_en; its paths to the scan flops' enables and the clock gates' test enables
+# are reported at the slow corner (setup) and the fast corner (hold), one session a corner.
+SCAN_EN_DIR = build/scan_en_$(RELEASE_TAG)
+.PHONY: scan-en-paths
+scan-en-paths: $(FINAL_DEF) parasitics checks/scan_en_paths.tcl constraints/ldc_capture.sdc
+	mkdir -p $(SCAN_EN_DIR)
+	for corner in slow fast; do \
+	    FLOW_DB=$(FINAL_DB) SCAN_EN_CORNER=$$corner SCAN_EN_SPEF=$(FLOW_PARASITICS)/$$corner.spef \
+	    SCAN_EN_SDC=constraints/ldc_capture.sdc SCAN_EN_REPORT=$(SCAN_EN_DIR)/$$corner.rpt \
+	    $(LAYOUT_RUN) checks/scan_en_paths.tcl > $(SCAN_EN_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(SCAN_EN_DIR)/$$corner.log; exit 1; }; \
+	    grep -h "reached from scan_en" $(SCAN_EN_DIR)/$$corner.rpt; \
+	done
+
 # The project's own checks of the final layout of the release at hand
 .PHONY: own-checks
 own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
@@ -128,6 +143,7 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(MAKE) spares-check || own=1; \
 	$(MAKE) bench-saturation SATURATION_DESIGN=$(DESIGN_$(RELEASE)) TEST_FIRST_CONFIG=$(SIGNOFF_CONFIG) || own=1; \
 	$(MAKE) bench-long || own=1; \
+	$(MAKE) scan-en-paths || own=1; \
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
 	$(MAKE) ir-mbist || own=1; \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
