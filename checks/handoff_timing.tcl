@@ -41,6 +41,7 @@ set groups {
     register_inputs clk_reg input {reg_req reg_we reg_addr* reg_wdata*} 8
     register_outputs clk_reg output {reg_ack reg_rdata*} 6
     tap_inputs tck input {tms tdi} 2
+    scan_enable tck input scan_en 1
     tap_outputs tck output {tdo tdo_en} 2
     chain_inputs clk_core input {scan_in*} 8
     chain_outputs clk_core output {scan_out*} 8
