@@ -143,6 +143,7 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(MAKE) spares-check || own=1; \
 	$(MAKE) bench-saturation SATURATION_DESIGN=$(DESIGN_$(RELEASE)) TEST_FIRST_CONFIG=$(SIGNOFF_CONFIG) || own=1; \
 	$(MAKE) bench-long || own=1; \
+	$(MAKE) mutant-proofs MUTANT_LIST=$(SIGNOFF_OUT)/mutants/mutants.csv || own=1; \
 	$(MAKE) scan-en-paths || own=1; \
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
 	$(MAKE) ir-mbist || own=1; \

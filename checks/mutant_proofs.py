@@ -160,7 +160,7 @@ MUTANTS = {
         "claimed": True,
     },
     "realign": {
-        "change": "rtl/ldc_front_end.sv:73: u_port[0].u_lane.u_front.locked stuck at 1 as the condition of "
+        "change": "rtl/ldc_front_end.sv:74: u_port[0].u_lane.u_front.locked stuck at 1 as the condition of "
                   "'if (is_comma && !hyperframe_start) begin', in the logic of u_port[0].u_lane.u_front.realign",
         "scope": "front end",
         "patch": patch_realign,

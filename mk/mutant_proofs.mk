@@ -1,7 +1,8 @@
 # MUTANT PROOFS
-# Equivalence proofs of the surviving sign-off mutants 3 and 7, kept as the record of why they survive.
-# They stand in for no sign-off check, so neither make signoff nor CI runs them. The list is the newest
-# sign-off mutant run; MUTANT_LIST=path overrides it.
+# Equivalence proofs of the surviving sign-off mutants 3 and 7, whose proofs in the sign-off command end
+# undecided. They stand in for those proofs (the tool: row of signoff/pending), so the own checks of
+# make signoff run them on that run's mutant list. Alone, the list is the newest sign-off mutant run;
+# MUTANT_LIST=path overrides it.
 MUTANT_LIST ?= $(firstword $(wildcard build/signoff/ldc/mutants/mutants.csv build/signoff/mutants/mutants/mutants.csv))
 
 .PHONY: mutant-proofs
