@@ -116,6 +116,13 @@ integration tables, taps    the tap report with its verdict set to fail, with   
                             without the taps markers                              exit 1
 mutant proofs               caught mutant 110 (core_we stuck at 0) given as a     "MUTANT PROOFS FAIL: core_we" with a
                             claimed equivalence, at commit 3aba2d8                counterexample at step 17, exit 1
+long-counter bench          BFN[11:8] sent in basic frame 224 instead of 192,     "east_control: port 0 basic frame 192 word 0:
+                            and the BFN carry into BFN[11:8] lost, each in a      0000 k 00, expected 0001 k 00" on every port,
+                            scratch copy of the RTL (Function, Release 1.4)       "bench-long: FAIL", make exits 2
+scan enable paths           the func SDC, which holds scan_en low, in place of    "FAIL scan flop enables (SCE): 7627 not reached
+                            the capture SDC                                       by a timed path from scan_en", exit 1
+mutant proofs, list         a mutant list whose mutant 7 stands at line 74,       "FAIL: change not in the mutant list", "MUTANT
+                            against the script's line 73 before this release      PROOFS FAIL: realign", make exits 2
 =========================== ===================================================== ==================================================
 
 The placed checks and the layout limits were run on the placed database of
@@ -166,3 +173,8 @@ search were run at commits fd50606 to 581d91c on the first release 1.2 base
 (``build/flow12``) or on copies of its files. The ECO stage's FLW-0993 stop
 came from the first ECO run on that base, before commit 581d91c.
 
+
+The long-counter bench, the scan enable paths and the mutant proofs' list
+were run at commits ea23a25 to bf71db4, on the release build of commit
+dda46c3 (``relF``) for the scan enable paths and on the p30 mutant trial's
+list (Function, Release 1.4) for the proofs.

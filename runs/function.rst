@@ -543,3 +543,74 @@ mutant check        258 s                  560 s with saturation
 
 Not run here: the gate-level bench (``gatesim``) and the whole sign-off run.
 
+
+Release 1.4: the east BFN above 255
+-----------------------------------
+
+The interface (East frame control words) puts BFN[11:8] in word 0 of basic
+frame 192, and the BFN counts 0 to 4,095, stepping when the east HFN wraps
+from 149 to 0. No run of the sign-off bench gets past BFN 0, so the Z.192
+field, the carry from BFN[7:0] into BFN[11:8] and the wrap from 4,095 to 0
+had never been simulated: BFN 256 comes 38,400 hyperframes (314.6 million
+cycles) after the east timing starts, and no pin sets the count.
+
+The long-counter bench (``tb/ldc_long_tb.sv``) is the sign-off bench taken
+whole, with a preload of a long counter defined. In its ``long_t14`` run the
+east timing's HFN and BFN registers are set by a deposit twice, each in basic
+frame 8 of an east hyperframe, where both registers hold until the hyperframe
+ends: to HFN 149 BFN 255 in the first east hyperframe, and to HFN 149 BFN 4,095
+in the third. The bench moves its own east hyperframe count by the same step,
+so every later control word is checked against the interface's table
+(``control_word``), on all four ports, through HFN 149 BFN 255, HFN 0 BFN 256,
+HFN 149 BFN 4,095 and HFN 0 BFN 0. A state with HFN below 150 is one that the
+counters reach in normal operation, so the preload adds no behaviour. The run
+fails unless the three numbering words (basic frames 64, 128 and 192) of each
+of those four hyperframes were checked on every port. The preload is needed
+because a run that counts to BFN 256 needs 2.6 s of simulated time (about an
+hour and a half at the bench's speed of about 0.5 ms a second) and one to
+BFN 4,095 41 s (about a day), against 40 s for all runs together.
+
+The sign-off bench cannot carry the deposit. The sign-off design check
+refuses a bench that reaches inside the design (``bench/inside``: "2 places
+where the bench reaches inside the design", seen with the deposit in
+``tb/ldc_tb.sv``), the gate-level runs have no such registers, and the
+command's mutant runs simulate a netlist whose registers have lost their
+names (a trial with the long-counter bench as an extra bench stopped the
+mutant check with "Can't find definition of 'u_east' in dotted scope"). The
+sign-off bench therefore only carries the hooks, unused without the define,
+and ``make bench-long`` runs the long-counter bench in the simulator on the
+RTL of the release at hand (``make test``, CI and the own checks of ``make
+signoff``). It took 2.6 s and passed on release 1.3's and release 1.2's RTL
+(commit 4628963).
+
+Seen to fail, each in a scratch copy of the RTL (not kept):
+
+=================================== ==================================================
+planted fault                       result
+=================================== ==================================================
+BFN[11:8] sent in basic frame 224   ``east_control: port 0 basic frame 192 word 0: 0000
+instead of 192, in every port's     k 00, expected 0001 k 00`` in the hyperframe after
+remapper (mutant 8's change, which  the carry, on every port; 16 failed checks; make
+the draw makes in port 1 alone)     exits 1
+BFN carry lost: BFN[7:0] wraps      the same line at the same hyperframe (BFN 256 sent
+without stepping BFN[11:8]          as 0); 12 failed checks; make exits 1
+=================================== ==================================================
+
+Both also failed the same way when the long-counter bench ran as an extra
+bench of the coverage check (``signoff run ... --only coverage``), which
+builds the RTL with its hierarchy.
+
+Mutants again, same draw (``signoff run`` with ``patience = 30`` in a copy of
+the configuration, ``--only mutants -j 4``, 377 s, on the sign-off bench of
+this change): 25 of 30 caught, the same five survivors (3, 7, 8, 19, 21),
+mutants 24 and 27 proved equivalent and 31 set aside by rule, as before; the
+control draw 20 of 20. The longer patience changed no verdict, and the proof
+command lines still carry a CPU limit of 20 s. Mutant 8 is caught by the
+long-counter bench and by no sign-off run, for the reasons above; 3 and 7 are
+proved equivalent by ``make mutant-proofs`` (now an own check of ``make
+signoff``, on that run's mutant list), 19 writes a pointer half a cycle
+before it is read in the next basic frame, and 21 differs only in the four
+``tck`` edges after ``trst_n``. The bar of 26 is therefore not reached, and
+the row in ``signoff/pending`` is a ``tool:`` row with the new figure and the
+own checks that stand in. The release run's own figure is in
+``runs/signoff.rst``.

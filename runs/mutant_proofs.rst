@@ -9,9 +9,13 @@ smallest scope where the claim holds, by ``make mutant-proofs``
 one change, made by a text patch under ``build/mutant_proofs``, are compared
 from the same start; an undecided or timed-out proof fails the target.
 
-The proofs are the record of why these two mutants survive. They stand in for
-no check of the sign-off command, and from release 1.1 on neither
-``make signoff`` nor CI runs them. The sign-off figure counts both mutants as
+The proofs are the record of why these two mutants survive. From release 1.1
+to 1.3 neither ``make signoff`` nor CI ran them. From release 1.4 they stand
+in for the command's undecided proofs of the two mutants (the ``tool:`` row
+of ``signoff/pending``), and the own checks of ``make signoff`` run them on
+that sign-off run's mutant list. Since the revision ties (release 1.2)
+mutant 7's change stands at line 74 of ``ldc_front_end.sv``, and the script
+matches it there. The sign-off figure counts both mutants as
 survivors. Mutant 3 is equivalent only under the interface's clock ratio
 (without ``clock_ratio`` the proof fails in 6 s), while the command asks for
 equivalence under any inputs.
