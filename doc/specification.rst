@@ -112,7 +112,9 @@ port at a time.
 
 ``func`` holds the MBIST enable inactive by case analysis, ``mbist`` times
 the MBIST paths at 8.138 ns, ``shift`` holds ``scan_en`` at 1 and
-``capture`` at 0, both with ``test_mode`` at 1.
+``capture`` leaves it free, so that its path from the pin to every scan
+enable is timed within one scan cycle (from release 1.4; up to release 1.3
+capture held it at 0), both with ``test_mode`` at 1.
 
 Floorplan
 ---------
