@@ -265,15 +265,16 @@ ties are dont_touch, so no repair resizes or removes them. The spare flops are
 not, because the tree builder stops at a dont_touch flop, and they stay off
 the scan chains.
 
-=================== ======================================================= ======
-group               cells                                                   count
-=================== ======================================================= ======
-base                ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, 195
+=================== ======================================================== ======
+group               cells                                                    count
+=================== ======================================================== ======
+base                ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,  195
                     ``sg13g2_mux2_1``
-further             ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, 24
+further             ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,  24
                     two ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
-                    ``sg13g2_xor2_1``, ``sg13g2_buf_4``, ``sg13g2_sdfrbpq_1``
-=================== ======================================================= ======
+                    ``sg13g2_xor2_1``, ``sg13g2_buf_4``,
+                    ``sg13g2_sdfrbpq_1``
+=================== ======================================================== ======
 
 That makes 996 spare cells (219 each of NAND2, NOR2 and inverter, 243
 multiplexers, 24 each of AND-OR-invert, XOR, buffer and scan flop) and 267

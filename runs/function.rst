@@ -9,24 +9,23 @@ with ``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``
 at commit 5fe61d5 (``build/mut/bench``, ``build/mut/coverage`` and
 ``build/mut/mutants``).
 
-========== =========================================================== ======
-run        what it covers                                              result
-========== =========================================================== ======
-workload   four ports, all containers, sustained traffic, FIGUREs      pass
-phases     receive phases 0 to 100 cycles, fills 3 and 11, restart     pass
-long_t14   T14 of 2.5 and 4.5 hyperframes, number wrap, saturation     pass
-limits     delays 64 and 4,028 steps and a clamped target              pass
-swap       swap in traffic, two partial updates, unused entries copied pass
-           and an east stop inside the copy at three points
-core_reset core reset alone at 2 cycles, access right after, txhf mark pass
-reg_reset  register reset in each cycle of a transfer                  pass
-all_resets all resets together from a random state                     pass
-relock     K28.5 moved on two ports, dropped on a third                pass
-mbist      MBIST through the TAP, run-time bounds, test mode in traffic pass
-tap        IDCODE, BYPASS, MBIST control and status, SCAN_MODE, resets pass
-first_     an access in the first cycle after each reset alone         pass
-access
-========== =========================================================== ======
+============ ============================================================= ======
+run          what it covers                                                result
+============ ============================================================= ======
+workload     four ports, all containers, sustained traffic, FIGUREs        pass
+phases       receive phases 0 to 100 cycles, fills 3 and 11, restart       pass
+long_t14     T14 of 2.5 and 4.5 hyperframes, number wrap, saturation       pass
+limits       delays 64 and 4,028 steps and a clamped target                pass
+swap         swap in traffic, two partial updates, unused entries copied   pass
+             and an east stop inside the copy at three points
+core_reset   core reset alone at 2 cycles, access right after, txhf mark   pass
+reg_reset    register reset in each cycle of a transfer                    pass
+all_resets   all resets together from a random state                       pass
+relock       K28.5 moved on two ports, dropped on a third                  pass
+mbist        MBIST through the TAP, run-time bounds, test mode in traffic  pass
+tap          IDCODE, BYPASS, MBIST control and status, SCAN_MODE, resets   pass
+first_access an access in the first cycle after each reset alone           pass
+============ ============================================================= ======
 
 ``FIGURE throughput_pct 100.00`` and ``FIGURE latency_cycles 11`` (the
 specification allows 12). The runs take 3.7 s together, and the whole bench

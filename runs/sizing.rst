@@ -12,12 +12,12 @@ netlist holds 8,062 scan flops, 7,576 inverters, 6,128 ``a22oi`` gates (the
 register read multiplexers and the pointer selects), 5,636 buffers and 2,333
 tie cells, most of the ties on the macros' mask pins.
 
-============== ====== ================ ==========================
-containers     W      synthesized cells placed instances
-============== ====== ================ ==========================
-16             15     34,875           42,926
-12             16     32,279           not placed (estimate 39,700)
-============== ====== ================ ==========================
+============== ====== ================= ============================
+containers     W      synthesized cells  placed instances
+============== ====== ================= ============================
+16             15     34,875            42,926
+12             16     32,279            not placed (estimate 39,700)
+============== ====== ================= ============================
 
 The buffer keeps 16 slots per row, and the pointers, the demapper and the
 remapper are the only parts that follow the container count, so 12 containers
