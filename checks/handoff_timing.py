@@ -84,8 +84,11 @@ def read_table(path):
 # The sign of a difference, model less block, that makes the model optimistic at the top.
 OPTIMISTIC = {"setup": -1, "hold": -1, "clock_to_output_max": -1, "clock_to_output_min": 1, "assertion": -1}
 
+# Groups that a mode holds by case analysis: only capture times the scan enable.
+CASE_HELD = {"scan_enable": ("func", "mbist", "shift")}
 
-def compare_arcs(block_rows, model_rows, optimism, pessimism, report):
+
+def compare_arcs(block_rows, model_rows, optimism, pessimism, report, mode):
     failures = 0
     model = {(row["port"], row["arc"]): row["ns"] for row in model_rows}
     groups = {}
@@ -122,7 +125,9 @@ def compare_arcs(block_rows, model_rows, optimism, pessimism, report):
         failures += 1
         report.append(f"FAIL {key[0]} {key[1]}: timed in the model session alone")
     for group, count in groups.items():
-        if count == 0:
+        if count == 0 and mode in CASE_HELD.get(group, ()):
+            report.append(f"{group}: held by case analysis in the {mode} mode, so no arc is expected")
+        elif count == 0:
             failures += 1
             report.append(f"FAIL {group}: no arc of the group could be compared")
     return failures
@@ -206,7 +211,7 @@ def main():
         if args.command == "compare":
             report += [f"An arc may be {args.optimism_ps:g} ps optimistic or {args.pessimism_ps:g} ps pessimistic.", ""]
             failures = compare_arcs(read_table(args.block), read_table(args.model), args.optimism_ps,
-                                    args.pessimism_ps, report)
+                                    args.pessimism_ps, report, args.mode)
         else:
             report.append(f"A clock tree delay may be {args.tree_ps:g} ps off.")
             failures = compare_tree(read_table(args.tree), open(args.liberty).read(), args.corner,

@@ -55,16 +55,23 @@ set groups {
 # constraint of an input against the clock port's edge, the clock-to-output of an output.
 proc path_times {args} {
     with_output_to_variable text [list report_checks {*}$args -digits 4 -format full]
-    set edges {}
-    foreach {- time} [regexp -all -inline -line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)} $text] {
-        lappend edges $time
+    # A port that reaches registers of several clocks gives one path a path group: the worst slack
+    # among them is the port's arc, since every clock of a mode has the same period and edges.
+    set best {}
+    foreach path [lrange [split [string map [list "Startpoint:" "\x01Startpoint:"] $text] "\x01"] 1 end] {
+        set edges {}
+        foreach {- time} [regexp -all -inline -line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)} $path] {
+            lappend edges $time
+        }
+        if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time} $path -> arrival]} continue
+        if {![regexp -line {^\s*(-?[0-9.]+)\s+data required time} $path -> required]} {
+            error "Report without a required time: $path"
+        }
+        if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $path -> slack]} { error "Report without a slack: $path" }
+        if {[llength $edges] != 2} { error "Report without both clock edges: $path" }
+        if {![llength $best] || $slack < [lindex $best 0]} { set best [list $slack {*}$edges $arrival $required] }
     }
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time} $text -> arrival]} { return {} }
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+data required time} $text -> required]} {
-        error "Report without a required time: $text"
-    }
-    if {[llength $edges] != 2} { error "Report without both clock edges: $text" }
-    return [list {*}$edges $arrival $required]
+    return [lrange $best 1 end]
 }
 
 # The reset assertion is bounded by a set_max_delay that ignores clock latency, so its arc is the part
