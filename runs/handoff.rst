@@ -274,7 +274,9 @@ Not checked:
 - A reset input is compared through its worst path alone. An arc to a
   second clock (``rst_core_n`` to clk_reg, ``trst_n`` to the falling tck
   edge) is compared only where it is the worst one.
-- ``scan_en`` is still timed nowhere between shift and capture.
+- ``scan_en`` was timed nowhere between shift and capture up to release
+  1.3; from release 1.4 the capture models carry its arcs (section Release
+  1.4).
 
 Release 1.1 build
 -----------------
@@ -296,3 +298,31 @@ and left off), and the models and clock trees of every mode at each corner.
 The first attempt at 55c11fd stopped only on the chain check, which then
 still counted the spare flops as chain flops. Release 1.2's views were not
 built.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's layout with the capture mode timing
+``scan_en``. ``make -j3 handoff`` ran on a build holding that layout (its
+final database, DEF and netlist equal to the release build's byte for byte)
+with the scripts of commit 051f8c4, and passed all 26 checks. The model
+check now compares ``scan_en`` as a group of its own: where a port reaches
+registers of several clocks (``scan_en`` reaches ``clk_core``, ``clk_reg``
+and ``tck`` flops in capture), the worst of its paths is its arc, and in
+func, mbist and shift, which hold ``scan_en`` by case analysis, the group is
+expected to have no arc in either view. The first run, with the group added
+alone, failed in those three modes (``FAIL scan_enable: no arc of the group
+could be compared``) and stopped in capture on the several path groups
+(``Report without both clock edges``).
+
+The capture models' ``scan_en`` arcs against the block (ns):
+
+======= ============= ============= ============= =============
+corner  block setup   model setup   block hold    model hold
+======= ============= ============= ============= =============
+slow    6.7740        6.7740        2.8320        2.8320
+typ     3.9297        3.9296        1.7416        1.7416
+fast    2.3605        2.3605        1.1483        1.1483
+======= ============= ============= ============= =============
+
+The sessions took 441 s together (``logs/times.txt``).
