@@ -116,7 +116,7 @@ Of the 134 existing nets with new wiring, 84 have new pins (the counters' old
 next states, the decoder nets, the revision nets, and the spare ties whose
 pins left them) and 12 kept their pins but were moved by the router, among
 them one clock leaf (``clknet_leaf_223_clk_core``); the router moves
-neighbours as it pleases. The revision nets changed on Metal1 to Metal3 with
+neighbours as it pleases (section Clock leaf). The revision nets changed on Metal1 to Metal3 with
 Via1 and Via2::
 
    _01442_ | other pins | Metal1 Metal2 Metal3 Via1_YY Via2_YX | Metal1 Metal2 Metal3 Via1_XY Via2_YX
@@ -178,3 +178,29 @@ What was not checked
   RTL.
 - The spare flops, AOI and XOR cells were not used, so their usefulness in
   an ECO rests on their being tied and open.
+
+Clock leaf
+----------
+
+The leaf ``clknet_leaf_223_clk_core`` clocks port 1's ``lock_losses[2]`` to
+``[5]``, whose D nets the patch rewired through the counter multiplexers. The
+router loads the wires already drawn and may move them to make way
+(``-around_routed_nets`` is always on). It moved 2.52 um of the leaf's Metal2
+(at x = 1,770.72 um, y = 1,065.12 to 1,067.64 um) onto a Metal3 and Metal4
+hop with a Via2 and a Via3, and reordered its segments; the leaf kept its
+pins, buffer and every other wire. The clock tree check of ``frozen`` (cells
+and connections) passed, and the worst hold slack stayed at +0.123 ns;
+sign-off's clock skew figure read 0.302 ns against release 1.2's 0.299 ns.
+
+Whether the move was needed was tried once, in a scratch copy of the ECO
+stage (not kept) that held all 2,188 clock nets under dont_touch while the
+router ran, on release 1.2's final database with the same patch (41 spares,
+125 nets with new pins): it routed with 0 violations and the same slacks, and
+moved the leaf's wiring in the same way, so dont_touch does not hold a net's
+wires in this router (its help ties dont_touch to the antenna cure), and the
+trial settles nothing. No setting of the router that keeps a net's drawn
+wires was found short of fixed wires, which stall it on this machine, so it
+stays open whether the patch could have routed with the leaf untouched. A
+later ECO that must keep the clock wiring should check the clock nets'
+wiring after routing (``checks/eco_compare.py`` lists them) and, if one
+moved, block the space it took and route again.
