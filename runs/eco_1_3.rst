@@ -197,10 +197,15 @@ stage (not kept) that held all 2,188 clock nets under dont_touch while the
 router ran, on release 1.2's final database with the same patch (41 spares,
 125 nets with new pins): it routed with 0 violations and the same slacks, and
 moved the leaf's wiring in the same way, so dont_touch does not hold a net's
-wires in this router (its help ties dont_touch to the antenna cure), and the
-trial settles nothing. No setting of the router that keeps a net's drawn
-wires was found short of fixed wires, which stall it on this machine, so it
-stays open whether the patch could have routed with the leaf untouched. A
+wires in this router (its help ties dont_touch to the antenna cure). A second
+scratch trial gave the 2,188 clock nets to the router as ``-first_nets``
+(routed first, giving way last): again 0 violations, the same slacks and the
+same move of this one leaf, with no other clock net touched. The router thus
+moves this wire even when clock nets give way last, which points at the new
+D-pin access of the rewired flops beside it; no setting of the router that
+keeps a net's drawn wires was found short of fixed wires, which stall it on
+this machine, so it stays open whether the patch could have routed with the
+leaf untouched. A
 later ECO that must keep the clock wiring should check the clock nets'
 wiring after routing (``checks/eco_compare.py`` lists them) and, if one
 moved, block the space it took and route again.
