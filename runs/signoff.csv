@@ -8,14 +8,14 @@ ldc,core_area_um2,4.29795e+06
 ldc,die_area_um2,4.75405e+06
 ldc,die_aspect,1.60011
 ldc,excepted_endpoints,32364
-ldc,exceptions,20
+ldc,exceptions,19
 ldc,hold_slack_ns,0.122994
 ldc,max_delays_ns,68.138
 ldc,period_ns,8.138
 ldc,power_mw,94.1414
 ldc,setup_slack_ns,0.557058
 ldc,synth_cells,32737
-ldc,timed_endpoints,97024
+ldc,timed_endpoints,104699
 ldc,wire_length_um,3.30519e+06
 ldc_1_2,bench_latency_cycles,11
 ldc_1_2,bench_throughput_pct,100

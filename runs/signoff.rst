@@ -280,3 +280,80 @@ verdict             OWN CHECKS PASS                                  OWN CHECKS 
 
 ``make handoff`` passed on release 1.3's layout (hand-off record, section
 Release 1.3); release 1.2's views were not built.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's layout signed off again with the capture mode
+timing ``scan_en`` and the long-counter bench. From a fresh clone of commit
+82a5de2 with an empty build folder (``/var/cache/pieris-ldc/rel14``), the
+layout was built first (``make`` of release 1.3's final DEF, GDS, netlist,
+extraction and netlist for equivalence, started at commit 2e5cfe3, whose
+layout inputs are those of 82a5de2), then ``make signoff
+SIGNOFF_ARGS=--record`` ran the whole sign-off and the own checks on it. The
+final DEF and netlist of release 1.3 and of the base equal those of the
+release build of commit dda46c3 (``relF``) byte for byte, and so does the
+release 1.3 netlist of synthesis; the GDS files differ only in their time
+stamps. The recorded figures are committed in ``runs/signoff.csv`` under
+``ldc``: against dda46c3, 7,675 more timed endpoints (104,699, the 7,627 scan
+flop enables and 48 clock gate test enables that ``scan_en`` now reaches in
+capture) and one exception fewer (19, the case analysis that capture no
+longer sets); every other figure is unchanged.
+
+========================== ==============================================
+run                        verdict
+========================== ==============================================
+``make signoff             SIGNOFF OPEN: 29 passed, open: mutants (25 of
+SIGNOFF_ARGS=--record``    30 against 26, the ``tool:`` row); frozen pass
+(82a5de2)                  (7 of 7, cells added, removed, resized and
+                           moved 0, nets rerouted 134); record not
+                           applicable (18 figures written)
+own checks (same make)     OWN CHECKS PASS
+``signoff run              SIGNOFF FAIL: 30 passed, failed: mutants (25
+signoff/ldc.toml           of 30 against 26; a release counts no pending
+--release`` (a2982e6)      row); record pass (20 of 20, every figure
+                           within 2% of the row above)
+========================== ==============================================
+
+Figures of the run::
+
+    setup_slack_ns=0.557 hold_slack_ns=0.123 power_mw=94.14 ir_drop_pct=0.564
+    utilisation_pct=52.19 placed_cells=45637 router_violations=0 drc_violations=0
+    clock_skew_ns=0.302 lines_percent=98.50 branches_percent=98.13
+    mutants_percent=83.33 (25 of 30) control_mutants_percent=100 (20 of 20)
+    capture mode: setup 2.300 ns slow, hold 0.284 ns slow and 0.123 ns fast
+
+The own checks of the same run:
+
+=================== ================================================================
+check               release 1.4 (release 1.3's layout)
+=================== ================================================================
+layout limits       pass: hold buffers 2.21%; macro advance 1.135 to 1.274 ns slow,
+                    0.443 to 0.495 ns fast
+floorplan, chains   pass: utilization 52.2%, 7,627 scan flops on 8 chains, longest
+                    hop 183 um
+spares              pass: 1.57%, 41 used, free ones within 110.5 um of every flop
+                    (median 43.1, 99% 91.8)
+saturation bench    pass
+long-counter bench  pass (both preloads made, every numbering word of the four
+                    preloaded hyperframes checked on every port)
+mutant proofs       pass: 3 (under the interface's clock ratio) and 7, on the run's
+                    mutant list
+scan enable paths   pass: 7,627 of 7,627 scan flop enables, setup +12.491 ns slow,
+                    hold +0.171 ns fast; 48 of 48 clock gates, +17.152 ns and
+                    +0.948 ns
+ECO record          pass: base layers, pins and outline unchanged
+IR at both loads    pass: 0.876% VDD, 0.872% VSS at 1.25 times MBIST; 0.721%,
+                    0.714% at 1.25 times traffic
+netlist simulations pass: scan, capture, four-state reset, TAP (IDCODE 0x24C44001),
+                    MBIST, SRAM pins with six planted faults
+verdict             OWN CHECKS PASS
+=================== ================================================================
+
+Release 1.2's configuration takes the same constraints. Its layout was not
+signed off again as a whole; ``signoff run signoff/ldc_1_2.toml --only
+parasitics,slack,sdc,constrained,exceptions`` on its final DEF (commit
+2e5cfe3's constraints, the release build's layout) passed every item: setup
++1.161 ns, hold +0.123 ns, 104,699 timed endpoints. Its scan enable paths
+read +12.493 ns setup and +0.173 ns hold (``runs/scan_enable.rst``), so its
+row in ``signoff/pending`` names only the mutant bar.
