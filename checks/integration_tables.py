@@ -707,6 +707,7 @@ def main():
     parser.add_argument("--ir", required=True, help="ir_mbist.txt of make ir-mbist")
     parser.add_argument("--taps", required=True, help="ir_taps.txt of make ir-mbist")
     parser.add_argument("--label", default="final", help="name of the layout in the text")
+    parser.add_argument("--db", help="the release's final database, where it lies outside the DEF's layout folder")
     parser.add_argument("--update", metavar="DOC", help="replace the generated blocks of this document")
     args = parser.parse_args()
 
@@ -751,7 +752,12 @@ def main():
 
         tap_report = read_taps(args.taps)
         tap_layout = os.path.realpath(tap_report["layout"])
-        if not tap_layout.startswith(os.path.realpath(layout_dir) + os.sep):
+        if args.db:
+            # A patched release keeps its database in the flow's results, apart from its DEF's folder.
+            if tap_layout != os.path.realpath(args.db):
+                raise InputError(f"{args.taps} was written from {tap_report['layout']}, not from the release's "
+                                 f"database {args.db}")
+        elif not tap_layout.startswith(os.path.realpath(layout_dir) + os.sep):
             raise InputError(f"{args.taps} was written from {tap_report['layout']}, not from the DEF's layout "
                              f"{os.path.relpath(layout_dir)}")
         if tap_report["scale"] != report["scale"] or tap_report["supply_v"] != report["supply_v"]:

@@ -14,4 +14,4 @@ integration-tables:
 	python3 checks/integration_tables.py --def $(FINAL_WORK)/results/final.def --config flow/config.mk \
 	    $(if $(INTEGRATION_CONFIG_REV),--config-rev $(INTEGRATION_CONFIG_REV)) \
 	    --clocks $(HANDOFF_DIR)/clock_insertion.txt --ir $(IR_DIR)/ir_mbist.txt --taps $(IR_DIR)/ir_taps.txt \
-	    --label $(INTEGRATION_LAYOUT) --update $(INTEGRATION_DOC)
+	    --label $(INTEGRATION_LAYOUT) --db $(FINAL_DB) --update $(INTEGRATION_DOC)
