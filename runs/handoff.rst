@@ -325,4 +325,11 @@ typ     3.9297        3.9296        1.7416        1.7416
 fast    2.3605        2.3605        1.1483        1.1483
 ======= ============= ============= ============= =============
 
-The sessions took 441 s together (``logs/times.txt``).
+The sessions took 441 s together (``logs/times.txt``). ``make -j3 handoff``
+then ran once more on the release build itself (``/var/cache/pieris-ldc/rel14``,
+after its sign-off runs) at commit 3dc1363 and passed all 26 checks again, and
+``make integration-tables`` rewrote the integration notes' generated tables
+from that build: the outline, pins, supply taps, loads and clock insertion
+are now those of release 1.4's layout, where they had been release 1.1's
+(commit 56a54ce). The clock insertion the chip balances to moved with the
+layout, ``clk_core`` at the slow corner from 3.537 to 3.171 ns.

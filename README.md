@@ -75,8 +75,9 @@ Release 1.4's figures are from its release runs at commit 82a5de2 (`make
 signoff SIGNOFF_ARGS=--record`, then `--release` on the same build at
 a2982e6, whose changes from 82a5de2 are records, the hand-off check and the
 tools' notes), and, where the target is an own check, from the own checks of
-the same `make signoff`; the hand-off views were checked on the same layout
-at commit 051f8c4 (`runs/handoff.rst`). Release 1.2's figures are from its
+the same `make signoff`; the hand-off views were checked on the same build
+at commit 3dc1363, which also rewrote the integration notes' tables from it
+(`runs/handoff.rst`). Release 1.2's figures are from its
 release run at dda46c3 and the own checks at cb79eb9, and its scan enable
 figures from `make scan-en-paths`'s script on its layout at commit 62c378e
 (`runs/scan_enable.rst`). The global-route gate lets detailed routing start
