@@ -109,7 +109,7 @@ BENCH_LONG_RTL ?= $(if $(filter 1.2,$(RELEASE)),rtl/files_1_2.f,rtl/files.f)
 .PHONY: bench-long
 bench-long:
 	mkdir -p $(BENCH_LONG_DIR)
-	$(POPPY) sim -nospecify -DFUNCTIONAL -D$(NETSIM_DEFINES) -I . $(NETSIM_MODELS) -f $(BENCH_LONG_RTL) tb/ldc_long_tb.sv \
+	$(POPPY) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(NETSIM_DEFINES)) -I . $(NETSIM_MODELS) -f $(BENCH_LONG_RTL) tb/ldc_long_tb.sv \
 	    --top ldc_tb --seed 1 +test=long_t14 +period_ns=8.138 > $(BENCH_LONG_DIR)/long_t14.log 2>&1; \
 	    status=$$?; grep -v warning $(BENCH_LONG_DIR)/long_t14.log | tail -8; \
 	    test $$status -eq 0 && test $$(grep -c '^east preload: ' $(BENCH_LONG_DIR)/long_t14.log) -eq 2 \
@@ -117,3 +117,28 @@ bench-long:
 	    && ! grep -q 'BENCH FAIL' $(BENCH_LONG_DIR)/long_t14.log \
 	    || { echo "bench-long: FAIL"; exit 1; }
 	@echo "bench-long: PASS"
+
+# BENCH DEFINES
+# The bench stops at time 0 on a missing or malformed define, fails on a wrong expected LDC_ID, and fails
+# on the lock loss clear alone when the clear is switched on over release 1.2's RTL. Each case runs one
+# test of the bench in the simulator.
+BENCH_DEFINES_DIR ?= build/bench_defines
+DEFINES_1_3 = LDC_EXPECT_ID=4C440101 LDC_EXPECT_IDCODE_VERSION=2 LDC_CHECK_LOSS_CLEAR=1
+DEFINES_1_2 = LDC_EXPECT_ID=4C440100 LDC_EXPECT_IDCODE_VERSION=1 LDC_CHECK_LOSS_CLEAR=0
+
+# $(1) case, $(2) RTL list, $(3) defines, $(4) test
+define bench_defines_case
+	$(POPPY) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(3)) -I . $(NETSIM_MODELS) -f $(2) tb/ldc_tb.sv \
+	    --top ldc_tb --seed 1 +test=$(4) +period_ns=8.138 > $(BENCH_DEFINES_DIR)/$(1).log 2>&1 < /dev/null; \
+	    echo "simulator exit $$?" >> $(BENCH_DEFINES_DIR)/$(1).log
+endef
+
+.PHONY: bench-defines
+bench-defines:
+	rm -rf $(BENCH_DEFINES_DIR)
+	mkdir -p $(BENCH_DEFINES_DIR)
+	$(call bench_defines_case,missing,rtl/files.f,$(filter-out LDC_EXPECT_ID=%,$(DEFINES_1_3)),first_access)
+	$(call bench_defines_case,malformed,rtl/files.f,$(patsubst LDC_EXPECT_IDCODE_VERSION=%,LDC_EXPECT_IDCODE_VERSION=2x,$(DEFINES_1_3)),first_access)
+	$(call bench_defines_case,wrong_id,rtl/files.f,$(patsubst LDC_EXPECT_ID=%,LDC_EXPECT_ID=4C440102,$(DEFINES_1_3)),reg_reset)
+	$(call bench_defines_case,clear_on_1_2,rtl/files_1_2.f,$(patsubst LDC_CHECK_LOSS_CLEAR=%,LDC_CHECK_LOSS_CLEAR=1,$(DEFINES_1_2)),relock)
+	python3 checks/bench_defines.py --dir $(BENCH_DEFINES_DIR)
