@@ -24,7 +24,10 @@ SIGNOFF_CONFIG_1.3 = signoff/ldc.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
 DESIGN_1.2 = design_1_2.json
 DESIGN_1.3 = design.json
-NETSIM_DEFINES = LDC_RELEASE=$(subst .,,$(RELEASE))
+# The benches take the release's revision and lock loss clear from its design description's bench defines.
+BENCH_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["bench"]["defines"]; \
+    print(" ".join(name + "=" + value for name, value in defines.items()))' $(DESIGN_$(RELEASE)))
+NETSIM_DEFINES = $(BENCH_DEFINES)
 # Each release's own checks and views have folders of their own, so both releases can be checked at once.
 RELEASE_TAG = $(subst .,_,$(RELEASE))
 NETSIM_DIR = build/netsim_$(RELEASE_TAG)
@@ -56,11 +59,12 @@ model-test:
 	python3 -m pytest -q tests/model
 
 # The long-counter bench (bench-long, in the simulator's make include) preloads the east HFN and BFN, which
-# the sign-off bench may not reach inside the design to do.
+# the sign-off bench may not reach inside the design to do. bench-defines shows the bench failing on bad
+# or wrong bench defines.
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-test: model-test bench bench-long
+test: model-test bench bench-long bench-defines
 
 .PHONY: mutants coverage
 mutants:
@@ -143,6 +147,7 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(MAKE) spares-check || own=1; \
 	$(MAKE) bench-saturation SATURATION_DESIGN=$(DESIGN_$(RELEASE)) TEST_FIRST_CONFIG=$(SIGNOFF_CONFIG) || own=1; \
 	$(MAKE) bench-long || own=1; \
+	$(MAKE) bench-defines || own=1; \
 	$(MAKE) mutant-proofs MUTANT_LIST=$(SIGNOFF_OUT)/mutants/mutants.csv || own=1; \
 	$(MAKE) scan-en-paths || own=1; \
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \

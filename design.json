@@ -89,7 +89,9 @@
       "+test=first_access"
     ],
     "defines": {
-      "LDC_RELEASE": "13"
+      "LDC_EXPECT_ID": "4C440101",
+      "LDC_EXPECT_IDCODE_VERSION": "2",
+      "LDC_CHECK_LOSS_CLEAR": "1"
     }
   },
   "spec": "doc/interface.rst",

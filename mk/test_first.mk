@@ -2,9 +2,10 @@
 # The release 1.3 testbench on the release 1.2 RTL must fail on its new checks and on nothing else:
 # the relock run on the lock loss clear, and the runs that read LDC_ID or IDCODE on the revision.
 # Every run must finish. The design file and configuration are copies made afresh in the output
-# folder, with the bench define set to 13.
+# folder, with the bench defines of release 1.3's design description.
 TEST_FIRST_DIR ?= build/test_first
 TEST_FIRST_DESIGN ?= design_1_2.json
+TEST_FIRST_DEFINES ?= design.json
 TEST_FIRST_CONFIG ?= signoff/ldc.toml
 TEST_FIRST_JOBS ?= 4
 TEST_FIRST_LINES = lock_loss_clear: |LDC_ID|IDCODE|register 0x0000 reads
@@ -15,8 +16,9 @@ test-first:
 	rm -f $(TEST_FIRST_DIR)/design.json $(TEST_FIRST_DIR)/ldc.toml $(TEST_FIRST_DIR)/signoff.log
 	mkdir -p $(TEST_FIRST_DIR)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	    design["bench"]["defines"]["LDC_RELEASE"] = "13"; json.dump(design, open(sys.argv[2], "w"), indent=2)' \
-	    $(TEST_FIRST_DESIGN) $(TEST_FIRST_DIR)/design.json
+	    design["bench"]["defines"] = json.load(open(sys.argv[3]))["bench"]["defines"]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	    $(TEST_FIRST_DESIGN) $(TEST_FIRST_DIR)/design.json $(TEST_FIRST_DEFINES)
 	sed -e 's|^design = .*|design = "$(TEST_FIRST_DIR)/design.json"|' $(TEST_FIRST_CONFIG) > $(TEST_FIRST_DIR)/ldc.toml
 	grep -q '^design = "$(TEST_FIRST_DIR)/design.json"$$' $(TEST_FIRST_DIR)/ldc.toml
 	signoff run $(TEST_FIRST_DIR)/ldc.toml --only design,bench --out $(TEST_FIRST_DIR)/run -j $(TEST_FIRST_JOBS) \

@@ -27,14 +27,35 @@ module ldc_tb;
   localparam longint REPEAT = 10000;       // clk_core and clk_reg edges repeat every 81.38 us
 
   // RELEASE
-`ifdef LDC_RELEASE
-  localparam int RELEASE = `LDC_RELEASE;
+  // The revision that the design must report and whether a PORT_STATUS write clears lock_losses
+  // come from the bench defines of the design description, so that the bench names no release.
+  // Each value is read as text and checked at time 0.
+`define LDC_DEFINE_TEXT(value) `"value`"
+`ifdef LDC_EXPECT_ID
+  localparam bit ID_GIVEN = 1'b1;
+  localparam string ID_TEXT = `LDC_DEFINE_TEXT(`LDC_EXPECT_ID);
 `else
-  localparam int RELEASE = -1;
+  localparam bit ID_GIVEN = 1'b0;
+  localparam string ID_TEXT = "";
 `endif
-  localparam logic [31:0] ID_VALUE = (RELEASE == 13) ? 32'h4C44_0101 : 32'h4C44_0100;
-  localparam logic [3:0] VERSION = (RELEASE == 13) ? 4'h2 : 4'h1;
-  localparam logic [31:0] IDCODE_VALUE = {VERSION, 16'h4C44, 11'h000, 1'b1};
+`ifdef LDC_EXPECT_IDCODE_VERSION
+  localparam bit VERSION_GIVEN = 1'b1;
+  localparam string VERSION_TEXT = `LDC_DEFINE_TEXT(`LDC_EXPECT_IDCODE_VERSION);
+`else
+  localparam bit VERSION_GIVEN = 1'b0;
+  localparam string VERSION_TEXT = "";
+`endif
+`ifdef LDC_CHECK_LOSS_CLEAR
+  localparam bit CLEAR_GIVEN = 1'b1;
+  localparam string CLEAR_TEXT = `LDC_DEFINE_TEXT(`LDC_CHECK_LOSS_CLEAR);
+`else
+  localparam bit CLEAR_GIVEN = 1'b0;
+  localparam string CLEAR_TEXT = "";
+`endif
+  logic [31:0] id_value = '0;                // LDC_ID
+  logic [3:0] idcode_version = '0;
+  logic [31:0] idcode_value = '0;
+  bit check_loss_clear = 1'b0;               // a PORT_STATUS write clears lock_losses
 
   // REGISTER ADDRESSES
   localparam logic [15:0] A_ID = 16'h0000;
@@ -146,6 +167,35 @@ module ldc_tb;
     fail_count[key]++;
     if (fail_count[key] <= 3)
       $display("BENCH FAIL t=%0t cycle %0d %s: %s", $time, cyc, key, msg);
+  endfunction
+
+  // BENCH DEFINES
+  // Returns 1 and reports the define when it is missing or is not exactly the given number of hex digits.
+  function automatic bit hex_define(string name, bit given, string text, int digits, string meaning,
+                                    output logic [31:0] value);
+    value = '0;
+    if (!given) begin
+      fail("bench_define", $sformatf("%s is not defined: it must hold %s", name, meaning));
+      return 1'b1;
+    end
+    if (text.len() != digits) begin
+      fail("bench_define", $sformatf("%s is '%s': it must hold %s", name, text, meaning));
+      return 1'b1;
+    end
+    for (int i = 0; i < digits; i++) begin
+      byte c;
+      logic [3:0] nibble;
+      c = text[i];
+      if (c >= "0" && c <= "9") nibble = 4'(c - "0");
+      else if (c >= "A" && c <= "F") nibble = 4'(c - "A" + 10);
+      else if (c >= "a" && c <= "f") nibble = 4'(c - "a" + 10);
+      else begin
+        fail("bench_define", $sformatf("%s is '%s': it must hold %s", name, text, meaning));
+        return 1'b1;
+      end
+      value = {value[27:0], nibble};
+    end
+    return 1'b0;
   endfunction
 
   // ARITHMETIC
@@ -1641,13 +1691,13 @@ module ldc_tb;
   endtask
 
   // LOCK LOSS CLEAR
-  // In release 13 a write to PORT_STATUS clears lock_losses in the cycle w in which it takes effect:
+  // Where the release has it, a write to PORT_STATUS clears lock_losses in the cycle w in which it takes effect:
   // a loss at the pins in w - 2 or before is cleared and one from w - 1 on counts. With w unknown
   // (NEVER) no loss of the port may fall where the access leaves it open.
   task automatic status_write(input int p, input logic [31:0] data, input longint w);
     longint lost;
     reg_wr(port_reg(p, 0), data);
-    if (RELEASE != 13) return;
+    if (!check_loss_clear) return;
     lost = lk_lost[p];
     if (w == NEVER) begin
       if (lost != NEVER && lost >= x_req - 1 && lost < x_ack)
@@ -1687,8 +1737,8 @@ module ldc_tb;
     for (int p = 0; p < np; p++) begin
       reg_rd(port_reg(p, 0), v);
       if (!tv_ok(p * FIELDS + F_LOSS, v[15:8])) begin
-        fail("lock_loss_clear", $sformatf("%s: port %0d lock_losses reads %0d, expected %0d in release %0d",
-                                          when, p, v[15:8], fm_losses[p], RELEASE));
+        fail("lock_loss_clear", $sformatf("%s: port %0d lock_losses reads %0d, expected %0d (clear by a PORT_STATUS write: %0d)",
+                                          when, p, v[15:8], fm_losses[p], check_loss_clear));
         fm_losses[p] = v[15:8];
         tv_set(p * FIELDS + F_LOSS, v[15:8], x_req, x_req);
       end
@@ -2793,7 +2843,7 @@ module ldc_tb;
     logic [15:0] unmapped [10];
     wd_cycles = 12000;
     // register map
-    reg_expect(A_ID, ID_VALUE, "ldc_id");
+    reg_expect(A_ID, id_value, "ldc_id");
     reg_wr(A_EAST_OFFSET, 32'hFFFF_FFFF);
     reg_expect(A_EAST_OFFSET, 32'h0000_1FFF, "mask");
     reg_wr(A_RING_TARGET, 32'hFFFF_FFFF);
@@ -2817,7 +2867,7 @@ module ldc_tb;
     map_check(1, 63);
     ro = '{A_ID, A_STATUS, A_CYCLE, port_reg(0, 0), port_reg(1, 3), port_reg(2, 4), port_reg(3, 5), port_reg(0, 6), port_reg(3, 0)};
     for (int i = 0; i < n_ro; i++) reg_wr(ro[i], 32'hFFFF_FFFF);
-    reg_expect(A_ID, ID_VALUE, "ro_write");
+    reg_expect(A_ID, id_value, "ro_write");
     check_all();
     unmapped = '{16'h0007, 16'h00FF, 16'h0107, 16'h010F, 16'h0140, 16'h0FFF, 16'h1100, 16'h2000, 16'h8003, 16'hFFFF};
     for (int i = 0; i < n_unmapped; i++) reg_wr(unmapped[i], 32'hFFFF_FFFF);
@@ -2859,7 +2909,7 @@ module ldc_tb;
     core_reset_pulse(2);
     reg_op(1'b0, A_ID, 32'h0, v, 1'b1);
     reg_quiet = 1'b0;
-    if (v !== ID_VALUE) fail("first_access", $sformatf("LDC_ID reads 0x%08h right after a core reset", v));
+    if (v !== id_value) fail("first_access", $sformatf("LDC_ID reads 0x%08h right after a core reset", v));
     reg_expect(A_EAST_OFFSET, 32'h0, "reset_value");
 
     // first access after a register port reset
@@ -2873,7 +2923,7 @@ module ldc_tb;
     rst_reg_n = 1'b1;
     reg_op(1'b0, A_ID, 32'h0, v, 1'b1);
     reg_quiet = 1'b0;
-    if (v !== ID_VALUE) fail("first_access", $sformatf("LDC_ID reads 0x%08h right after a register port reset", v));
+    if (v !== id_value) fail("first_access", $sformatf("LDC_ID reads 0x%08h right after a register port reset", v));
   endtask
 
   // FIRST ACCESS AFTER EACH RESET
@@ -2935,7 +2985,7 @@ module ldc_tb;
         tap_dr(32, 160'h0, dout);
         reg_op(1'b0, A_EAST_OFFSET, 32'h0, v, 1'b1);
       join
-      if (dout[31:0] !== IDCODE_VALUE)
+      if (dout[31:0] !== idcode_value)
         fail("first_access", $sformatf("IDCODE scan in the first tck cycle after trst_n reads %h", dout[31:0]));
       if (v !== 32'h0200 + n_first - 1)
         fail("first_access", $sformatf("EAST_OFFSET reads 0x%08h in the first access after trst_n", v));
@@ -3022,7 +3072,7 @@ module ldc_tb;
     check_all();
     tap_idle(1);
     tap_dr(40, 160'hC3, dout);
-    if (dout[31:0] !== IDCODE_VALUE || dout[39:32] !== 8'hC3)
+    if (dout[31:0] !== idcode_value || dout[39:32] !== 8'hC3)
       fail("idcode", $sformatf("IDCODE after all resets reads %h", dout[39:0]));
     config_links(2, 4321, toff, asym, 3, 2000, 300);
     for (int p = 0; p < np; p++) plan_targets(p, 250 + 10 * p, 230);
@@ -3214,7 +3264,7 @@ module ldc_tb;
     wd_cycles = 15000;
     tap_idle(2);
     tap_dr(40, 160'h5A, dout);
-    if (dout[31:0] !== IDCODE_VALUE || dout[39:32] !== 8'h5A)
+    if (dout[31:0] !== idcode_value || dout[39:32] !== 8'h5A)
       fail("idcode", $sformatf("IDCODE after trst_n reads %h", dout[39:0]));
     tap_ir(4'b1111);
     tap_dr(9, 160'h1B5, dout);
@@ -3227,7 +3277,7 @@ module ldc_tb;
     end
     tap_ir(4'b0001);
     tap_dr(36, 160'h9, dout);
-    if (dout[31:0] !== IDCODE_VALUE || dout[35:32] !== 4'h9) fail("idcode", $sformatf("IDCODE reads %h", dout[35:0]));
+    if (dout[31:0] !== idcode_value || dout[35:32] !== 4'h9) fail("idcode", $sformatf("IDCODE reads %h", dout[35:0]));
 
     // SCAN_MODE and MBIST_CTRL read back
     tap_ir(4'b1010);
@@ -3255,7 +3305,7 @@ module ldc_tb;
     trst_n = 1'b1;
     tap_idle(1);
     tap_dr(32, 160'h0, dout);
-    if (dout[31:0] !== IDCODE_VALUE) fail("trst", $sformatf("trst_n does not load IDCODE (%h)", dout[31:0]));
+    if (dout[31:0] !== idcode_value) fail("trst", $sformatf("trst_n does not load IDCODE (%h)", dout[31:0]));
     tap_ir(4'b1010);
     tap_dr(1, 160'h0, dout);
     if (dout[0] !== 1'b0) fail("trst", "trst_n does not clear test_mode");
@@ -3268,7 +3318,7 @@ module ldc_tb;
     tap_step(1'b0, 1'b1, o, oe);
     tap_tlr();
     tap_dr(32, 160'h0, dout);
-    if (dout[31:0] !== IDCODE_VALUE) fail("tms_reset", "five TMS ones from Shift-DR do not load IDCODE");
+    if (dout[31:0] !== idcode_value) fail("tms_reset", "five TMS ones from Shift-DR do not load IDCODE");
     tap_ir(4'b1111);
     tap_step(1'b1, 1'b0, o, oe);
     tap_step(1'b1, 1'b0, o, oe);
@@ -3277,7 +3327,7 @@ module ldc_tb;
     tap_step(1'b0, 1'b1, o, oe);
     tap_tlr();
     tap_dr(32, 160'h0, dout);
-    if (dout[31:0] !== IDCODE_VALUE) fail("tms_reset", "five TMS ones from Shift-IR do not load IDCODE");
+    if (dout[31:0] !== idcode_value) fail("tms_reset", "five TMS ones from Shift-IR do not load IDCODE");
     tap_ir(4'b1010);
     tap_step(1'b1, 1'b0, o, oe);
     tap_step(1'b0, 1'b0, o, oe);
@@ -3285,7 +3335,7 @@ module ldc_tb;
     tap_step(1'b0, 1'b0, o, oe);
     tap_tlr();
     tap_dr(32, 160'h0, dout);
-    if (dout[31:0] !== IDCODE_VALUE) fail("tms_reset", "five TMS ones from Pause-DR do not load IDCODE");
+    if (dout[31:0] !== idcode_value) fail("tms_reset", "five TMS ones from Pause-DR do not load IDCODE");
 
     // MBIST restarted by a core reset
     mbist_run(1'b1);
@@ -3318,13 +3368,27 @@ module ldc_tb;
   endtask
 
   initial begin : main
-    #2;
-    if (RELEASE != 12 && RELEASE != 13) begin
-      if (RELEASE == -1) fail("release", "LDC_RELEASE is not defined: the bench needs 12 or 13");
-      else fail("release", $sformatf("LDC_RELEASE is %0d: the bench needs 12 or 13", RELEASE));
+    logic [31:0] value;
+    if (!hex_define("LDC_EXPECT_ID", ID_GIVEN, ID_TEXT, 8, "the expected LDC_ID as eight hex digits", value))
+      id_value = value;
+    if (!hex_define("LDC_EXPECT_IDCODE_VERSION", VERSION_GIVEN, VERSION_TEXT, 1,
+                    "the expected IDCODE version as one hex digit", value))
+      idcode_version = value[3:0];
+    if (!CLEAR_GIVEN)
+      fail("bench_define", "LDC_CHECK_LOSS_CLEAR is not defined: it must be 1 where a PORT_STATUS write clears lock_losses, else 0");
+    else if (CLEAR_TEXT != "0" && CLEAR_TEXT != "1")
+      fail("bench_define", $sformatf("LDC_CHECK_LOSS_CLEAR is '%s': it must be 1 where a PORT_STATUS write clears lock_losses, else 0",
+                                     CLEAR_TEXT));
+    else
+      check_loss_clear = (CLEAR_TEXT == "1");
+    if (errors != 0) begin
       report();
       $finish;
     end
+    idcode_value = {idcode_version, 16'h4C44, 11'h000, 1'b1};
+    $display("bench defines: LDC_ID 0x%08h, IDCODE version 0x%0h, lock_losses cleared by a PORT_STATUS write: %0d",
+             id_value, idcode_version, check_loss_clear);
+    #2;
     power_up();
     case (test_name)
       "workload": test_workload();

@@ -151,7 +151,7 @@ module ldc_mbist_tb;
 
     // IDCODE AND IDLE STATUS
     tap_dr(32, '0, data_out);
-    if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %h, expected %h", data_out[31:0], IDCODE_VALUE));
+    if (data_out[31:0] !== idcode_value) fail($sformatf("IDCODE %h, expected %h", data_out[31:0], idcode_value));
     tap_instruction(IR_MBIST_STATUS);
     read_status(status);
     if (status !== '0) fail($sformatf("MBIST_STATUS %h after reset, expected 0", status));

@@ -156,19 +156,27 @@ localparam logic [3:0] IR_BYPASS = 4'b1111;
 localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
 // RELEASE
-// The IDCODE version is that of the release that LDC_RELEASE names: 4'h1 in 12, 4'h2 in 13.
-`ifdef LDC_RELEASE
-localparam int RELEASE = `LDC_RELEASE;
+// The IDCODE version comes from the bench define LDC_EXPECT_IDCODE_VERSION of the design description,
+// one hex digit, read as text.
+`define LDC_NETSIM_TEXT(value) `"value`"
+`ifdef LDC_EXPECT_IDCODE_VERSION
+localparam string IDCODE_VERSION_TEXT = `LDC_NETSIM_TEXT(`LDC_EXPECT_IDCODE_VERSION);
 `else
-localparam int RELEASE = -1;
+localparam string IDCODE_VERSION_TEXT = "";
 `endif
-localparam logic [3:0] IDCODE_VERSION = (RELEASE == 13) ? 4'h2 : 4'h1;
-localparam logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, 16'h4C44, 11'h000, 1'b1};
+logic [3:0] idcode_version = '0;
+logic [31:0] idcode_value = '0;
 
-// A bench that expects the IDCODE stops here when the release is not given.
+// A bench that expects the IDCODE stops here when the version is not given as one hex digit.
 task automatic require_release(input string name);
-  if (RELEASE == -1) fail("LDC_RELEASE is not defined, so the IDCODE version is unknown (12 or 13)");
-  else if (RELEASE != 12 && RELEASE != 13) fail($sformatf("LDC_RELEASE is %0d, not 12 or 13", RELEASE));
+  byte digit;
+  digit = (IDCODE_VERSION_TEXT.len() == 1) ? IDCODE_VERSION_TEXT[0] : 8'h00;
+  if (digit >= "0" && digit <= "9") idcode_version = 4'(digit - "0");
+  else if (digit >= "A" && digit <= "F") idcode_version = 4'(digit - "A" + 10);
+  else if (digit >= "a" && digit <= "f") idcode_version = 4'(digit - "a" + 10);
+  else fail($sformatf("LDC_EXPECT_IDCODE_VERSION is %s: it must hold the expected IDCODE version as one hex digit",
+                      (IDCODE_VERSION_TEXT == "") ? "not defined or empty" : {"'", IDCODE_VERSION_TEXT, "'"}));
+  idcode_value = {idcode_version, 16'h4C44, 11'h000, 1'b1};
   if (errors != 0) finish_test(name);
 endtask
 

@@ -14,8 +14,8 @@ module ldc_tap_tb;
 
   task automatic expect_idcode(input string when);
     tap_dr(32, '0, data_out);
-    if (data_out[31:0] !== IDCODE_VALUE) begin
-      fail($sformatf("%s: IDCODE %h, expected %h", when, data_out[31:0], IDCODE_VALUE));
+    if (data_out[31:0] !== idcode_value) begin
+      fail($sformatf("%s: IDCODE %h, expected %h", when, data_out[31:0], idcode_value));
     end
   endtask
 
