@@ -613,3 +613,107 @@ before it is read in the next basic frame, and 21 differs only in the four
 the row in ``signoff/pending`` is a ``tool:`` row with the new figure and the
 own checks that stand in. The release run's own figure is in
 ``runs/signoff.rst``.
+
+Release-independent bench
+-------------------------
+
+The bench no longer names a release. It used to take ``LDC_RELEASE`` (12 or
+13) and derive three things from it: the expected ``LDC_ID``, the expected
+IDCODE version, and whether a ``PORT_STATUS`` write clears ``lock_losses``.
+Each design description now gives these three as bench defines, and the
+make targets that run the benches (``bench-long``, the netlist benches, the
+activity runs of the IR check) read them from the same file:
+
+============================= ===================== ===================== =============================
+define                        ``design.json``       ``design_1_2.json``   meaning
+============================= ===================== ===================== =============================
+``LDC_EXPECT_ID``             ``4C440101``          ``4C440100``          ``LDC_ID``, eight hex digits
+``LDC_EXPECT_IDCODE_VERSION`` ``2``                 ``1``                 IDCODE version, one hex digit
+``LDC_CHECK_LOSS_CLEAR``      ``1``                 ``0``                 a ``PORT_STATUS`` write clears
+                                                                          ``lock_losses``
+============================= ===================== ===================== =============================
+
+The bench turns each define into text with the preprocessor's string
+operator and checks it at time 0, before the power-up. A missing define, or
+one that is not exactly eight hex digits, one hex digit, or 0 or 1, stops
+every run at time 0 with a line such as::
+
+   BENCH FAIL t=0 cycle 0 bench_define: LDC_EXPECT_ID is not defined: it must hold the expected LDC_ID as eight hex digits
+
+Each run prints the values it took (``bench defines: LDC_ID 0x4c440101,
+IDCODE version 0x2, ...``). The netlist benches (``tests/netlist``) take the
+IDCODE version from ``LDC_EXPECT_IDCODE_VERSION`` in the same way. A value
+that holds a double quote cannot be turned into text and stops the compile
+instead, which also fails the run, but not with the bench's own message.
+
+``make bench-defines`` runs one test of the bench for each bad case in the
+simulator, and passes only when each case fails as stated (2.4 s in all,
+commit 6579027):
+
+===================================== ============ ==========================================================
+case                                  test         result
+===================================== ============ ==========================================================
+``LDC_EXPECT_ID`` left out            first_access ``bench_define: LDC_EXPECT_ID is not defined`` at t=0,
+                                                   no other check
+``LDC_EXPECT_IDCODE_VERSION=2x``      first_access ``bench_define: LDC_EXPECT_IDCODE_VERSION is '2x'`` at t=0
+``LDC_EXPECT_ID=4C440102`` on release reg_reset    ``ldc_id: register 0x0000 reads 0x4c440101, expected
+1.3's RTL                                          0x4c440102``, and ``ro_write`` and ``first_access`` on the
+                                                   same read; 4 failed checks
+the clear switched on over release    relock       ``lock_loss_clear`` alone, 3 failed checks (port 2 reads 1,
+1.2's RTL, its own ID and version                  expected 0, and the clears of ``W - 2`` and ``W - 1``)
+===================================== ============ ==========================================================
+
+The script that reads these logs (``checks/bench_defines.py``) was seen to
+fail when a passing log stood in for the wrong-ID case and another log was
+missing (``wrong_id: FAIL (the bench passed; ...)``, ``malformed: FAIL (no
+log ...)``).
+
+``make test-first`` now gives release 1.2's design description the defines of
+``design.json`` and still passes: the bench fails on release 1.2's RTL on
+``lock_loss_clear`` in relock and on the revision in the runs that read
+``LDC_ID`` or IDCODE, and on nothing else. ``make bench-long`` passes on
+both releases' RTL, and the netlist TAP and MBIST benches pass on release
+1.4's final netlist with the IDCODE version from the define (``make sim-tap
+sim-mbist NETLIST=<release build>/flow/release_1_3/results/final.v``).
+
+Runs of the sign-off's function checks on the new bench, each with its own
+output folder and the draw unchanged (``signoff run signoff/ldc.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/fixed_bench_13``
+and the same for ``signoff/ldc_1_2.toml``, at commit 6579027):
+
+======================= ========================= =========================
+item                    release 1.3 RTL (1.4)     release 1.2 RTL
+======================= ========================= =========================
+lock, design, bench     pass (12 runs, 62 s)      pass (12 runs, 64 s)
+throughput, latency     100%, 11 cycles           100%, 11 cycles
+lines                   98.504% (1,119/1,136)     98.498% (1,115/1,132)
+branches                98.133% (473/482)         98.125% (471/480)
+all mutants             25 of 30 (bar 26), open   25 of 30 (bar 26), open
+survivors               3, 7, 8, 19, 21           3, 7, 8, 19, 21
+control mutants         20 of 20 (bar 14)         20 of 20 (bar 14)
+mutant check            357 s                     350 s
+======================= ========================= =========================
+
+These are the figures of release 1.4's release run and of release 1.2's: the
+coverage is the same to the item, and every mutant has the same verdict.
+Only the run that first caught a mutant differs on release 1.2, where
+``limits`` now comes before ``all_resets``.
+
+We looked once more for a run that shows survivor 19 or 21 at the pins, and
+found none:
+
+- 19 inverts the clock of the gate of container 3's pointer in port 0, so
+  the pointer takes its new value at the falling edge of the cycle in which
+  its update is enabled instead of at the next rising edge. The pointer is
+  read only in its container's slot of a basic frame and written two cycles
+  after that read, while the east timing runs, so no read falls in that half
+  cycle. Closing a container, stopping the east timing and MBIST entry end
+  the update enable and the slot reads together. The clock gates pass every
+  edge only with ``scan_en`` and ``test_mode`` both set, where the east
+  words are not defined by the interface.
+- 21 leaves the MBIST done synchronizer without its ``tck`` reset. After
+  ``trst_n`` the two designs differ only until the synchronizer has been
+  clocked four times, and the TAP, which ``trst_n`` also resets, needs at
+  least thirteen ``tck`` edges to load MBIST_STATUS and capture it.
+
+Both stay survivors, and the bar of 26 stays open as a ``tool:`` row.
