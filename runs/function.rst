@@ -707,8 +707,9 @@ found none:
   its update is enabled instead of at the next rising edge. The pointer is
   read only in its container's slot of a basic frame and written two cycles
   after that read, while the east timing runs, so no read falls in that half
-  cycle. Closing a container, stopping the east timing and MBIST entry end
-  the update enable and the slot reads together. The clock gates pass every
+  cycle. Closing a container, an east stop and MBIST entry only end the
+  updates, and a container that opens again loads its pointer afresh. The
+  clock gates pass every
   edge only with ``scan_en`` and ``test_mode`` both set, where the east
   words are not defined by the interface.
 - 21 leaves the MBIST done synchronizer without its ``tck`` reset. After
