@@ -43,6 +43,8 @@ include flow/ir.mk
 include mk/integration.mk
 include mk/mutant_proofs.mk
 include mk/test_first.mk
+include mk/power_activity.mk
+include mk/power.mk
 
 # RELEASE 1.3 NETLIST
 # The newest RTL, synthesized for the equivalence checks of the patched layout.
