@@ -84,11 +84,13 @@ def clock_figures(power_path, sinks):
                 for row in power if row["instance"].startswith("clkbuf_") and not row["instance"].startswith("clkbuf_leaf_"))
     gates = [number(row["internal_w"], power_path) + number(row["switching_w"], power_path)
              for row in power if row["cell"] == "sg13g2_slgcp_1"]
+    leaf_internal = sum(number(row["internal_w"], power_path) for row in power if row["instance"].startswith("clkbuf_leaf_"))
     if not leaf or not upper or len(gates) != 48:
         raise InputError(f"{power_path}: no leaf or upper clock buffers, or not 48 clock gates ({len(gates)})")
     to_fj = CORE_PERIOD_NS * 1e6
     return {"leaf_fj": leaf / sinks * to_fj, "upper_fj": upper / sinks * to_fj,
-            "gate_fj": statistics.mean(gates) * to_fj, "leaf_mw": leaf * 1e3, "upper_mw": upper * 1e3}
+            "gate_fj": statistics.mean(gates) * to_fj, "leaf_mw": leaf * 1e3, "upper_mw": upper * 1e3,
+            "leaf_internal_mw": leaf_internal * 1e3}
 
 
 def milliwatts(energy_fj, cycles):
@@ -213,6 +215,15 @@ def report(arguments):
                  f"({bank_read:.4f} - {bank_idle_read:.4f}) pJ = {bank_saving:.3f} mW, less {sample_flops} registers loaded "
                  f"once a frame and {PORTS * CONTAINERS} gates {sample_cost:.3f} mW: {bank_saving - sample_cost:.3f} mW; "
                  f"area {sample_flops * FLOP_AREA_UM2 + PORTS * CONTAINERS * GATE_AREA_UM2:.0f} um2")
+
+    # CLOCK LEAVES
+    # Twice the sinks per leaf buffer halves the leaf buffers' own power; the sink pins and most of the
+    # leaf wiring stay. The upper tree then drives half as many leaves, which bounds its share.
+    for load in ("traffic", "mbist"):
+        leaf_part = clock[load]["leaf_internal_mw"] / 2
+        lines.append(f"clock leaves of 16 sinks instead of 8, {load}: leaf buffers' internal power "
+                     f"{clock[load]['leaf_internal_mw']:.3f} mW halved, {leaf_part:.3f} mW; with half the upper tree "
+                     f"({clock[load]['upper_mw']:.3f} mW) too, {leaf_part + clock[load]['upper_mw'] / 2:.3f} mW")
 
     # DESELECTED EDGES
     # A clock pin charges a deselected edge by the levels of its WEN and REN. Tied or left high they cost
