@@ -123,6 +123,29 @@ scan enable paths           the func SDC, which holds scan_en low, in place of  
                             the capture SDC                                       by a timed path from scan_en", exit 1
 mutant proofs, list         a mutant list whose mutant 7 stands at line 74,       "FAIL: change not in the mutant list", "MUTANT
                             against the script's line 73 before this release      PROOFS FAIL: realign", make exits 2
+testbench, bench defines    LDC_EXPECT_ID left out; LDC_EXPECT_IDCODE_VERSION=2x  "bench_define: LDC_EXPECT_ID is not defined: it
+                            (make bench-defines)                                  must hold the expected LDC_ID as eight hex
+                                                                                  digits" at t=0; "... is '2x'" at t=0
+testbench, expected LDC_ID  LDC_EXPECT_ID=4C440102 on release 1.3's RTL           "ldc_id: register 0x0000 reads 0x4c440101,
+                                                                                  expected 0x4c440102", 4 failed checks
+testbench, clear switch     LDC_CHECK_LOSS_CLEAR=1 with release 1.2's RTL, ID and "lock_loss_clear" alone, 3 failed checks
+                            IDCODE version
+bench define cases reader   a passing log as the wrong-ID case, the malformed     "wrong_id: FAIL (the bench passed; ...)",
+                            case's log removed                                    "malformed: FAIL (no log ...)", exit 1
+netlist TAP, IDCODE version LDC_EXPECT_IDCODE_VERSION left out; version 1 on      "LDC_EXPECT_IDCODE_VERSION is not defined or
+                            release 1.4's final netlist                           empty" at time 0; "IDCODE 24c44001, expected
+                                                                                  14c44001"; make exits 2
+power breakdown             an instance table without its leakage column; one     "no column leakage_w in the header"; "FAIL
+                            bank's power raised by 1 mW; the load's log missing   traffic: total 77.973 mW against the report's
+                                                                                  76.974 mW"; "cannot read ... traffic.log"; exit 1
+power of every instance     a dump that does not exist; a scope that the dump     "[ERROR FLW-1101] No file ... (POWER_ACTIVITY)";
+                            lacks                                                 "the file has no scope ..."; exit 1
+register activity           a missing dump; a window that starts before the dump  "no dump ..."; "window 80000000 ps to ... is not
+                                                                                  inside the dump"; exit 1
+macro accesses              a netlist without the twelve macros                   "no macro u_port[0].u_lane.u_dbuf.u_bank0.u_ram
+                                                                                  in the netlist", exit 1
+power candidates            a flop table without its gate, class and tick columns "no column gate, class, group, cycles, ticks,
+                                                                                  kept, valid_low", exit 1
 =========================== ===================================================== ==================================================
 
 The placed checks and the layout limits were run on the placed database of
@@ -178,3 +201,9 @@ The long-counter bench, the scan enable paths and the mutant proofs' list
 were run at commits ea23a25 to bf71db4, on the release build of commit
 dda46c3 (``relF``) for the scan enable paths and on the p30 mutant trial's
 list (Function, Release 1.4) for the proofs.
+
+The bench define cases and their reader were run at commits 3391b7d to
+6579027, the netlist TAP cases at commit 694dffb on release 1.4's final
+netlist (release build of commit 82a5de2), and the power scripts' cases on
+the scripts of commit a37680a, on copies of the inputs of a power run on the
+same build (run record Where release 1.4's power goes).

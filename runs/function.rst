@@ -656,9 +656,9 @@ case                                  test         result
 ``LDC_EXPECT_ID`` left out            first_access ``bench_define: LDC_EXPECT_ID is not defined`` at t=0,
                                                    no other check
 ``LDC_EXPECT_IDCODE_VERSION=2x``      first_access ``bench_define: LDC_EXPECT_IDCODE_VERSION is '2x'`` at t=0
-``LDC_EXPECT_ID=4C440102`` on release reg_reset    ``ldc_id: register 0x0000 reads 0x4c440101, expected
-1.3's RTL                                          0x4c440102``, and ``ro_write`` and ``first_access`` on the
-                                                   same read; 4 failed checks
+``LDC_EXPECT_ID=4C440102`` on release reg_reset    ``ldc_id`` (register 0x0000 reads 0x4c440101,
+1.3's RTL                                          expected 0x4c440102), and ``ro_write`` and
+                                                   ``first_access`` on the same read; 4 failed checks
 the clear switched on over release    relock       ``lock_loss_clear`` alone, 3 failed checks (port 2 reads 1,
 1.2's RTL, its own ID and version                  expected 0, and the clears of ``W - 2`` and ``W - 1``)
 ===================================== ============ ==========================================================

@@ -61,3 +61,8 @@ figures (worst over every mode and corner), and the scan enable paths it adds
 are in scan_enable.rst (+12.491 ns setup, +0.171 ns hold). Rel13-eco's and
 rel14's area is the cell area without fill, as rel12-base's, since the ECO
 added no cell. ``make signoff`` rebuilds rel12-base and rel13-eco.
+
+No layout was built for the release-independent bench. The power record
+(power.rst) ran ``make ir-mbist power`` on rel14's build at commit 694dffb:
+its new dumps from the same bench gave rel14's IR figures exactly (MBIST
+0.876% on VDD and 0.872% on VSS at 1.25 times, traffic 0.721% and 0.714%).

@@ -29,6 +29,19 @@ control words through BFN 255 to 256 and 4,095 to 0 (`make bench-long`,
 off as release 1.4; `make signoff RELEASE=1.2` does the same for the base. Both
 rebuild the same base layout, with the final DEF and netlist byte for byte.
 
+The testbench names no release: each design description gives it the
+expected `LDC_ID`, the IDCODE version and whether a `PORT_STATUS` write
+clears `lock_losses` as bench defines (`LDC_EXPECT_ID`,
+`LDC_EXPECT_IDCODE_VERSION`, `LDC_CHECK_LOSS_CLEAR`), and a missing or
+malformed define stops every run at time 0 (`runs/function.rst`, section
+Release-independent bench). On it the sign-off's function checks give
+release 1.4's figures exactly (coverage 98.50% of lines and 98.13% of
+branches, 25 of 30 mutants with the same survivors, 20 of 20 in control
+logic; release 1.2's RTL 98.50% and 98.13%, 25 of 30; runs at commit
+6579027). `runs/power.rst` measures where release 1.4's power goes at the
+workload and under MBIST, by group, unit, register and macro access, and
+estimates the candidates for a lower-power release.
+
 **Sign-off status: release 1.4 is not signed off.** From a fresh clone of
 commit 82a5de2 with an empty build folder, `make signoff
 SIGNOFF_ARGS=--record` rebuilt release 1.3's layout (final DEF and netlist
@@ -88,7 +101,7 @@ release 1.2's base left five at the channel A corner (`runs/routing.rst`).
 
 Closed: the specification, interface and design review; the reference model;
 the RTL at 12 containers with the release package; the testbench (twelve runs,
-all passing on both releases, with the release's `LDC_RELEASE`) and the
+all passing on both releases, with the release's bench defines) and the
 lock-loss clear written test first (`make test-first` shows the release 1.3
 checks failing on release 1.2's RTL, `runs/function.rst`); equivalence of
 both releases' synthesized netlists and of the placed netlist in CI; the
@@ -118,6 +131,15 @@ wiring, and two routing trials did not settle whether that was needed
 `scan_en` held low, as the layout was built (`flow/capture_as_built.tcl`).
 `make handoff` passes on release 1.4's layout (all 26 checks,
 `runs/handoff.rst`); release 1.2's views were not built.
+The sign-off power check reads 94.14 mW at the workload where our own power
+run reads 76.97 mW on the same layout and activity: the sign-off's timer adds
+the flop Liberty's internal power tables without a `when` condition at full
+weight, so it counts the clock energy of every flop that holds its value
+twice (`runs/power.rst`, section Two power figures). Our own IR check takes
+the MBIST load about 4 mW low (its duty model misses that a map's BIST write
+and read enables are never high together); scaled, its worst drop at 1.25
+times that load is about 0.91% instead of 0.876%, against 2%, and the grid
+was not solved again.
 
 The RTL freeze was reopened twice, for the map half copy across an east stop
 and for the releases 1.2 and 1.3 (`runs/freeze.rst`).
@@ -133,7 +155,7 @@ and for the releases 1.2 and 1.3 (`runs/freeze.rst`).
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift`, `capture` |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, repair and routing hooks of the layout flow |
 | `checks/` | the project's own checks of the placed and routed design |
-| `mk/` | make includes of the mutant proofs and the integration tables |
+| `mk/` | make includes of the mutant proofs, the integration tables, the test-first runs and the power analysis |
 | `signoff/` | sign-off configurations (`ldc.toml` for release 1.3's layout, signed off as 1.4, `ldc_1_2.toml` for 1.2, the shared `ldc_common.toml`), the locked limits and the open items |
 | `doc/` | specification, interface, design review and scan chain description |
 | `runs/` | run table and records of the runs that decided something |
@@ -154,9 +176,10 @@ The test command is
     make test
 
 which runs the reference model's tests, `signoff run signoff/ldc.toml
---only lock,design,bench` and `make bench-long`, the long-counter bench in the
+--only lock,design,bench`, `make bench-long`, the long-counter bench in the
 simulator (the sign-off bench may not reach inside the design to preload the
-east BFN). `make test-first` runs the release 1.3 testbench
+east BFN), and `make bench-defines`, which shows the bench failing on a
+missing, malformed or wrong bench define. `make test-first` runs the release 1.3 testbench
 on release 1.2's RTL and passes only when the bench fails on its new checks
 alone, and `make bench-saturation` runs the relock run with the lock loss
 clear at saturation, which the twelve sign-off runs leave out for time (see
@@ -182,4 +205,7 @@ content stamps of two makes at once can race and start the layout again.
 hand-off views of the final layout (GDS, abstract, a timing model for each
 mode and corner, SPEF of three corners, the SDC of each mode, netlist and
 scan chain file) into `build/handoff_1_3` (or `_1_2`), and checks the abstract, the models
-and the chain file against the layout; see `runs/handoff.rst`.
+and the chain file against the layout; see `runs/handoff.rst`. `make power`, after `make ir-mbist`, splits
+the final layout's power at both IR loads by group, unit, register and macro
+access, sets it beside the sign-off power check's instance table, and
+estimates the power candidates (`runs/power.rst`).
