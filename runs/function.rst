@@ -587,10 +587,10 @@ Seen to fail, each in a scratch copy of the RTL (not kept):
 =================================== ==================================================
 planted fault                       result
 =================================== ==================================================
-BFN[11:8] sent in basic frame 224   ``east_control: port 0 basic frame 192 word 0: 0000
-instead of 192, in every port's     k 00, expected 0001 k 00`` in the hyperframe after
-remapper (mutant 8's change, which  the carry, on every port; 16 failed checks; make
-the draw makes in port 1 alone)     exits 1
+BFN[11:8] sent in basic frame 224   ``east_control`` (port 0 basic frame 192 word 0:
+instead of 192, in every port's     0000 k 00, expected 0001 k 00) in the hyperframe
+remapper (mutant 8's change, which  after the carry, on every port; 16 failed checks;
+the draw makes in port 1 alone)     make exits 1
 BFN carry lost: BFN[7:0] wraps      the same line at the same hyperframe (BFN 256 sent
 without stepping BFN[11:8]          as 0); 12 failed checks; make exits 1
 =================================== ==================================================
