@@ -50,7 +50,7 @@ group (mW)                                  traffic                            M
 =========================================== ======== ========= ======= ======= ======== ========= ======= =======
 clock buffers and inverters (2,238)         8.254    9.150     0.001   17.405  8.242    9.103     0.001   17.345
 clock gates (48)                            0.100    0.003     0.000   0.103   0.089    0.000     0.000   0.089
-sequential: flops (7,777)                   22.011   1.911     0.005   23.927  18.648   0.253     0.005   18.906
+sequential: flops (7,753)                   22.011   1.911     0.005   23.927  18.648   0.253     0.005   18.906
 sequential: scan lockup latches (10)        0.018    0.001     0.000   0.019   0.014    0.000     0.000   0.014
 combinational: logic                        0.730    1.578     0.003   2.311   0.053    0.116     0.003   0.171
 combinational: repair, hold, port buffers   0.602    2.085     0.001   2.687   0.089    0.459     0.001   0.549
