@@ -438,8 +438,11 @@ macro candidates (4 and 5).
    which the read sequencer knows in stage 2. Latency and timing stay as
    they are, since the register feeds the same capture stage. The flops join
    the chains (192 a chain). The bench checks every sample at the pins while
-   delays step up and down (``phases``, ``limits``, ``swap``); we did not
-   check that it reaches a step that moves the integer sample by 0 or 2.
+   delays step up and down, and it does reach the steps that move the integer
+   sample by 0 or 2: a scratch probe of the read sequencer (not kept) counted
+   them on every port in ``long_t14``, ``limits`` and ``swap`` (for example
+   4, 3, 3 and 8 steps of 0 in ``limits``), so a reused sample at such a step
+   would show.
    The chip-select candidate for the banks saves nothing at this workload:
    every bank read is needed (no closed container is read, and no fraction is
    0), and every write is needed because every slot is written every frame.
