@@ -439,10 +439,13 @@ macro candidates (4 and 5).
    they are, since the register feeds the same capture stage. The flops join
    the chains (192 a chain). The bench checks every sample at the pins while
    delays step up and down, and it does reach the steps that move the integer
-   sample by 0 or 2: a scratch probe of the read sequencer (not kept) counted
-   them on every port in ``long_t14``, ``limits`` and ``swap`` (for example
-   4, 3, 3 and 8 steps of 0 in ``limits``), so a reused sample at such a step
-   would show.
+   sample by 0 or 2. A scratch probe of the read sequencer (not kept) counted
+   steps of 0 on every port (4, 3, 3 and 8 in ``limits``) and steps of 2 on
+   ports 0 to 2 (12, 12 and 60 in ``long_t14``, and a few in ``limits`` and
+   ``swap``), but none of 2 on port 3, in the seven runs it watched
+   (``workload``, ``phases``, ``long_t14``, ``limits``, ``swap``,
+   ``core_reset``, ``relock``). The ports share one design, so a reused
+   sample at such a step would show on the others.
    The chip-select candidate for the banks saves nothing at this workload:
    every bank read is needed (no closed container is read, and no fraction is
    0), and every write is needed because every slot is written every frame.
