@@ -1,0 +1,78 @@
+// Delay buffer of one port: even samples in bank 0, odd samples in bank 1.
+module ldc_delay_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_shift,
+  input  logic        mbist_block,
+  input  logic        write_en0,
+  input  logic        write_en1,
+  input  logic [8:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic        read_en,
+  input  logic [8:0]  read_addr0,
+  input  logic [8:0]  read_addr1,
+  output logic [31:0] read_data0,
+  output logic [31:0] read_data1,
+  input  logic        mbist_clear,
+  input  logic        bist_en,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_write_addr,
+  input  logic        bist_write_bit,
+  input  logic        bist_read,
+  input  logic [8:0]  bist_read_addr,
+  input  logic        bist_read_bit,
+  output logic [1:0]  fail,
+  output logic [8:0]  fail_addr0,
+  output logic [8:0]  fail_addr1
+);
+
+  ldc_sram_2p u_bank0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_shift(scan_shift),
+    .mbist_block(mbist_block),
+    .write_en(write_en0),
+    .write_addr(write_addr),
+    .write_data(write_data),
+    .read_en(read_en),
+    .read_addr(read_addr0),
+    .read_data(read_data0),
+    .mbist_clear(mbist_clear),
+    .bist_en(bist_en),
+    .bist_write(bist_write),
+    .bist_write_addr(bist_write_addr),
+    .bist_write_bit(bist_write_bit),
+    .bist_read(bist_read),
+    .bist_read_addr(bist_read_addr),
+    .bist_read_bit(bist_read_bit),
+    .fail(fail[0]),
+    .fail_addr(fail_addr0)
+  );
+
+  ldc_sram_2p u_bank1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_shift(scan_shift),
+    .mbist_block(mbist_block),
+    .write_en(write_en1),
+    .write_addr(write_addr),
+    .write_data(write_data),
+    .read_en(read_en),
+    .read_addr(read_addr1),
+    .read_data(read_data1),
+    .mbist_clear(mbist_clear),
+    .bist_en(bist_en),
+    .bist_write(bist_write),
+    .bist_write_addr(bist_write_addr),
+    .bist_write_bit(bist_write_bit),
+    .bist_read(bist_read),
+    .bist_read_addr(bist_read_addr),
+    .bist_read_bit(bist_read_bit),
+    .fail(fail[1]),
+    .fail_addr(fail_addr1)
+  );
+
+endmodule

@@ -1,0 +1,89 @@
+// Common east frame timing, started from one port's transmit strobe.
+module ldc_east_timing (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  txhf,      // at the pins
+  input  logic        enable,
+  input  logic [1:0]  source,
+  input  logic [12:0] offset,
+  output logic        east_run,
+  output logic [4:0]  east_word,
+  output logic [7:0]  east_bf,
+  output logic [7:0]  east_hfn,
+  output logic [11:0] east_bfn
+);
+
+  // STROBE EDGE
+  logic [3:0] txhf_pin;
+  logic       strobe_last;
+  logic       strobe_edge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      txhf_pin <= '0;
+      strobe_last <= 1'b0;
+    end else begin
+      txhf_pin <= txhf;
+      strobe_last <= txhf_pin[source];
+    end
+  end
+
+  assign strobe_edge = txhf_pin[source] && !strobe_last;
+
+  // START DELAY
+  // The edge is seen one cycle after the pins and the ports take 7 cycles to the east pins, so the
+  // countdown starts at EAST_OFFSET + 2 to put word 0 at the east pins EAST_OFFSET + 12 cycles after the edge.
+  logic        waiting;
+  logic [13:0] wait_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      wait_count <= '0;
+    end else if (!enable) begin
+      waiting <= 1'b0;
+      wait_count <= '0;
+    end else if (!waiting && !east_run && strobe_edge) begin
+      waiting <= 1'b1;
+      wait_count <= {1'b0, offset} + 14'd2;
+    end else if (waiting) begin
+      wait_count <= wait_count - 14'd1;
+      if (wait_count == 14'd0) begin
+        waiting <= 1'b0;
+      end
+    end
+  end
+
+  // EAST COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_run <= 1'b0;
+      east_word <= '0;
+      east_bf <= '0;
+      east_hfn <= '0;
+      east_bfn <= '0;
+    end else if (!enable) begin
+      east_run <= 1'b0;
+      east_word <= '0;
+      east_bf <= '0;
+      east_hfn <= '0;
+      east_bfn <= '0;
+    end else if (waiting && (wait_count == 14'd0)) begin
+      east_run <= 1'b1;
+    end else if (east_run) begin
+      east_word <= east_word + 5'd1;
+      if (east_word == 5'd31) begin
+        east_bf <= east_bf + 8'd1;
+        if (east_bf == 8'd255) begin
+          if (east_hfn == 8'(ldc_pkg::HFN_MODULUS - 1)) begin
+            east_hfn <= '0;
+            east_bfn <= east_bfn + 12'd1;
+          end else begin
+            east_hfn <= east_hfn + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,120 @@
+// Linear interpolation between the older and the newer sample of a container.
+module ldc_interpolator
+  import ldc_pkg::*;
+#(
+  parameter int N_CONTAINERS = 16,
+  localparam int W = sample_width(N_CONTAINERS)
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         read_valid,      // read at the bank pins
+  input  logic         read_open,
+  input  logic         read_swap,
+  input  logic [5:0]   read_fraction,
+  input  logic [31:0]  read_data0,      // capture registers, two cycles after the read
+  input  logic [31:0]  read_data1,
+  output logic         sample_valid,
+  output logic [W-1:0] sample_i,
+  output logic [W-1:0] sample_q
+);
+
+  // READ ALIGNMENT
+  logic       valid_d1;
+  logic       valid_d2;
+  logic       open_d1;
+  logic       open_d2;
+  logic       swap_d1;
+  logic       swap_d2;
+  logic [5:0] fraction_d1;
+  logic [5:0] fraction_d2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_d1 <= 1'b0;
+      valid_d2 <= 1'b0;
+      open_d1 <= 1'b0;
+      open_d2 <= 1'b0;
+      swap_d1 <= 1'b0;
+      swap_d2 <= 1'b0;
+      fraction_d1 <= '0;
+      fraction_d2 <= '0;
+    end else begin
+      valid_d1 <= read_valid;
+      valid_d2 <= valid_d1;
+      open_d1 <= read_open;
+      open_d2 <= open_d1;
+      swap_d1 <= read_swap;
+      swap_d2 <= swap_d1;
+      fraction_d1 <= read_fraction;
+      fraction_d2 <= fraction_d1;
+    end
+  end
+
+  // STAGE 1: DIFFERENCE
+  logic [31:0]        older;
+  logic [31:0]        newer;
+  logic               stage1_valid;
+  logic               stage1_open;
+  logic [5:0]         stage1_fraction;
+  logic signed [15:0] stage1_older_i;
+  logic signed [15:0] stage1_older_q;
+  logic signed [16:0] stage1_step_i;
+  logic signed [16:0] stage1_step_q;
+
+  assign older = swap_d2 ? read_data1 : read_data0;
+  assign newer = swap_d2 ? read_data0 : read_data1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_open <= 1'b0;
+      stage1_fraction <= '0;
+      stage1_older_i <= '0;
+      stage1_older_q <= '0;
+      stage1_step_i <= '0;
+      stage1_step_q <= '0;
+    end else begin
+      stage1_valid <= valid_d2;
+      stage1_open <= open_d2;
+      stage1_fraction <= fraction_d2;
+      stage1_older_i <= signed'(older[15:0]);
+      stage1_older_q <= signed'(older[31:16]);
+      stage1_step_i <= 17'(signed'(newer[15:0])) - 17'(signed'(older[15:0]));
+      stage1_step_q <= 17'(signed'(newer[31:16])) - 17'(signed'(older[31:16]));
+    end
+  end
+
+  // STAGE 2: PRODUCT, ROUNDING AND SATURATION
+  // a + ((f * (b - a) + 32) >>> 6) is formed as (64 * a + f * (b - a) + 32) >>> 6,
+  // which is exact because 64 * a has no fraction bits.
+  localparam int SAMPLE_MAX = (1 << (W - 1)) - 1;
+  localparam int SAMPLE_MIN = -(1 << (W - 1));
+
+  function automatic logic [W-1:0] interpolate(input logic signed [15:0] a,
+                                               input logic signed [16:0] step,
+                                               input logic [5:0] fraction);
+    logic signed [24:0] total;
+    logic signed [18:0] value;
+    total = 25'(a) * 25'sd64 + 25'(step) * 25'(signed'({1'b0, fraction})) + 25'sd32;
+    value = 19'(total >>> 6);
+    if (value > 19'(SAMPLE_MAX)) begin
+      return W'(SAMPLE_MAX);
+    end else if (value < 19'(SAMPLE_MIN)) begin
+      return W'(SAMPLE_MIN);
+    end
+    return value[W-1:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_i <= '0;
+      sample_q <= '0;
+    end else begin
+      sample_valid <= stage1_valid;
+      sample_i <= stage1_open ? interpolate(stage1_older_i, stage1_step_i, stage1_fraction) : '0;
+      sample_q <= stage1_open ? interpolate(stage1_older_q, stage1_step_q, stage1_fraction) : '0;
+    end
+  end
+
+endmodule
