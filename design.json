@@ -2,7 +2,7 @@
   "top": "ldc_top",
   "files": [
     "rtl/ldc_pkg.sv",
-    "rtl/release/ldc_release_1_3.sv",
+    "rtl/release/ldc_release_2_0.sv",
     "rtl/ldc_sync.sv",
     "rtl/ldc_reset_sync.sv",
     "rtl/ldc_clock_gate.sv",
@@ -89,8 +89,8 @@
       "+test=first_access"
     ],
     "defines": {
-      "LDC_EXPECT_ID": "4C440101",
-      "LDC_EXPECT_IDCODE_VERSION": "2",
+      "LDC_EXPECT_ID": "4C440200",
+      "LDC_EXPECT_IDCODE_VERSION": "3",
       "LDC_CHECK_LOSS_CLEAR": "1"
     }
   },

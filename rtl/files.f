@@ -1,5 +1,5 @@
 rtl/ldc_pkg.sv
-rtl/release/ldc_release_1_3.sv
+rtl/release/ldc_release_2_0.sv
 rtl/ldc_sync.sv
 rtl/ldc_reset_sync.sv
 rtl/ldc_clock_gate.sv

@@ -2,6 +2,7 @@
 module ldc_delay_calc (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,      // clock gates open during scan shift
 
   input  logic [3:0]       meas_valid,
   input  logic [3:0]       meas_found,
@@ -65,25 +66,51 @@ module ldc_delay_calc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-      held_ok <= '0;
-      held_delta <= '0;
-      held_fraction <= '0;
-      held_fill <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
         if (!locked[port]) begin
           pending[port] <= 1'b0;
         end else if (meas_valid[port]) begin
           pending[port] <= 1'b1;
-          held_ok[port] <= meas_found[port] && (meas_delta[port][31:16] == 16'd0);
-          held_delta[port] <= meas_delta[port][15:0];
-          held_fraction[port] <= {meas_comma[port], meas_phase[port]};
-          held_fill[port] <= meas_fill[port];
         end else if (take && (turn == port[1:0])) begin
           pending[port] <= 1'b0;
         end
       end
     end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_held
+    logic        held_clk;
+    logic        ok;
+    logic [15:0] delta;
+    logic [10:0] fraction;
+    logic [3:0]  fill;
+
+    ldc_clock_gate u_gate (
+      .clk(clk),
+      .enable(locked[port] && meas_valid[port]),
+      .test_enable(test_enable),
+      .gclk(held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ok <= 1'b0;
+        delta <= '0;
+        fraction <= '0;
+        fill <= '0;
+      end else begin
+        ok <= meas_found[port] && (meas_delta[port][31:16] == 16'd0);
+        delta <= meas_delta[port][15:0];
+        fraction <= {meas_comma[port], meas_phase[port]};
+        fill <= meas_fill[port];
+      end
+    end
+
+    assign held_ok[port] = ok;
+    assign held_delta[port] = delta;
+    assign held_fraction[port] = fraction;
+    assign held_fill[port] = fill;
   end
 
   // SEQUENCE
@@ -155,110 +182,154 @@ module ldc_delay_calc (
   assign sum = operand_a + operand_b + ACC_BITS'(carry_in);
   assign trial = {remainder, quotient[18]};
 
+  // STEP
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= S_IDLE;
       turn <= '0;
-      work_port <= '0;
-      work_found <= 1'b0;
-      work_delta <= '0;
-      work_fraction <= '0;
-      work_fill <= '0;
-      acc <= '0;
-      work_t14 <= '0;
-      work_cable <= '0;
-      quotient <= '0;
-      remainder <= '0;
-      bit_count <= '0;
-      saturate <= 1'b0;
-      saturate_low <= 1'b0;
     end else begin
       case (step)
         S_IDLE: begin
           turn <= turn + 2'd1;
           if (take) begin
-            work_port <= turn;
-            work_found <= held_ok[turn];
-            work_delta <= held_delta[turn];
-            work_fraction <= held_fraction[turn];
-            work_fill <= held_fill[turn];
             step <= held_ok[turn] ? S_T14_SCALE : S_WRITE;
           end
         end
-
-        // T14 = delta * 1280 + comma * 64 + phase
-        S_T14_SCALE: begin
-          acc <= sum;
-          step <= S_T14_ADD;
-        end
-        S_T14_ADD: begin
-          acc <= sum;
-          step <= S_OFFSET;
-        end
-
-        // T12 = floor((T14 - TOFFSET + ASYM) / 2)
-        S_OFFSET: begin
-          work_t14 <= acc[26:0];
-          acc <= sum;
-          step <= S_ASYM;
-        end
-        S_ASYM: begin
-          acc <= sum;
-          step <= S_SUM;
-        end
-
-        // age = (delta + fill) * 1280 - T12
-        S_SUM: begin
-          work_cable <= acc[28:1];
-          acc <= sum;
-          step <= S_SUM_SCALE;
-        end
-        S_SUM_SCALE: begin
-          acc <= sum;
-          step <= S_AGE;
-        end
-        S_AGE: begin
-          acc <= sum;
-          step <= S_TARGET;
-        end
-
-        // D + 320 with the division bias
-        S_TARGET: begin
-          acc <= sum;
-          step <= S_BIAS;
-        end
-        S_BIAS: begin
-          acc <= sum;
-          step <= S_RANGE;
-        end
-
-        // floor(x / 640) is floor(floor(x / 128) / 5)
-        S_RANGE: begin
-          saturate <= acc[ACC_BITS-1] || (acc >= DIVIDEND_LIMIT);
-          saturate_low <= acc[ACC_BITS-1];
-          quotient <= acc[25:7];
-          remainder <= '0;
-          bit_count <= 5'd18;
-          step <= S_DIVIDE;
-        end
+        S_T14_SCALE: step <= S_T14_ADD;
+        S_T14_ADD: step <= S_OFFSET;
+        S_OFFSET: step <= S_ASYM;
+        S_ASYM: step <= S_SUM;
+        S_SUM: step <= S_SUM_SCALE;
+        S_SUM_SCALE: step <= S_AGE;
+        S_AGE: step <= S_TARGET;
+        S_TARGET: step <= S_BIAS;
+        S_BIAS: step <= S_RANGE;
+        S_RANGE: step <= S_DIVIDE;
         S_DIVIDE: begin
-          if (trial >= 4'd5) begin
-            remainder <= 3'(trial - 4'd5);
-            quotient <= {quotient[17:0], 1'b1};
-          end else begin
-            remainder <= trial[2:0];
-            quotient <= {quotient[17:0], 1'b0};
-          end
-          bit_count <= bit_count - 5'd1;
           if (bit_count == 5'd0) begin
             step <= S_WRITE;
           end
         end
-
-        default: begin
-          step <= S_IDLE;
-        end
+        default: step <= S_IDLE;
       endcase
+    end
+  end
+
+  // OPERANDS
+  logic work_clk;
+
+  ldc_clock_gate u_work_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(test_enable),
+    .gclk(work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_port <= '0;
+      work_found <= 1'b0;
+      work_delta <= '0;
+      work_fraction <= '0;
+      work_fill <= '0;
+    end else begin
+      work_port <= turn;
+      work_found <= held_ok[turn];
+      work_delta <= held_delta[turn];
+      work_fraction <= held_fraction[turn];
+      work_fill <= held_fill[turn];
+    end
+  end
+
+  // ACCUMULATOR
+  // T14 = delta * 1280 + comma * 64 + phase, T12 = floor((T14 - TOFFSET + ASYM) / 2),
+  // age = (delta + fill) * 1280 - T12, then D + 320 with the division bias.
+  logic acc_load;
+  logic acc_clk;
+
+  assign acc_load = (step >= S_T14_SCALE) && (step <= S_BIAS);
+
+  ldc_clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(acc_load),
+    .test_enable(test_enable),
+    .gclk(acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc <= '0;
+    end else begin
+      acc <= sum;
+    end
+  end
+
+  logic t14_clk;
+  logic cable_clk;
+
+  ldc_clock_gate u_t14_gate (
+    .clk(clk),
+    .enable(step == S_OFFSET),
+    .test_enable(test_enable),
+    .gclk(t14_clk)
+  );
+
+  always_ff @(posedge t14_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_t14 <= '0;
+    end else begin
+      work_t14 <= acc[26:0];
+    end
+  end
+
+  ldc_clock_gate u_cable_gate (
+    .clk(clk),
+    .enable(step == S_SUM),
+    .test_enable(test_enable),
+    .gclk(cable_clk)
+  );
+
+  always_ff @(posedge cable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_cable <= '0;
+    end else begin
+      work_cable <= acc[28:1];
+    end
+  end
+
+  // DIVISION
+  // floor(x / 640) is floor(floor(x / 128) / 5)
+  logic divide_clk;
+
+  ldc_clock_gate u_divide_gate (
+    .clk(clk),
+    .enable((step == S_RANGE) || (step == S_DIVIDE)),
+    .test_enable(test_enable),
+    .gclk(divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient <= '0;
+      remainder <= '0;
+      bit_count <= '0;
+      saturate <= 1'b0;
+      saturate_low <= 1'b0;
+    end else if (step == S_RANGE) begin
+      saturate <= acc[ACC_BITS-1] || (acc >= DIVIDEND_LIMIT);
+      saturate_low <= acc[ACC_BITS-1];
+      quotient <= acc[25:7];
+      remainder <= '0;
+      bit_count <= 5'd18;
+    end else begin
+      if (trial >= 4'd5) begin
+        remainder <= 3'(trial - 4'd5);
+        quotient <= {quotient[17:0], 1'b1};
+      end else begin
+        remainder <= trial[2:0];
+        quotient <= {quotient[17:0], 1'b0};
+      end
+      bit_count <= bit_count - 5'd1;
     end
   end
 
@@ -281,9 +352,6 @@ module ldc_delay_calc (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      t14 <= '0;
-      cable <= '0;
-      comp <= '0;
       result_valid <= '0;
       comp_valid <= '0;
       pair_error <= '0;
@@ -292,9 +360,6 @@ module ldc_delay_calc (
         if (work_done && (work_port == port[1:0])) begin
           pair_error[port] <= !work_found;
           if (work_ok) begin
-            t14[port] <= work_t14;
-            cable[port] <= work_cable;
-            comp[port] <= work_comp;
             result_valid[port] <= 1'b1;
           end
         end
@@ -305,6 +370,36 @@ module ldc_delay_calc (
         end
       end
     end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_result
+    logic        result_clk;
+    logic [26:0] port_t14;
+    logic [27:0] port_cable;
+    logic [15:0] port_comp;
+
+    ldc_clock_gate u_gate (
+      .clk(clk),
+      .enable(work_ok && (work_port == port[1:0])),
+      .test_enable(test_enable),
+      .gclk(result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_t14 <= '0;
+        port_cable <= '0;
+        port_comp <= '0;
+      end else begin
+        port_t14 <= work_t14;
+        port_cable <= work_cable;
+        port_comp <= work_comp;
+      end
+    end
+
+    assign t14[port] = port_t14;
+    assign cable[port] = port_cable;
+    assign comp[port] = port_comp;
   end
 
 endmodule

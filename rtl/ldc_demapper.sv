@@ -6,6 +6,7 @@ module ldc_demapper
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,      // clock gates open during scan shift
   input  logic [15:0] word_data,
   input  logic [10:0] word_position,   // sample index [5:0] and word
   input  logic        locked,
@@ -63,6 +64,7 @@ module ldc_demapper
 
   // BANK WRITE REGISTER
   logic [5:0] index;
+  logic       write_clk;
 
   assign index = word_position[10:5];
 
@@ -70,15 +72,26 @@ module ldc_demapper
     if (!rst_n) begin
       write_en0 <= 1'b0;
       write_en1 <= 1'b0;
-      write_addr <= '0;
-      write_data <= '0;
     end else begin
       write_en0 <= complete && locked && !index[0];
       write_en1 <= complete && locked && index[0];
-      if (complete) begin
-        write_addr <= {index[5:1], container};
-        write_data <= {16'(signed'(sample_q)), 16'(signed'(sample_i))};
-      end
+    end
+  end
+
+  ldc_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(complete),
+    .test_enable(test_enable),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
+      write_addr <= {index[5:1], container};
+      write_data <= {16'(signed'(sample_q)), 16'(signed'(sample_i))};
     end
   end
 

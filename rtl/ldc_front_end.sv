@@ -4,6 +4,7 @@ module ldc_front_end
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,      // clock gates open during scan shift
   input  logic [31:0] cycle_count,
   input  logic [15:0] rx_data,
   input  logic [1:0]  rx_k,
@@ -99,7 +100,6 @@ module ldc_front_end
       locked <= 1'b0;
       candidate <= 1'b0;
       word_position <= '0;
-      lock_losses <= '0;
     end else begin
       locked <= locked_next;
       candidate <= candidate_next;
@@ -108,11 +108,27 @@ module ldc_front_end
       end else begin
         word_position <= word_position + 15'd1;
       end
-      if (lock_losses_clear) begin
-        lock_losses <= '0;
-      end else if (lock_lost && (lock_losses != 8'hFF)) begin
-        lock_losses <= lock_losses + 8'd1;
-      end
+    end
+  end
+
+  // LOSS COUNT
+  logic loss_load;
+  logic loss_clk;
+
+  assign loss_load = lock_losses_clear || (lock_lost && (lock_losses != 8'hFF));
+
+  ldc_clock_gate u_loss_gate (
+    .clk(clk),
+    .enable(loss_load),
+    .test_enable(test_enable),
+    .gclk(loss_clk)
+  );
+
+  always_ff @(posedge loss_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_losses <= '0;
+    end else begin
+      lock_losses <= lock_losses_clear ? 8'd0 : lock_losses + 8'd1;
     end
   end
 
@@ -133,14 +149,25 @@ module ldc_front_end
 
   // RECEIVE TIMESTAMP
   logic [31:0] rx_time;   // counter less fill
+  logic        rx_stamp;
+  logic        rx_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign rx_stamp = is_comma && hyperframe_start && (locked || candidate);
+
+  ldc_clock_gate u_rx_gate (
+    .clk(clk),
+    .enable(rx_stamp),
+    .test_enable(test_enable),
+    .gclk(rx_clk)
+  );
+
+  always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_time <= '0;
       meas_comma <= '0;
       meas_phase <= '0;
       meas_fill <= '0;
-    end else if (is_comma && hyperframe_start && (locked || candidate)) begin
+    end else begin
       rx_time <= cycle_count - 32'(word_fill);
       meas_comma <= word_comma;
       meas_phase <= word_phase;
@@ -173,57 +200,124 @@ module ldc_front_end
     end
   end
 
+  logic        tx_edge;
+  logic        tx_clk;
+
+  assign tx_edge = word_txhf && !txhf_previous;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       txhf_previous <= 1'b0;
       tx_second <= 1'b0;
-      tx_time <= '0;
-      tx_number <= '0;
       tx_synced <= 1'b0;
     end else begin
       txhf_previous <= word_txhf;
-      tx_second <= word_txhf && !txhf_previous;
-      if (word_txhf && !txhf_previous) begin
-        tx_time <= cycle_count;
-      end
-      tx_number <= tx_number_next;
+      tx_second <= tx_edge;
       if (tx_second && word_txhf) begin
         tx_synced <= 1'b1;
       end
     end
   end
 
+  ldc_clock_gate u_tx_gate (
+    .clk(clk),
+    .enable(tx_edge),
+    .test_enable(test_enable),
+    .gclk(tx_clk)
+  );
+
+  always_ff @(posedge tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_time <= '0;
+    end else begin
+      tx_time <= cycle_count;
+    end
+  end
+
+  // HISTORY
   // Newest entry first, so a repeated number pairs with the latest strobe.
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar i = 0; i < TX_HISTORY; i++) begin : g_history
+    logic        entry_clk;
+    logic [31:0] entry_time;
+    logic [7:0]  entry_number;
+    logic [31:0] load_time;
+    logic [7:0]  load_number;
+
+    if (i == 0) begin : g_newest
+      assign load_time = tx_time;
+      assign load_number = tx_number_next;
+    end else begin : g_older
+      assign load_time = history_time[i-1];
+      assign load_number = history_number[i-1];
+    end
+
+    ldc_clock_gate u_gate (
+      .clk(clk),
+      .enable(tx_push),
+      .test_enable(test_enable),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_time <= '0;
+        entry_number <= '0;
+      end else begin
+        entry_time <= load_time;
+        entry_number <= load_number;
+      end
+    end
+
+    assign history_time[i] = entry_time;
+    assign history_number[i] = entry_number;
+  end
+
+  logic push_clk;
+
+  ldc_clock_gate u_push_gate (
+    .clk(clk),
+    .enable(tx_push),
+    .test_enable(test_enable),
+    .gclk(push_clk)
+  );
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
     if (!rst_n) begin
       history_valid <= '0;
-      for (int i = 0; i < TX_HISTORY; i++) begin
-        history_time[i] <= '0;
-        history_number[i] <= '0;
-      end
-    end else if (tx_push) begin
+      tx_number <= '0;
+    end else begin
       history_valid <= {history_valid[TX_HISTORY-2:0], 1'b1};
-      history_time[0] <= tx_time;
-      history_number[0] <= tx_number_next;
-      for (int i = 1; i < TX_HISTORY; i++) begin
-        history_time[i] <= history_time[i-1];
-        history_number[i] <= history_number[i-1];
-      end
+      tx_number <= tx_number_next;
     end
   end
 
   // HYPERFRAME NUMBER
   logic hfn_strobe;
+  logic hfn_load;
+  logic hfn_clk;
+
+  assign hfn_load = locked && (word_position[12:0] == 13'(64 * WORDS_PER_FRAME));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_hfn <= '0;
       hfn_strobe <= 1'b0;
     end else begin
-      hfn_strobe <= locked && (word_position[12:0] == 13'(64 * WORDS_PER_FRAME));
-      if (locked && (word_position[12:0] == 13'(64 * WORDS_PER_FRAME))) begin
-        rx_hfn <= word_data[7:0];
-      end
+      hfn_strobe <= hfn_load;
+    end
+  end
+
+  ldc_clock_gate u_hfn_gate (
+    .clk(clk),
+    .enable(hfn_load),
+    .test_enable(test_enable),
+    .gclk(hfn_clk)
+  );
+
+  always_ff @(posedge hfn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_hfn <= '0;
+    end else begin
+      rx_hfn <= word_data[7:0];
     end
   end
 
@@ -248,25 +342,50 @@ module ldc_front_end
 
   assign delta = rx_time - pair_time;
 
+  logic pair_clk;
+  logic meas_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_strobe <= 1'b0;
+      meas_valid <= 1'b0;
+    end else begin
+      pair_strobe <= hfn_strobe;
+      meas_valid <= pair_strobe;
+    end
+  end
+
+  ldc_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(hfn_strobe),
+    .test_enable(test_enable),
+    .gclk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pair_match <= 1'b0;
       pair_time <= '0;
-      meas_valid <= 1'b0;
+    end else begin
+      pair_match <= match_any;
+      pair_time <= match_time;
+    end
+  end
+
+  ldc_clock_gate u_meas_gate (
+    .clk(clk),
+    .enable(pair_strobe),
+    .test_enable(test_enable),
+    .gclk(meas_clk)
+  );
+
+  always_ff @(posedge meas_clk or negedge rst_n) begin
+    if (!rst_n) begin
       meas_found <= 1'b0;
       meas_delta <= '0;
     end else begin
-      pair_strobe <= hfn_strobe;
-      if (hfn_strobe) begin
-        pair_match <= match_any;
-        pair_time <= match_time;
-      end
-      meas_valid <= pair_strobe;
-      if (pair_strobe) begin
-        meas_found <= pair_match && (delta[31:16] == '0);
-        meas_delta <= delta;
-      end
+      meas_found <= pair_match && (delta[31:16] == '0);
+      meas_delta <= delta;
     end
   end
 

@@ -7,6 +7,7 @@ module ldc_interpolator
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,     // clock gates open during scan shift
   input  logic         read_valid,      // read at the bank pins
   input  logic         read_open,
   input  logic         read_swap,
@@ -19,6 +20,7 @@ module ldc_interpolator
 );
 
   // READ ALIGNMENT
+  // Every data stage loads only with its valid bit, and every reader qualifies it by that bit.
   logic       valid_d1;
   logic       valid_d2;
   logic       open_d1;
@@ -27,25 +29,53 @@ module ldc_interpolator
   logic       swap_d2;
   logic [5:0] fraction_d1;
   logic [5:0] fraction_d2;
+  logic       align1_clk;
+  logic       align2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_d1 <= 1'b0;
       valid_d2 <= 1'b0;
-      open_d1 <= 1'b0;
-      open_d2 <= 1'b0;
-      swap_d1 <= 1'b0;
-      swap_d2 <= 1'b0;
-      fraction_d1 <= '0;
-      fraction_d2 <= '0;
     end else begin
       valid_d1 <= read_valid;
       valid_d2 <= valid_d1;
+    end
+  end
+
+  ldc_clock_gate u_align1_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(test_enable),
+    .gclk(align1_clk)
+  );
+
+  always_ff @(posedge align1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_d1 <= 1'b0;
+      swap_d1 <= 1'b0;
+      fraction_d1 <= '0;
+    end else begin
       open_d1 <= read_open;
-      open_d2 <= open_d1;
       swap_d1 <= read_swap;
-      swap_d2 <= swap_d1;
       fraction_d1 <= read_fraction;
+    end
+  end
+
+  ldc_clock_gate u_align2_gate (
+    .clk(clk),
+    .enable(valid_d1),
+    .test_enable(test_enable),
+    .gclk(align2_clk)
+  );
+
+  always_ff @(posedge align2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_d2 <= 1'b0;
+      swap_d2 <= 1'b0;
+      fraction_d2 <= '0;
+    end else begin
+      open_d2 <= open_d1;
+      swap_d2 <= swap_d1;
       fraction_d2 <= fraction_d1;
     end
   end
@@ -60,6 +90,7 @@ module ldc_interpolator
   logic signed [15:0] stage1_older_q;
   logic signed [16:0] stage1_step_i;
   logic signed [16:0] stage1_step_q;
+  logic               stage1_clk;
 
   assign older = swap_d2 ? read_data1 : read_data0;
   assign newer = swap_d2 ? read_data0 : read_data1;
@@ -67,6 +98,20 @@ module ldc_interpolator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= valid_d2;
+    end
+  end
+
+  ldc_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(valid_d2),
+    .test_enable(test_enable),
+    .gclk(stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage1_open <= 1'b0;
       stage1_fraction <= '0;
       stage1_older_i <= '0;
@@ -74,7 +119,6 @@ module ldc_interpolator
       stage1_step_i <= '0;
       stage1_step_q <= '0;
     end else begin
-      stage1_valid <= valid_d2;
       stage1_open <= open_d2;
       stage1_fraction <= fraction_d2;
       stage1_older_i <= signed'(older[15:0]);
@@ -105,13 +149,28 @@ module ldc_interpolator
     return value[W-1:0];
   endfunction
 
+  logic sample_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= stage1_valid;
+    end
+  end
+
+  ldc_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(stage1_valid),
+    .test_enable(test_enable),
+    .gclk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample_i <= '0;
       sample_q <= '0;
     end else begin
-      sample_valid <= stage1_valid;
       sample_i <= stage1_open ? interpolate(stage1_older_i, stage1_step_i, stage1_fraction) : '0;
       sample_q <= stage1_open ? interpolate(stage1_older_q, stage1_step_q, stage1_fraction) : '0;
     end

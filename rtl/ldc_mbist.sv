@@ -2,6 +2,7 @@
 module ldc_mbist (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,    // clock gates open during scan shift
   input  logic       tck,
   input  logic       rst_tck_n,
   input  logic       run_tck,        // MBIST_CTRL.run
@@ -129,6 +130,7 @@ module ldc_mbist (
   ldc_mbist_engine_2p u_engine_2p (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .start(engine_start),
     .stop(engine_stop),
     .busy(busy_2p),

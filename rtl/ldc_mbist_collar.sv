@@ -7,6 +7,7 @@ module ldc_mbist_collar #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
+  input  logic                 test_enable,      // clock gates open during scan shift
   input  logic                 clear,
   input  logic                 bist_en,
   input  logic                 bist_write,
@@ -22,16 +23,33 @@ module ldc_mbist_collar #(
   output logic [DATA_BITS-1:0] macro_write_data,
   output logic                 macro_read,
   output logic [ADDR_BITS-1:0] macro_read_addr,
+  output logic                 capture,          // read data at the macro output, for the capture register
   output logic                 fail,
   output logic [ADDR_BITS-1:0] fail_addr
 );
 
-  // ENGINE BUS
-  logic enable_q;
-  logic write_bit_q;
-  logic read_bit_q;
+  // PIPELINE GATE
+  // The gate stays open until the collar's own controls are back at 0, so that BIST_EN and the read
+  // compare return to idle after MBIST before the gate closes.
+  logic                 enable_q;
+  logic                 write_bit_q;
+  logic                 read_bit_q;
+  logic                 read_d1;
+  logic                 read_d2;
+  logic                 pipeline_busy;
+  logic                 pipeline_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pipeline_busy = bist_en || enable_q || macro_write || macro_read || read_d1 || read_d2;
+
+  ldc_clock_gate u_pipeline_gate (
+    .clk(clk),
+    .enable(pipeline_busy),
+    .test_enable(test_enable),
+    .gclk(pipeline_clk)
+  );
+
+  // ENGINE BUS
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
       macro_write <= 1'b0;
@@ -56,7 +74,7 @@ module ldc_mbist_collar #(
   if (SHARED_ADDR) begin : g_shared
     assign macro_read_addr = macro_write_addr;
   end else begin : g_split
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
       if (!rst_n) begin
         macro_read_addr <= '0;
       end else begin
@@ -66,15 +84,13 @@ module ldc_mbist_collar #(
   end
 
   // READ COMPARE
-  logic                 read_d1;
-  logic                 read_d2;
   logic                 read_bit_d1;
   logic                 read_bit_d2;
   logic [ADDR_BITS-1:0] read_addr_d1;
   logic [ADDR_BITS-1:0] read_addr_d2;
   logic                 mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_d1 <= 1'b0;
       read_d2 <= 1'b0;
@@ -92,19 +108,49 @@ module ldc_mbist_collar #(
     end
   end
 
+  assign capture = read_d1;
   assign mismatch = read_d2 && (read_data != {DATA_BITS{read_bit_d2}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // RESULT
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = clear || (mismatch && !fail);
+
+  ldc_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_load),
+    .test_enable(test_enable),
+    .gclk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
       fail_addr <= '0;
-    end else if (clear) begin
-      fail <= 1'b0;
-      fail_addr <= '0;
-    end else if (mismatch && !fail) begin
-      fail <= 1'b1;
-      fail_addr <= read_addr_d2;
+    end else begin
+      fail <= !clear;
+      fail_addr <= clear ? '0 : read_addr_d2;
     end
   end
+
+  // OWNERSHIP CHECK
+`ifndef SYNTHESIS
+  logic owned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owned <= 1'b0;
+    end else begin
+      owned <= bist_en;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && enable_q && !owned) begin
+      $error("collar %m: BIST_EN is high while MBIST does not own the macro");
+    end
+  end
+`endif
 
 endmodule

@@ -2,6 +2,7 @@
 module ldc_mbist_engine_2p (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,   // clock gates open during scan shift
   input  logic       start,     // one-cycle pulse
   input  logic       stop,
   output logic       busy,
@@ -28,16 +29,36 @@ module ldc_mbist_engine_2p (
   assign write_op = (element == 3'd0) || (read_write && write_phase);
 
   // Each read and write of an address take separate cycles, so a read and a write never meet in one cycle.
+  logic step_load;
+  logic step_clk;
+
+  assign step_load = start || (!stop && busy && !(read_write && !write_phase));
+
+  ldc_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(step_load),
+    .test_enable(test_enable),
+    .gclk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (start) begin
+      step <= '0;
+    end else begin
+      step <= step + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       element <= '0;
-      step <= '0;
       write_phase <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
       element <= '0;
-      step <= '0;
       write_phase <= 1'b0;
     end else if (stop) begin
       busy <= 1'b0;
@@ -46,7 +67,6 @@ module ldc_mbist_engine_2p (
         write_phase <= 1'b1;
       end else begin
         write_phase <= 1'b0;
-        step <= step + 1'b1;
         if (&step) begin
           if (element == 3'd5) begin
             busy <= 1'b0;

@@ -95,6 +95,7 @@ module ldc_port
   ldc_front_end u_front (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_shift),
     .cycle_count(cycle_count),
     .rx_data(rx_data),
     .rx_k(rx_k),
@@ -130,6 +131,7 @@ module ldc_port
   ) u_demap (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_shift),
     .word_data(word_data),
     .word_position(word_position[10:0]),
     .locked(locked),
@@ -258,6 +260,7 @@ module ldc_port
   ) u_interp (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_shift),
     .read_valid(read_valid),
     .read_open(read_taken),
     .read_swap(read_swap),
@@ -275,6 +278,7 @@ module ldc_port
   ) u_remap (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_shift),
     .east_run(east_run),
     .east_word(east_word),
     .east_bf(east_bf),

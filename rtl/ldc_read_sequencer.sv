@@ -38,9 +38,28 @@ module ldc_read_sequencer
   logic        primed;
   logic        comp_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        frame_start;
+  logic        frame_clk;
+
+  assign frame_start = east_run && (east_word == '0);
+
+  ldc_clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(frame_start),
+    .test_enable(test_enable),
+    .gclk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_base <= '0;
+    end else begin
+      frame_base <= {word_position, 1'b0} - 16'd6;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_ok <= 1'b0;
       primed <= 1'b0;
       comp_seen <= 1'b0;
@@ -50,7 +69,6 @@ module ldc_read_sequencer
       primed <= 1'b0;
       comp_seen <= 1'b0;
     end else if (east_word == '0) begin
-      frame_base <= {word_position, 1'b0} - 16'd6;
       // The targets of the first containers are formed late in the frame before, so a container
       // opens only once COMP was valid at the start of that frame too.
       frame_ok <= primed && locked && comp_valid && comp_seen && filled && !mbist_active;
@@ -87,18 +105,36 @@ module ldc_read_sequencer
   logic [11:0] stage1_target;
   logic        stage1_enable;
 
+  logic        slot_valid;
+  logic        stage1_clk;
+
   assign pointer_selected = pointer[slot_container];
+  assign slot_valid = slot_hit && east_run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= slot_valid;
+    end
+  end
+
+  // Stage registers load only in a container's slot: every reader qualifies them by the valid bit.
+  ldc_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(slot_valid),
+    .test_enable(test_enable),
+    .gclk(stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage1_container <= '0;
       stage1_pointer <= '0;
       stage1_sum <= '0;
       stage1_target <= '0;
       stage1_enable <= 1'b0;
     end else begin
-      stage1_valid <= slot_hit && east_run;
       stage1_container <= slot_container;
       stage1_pointer <= pointer_selected;
       stage1_sum <= pointer_selected + 16'(target);
@@ -121,12 +157,28 @@ module ldc_read_sequencer
   logic [15:0] stage2_pointer;
   logic [15:0] stage2_load_value;
 
+  logic        stage2_clk;
+
   assign difference = frame_base - stage1_sum;
   assign condition = frame_ok && stage1_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  ldc_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage1_valid),
+    .test_enable(test_enable),
+    .gclk(stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_container <= '0;
       stage2_open <= 1'b0;
       stage2_load <= 1'b0;
@@ -135,7 +187,6 @@ module ldc_read_sequencer
       stage2_pointer <= '0;
       stage2_load_value <= '0;
     end else begin
-      stage2_valid <= stage1_valid;
       stage2_container <= stage1_container;
       stage2_open <= condition;
       stage2_load <= condition && !open_lookup[stage1_container];
@@ -204,25 +255,38 @@ module ldc_read_sequencer
 
   // READ REGISTERS
   // Bank 1 always holds the odd one of the two samples, at row index[5:1].
+  logic read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_en <= 1'b0;
       read_open <= 1'b0;
+    end else begin
+      read_valid <= stage2_valid;
+      read_en <= stage2_valid && stage2_open;
+      read_open <= stage2_valid && stage2_open && !mbist_active;
+    end
+  end
+
+  ldc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(stage2_valid),
+    .test_enable(test_enable),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_addr0 <= '0;
       read_addr1 <= '0;
       read_swap <= 1'b0;
       read_fraction <= '0;
     end else begin
-      read_valid <= stage2_valid;
-      read_en <= stage2_valid && stage2_open;
-      read_open <= stage2_valid && stage2_open && !mbist_active;
-      if (stage2_valid) begin
-        read_addr0 <= {index[5:1] + 5'(index[0]), stage2_container};
-        read_addr1 <= {index[5:1], stage2_container};
-        read_swap <= index[0];
-        read_fraction <= pointer_used[5:0];
-      end
+      read_addr0 <= {index[5:1] + 5'(index[0]), stage2_container};
+      read_addr1 <= {index[5:1], stage2_container};
+      read_swap <= index[0];
+      read_fraction <= pointer_used[5:0];
     end
   end
 

@@ -5,6 +5,7 @@ module ldc_reg_if (
   input  logic        rst_reg_n,     // synchronised to clk_reg
   input  logic        rst_core_pin_n,
   input  logic        test_mode,
+  input  logic        test_enable,   // clock gates open during scan shift
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -57,16 +58,20 @@ module ldc_reg_if (
   logic [15:0] hold_addr;
   logic [27:0] hold_wdata;
 
+  logic        hold_load;
+  logic        rdata_load;
+  logic        hold_clk;
+  logic        rdata_clk;
+
+  assign hold_load = (reg_state == R_IDLE) && req_pin;
+  assign rdata_load = (reg_state == R_BUSY) && ack_synced;
+
   always_ff @(posedge clk_reg or negedge rst_side_n) begin
     if (!rst_side_n) begin
       reg_state <= R_WAIT_IDLE;
       req_pin <= 1'b0;
       req_level <= 1'b0;
-      hold_we <= 1'b0;
-      hold_addr <= '0;
-      hold_wdata <= '0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       req_pin <= reg_req;
       case (reg_state)
@@ -77,16 +82,12 @@ module ldc_reg_if (
         end
         R_IDLE: begin
           if (req_pin) begin
-            hold_we <= reg_we;
-            hold_addr <= reg_addr;
-            hold_wdata <= reg_wdata;
             req_level <= 1'b1;
             reg_state <= R_BUSY;
           end
         end
         R_BUSY: begin
           if (ack_synced) begin
-            reg_rdata <= core_rdata;
             reg_ack <= 1'b1;
             reg_state <= R_ACK;
           end
@@ -99,6 +100,40 @@ module ldc_reg_if (
           end
         end
       endcase
+    end
+  end
+
+  ldc_clock_gate u_hold_gate (
+    .clk(clk_reg),
+    .enable(hold_load),
+    .test_enable(test_enable),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_side_n) begin
+    if (!rst_side_n) begin
+      hold_we <= 1'b0;
+      hold_addr <= '0;
+      hold_wdata <= '0;
+    end else begin
+      hold_we <= reg_we;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+  end
+
+  ldc_clock_gate u_rdata_gate (
+    .clk(clk_reg),
+    .enable(rdata_load),
+    .test_enable(test_enable),
+    .gclk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_side_n) begin
+    if (!rst_side_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= core_rdata;
     end
   end
 
@@ -119,20 +154,38 @@ module ldc_reg_if (
     .q(req_synced)
   );
 
+  logic core_load;
+  logic core_clk;
+
+  assign core_load = !core_busy && !core_ack && req_synced;
+
+  ldc_clock_gate u_core_gate (
+    .clk(clk_core),
+    .enable(core_load),
+    .test_enable(test_enable),
+    .gclk(core_clk)
+  );
+
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_we <= 1'b0;
+      core_addr <= '0;
+      core_wdata <= '0;
+    end else begin
+      core_we <= hold_we;
+      core_addr <= hold_addr;
+      core_wdata <= hold_wdata;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_start <= 1'b0;
       core_busy <= 1'b0;
       core_ack <= 1'b0;
-      core_we <= 1'b0;
-      core_addr <= '0;
-      core_wdata <= '0;
     end else begin
       core_start <= 1'b0;
-      if (!core_busy && !core_ack && req_synced) begin
-        core_we <= hold_we;
-        core_addr <= hold_addr;
-        core_wdata <= hold_wdata;
+      if (core_load) begin
         core_start <= 1'b1;
         core_busy <= 1'b1;
       end else if (core_busy && core_done) begin

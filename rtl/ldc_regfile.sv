@@ -2,6 +2,7 @@
 module ldc_regfile (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,      // clock gates open during scan shift
 
   // ACCESS
   input  logic             core_start,
@@ -83,7 +84,7 @@ module ldc_regfile (
 
   always_comb begin
     case (core_addr[2:0])
-      3'h0: global_value = {24'h4C44_01, revision};
+      3'h0: global_value = {ldc_release_pkg::ID_BASE, revision};
       3'h1: global_value = {26'd0, east_source, 3'd0, east_enable};
       3'h2: global_value = {19'd0, east_offset};
       3'h3: global_value = {4'd0, ring_target};
@@ -126,26 +127,47 @@ module ldc_regfile (
 
   assign register_write = core_start && core_we && !map_space;
 
+  logic map_start;
+  logic map_done;
+  logic rdata_clk;
+
+  assign map_start = core_start && map_space && !mbist_active;
+  assign map_done = !core_start && map_wait && map_ack[map_port];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_wait <= 1'b0;
       map_req <= '0;
       core_done <= 1'b0;
-      core_rdata <= '0;
     end else begin
       core_done <= 1'b0;
-      if (core_start && map_space && !mbist_active) begin
+      if (map_start) begin
         map_wait <= 1'b1;
         map_req[map_port] <= 1'b1;
       end else if (core_start) begin
-        core_rdata <= map_space ? 32'd0 : read_value;
         core_done <= 1'b1;
-      end else if (map_wait && map_ack[map_port]) begin
+      end else if (map_done) begin
         map_wait <= 1'b0;
         map_req <= '0;
-        core_rdata <= {15'd0, map_rdata[map_port]};
         core_done <= 1'b1;
       end
+    end
+  end
+
+  ldc_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable((core_start && !map_start) || map_done),
+    .test_enable(test_enable),
+    .gclk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rdata <= '0;
+    end else if (core_start) begin
+      core_rdata <= map_space ? 32'd0 : read_value;
+    end else begin
+      core_rdata <= {15'd0, map_rdata[map_port]};
     end
   end
 
@@ -160,37 +182,99 @@ module ldc_regfile (
   end
 
   // CONFIGURATION REGISTERS
+  logic global_write;
+  logic port_write;
+  logic offset_clk;
+  logic ring_clk;
+
+  assign global_write = register_write && global_space;
+  assign port_write = register_write && port_space;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       east_enable <= 1'b0;
       east_source <= '0;
-      east_offset <= '0;
-      ring_target <= '0;
-      toffset <= '0;
-      asym <= '0;
       swap_req <= '0;
     end else begin
       swap_req <= '0;
-      if (register_write && global_space) begin
-        case (core_addr[2:0])
-          3'h1: begin
-            east_enable <= core_wdata[0];
-            east_source <= core_wdata[5:4];
-          end
-          3'h2: east_offset <= core_wdata[12:0];
-          3'h3: ring_target <= core_wdata[27:0];
-          3'h4: swap_req <= core_wdata[3:0];
-          default: ;
-        endcase
+      if (global_write && (core_addr[2:0] == 3'h1)) begin
+        east_enable <= core_wdata[0];
+        east_source <= core_wdata[5:4];
       end
-      if (register_write && port_space) begin
-        case (core_addr[3:0])
-          4'h1: toffset[port_select] <= core_wdata[23:0];
-          4'h2: asym[port_select] <= core_wdata[23:0];
-          default: ;
-        endcase
+      if (global_write && (core_addr[2:0] == 3'h4)) begin
+        swap_req <= core_wdata[3:0];
       end
     end
+  end
+
+  ldc_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(global_write && (core_addr[2:0] == 3'h2)),
+    .test_enable(test_enable),
+    .gclk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_offset <= '0;
+    end else begin
+      east_offset <= core_wdata[12:0];
+    end
+  end
+
+  ldc_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(global_write && (core_addr[2:0] == 3'h3)),
+    .test_enable(test_enable),
+    .gclk(ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_target <= '0;
+    end else begin
+      ring_target <= core_wdata[27:0];
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic        toffset_clk;
+    logic        asym_clk;
+    logic [23:0] port_toffset;
+    logic [23:0] port_asym;
+
+    ldc_clock_gate u_toffset_gate (
+      .clk(clk),
+      .enable(port_write && (core_addr[3:0] == 4'h1) && (port_select == port[1:0])),
+      .test_enable(test_enable),
+      .gclk(toffset_clk)
+    );
+
+    always_ff @(posedge toffset_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_toffset <= '0;
+      end else begin
+        port_toffset <= core_wdata[23:0];
+      end
+    end
+
+    ldc_clock_gate u_asym_gate (
+      .clk(clk),
+      .enable(port_write && (core_addr[3:0] == 4'h2) && (port_select == port[1:0])),
+      .test_enable(test_enable),
+      .gclk(asym_clk)
+    );
+
+    always_ff @(posedge asym_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_asym <= '0;
+      end else begin
+        port_asym <= core_wdata[23:0];
+      end
+    end
+
+    assign toffset[port] = port_toffset;
+    assign asym[port] = port_asym;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module ldc_remapper
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,     // clock gates open during scan shift
   input  logic         east_run,
   input  logic [4:0]   east_word,
   input  logic [7:0]   east_bf,
@@ -73,12 +74,20 @@ module ldc_remapper
   // Loaded at word 0 and used five cycles later, it holds for the whole basic frame.
   logic [15:0] control_data;
   logic        control_comma;
+  logic        control_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ldc_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(east_word == '0),
+    .test_enable(test_enable),
+    .gclk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_data <= '0;
       control_comma <= 1'b0;
-    end else if (east_word == '0) begin
+    end else begin
       control_comma <= (east_bf == 8'd0);
       case (east_bf)
         8'd0: control_data <= EAST_K_WORD;
@@ -95,12 +104,20 @@ module ldc_remapper
   logic [2*W-1:0] previous;
   logic [2*W-1:0] window_current;
   logic [2*W-1:0] window_previous;
+  logic           window_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ldc_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_enable(test_enable),
+    .gclk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
       previous <= '0;
-    end else if (sample_valid) begin
+    end else begin
       current <= {sample_q, sample_i};
       previous <= current;
     end

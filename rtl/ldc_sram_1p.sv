@@ -3,7 +3,7 @@ module ldc_sram_1p (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        scan_shift,
+  input  logic        scan_shift,       // also the clock gates' test enable
   input  logic        mbist_block,     // functional access off
   input  logic        mem_en,
   input  logic        write_en,
@@ -22,6 +22,7 @@ module ldc_sram_1p (
 );
 
   // MBIST COLLAR
+  logic        bist_capture;
   logic        macro_bist_en;
   logic        macro_write;
   logic [5:0]  macro_addr;
@@ -37,6 +38,7 @@ module ldc_sram_1p (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .test_enable(scan_shift),
     .clear(mbist_clear),
     .bist_en(bist_en),
     .bist_write(bist_write),
@@ -52,6 +54,7 @@ module ldc_sram_1p (
     .macro_write_data(macro_write_data),
     .macro_read(macro_read),
     .macro_read_addr(macro_read_addr_unused),
+    .capture(bist_capture),
     .fail(fail),
     .fail_addr(fail_addr)
   );
@@ -66,8 +69,8 @@ module ldc_sram_1p (
   RM_IHPSG13_1P_64x64_c2_bm_bist u_ram (
     .A_CLK(clk),
     .A_MEN(men),
-    .A_WEN(write_en),
-    .A_REN(!write_en),
+    .A_WEN(men && write_en),
+    .A_REN(men && !write_en),
     .A_ADDR(addr),
     .A_DIN(write_data),
     .A_DLY(1'b1),
@@ -84,7 +87,26 @@ module ldc_sram_1p (
   );
 
   // READ CAPTURE
+  // It loads after a functional read and, for the collar's compare, after a BIST read.
+  logic read_done;
+  logic capture_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= men && !write_en;
+    end
+  end
+
+  ldc_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_done || bist_capture),
+    .test_enable(scan_shift),
+    .gclk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

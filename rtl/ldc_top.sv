@@ -147,6 +147,7 @@ module ldc_top #(
   ldc_east_timing u_east (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(scan_shift),
     .txhf(txhf),
     .enable(east_enable),
     .source(east_source),
@@ -288,6 +289,7 @@ module ldc_top #(
   ldc_delay_calc u_calc (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(scan_shift),
     .meas_valid(meas_valid),
     .meas_found(meas_found),
     .meas_delta(meas_delta),
@@ -317,6 +319,7 @@ module ldc_top #(
   ldc_reg_if u_regif (
     .clk_reg(clk_reg),
     .rst_reg_n(reg_rst_n),
+    .test_enable(scan_shift),
     .rst_core_pin_n(rst_core_n),
     .test_mode(test_mode),
     .reg_req(reg_req),
@@ -338,6 +341,7 @@ module ldc_top #(
   ldc_regfile u_regs (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(scan_shift),
     .core_start(core_start),
     .core_we(core_we),
     .core_addr(core_addr),
@@ -384,6 +388,7 @@ module ldc_top #(
   ldc_mbist u_mbist (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(scan_shift),
     .tck(tck),
     .rst_tck_n(tck_rst_n),
     .run_tck(mbist_run),
