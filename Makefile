@@ -13,17 +13,34 @@ define content_stamp
 endef
 
 # RELEASES
-# Release 1.2 is the layout built from its RTL; release 1.3 is a metal-only ECO of it, from the newest RTL.
-# RELEASE picks the one that the sign-off, the own checks and the hand-off read.
-RELEASE ?= 1.3
-RTL_LIST = rtl/files_1_2.f
+# Release 2.0 is a new base layout from its own RTL and flow. Release 1.2 is the first base layout, and
+# release 1.3 a metal-only ECO of it from the newest RTL of that base, signed off as release 1.4; both
+# build from frozen copies (rtl/release_1 and flow/). RELEASE picks the one that the layout, the
+# sign-off, the own checks and the hand-off read.
+RELEASE ?= 2.0
+override RELEASE := $(if $(filter 1.4,$(RELEASE)),1.3,$(RELEASE))
+ifeq ($(RELEASE),2.0)
+RTL_LIST = rtl/files.f
+SYNTH_DIR = build/synth_2_0
+FLOW_WORK = build/flow_2_0
+FLOW_SRC = flow_2_0
+else
+RTL_LIST = rtl/release_1/files_1_2.f
 SYNTH_DIR = build/synth
+FLOW_WORK = build/flow
+FLOW_SRC = flow
+endif
 SYNTH_1_3_DIR = build/synth_1_3
+SIGNOFF_CONFIG_2.0 = signoff/ldc_2_0.toml
 SIGNOFF_CONFIG_1.2 = signoff/ldc_1_2.toml
 SIGNOFF_CONFIG_1.3 = signoff/ldc.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
+DESIGN_2.0 = design.json
 DESIGN_1.2 = design_1_2.json
-DESIGN_1.3 = design.json
+DESIGN_1.3 = design_1_3.json
+RTL_LIST_2.0 = rtl/files.f
+RTL_LIST_1.2 = rtl/release_1/files_1_2.f
+RTL_LIST_1.3 = rtl/release_1/files_1_3.f
 # The benches take the release's revision and lock loss clear from its design description's bench defines.
 BENCH_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["bench"]["defines"]; \
     print(" ".join(name + "=" + value for name, value in defines.items()))' $(DESIGN_$(RELEASE)))
@@ -50,10 +67,10 @@ include mk/power.mk
 # The newest RTL, synthesized for the equivalence checks of the patched layout.
 .PHONY: synth-1-3 equivalence-1-3
 synth-1-3:
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_LIST=rtl/files.f
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_LIST=rtl/release_1/files_1_3.f
 
 equivalence-1-3: synth-1-3
-	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_LIST=rtl/files.f
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_LIST=rtl/release_1/files_1_3.f
 
 # FUNCTION
 .PHONY: model-test bench test

@@ -9,7 +9,7 @@ from pathlib import Path
 CASES = {
     "missing": (True, {"bench_define"}, "bench_define", "LDC_EXPECT_ID is not defined"),
     "malformed": (True, {"bench_define"}, "bench_define", "LDC_EXPECT_IDCODE_VERSION is '2x'"),
-    "wrong_id": (False, {"ldc_id", "ro_write", "first_access"}, "ldc_id", "expected 0x4c440102"),
+    "wrong_id": (False, {"ldc_id", "ro_write", "first_access"}, "ldc_id", "expected 0x4c440201"),
     "clear_on_1_2": (False, {"lock_loss_clear"}, "lock_loss_clear", "clear by a PORT_STATUS write: 1"),
 }
 

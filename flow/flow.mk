@@ -1,21 +1,21 @@
 # Expects tools/tools.mk first, for SYNTH_NETLIST, SYNTH_SDC, FLOW_WORK, ORFS_MAKE and LAYOUT_RUN.
 FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/base
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
-FLOW_SETTINGS = flow/config.mk flow/floorplan_pre.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
-    flow/make_tracks.tcl flow/fastroute.tcl
+FLOW_SETTINGS = $(FLOW_SRC)/config.mk $(FLOW_SRC)/floorplan_pre.tcl $(FLOW_SRC)/floorplan.tcl $(FLOW_SRC)/scan_swap.tcl $(FLOW_SRC)/pins.tcl $(FLOW_SRC)/pdn.tcl $(FLOW_SRC)/pdn_feeds.tcl \
+    $(FLOW_SRC)/make_tracks.tcl $(FLOW_SRC)/fastroute.tcl
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_SETTINGS) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/place.sha: flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/detail_place_post.tcl flow/scan_order.py FORCE
+$(FLOW_STAMPS)/place.sha: $(FLOW_SRC)/global_place_post.tcl $(FLOW_SRC)/scan_stitch.tcl $(FLOW_SRC)/spares.tcl $(FLOW_SRC)/detail_place_post.tcl $(FLOW_SRC)/scan_order.py FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/cts.sha: flow/cts_pre.tcl flow/cts_post.tcl FORCE
+$(FLOW_STAMPS)/cts.sha: $(FLOW_SRC)/cts_pre.tcl $(FLOW_SRC)/cts_post.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/grt.sha: flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_fresh.tcl flow/modes.tcl flow/capture_as_built.tcl flow/cut_resistance.tcl FORCE
+$(FLOW_STAMPS)/grt.sha: $(FLOW_SRC)/fastroute.tcl $(FLOW_SRC)/grt_pre.tcl $(FLOW_SRC)/grt_post.tcl $(FLOW_SRC)/grt_fresh.tcl $(FLOW_SRC)/modes.tcl $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )$(FLOW_SRC)/cut_resistance.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl flow/modes.tcl flow/capture_as_built.tcl flow/cut_resistance.tcl FORCE
+$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl $(FLOW_SRC)/modes.tcl $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )$(FLOW_SRC)/cut_resistance.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/eco.sha: flow/eco.tcl flow/capture_as_built.tcl flow/extract.tcl flow/cut_resistance.tcl $(wildcard constraints/*.sdc) FORCE
+$(FLOW_STAMPS)/eco.sha: $(FLOW_SRC)/eco.tcl $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )flow/extract.tcl $(FLOW_SRC)/cut_resistance.tcl $(wildcard constraints/*.sdc) FORCE
 	$(content_stamp)
 
 # NETLIST
@@ -74,11 +74,11 @@ $(FLOW_WORK)/placed.png: $(FLOW_WORK)/placed.def flow/placed_image.tcl
 # CHECKS
 .PHONY: floorplan-check
 floorplan-check: $(FLOW_WORK)/placed.def
-	python3 checks/floorplan_check.py --def $< --config flow/config.mk
+	python3 checks/floorplan_check.py --def $< --config $(FLOW_SRC)/config.mk
 
 .PHONY: early
 early: $(FLOW_WORK)/placed.def
-	signoff run $(SIGNOFF_CONFIG_1.2) --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # CLOCK TREE
 # The tree, the macro branch, the constraints read again against the built tree, and timing repair.
@@ -90,15 +90,16 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
-# Detailed routing starts only when global routing leaves at most a few gcell edges one track over, each
-# with a free track beside it (GRT-9010 says so). Release 1.2's base left 5 such edges at the map corner
-# of channel A, which the detailed router cleared (runs/routing.rst).
-GRT_OVERFLOW_TRACKS = 10
+# Release 2.0 starts detailed routing only from a global route with no overflow. Release 1.2's base was
+# let through with at most a few gcell edges one track over, each with a free track beside it (GRT-9010
+# says so): it left 5 such edges at the map corner of channel A, which the detailed router cleared
+# (runs/routing.rst).
+GRT_OVERFLOW_TRACKS = $(if $(filter 2.0,$(RELEASE)),0,10)
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_1_grt.odb
 	$(ECO_ENV) FLOW_DB=$@ FLOW_DB_OUT=$(FLOW_RESULTS)/5_1_grt_fresh.odb FLOW_REPORT=$(FLOW_WORK)/congestion_final.rpt \
-	    $(LAYOUT_RUN) flow/grt_fresh.tcl > $(FLOW_WORK)/grt_fresh.log 2>&1 || (tail -20 $(FLOW_WORK)/grt_fresh.log; exit 1)
+	    $(LAYOUT_RUN) $(FLOW_SRC)/grt_fresh.tcl > $(FLOW_WORK)/grt_fresh.log 2>&1 || (tail -20 $(FLOW_WORK)/grt_fresh.log; exit 1)
 	grep -A9 'Final congestion report' $(FLOW_WORK)/grt_fresh.log | tail -1
 	$(GRT_OVERFLOW_CHECK) $(FLOW_WORK)/grt_fresh.log $(GRT_OVERFLOW_TRACKS) || (rm -f $(FLOW_RESULTS)/5_1_grt_fresh.odb $@; exit 1)
 	mv $(FLOW_RESULTS)/5_1_grt_fresh.odb $@
@@ -116,12 +117,12 @@ route: $(FLOW_RESULTS)/5_route.odb
 # starts the finish as a flow variant of its own.
 FLOW_FINAL = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/eco
 FLOW_ECO_DIR = $(FLOW_WORK)/eco
-ECO_ENV = $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|FILL_CELLS\) = \(.*\)/\1="\2"/p' flow/config.mk)
+ECO_ENV = $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|FILL_CELLS\) = \(.*\)/\1="\2"/p' $(FLOW_SRC)/config.mk)
 
 $(FLOW_FINAL)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
 	mkdir -p $(FLOW_FINAL) $(FLOW_ECO_DIR)
 	$(ECO_ENV) ECO_INPUT=$< ECO_OUTPUT=$@.tmp ECO_DIR=$(FLOW_ECO_DIR) ECO_REPORT=$(FLOW_ECO_DIR)/eco_report.txt \
-	    $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_ECO_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_ECO_DIR)/eco.log; exit 1)
+	    $(LAYOUT_RUN) $(FLOW_SRC)/eco.tcl > $(FLOW_ECO_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_ECO_DIR)/eco.log; exit 1)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_FINAL)/5_route.sdc
 	mv $@.tmp $@
 	grep -E '^(before|after|ECO)' $(FLOW_ECO_DIR)/eco_report.txt
@@ -140,7 +141,7 @@ $(FLOW_FINAL)/6_final.gds: $(FLOW_FINAL)/5_route.odb
 # own, whose finish writes the final views of release 1.3.
 FLOW_ECO_1_3 = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/eco_1_3
 ECO_1_3_DIR = $(FLOW_WORK)/eco_1_3
-ECO_1_3_RELEASE = rtl/release/ldc_release_1_3.sv
+ECO_1_3_RELEASE = rtl/release_1/ldc_release_1_3.sv
 
 $(FLOW_STAMPS)/eco_1_3.sha: flow/eco_functional.tcl flow/capture_as_built.tcl flow/extract.tcl flow/cut_resistance.tcl $(ECO_1_3_RELEASE) \
     $(wildcard constraints/*.sdc) FORCE
@@ -178,15 +179,16 @@ eco-record: $(FLOW_ECO_1_3)/6_final.gds
 	test -s $(ECO_1_3_DIR)/eco.png && test -s $(ECO_1_3_DIR)/eco_zoom.png
 
 # RELEASE VIEWS
-# Release 1.2 is this flow's own layout; release 1.3's views stand in a folder of their own.
-ifeq ($(RELEASE),1.2)
+# Releases 1.2 and 2.0 are each their base flow's own layout; release 1.3's views stand in a folder of
+# their own.
+ifneq ($(filter 1.2 2.0,$(RELEASE)),)
 FINAL_WORK = $(FLOW_WORK)
 FINAL_VARIANT = $(FLOW_FINAL)
 else ifeq ($(RELEASE),1.3)
 FINAL_WORK = $(FLOW_WORK)/release_1_3
 FINAL_VARIANT = $(FLOW_ECO_1_3)
 else
-$(error RELEASE is 1.2 or 1.3, not '$(RELEASE)')
+$(error RELEASE is 2.0, 1.4 (1.3's layout) or 1.2, not '$(RELEASE)')
 endif
 FINAL_DB = $(FINAL_VARIANT)/6_final.odb
 

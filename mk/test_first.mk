@@ -5,7 +5,7 @@
 # folder, with the bench defines of release 1.3's design description.
 TEST_FIRST_DIR ?= build/test_first
 TEST_FIRST_DESIGN ?= design_1_2.json
-TEST_FIRST_DEFINES ?= design.json
+TEST_FIRST_DEFINES ?= design_1_3.json
 TEST_FIRST_CONFIG ?= signoff/ldc.toml
 TEST_FIRST_JOBS ?= 4
 TEST_FIRST_LINES = lock_loss_clear: |LDC_ID|IDCODE|register 0x0000 reads

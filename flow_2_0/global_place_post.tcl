@@ -1,0 +1,3 @@
+# Chains first, so that no spare flop joins one.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
