@@ -105,7 +105,7 @@ sim-sram-pins: sram-patterns
 # the release at hand, in the simulator. It passes only when the simulator exits 0, both preloads were made
 # and the bench's last line is its pass line.
 BENCH_LONG_DIR ?= build/bench_long_$(RELEASE_TAG)
-BENCH_LONG_RTL ?= $(if $(filter 1.2,$(RELEASE)),rtl/files_1_2.f,rtl/files.f)
+BENCH_LONG_RTL ?= $(RTL_LIST_$(RELEASE))
 .PHONY: bench-long
 bench-long:
 	mkdir -p $(BENCH_LONG_DIR)
@@ -123,7 +123,7 @@ bench-long:
 # on the lock loss clear alone when the clear is switched on over release 1.2's RTL. Each case runs one
 # test of the bench in the simulator.
 BENCH_DEFINES_DIR ?= build/bench_defines
-DEFINES_1_3 = LDC_EXPECT_ID=4C440101 LDC_EXPECT_IDCODE_VERSION=2 LDC_CHECK_LOSS_CLEAR=1
+DEFINES_2_0 = LDC_EXPECT_ID=4C440200 LDC_EXPECT_IDCODE_VERSION=3 LDC_CHECK_LOSS_CLEAR=1
 DEFINES_1_2 = LDC_EXPECT_ID=4C440100 LDC_EXPECT_IDCODE_VERSION=1 LDC_CHECK_LOSS_CLEAR=0
 
 # $(1) case, $(2) RTL list, $(3) defines, $(4) test
@@ -137,8 +137,8 @@ endef
 bench-defines:
 	rm -rf $(BENCH_DEFINES_DIR)
 	mkdir -p $(BENCH_DEFINES_DIR)
-	$(call bench_defines_case,missing,rtl/files.f,$(filter-out LDC_EXPECT_ID=%,$(DEFINES_1_3)),first_access)
-	$(call bench_defines_case,malformed,rtl/files.f,$(patsubst LDC_EXPECT_IDCODE_VERSION=%,LDC_EXPECT_IDCODE_VERSION=2x,$(DEFINES_1_3)),first_access)
-	$(call bench_defines_case,wrong_id,rtl/files.f,$(patsubst LDC_EXPECT_ID=%,LDC_EXPECT_ID=4C440102,$(DEFINES_1_3)),reg_reset)
-	$(call bench_defines_case,clear_on_1_2,rtl/files_1_2.f,$(patsubst LDC_CHECK_LOSS_CLEAR=%,LDC_CHECK_LOSS_CLEAR=1,$(DEFINES_1_2)),relock)
+	$(call bench_defines_case,missing,rtl/files.f,$(filter-out LDC_EXPECT_ID=%,$(DEFINES_2_0)),first_access)
+	$(call bench_defines_case,malformed,rtl/files.f,$(patsubst LDC_EXPECT_IDCODE_VERSION=%,LDC_EXPECT_IDCODE_VERSION=2x,$(DEFINES_2_0)),first_access)
+	$(call bench_defines_case,wrong_id,rtl/files.f,$(patsubst LDC_EXPECT_ID=%,LDC_EXPECT_ID=4C440201,$(DEFINES_2_0)),reg_reset)
+	$(call bench_defines_case,clear_on_1_2,rtl/release_1/files_1_2.f,$(patsubst LDC_CHECK_LOSS_CLEAR=%,LDC_CHECK_LOSS_CLEAR=1,$(DEFINES_1_2)),relock)
 	python3 checks/bench_defines.py --dir $(BENCH_DEFINES_DIR)

@@ -28,7 +28,7 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT
 # The stock flow runs with laypnr in place of openroad, and its stages pass their databases on.
 FLOW_WORK ?= build/flow
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_SRC)/config.mk) \
     WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC))
 # The gate on the fresh global route's overflow, from the layout tool's log
