@@ -7,29 +7,49 @@ import sys
 SUPPLY_V = 1.2
 RAILS = ("VDD", "VSS")
 FEEDS_PER_RAIL = 4
-MACROS = 12
 MIN_ANNOTATED = 0.99
+# The solver prints its total power to three digits.
+SOLVED_POWER_TOLERANCE = 0.005
 
 
 def read_result(path):
-    result = {"macros": [], "feeds": {}, "drops": {}}
+    result = {"macros": {}, "feeds": {}, "drops": {}, "solved_mw": {}}
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words:
             continue
-        if words[0] == "load" and len(words) == 4 and words[2] == "power_mw":
+        if words[0] == "load" and len(words) == 6 and words[2] == "power_mw" and words[4] == "tool_power_mw":
             result["power_mw"] = float(words[3])
-        elif words[0] == "macro" and len(words) == 7:
-            result["macros"].append((words[1], float(words[4])))
+            result["tool_power_mw"] = float(words[5])
+        elif words[0] == "macro" and len(words) == 9 and words[3] == "internal_mw" \
+                and words[5] == "tool_internal_mw" and words[7] == "total_mw":
+            result["macros"][words[1]] = (float(words[4]), float(words[6]))
         elif words[0] == "pins" and len(words) == 5 and words[1] == "annotated" and words[3] == "unannotated":
             result["annotated"] = (int(words[2]), int(words[4]))
         elif words[0] == "feeds" and len(words) == 3:
             result["feeds"][words[1]] = int(words[2])
-        elif words[0] == "rail" and len(words) == 4 and words[2] == "drop_mv":
+        elif words[0] == "rail" and len(words) == 6 and words[2] == "drop_mv" and words[4] == "power_mw":
             result["drops"][words[1]] = float(words[3])
+            result["solved_mw"][words[1]] = float(words[5])
         else:
             raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
     return result
+
+
+# The macros of the netlist with their internal power counted from the dump, as the layout tool was given it.
+def read_counted(path):
+    counted = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) == 3 and words[0] == "liberty":
+            continue
+        if len(words) == 5 and words[0] == "macro" and words[3] == "internal_mw":
+            counted[words[1]] = float(words[4])
+            continue
+        raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+    if not counted:
+        raise ValueError(f"{path}: no macro")
+    return counted
 
 
 # The voltage file has every supply pin of the rail, so its extreme gives the drop to full precision
@@ -77,6 +97,7 @@ def main():
     for load in arguments.loads:
         try:
             result = read_result(f"{arguments.dir}/{load}.result")
+            counted = read_counted(f"{arguments.dir}/{load}.macros")
         except (OSError, ValueError) as error:
             misses.append(f"{load}: {error}")
             continue
@@ -86,22 +107,34 @@ def main():
         note(f"{load}: {result['power_mw']:.2f} mW at the load, {result['power_mw'] * arguments.scale:.2f} mW scaled")
 
         # ACTIVITY
+        macros = result["macros"]
+        macro_mw = sum(internal for internal, _ in macros.values())
+        tool_macro_mw = sum(tool for _, tool in macros.values())
         annotated, unannotated = result.get("annotated", (0, 0))
         share = annotated / (annotated + unannotated) if annotated else 0.0
-        note(f"  activity: {annotated} of {annotated + unannotated} pins from the dump ({100.0 * share:.1f}%)")
+        note(f"  activity: {annotated} of {annotated + unannotated} pins from the dump ({100.0 * share:.1f}%), "
+             f"the macros' internal power counted edge by edge ({macro_mw:.2f} mW, the power report's "
+             f"{tool_macro_mw:.2f} mW)")
         if share < MIN_ANNOTATED:
             misses.append(f"{load}: only {100.0 * share:.1f}% of the pins have activity from the dump")
 
         # MACROS
-        if len(result["macros"]) != MACROS:
-            misses.append(f"{load}: {len(result['macros'])} macros in the power report, not {MACROS}")
-        macro_mw = sum(power for _, power in result["macros"])
-        note(f"  macros: {macro_mw:.2f} mW internal over {len(result['macros'])}, "
-             f"least {min((power for _, power in result['macros']), default=0.0):.3f} mW")
+        if set(macros) != set(counted):
+            misses.append(f"{load}: {len(macros)} macros in the result, {len(counted)} in the netlist, "
+                          f"{len(set(macros) ^ set(counted))} differ")
+        for name, (internal, _) in macros.items():
+            if name in counted and abs(internal - counted[name]) > 1e-4:
+                misses.append(f"{load}: macro {name} took {internal:.4f} mW, counted {counted[name]:.4f} mW")
+        note(f"  macros: {macro_mw:.2f} mW internal over {len(macros)}, "
+             f"least {min((internal for internal, _ in macros.values()), default=0.0):.3f} mW")
         if load == arguments.macro_load:
-            for name, power in result["macros"]:
-                if power <= 0.0:
+            for name, (internal, _) in macros.items():
+                if internal <= 0.0:
                     misses.append(f"{load}: macro {name} draws no internal power")
+        expected_mw = result["tool_power_mw"] + macro_mw - tool_macro_mw
+        if abs(result["power_mw"] - expected_mw) > 0.002 + 2e-4 * len(macros):
+            misses.append(f"{load}: {result['power_mw']:.3f} mW is not the report's {result['tool_power_mw']:.3f} mW "
+                          f"with the macros' counted internal power ({expected_mw:.3f} mW)")
 
         # RAILS
         for rail in RAILS:
@@ -111,6 +144,9 @@ def main():
             if rail not in result["drops"]:
                 misses.append(f"{load}: no drop for {rail}")
                 continue
+            solved = result["solved_mw"][rail]
+            if abs(solved - result["power_mw"]) > SOLVED_POWER_TOLERANCE * result["power_mw"]:
+                misses.append(f"{load}: the {rail} solution took {solved:.1f} mW, not {result['power_mw']:.2f} mW")
             try:
                 drop, instance, x, y = worst_pin(f"{arguments.dir}/{load}.{rail}.voltage.csv", rail)
             except (OSError, ValueError, IndexError) as error:

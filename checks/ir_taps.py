@@ -18,7 +18,8 @@ EQUAL_SHARE = 1e-3
 POSITION_TOLERANCE = 0.001
 EM_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
              "Node1 Y location", "Current"]
-INPUTS = ("flow/ir.mk", "flow/ir_load.tcl", "checks/ir_loads.py", TOOL, "tools/ir_sim.mk")
+INPUTS = ("flow/ir.mk", "flow/ir_load.tcl", "checks/ir_loads.py", TOOL, "tools/ir_sim.mk", "checks/macro_access.py",
+          "checks/register_activity.py")
 
 
 class InputError(Exception):
@@ -60,7 +61,8 @@ def read_limits(path):
 def read_power(path):
     for line in read_lines(path):
         words = line.split()
-        if len(words) == 4 and words[0] == "load" and words[2] == "power_mw":
+        if words[:1] == ["load"] and words[2:3] == ["power_mw"] \
+                and (len(words) == 4 or len(words) == 6 and words[4] == "tool_power_mw"):
             return float(words[3])
     raise InputError(f"{path} has no power line")
 

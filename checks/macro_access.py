@@ -27,6 +27,7 @@ def read_liberty(path):
     leakage_nw = None
     energy_unit = None
     pins = defaultdict(list)
+    clocks = set()
     stack = []
     group = None
     for number, line in enumerate(text.splitlines(), 1):
@@ -45,6 +46,9 @@ def read_liberty(path):
             group["rise" if stack[-1][0] == "rise_power" else "fall"] = float(values.group(1))
         elif attribute and attribute.group(1) == "when" and stack and stack[-1][0] == "internal_power":
             group["when"] = attribute.group(2).strip()
+        elif attribute and attribute.group(1) == "clock" and stack and stack[-1][0] == "pin":
+            if attribute.group(2).strip() == "true":
+                clocks.update(expand_pin(stack[-1][1]))
         elif attribute and attribute.group(1) == "cell_leakage_power":
             leakage_nw = float(attribute.group(2))
         elif attribute and attribute.group(1) == "leakage_power_unit":
@@ -67,7 +71,7 @@ def read_liberty(path):
                 group = None
     if cell is None or leakage_nw is None or energy_unit is None or not pins:
         raise InputError(f"{path}: no cell, leakage, capacitance unit of 1 pF or internal power groups")
-    return {"cell": cell, "leakage_nw": leakage_nw, "pins": dict(pins)}
+    return {"cell": cell, "leakage_nw": leakage_nw, "pins": dict(pins), "clocks": clocks}
 
 
 def expand_pin(name):
@@ -265,12 +269,19 @@ def classify_map_reads(accesses, port, flops, events, cache):
 
 
 # POWER
-def pin_energy(events, liberty, pins, first, last, cache, duty_of):
-    # Per event: each toggle of a pin costs the group whose when condition holds just before it.
+def tied_level(net):
+    match = re.fullmatch(r"\d*'[bh]([01])", net)
+    return int(match.group(1)) if match else None
+
+
+def pin_energy(events, liberty, pins, first, last, cache, duty_of=None, counts=None):
+    # Per event: each toggle of a pin costs the group whose when condition holds just before it, and a
+    # group without a condition takes the toggles that no condition covers.
     # Per duty: toggle count times the when probability from independent duties, as a power tool does.
     def levels(net):
         if net not in cache:
-            cache[net] = events.levels(net)
+            level = tied_level(net)
+            cache[net] = bytearray([level]) * len(events.times) if level is not None else events.levels(net)
         return cache[net]
 
     event_pj = Counter()
@@ -285,29 +296,47 @@ def pin_energy(events, liberty, pins, first, last, cache, duty_of):
         for name in names:
             if name not in pins:
                 raise InputError(f"{liberty['cell']}: when condition of {pin} names {name}, which is not connected")
+        plain = [group for group in groups if not group["when"]]
+        if len(plain) > 1:
+            raise InputError(f"{liberty['cell']} {pin}: {len(plain)} power groups without a when condition")
         choice = {}
         for assignment in range(1 << len(names)):
             values = {name: bool(assignment >> position & 1) for position, name in enumerate(names)}
-            matches = [group for group in groups if when_holds(group["when"], lambda name: values[name])]
+            matches = [group for group in groups if group["when"]
+                       and when_holds(group["when"], lambda name: values[name])]
             if len(matches) > 1:
                 raise InputError(f"{liberty['cell']} {pin}: overlapping when conditions")
-            choice[tuple(values[name] for name in names)] = matches[0] if matches else None
+            choice[tuple(values[name] for name in names)] = matches[0] if matches else plain[0] if plain else None
         condition_levels = [levels(pins[name]) for name in names]
         rises = falls = 0
         previous = None
-        for code in events.changes(net):
+        changes = [] if tied_level(net) is not None else events.changes(net)
+        for code in changes:
             tindex, value = code >> 2, code & 3
-            if previous in (0, 1) and value in (0, 1) and value != previous and first <= tindex <= last:
-                group = choice[tuple(level[tindex - 1] == 1 for level in condition_levels)]
+            inside = first <= tindex <= last
+            known = previous in (0, 1) and value in (0, 1)
+            if inside and previous is not None and value != previous and not known and counts is not None:
+                counts[("unknown value", pin)] += 1
+            if inside and known and value != previous:
+                state = [level[tindex - 1] for level in condition_levels]
+                group = choice[tuple(level == 1 for level in state)]
+                if counts is not None and any(level > 1 for level in state):
+                    counts[("unknown condition", pin)] += 1
                 if group is not None:
                     event_pj[pin] += group["rise"] if value == 1 else group["fall"]
                     if pin.endswith("CLK") and value == 1:
                         clock_states[(pin, group["when"], group["rise"])] += 1
+                    if counts is not None:
+                        counts[(pin, group["when"] or "", "rise" if value == 1 else "fall")] += 1
+                elif counts is not None:
+                    counts[("uncovered", pin)] += 1
                 if value == 1:
                     rises += 1
                 else:
                     falls += 1
             previous = value
+        if duty_of is None:
+            continue
         for group in groups:
             probability = 1.0 if group["when"] is None else duty_probability(group["when"], pins, duty_of)
             duty_pj[pin] += probability * (rises * group["rise"] + falls * group["fall"])
@@ -336,9 +365,15 @@ def read_reference(path):
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if words and words[0] == "macro":
-            if len(words) != 7 or words[3] != "internal_mw" or words[5] != "total_mw":
+            # A result of the IR check gives the counted internal power and then the power tool's own, and
+            # an older result only the tool's. The reference is the tool's figure.
+            if len(words) == 9 and words[3] == "internal_mw" and words[5] == "tool_internal_mw" \
+                    and words[7] == "total_mw":
+                result[words[1]] = (float(words[6]), float(words[8]))
+            elif len(words) == 7 and words[3] == "internal_mw" and words[5] == "total_mw":
+                result[words[1]] = (float(words[4]), float(words[6]))
+            else:
                 raise InputError(f"{path}:{number}: unparsed macro line: {line.rstrip()}")
-            result[words[1]] = (float(words[4]), float(words[6]))
     if len(result) != len(BANKS) + len(MAPS):
         raise InputError(f"{path}: {len(result)} macro lines, expected {len(BANKS) + len(MAPS)}")
     return result
@@ -349,7 +384,163 @@ def short(name):
     return f"port {match.group(1)} bank {match.group(3)}" if match.group(3) else f"port {match.group(1)} map"
 
 
+# MACRO POWER FOR THE IR CHECK
+# Every instance of the netlist whose cell is not in the standard cell Liberty is a macro, and needs a
+# Liberty of its own in the macro folder at the same corner.
+def liberty_cells(path):
+    if not os.path.isfile(path):
+        raise InputError(f"no Liberty file {path}")
+    cells = set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", open(path).read(), re.M))
+    if not cells:
+        raise InputError(f"{path}: no cells")
+    return cells
+
+
+def connected_pins(connections):
+    pins = {}
+    for pin, net in connections.items():
+        if isinstance(net, list):
+            for index, bit in enumerate(net):
+                pins[f"{pin}[{index}]"] = bit
+        else:
+            pins[pin] = net
+    return pins
+
+
+def macro_power(arguments):
+    events = activity.Events(arguments.events)
+    from_ps, to_ps = activity.parse_window(arguments.window)
+    first, last = events.window(from_ps, to_ps)
+    seconds = (to_ps - from_ps) * 1e-12
+    standard = liberty_cells(arguments.cell_liberty)
+    _, instances = activity.read_netlist(arguments.netlist)
+
+    libraries = {}
+    macros = {}
+    for name, (cell, connections) in sorted(instances.items()):
+        if cell in standard:
+            continue
+        if cell not in libraries:
+            path = os.path.join(arguments.liberty_dir, f"{cell}_{arguments.corner}.lib")
+            if not os.path.isfile(path):
+                raise InputError(f"{name} is a {cell}, which is not in {arguments.cell_liberty} and has no "
+                                 f"Liberty {path}")
+            liberty = read_liberty(path)
+            if liberty["cell"] != cell:
+                raise InputError(f"{path} describes {liberty['cell']}, not {cell}")
+            if not liberty["clocks"]:
+                raise InputError(f"{path}: {cell} has no clock pin")
+            libraries[cell] = (path, liberty)
+        macros[name] = (cell, connected_pins(connections))
+    if not macros:
+        raise InputError(f"{arguments.netlist}: no macro, every cell is in {arguments.cell_liberty}")
+
+    # COUNT
+    cache = {}
+    powers = {}
+    states = defaultdict(Counter)
+    faults = []
+    for name, (cell, pins) in macros.items():
+        path, liberty = libraries[cell]
+        unconnected = sorted(clock for clock in liberty["clocks"] if clock not in pins)
+        if unconnected:
+            faults.append(f"{name}: clock pin {', '.join(unconnected)} not connected")
+        missing = sorted(pin for pin in set(liberty["pins"]) | liberty["clocks"]
+                         if pin in pins and tied_level(pins[pin]) is None and not events.has(pins[pin]))
+        if missing:
+            faults.append(f"{name}: {len(missing)} pins whose nets are not in the dump, such as {missing[0]} "
+                          f"({pins[missing[0]]})")
+        if unconnected or missing:
+            continue
+        counts = Counter()
+        event_pj, _, _ = pin_energy(events, liberty, pins, first, last, cache, counts=counts)
+        # A pin whose groups are all zero, such as a data output, costs nothing whatever its value.
+        priced = {pin for pin, groups in liberty["pins"].items()
+                  if any(group["rise"] or group["fall"] for group in groups)}
+        for kind in ("unknown value", "unknown condition", "uncovered"):
+            toggles = sorted((key[1], count) for key, count in counts.items()
+                             if len(key) == 2 and key[0] == kind and key[1] in priced)
+            if toggles:
+                faults.append(f"{name}: {sum(count for _, count in toggles)} toggles in the window with {kind}, "
+                              f"on {len(toggles)} pins such as {toggles[0][0]}")
+        edges = sum(count for key, count in counts.items()
+                    if len(key) == 3 and key[0] in liberty["clocks"] and key[2] == "rise")
+        if edges == 0:
+            faults.append(f"{name}: no rising clock edge in the window")
+        powers[name] = sum(event_pj.values()) / seconds * 1e-9
+        states[cell].update({key: count for key, count in counts.items() if len(key) == 3})
+        states[cell][("instances", "", "")] += 1
+    if faults:
+        raise InputError("\n".join(faults))
+
+    with open(arguments.out + ".partial", "w") as handle:
+        for cell, (path, _) in sorted(libraries.items()):
+            handle.write(f"liberty {cell} {path}\n")
+        for name, (cell, _) in macros.items():
+            handle.write(f"macro {name} {cell} internal_mw {powers[name]:.5f}\n")
+    os.replace(arguments.out + ".partial", arguments.out)
+
+    # REPORT
+    lines = [f"Internal power of the {len(macros)} macros counted edge by edge from {events.vcd}, "
+             f"{from_ps} ps to {to_ps} ps.",
+             "Each toggle of a macro pin costs the Liberty internal power group whose when condition holds "
+             "just before it, at the corner's Liberty:"]
+    lines.extend(f"  {path}" for path, _ in libraries.values())
+    lines.append("")
+    for cell, (_, liberty) in sorted(libraries.items()):
+        count = states[cell].pop(("instances", "", ""))
+        energy = {}
+        for pin, groups in liberty["pins"].items():
+            for group in groups:
+                energy[(pin, group["when"] or "")] = (group["rise"], group["fall"])
+        rows = []
+        other_toggles = 0
+        other_pj = 0.0
+        for (pin, when, direction), toggles in states[cell].items():
+            pj = energy[(pin, when)][0 if direction == "rise" else 1]
+            if pin not in liberty["clocks"]:
+                other_toggles += toggles
+                other_pj += pj * toggles
+            elif direction == "rise":
+                rows.append([pin, when, f"{pj:.4f}", f"{toggles / count:.0f}",
+                             f"{pj * toggles / count / seconds * 1e-9:.4f}"])
+        lines.append(f"{cell}, {count} instances: rising clock edges by state, mean of the instances")
+        lines.extend(table(["pin", "when", "pJ per edge", "edges", "mW"], sorted(rows), ["<", "<", ">", ">", ">"]))
+        lines.append(f"Other pins, mean of the instances: {other_toggles / count:.0f} toggles, "
+                     f"{other_pj / count / seconds * 1e-9:.4f} mW.")
+        lines.append("")
+    rows = [[name, cell, f"{powers[name]:.4f}"] for name, (cell, _) in macros.items()]
+    rows.append(["total", "", f"{sum(powers.values()):.4f}"])
+    lines.append("Internal power per macro (mW)")
+    lines.extend(table(["macro", "cell", "internal mW"], rows, ["<", "<", ">"]))
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"macro_access: {len(macros)} macros, {sum(powers.values()):.3f} mW internal, {arguments.out}")
+    return 0
+
+
+def power_main(argv):
+    parser = argparse.ArgumentParser(prog="macro_access.py power",
+                                     description="Internal power of every macro, counted edge by edge from a dump.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--events", required=True, help="file from register_activity.py events")
+    parser.add_argument("--window", required=True, help="FROM:TO with ns or ps on each")
+    parser.add_argument("--cell-liberty", required=True, help="standard cell Liberty of the corner")
+    parser.add_argument("--liberty-dir", required=True, help="folder of the macro Liberty files")
+    parser.add_argument("--corner", required=True, help="corner suffix of the macro Liberty files")
+    parser.add_argument("--out", required=True, help="liberty and macro lines for the IR check")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args(argv)
+    try:
+        return macro_power(arguments)
+    except (InputError, OSError) as error:
+        print(f"macro_access: {error}", file=sys.stderr)
+        return 1
+
+
 def main():
+    if sys.argv[1:2] == ["power"]:
+        return power_main(sys.argv[2:])
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--events", nargs="+", required=True, help="LOAD=FILE from register_activity.py events")

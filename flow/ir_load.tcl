@@ -1,15 +1,33 @@
 set platform $::env(PLATFORM_DIR)
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set supply 1.2
 set load $::env(IR_LOAD)
 set out_dir $::env(IR_DIR)
 
+# MACRO POWER
+# The power report weighs a macro's enable-dependent internal power by independent pin duties, which
+# misses that a port's write and read enables are never high together (a map under MBIST), so each
+# macro's internal power is taken as counted edge by edge from the dump with the Liberty of its cell.
+set counted {}
+set macro_cells {}
+set handle [open $::env(IR_MACROS)]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^liberty (\S+) (\S+)$} $line -> cell path]} {
+        dict set macro_cells $cell $path
+    } elseif {[regexp {^macro (\S+) (\S+) internal_mw ([0-9.]+)$} $line -> name cell internal]} {
+        if {![dict exists $macro_cells $cell]} { utl::error FLW 1007 "No Liberty for $cell of $name." }
+        dict set counted $name $internal
+    } else {
+        utl::error FLW 1008 "Unparsed line in $::env(IR_MACROS): $line"
+    }
+}
+close $handle
+if {[dict size $counted] == 0} { utl::error FLW 1009 "No macro in $::env(IR_MACROS)." }
+
 # DESIGN
 # Typical corner, as the sign-off power check takes, with the parasitics extracted from the routed layout.
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master $macro_masters {
-    read_liberty $sram/lib/${master}_typ_1p20V_25C.lib
+read_liberty $::env(IR_CELL_LIBERTY)
+dict for {cell path} $macro_cells {
+    read_liberty $path
 }
 read_db $::env(FLOW_DB)
 read_sdc $::env(LDC_SDC)
@@ -42,9 +60,9 @@ foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 Top
 
 # ACTIVITY
 # Every net of the flat netlist is in the dump, and -nets carries each net's toggles to the macro pins on
-# it, which the SRAM Liberty needs for its enable-dependent power.
-set vcd_args [list -scope $::env(IR_SCOPE) -nets]
-if {[info exists ::env(IR_END_PS)] && $::env(IR_END_PS) ne ""} { lappend vcd_args -end_time $::env(IR_END_PS) }
+# it, which the SRAM Liberty needs for its enable-dependent power. The window is the one that the macros
+# were counted over.
+set vcd_args [list -scope $::env(IR_SCOPE) -nets -begin_time $::env(IR_BEGIN_PS) -end_time $::env(IR_END_PS)]
 read_vcd {*}$vcd_args $::env(IR_ACTIVITY)
 with_output_to_variable annotation {report_activity_annotation}
 puts $annotation
@@ -59,21 +77,48 @@ puts $power_text
 if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
     utl::error FLW 1000 "No total line in the power report."
 }
-set result [open $out_dir/$load.result w]
-puts $result [format "load %s power_mw %.3f" $load [expr {$total * 1e3}]]
-puts $result "pins annotated $annotated unannotated $unannotated"
 
-set sta_corner [lindex [sta::corners] 0]
-foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
-    lassign [sta::instance_power $inst $sta_corner] macro_internal macro_switching macro_leakage macro_total
-    puts $result [format "macro %s %s internal_mw %.4f total_mw %.4f" [get_full_name $inst] \
-        [get_property $inst ref_name] [expr {$macro_internal * 1e3}] [expr {$macro_total * 1e3}]]
+# Each macro keeps the tool's switching and leakage power, and takes the counted internal power in place
+# of the tool's.
+set block [ord::get_db_block]
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr placed }
 }
+if {$placed != [dict size $counted]} {
+    utl::error FLW 1010 "$placed macros in the database, [dict size $counted] in $::env(IR_MACROS)."
+}
+set sta_corner [lindex [sta::corners] 0]
+set macro_lines {}
+set counted_total $total
+foreach cell [dict keys $macro_cells] {
+    foreach inst [get_cells -filter "ref_name == $cell" *] {
+        set name [get_full_name $inst]
+        if {![dict exists $counted $name]} { utl::error FLW 1011 "Macro $name is not in $::env(IR_MACROS)." }
+        lassign [sta::instance_power $inst $sta_corner] tool_internal switching leakage tool_total
+        set internal [expr {[dict get $counted $name] * 1e-3}]
+        set macro_total [expr {$internal + $switching + $leakage}]
+        set_pdnsim_inst_power -inst $name -power $macro_total
+        set counted_total [expr {$counted_total - $tool_total + $macro_total}]
+        lappend macro_lines [format "macro %s %s internal_mw %.4f tool_internal_mw %.4f total_mw %.4f" $name $cell \
+            [expr {$internal * 1e3}] [expr {$tool_internal * 1e3}] [expr {$macro_total * 1e3}]]
+        dict unset counted $name
+    }
+}
+if {[dict size $counted] != 0} {
+    utl::error FLW 1012 "No instance in the database for [join [dict keys $counted] {, }]."
+}
+utl::info FLW 1013 [format "Load power %.3f mW with the counted macros, %.3f mW from the power report." \
+    [expr {$counted_total * 1e3}] [expr {$total * 1e3}]]
+
+set result [open $out_dir/$load.result w]
+puts $result [format "load %s power_mw %.3f tool_power_mw %.3f" $load [expr {$counted_total * 1e3}] [expr {$total * 1e3}]]
+puts $result "pins annotated $annotated unannotated $unannotated"
+puts $result [join $macro_lines "\n"]
 
 # FEED POINTS
 # The block is fed only at its supply pins, the TopMetal1 stubs of the power grid, so the sources are
 # read from those pins and nothing else.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach {net volts} [list VDD $supply VSS 0.0] {
     set sources $out_dir/$load.$net.vsrc
@@ -146,9 +191,10 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     with_output_to_variable text {analyze_power_grid -net $net -vsrc $sources \
         -voltage_file $out_dir/$load.$net.voltage.csv -enable_em -em_outfile $out_dir/$load.$net.em.csv}
     puts $text
-    if {![regexp {Worstcase IR drop:\s+(\S+)\s*V} $text -> drop]} {
-        utl::error FLW 1003 "No worst-case drop in the report for $net."
+    if {![regexp {Worstcase IR drop:\s+(\S+)\s*V} $text -> drop]
+        || ![regexp {Total power\s*:\s+(\S+)\s*W} $text -> solved_power]} {
+        utl::error FLW 1003 "No worst-case drop or total power in the report for $net."
     }
-    puts $result [format "rail %s drop_mv %.4f" $net [expr {$drop * 1e3}]]
+    puts $result [format "rail %s drop_mv %.4f power_mw %.1f" $net [expr {$drop * 1e3}] [expr {$solved_power * 1e3}]]
 }
 close $result
