@@ -25,6 +25,6 @@ endef
 
 .PHONY: ir-activity
 ir-activity:
-	$(call ir_sim_run,mbist,ldc_mbist_activity_tb,tests/netlist/ldc_mbist_activity_tb.sv,^NETSIM PASS mbist_activity$$)
+	$(call ir_sim_run,mbist,ldc_mbist_activity_tb,tests/netlist/ldc_mbist_activity_tb.sv,$(IR_PASS_mbist))
 	$(call ir_sim_run,traffic,ldc_traffic_activity_tb,tb/ldc_tb.sv tests/netlist/ldc_traffic_activity_tb.sv \
-	    +test=workload +period_ns=$(IR_CORE_PERIOD_NS),^BENCH PASS$$)
+	    +test=workload +period_ns=$(IR_CORE_PERIOD_NS),$(IR_PASS_traffic))
