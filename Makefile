@@ -118,16 +118,21 @@ SPARES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 SPARES_USED_1.2 =
 SPARES_USED_1.3 = $(ECO_1_3_DIR)/used_spares.txt
+# Release 2.0 must keep every flop within 100 um of a spare (the check's default); releases 1.2 and 1.3
+# were built to a reach of about 120 um (worst 110.5 um).
+SPARES_REACH_1.2 = 120
+SPARES_REACH_1.3 = 120
+SPARES_OPTIONS = $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE))) \
+    $(if $(SPARES_REACH_$(RELEASE)),--reach-limit $(SPARES_REACH_$(RELEASE)))
 .PHONY: spares-check
 spares-check: $(FINAL_DEF)
-	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) \
-	    $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE)))
+	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) $(SPARES_OPTIONS)
 
 # The spare table of the integration notes, from the final layout
 .PHONY: spares-table
 spares-table: $(FINAL_DEF)
 	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) --update doc/integration.rst --label "release $(RELEASE)'s final DEF" \
-	    $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE)))
+	    $(SPARES_OPTIONS)
 
 .PHONY: layout-limits signoff
 layout-limits: $(FINAL_WORK)/final_report_func.txt

@@ -14,14 +14,20 @@ OUTPUTS = {"Y", "X", "Q", "L_LO", "L_HI"}
 REVISION = re.compile(r"^(u_regs\.u_revision|u_tap\.u_version)\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$")
 REVISION_BITS = 12
 
-SHARE_RANGE = (1.2, 1.8)          # per cent of the standard-cell area, about 1.5
-REACH_UM = 120.0                  # about 100 um; groups sit in the roomiest bin of their tile
+# The spare budget is fixed at global placement, so the final share falls as the cell area grows after it.
+# Release 1.2's cell area grew by 11% and its spares came out at 1.57%. The band allows growth of 4% to 36%.
+SHARE_RANGE = (1.3, 1.7)          # per cent of the standard-cell area, about 1.5
+REACH_UM = 100.0
 
 
 def read_sizes(lef):
     sizes = {}
     macro = None
-    with open(lef) as handle:
+    try:
+        handle = open(lef)
+    except OSError as error:
+        raise SystemExit(f"spares: cannot read the LEF {lef}: {error.strerror}")
+    with handle:
         for line in handle:
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
@@ -32,18 +38,28 @@ def read_sizes(lef):
 
 
 def read_def(path):
-    text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise SystemExit(f"spares: cannot read the DEF {path}: {error.strerror}")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise SystemExit(f"spares: no UNITS DISTANCE MICRONS in {path}")
+    units = float(units.group(1))
     components = {}
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         raise SystemExit(f"spares: no COMPONENTS in {path}")
-    for entry in section.group(1).split(";"):
+    entries = [entry for entry in section.group(2).split(";") if entry.strip()]
+    for entry in entries:
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                           entry, re.S)
-        if match:
-            name, master, _, x, y, orient = match.groups()
-            components[name] = (master, int(x) / units, int(y) / units, orient)
+        if not match:
+            raise SystemExit(f"spares: unplaced or unreadable component in {path}: {' '.join(entry.split())[:100]}")
+        name, master, _, x, y, orient = match.groups()
+        components[name] = (master, int(x) / units, int(y) / units, orient)
+    if len(components) != int(section.group(1)):
+        raise SystemExit(f"spares: {path} declares {section.group(1)} components and lists {len(components)}")
     nets = {}
     pins = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
@@ -60,6 +76,31 @@ def read_def(path):
         for instance, pin in connections:
             pins[(instance, pin)] = name
     return components, nets, pins
+
+
+def nearest(points, targets):
+    """Distance from each point to the nearest target, searched ring by ring over a grid of buckets."""
+    step = 25.0
+    buckets = {}
+    for x, y in targets:
+        buckets.setdefault((int(x // step), int(y // step)), []).append((x, y))
+    span = max(max(abs(key[0]) for key in buckets), max(abs(key[1]) for key in buckets)) + 2
+    distances = []
+    for x, y in points:
+        column, row = int(x // step), int(y // step)
+        best = math.inf
+        ring = 0
+        # a target in ring r is at least (r - 1) steps away
+        while ring <= 2 * span + abs(column) + abs(row) and (ring - 1) * step < best:
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    if max(abs(i - column), abs(j - row)) != ring:
+                        continue
+                    for tx, ty in buckets.get((i, j), ()):
+                        best = min(best, math.hypot(x - tx, y - ty))
+            ring += 1
+        distances.append(best)
+    return distances
 
 
 TOOL = "checks/spares.py"
@@ -134,15 +175,23 @@ def main():
     parser.add_argument("--used", default="", help="spares that an ECO took, one name a line")
     parser.add_argument("--update", metavar="DOC", help="rewrite the spare table between its markers in DOC")
     parser.add_argument("--label", help="how the table names its layout (default: the DEF's path)")
+    parser.add_argument("--reach-limit", type=float, default=REACH_UM, metavar="UM",
+                        help=f"largest distance from a flop to its nearest free spare (default {REACH_UM:.0f})")
     args = parser.parse_args()
 
     sizes = {}
     for lef in args.lef:
         sizes.update(read_sizes(lef))
     components, nets, pins = read_def(args.def_path)
+    unsized = sorted({master for master, *_ in components.values() if master not in sizes})
+    if unsized:
+        raise SystemExit(f"spares: no size in the LEFs for {len(unsized)} masters, {', '.join(unsized[:5])}")
     used = set()
     if args.used:
-        used = {line.split()[0] for line in open(args.used) if line.strip()}
+        try:
+            used = {line.split()[0] for line in open(args.used) if line.strip()}
+        except OSError as error:
+            raise SystemExit(f"spares: cannot read the used spares {args.used}: {error.strerror}")
     problems = []
 
     # MIX AND SHARE
@@ -153,8 +202,6 @@ def main():
     spare_area = 0.0
     mix = {}
     for name, (master, _, _, _) in components.items():
-        if master not in sizes:
-            continue
         if master.startswith(FILL) or master.startswith("RM_"):
             continue
         width, height = sizes[master]
@@ -167,22 +214,32 @@ def main():
         problems.append(f"spares take {share:.2f}% of the cell area, outside {SHARE_RANGE}")
 
     # REACH
-    gates = [(x, y) for name, (master, x, y, _) in spares.items() if master != SPARE_TIE and name not in used]
-    reach = []
-    for name, (master, x, y, _) in components.items():
-        if name.startswith(SPARE_PREFIX) or not master.startswith(FLOPS):
-            continue
-        reach.append(min(math.hypot(x - gx, y - gy) for gx, gy in gates))
-    reach.sort()
-    if reach[-1] > REACH_UM:
-        problems.append(f"a flop is {reach[-1]:.1f} um from the nearest free spare gate, over {REACH_UM}")
+    # From each flop's origin to the origin of the nearest free spare other than a tie, gate or flop.
+    # The reach to the nearest free spare flop alone is reported too, and not judged.
+    free = [(master, x, y) for name, (master, x, y, _) in spares.items() if master != SPARE_TIE and name not in used]
+    gates = [(x, y) for master, x, y in free]
+    spare_flops = [(x, y) for master, x, y in free if master.startswith(FLOPS)]
+    flops = [(x, y) for name, (master, x, y, _) in components.items()
+             if not name.startswith(SPARE_PREFIX) and master.startswith(FLOPS)]
+    if not flops or not gates:
+        raise SystemExit(f"spares: FAIL, {len(flops)} flops and {len(gates)} free spares in {args.def_path}")
+    reach = sorted(nearest(flops, gates))
+    flop_reach = sorted(nearest(flops, spare_flops)) if spare_flops else []
+    if reach[-1] > args.reach_limit:
+        far = sum(1 for distance in reach if distance > args.reach_limit)
+        problems.append(f"{far} flops are over {args.reach_limit:.0f} um from the nearest free spare, "
+                        f"the farthest {reach[-1]:.1f} um")
 
     # TIED AND OPEN
     tie_nets = {pins.get((name, "L_LO")) for name, (master, *_) in spares.items() if master == SPARE_TIE}
+    spare_pins = {}
+    for (instance, pin), net in pins.items():
+        if instance in spares:
+            spare_pins.setdefault(instance, []).append((pin, net))
     for name, (master, *_) in spares.items():
         if master == SPARE_TIE or name in used:
             continue
-        for (instance, pin), net in ((key, value) for key, value in pins.items() if key[0] == name):
+        for pin, net in spare_pins.get(name, []):
             if pin in OUTPUTS:
                 problems.append(f"{name}/{pin} drives {net}")
             elif net not in tie_nets:
@@ -220,8 +277,13 @@ def main():
     print(f"spares: {len(spares)} cells, {spare_area:.0f} um2, {share:.2f}% of {cell_area:.0f} um2 of cells")
     print("mix: " + ", ".join(f"{count} {master}" for master, count in sorted(mix.items())))
     print(f"used by an ECO: {len(used)}")
-    print(f"reach from {len(reach)} flops to the nearest free spare gate: median {reach[len(reach) // 2]:.1f} um, "
-          f"99% {reach[int(0.99 * len(reach))]:.1f} um, worst {reach[-1]:.1f} um")
+    print(f"reach from {len(reach)} flops to the nearest free spare: median {reach[len(reach) // 2]:.1f} um, "
+          f"99% {reach[int(0.99 * len(reach))]:.1f} um, worst {reach[-1]:.1f} um (limit {args.reach_limit:.0f} um)")
+    if flop_reach:
+        print(f"reach to the nearest of {len(spare_flops)} free spare flops: median {flop_reach[len(flop_reach) // 2]:.1f} um, "
+              f"worst {flop_reach[-1]:.1f} um")
+    else:
+        print("reach to the nearest free spare flop: none is left")
     print("revision ties: " + ", ".join(f"{prefix} = {value:#x}" for prefix, value in sorted(values.items())))
     for problem in problems[:20]:
         print(f"  {problem}")

@@ -43,6 +43,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_feeds.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare groups are placed first to cover every flop within 85 um, which leaves about 15 um for the moves
+# of legal placement and repair below the 100 um target.
+export SPARE_REACH = 85
 
 # SCAN
 # The flops were swapped after the floorplan. The chains are stitched by location once the cells are spread.

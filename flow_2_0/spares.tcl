@@ -1,15 +1,24 @@
 # SPARE CELLS
 # Spares for later metal-only fixes, added once global placement has spread the logic. The core is cut
-# into tiles. Every tile with flops gets a base group near its flops, and further groups go to the tiles
-# in proportion to their cell area. All spare inputs are tied low, at most eight pins to a tie cell, and
-# their outputs are left open. Gates and ties are marked dont_touch, which keeps them out of every
-# repair; flops are left free, because the tree builder stops at a dont_touch flop.
+# into tiles, and further groups go to the tiles in proportion to their cell area. The base groups either
+# follow the tiles, one in every tile with flops (release 1.2), or, when SPARE_REACH is set, cover the
+# flops themselves, so that every flop has a base group within that many um. All spare inputs are tied
+# low, at most eight pins to a tie cell, and their outputs are left open. Gates and ties are marked
+# dont_touch, which keeps them out of every repair; flops are left free, because the tree builder stops
+# at a dont_touch flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set spare_tile [expr {round(120.0 * $dbu)}]
 set spare_share 0.015
 set spare_growth 1.18
+set spare_reach ""
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
+    set spare_reach $::env(SPARE_REACH)
+    if {![string is double -strict $spare_reach] || $spare_reach < 60 || $spare_reach > 500} {
+        error "spares: SPARE_REACH is '$spare_reach', not a reach in um between 60 and 500"
+    }
+}
 
 set ::spare_base {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1}
 set ::spare_extra {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_a21oi_1
@@ -46,6 +55,8 @@ array set tile_flops {}
 array set tile_flop_x {}
 array set tile_flop_y {}
 array set bin_used {}
+set flop_x {}
+set flop_y {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -69,6 +80,8 @@ foreach inst [$block getInsts] {
         incr tile_flops($tile)
         set tile_flop_x($tile) [expr {$tile_flop_x($tile) + $x}]
         set tile_flop_y($tile) [expr {$tile_flop_y($tile) + $y}]
+        lappend flop_x $x
+        lappend flop_y $y
     }
 }
 
@@ -119,31 +132,29 @@ proc ::group_spot {column row x y area} {
     return [list [expr {$bx - $size / 4}] $by]
 }
 
-# BUDGET
-set base_area [::spare_area $::spare_base]
-set extra_area [::spare_area $::spare_extra]
-set budget [expr {$spare_share * $spare_growth * $logic_area}]
-set base_tiles {}
-foreach tile [array names tile_flops] {
-    if {$tile_flops($tile) > 0} { lappend base_tiles $tile }
-}
-set extra_count [expr {int(($budget - [llength $base_tiles] * $base_area) / $extra_area)}]
-if {$extra_count < 0} {
-    error "spares: the base groups alone exceed the budget"
-}
-
-# Largest remainders share the extra groups out by cell area.
-array set tile_extra {}
-set assigned 0
-set remainders {}
-foreach tile [array names tile_area] {
-    set exact [expr {$extra_count * $tile_area($tile) / $logic_area}]
-    set tile_extra($tile) [expr {int($exact)}]
-    incr assigned $tile_extra($tile)
-    lappend remainders [list $tile [expr {$exact - int($exact)}]]
-}
-foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$extra_count - $assigned - 1}]] {
-    incr tile_extra([lindex $entry 0])
+# The same for a group of the cover: the bins whose spot lies within one bin of the target.
+proc ::cover_spot {x y area} {
+    upvar 1 bin_used used bin_size size core_x core_x core_y core_y core core
+    set column [expr {($x - $core_x) / $size}]
+    set row [expr {($y - $core_y) / $size}]
+    set best ""
+    for {set i [expr {$column - 2}]} {$i <= $column + 2} {incr i} {
+        for {set j [expr {$row - 2}]} {$j <= $row + 2} {incr j} {
+            set bx [expr {$core_x + $i * $size + $size / 2}]
+            set by [expr {$core_y + $j * $size + $size / 2}]
+            if {$i < 0 || $j < 0 || $bx >= [$core xMax] || $by >= [$core yMax]} continue
+            if {hypot($bx - $size / 4 - $x, $by - $y) > $size} continue
+            set bin "$i,$j"
+            set room [uplevel 1 [list ::bin_room $bin]]
+            set cost [expr {-$room + 0.05 * $size * (abs($bx - $x) + abs($by - $y))}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $bin $bx $by] }
+        }
+    }
+    if {$best eq ""} { return [list $x $y] }
+    lassign $best cost bin bx by
+    if {![info exists used($bin)]} { set used($bin) 0.0 }
+    set used($bin) [expr {$used($bin) + $area}]
+    return [list [expr {$bx - $size / 4}] $by]
 }
 
 # CREATION
@@ -181,6 +192,95 @@ proc ::spare_group {block tile kind masters x y} {
     foreach inst $held { $inst setDoNotTouch 1 }
 }
 
+# BUDGET
+set base_area [::spare_area $::spare_base]
+set extra_area [::spare_area $::spare_extra]
+set budget [expr {$spare_share * $spare_growth * $logic_area}]
+set base_tiles {}
+foreach tile [array names tile_flops] {
+    if {$tile_flops($tile) > 0} { lappend base_tiles $tile }
+}
+set base_count [llength $base_tiles]
+
+# REACH COVER
+# Greedy cover of the flops: the flop farthest from every base group so far gets the next one, until
+# none is beyond the reach. The group is pulled up to half the reach towards the uncovered flops
+# around that flop, which needed about a tenth fewer groups on release 1.4's placement, and then takes
+# the roomiest bin within one bin of that target. Distances are measured from the group's own spot, so the bin choice cannot leave
+# a flop beyond the reach.
+if {$spare_reach ne ""} {
+    set reach [expr {$spare_reach * $dbu}]
+    set flop_count [llength $flop_x]
+    if {$flop_count == 0} { error "spares: no flops to cover" }
+    set mean_x [expr {[tcl::mathop::+ {*}$flop_x] / double($flop_count)}]
+    set mean_y [expr {[tcl::mathop::+ {*}$flop_y] / double($flop_count)}]
+    set far -1.0
+    set index 0
+    set flop 0
+    foreach x $flop_x y $flop_y {
+        set distance [expr {hypot($x - $mean_x, $y - $mean_y)}]
+        if {$distance > $far} { lassign [list $distance $flop] far index }
+        incr flop
+    }
+    set nearest [lrepeat $flop_count 1e30]
+    set base_count 0
+    while {1} {
+        set far_x [lindex $flop_x $index]
+        set far_y [lindex $flop_y $index]
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach x $flop_x y $flop_y distance $nearest {
+            if {$distance > $reach && hypot($x - $far_x, $y - $far_y) <= $reach} {
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        set shift_x [expr {$sum_x / $count - $far_x}]
+        set shift_y [expr {$sum_y / $count - $far_y}]
+        set scale [expr {min(1.0, 0.5 * $reach / max(1.0, hypot($shift_x, $shift_y)))}]
+        set target_x [expr {round($far_x + $scale * $shift_x)}]
+        set target_y [expr {round($far_y + $scale * $shift_y)}]
+        lassign [::cover_spot $target_x $target_y $base_area] x y
+        ::spare_group $block "reach$base_count" base $::spare_base $x $y
+        incr base_count
+
+        set worst -1.0
+        set updated {}
+        set flop 0
+        foreach fx $flop_x fy $flop_y distance $nearest {
+            set distance [expr {min($distance, hypot($fx - $x, $fy - $y))}]
+            lappend updated $distance
+            if {$distance > $worst} { lassign [list $distance $flop] worst index }
+            incr flop
+        }
+        set nearest $updated
+        if {$worst <= $reach} break
+    }
+    puts [format "spares: %d base groups cover %d flops, the farthest %.1f um from its group (reach %.0f um)" \
+        $base_count $flop_count [expr {$worst / $dbu}] $spare_reach]
+}
+
+set extra_count [expr {int(($budget - $base_count * $base_area) / $extra_area)}]
+if {$extra_count < 0} {
+    error "spares: the base groups alone exceed the budget"
+}
+
+# Largest remainders share the extra groups out by cell area.
+array set tile_extra {}
+set assigned 0
+set remainders {}
+foreach tile [array names tile_area] {
+    set exact [expr {$extra_count * $tile_area($tile) / $logic_area}]
+    set tile_extra($tile) [expr {int($exact)}]
+    incr assigned $tile_extra($tile)
+    lappend remainders [list $tile [expr {$exact - int($exact)}]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$extra_count - $assigned - 1}]] {
+    incr tile_extra([lindex $entry 0])
+}
+
 foreach tile [lsort [array names tile_area]] {
     lassign [split $tile ,] column row
     set name "${column}_${row}"
@@ -189,8 +289,10 @@ foreach tile [lsort [array names tile_area]] {
     if {$tile_flops($tile) > 0} {
         set centre_x [expr {round($tile_flop_x($tile) / $tile_flops($tile))}]
         set centre_y [expr {round($tile_flop_y($tile) / $tile_flops($tile))}]
-        lassign [::group_spot $column $row $centre_x $centre_y $base_area] x y
-        ::spare_group $block $name base $::spare_base $x $y
+        if {$spare_reach eq ""} {
+            lassign [::group_spot $column $row $centre_x $centre_y $base_area] x y
+            ::spare_group $block $name base $::spare_base $x $y
+        }
     }
     for {set group 0} {$group < $tile_extra($tile)} {incr group} {
         lassign [::group_spot $column $row $centre_x $centre_y $extra_area] x y
@@ -199,10 +301,10 @@ foreach tile [lsort [array names tile_area]] {
 }
 global_connect
 puts [format "spares: %d cells and %d ties in %d base and %d further groups, %.0f um2 for %.0f um2 of logic (%.2f%%)" \
-    $::spare_cells $::spare_ties [llength $base_tiles] $extra_count \
-    [expr {[llength $base_tiles] * $base_area / $dbu / $dbu + $extra_count * $extra_area / $dbu / $dbu}] \
+    $::spare_cells $::spare_ties $base_count $extra_count \
+    [expr {$base_count * $base_area / $dbu / $dbu + $extra_count * $extra_area / $dbu / $dbu}] \
     [expr {$logic_area / $dbu / $dbu}] \
-    [expr {100.0 * ([llength $base_tiles] * $base_area + $extra_count * $extra_area) / $logic_area}]]
+    [expr {100.0 * ($base_count * $base_area + $extra_count * $extra_area) / $logic_area}]]
 
 # REVISION PAIRS
 # Each unused revision tie goes beside the tie in use, so that legal placement keeps the pair together.
