@@ -230,7 +230,7 @@ module ldc_hitless
   // HELD ENTRIES
   // Entries 0 to N_CONTAINERS-1 of the active half, written through with the map and reloaded after a
   // core reset and at a swap. MBIST start clears them, so every container stays closed until the map
-  // is written again.
+  // is written again. A reload that MBIST overtakes loads zero, since its reads no longer reach the map.
   logic [16:0] held [N_CONTAINERS];
   logic        write_through;
 
@@ -256,7 +256,7 @@ module ldc_hitless
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry <= '0;
-      end else if (mbist_clear) begin
+      end else if (mbist_clear || mbist_block) begin
         entry <= '0;
       end else begin
         entry <= reload ? mem_rdata : mem_wdata;

@@ -137,9 +137,13 @@ module ldc_interpolator
   function automatic logic [W-1:0] interpolate(input logic signed [15:0] a,
                                                input logic signed [16:0] step,
                                                input logic [5:0] fraction);
+    logic signed [24:0] weight;
     logic signed [24:0] total;
     logic signed [18:0] value;
-    total = 25'(a) * 25'sd64 + 25'(step) * 25'(signed'({1'b0, fraction})) + 25'sd32;
+    // The fraction is zero-extended into a signed operand of its own: one simulator read the 6-bit
+    // field as signed inside the cast of the concatenation.
+    weight = 25'(fraction);
+    total = 25'(a) * 25'sd64 + 25'(step) * weight + 25'sd32;
     value = 19'(total >>> 6);
     if (value > 19'(SAMPLE_MAX)) begin
       return W'(SAMPLE_MAX);
