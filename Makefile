@@ -54,6 +54,7 @@ SATURATION_DIR = build/bench_saturation_$(RELEASE_TAG)
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/plants.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/ir.mk
