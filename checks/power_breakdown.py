@@ -401,6 +401,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--compare", action="append", default=[], metavar="LABEL=TSV",
                         help="another per-instance power table of the same layout, grouped as the first load")
+    parser.add_argument("--limit", action="append", default=[], metavar="LOAD=MW",
+                        help="fail when the load's total is above this many mW")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -447,6 +449,16 @@ def main():
             if set(other) != set(loads[first][0]):
                 raise Failure(f"{path}: not the same instances as {first}")
             compares.append((label, path, other))
+
+        limits = {}
+        for item in arguments.limit:
+            load, _, value = item.partition("=")
+            if load not in loads:
+                raise Failure(f"--limit {item}: {load} is not one of the loads")
+            try:
+                limits[load] = float(value)
+            except ValueError:
+                raise Failure(f"--limit {item}: not LOAD=MW") from None
     except Failure as error:
         print(f"power breakdown: {error}", file=sys.stderr)
         return 1
@@ -581,6 +593,12 @@ def main():
         note("largest differences by cell: " + ", ".join(f"{cell} {fmt(value)}" for cell, value in largest))
         note()
 
+    for load, limit in limits.items():
+        figure = totals[load][3] * 1e3
+        verdict = "within" if figure <= limit else "above"
+        note(f"LIMIT {load}: {figure:.3f} mW, {verdict} the limit of {limit:g} mW")
+        if figure > limit:
+            failures.append(f"{load}: {figure:.3f} mW is above the limit of {limit:g} mW")
     if failures:
         for failure in failures:
             note(f"FAIL {failure}")
