@@ -4,3 +4,8 @@ source [file join [file dirname [info script]] fastroute.tcl]
 # tenth of it for detailed routing in place of the placer's 0.15. With 0.15 the route-19 layout ended
 # one track over capacity in channel A, and with 0.1 none.
 set_global_routing_layer_adjustment Metal5 0.1
+
+# Release 2.0's first global route left two Metal2 edges one track over in the strip west of port 1's
+# bank 0, where the west pins, the front ends and gated clock branches meet; the layer averaged 24%.
+# Global routing keeps 60% of Metal2 back in place of the placer's 65%.
+set_global_routing_layer_adjustment Metal2 0.6
