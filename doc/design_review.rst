@@ -6,8 +6,11 @@ operation, at the limits, after errors and at mode changes, and against its
 budgets. Each row gives a failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Rows P1 to P5 come from a
 second reading of the plan; rows D1 onwards from our own review while the
-specification was written. Where a row names a bench run, the run is one of
-the top-level testbench's plusargs entries.
+specification was written. Rows R15 to R19 come from the review of release
+2.0's plan, rows R20 to R22 from our own review while its RTL was designed, and
+row R23 from a simulation of that RTL. Where a row names a bench run, the run
+is one of the top-level testbench's plusargs entries. A plant is a planted
+fault of the RTL that the named check or run must catch.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +176,101 @@ the top-level testbench's plusargs entries.
      - Containers close while MBIST runs, the 64-frame fill count restarts
        after it, and the map must be written again.
      - bench mbist
+   * - R15
+     - Held map entries are core registers, so a core reset clears them while
+       the map SRAM keeps its contents. The containers of ports 2 and 3 would
+       never reopen in the bench's core_reset run.
+     - blocks function after reset
+     - After a core reset the 12 entries of the active half (half 0) are read
+       in a row into the held entries, and a map register access waits until
+       the reload ends, about 16 cycles after the release.
+     - bench core_reset and all_resets; directed test reset_write, a map write
+       in the first cycle after a core reset (to come); the RTL's held-entry
+       check, with plant no_reset_reload
+   * - R16
+     - Gating the bank capture by the functional read alone stops it under
+       MBIST, so every good die would fail test at address 0.
+     - fails good dies in test
+     - The capture loads after a functional read (``read_done``, the
+       registered read ``MEN``) or a collar read (the collar's ``read_d1``,
+       the cycle before its compare). The map capture loads all 64 bits the
+       same way.
+     - bench mbist, which with plant bank_capture_functional reads a fail at
+       address 0 of all eight banks; MBIST netlist simulation with a stuck
+       cell in a bank and in a map (``make sim-mbist``, any macro by
+       plusarg) and the SRAM pin patterns (``make sim-sram-pins``)
+   * - R17
+     - A collar gate open only while MBIST runs closes before ``enable_q``
+       loads the falling ``bist_en``, so ``BIST_EN`` stays high and every
+       functional access is lost until a core reset. ``read_d2`` can stay set
+       after an aborted run.
+     - blocks function after MBIST
+     - The pipeline gate stays open while ``bist_en``, ``enable_q``,
+       ``macro_write``, ``macro_read``, ``read_d1`` or ``read_d2`` is high, so
+       it closes only when the collar's own controls are 0.
+     - bench mbist; the RTL's ``BIST_EN`` check, with plant
+       collar_gate_bist_en
+   * - R18
+     - A reload allowed two basic frames after a swap is too late when the
+       swap was requested while the east timing was stopped, because container
+       ``k`` forms its first open target ``31 + 2k`` cycles after the
+       hyperframe start. It would open at the old half's delay.
+     - blocks function at a swap
+     - The 12 entries of the new active half are read in a row right after
+       the swap, ahead of the copy, each before its container forms a target.
+     - directed tests stopped_swap and running_swap (to come); the RTL's
+       reload check, with plant reload_from_zero
+   * - R19
+     - The plan's power estimate for clock gating, held map entries and the
+       macro enables at rest needed correcting.
+     - minor
+     - The estimate now follows the power record's candidates, 48.3 mW by our
+       analysis and 51.0 mW by the sign-off check at the workload, against
+       targets of 53.9 and 65.9 mW. The MBIST load falls by 17 to 21 mW.
+     - ``make power`` and the sign-off power check on release 2.0's layout
+       (to come)
+   * - R20
+     - A reload in index order after a running swap would have formed the
+       first-frame targets of containers 3 to 5 from the old half, one frame
+       later than a map read at the fixed slot did.
+     - minor
+     - The reload starts at container 3, the first whose fixed slot follows
+       the swap cycle, and wraps round to containers 0 to 2.
+     - the RTL's reload check, with plant reload_from_zero; the bench does not
+       see it
+   * - R21
+     - The collar's result register loads on ``mbist_clear``, which comes one
+       cycle before ``bist_en``. Behind the pipeline gate the clear is lost,
+       so a second run reports the first run's failure and address.
+     - corrupts MBIST results
+     - The result (``fail``, ``fail_addr``) has its own gate, open on the
+       clear or the first mismatch.
+     - ``make sim-mbist``, whose run with a stuck map cell expects the bank
+       failure of the run before to be cleared; a trial netlist with the
+       result gate opened only with the pipeline gate failed there (not kept)
+   * - R22
+     - The TAP's 110-bit data register cannot take a gate with the common
+       test enable. It is off the scan chains and must hold through scan
+       shift, where every gate's test enable opens.
+     - corrupts the TAP data register in test
+     - It keeps its enable multiplexer, at about 0.2 mW of TAP power at the
+       workload.
+     - the gate-group check lists it among the ungated flops; no simulation
+       shifts the chains while it holds a value
+   * - R23
+     - A core reset during an MBIST run that restarts after it (``run`` still
+       1) lets the reload overlap the restart. ``mbist_clear`` comes while the
+       reload is still running, the entries loaded after it take the capture
+       register's last functional word because MBIST blocks the map reads,
+       and nothing clears them at the end of MBIST. With a reset 150 cycles
+       into a run, 11 held entries of port 0 read ``17'h1FFFF`` after MBIST
+       while the map read 0, so those containers would open with OFFSET -1
+       without a map write.
+     - corrupts settings after MBIST
+     - None yet in the RTL at ca976d8. Stopping the reload while
+       ``mbist_block`` is high, or clearing the held entries for as long as
+       MBIST is active, would close it.
+     - a simulation of the RTL with the reset forced into a run (scratch
+       bench, not kept); the RTL's held-entry check misses it, because its
+       model forgets every word at MBIST start, and no bench run resets the
+       core while the maps hold all-one words

@@ -269,11 +269,20 @@ A swap requested while the east timing is stopped waits for the first east
 hyperframe after it starts, so the host must not write that port's map in
 the meantime, or the register port waits with it.
 
-If the east timing stops during the copy, the copy goes on by extra reads of
-the whole new active half and ends within the same four east basic frames,
-so ``swap_pending`` clears while the east timing is stopped and map reads and
-writes of that port go on as usual. If the east timing starts again before
-the copy is done, the copy can take up to five east basic frames.
+In releases 1.x, if the east timing stops during the copy, the copy goes on
+by extra reads of the whole new active half and ends within the same four
+east basic frames, so ``swap_pending`` clears while the east timing is stopped
+and map reads and writes of that port go on as usual. If the east timing
+starts again before the copy is done, the copy can take up to five east basic
+frames.
+
+From release 2.0 each port holds the active entries 0 to N-1 in registers,
+and the containers take their entries from there. At the swap the block
+reloads them from the new active half before it copies, and the copy reads
+the new active half on its own, whether the east timing runs or not. So
+``swap_pending`` always clears within four east basic frames of the
+hyperframe start, and the containers follow the new half from the same frame
+as in releases 1.x.
 
 East timing
 -----------
@@ -299,7 +308,9 @@ all four until it sees ``reg_ack`` high. The block raises ``reg_ack`` when the
 access is done, with read data on ``reg_rdata``, and holds both until the host
 drops ``reg_req``. The block then drops ``reg_ack``, and the host may start
 the next access once ``reg_ack`` is low. A read or write normally takes about
-8 ``clk_reg`` cycles; a map access can wait for a map copy or a pending swap.
+8 ``clk_reg`` cycles; a map access can wait for a map copy or a pending swap
+and, from release 2.0, for the reload after a core reset (see Where requests
+meet).
 Unmapped addresses read 0 and ignore writes, and are acknowledged like the
 others. Reserved bits read 0.
 
@@ -312,7 +323,9 @@ Addresses count 32-bit registers. The registers of port ``n`` sit at
 =========== ================ ==== ====================================================
 address     name             type fields
 =========== ================ ==== ====================================================
-0x0000      ``LDC_ID``       RO   [31:8] ``24'h4C44_01``, [7:0] revision (see Releases)
+0x0000      ``LDC_ID``       RO   [31:8] ``24'h4C44_01`` in releases 1.x and
+                                  ``24'h4C44_02`` in release 2.0, [7:0] revision
+                                  (see Releases)
 0x0001      ``EAST_CTRL``    RW   [0] enable, [5:4] source port
 0x0002      ``EAST_OFFSET``  RW   [12:0] cycles
 0x0003      ``RING_TARGET``  RW   [27:0] tu, unsigned
@@ -324,7 +337,7 @@ address     name             type fields
                              WC   [3] pair_error, [4] active, [5] swap_pending,
                                   [15:8] lock_losses (saturates at 255),
                                   [20:16] PHASE, [31:24] last received HFN;
-                                  a write clears lock_losses (release 1.3)
+                                  a write clears lock_losses (from release 1.3)
 +0x1        ``TOFFSET``      RW   [23:0] tu, unsigned
 +0x2        ``ASYM``         RW   [23:0] tu, two's complement (T12 - T34)
 +0x3        ``T14``          RO   [26:0] tu, [31] valid
@@ -340,7 +353,7 @@ that starts the east timing until ``enable`` is cleared, and bit 17 follows
 MBIST_CTRL.run as seen by the core. ``SWAP``
 bits written 0 have no effect.
 
-In release 1.3 a write of any data to a port's ``PORT_STATUS`` (WC) sets that
+From release 1.3 a write of any data to a port's ``PORT_STATUS`` (WC) sets that
 port's ``lock_losses`` to 0. No other field and no other port changes, and
 later losses count from 0 up to 255 as before. Release 1.2 ignores the write,
 as release 1.1 did. The clear takes effect in the cycle ``W`` in which any
@@ -356,24 +369,28 @@ Where requests meet
 =============================================== ==========================================================
 requests                                        outcome
 =============================================== ==========================================================
-register map access and the hitless controller  the controller has one fixed SRAM cycle per container per
-                                                basic frame; a register access takes the next free cycle
-                                                and is never refused
+register map access and the hitless controller  in releases 1.x the controller has one fixed SRAM cycle
+                                                per container per basic frame, and from release 2.0 it
+                                                reads the SRAM only to reload its entries; a register
+                                                access takes the next free cycle and is never refused
 register map access and the copy after a swap   the access waits until the copy is done
 map write and a pending swap                    the write waits until ``swap_pending`` clears
 swap and stepping                               the targets change at the hyperframe start; each delay
-                                                keeps stepping from where it is, with no reload
+                                                keeps stepping from where it is, with no pointer reload
 read of a register that the core updates        all fields of one register come from one cycle
 two swap requests before the boundary           one swap
 MBIST and functional traffic                    MBIST owns all twelve macros while it runs: containers
                                                 close, map reads return 0 and map writes are ignored;
                                                 afterwards the map contents are undefined and the host
-                                                writes both halves again
+                                                writes both halves again (see MBIST for release 2.0)
 register access and a core reset                the access completes after the core leaves reset, on the
                                                 reset register values
+map access and a core reset (from release 2.0)  the block reloads the active entries from the map after
+                                                the release, and a map access completes only after the
+                                                reload, about 16 ``clk_core`` cycles after the release
 lock loss clear and a lock loss in its cycle    the clear wins: a loss at the west pins in cycle ``W - 2``
                                                 is not counted and ``lock_losses`` reads 0; losses from
-                                                ``W - 1`` on are counted from 0 (release 1.3)
+                                                ``W - 1`` on are counted from 0 (from release 1.3)
 lock loss clear and other register writes       accesses are serialised, so each write, the clear
                                                 included, is complete before ``reg_ack`` rises, and
                                                 writes take effect in the order the host issues them
@@ -461,6 +478,16 @@ The macros' datasheet allows no access in the cycle before and after
 ``BIST_EN`` changes, so on entry and exit ``MEN`` and ``BIST_MEN`` are held
 low for one cycle on each side of the change.
 
+From release 2.0 the start of MBIST clears the block's copies of the active
+map entries, so after MBIST every container stays closed until the host
+writes its map entry again, whatever the SRAM holds. A register read of the
+map returns what MBIST left in the SRAM: all zeros after a complete March C-
+run, and after a run that was stopped early a mix of ``17'h00000`` and
+``17'h1FFFF`` (enable 1 with OFFSET -1). A swap or a core reset reloads the
+active entries from the SRAM, so the host writes both halves again before it
+requests a swap. A core reset before then enables every container whose word
+MBIST left at all ones, with OFFSET -1.
+
 Test mode
 ---------
 
@@ -478,11 +505,14 @@ Releases
 
 The revision (the low byte of ``LDC_ID``) and the IDCODE ``VERSION`` identify
 the release. Both come from metal-programmable constants, with one tie-high
-and tie-low pair per bit, so a later metal-only change can set them.
+and tie-low pair per bit, so a later metal-only change can set them. Release
+2.0 is a new base layout, so the byte above the revision changes with it and
+the revision starts again at 0.
 
 ======== ================== ========== ======================================
 release  ``LDC_ID``         VERSION    write to ``PORT_STATUS``
 ======== ================== ========== ======================================
 1.2      ``32'h4C44_0100``  ``4'h1``   ignored
 1.3      ``32'h4C44_0101``  ``4'h2``   clears that port's ``lock_losses``
+2.0      ``32'h4C44_0200``  ``4'h3``   clears that port's ``lock_losses``
 ======== ================== ========== ======================================

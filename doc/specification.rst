@@ -31,8 +31,9 @@ read sequencer      16-bit pointer per container in flops (10 integer and 6
 interpolator        ``a + f (b - a) / 64`` on I and Q, two stages
 remapper            packs samples into the east payload and adds the east
                     control words
-hitless controller  reads each active map entry once per basic frame, clamps
-                    the target and steps the delay by at most one step
+hitless controller  takes each active map entry once per basic frame (a map
+                    read in release 1.x, a held entry from release 2.0),
+                    clamps the target and steps the delay by at most one step
 =================== ========================================================
 
 The shared units are the cycle counter, the delay calculator, the register
@@ -343,3 +344,264 @@ other logic                                          6,622
 ==================================================== ======
 
 The sizing run record gives the first synthesis figures.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of the block for lower power, in the same
+outline and with the same function at the pins. Its RTL gates the clock of
+every enabled register group, holds each port's active map entries in
+registers, and keeps the macros' write and read enables low while a macro is
+not selected. These are candidates 1 to 4 and 6 of the power record (Where
+release 1.4's power goes, Candidates). What the host sees of the change is
+given in the Pieris-LDC interface document (Map halves and swap, MBIST,
+Releases). The sections above describe releases 1.2 to 1.4 wherever they
+differ from this one, and their RTL stays frozen.
+
+Targets
+~~~~~~~
+
+The power targets are 70% of release 1.4's figures at the sign-off workload,
+which is the bench's workload run with every container open, over its traffic
+window of 16,384 cycles at the typical corner. The sign-off power check is the
+release figure. Our own power analysis counts the clock energy of a flop that
+holds its value once, where the sign-off check counts it twice, and it stays
+the engineering figure for the chip's budget.
+
+===================== =========== ======= ======== =======
+mW at the workload    release 1.4 target  estimate margin
+===================== =========== ======= ======== =======
+sign-off power check  94.14       65.9    51.0     14.9
+own power analysis    76.97       53.9    48.3     5.6
+===================== =========== ======= ======== =======
+
+The estimate is release 1.4's figure less the power record's savings for
+candidates 1, 2, 3, 4 and 6 (own 14.93 + 2.46 + 2.79 + 6.99 + 1.55 mW,
+sign-off 25.52 + 4.21 + 4.82 + 6.99 + 1.55 mW). Those savings assume 16 flops
+behind each new gate, while the release 2.0 netlist has 6,618 flops behind 239
+new gates, so the gates' own cost should come out lower. The MBIST load, which
+sets the static drop, falls by 17 to 21 mW from release 1.4's 97.61 mW. The
+upper figure is the sum of the candidates' MBIST figures, 15.10 + 4.59 +
+1.31 mW less the 0.12 mW that the collars' gates add.
+
+The other targets:
+
+======================================= =============================== ==============================
+target                                  release 2.0                     release 1.4
+======================================= =============================== ==============================
+latency beyond the programmed delay     at most 12 cycles               11 cycles, unchanged in the
+                                                                        release 2.0 RTL
+utilization in the release 1.4 outline  50 to 54%                       52.2%
+spare cells                             about 1.5% of the cell area,    1.57%, worst 111 um
+                                        every flop within 100 um of a
+                                        spare
+revision change                         one mask layer                  Metal2 and Metal3, with
+                                                                        Metal1 and Via1 at the ties
+global-route overflow                   0 before detailed routing       5 tracks on 5 edges
+capture mode                            timed with the constraints as   the same
+                                        written, ``scan_en`` a timed
+                                        input
+======================================= =============================== ==============================
+
+Clock gates
+~~~~~~~~~~~
+
+Every register group of eight bits or more that holds under an enable has an
+``ldc_clock_gate`` (the kit's ``sg13g2_slgcp_1``) in place of its enable
+multiplexer. The stages of the idle-slot pipeline now load only in a slot that
+carries a sample, and the MBIST collars only while they are busy, so they are
+gated too. Groups under eight bits keep their multiplexers. Every gate takes
+the test enable ``scan_en & test_mode``, as the read pointer gates do, so
+capture still exercises its own enable and the test enable reaches 287 gate
+pins.
+
+The synthesized netlist holds 287 gates (the 48 read pointer gates and 239
+new ones) and 8,721 registers, of which 7,386 sit behind a gate. We counted
+the flops of each group from the netlist, following each gate's ``GCLK`` net
+to the flops' clock pins (``checks/gate_groups.py``). Gates and flops are the
+sums over the four ports:
+
+================== ==================================== ============================================= ===== =====
+unit               register group                       enable                                        gates flops
+================== ==================================== ============================================= ===== =====
+front end          transmit history, eight entries of   the cycle after a ``txhf`` edge, once the     32    1,280
+                   time and number                      number is known or at the two-cycle mark
+front end          transmit number, history valid bits  the same                                      4     64
+front end          transmit timestamp                   a ``txhf`` edge                               4     128
+front end          receive timestamp, comma, phase and  K28.5 at a hyperframe start, locked or a      4     188
+                   fill                                 candidate
+front end          received HFN                         control word Z.64.0 while locked              4     32
+front end          paired transmit time and match       one cycle after the HFN                       4     132
+front end          measurement (delta and found)        two cycles after the HFN                      4     132
+front end          ``lock_losses``                      a loss below 255, or its clear                4     32
+demapper           bank write register                  the last word of a container                  4     164
+delay buffer       bank capture                         a functional or collar read done              8     256
+delay buffer       collar pipeline                      the collar busy (see MBIST collars)           8     360
+delay buffer       collar result                        MBIST start or the first mismatch             8     80
+read sequencer     read pointers                        the container's pointer update                48    768
+read sequencer     frame base                           east word 0                                   4     64
+read sequencer     stage 1                              a container's slot                            4     196
+read sequencer     stage 2                              stage 1 valid                                 4     160
+read sequencer     read addresses, fraction, bank swap  stage 2 valid                                 4     100
+interpolator       alignment stages 1 and 2             the read valid, then one cycle later          8     64
+interpolator       arithmetic stage 1                   two cycles after the read valid               4     292
+interpolator       output sample                        stage 1 valid                                 4     128
+remapper           control word                         east word 0                                   4     68
+remapper           sample window                        sample valid                                  4     128
+hitless controller held entries, 12 per port            a write-through, the entry's reload or MBIST  48    816
+                                                        start
+hitless controller map capture, 64 bits                 a functional or collar read done              4     256
+hitless controller map collar pipeline                  the collar busy                               4     108
+hitless controller map collar result                    MBIST start or the first mismatch             4     28
+hitless controller target and its enable bit            three cycles after a fixed slot               4     52
+hitless controller map write data                       a register access starting or a copy write    4     68
+hitless controller copy buffer, two words               a copy read returning or a copy write         8     176
+hitless controller map read data                        a register read returning, or an access       4     68
+                                                        refused under MBIST
+delay calculator   measurement held per port            a measurement of a locked port                4     128
+delay calculator   T14, CABLE and COMP per port         a calculation for the port that found its     4     284
+                                                        pair
+delay calculator   working registers                    the step that writes each of five groups      5     148
+register port      request hold (``clk_reg``)           a request while idle                          1     45
+register port      read data (``clk_reg``)              the core's acknowledge                        1     32
+register port      request (``clk_core``)               a new request reaching the core               1     45
+register port      core read data                       a register access other than a map access,    1     32
+                                                        or a map access ending
+register port      ``EAST_OFFSET``, ``RING_TARGET``     a write to the register                       2     41
+register port      ``TOFFSET``, ``ASYM``                a write to the register                       8     192
+east timing        start wait counter                   enable low, the start strobe or waiting       1     14
+east timing        basic frame count                    enable low or the last word of a frame        1     8
+east timing        HFN and BFN                          enable low or the last word of a hyperframe   1     20
+MBIST              bank engine step                     start, or a step of the running engine        1     9
+total                                                                                                 287   7,386
+================== ==================================== ============================================= ===== =====
+
+Two groups are exceptions to the eight-bit rule. The map collar's result (a fail bit and a
+6-bit address) is gated like the banks' 10-bit result, because the collar is
+one module for both and its result needs a gate of its own (see MBIST
+collars). The TAP's 110-bit data register keeps its enable multiplexer. It is
+off the scan chains and must hold through scan shift, where every gate's test
+enable would open it, and it draws about 0.2 mW at the workload.
+
+The 1,335 ungated flops are those that load every cycle (the input registers,
+the demapper's word window, the remapper's delay line and output registers,
+the cycle counter), the state and valid bits and other groups under eight
+bits, the synchronizers, and the TAP's 126 flops.
+
+MBIST collars and capture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank's capture register loads after a functional read (``read_done``, the
+registered read ``MEN``) or after a collar read (the collar's ``read_d1``, the
+cycle before its compare). The map capture loads all 64 bits in the same two
+cases, including the 47 upper bits that only MBIST compares, which release 1.4
+loaded on every map read.
+
+Each collar's pipeline gate (engine bus, read flags and compare stages) stays
+open while ``bist_en``, ``enable_q``, ``macro_write``, ``macro_read``,
+``read_d1`` or ``read_d2`` is high. When MBIST ends, ``enable_q`` must still
+load the low ``bist_en`` and the compare stages must drain, so ``BIST_EN``
+and the compare are back at idle before the gate closes. The result (``fail``
+and ``fail_addr``) has its own gate, open on ``mbist_clear`` or on the first
+mismatch, because ``mbist_clear`` comes one cycle before ``bist_en`` opens the
+pipeline gate.
+
+Held map entries
+~~~~~~~~~~~~~~~~
+
+Each port holds entries 0 to 11 of its active half in registers (12 x 17
+bits), and the fixed slot of each container takes its held entry instead of
+reading the map. The fixed slot of container ``k`` is east word
+``first(k) - 6`` (words 28, 30, 0, 2 and so on up to 18 at 12 containers), and
+the clamped target is formed three cycles later, as in release 1.x. The map
+SRAM is selected only for the reloads, the copy and register accesses, where
+release 1.4 read it 0.375 times a cycle.
+
+The held entries follow the active half by these rules:
+
+- A register write to entry ``k`` (0 to 11) of the active half loads held
+  entry ``k`` in the cycle of the SRAM write. Writes to the shadow half and to
+  entries 12 to 31 leave the held entries alone.
+- A core reset clears the held entries, but the SRAM keeps its contents. So
+  after the release the 12 entries of the active half (half 0, since
+  ``map_active`` resets) are read in a row, one a cycle, and a map register
+  access waits until this reload ends, about 16 cycles after the release.
+- At a swap (east word 0 of basic frame 0, where ``map_active`` changes) the
+  12 entries of the new active half are read in a row from the next cycle on,
+  ahead of the copy. The reload starts at container 3, the first container
+  whose fixed slot follows the swap cycle, and wraps round to containers 0
+  to 2. The reload after a core reset takes the same order.
+- MBIST start (``mbist_clear``) clears every held entry, so every container
+  stays closed after MBIST until the host writes the map again. Nothing is
+  reloaded when MBIST ends. The RTL at ca976d8 breaks this rule when a core
+  reset comes during an MBIST run that restarts after it (design review,
+  R23).
+
+At a swap, held entry ``k`` (3 to 11) is ready ``k + 2`` cycles after the
+swap cycle, and container ``k`` forms its first-frame target from it ``2k - 1``
+cycles after the swap cycle, so containers 3 to 11 take their first-frame
+targets from the new half exactly as a map read at the fixed slot did in
+release 1.x. Container 3 has no cycle to spare. Containers 0 to 2, whose fixed
+slots come before or at the swap, take the new half from the next frame, as
+before. When the swap was requested while the east timing was stopped, the
+first frame never opens and container ``k`` forms its first open target
+``31 + 2k`` cycles after the hyperframe start, long after its reload. A reload
+two basic frames after the swap would be too late for it.
+
+After the reload, the copy reads all 32 entries of the new active half in free
+cycles and writes them to the shadow half through a two-word buffer, whether
+the east timing runs or not. The fixed slots no longer feed it. Map register
+accesses wait during the reload and the copy, and ``swap_pending`` clears when
+the copy ends. In a simulation of the RTL at ca976d8 with the east timing
+running, the reload ended 17 cycles and the copy 114 cycles after the swap
+cycle, within the four east basic frames that the interface allows.
+
+The held entries add 816 flops behind 48 gates, and they join the scan chains.
+
+Macro enables at rest
+~~~~~~~~~~~~~~~~~~~~~
+
+Every macro port drives ``WEN`` and ``REN`` from its ``MEN``, on the
+functional and the BIST side, so both are low whenever ``MEN`` is low. In the
+SRAM Liberty a deselected edge then costs nothing, against 0.25 to 0.54 pJ in
+release 1.4, which saves about 1.55 mW at the workload and 1.31 mW under
+MBIST.
+
+=============================== ====================== ==============================
+pin                             release 1.x            release 2.0
+=============================== ====================== ==============================
+bank ``A_WEN``, ``A_BIST_WEN``  tied high              ``A_MEN``, ``A_BIST_MEN``
+bank ``B_REN``, ``B_BIST_REN``  tied high              ``B_MEN``, ``B_BIST_MEN``
+map ``A_WEN``                   the write flag         ``A_MEN`` and the write flag
+map ``A_REN``                   not the write flag     ``A_MEN`` and not the write flag
+=============================== ====================== ==============================
+
+The banks' ``A_REN`` and ``B_WEN`` and their BIST twins stay tied low, and the
+map's BIST side already followed its ``MEN``. The pins take the timing of
+``MEN``.
+
+Simulation checks
+~~~~~~~~~~~~~~~~~
+
+The RTL carries three checks that run in every simulation and are left out
+of synthesis. Each fires on a planted fault of ``tests/assertions/plants.tsv``
+in the bench test named beside it:
+
+=================================================== ================================== ==============
+check                                               planted fault                      bench test
+=================================================== ================================== ==============
+from 20 cycles after a core reset or a swap, every  ``no_reset_reload``,               core_reset,
+held entry equals its word of the active half, in   ``no_write_through``               swap
+a model of the map's functional writes (words that
+MBIST wrote are not compared until written again)
+a target formed during a swap reload comes from the ``reload_from_zero``               swap
+new half, unless its fixed slot came before the
+swap
+``BIST_EN`` (the collar's ``enable_q``) is high     ``collar_gate_bist_en``            mbist
+only while MBIST owns the macro (``bist_en`` one
+cycle earlier)
+=================================================== ================================== ==============
+
+The fifth plant, ``bank_capture_functional``, gates the bank capture by the
+functional read alone. It needs no check of its own, because the bench's mbist
+run then reads a failure at address 0 of every bank.
