@@ -267,10 +267,11 @@ fault of the RTL that the named check or run must catch.
        while the map read 0, so those containers would open with OFFSET -1
        without a map write.
      - corrupts settings after MBIST
-     - None yet in the RTL at ca976d8. Stopping the reload while
-       ``mbist_block`` is high, or clearing the held entries for as long as
-       MBIST is active, would close it.
-     - a simulation of the RTL with the reset forced into a run (scratch
-       bench, not kept); the RTL's held-entry check misses it, because its
-       model forgets every word at MBIST start, and no bench run resets the
-       core while the maps hold all-one words
+     - Fixed (0d71aef): a held entry loads zero on any reload while
+       ``mbist_block`` is high, so a reload that MBIST overtakes leaves every
+       container closed. The same fault showed when MBIST starts during a
+       swap reload.
+     - directed test mbist_swap (MBIST started during a swap reload), which
+       fails on plant reload_under_mbist; a scratch simulation with a core
+       reset forced into an MBIST run (not kept) showed the fault before the
+       fix. No kept test resets the core inside an MBIST run.
