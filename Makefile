@@ -80,11 +80,12 @@ model-test:
 
 # The long-counter bench (bench-long, in the simulator's make include) preloads the east HFN and BFN, which
 # the sign-off bench may not reach inside the design to do. bench-defines shows the bench failing on bad
-# or wrong bench defines.
+# or wrong bench defines. The directed map bench covers the held-entry cases that the bench does not reach,
+# and the planted faults show it and the RTL's own checks failing.
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-test: model-test bench bench-long bench-defines
+test: model-test bench bench-long bench-defines directed directed-plants assertion-plants
 
 .PHONY: mutants coverage
 mutants:

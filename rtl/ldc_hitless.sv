@@ -295,7 +295,7 @@ module ldc_hitless
     end
   end
 
-  assign fixed_entry = held[fixed_index_d3];
+  assign fixed_entry = (fixed_index_d3 < 4'(N_CONTAINERS)) ? held[fixed_index_d3] : '0;
   assign target_sum = 17'(signed'(comp)) + 17'(signed'(fixed_entry[15:0]));
 
   ldc_clock_gate u_target_gate (
