@@ -10,6 +10,15 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RTL = os.path.join(ROOT, "rtl")
+
+# The kit's latch-based clock gate, by its function, for the scopes whose RTL instantiates it
+CLOCK_GATE_MODEL = """
+module sg13g2_slgcp_1 (input GATE, input SCE, input CLK, output GCLK);
+  reg enable;
+  always @* if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
 TIMEOUT_S = 900
 
 # SCOPES
@@ -115,6 +124,16 @@ SCOPES = {
                 "equal in the next), so equal from any common start, a common reset included",
         "assumptions": {},
     },
+    "front end with gates": {
+        "files": ["ldc_pkg.sv", "ldc_clock_gate.sv", "sg13g2_slgcp_1.v", "ldc_front_end.sv"],
+        "top": "ldc_front_end",
+        "extra_tops": [],
+        "method": "equiv",
+        "text": "ldc_front_end alone with its clock gates (the kit cell by its function), every input free; "
+                "the registers and outputs of the two copies are paired by name and proved equal in every "
+                "cycle by induction, so equal from any common start, a common reset included",
+        "assumptions": {},
+    },
 }
 
 # MUTANTS
@@ -165,6 +184,13 @@ MUTANTS = {
         "scope": "front end",
         "patch": patch_realign,
         "claimed": True,
+    },
+    "realign_2_0": {
+        "change": "rtl/ldc_front_end.sv:75: u_port[0].u_lane.u_front.locked stuck at 1 as the condition of "
+                  "'if (is_comma && !hyperframe_start) begin', in the logic of u_port[0].u_lane.u_front.realign",
+        "scope": "front end with gates",
+        "patch": patch_realign,
+        "claimed": False,
     },
     "core_we": {
         "change": "rtl/ldc_reg_if.sv:132: the value after 'if (!core_busy && !core_ack && req_synced) begin' "
@@ -258,7 +284,11 @@ def prove(name, mutant, rows, build, dropped):
     work = os.path.join(build, "_without_".join([name] + dropped))
     os.makedirs(work, exist_ok=True)
     for file in scope["files"]:
-        shutil.copy(os.path.join(RTL, file), work)
+        if file == "sg13g2_slgcp_1.v":
+            with open(os.path.join(work, file), "w") as out:
+                out.write(CLOCK_GATE_MODEL)
+        else:
+            shutil.copy(os.path.join(RTL, file), work)
     source = open(os.path.join(RTL, scope["files"][-1])).read()
     try:
         changed = mutant["patch"](source)
@@ -282,12 +312,18 @@ def prove(name, mutant, rows, build, dropped):
 
 
 def main():
+    global RTL
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="mutants to prove; default: the claimed equivalent ones")
     parser.add_argument("--mutants", required=True, help="mutants.csv of the sign-off mutant run")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutant_proofs"))
     parser.add_argument("--drop", action="append", default=[], help="leave out one named assumption")
+    parser.add_argument("--rtl", default=RTL, help="folder of the release's RTL")
     args = parser.parse_args()
+    RTL = os.path.abspath(args.rtl)
+    if not os.path.isdir(RTL):
+        print("FAIL: no RTL folder %s" % RTL)
+        return 1
 
     names = args.names or [name for name, mutant in MUTANTS.items() if mutant["claimed"]]
     unknown = [name for name in names if name not in MUTANTS]

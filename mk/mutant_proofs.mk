@@ -1,11 +1,16 @@
 # MUTANT PROOFS
-# Equivalence proofs of the surviving sign-off mutants 3 and 7, whose proofs in the sign-off command end
-# undecided. They stand in for those proofs (the tool: row of signoff/pending), so the own checks of
-# make signoff run them on that run's mutant list. Alone, the list is the newest sign-off mutant run;
-# MUTANT_LIST=path overrides it.
-MUTANT_LIST ?= $(firstword $(wildcard build/signoff/ldc/mutants/mutants.csv build/signoff/mutants/mutants/mutants.csv))
+# Equivalence proofs of surviving sign-off mutants whose proofs in the sign-off command end undecided or
+# refuted for want of the interface's assumptions: release 1.x's mutants 3 (hold_addr) and 7 (realign),
+# and release 2.0's mutant 27 (the same realign change, one line later). They stand in for those proofs
+# (the tool: rows of signoff/pending), so the own checks of make signoff run them on that run's mutant
+# list. Alone, the list is the newest sign-off mutant run; MUTANT_LIST=path overrides it.
+MUTANT_LIST ?= $(firstword $(wildcard $(SIGNOFF_OUT)/mutants/mutants.csv build/signoff/mutants/mutants/mutants.csv))
+MUTANT_CLAIMS_2.0 = realign_2_0
+MUTANT_RTL_2.0 = rtl
+MUTANT_RTL_1.2 = rtl/release_1
+MUTANT_RTL_1.3 = rtl/release_1
 
 .PHONY: mutant-proofs
 mutant-proofs:
 	@test -n "$(MUTANT_LIST)" || { echo "no mutants.csv of a sign-off mutant run; set MUTANT_LIST"; exit 1; }
-	python3 checks/mutant_proofs.py --mutants $(MUTANT_LIST)
+	python3 checks/mutant_proofs.py --rtl $(MUTANT_RTL_$(RELEASE)) --mutants $(MUTANT_LIST) $(MUTANT_CLAIMS_$(RELEASE))
