@@ -100,6 +100,28 @@ def read_power(path):
     return power
 
 
+def read_macro_power(path):
+    """Counted internal power per macro instance, in W, from macro_access.py power --out."""
+    counted = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0] == "liberty":
+            continue
+        if len(fields) != 5 or fields[0] != "macro" or fields[3] != "internal_mw":
+            raise Failure(f"{path}:{number}: unparsed line")
+        try:
+            counted[fields[1]] = float(fields[4]) * 1e-3
+        except ValueError:
+            raise Failure(f"{path}:{number}: unparsed power figure")
+    if not counted:
+        raise Failure(f"{path}: no macro lines")
+    return counted
+
+
 def read_log(path):
     try:
         text = open(path).read()
@@ -401,6 +423,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--compare", action="append", default=[], metavar="LABEL=TSV",
                         help="another per-instance power table of the same layout, grouped as the first load")
+    parser.add_argument("--macro-power", action="append", default=[], metavar="LOAD=FILE",
+                        help="macro internal power counted edge by edge (macro_access.py power), in place of the "
+                             "timer's, which takes its when conditions from independent pin duties")
     parser.add_argument("--limit", action="append", default=[], metavar="LOAD=MW",
                         help="fail when the load's total is above this many mW")
     parser.add_argument("--report", required=True)
@@ -450,6 +475,26 @@ def main():
                 raise Failure(f"{path}: not the same instances as {first}")
             compares.append((label, path, other))
 
+        overrides = {}
+        for item in arguments.macro_power:
+            load, _, path = item.partition("=")
+            if load not in loads or not path:
+                raise Failure(f"--macro-power {item}: not LOAD=FILE for one of the loads")
+            counted = read_macro_power(path)
+            power, log = loads[load]
+            macros = {name for name, (_, kind, _) in power.items() if kind == "macro"}
+            if set(counted) != macros:
+                raise Failure(f"{path}: {len(counted)} macros, the {load} table has {len(macros)} of other names")
+            timer = 0.0
+            for name, value in counted.items():
+                cell, kind, values = power[name]
+                timer += values[0]
+                power[name] = (cell, kind, [value, values[1], values[2], value + values[1] + values[2]])
+            delta = sum(counted.values()) - timer
+            log["report"]["internal"] += delta
+            log["report"]["total"] += delta
+            overrides[load] = (path, timer, sum(counted.values()))
+
         limits = {}
         for item in arguments.limit:
             load, _, value = item.partition("=")
@@ -470,6 +515,11 @@ def main():
         note(f"{load}: {arguments.dir}/{load}.instances.tsv, window {begin} to {end} x {step} {unit} of {log['window'][4]}")
         note(f"  read: {' '.join(log['inputs'])}")
         note(f"  pins annotated from the dump {log['annotated']}, without activity {log['unannotated']}")
+        if load in overrides:
+            path, timer, counted = overrides[load]
+            note(f"  macro internal power counted edge by edge, {fmt(counted)} mW ({path}), in place of the "
+                 f"timer's {fmt(timer)} mW from independent pin duties; report_power's total below is changed "
+                 f"by the difference")
     note(f"netlist {arguments.netlist}: {len(netlist)} instances, the same names and cells as each table")
     note(f"clock network: {len(clock_cells)} cells drive the {len(sinks)} clock sinks through buffers, inverters and "
          f"clock gates; the timer propagates a clock ({first}'s constraints) out of {len(layout.sta_clock)} cells, "

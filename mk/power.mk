@@ -14,6 +14,19 @@ define power_run
 	    $(LAYOUT_RUN) flow/power_instances.tcl > $(POWER_DIR)/$(1).log 2>&1 || { tail -20 $(POWER_DIR)/$(1).log; exit 1; }
 endef
 
+# The macros' internal power is counted edge by edge over the same windows (macro_access.py power, from the
+# events that ir-mbist leaves in IR_DIR), in place of the timer's, which takes its when conditions from
+# independent pin duties and is far off once WEN and REN follow MEN (release 2.0).
+# $(1) load, $(2) window FROM:TO
+define power_macros
+	python3 checks/macro_access.py power --netlist $(IR_NETLIST) --events $(IR_DIR)/$(1).events --window "$(2)" \
+	    --cell-liberty $(IR_CELL_LIBERTY) --liberty-dir $(IR_MACRO_LIBERTY_DIR) --corner $(IR_CORNER) \
+	    --out $(POWER_DIR)/$(1).macros --report $(POWER_DIR)/$(1).macro_power.txt
+endef
+
+# The own power target of the release at the workload, in mW; make signoff fails above it.
+POWER_LIMIT_2.0 = 53.9
+
 # The layout files are checked here and never named as prerequisites, so this target can never start a
 # rebuild of the layout. The traffic window is the workload's throughput window, which ends before the
 # core reset at the end of the dump.
@@ -21,19 +34,24 @@ endef
 power-breakdown: TOOL_THREADS = $(POWER_THREADS)
 power-breakdown:
 	@for file in $(IR_DB) $(IR_SPEF) $(IR_NETLIST) $(IR_DIR)/traffic.vcd $(IR_DIR)/mbist.vcd \
+	    $(IR_DIR)/traffic.events $(IR_DIR)/mbist.events \
 	    $(IR_DIR)/traffic_sim.log $(IR_DIR)/mbist_sim.log $(POWER_SIGNOFF); do \
 	    test -f $$file || { echo "power-breakdown: no $$file"; exit 1; }; done
 	mkdir -p $(POWER_DIR)
-	rm -f $(POWER_DIR)/*.instances.tsv $(POWER_DIR)/*.pins.tsv $(POWER_DIR)/power_breakdown.txt
+	rm -f $(POWER_DIR)/*.instances.tsv $(POWER_DIR)/*.pins.tsv $(POWER_DIR)/*.macros $(POWER_DIR)/power_breakdown.txt
 	from=$$(awk '$$1 == "FIGURE" && $$2 == "traffic_from_ns" {printf "%.0f", $$3 * 1000}' $(IR_DIR)/traffic_sim.log); \
 	to=$$(awk '$$1 == "FIGURE" && $$2 == "traffic_to_ns" {printf "%.0f", $$3 * 1000}' $(IR_DIR)/traffic_sim.log); \
 	test -n "$$from" -a -n "$$to" || { echo "power-breakdown: no traffic window in $(IR_DIR)/traffic_sim.log"; exit 1; }; \
-	$(call power_run,traffic,func,ldc_traffic_activity_tb/bench/dut,$$from,$$to)
+	$(call power_run,traffic,func,ldc_traffic_activity_tb/bench/dut,$$from,$$to) && \
+	$(call power_macros,traffic,$${from}ps:$${to}ps)
 	from=$$(awk '/^ACTIVITY WINDOW/ {print $$3}' $(IR_DIR)/mbist_sim.log); \
 	to=$$(awk '/^ACTIVITY WINDOW/ {print $$4}' $(IR_DIR)/mbist_sim.log); \
 	test -n "$$from" -a -n "$$to" || { echo "power-breakdown: no MBIST window in $(IR_DIR)/mbist_sim.log"; exit 1; }; \
-	$(call power_run,mbist,mbist,ldc_mbist_activity_tb/dut,$$from,$$to)
+	$(call power_run,mbist,mbist,ldc_mbist_activity_tb/dut,$$from,$$to) && \
+	$(call power_macros,mbist,$${from}ps:$${to}ps)
 	python3 checks/power_breakdown.py --dir $(POWER_DIR) --loads traffic mbist --netlist $(IR_NETLIST) \
+	    --macro-power traffic=$(POWER_DIR)/traffic.macros --macro-power mbist=$(POWER_DIR)/mbist.macros \
+	    $(if $(POWER_LIMIT_$(RELEASE)),--limit traffic=$(POWER_LIMIT_$(RELEASE))) \
 	    $(if $(POWER_SIGNOFF),--compare signoff=$(POWER_SIGNOFF)) --report $(POWER_DIR)/power_breakdown.txt
 
 # CANDIDATES
