@@ -63,6 +63,7 @@ include mk/mutant_proofs.mk
 include mk/test_first.mk
 include mk/power_activity.mk
 include mk/power.mk
+include mk/revision.mk
 
 # RELEASE 1.3 NETLIST
 # The newest RTL, synthesized for the equivalence checks of the patched layout.

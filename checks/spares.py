@@ -11,7 +11,7 @@ SPARE_TIE = "sg13g2_tielo"
 FLOPS = ("sg13g2_dfrbpq_", "sg13g2_sdfrbpq_")
 FILL = ("sg13g2_fill_", "sg13g2_decap_")
 OUTPUTS = {"Y", "X", "Q", "L_LO", "L_HI"}
-REVISION = re.compile(r"^(u_regs\.u_revision|u_tap\.u_version)\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$")
+REVISION = re.compile(r"^(u_regs\.u_revision|u_tap\.u_version)\.g_bit\\?\[(\d+)\\?\]\.u_(high|low|buffer)$")
 REVISION_BITS = 12
 
 # The spare budget is fixed at global placement, so the final share falls as the cell area grows after it.
@@ -257,12 +257,15 @@ def main():
         problems.append(f"{len(pairs)} revision bits in the layout, {REVISION_BITS} expected")
     values = {}
     for (prefix, bit), cells in sorted(pairs.items()):
-        if set(cells) != {"high", "low"}:
+        if not {"high", "low"} <= set(cells):
             problems.append(f"{prefix} bit {bit} lacks a tie")
             continue
-        left, right = sorted(cells.values(), key=lambda cell: cell[2])
-        if left[3] != right[3] or abs(right[2] - left[2] - sizes[left[1]][0]) > 0.001:
-            problems.append(f"{prefix} bit {bit}: the ties do not abut ({left[2]:.2f}, {right[2]:.2f}, rows {left[3]}, {right[3]})")
+        # Release 1.x pairs the two ties; from release 2.0 the bit's buffer stands between them.
+        row = sorted(cells.values(), key=lambda cell: cell[2])
+        for left, right in zip(row, row[1:]):
+            if left[3] != right[3] or abs(right[2] - left[2] - sizes[left[1]][0]) > 0.001:
+                problems.append(f"{prefix} bit {bit}: {left[0]} and {right[0]} do not abut "
+                                f"({left[2]:.2f}, {right[2]:.2f}, rows {left[3]}, {right[3]})")
         high = cells["high"][0]
         low = cells["low"][0]
         high_loads = len(nets.get(pins.get((high, "L_HI")), [])) - 1

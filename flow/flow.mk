@@ -7,7 +7,8 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_SETTINGS) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/place.sha: $(FLOW_SRC)/global_place_post.tcl $(FLOW_SRC)/scan_stitch.tcl $(FLOW_SRC)/spares.tcl $(FLOW_SRC)/detail_place_post.tcl $(FLOW_SRC)/scan_order.py FORCE
+$(FLOW_STAMPS)/place.sha: $(FLOW_SRC)/global_place_post.tcl $(FLOW_SRC)/scan_stitch.tcl $(FLOW_SRC)/spares.tcl $(FLOW_SRC)/detail_place_post.tcl $(FLOW_SRC)/scan_order.py \
+    $(wildcard $(FLOW_SRC)/revision_ties.tcl) FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/cts.sha: $(FLOW_SRC)/cts_pre.tcl $(FLOW_SRC)/cts_post.tcl FORCE
 	$(content_stamp)

@@ -134,7 +134,18 @@ proc ::port_strays {} {
 set strays [::port_strays]
 ::note "before: [llength $strays] loads on port nets beside the port's buffer"
 
-if {$misses == 0 && $limits == 0 && ![llength $strays]} {
+# REVISION
+# A revision change (REVISION_ID and REVISION_VERSION) moves one Via2 per changed bit. The stage then
+# runs its edits and routing as for any other change.
+set revision_changes 0
+if {[info exists ::env(REVISION_ID)] || [info exists ::env(REVISION_VERSION)]} {
+    source [file join [file dirname [info script]] revision_change.tcl]
+    set revision_changes [llength $::revision::changes]
+    foreach line $::revision::changes { ::note "revision: $line" }
+    ::note "revision: $revision_changes bits changed"
+}
+
+if {$misses == 0 && $limits == 0 && ![llength $strays] && $revision_changes == 0} {
     ::note "ECO: nothing to change; the routed database passes unchanged"
     write_db $::env(ECO_OUTPUT)
     close $report
@@ -239,5 +250,7 @@ set strays [::port_strays]
 ::note "after: [llength $strays] loads on port nets beside the port's buffer"
 if {[llength $strays]} { utl::error FLW 992 "Loads are still on port nets beside their buffers." }
 if {$drc_count > 0} { utl::error FLW 991 "ECO routing left $drc_count violations." }
+# The revision clusters still match the netlist and their drawn wiring.
+source [file join [file dirname [info script]] revision_ties.tcl]
 write_db $::env(ECO_OUTPUT)
 close $report

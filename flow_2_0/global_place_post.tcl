@@ -1,3 +1,5 @@
 # Chains first, so that no spare flop joins one.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+# Each revision bit's tie-high, buffer and tie-low are fixed side by side near where the buffer landed.
+source [file join [file dirname [info script]] revision_ties.tcl]

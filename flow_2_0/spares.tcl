@@ -305,16 +305,3 @@ puts [format "spares: %d cells and %d ties in %d base and %d further groups, %.0
     [expr {$base_count * $base_area / $dbu / $dbu + $extra_count * $extra_area / $dbu / $dbu}] \
     [expr {$logic_area / $dbu / $dbu}] \
     [expr {100.0 * ($base_count * $base_area + $extra_count * $extra_area) / $logic_area}]]
-
-# REVISION PAIRS
-# Each unused revision tie goes beside the tie in use, so that legal placement keeps the pair together.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match u_regs.u_revision.* $name] && ![string match u_tap.u_version.* $name]} continue
-    if {![string match *.u_high $name]} continue
-    set partner [$block findInst [string range $name 0 end-6]u_low]
-    set high_used [expr {[llength [[[$inst findITerm L_HI] getNet] getITerms]] > 1}]
-    if {$high_used} { lassign [list $inst $partner] used unused } else { lassign [list $partner $inst] used unused }
-    lassign [$used getLocation] x y
-    $unused setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
-}

@@ -1,6 +1,4 @@
-// Metal-programmable constant. Every bit has a tie-high and a tie-low cell of its own, placed side by
-// side, and the bit's net is wired to one of them: a change of the wiring alone sets the bit, with no
-// change to the base layers.
+// Metal-programmable constant whose every bit can be changed on one via mask.
 module ldc_revision #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] VALUE = '0
@@ -8,14 +6,15 @@ module ldc_revision #(
   output logic [WIDTH-1:0] value
 );
 
+  // Each bit is a cluster of a tie-high, a buffer and a tie-low in one row. The buffer's input reaches
+  // the chosen tie through a single via of the drawn wiring, and its output carries the bit.
   for (genvar index = 0; index < WIDTH; index++) begin : g_bit
     logic high;
     logic low;
 
-    sg13g2_tiehi u_high (.L_HI(high));
-    sg13g2_tielo u_low (.L_LO(low));
-
-    assign value[index] = VALUE[index] ? high : low;
+    (* keep *) sg13g2_tiehi u_high (.L_HI(high));
+    (* keep *) sg13g2_tielo u_low (.L_LO(low));
+    (* keep *) sg13g2_buf_1 u_buffer (.A(VALUE[index] ? high : low), .X(value[index]));
   end
 
 endmodule
