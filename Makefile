@@ -170,7 +170,7 @@ scan-en-paths: $(FINAL_DEF) parasitics checks/scan_en_paths.tcl constraints/ldc_
 own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
 	own=0; \
 	$(MAKE) layout-limits || own=1; \
-	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config flow/config.mk --final || own=1; \
+	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config $(FLOW_SRC)/config.mk --final || own=1; \
 	$(MAKE) spares-check || own=1; \
 	$(MAKE) bench-saturation SATURATION_DESIGN=$(DESIGN_$(RELEASE)) TEST_FIRST_CONFIG=$(SIGNOFF_CONFIG) || own=1; \
 	$(MAKE) bench-long || own=1; \
@@ -179,6 +179,8 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(MAKE) scan-en-paths || own=1; \
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
 	$(MAKE) ir-mbist || own=1; \
+	$(if $(POWER_LIMIT_$(RELEASE)),$(MAKE) power-breakdown || own=1;) \
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) revision-trial || own=1;) \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
 	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || own=1; \
 	if [ $$own -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
