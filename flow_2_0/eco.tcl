@@ -187,8 +187,11 @@ foreach stray $strays {
 
 # Hold first at both corners of every mode, then what setup lost. The margin only covers the step
 # from this extraction to the rerouted one.
-repair_timing -hold -hold_margin 0.02 -skip_cell_moves
-repair_timing -setup -setup_margin 0.0 -skip_cell_moves
+# A revision change alone repairs nothing, so that it moves its vias and no other shape.
+if {$misses > 0} {
+    repair_timing -hold -hold_margin 0.02 -skip_cell_moves
+    repair_timing -setup -setup_margin 0.0 -skip_cell_moves
+}
 if {$limits > 0} { repair_design }
 
 # Only new and resized cells may move in legalization, so that no clock net's pins move and every clock
