@@ -177,3 +177,114 @@ Not checked
   and was not checked.
 - The two loads were not summed: the requirement asks for the higher of the
   two, and MBIST and traffic do not run together.
+
+Macro power counted edge by edge
+--------------------------------
+
+The SRAM Liberty gives each clock edge of a port an energy that depends on
+MEN, WEN and REN just before the edge. The power report weighs each of these
+``when`` groups by a probability built from independent pin duties, so it
+misses that a port's WEN and REN are never high together. Under MBIST each
+map's BIST side writes and reads in turn, and the report counted each map
+1.01 mW low (Where release 1.4's power goes, section MBIST load and static
+IR). The banks, and every macro at the traffic load, were only a few uW off.
+
+``make ir-mbist`` now counts every macro's power from the dump itself. Each
+dump is converted once into value changes. For each macro, every toggle of a
+pin in the window is charged with the Liberty group whose ``when`` condition
+holds just before it, which for a clock pin is the state of MEN, WEN and REN
+of that port at the rising edge, functional and BIST side alike. The macros
+are the instances of the netlist whose cell is not in the standard cell
+Liberty, and each must have a Liberty of its own at the same corner, so no
+macro name or count is written into the check. The layout tool keeps its own
+figures for the standard cells. Each macro instance is given the counted
+internal power plus the tool's switching and leakage power
+(``set_pdnsim_inst_power``) before the grid is solved. The dump is read from
+the start of the window, which is where the macros are counted from.
+
+The check now fails when:
+
+- a pin of a macro whose Liberty prices it has no net in the dump;
+- such a pin toggles to or from an unknown value in the window, its ``when``
+  pins are unknown at a toggle, or a toggle falls in no group;
+- a macro has no rising clock edge in the window;
+- the macros given to the layout tool differ from those of the netlist, or
+  their power differs from the counted figure;
+- the load's power is not the power report's with the counted macros, or the
+  solver's own total differs from it by more than 0.5% (it prints three
+  digits). The tap currents must still add up to the load's power within
+  0.1%, which shows that the solver used the counted macros.
+
+``IR_KEEP_ACTIVITY=1`` takes the dumps already in ``IR_DIR`` in place of a
+new simulation, provided each simulation log holds its pass line and window.
+
+We ran the check as committed in 08fe6aa (before that commit, on a working tree of bfdafa4 with the same changes), on release 1.4's
+release build (the final database, netlist and extraction of the release run
+at 82a5de2) and with the dumps of the power record's run, in 3 min 55 s on 4
+threads::
+
+   make ir-mbist RELEASE=1.4 FLOW_WORK=<release build>/flow IR_DIR=<folder> IR_KEEP_ACTIVITY=1
+
+===================== ================ ================ ================ ================
+\                     MBIST, before    MBIST, after     traffic, before  traffic, after
+===================== ================ ================ ================ ================
+load power            97.61 mW         101.65 mW        76.98 mW         76.96 mW
+maps (4)              18.32 mW         22.36 mW         7.34 mW          7.33 mW
+banks (8)             42.21 mW         42.21 mW         23.15 mW         23.15 mW
+VDD drop at the load  8.40 mV          8.52 mV          6.92 mV          6.92 mV
+VDD at 1.25x          0.876%           0.888%           0.721%           0.721%
+VSS drop at the load  8.37 mV          8.48 mV          6.85 mV          6.85 mV
+VSS at 1.25x          0.872%           0.883%           0.714%           0.714%
+largest tap at 1.25x  27.56 mA         27.72 mA         21.34 mA         21.34 mA
+===================== ================ ================ ================ ================
+
+The "before" figures are those of the power record's run on the same layout
+and dumps. The report's lines::
+
+   mbist: 101.65 mW at the load, 127.06 mW scaled
+     activity: 159773 of 159773 pins from the dump (100.0%), the macros' internal power counted edge by edge (64.57 mW, the power report's 60.53 mW)
+     VDD: 8.52 mV (0.710%) at the load, 0.888% scaled, 4 feeds, worst at (1324, 532) um, macro_clock_row2
+     VSS: 8.48 mV (0.707%) at the load, 0.883% scaled, 4 feeds, worst at (1318, 1005) um, macro_clock_row1
+   Worst: 0.888% on VDD at the mbist load.
+   IR LOADS PASS
+
+and the count of one map's clock edges under MBIST (mean of the four)::
+
+   A_BIST_CLK  A_BIST_MEN  & !A_BIST_WEN & A_BIST_REN        39.0507    320  2.3993
+   A_BIST_CLK  A_BIST_MEN  & A_BIST_WEN  & !A_BIST_REN       50.4983    319  3.0929
+   A_CLK       !A_MEN & !A_WEN & A_REN                        0.2514    640  0.0309
+
+MBIST stays the higher load, and its worst drop at 1.25 times is 0.888% on
+VDD and 0.883% on VSS against 2%. The load rose by 4.1%, but the drop only by
+1.4%: the added 4.04 mW sits in the four maps, while the worst pins stay at
+the macro branch's clock repeaters midway between the feed columns. The
+estimate of 0.91% in the power record had scaled the whole drop with the load.
+At the traffic load the counted macros are 0.013 mW below the report's, and
+the drops do not change in the third digit.
+
+Each check was seen to fail once on a bad input, made in a scratch folder:
+
+=============================== ============================================= ==============================================
+part                            bad input                                     what it printed
+=============================== ============================================= ==============================================
+macro count                     the MBIST dump without the 289 nets of port   "u_port[0].u_lane.u_hitless.u_map.u_ram: 342
+                                0's map                                       pins whose nets are not in the dump, such as
+                                                                              A_ADDR[0] (net13971)", make exits 2
+kept dumps                      the traffic log without its pass line         "ir-mbist: no pass line or window in
+                                                                              .../traffic_sim.log", make exits 2
+layout tool                     the macro list without port 1's bank 0        "[ERROR FLW-1010] 12 macros in the database,
+                                                                              11 in .../mbist.macros"
+report                          the MBIST result without port 2's map         "MISS mbist: 11 macros in the result, 12 in
+                                                                              the netlist, 1 differ", "IR LOADS FAIL",
+                                                                              exit 1
+=============================== ============================================= ==============================================
+
+Not checked:
+
+- The dumps were not simulated again at this commit. They are the power
+  record's, made from the same final netlist.
+- The macro energies are the Liberty model's. Whether the silicon draws them
+  was not checked, and the macros' switching and leakage power stay the
+  layout tool's.
+- The sign-off's own ``ir`` check still takes the macros by duty. It judges
+  only the workload, where the two counts differ by 0.013 mW.
