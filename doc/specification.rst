@@ -605,3 +605,24 @@ cycle earlier)
 The fifth plant, ``bank_capture_functional``, gates the bank capture by the
 functional read alone. It needs no check of its own, because the bench's mbist
 run then reads a failure at address 0 of every bank.
+
+Spares and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups of release 2.0 are placed from the flops' positions after
+global placement. A base group goes to the flop farthest from every group so
+far, until every flop is within 85 um of one, and the rest of the 1.5% budget
+goes to further groups by tile cell area as before. The 15 um between that
+cover and the 100 um target is for the moves of legal placement and repair.
+The final layout is checked at 100 um (``checks/spares.py``).
+
+Each revision bit is a cluster of a tie-high, a buffer and a tie-low, fixed
+side by side in one row near where placement put the buffer. The buffer
+drives the bit's logic through ordinary routing. Its input, and each tie's
+output, rise through a drawn Via1 and Metal2 stub, and the buffer's stub
+carries a Metal3 bar that runs over both tie stubs. One Via2 joins the bar to
+the chosen tie's stub. The metal is the same for either value of the bit, so a
+revision change moves one Via2 a bit and changes the Via2 mask alone. The
+wiring is drawn as special wiring of the two tie nets, which the router
+leaves alone, and the ECO stage checks every cluster against the netlist
+before it writes its database.
