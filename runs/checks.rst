@@ -207,3 +207,50 @@ The bench define cases and their reader were run at commits 3391b7d to
 netlist (release build of commit 82a5de2), and the power scripts' cases on
 the scripts of commit a37680a, on copies of the inputs of a power run on the
 same build (run record Where release 1.4's power goes).
+
+Release 2.0's checks
+--------------------
+
+======================================= =============================================== ==============================================
+check                                   bad input                                       what it printed
+======================================= =============================================== ==============================================
+power breakdown, own target             release 1.4's tables against 53.9 mW            "FAIL traffic: 76.973 mW is above the limit of
+                                                                                        53.9 mW", exit 1; a limit on an unknown load
+                                                                                        stops it with "is not one of the loads"
+spare check, reach                      release 1.4's final DEF at the 100 um default   "14 flops are over 100 um ... the farthest
+                                                                                        110.5 um", exit 1
+spare check, share                      a DEF without the further groups; the global-   fails at 1.00% and at 1.73% against 1.3 to 1.7%
+                                        placement DEF
+spare check, inputs                     a truncated DEF, an unplaced component, a       "no COMPONENTS", the unplaced name, "cannot
+                                        missing file, the SRAM LEFs left out            read", "no size in the LEFs for 2 masters"
+gate groups                             a netlist without gates, a missing file, an     exit 1 with a plain message each
+                                        unparsable statement, a gate whose flops were
+                                        moved to the root clock
+planted-fault runner                    a row whose message never appears, a sed that   make exits 2 for each
+                                        changes nothing, a row of 4 fields, a list of
+                                        comments only, a missing list, a message that
+                                        the clean run prints, an unknown test
+RTL checks                              the five plants of tests/assertions/plants.tsv  each caught (held entry, during the reload,
+                                                                                        BIST_EN is high, BENCH FAIL)
+directed map bench                      the eight plants of tests/directed/plants.tsv   each caught by its case
+layer XOR                               a Metal3 box added to a changed GDS;            exit 1 (30/0 not allowed); exit 1 (29/0 required);
+                                        --require 29/0 on two equal layouts; a DEF      exit 2
+                                        given as GDS, a missing file
+clock routes                            one clock wire moved; release 1.3 against 1.2   exit 1 each; on 1.3 against 1.2 it named
+                                                                                        clknet_leaf_223_clk_core, the leaf of that ECO
+revision cluster script                 one buffer deleted; one Via2 moved              FLW-1200 (11 clusters of 35 cells); FLW-1208
+revision change script                  no value given; 0x1FF for the 8-bit revision    FLW-1210; FLW-1212
+IR macro count                          the MBIST dump without port 0's map nets; the   "342 pins whose nets are not in the dump";
+                                        traffic log without its pass line; a macro      "no pass line or window"; FLW-1010; "IR LOADS
+                                        list short of one bank; a result short of a map FAIL"
+mutant proofs, release 2.0              (none new: the release 1.x failures stand;
+                                        the release 2.0 claim is the same patch on the
+                                        same change text one line later)
+======================================= =============================================== ==============================================
+
+These were run at commits 2cb1087 to 1cf31d6: the spare check on release
+1.4's final DEF and copies of it, the gate groups on the synthesized netlist
+of release 2.0 and copies, the runner and the plants on the release 2.0 RTL,
+the XOR and clock routes on the small revision trial and on release 1.2 and
+1.3's release GDS and DEF, the IR cases on copies of release 1.4's IR run, and
+the power limit on release 1.4's power tables.
