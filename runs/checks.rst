@@ -243,9 +243,8 @@ revision change script                  no value given; 0x1FF for the 8-bit revi
 IR macro count                          the MBIST dump without port 0's map nets; the   "342 pins whose nets are not in the dump";
                                         traffic log without its pass line; a macro      "no pass line or window"; FLW-1010; "IR LOADS
                                         list short of one bank; a result short of a map FAIL"
-mutant proofs, release 2.0              (none new: the release 1.x failures stand;
-                                        the release 2.0 claim is the same patch on the
-                                        same change text one line later)
+mutant proofs, release 2.0              a missing RTL folder; the release 2.0 claim on  "FAIL: no RTL folder", exit 1; "change not in
+                                        release 1.4's mutant list                       the mutant list", "MUTANT PROOFS FAIL", exit 1
 ======================================= =============================================== ==============================================
 
 These were run at commits 2cb1087 to 1cf31d6: the spare check on release
