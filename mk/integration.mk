@@ -11,7 +11,7 @@ IR_DIR ?= build/ir_mbist
 
 .PHONY: integration-tables
 integration-tables:
-	python3 checks/integration_tables.py --def $(FINAL_WORK)/results/final.def --config flow/config.mk \
+	python3 checks/integration_tables.py --def $(FINAL_WORK)/results/final.def --config $(FLOW_SRC)/config.mk \
 	    $(if $(INTEGRATION_CONFIG_REV),--config-rev $(INTEGRATION_CONFIG_REV)) \
 	    --clocks $(HANDOFF_DIR)/clock_insertion.txt --ir $(IR_DIR)/ir_mbist.txt --taps $(IR_DIR)/ir_taps.txt \
 	    --label $(INTEGRATION_LAYOUT) --db $(FINAL_DB) --update $(INTEGRATION_DOC)
