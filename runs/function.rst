@@ -718,3 +718,107 @@ found none:
   least thirteen ``tck`` edges to load MBIST_STATUS and capture it.
 
 Both stay survivors, and the bar of 26 stays open as a ``tool:`` row.
+
+Release 2.0
+-----------
+
+Release 2.0's RTL gates the clock of every enabled register group, holds each
+port's active map entries in registers and keeps the macros' WEN and REN low
+at rest (the design specification, section Release 2.0). The locked bench is
+release 1.4's, unchanged, with release 2.0's defines (``LDC_EXPECT_ID``
+4C440200, version 3, the clear on).
+
+We ran the twelve bench tests in the simulator after each RTL change. All
+passed from the first change on (ca976d8). The sign-off's own bench runs them
+in Verilator, where the first run (fn_2_0 at ca976d8) failed nine of them: the
+interpolator's output had moved to a gated clock of its own, and Verilator then
+read ``signed'({1'b0, fraction})`` inside a 25-bit cast as a signed 6-bit field,
+so every sample with a fraction of 32 or more came out 4 x step too low. We
+found it by bisecting the units in Verilator (only reverting the interpolator,
+and then only its output register's gate, made the run pass) and by printing
+the stage registers in both simulators, which agreed up to the product. The
+fraction is now zero-extended into a signed operand of its own (0d71aef), and
+both simulators pass every run.
+
+Two faults of the held entries were found by the directed bench and a scratch
+simulation, not by the locked bench: a reload that MBIST overtakes (MBIST
+started during a swap reload, or a core reset inside an MBIST run with ``run``
+still set) loaded the capture register's last functional word, so containers
+came back open after MBIST. A held entry now loads zero on any reload while
+``mbist_block`` is high (0d71aef). The equivalence check then could not relate
+the target registers, because the held-entry select took a 4-bit index into 12
+entries; the select now gives zero beyond the last container, and RTL and
+netlist prove equivalent (7fe9e6b).
+
+Directed tests and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/directed/ldc_hitless_tb.sv`` drives the map block with its SRAM and
+checks the target of every container at its stage 0 against a model of a map
+read at the fixed slot, with each case's own expectations besides:
+
+============== =============================================================== ==================
+case           what it does                                                    targets checked
+============== =============================================================== ==================
+reset_write    a map write requested in the first cycle after a core reset;    3,192
+               its acknowledge comes 17 cycles later, after the reload
+stopped_swap   a swap requested while the east timing is stopped, then a       114
+               restart: the first open frame takes the new half exactly
+running_swap   containers 3 to 11 take the new half in the first frame after   6,226
+               the swap, 0 to 2 in the next
+write_through  a write to the active half changes the next target formed       338
+mbist_clear    every container closed after MBIST until its entry is written   282
+mbist_swap     MBIST started during a swap reload                              3,190
+copy           the shadow half equals the active half after a swap (128 map    6,154
+               reads compared)
+============== =============================================================== ==================
+
+One allowance: a map write that lands in the two cycles after a container's
+fixed slot may or may not reach that slot's target, because the held entry is
+read three cycles after the slot, where a map read at the slot took the old
+word. In write_through, 4 of 8 such writes were taken.
+
+``make directed-plants`` catches all 8 planted faults of
+``tests/directed/plants.tsv`` (each case fails at least once), and ``make
+assertion-plants`` all 5 of ``tests/assertions/plants.tsv`` with the locked
+bench (the RTL's three checks, and the bank capture gated by the functional
+read alone, which fails the mbist run at address 0 of every bank). Both run in
+``make test`` and CI; the three targets took under 1.5 minutes.
+
+Sign-off function checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final RTL (commit b4ee2b5, whose RTL is that of the release build at
+1cf31d6), CI's runs of the sign-off gave:
+
+================= =========================== ============================
+item              release 2.0                 release 1.4
+================= =========================== ============================
+bench             17 of 17                    17 of 17
+coverage          99.14% lines, 98.23%        98.50% lines, 98.13%
+                  branches                    branches
+mutants, all      26 of 30 (86.7%), PASS      25 of 30, OPEN (tool: row)
+mutants, control  18 of 20 (90%)              20 of 20
+================= =========================== ============================
+
+The draw follows the RTL, so its mutants differ from release 1.4's. The
+survivors of the all-modules draw:
+
+- 1, ``tx_time`` never reset: it is loaded at the ``txhf`` edge before
+  anything reads it, so no output can differ.
+- 8, BFN[11:8] sent at basic frame 224 instead of 192: it shows only once the
+  east BFN reaches 256; ``make bench-long`` catches it with its preload.
+- 17, the test enable of port 0's target gate stuck at 1: the gate then opens
+  every cycle, and the target it loads every cycle is read one cycle after its
+  fixed slot, as before, so only power changes.
+- 27, ``locked`` stuck at 1 in the realign decision (release 1.x's mutant 7,
+  one line later): ``make mutant-proofs`` proves it equivalent (1,435 cells,
+  in an own check of ``make signoff``).
+
+The control draw's survivors are 90 (a receive timestamp also taken while
+neither locked nor a candidate; the bench's relock run stamps only locked or
+candidate commas, so no later figure differs) and 92 (a collar's result not
+loaded on the MBIST clear: only a second MBIST run after a failing one would
+read a stale failure, which no bench run makes). The first run at ca976d8's
+RTL (fn_2_0) drew 25 of 30 with survivor 22 (the tck reset synchronizer's
+output stuck at 1) in place of 22's proof of equivalence on the final RTL.
