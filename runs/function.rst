@@ -816,9 +816,9 @@ survivors of the all-modules draw:
   in an own check of ``make signoff``).
 
 The control draw's survivors are 90 (a receive timestamp also taken while
-neither locked nor a candidate; the bench's relock run stamps only locked or
-candidate commas, so no later figure differs) and 92 (a collar's result not
-loaded on the MBIST clear: only a second MBIST run after a failing one would
-read a stale failure, which no bench run makes). The first run at ca976d8's
+neither locked nor a candidate) and 92 (a collar's result not loaded on the
+MBIST clear). The control bar passes, and we did not look into either
+further; 92 would show only in a second MBIST run after a failing one, which
+no bench run makes. The first run at ca976d8's
 RTL (fn_2_0) drew 25 of 30 with survivor 22 (the tck reset synchronizer's
 output stuck at 1) in place of 22's proof of equivalence on the final RTL.
