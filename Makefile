@@ -123,6 +123,8 @@ SPARES_USED_1.2 =
 SPARES_USED_1.3 = $(ECO_1_3_DIR)/used_spares.txt
 # Release 2.0 must keep every flop within 100 um of a spare (the check's default); releases 1.2 and 1.3
 # were built to a reach of about 120 um (worst 110.5 um).
+# Release 2.0's utilization target is 50 to 54% in release 1.4's outline; 1.x keep 52% +- 1%.
+FLOORPLAN_OPTIONS = $(if $(filter 2.0,$(RELEASE)),--utilization 50 54)
 SPARES_REACH_1.2 = 120
 SPARES_REACH_1.3 = 120
 SPARES_OPTIONS = $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE))) \
@@ -170,7 +172,7 @@ scan-en-paths: $(FINAL_DEF) parasitics checks/scan_en_paths.tcl constraints/ldc_
 own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
 	own=0; \
 	$(MAKE) layout-limits || own=1; \
-	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config $(FLOW_SRC)/config.mk --final || own=1; \
+	python3 checks/floorplan_check.py --def $(FINAL_DEF) --config $(FLOW_SRC)/config.mk --final $(FLOORPLAN_OPTIONS) || own=1; \
 	$(MAKE) spares-check || own=1; \
 	$(MAKE) bench-saturation SATURATION_DESIGN=$(DESIGN_$(RELEASE)) TEST_FIRST_CONFIG=$(SIGNOFF_CONFIG) || own=1; \
 	$(MAKE) bench-long || own=1; \

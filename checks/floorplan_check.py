@@ -372,6 +372,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="the final band in percent, in place of 52% +- 1% (release 2.0: 50 54)")
     parser.add_argument("--final", action="store_true",
                         help="the DEF is the final layout, which the utilization target is set for")
     args = parser.parse_args()
@@ -441,12 +443,16 @@ def main():
     problems = [f"{len(unplaced)} cells unplaced, such as {unplaced[0]}"] if unplaced else []
     # The clock trees, repair and hold buffers still add area after placement, so a placed layout is
     # only held under the band's top.
-    if args.final and abs(utilization - UTILIZATION) > UTILIZATION_BAND:
-        problems.append(f"utilization {utilization:.1%} is outside {UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%}")
-    if not args.final and utilization > UTILIZATION + UTILIZATION_BAND:
-        problems.append(f"utilization {utilization:.1%} is over {UTILIZATION + UTILIZATION_BAND:.0%} before the trees")
-    target = f"{UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%}" if args.final else \
-        f"at most {UTILIZATION + UTILIZATION_BAND:.0%} before the trees, {UTILIZATION:.0%} +- {UTILIZATION_BAND:.0%} at the end"
+    if args.utilization:
+        low, high = args.utilization[0] / 100, args.utilization[1] / 100
+    else:
+        low, high = UTILIZATION - UTILIZATION_BAND, UTILIZATION + UTILIZATION_BAND
+    if args.final and not low <= utilization <= high:
+        problems.append(f"utilization {utilization:.1%} is outside {low:.0%} to {high:.0%}")
+    if not args.final and utilization > high:
+        problems.append(f"utilization {utilization:.1%} is over {high:.0%} before the trees")
+    target = f"{low:.0%} to {high:.0%}" if args.final else \
+        f"at most {high:.0%} before the trees, {low:.0%} to {high:.0%} at the end"
     verdict("utilization", problems,
             f"{cell_area / 1e6:.3f} mm2 cells + {macro_area / 1e6:.3f} mm2 macros over {core_area / 1e6:.3f} mm2 core"
             f" = {utilization:.1%} (target {target})")

@@ -75,7 +75,7 @@ $(FLOW_WORK)/placed.png: $(FLOW_WORK)/placed.def flow/placed_image.tcl
 # CHECKS
 .PHONY: floorplan-check
 floorplan-check: $(FLOW_WORK)/placed.def
-	python3 checks/floorplan_check.py --def $< --config $(FLOW_SRC)/config.mk
+	python3 checks/floorplan_check.py --def $< --config $(FLOW_SRC)/config.mk $(FLOORPLAN_OPTIONS)
 
 .PHONY: early
 early: $(FLOW_WORK)/placed.def
