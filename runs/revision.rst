@@ -1,0 +1,65 @@
+Revision change on one mask layer
+=================================
+
+Release 2.0 sets each revision bit (the low byte of ``LDC_ID`` and the IDCODE
+version, 12 bits) with one Via2. Each bit is a tie-high, a buffer and a
+tie-low fixed side by side in one row. The buffer's input and both tie outputs
+rise through drawn Via1 and Metal2 stubs, the buffer's stub carries a Metal3
+bar over both tie stubs, and one Via2 joins the bar to the chosen tie
+(``flow_2_0/revision_ties.tcl``). The metal is the same for either value, so a
+change moves Via2 cuts and nothing else. Release 1.3's change, made by the
+router, touched Metal1 to Metal3, Via1 and Via2 (``runs/eco_1_3.rst``).
+
+A revision change runs in the layout's own ECO stage (``flow_2_0/eco.tcl``
+with ``REVISION_ID`` and ``REVISION_VERSION``, through
+``flow_2_0/revision_change.tcl``), which then runs its edits and incremental
+global and detailed routing as for any change, and is finished as a flow
+variant of its own. ``make revision-trial`` does this on the release's final
+database with 0x5A and 0x9, merges the GDS, and compares both layouts:
+``checks/gds_xor.py`` XORs the two GDS layer by layer and passes only if Via2
+(29/0) alone differs, and ``checks/clock_routes.py`` passes only if every clock
+net keeps its pins and wires (nets marked ``USE CLOCK``, and those reached
+from them through buffers, inverters and clock gates, since the macro clock
+branches are written as ``USE SIGNAL``). It is an own check of ``make
+signoff`` for release 2.0. A trial is not a release.
+
+Trials
+------
+
+=========================== ============================== ============================== ==============================
+item                        small block                    development layout             release 2.0 build
+=========================== ============================== ============================== ==============================
+layout                      127 instances, stock flow      release 2.0 at 1cf31d6's flow   see below
+                            with the revision hooks        (``build/flow_2_0r``)
+bits changed                12 (0xA5/6 to 0x5A/9)          6 (0x00/3 to 0x5A/9)
+layers that differ          29/0 only: 24 shapes,          29/0 only: 12 shapes,
+                            0.8664 um2                     0.4332 um2
+clock nets                  6, 195 segments, all the same  3,786 (3,685 ``USE CLOCK``),
+                                                           88,600 segments, all the same
+ECO stage                   (own change script)            0 instances added, 0 nets
+                                                           rerouted, 0 router violations
+kit DRC of both GDS         only the 8 density rules (no   not run
+                            fill in the small block)
+kit LVS                     each layout against its own    not run
+                            netlist passes; the changed
+                            layout against the base
+                            netlist fails, as it should
+=========================== ============================== ============================== ==============================
+
+The small block ran as ``make revision-trial-small`` (5 min 16 s, 4 threads);
+its kit DRC ran with ``--disable_extra_rules`` and its LVS in deep mode. The
+kit's LVS script exits 0 on a mismatch too, so the target reads its outcome
+line. Changing the small block back to 0xA5/6 left no layer different.
+
+The first trial on the development layout failed: the ECO stage ran its timing
+repair even with no scene missing, added 11 hold buffers and resized 2 cells,
+and 12 layers differed. The stage now repairs only when a scene misses
+(1cf31d6), and the trial passed. Its ECO routing had no net to reroute, so it
+shows that the stage leaves clock routes alone when nothing else changes; it
+does not show a reroute beside a clock net. The stage keeps every unchanged
+cell in place through legalization, so a repair that adds cells moves no clock
+pin either.
+
+Not checked: the kit's DRC and LVS of the release layout's changed GDS (the
+sign-off runs them on the release GDS only), and a change of the IDCODE
+version alone.
