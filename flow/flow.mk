@@ -193,9 +193,12 @@ $(error RELEASE is 2.0, 1.4 (1.3's layout) or 1.2, not '$(RELEASE)')
 endif
 FINAL_DB = $(FINAL_VARIANT)/6_final.odb
 
+# Release 2.0's revision ties are drawn as special wiring of their signal nets, which extraction reads only
+# under NETS, so the final DEF lists that wiring there (the shapes are the same).
 $(FINAL_WORK)/results/final.def: $(FINAL_VARIANT)/6_final.gds
 	mkdir -p $(@D)
-	cp $(FINAL_VARIANT)/6_final.def $@
+	$(if $(wildcard $(FLOW_SRC)/def_signal_wiring.py),python3 $(FLOW_SRC)/def_signal_wiring.py $(FINAL_VARIANT)/6_final.def $@ \
+	    --layer-width Metal3=200 --expect 24,cp $(FINAL_VARIANT)/6_final.def $@)
 
 $(FINAL_WORK)/results/final.gds: $(FINAL_VARIANT)/6_final.gds
 	mkdir -p $(@D)
