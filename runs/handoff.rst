@@ -333,3 +333,17 @@ from that build: the outline, pins, supply taps, loads and clock insertion
 are now those of release 1.4's layout, where they had been release 1.1's
 (commit 56a54ce). The clock insertion the chip balances to moved with the
 layout, ``clk_core`` at the slow corner from 3.537 to 3.171 ns.
+
+Release 2.0
+-----------
+
+``make handoff`` ran on release 2.0's release build (``/var/cache/pieris-ldc/rel20``,
+the layout of commit 2999d7a with the final DEF of commit 19ba7af) while its
+sign-off ran, and passed all 26 checks: the abstract against the final DEF,
+the timing model of each mode and corner against the block, the clock tree
+of each, and the chain file. The sessions took 635 s together
+(``logs/times.txt``). The views carry the clock gates and the held map
+entries inside and change nothing at the pins. The clock insertion that the
+chip balances to, ``clk_core`` at the slow corner, is 3.612 ns (release 1.4:
+3.171 ns), with 8,527 sinks behind the root; the gated branches add a level of
+buffers behind each gate.
