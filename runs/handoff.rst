@@ -345,5 +345,4 @@ of each, and the chain file. The sessions took 635 s together
 (``logs/times.txt``). The views carry the clock gates and the held map
 entries inside and change nothing at the pins. The clock insertion that the
 chip balances to, ``clk_core`` at the slow corner, is 3.612 ns (release 1.4:
-3.171 ns), with 8,527 sinks behind the root; the gated branches add a level of
-buffers behind each gate.
+3.171 ns), with 8,527 sinks behind the root.
