@@ -29,18 +29,18 @@ Trials
 =========================== ============================== ============================== ==============================
 item                        small block                    development layout             release 2.0 build
 =========================== ============================== ============================== ==============================
-layout                      127 instances, stock flow      release 2.0 at 1cf31d6's flow   see below
-                            with the revision hooks        (``build/flow_2_0r``)
-bits changed                12 (0xA5/6 to 0x5A/9)          6 (0x00/3 to 0x5A/9)
-layers that differ          29/0 only: 24 shapes,          29/0 only: 12 shapes,
-                            0.8664 um2                     0.4332 um2
-clock nets                  6, 195 segments, all the same  3,786 (3,685 ``USE CLOCK``),
-                                                           88,600 segments, all the same
-ECO stage                   (own change script)            0 instances added, 0 nets
-                                                           rerouted, 0 router violations
-kit DRC of both GDS         only the 8 density rules (no   not run
+layout                      127 instances, stock flow      release 2.0 at 1cf31d6's flow  the release build of 19ba7af
+                            with the revision hooks        (``build/flow_2_0r``)          (own check of make signoff)
+bits changed                12 (0xA5/6 to 0x5A/9)          6 (0x00/3 to 0x5A/9)           6 (0x00/3 to 0x5A/9)
+layers that differ          29/0 only: 24 shapes,          29/0 only: 12 shapes,          29/0 only: 12 shapes,
+                            0.8664 um2                     0.4332 um2                     0.4332 um2
+clock nets                  6, 195 segments, all the same  3,786 (3,685 ``USE CLOCK``),   3,499 (3,398 ``USE CLOCK``),
+                                                           88,600 segments, all the same  85,844 segments, all the same
+ECO stage                   (own change script)            0 instances added, 0 nets      0 instances added, 0 nets
+                                                           rerouted, 0 router violations  rerouted, 0 router violations
+kit DRC of both GDS         only the 8 density rules (no   not run                        not run
                             fill in the small block)
-kit LVS                     each layout against its own    not run
+kit LVS                     each layout against its own    not run                        not run
                             netlist passes; the changed
                             layout against the base
                             netlist fails, as it should
