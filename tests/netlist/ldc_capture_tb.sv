@@ -40,7 +40,8 @@ module ldc_capture_tb;
 
       // CAPTURE
       // scan_en is low while test_mode is 1, so each gate's test enable must be low and its own
-      // enable alone decides. Only clk_core pulses.
+      // enable alone decides. All three clocks pulse, as from the tester's one source, since gates sit
+      // on clk_reg as well as on clk_core.
       scan_en = 1'b0;
       #1;
       if (gate_test_enable !== '0) fail($sformatf("round %0d: clock gate test enables %b with scan_en low", round,
@@ -49,7 +50,7 @@ module ldc_capture_tb;
       enable_before = gate_enable;
       d_before = gated_d;
       q_before = gated_q;
-      pulse_core();
+      pulse_all();
       #1;
 
       for (int flop = 0; flop < GATED_FLOPS; flop++) begin
