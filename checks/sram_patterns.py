@@ -374,8 +374,9 @@ def plan_length(macros):
     return max(2 * len(address_set(macro.address_bits)) + 1 for macro in macros)
 
 
-def pin_targets(macro, operation, tied):
-    """Wanted values of the functional pins for one operation; tied pins are left out."""
+def pin_targets(macro, operation, tied, enables_follow_select=False):
+    """Wanted values of the functional pins for one operation; tied pins are left out. Where WEN and REN
+    follow MEN (release 2.0), a disabled access wants both low."""
     write_address, write_data, write_enable, read_address, read_enable = operation
     targets = {}
 
@@ -394,9 +395,10 @@ def pin_targets(macro, operation, tied):
     else:
         # A disabled access keeps the direction of its phase: a write while writing, a read while reading.
         writing = write_enable or (not read_enable and read_address is None)
-        put("A_MEN", 0, write_enable or read_enable)
-        put("A_WEN", 0, int(writing))
-        put("A_REN", 0, int(not writing))
+        selected = write_enable or read_enable
+        put("A_MEN", 0, selected)
+        put("A_WEN", 0, int(writing and (selected or not enables_follow_select)))
+        put("A_REN", 0, int(not writing and (selected or not enables_follow_select)))
         address = write_address if writing else read_address
         for index in range(macro.address_bits):
             put("A_ADDR", index, address >> index & 1)
@@ -520,6 +522,8 @@ def main():
                         help="cell whose output is test_mode, held 1")
     parser.add_argument("--fault", action="append", help="NAME=INSTANCE:PIN[BIT]:VALUE, a stuck pin to plant")
     parser.add_argument("--out", required=True, help="folder for the pattern files and the include")
+    parser.add_argument("--enables-follow-select", action="store_true",
+                        help="the macros' WEN and REN are low whenever MEN is low (release 2.0)")
     args = parser.parse_args()
 
     try:
@@ -613,7 +617,7 @@ def run(design, args):
     for pattern in range(count):
         targets = dict(always)
         for macro in macros:
-            wanted = pin_targets(macro, plans[macro.name][pattern], tied[macro.name])
+            wanted = pin_targets(macro, plans[macro.name][pattern], tied[macro.name], args.enables_follow_select)
             for (pin, index), value in wanted.items():
                 net = design.net_of(macro.pins[pin][index])
                 if targets.get(net, value) != value:
