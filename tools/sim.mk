@@ -69,6 +69,8 @@ SRAM_FAULT_LIST = $(NETSIM_INCLUDE)/sram_faults.txt
 # Stuck pins to plant instead of the six of the generator, each NAME=INSTANCE:PIN[BIT]:VALUE
 SRAM_FAULTS ?=
 SRAM_WATCHDOG_US = 8000
+# Release 2.0 drives WEN and REN low whenever MEN is low.
+SRAM_PATTERN_OPTIONS = $(if $(filter 2.0,$(RELEASE)),--enables-follow-select)
 
 sram-patterns:
 	@test -f $(NETLIST) || { echo "netsim: no netlist $(NETLIST)"; exit 1; }
@@ -76,7 +78,7 @@ sram-patterns:
 	rm -f $(NETSIM_INCLUDE)/sram_*
 	python3 checks/sram_patterns.py --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
 	    --models $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-	    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v --out $(NETSIM_INCLUDE) \
+	    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v --out $(NETSIM_INCLUDE) $(SRAM_PATTERN_OPTIONS) \
 	    $(foreach fault,$(SRAM_FAULTS),--fault '$(fault)') \
 	    > $(NETSIM_DIR)/sram_patterns.log 2>&1; status=$$?; cat $(NETSIM_DIR)/sram_patterns.log; exit $$status
 
