@@ -31,6 +31,11 @@ route-21     routed, final                 +0.849    0         +0.111    0      
 rel12-base   routed, release 1.2 base      +1.160    0         +0.123    5           0        45637 0.836 cells
 rel13-eco    metal-only ECO of rel12-base  +0.555    0         +0.123    incr.       0        45637 0.836 cells
 rel14        re-sign-off of rel13-eco      +0.557 so 0         +0.123 so same        0        45637 0.836 cells
+synth-20     synthesis, release 2.0 RTL    +0.25 est                                          29259 2.032
+rel20-a      global route, release 2.0     +0.966    0         +0.120    2 on 2 edges
+rel20-b      routed, Metal2 kept 60%       +1.247    0         +0.120    0           0        45888 0.906 cells
+rel20-c      routed, revision clusters     +1.022    0         +0.114    0           0
+rel20        release 2.0                   +0.813 so 0         +0.111 so 0           0        44813 0.890 cells
 ============ ============================= ========= ========= ========= =========== ======== ===== =============
 
 WNS, TNS and hold are at the slow corner in ``func``; "est" is synthesis's own
@@ -66,3 +71,28 @@ No layout was built for the release-independent bench. The power record
 (power.rst) ran ``make ir-mbist power`` on rel14's build at commit 694dffb:
 its new dumps from the same bench gave rel14's IR figures exactly (MBIST
 0.876% on VDD and 0.872% on VSS at 1.25 times, traffic 0.721% and 0.714%).
+
+Release 2.0 is a new base from its own RTL and flow (``flow_2_0/``).
+Rel20-a was its first layout (``build/flow_2_0``, at the RTL of ca976d8 before
+its fixes): global routing left two Metal2 edges one track over west of port
+1's bank 0, which the gate stopped. Rel20-b is the same with global routing
+keeping 60% of Metal2 in place of 65% (commit ab5b6a0's setting, then the
+flow's), routed with 0 violations and timed by the flow at +1.247 ns after its
+ECO stage; its sign-off run (``build/signoff/rehearsal``, not kept) passed all
+but the RTL check, on a target-select fault since fixed, and the record. Rel20-c
+added the revision clusters and the new spares (``build/flow_2_0r``), and ran
+the revision trial. Rel20 is the release: a fresh clone of 19ba7af (layout
+scripts of 2999d7a, with the scan order on 36 um tiles after CI's placement
+showed a 390 um hop), built and signed off by ``make signoff
+SIGNOFF_ARGS=--record`` (SIGNOFF PASS, signoff.rst). Its hold figure is
+sign-off's; the flow's own after its ECO stage were +0.814 ns setup and
++0.118 ns hold.
+
+Releases 1.2 and 1.4 were rebuilt from a fresh clone of commit 7fe9e6b, where
+release 2.0's RTL and flow had moved to their own folders, with ``make final
+RELEASE=1.4`` and then ``make final RELEASE=1.2`` (8 threads, as their
+release runs): both final DEFs and netlists are equal byte for byte to those
+of their release builds (release 1.2: DEF d22cffa17531, netlist f53bb4b79c6f;
+release 1.3's layout: DEF de57fdab2407, netlist 03527dccc577, first twelve
+digits of sha256). Their RTL, flow scripts and settings have not changed
+since, but for the place stamp's list, which adds no file for them.
