@@ -357,3 +357,84 @@ parasitics,slack,sdc,constrained,exceptions`` on its final DEF (commit
 +1.161 ns, hold +0.123 ns, 104,699 timed endpoints. Its scan enable paths
 read +12.493 ns setup and +0.173 ns hold (``runs/scan_enable.rst``), so its
 row in ``signoff/pending`` names only the mutant bar.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout from its own RTL and flow. From a fresh clone
+of commit 2999d7a with an empty build folder (``/var/cache/pieris-ldc/rel20``),
+``make signoff SIGNOFF_ARGS=--record`` built the layout. Its first sign-off run,
+stopped once this was seen, failed the parasitics check at every corner on the
+12 revision bit nets, whose
+drawn wiring the final DEF had listed as special wiring, which extraction does
+not read for a signal net. The final DEF now lists that wiring under NETS
+(commit 19ba7af, ``flow_2_0/def_signal_wiring.py``; the shapes and the GDS
+are the same), and ``make signoff SIGNOFF_ARGS=--record`` ran again on the same
+build at 19ba7af: only the final DEF, the extraction and what follows were made
+again.
+
+========================== ==============================================
+run                        verdict
+========================== ==============================================
+``make signoff             SIGNOFF PASS: 29 passed; frozen, rebuilt,
+SIGNOFF_ARGS=--record``    levels, faults and record not applicable (18
+(19ba7af)                  figures written)
+own checks (same make)     OWN CHECKS FAIL on the capture netlist bench and
+                           the SRAM pin patterns (below); every other own
+                           check passed
+``signoff run              SIGNOFF PASS: 30 passed; frozen, rebuilt,
+signoff/ldc_2_0.toml       levels and faults not applicable; record pass
+--release`` (19ba7af)      (20 of 20, every figure within 2% of the row
+                           above)
+========================== ==============================================
+
+Figures of the run::
+
+    setup_slack_ns=0.813 hold_slack_ns=0.111 power_mw=38.66 ir_drop_pct=0.271
+    utilisation_pct=53.44 placed_cells=44813 cell_area_um2=889851
+    lines_percent=99.14 branches_percent=98.23
+    mutants_percent=86.67 (26 of 30) control_mutants_percent=90 (18 of 20)
+    capture mode: setup 2.283 ns slow, hold 0.111 ns fast
+    goal power_mw at most 65.9: pass
+
+The own checks of the same run:
+
+=================== ================================================================
+check               release 2.0
+=================== ================================================================
+layout limits       pass: hold buffers 3.20%; macro advance 1.083 to 1.243 ns slow,
+                    0.481 to 0.542 ns fast
+floorplan, chains   pass: utilization 53.4% (50 to 54%), 8,595 scan flops on 8
+                    chains of 1,074 and 1,075, 8 lockups, longest hop 184 um
+spares              pass: 1,266 cells, 1.55%, every flop within 87.7 um of a free
+                    spare (median 35.6, 99% 72.2)
+saturation bench    pass
+long-counter bench  pass
+bench defines       pass
+mutant proofs       pass: 27 (realign), on the run's mutant list
+scan enable paths   pass: 8,595 of 8,595 scan flop enables, setup +15.063 ns slow,
+                    hold +0.232 ns fast; 287 of 287 clock gate test enables,
+                    +11.767 ns and +2.016 ns
+IR at both loads    pass: 0.739% VDD, 0.727% VSS at 1.25 times MBIST (82.68 mW);
+                    0.561%, 0.554% at 1.25 times traffic (48.14 mW)
+power breakdown     pass: 48.137 mW at the workload, within 53.9 mW
+revision trial      pass: 6 bits changed, Via2 alone differs (12 shapes), 3,499
+                    clock nets keep their wires
+netlist simulations xprop, TAP, MBIST, scan pass; capture failed (18 flops behind
+                    the clk_reg read data gate); SRAM pins failed to generate
+verdict             OWN CHECKS FAIL
+=================== ================================================================
+
+Both failures were in our own benches, not in the layout. The capture bench
+pulsed only ``clk_core``, as it could while every clock gate was on that
+clock; release 2.0 has gates on ``clk_reg`` too, so their flops missed the
+capture edge. The bench now pulses all three clocks, as the tester's one
+source does (commit 1e4e41c). The SRAM pattern generator asked a deselected
+map for WEN or REN high, which release 2.0's enables at rest rule out; it now
+takes ``--enables-follow-select`` for release 2.0 (commits 5f739bb and bf04e53). On the same build, at commit 1701b08, ``make
+netsim sim-sram-pins`` then passed: xprop, TAP (IDCODE 0x34C44001), MBIST,
+scan and capture (4 rounds, 9,025 gated flops held against a different D,
+6,660 loaded), and the SRAM pins (83 patterns, 30,208 read bits, each of the
+six planted stuck pins caught in its own macro alone). Every own check of
+release 2.0 has so passed on its release build; the own checks were not run
+again as a whole.
