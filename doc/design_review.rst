@@ -185,8 +185,9 @@ fault of the RTL that the named check or run must catch.
        in a row into the held entries, and a map register access waits until
        the reload ends, about 16 cycles after the release.
      - bench core_reset and all_resets; directed test reset_write, a map write
-       in the first cycle after a core reset (to come); the RTL's held-entry
-       check, with plant no_reset_reload
+       in the first cycle after a core reset (plants no_reset_reload and
+       access_during_reload); the RTL's held-entry check, with plant
+       no_reset_reload
    * - R16
      - Gating the bank capture by the functional read alone stops it under
        MBIST, so every good die would fail test at address 0.
@@ -218,8 +219,8 @@ fault of the RTL that the named check or run must catch.
      - blocks function at a swap
      - The 12 entries of the new active half are read in a row right after
        the swap, ahead of the copy, each before its container forms a target.
-     - directed tests stopped_swap and running_swap (to come); the RTL's
-       reload check, with plant reload_from_zero
+     - directed tests stopped_swap and running_swap (plants no_swap_reload and
+       reload_from_zero); the RTL's reload check, with plant reload_from_zero
    * - R19
      - The plan's power estimate for clock gating, held map entries and the
        macro enables at rest needed correcting.
@@ -227,8 +228,9 @@ fault of the RTL that the named check or run must catch.
      - The estimate now follows the power record's candidates, 48.3 mW by our
        analysis and 51.0 mW by the sign-off check at the workload, against
        targets of 53.9 and 65.9 mW. The MBIST load falls by 17 to 21 mW.
-     - ``make power`` and the sign-off power check on release 2.0's layout
-       (to come)
+     - ``make power-breakdown`` and the sign-off power check on release 2.0's
+       release layout: 48.14 mW and 38.66 mW at the workload, and 82.68 mW
+       under MBIST, 18.97 mW below release 1.4 counted alike
    * - R20
      - A reload in index order after a running swap would have formed the
        first-frame targets of containers 3 to 5 from the old half, one frame
