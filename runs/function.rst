@@ -815,6 +815,14 @@ survivors of the all-modules draw:
   one line later): ``make mutant-proofs`` proves it equivalent (1,435 cells,
   in an own check of ``make signoff``).
 
+``signoff run signoff/ldc_2_0.toml --only lock,design,bench,coverage,mutants
+-j 6`` on its own ``--out`` (``build/signoff/fn_2_0_final``, commit 12b18ea's
+RTL, which is the release build's) passed every item with the same coverage:
+lock, design, bench 17 of 17, coverage 3 of 3, mutants 27 of 30 (90%),
+control 18 of 20. There the command's own proof settled 27 as equivalent,
+where in the release runs and CI, on a busier machine, it ended undecided
+and 27 counted as a survivor; its time-outs decide which.
+
 The control draw's survivors are 90 (a receive timestamp also taken while
 neither locked nor a candidate) and 92 (a collar's result not loaded on the
 MBIST clear). The control bar passes, and we did not look into either
