@@ -24,7 +24,7 @@ frozen in `rtl/release_1/` and `flow/` and still build from this checkout.
 
 | target | specification or release 2.0 plan | release 2.0 | release 1.4 (release 1.3's layout) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF OPEN (29 passed, open: mutants, `tool:` row) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (--record: 29 passed; --release: 30 passed) | SIGNOFF OPEN (29 passed, open: mutants, `tool:` row) |
 | power, sign-off check at the workload | at most 65.9 mW (70% of 1.4) | 38.66 mW | 94.14 mW |
 | power, own analysis at the workload (macros counted access by access) | at most 53.9 mW (70% of 1.4) | 48.14 mW | 76.97 mW |
 | power under MBIST, own analysis | reported | 82.68 mW | 101.65 mW |
