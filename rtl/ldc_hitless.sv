@@ -295,7 +295,8 @@ module ldc_hitless
     end
   end
 
-  assign fixed_entry = (fixed_index_d3 < 4'(N_CONTAINERS)) ? held[fixed_index_d3] : '0;
+  // The guard compares as an integer: a cast of the count to the index's width would read 16 as 0.
+  assign fixed_entry = (int'(fixed_index_d3) < N_CONTAINERS) ? held[fixed_index_d3] : '0;
   assign target_sum = 17'(signed'(comp)) + 17'(signed'(fixed_entry[15:0]));
 
   ldc_clock_gate u_target_gate (

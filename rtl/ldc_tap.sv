@@ -139,7 +139,7 @@ module ldc_tap #(
       dr_shift <= '0;
     end else if (tap_state == CAPTURE_DR) begin
       case (tap_ir)
-        IR_IDCODE: dr_shift <= {78'd0, version, 16'h4C44, MANUFACTURER_ID, 1'b1};
+        IR_IDCODE: dr_shift <= {78'd0, version, ldc_release_pkg::IDCODE_PART, MANUFACTURER_ID, 1'b1};
         IR_MBIST_CTRL: dr_shift <= {109'd0, mbist_run};
         IR_MBIST_STATUS: dr_shift <= status_capture;
         IR_SCAN_MODE: dr_shift <= {109'd0, tap_scan_mode};

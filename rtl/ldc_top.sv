@@ -1,6 +1,6 @@
 // Link delay and ring calibration engine of the four-port hub.
 module ldc_top #(
-  parameter int N_CONTAINERS = 12,
+  parameter int N_CONTAINERS = ldc_release_pkg::N_CONTAINERS,
   parameter logic [10:0] MANUFACTURER_ID = 11'h000
 ) (
   // WEST STREAMS

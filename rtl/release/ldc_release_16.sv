@@ -1,0 +1,11 @@
+// LDC16: the derivative with sixteen containers per port; the constants that set it.
+package ldc_release_pkg;
+
+  localparam logic [23:0] ID_BASE = 24'h4C44_16;   // LDC_ID above the revision byte
+  localparam logic [7:0] REVISION = 8'h00;         // low byte of LDC_ID
+  localparam logic [3:0] IDCODE_VERSION = 4'h0;    // version field of IDCODE
+  localparam bit LOCK_LOSS_CLEAR = 1'b1;           // a write to PORT_STATUS clears its lock_losses
+  localparam logic [15:0] IDCODE_PART = 16'h4C16;  // part number field of IDCODE
+  localparam int N_CONTAINERS = 16;                // antenna-carrier containers per port; ldc_top's default
+
+endpackage
