@@ -13,10 +13,12 @@ define content_stamp
 endef
 
 # RELEASES
-# Release 2.0 is a new base layout from its own RTL and flow. Release 1.2 is the first base layout, and
-# release 1.3 a metal-only ECO of it from the newest RTL of that base, signed off as release 1.4; both
-# build from frozen copies (rtl/release_1 and flow/). RELEASE picks the one that the layout, the
-# sign-off, the own checks and the hand-off read.
+# Release 2.0 is a new base layout from its own RTL and flow. LDC16 (RELEASE=16) is its derivative with
+# sixteen containers per port, from the same RTL and layout scripts in an outline of its own. Release 1.2
+# is the first base layout, and release 1.3 a metal-only ECO of it from the newest RTL of that base,
+# signed off as release 1.4; both build from frozen copies (rtl/release_1 and flow/). RELEASE picks the
+# one that the layout, the sign-off, the own checks and the hand-off read. FLOW_SRC holds the release's
+# layout settings and FLOW_HOOKS its own scripts; the others come from flow/.
 RELEASE ?= 2.0
 override RELEASE := $(if $(filter 1.4,$(RELEASE)),1.3,$(RELEASE))
 ifeq ($(RELEASE),2.0)
@@ -24,21 +26,34 @@ RTL_LIST = rtl/files.f
 SYNTH_DIR = build/synth_2_0
 FLOW_WORK = build/flow_2_0
 FLOW_SRC = flow_2_0
+FLOW_HOOKS = flow_2_0
+else ifeq ($(RELEASE),16)
+RTL_LIST = rtl/files_16.f
+SYNTH_DIR = build/synth_16
+FLOW_WORK = build/flow_16
+FLOW_SRC = flow_16
+FLOW_HOOKS = flow_2_0
 else
 RTL_LIST = rtl/release_1/files_1_2.f
 SYNTH_DIR = build/synth
 FLOW_WORK = build/flow
 FLOW_SRC = flow
+FLOW_HOOKS = flow
 endif
+# Release 2.0 and LDC16 share a base: clock gates, held map entries, spares and revision on one layer.
+BASE_2_0 = $(filter 2.0 16,$(RELEASE))
 SYNTH_1_3_DIR = build/synth_1_3
 SIGNOFF_CONFIG_2.0 = signoff/ldc_2_0.toml
+SIGNOFF_CONFIG_16 = signoff/ldc16.toml
 SIGNOFF_CONFIG_1.2 = signoff/ldc_1_2.toml
 SIGNOFF_CONFIG_1.3 = signoff/ldc.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
 DESIGN_2.0 = design.json
+DESIGN_16 = design_16.json
 DESIGN_1.2 = design_1_2.json
 DESIGN_1.3 = design_1_3.json
 RTL_LIST_2.0 = rtl/files.f
+RTL_LIST_16 = rtl/files_16.f
 RTL_LIST_1.2 = rtl/release_1/files_1_2.f
 RTL_LIST_1.3 = rtl/release_1/files_1_3.f
 # The benches take the release's revision and lock loss clear from its design description's bench defines.
@@ -123,8 +138,9 @@ SPARES_USED_1.2 =
 SPARES_USED_1.3 = $(ECO_1_3_DIR)/used_spares.txt
 # Release 2.0 must keep every flop within 100 um of a spare (the check's default); releases 1.2 and 1.3
 # were built to a reach of about 120 um (worst 110.5 um).
-# Release 2.0's utilization target is 50 to 54% in release 1.4's outline; 1.x keep 52% +- 1%.
-FLOORPLAN_OPTIONS = $(if $(filter 2.0,$(RELEASE)),--utilization 50 54)
+# Release 2.0's utilization target is 50 to 54% in release 1.4's outline, and LDC16's the same in its own;
+# 1.x keep 52% +- 1%.
+FLOORPLAN_OPTIONS = $(if $(BASE_2_0),--utilization 50 54)
 SPARES_REACH_1.2 = 120
 SPARES_REACH_1.3 = 120
 SPARES_OPTIONS = $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE))) \
@@ -182,7 +198,7 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
 	$(MAKE) ir-mbist || own=1; \
 	$(if $(POWER_LIMIT_$(RELEASE)),$(MAKE) power-breakdown || own=1;) \
-	$(if $(filter 2.0,$(RELEASE)),$(MAKE) revision-trial || own=1;) \
+	$(if $(BASE_2_0),$(MAKE) revision-trial || own=1;) \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
 	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || own=1; \
 	if [ $$own -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \

@@ -67,9 +67,18 @@ def macro_spacing(tech_lef, layers):
 
 
 def read_settings(path):
+    """Settings of a flow file, with those of a file it includes first; a make variable in an include
+    path stands for the including file's folder."""
     settings = {}
     with open(path) as handle:
         for line in handle:
+            include = re.match(r"\s*include\s+(\S+)\s*$", line)
+            if include:
+                target = re.sub(r"\$\([^)]*\)", os.path.dirname(os.path.abspath(path)), include.group(1))
+                if not os.path.isfile(target):
+                    raise CheckError(f"{path} includes {include.group(1)}, which is not a file")
+                settings.update(read_settings(target))
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)

@@ -62,9 +62,14 @@ set map_height [expr {[$map_master getHeight] / double($dbu)}]
 # the bank1-to-map gap. Held in the north band instead, they overflowed the row 0 gaps on their way
 # down. The north band keeps room for the register interface and the spill of the port 0 and 1 front
 # ends, and the south band holds only the TAP, test control and the scan ports.
-set south_band 56.0
-set channel_b 200.0
-set channel_a 331.0
+# A derivative in a larger outline sets its own sizes (LDC_CHANNEL_A and the like in its settings).
+proc floorplan_size {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+set south_band [floorplan_size LDC_SOUTH_BAND 56.0]
+set channel_b [floorplan_size LDC_CHANNEL_B 200.0]
+set channel_a [floorplan_size LDC_CHANNEL_A 331.0]
 
 # Rows 1 and 2 meet with two cell rows between them. Abutted, the banks' own Metal2 came within
 # 0.06 um of each other across the seam.
@@ -88,9 +93,9 @@ set pin_edges {down up down up}
 # Columns of at least 120 um stay at both ends. The bank1-to-map gap is the widest, because the logic
 # round the maps sends most of its wires north and south through it, and global routing overflowed
 # at its mouth on channel A at 130 um.
-set west_column 130.0
-set bank_gap 70.0
-set map_gap 195.0
+set west_column [floorplan_size LDC_WEST_COLUMN 130.0]
+set bank_gap [floorplan_size LDC_BANK_GAP 70.0]
+set map_gap [floorplan_size LDC_MAP_GAP 195.0]
 
 # A macro edge under a TopMetal1 strap (8 um wide, every 20 um from 6 um into the core) gets the core
 # grid's via stack to Metal1 beside the macro grid's vias to its Metal5 straps, and their cuts clash.

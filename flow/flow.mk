@@ -1,22 +1,24 @@
 # Expects tools/tools.mk first, for SYNTH_NETLIST, SYNTH_SDC, FLOW_WORK, ORFS_MAKE and LAYOUT_RUN.
 FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/base
+# A script is read from the release's own hooks (FLOW_HOOKS) if it has one there, else from flow/.
+flow_script = $(firstword $(wildcard $(FLOW_HOOKS)/$(1) flow/$(1)) $(FLOW_HOOKS)/$(1))
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
-FLOW_SETTINGS = $(FLOW_SRC)/config.mk $(FLOW_SRC)/floorplan_pre.tcl $(FLOW_SRC)/floorplan.tcl $(FLOW_SRC)/scan_swap.tcl $(FLOW_SRC)/pins.tcl $(FLOW_SRC)/pdn.tcl $(FLOW_SRC)/pdn_feeds.tcl \
-    $(FLOW_SRC)/make_tracks.tcl $(FLOW_SRC)/fastroute.tcl
+FLOW_SETTINGS = $(sort $(FLOW_SRC)/config.mk $(FLOW_HOOKS)/config.mk) $(call flow_script,floorplan_pre.tcl) $(call flow_script,floorplan.tcl) $(call flow_script,scan_swap.tcl) $(call flow_script,pins.tcl) $(call flow_script,pdn.tcl) $(call flow_script,pdn_feeds.tcl) \
+    $(call flow_script,make_tracks.tcl) $(call flow_script,fastroute.tcl)
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_SETTINGS) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/place.sha: $(FLOW_SRC)/global_place_post.tcl $(FLOW_SRC)/scan_stitch.tcl $(FLOW_SRC)/spares.tcl $(FLOW_SRC)/detail_place_post.tcl $(FLOW_SRC)/scan_order.py \
-    $(wildcard $(FLOW_SRC)/revision_ties.tcl) FORCE
+$(FLOW_STAMPS)/place.sha: $(call flow_script,global_place_post.tcl) $(call flow_script,scan_stitch.tcl) $(call flow_script,spares.tcl) $(call flow_script,detail_place_post.tcl) $(call flow_script,scan_order.py) \
+    $(wildcard $(FLOW_HOOKS)/revision_ties.tcl) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/cts.sha: $(FLOW_SRC)/cts_pre.tcl $(FLOW_SRC)/cts_post.tcl FORCE
+$(FLOW_STAMPS)/cts.sha: $(call flow_script,cts_pre.tcl) $(call flow_script,cts_post.tcl) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/grt.sha: $(FLOW_SRC)/fastroute.tcl $(FLOW_SRC)/grt_pre.tcl $(FLOW_SRC)/grt_post.tcl $(FLOW_SRC)/grt_fresh.tcl $(FLOW_SRC)/modes.tcl $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )$(FLOW_SRC)/cut_resistance.tcl FORCE
+$(FLOW_STAMPS)/grt.sha: $(call flow_script,fastroute.tcl) $(call flow_script,grt_pre.tcl) $(call flow_script,grt_post.tcl) $(call flow_script,grt_fresh.tcl) $(call flow_script,modes.tcl) $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )$(call flow_script,cut_resistance.tcl) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl $(FLOW_SRC)/modes.tcl $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )$(FLOW_SRC)/cut_resistance.tcl FORCE
+$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl $(call flow_script,modes.tcl) $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )$(call flow_script,cut_resistance.tcl) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/eco.sha: $(FLOW_SRC)/eco.tcl $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )flow/extract.tcl $(FLOW_SRC)/cut_resistance.tcl $(wildcard constraints/*.sdc) FORCE
+$(FLOW_STAMPS)/eco.sha: $(call flow_script,eco.tcl) $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )flow/extract.tcl $(call flow_script,cut_resistance.tcl) $(wildcard constraints/*.sdc) FORCE
 	$(content_stamp)
 
 # NETLIST
@@ -91,16 +93,16 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
-# Release 2.0 starts detailed routing only from a global route with no overflow. Release 1.2's base was
+# Release 2.0 and LDC16 start detailed routing only from a global route with no overflow. Release 1.2's base was
 # let through with at most a few gcell edges one track over, each with a free track beside it (GRT-9010
 # says so): it left 5 such edges at the map corner of channel A, which the detailed router cleared
 # (runs/routing.rst).
-GRT_OVERFLOW_TRACKS = $(if $(filter 2.0,$(RELEASE)),0,10)
+GRT_OVERFLOW_TRACKS = $(if $(filter 1.2 1.3,$(RELEASE)),10,0)
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_1_grt.odb
-	$(ECO_ENV) FLOW_DB=$@ FLOW_DB_OUT=$(FLOW_RESULTS)/5_1_grt_fresh.odb FLOW_REPORT=$(FLOW_WORK)/congestion_final.rpt \
-	    $(LAYOUT_RUN) $(FLOW_SRC)/grt_fresh.tcl > $(FLOW_WORK)/grt_fresh.log 2>&1 || (tail -20 $(FLOW_WORK)/grt_fresh.log; exit 1)
+	$(ECO_ENV) LDC_HOOKS=$(abspath $(FLOW_HOOKS)) FLOW_DB=$@ FLOW_DB_OUT=$(FLOW_RESULTS)/5_1_grt_fresh.odb FLOW_REPORT=$(FLOW_WORK)/congestion_final.rpt \
+	    $(LAYOUT_RUN) $(call flow_script,grt_fresh.tcl) > $(FLOW_WORK)/grt_fresh.log 2>&1 || (tail -20 $(FLOW_WORK)/grt_fresh.log; exit 1)
 	grep -A9 'Final congestion report' $(FLOW_WORK)/grt_fresh.log | tail -1
 	$(GRT_OVERFLOW_CHECK) $(FLOW_WORK)/grt_fresh.log $(GRT_OVERFLOW_TRACKS) || (rm -f $(FLOW_RESULTS)/5_1_grt_fresh.odb $@; exit 1)
 	mv $(FLOW_RESULTS)/5_1_grt_fresh.odb $@
@@ -118,12 +120,12 @@ route: $(FLOW_RESULTS)/5_route.odb
 # starts the finish as a flow variant of its own.
 FLOW_FINAL = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/eco
 FLOW_ECO_DIR = $(FLOW_WORK)/eco
-ECO_ENV = $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|FILL_CELLS\) = \(.*\)/\1="\2"/p' $(FLOW_SRC)/config.mk)
+ECO_ENV = $(shell sed -n 's/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|FILL_CELLS\) = \(.*\)/\1="\2"/p' $(FLOW_HOOKS)/config.mk)
 
 $(FLOW_FINAL)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
 	mkdir -p $(FLOW_FINAL) $(FLOW_ECO_DIR)
 	$(ECO_ENV) ECO_INPUT=$< ECO_OUTPUT=$@.tmp ECO_DIR=$(FLOW_ECO_DIR) ECO_REPORT=$(FLOW_ECO_DIR)/eco_report.txt \
-	    $(LAYOUT_RUN) $(FLOW_SRC)/eco.tcl > $(FLOW_ECO_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_ECO_DIR)/eco.log; exit 1)
+	    $(LAYOUT_RUN) $(call flow_script,eco.tcl) > $(FLOW_ECO_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_ECO_DIR)/eco.log; exit 1)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_FINAL)/5_route.sdc
 	mv $@.tmp $@
 	grep -E '^(before|after|ECO)' $(FLOW_ECO_DIR)/eco_report.txt
@@ -180,16 +182,16 @@ eco-record: $(FLOW_ECO_1_3)/6_final.gds
 	test -s $(ECO_1_3_DIR)/eco.png && test -s $(ECO_1_3_DIR)/eco_zoom.png
 
 # RELEASE VIEWS
-# Releases 1.2 and 2.0 are each their base flow's own layout; release 1.3's views stand in a folder of
-# their own.
-ifneq ($(filter 1.2 2.0,$(RELEASE)),)
+# Releases 1.2 and 2.0 and LDC16 are each their base flow's own layout; release 1.3's views stand in a
+# folder of their own.
+ifneq ($(filter 1.2 2.0 16,$(RELEASE)),)
 FINAL_WORK = $(FLOW_WORK)
 FINAL_VARIANT = $(FLOW_FINAL)
 else ifeq ($(RELEASE),1.3)
 FINAL_WORK = $(FLOW_WORK)/release_1_3
 FINAL_VARIANT = $(FLOW_ECO_1_3)
 else
-$(error RELEASE is 2.0, 1.4 (1.3's layout) or 1.2, not '$(RELEASE)')
+$(error RELEASE is 2.0, 16 (LDC16), 1.4 (1.3's layout) or 1.2, not '$(RELEASE)')
 endif
 FINAL_DB = $(FINAL_VARIANT)/6_final.odb
 
@@ -197,7 +199,7 @@ FINAL_DB = $(FINAL_VARIANT)/6_final.odb
 # under NETS, so the final DEF lists that wiring there (the shapes are the same).
 $(FINAL_WORK)/results/final.def: $(FINAL_VARIANT)/6_final.gds
 	mkdir -p $(@D)
-	$(if $(wildcard $(FLOW_SRC)/def_signal_wiring.py),python3 $(FLOW_SRC)/def_signal_wiring.py $(FINAL_VARIANT)/6_final.def $@ \
+	$(if $(wildcard $(FLOW_HOOKS)/def_signal_wiring.py),python3 $(FLOW_HOOKS)/def_signal_wiring.py $(FINAL_VARIANT)/6_final.def $@ \
 	    --layer-width Metal3=200 --expect 24,cp $(FINAL_VARIANT)/6_final.def $@)
 
 $(FINAL_WORK)/results/final.gds: $(FINAL_VARIANT)/6_final.gds

@@ -1,5 +1,7 @@
 read_db $::env(FLOW_DB)
-source [file join [file dirname [info script]] grt_pre.tcl]
+# The global route's settings are the release's own hook (LDC_HOOKS, by default this folder).
+set hooks [expr {[info exists ::env(LDC_HOOKS)] ? $::env(LDC_HOOKS) : [file dirname [info script]]}]
+source [file join $hooks grt_pre.tcl]
 
 # The flow's repair after global routing updates the routes only where it changed cells, and that left
 # a track or two over capacity that a fresh route of the same cells does not. Detailed routing follows

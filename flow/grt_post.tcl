@@ -1,5 +1,6 @@
 # MODES
-source [file join [file dirname [info script]] modes.tcl]
+set hooks [expr {[info exists ::env(LDC_HOOKS)] ? $::env(LDC_HOOKS) : [file dirname [info script]]}]
+source [file join $hooks modes.tcl]
 source [file join [file dirname [info script]] cut_resistance.tcl]
 
 # REPAIR

@@ -1,5 +1,9 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LDC_ROOT := $(abspath $(FLOW_DIR)/..)
+# Scripts that release 1.x uses alike are read from its folder; this folder holds release 2.0's own hooks,
+# which the shared scripts source by LDC_HOOKS.
+SHARED_DIR := $(LDC_ROOT)/flow
+export LDC_HOOKS = $(FLOW_DIR)
 
 # DESIGN
 export DESIGN_NAME = ldc_top
@@ -27,17 +31,17 @@ export CORNERS = slow fast
 export CORE_AREA = 25.44 68.04 2732.64 1655.64
 export DIE_AREA = 0 0 2758.08 1723.68
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_pre.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SHARED_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(SHARED_DIR)/pins.tcl
 # The platform's tracks miss the cells' grid, so Metal1 to Metal5 get pitches of 0.48 um across and 0.42 um up.
-export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export MAKE_TRACKS = $(SHARED_DIR)/make_tracks.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export MACRO_PLACE_HALO = 5 5
 
 # POWER GRID
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_feeds.tcl
+export PDN_TCL = $(SHARED_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SHARED_DIR)/pdn_feeds.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -58,8 +62,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export PRE_CTS_TCL = $(SHARED_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(SHARED_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_FLOW_SDC = $(LDC_ROOT)/constraints/ldc_func.sdc
 
@@ -75,12 +79,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # The layer adjustments are read at the floorplan, for the placer, and again before global routing.
-export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FASTROUTE_TCL = $(SHARED_DIR)/fastroute.tcl
 # With over 1 ns of setup slack at global routing, the route is made without timing: timing-driven
 # routes left a few more gcell edges over capacity at the gap mouths (route-14: 6 tracks against 1).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SHARED_DIR)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(LDC_ROOT)/tools/drt_post.tcl
 

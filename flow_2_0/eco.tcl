@@ -15,7 +15,7 @@ foreach master $macro_masters {
 }
 read_db $::env(ECO_INPUT)
 source $platform/setRC.tcl
-source [file join [file dirname [info script]] cut_resistance.tcl]
+source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] .. flow fastroute.tcl]
 
 # Metal5 carries no pin access and, over the channels, no supply straps, so global routing keeps a
 # tenth of it for detailed routing in place of the placer's 0.15. With 0.15 the route-19 layout ended

@@ -92,7 +92,7 @@ revision-trial:
 	mkdir -p $(REVISION_TRIAL) $(REVISION_TRIAL_DIR)
 	$(ECO_ENV) ECO_INPUT=$(FLOW_FINAL)/6_final.odb ECO_OUTPUT=$(REVISION_TRIAL)/6_1_fill.odb ECO_DIR=$(REVISION_TRIAL_DIR) \
 	    ECO_REPORT=$(REVISION_TRIAL_DIR)/eco_report.txt REVISION_ID=$(REVISION_NEW_ID) REVISION_VERSION=$(REVISION_NEW_VERSION) \
-	    $(LAYOUT_RUN) $(FLOW_SRC)/eco.tcl > $(REVISION_TRIAL_DIR)/eco.log 2>&1 || (tail -20 $(REVISION_TRIAL_DIR)/eco.log; exit 1)
+	    $(LAYOUT_RUN) $(FLOW_HOOKS)/eco.tcl > $(REVISION_TRIAL_DIR)/eco.log 2>&1 || (tail -20 $(REVISION_TRIAL_DIR)/eco.log; exit 1)
 	grep -E '^(revision|ECO|after)' $(REVISION_TRIAL_DIR)/eco_report.txt
 	cp $(FLOW_FINAL)/6_final.sdc $(REVISION_TRIAL)/6_1_fill.sdc
 	cp $(FLOW_FINAL)/6_final.sdc $(REVISION_TRIAL)/6_final.sdc
