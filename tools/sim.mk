@@ -69,8 +69,8 @@ SRAM_FAULT_LIST = $(NETSIM_INCLUDE)/sram_faults.txt
 # Stuck pins to plant instead of the six of the generator, each NAME=INSTANCE:PIN[BIT]:VALUE
 SRAM_FAULTS ?=
 SRAM_WATCHDOG_US = 8000
-# Release 2.0 drives WEN and REN low whenever MEN is low.
-SRAM_PATTERN_OPTIONS = $(if $(filter 2.0,$(RELEASE)),--enables-follow-select)
+# Release 2.0 and LDC16 drive WEN and REN low whenever MEN is low.
+SRAM_PATTERN_OPTIONS = $(if $(BASE_2_0),--enables-follow-select)
 
 sram-patterns:
 	@test -f $(NETLIST) || { echo "netsim: no netlist $(NETLIST)"; exit 1; }
