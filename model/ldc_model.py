@@ -49,32 +49,40 @@ COMP = 5
 OPEN = 6
 MAP_BASE = 0x1000
 MAP_ENTRIES = 64
-LDC_ID_BASE = 0x4C440100
-IDCODE_PART = 0x4C44
 
 
 # RELEASES
+# Each release, LDC16 among them, sets the identification and the container count.
 
 @dataclasses.dataclass(frozen=True)
 class Release:
+    id_base: int             # LDC_ID above the revision byte
     revision: int            # low byte of LDC_ID
+    idcode_part: int         # part number field of IDCODE
     idcode_version: int      # version field of IDCODE
     lock_loss_clear: bool    # a write to PORT_STATUS clears lock_losses
+    containers: int          # N_CONTAINERS
 
 
 RELEASES = {
-    "1.2": Release(revision=0x00, idcode_version=0x1, lock_loss_clear=False),
-    "1.3": Release(revision=0x01, idcode_version=0x2, lock_loss_clear=True),
+    "1.2": Release(id_base=0x4C4401, revision=0x00, idcode_part=0x4C44, idcode_version=0x1,
+                   lock_loss_clear=False, containers=12),
+    "1.3": Release(id_base=0x4C4401, revision=0x01, idcode_part=0x4C44, idcode_version=0x2,
+                   lock_loss_clear=True, containers=12),
+    "2.0": Release(id_base=0x4C4402, revision=0x00, idcode_part=0x4C44, idcode_version=0x3,
+                   lock_loss_clear=True, containers=12),
+    "16": Release(id_base=0x4C4416, revision=0x00, idcode_part=0x4C16, idcode_version=0x0,
+                  lock_loss_clear=True, containers=16),
 }
 
 
-def ldc_id(release="1.3"):
-    return LDC_ID_BASE | RELEASES[release].revision
+def ldc_id(release="2.0"):
+    return RELEASES[release].id_base << 8 | RELEASES[release].revision
 
 
-def idcode(release="1.3", manufacturer_id=0):
-    version = RELEASES[release].idcode_version
-    return version << 28 | IDCODE_PART << 12 | (manufacturer_id & 0x7FF) << 1 | 1
+def idcode(release="2.0", manufacturer_id=0):
+    config = RELEASES[release]
+    return config.idcode_version << 28 | config.idcode_part << 12 | (manufacturer_id & 0x7FF) << 1 | 1
 
 
 def port_register(port, index):
@@ -407,11 +415,14 @@ class LdcModel:
     S or later is zero, and an east stop written in cycle W leaves the east
     words as they were up to W + 7. These are exact in both modes.
 
-    release is "1.3" (default) or "1.2", and sets LDC_ID, idcode() and
-    whether a write to PORT_STATUS clears lock_losses. A write is served in
-    the step of the cycle W in which it takes effect, before that cycle's
-    west inputs, so a clear keeps only a loss of cycle W - 1 (see
-    clear_lock_losses).
+    release names an entry of RELEASES: "2.0" (default) and "16" (LDC16)
+    for the RTL of release 2.0 at 12 and 16 containers, "1.3" or "1.2". It
+    sets the container count, LDC_ID, idcode() and whether a write to
+    PORT_STATUS clears lock_losses. A write is served in the step of the
+    cycle W in which it takes effect, before that cycle's west inputs, so a
+    clear keeps only a loss of cycle W - 1 (see clear_lock_losses). The
+    model has no held map entries: in every release the containers take
+    their map entries as the map stands at the decision cycle.
 
     The specification leaves slack in a few places. slack="earliest" takes
     the earliest allowed behaviour and slack="latest" the latest:
@@ -433,13 +444,14 @@ class LdcModel:
     can be checked with step_allowed().
     """
 
-    def __init__(self, n_containers=16, slack="earliest", reg_latency=0, release="1.3"):
+    def __init__(self, release="2.0", slack="earliest", reg_latency=0):
         if slack not in ("earliest", "latest"):
             raise ValueError(slack)
         if release not in RELEASES:
             raise ValueError(release)
         self.release = RELEASES[release]
         self.release_name = release
+        n_containers = self.release.containers
         self.n_containers = n_containers
         self.width = sample_width(n_containers)
         self.slack = slack
@@ -926,7 +938,7 @@ class RemoteStream:
     without their K28.5, and those in bad_number carry 200 in Z.64.0.
     """
 
-    def __init__(self, n_containers=16, tx_origin=100, first_number=0, round_trip=3000,
+    def __init__(self, n_containers=12, tx_origin=100, first_number=0, round_trip=3000,
                  comma=0, phase=0, fill=0, missing=(), bad_number=(), long_pulse=2, seed=1):
         self.n_containers = n_containers
         self.width = sample_width(n_containers)

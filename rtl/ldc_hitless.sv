@@ -113,6 +113,35 @@ module ldc_hitless
 
   localparam int RELOAD_FIRST = reload_first(N_CONTAINERS);
 
+  // RELOAD MARGIN
+  // Cycles that the tightest held entry has to spare at a swap, counted from the swap cycle. The entry
+  // in place p of the reload order is read in cycle p + 1 and holds the new word from cycle p + 5. Its
+  // container forms the first target after the swap three cycles after its fixed slot. At -1 the
+  // entry is still in the map capture register in that cycle.
+  function automatic int reload_margin(input int containers);
+    int margin;
+    int slot;
+    int ready;
+    margin = WORDS_PER_FRAME;
+    for (int k = 0; k < containers; k++) begin
+      slot = first_word(containers, k) - 6;
+      if (slot <= 0) begin
+        slot += WORDS_PER_FRAME;
+      end
+      ready = (k - reload_first(containers) + containers) % containers + 5;
+      if (slot + 3 - ready < margin) begin
+        margin = slot + 3 - ready;
+      end
+    end
+    return margin;
+  endfunction
+
+  localparam int RELOAD_MARGIN = reload_margin(N_CONTAINERS);   // 0 at 12 containers, -1 at 16
+
+  if (RELOAD_MARGIN < -1) begin : g_reload_late
+    $fatal(1, "a reloaded held entry reaches the map capture register after its target is formed");
+  end
+
   // ACCESS SELECT
   // The map is read only for the reloads, the copy and register reads. The fixed slots take the
   // held entries.
@@ -273,6 +302,7 @@ module ldc_hitless
   logic [3:0]         fixed_index_d1;
   logic [3:0]         fixed_index_d2;
   logic [3:0]         fixed_index_d3;
+  logic [16:0]        fixed_held;
   logic [16:0]        fixed_entry;
   logic signed [16:0] target_sum;
   logic               target_clk;
@@ -296,7 +326,21 @@ module ldc_hitless
   end
 
   // The guard compares as an integer: a cast of the count to the index's width would read 16 as 0.
-  assign fixed_entry = (int'(fixed_index_d3) < N_CONTAINERS) ? held[fixed_index_d3] : '0;
+  assign fixed_held = (int'(fixed_index_d3) < N_CONTAINERS) ? held[fixed_index_d3] : '0;
+
+  // Where a swap reload returns an entry in the cycle in which its container forms the target
+  // (container 3 at 16 containers), the target takes the word that the held entry loads at the same
+  // edge, or that container would use the old half for one frame. At 12 containers no entry is that
+  // late, and the target takes the held entry alone.
+  if (RELOAD_MARGIN < 0) begin : g_reload_forward
+    logic forward;
+
+    assign forward = tag3_reload && (tag3_index == 5'(fixed_index_d3));
+    assign fixed_entry = !forward ? fixed_held : (mbist_clear || mbist_block) ? '0 : mem_rdata;
+  end else begin : g_held_target
+    assign fixed_entry = fixed_held;
+  end
+
   assign target_sum = 17'(signed'(comp)) + 17'(signed'(fixed_entry[15:0]));
 
   ldc_clock_gate u_target_gate (
@@ -485,11 +529,14 @@ module ldc_hitless
   end
 
   // HELD ENTRY CHECK
-  // A model of the map's functional contents. From 20 cycles after a core reset or a swap, every held
-  // entry must equal its word of the active half, unless MBIST has written the map since that word
-  // was last written by a register access. A target formed during a swap reload must come from the
-  // new half too, unless its fixed slot came before the swap.
+  // A model of the map's functional contents. From N_CONTAINERS + 8 cycles after a core reset or a
+  // swap (20 at 12 containers, 24 at 16), every held entry must equal its word of the active half,
+  // unless MBIST has written the map since that word was last written by a register access. The
+  // reload's last entry is ready five cycles before that at every count. A target formed during a
+  // swap reload must come from the new half too, unless its fixed slot came before the swap.
 `ifndef SYNTHESIS
+  localparam int SETTLE_CYCLES = N_CONTAINERS + 8;
+
   logic [16:0] model_word [64];
   logic [63:0] model_known = '0;
   logic [4:0]  settle;
@@ -508,13 +555,13 @@ module ldc_hitless
       settle <= '0;
     end else if (swap) begin
       settle <= '0;
-    end else if (settle != 5'd20) begin
+    end else if (settle != 5'(SETTLE_CYCLES)) begin
       settle <= settle + 5'd1;
     end
   end
 
   always @(posedge clk) begin
-    if (rst_n && (settle == 5'd20)) begin
+    if (rst_n && (settle == 5'(SETTLE_CYCLES))) begin
       for (int k = 0; k < N_CONTAINERS; k++) begin
         if (model_known[{map_active, 5'(k)}] && (held[k] !== model_word[{map_active, 5'(k)}])) begin
           $error("map %m: held entry %0d is %h, the active half holds %h", k, held[k],

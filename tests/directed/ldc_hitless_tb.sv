@@ -4,7 +4,19 @@
 module ldc_hitless_tb;
   import ldc_pkg::*;
 
-  localparam int N = 12;
+  // CONTAINER COUNT
+  // The count comes from the bench define LDC_CONTAINERS, as for the top-level bench, and all the
+  // geometry below follows from it.
+`ifdef LDC_CONTAINERS
+  localparam int N = `LDC_CONTAINERS;
+`else
+  localparam int N = 12;   // lets elaboration reach the stop below
+  $fatal(1, "LDC_CONTAINERS is not defined: give the container count, 12 to 16");
+`endif
+  if ((N < 12) || (N > 16)) begin : g_count_check
+    $fatal(1, "LDC_CONTAINERS is %0d, the map holds 12 to 16 containers", N);
+  end
+
   localparam int FRAME = WORDS_PER_FRAME;
   localparam int HYPERFRAME = CYCLES_PER_HYPERFRAME;
 
@@ -791,8 +803,8 @@ module ldc_hitless_tb;
     if (expects.size() != 0) begin
       fail($sformatf("%0d expected targets were never reached", expects.size()));
     end
-    $display("directed %s: %0d targets checked against the map, %0d closed, %0d by the case, %0d left unchecked, %0d writes in the two cycles after a fixed slot (%0d taken), %0d map reads compared",
-             test_name, checked, closed_checks, expects_done, unchecked, window_writes, window_new, reads_compared);
+    $display("directed %s at %0d containers: %0d targets checked against the map, %0d closed, %0d by the case, %0d left unchecked, %0d writes in the two cycles after a fixed slot (%0d taken), %0d map reads compared",
+             test_name, N, checked, closed_checks, expects_done, unchecked, window_writes, window_new, reads_compared);
     if (checked == 0) begin
       fail("no target was checked");
     end

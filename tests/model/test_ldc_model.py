@@ -3,12 +3,14 @@ import sys
 import time
 import unittest
 
+import pytest
+
 sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..")))
 
 from model.ldc_model import (  # noqa: E402
     ASYM, CABLE, COMP, CYCLE, EAST_CTRL, EAST_OFFSET, IDLE_INPUT, LDC_ID, OPEN,
     PORT_STATUS, RING_TARGET, STATUS, SWAP, T14, TOFFSET,
-    LdcModel, RemoteStream, clamp_target, idcode, ldc_id, comp, east_control_word, east_cycle_of_sample, first_counted_start,
+    RELEASES, LdcModel, RemoteStream, clamp_target, idcode, ldc_id, comp, east_control_word, east_cycle_of_sample, first_counted_start,
     first_word, fraction, in_window, interpolate, is_k285, last_word, locate, lock_loss_frame, map_address,
     mbist_end_cycle, mbist_start_cycle,
     pack_payload, pair, port_register, receive_phase, sample_width, step_allowed,
@@ -17,10 +19,38 @@ from model.ldc_model import (  # noqa: E402
 
 HYPERFRAME = 8192
 
+# CONTAINER COUNTS
+# The pin-level tests run on release 2.0 (12 containers) and on LDC16 (16 containers).
+RELEASE_OF_COUNT = {12: "2.0", 16: "16"}
+
+
+@pytest.fixture(params=sorted(RELEASE_OF_COUNT), ids=lambda count: f"{count}_containers")
+def count(request):
+    return request.param
+
+
+class Case:
+    """unittest's assertions for plain pytest classes, whose tests can take the count fixture."""
+    checks = unittest.TestCase()
+
+    def __getattr__(self, name):
+        if name.startswith("assert"):
+            return getattr(Case.checks, name)
+        raise AttributeError(name)
+
+
+def open_mask(count):
+    return (1 << count) - 1
+
+
+def payload_words(count):
+    """East words 2 onwards that carry container bits: 24 at 12 containers, all 30 at 16."""
+    return -(-2 * sample_width(count) * count // 16)
+
 
 class Bench:
-    def __init__(self, streams, slack="earliest", n_containers=16, release="1.3"):
-        self.model = LdcModel(n_containers, slack, release=release)
+    def __init__(self, streams, slack="earliest", release="2.0"):
+        self.model = LdcModel(release, slack)
         self.streams = list(streams) + [None] * (4 - len(streams))
         self.east = {}
         self.record = False
@@ -72,7 +102,7 @@ def delay_ring_target(stream, steps, toffset=0, asym=0):
 
 def enable_all(bench, port, offset=0, halves=(0, 1)):
     for half in halves:
-        for k in range(16):
+        for k in range(bench.model.n_containers):
             bench.write(map_address(port, 32 * half + k), (1 << 16) | (offset & 0xFFFF))
 
 
@@ -81,11 +111,11 @@ def start_east(bench, offset, source=0):
     bench.write(EAST_CTRL, 1 | (source << 4))
 
 
-def basic_scenario(slack="earliest", phase_five=True, steps=640, offset=None, **stream_options):
-    options = dict(tx_origin=100, round_trip=3000, comma=5, phase=10, fill=3)
+def basic_scenario(count, slack="earliest", phase_five=True, steps=640, offset=None, **stream_options):
+    options = dict(n_containers=count, tx_origin=100, round_trip=3000, comma=5, phase=10, fill=3)
     options.update(stream_options)
     stream = RemoteStream(**options)
-    bench = Bench([stream], slack)
+    bench = Bench([stream], slack, release=RELEASE_OF_COUNT[count])
     bench.write(RING_TARGET, delay_ring_target(stream, steps))
     enable_all(bench, 0)
     if offset is None:
@@ -102,33 +132,37 @@ def east_frame_starts(origin, low, high):
 
 # ARITHMETIC
 
-class StreamFormatTest(unittest.TestCase):
+class TestStreamFormat(Case):
     def test_sample_width(self):
         self.assertEqual(sample_width(12), 16)
         self.assertEqual(sample_width(15), 16)
         self.assertEqual(sample_width(16), 15)
         self.assertEqual(sample_width(20), 12)
 
-    def test_first_and_last_words_at_16(self):
-        first = [2, 3, 5, 7, 9, 11, 13, 15, 17, 18, 20, 22, 24, 26, 28, 30]
-        last = [3, 5, 7, 9, 11, 13, 15, 16, 18, 20, 22, 24, 26, 28, 30, 31]
-        self.assertEqual([first_word(k, 16) for k in range(16)], first)
-        self.assertEqual([last_word(k, 16) for k in range(16)], last)
-        self.assertEqual(len(set(first)), 16)
-        spans = {last_word(k, 16) - first_word(k, 16) + 1 for k in range(16)}
-        self.assertEqual(spans, {2, 3})
+    def test_first_and_last_words(self, count):
+        first, last, spans = {
+            12: ([2 + 2 * k for k in range(12)], [3 + 2 * k for k in range(12)], {2}),
+            16: ([2, 3, 5, 7, 9, 11, 13, 15, 17, 18, 20, 22, 24, 26, 28, 30],
+                 [3, 5, 7, 9, 11, 13, 15, 16, 18, 20, 22, 24, 26, 28, 30, 31], {2, 3}),
+        }[count]
+        self.assertEqual([first_word(k, count) for k in range(count)], first)
+        self.assertEqual([last_word(k, count) for k in range(count)], last)
+        self.assertEqual(len(set(first)), count)
+        self.assertEqual({last_word(k, count) - first_word(k, count) + 1 for k in range(count)}, spans)
 
-    def test_payload_bit_order(self):
-        samples = [(0, 0)] * 16
+    def test_payload_bit_order(self, count):
+        samples = [(0, 0)] * count
         samples[0] = (1, 1)
         samples[1] = (1, -1)
-        words = pack_payload(samples, 16)
-        # container 0 I at bit 0, Q at bit 15; container 1 I at bit 30, Q at bits 45..59
-        self.assertEqual(words[0], 0x8001)
-        self.assertEqual(words[1], 0x4000)
-        self.assertEqual(words[2], 0xE000)
-        self.assertEqual(words[3], 0x0FFF)
-        self.assertEqual(unpack_payload(words, 16), samples)
+        words = pack_payload(samples, count)
+        if count == 16:
+            # container 0 I at bit 0, Q at bit 15; container 1 I at bit 30, Q at bits 45..59
+            self.assertEqual(words[:4], [0x8001, 0x4000, 0xE000, 0x0FFF])
+        else:
+            # container 0 I in word 2 and Q in word 3, container 1 in words 4 and 5
+            self.assertEqual(words[:4], [0x0001, 0x0001, 0x0001, 0xFFFF])
+        self.assertEqual(words[4:], [0] * 26)
+        self.assertEqual(unpack_payload(words, count), samples)
 
     def test_k285(self):
         self.assertTrue(is_k285(0x50BC, 0b01))
@@ -146,7 +180,7 @@ class StreamFormatTest(unittest.TestCase):
         self.assertEqual(east_control_word(65, 37, 0xABC), (0, 0b00, 0))
 
 
-class CompensationTest(unittest.TestCase):
+class TestCompensation(Case):
     def test_t14_below_one_hyperframe(self):
         # delta = 100000 - 3 - 95000 = 4997 cycles
         # T14 = 4997 * 1280 + 7 * 64 + 21 = 6396629
@@ -217,7 +251,7 @@ class CompensationTest(unittest.TestCase):
         self.assertEqual(result.delta, 20000 - 17384)
 
 
-class InterpolationTest(unittest.TestCase):
+class TestInterpolation(Case):
     def test_rising_negative_samples(self):
         # b - a = 63: f = 32 gives 2048 >> 6 = 32, f = 63 gives 4001 >> 6 = 62
         self.assertEqual(interpolate(-100, -37, 0, 15), -100)
@@ -281,10 +315,10 @@ class InterpolationTest(unittest.TestCase):
 
 # PIN LEVEL
 
-class FrontEndTest(unittest.TestCase):
-    def test_lock_and_loss(self):
-        stream = RemoteStream(tx_origin=100, round_trip=3000, missing=(2,))
-        bench = Bench([stream])
+class TestFrontEnd(Case):
+    def test_lock_and_loss(self, count):
+        stream = RemoteStream(n_containers=count, tx_origin=100, round_trip=3000, missing=(2,))
+        bench = Bench([stream], release=RELEASE_OF_COUNT[count])
         first = 3100
         bench.run_to(first + HYPERFRAME)
         self.assertEqual(bench.read(port_register(0, PORT_STATUS)) & 1, 0)
@@ -297,9 +331,9 @@ class FrontEndTest(unittest.TestCase):
         bench.run_to(first + 4 * HYPERFRAME + 1)
         self.assertEqual(bench.read(port_register(0, PORT_STATUS)) & 1, 1)
 
-    def test_stray_k285_drops_lock_and_becomes_candidate(self):
-        stream = RemoteStream(tx_origin=100, round_trip=3000)
-        bench = Bench([stream])
+    def test_stray_k285_drops_lock_and_becomes_candidate(self, count):
+        stream = RemoteStream(n_containers=count, tx_origin=100, round_trip=3000)
+        bench = Bench([stream], release=RELEASE_OF_COUNT[count])
         bench.run_to(3100 + HYPERFRAME + 40)
         model = bench.model
         stray = model.cycle
@@ -312,9 +346,9 @@ class FrontEndTest(unittest.TestCase):
         bench.run_to(3100 + 3 * HYPERFRAME + 1)
         self.assertTrue(model.ports[0].locked)
 
-    def test_transmit_strobes(self):
-        stream = RemoteStream(tx_origin=100, first_number=148, long_pulse=3)
-        bench = Bench([stream])
+    def test_transmit_strobes(self, count):
+        stream = RemoteStream(n_containers=count, tx_origin=100, first_number=148, long_pulse=3)
+        bench = Bench([stream], release=RELEASE_OF_COUNT[count])
         bench.run_to(100 + HYPERFRAME + 10)
         port = bench.model.ports[0]
         self.assertFalse(port.tx_synced)
@@ -328,10 +362,10 @@ class FrontEndTest(unittest.TestCase):
         self.assertEqual((bench.read(STATUS) >> 12) & 1, 1)
 
 
-class EastTimingTest(unittest.TestCase):
-    def test_start_control_words_and_stop(self):
-        stream = RemoteStream(tx_origin=500, round_trip=3000)
-        bench = Bench([None, None, stream])
+class TestEastTiming(Case):
+    def test_start_control_words_and_stop(self, count):
+        stream = RemoteStream(n_containers=count, tx_origin=500, round_trip=3000)
+        bench = Bench([None, None, stream], release=RELEASE_OF_COUNT[count])
         bench.record = True
         start_east(bench, 100, source=2)
         origin = 500 + 100 + 12
@@ -354,18 +388,18 @@ class EastTimingTest(unittest.TestCase):
         for t in range(stopped, stopped + HYPERFRAME):
             self.assertEqual(east[t], [(0, 0)] * 4)
 
-    def test_strobe_before_enable_is_ignored(self):
-        stream = RemoteStream(tx_origin=50, round_trip=3000)
-        bench = Bench([stream])
+    def test_strobe_before_enable_is_ignored(self, count):
+        stream = RemoteStream(n_containers=count, tx_origin=50, round_trip=3000)
+        bench = Bench([stream], release=RELEASE_OF_COUNT[count])
         bench.run_to(60)
         start_east(bench, 0)
         bench.run_to(50 + HYPERFRAME + 20)
         self.assertEqual(bench.model.east_origin, 50 + HYPERFRAME + 12)
 
 
-class ContainerTest(unittest.TestCase):
-    def test_latency_at_the_pins(self):
-        bench, stream, origin = basic_scenario()
+class TestContainer(Case):
+    def test_latency_at_the_pins(self, count):
+        bench, stream, origin = basic_scenario(count)
         bench.record = True
         bench.run_to(13700)
         # comp_valid from 13341 is seen at decision cycles 13344 and 13376, so the
@@ -386,8 +420,8 @@ class ContainerTest(unittest.TestCase):
             for word in range(2, 32):
                 self.assertEqual(bench.east[east + word][0], (0, 0))
 
-    def test_interpolated_samples(self):
-        bench, stream, origin = basic_scenario(phase_five=False, steps=641)
+    def test_interpolated_samples(self, count):
+        bench, stream, origin = basic_scenario(count, phase_five=False, steps=641)
         bench.record = True
         bench.run_to(14000)
         phase = (bench.read(port_register(0, PORT_STATUS)) >> 16) & 0x1F
@@ -398,18 +432,19 @@ class ContainerTest(unittest.TestCase):
             distance = (641 + f) // 2
             frame = (east - 11 - distance - 3100) // 32
             words = [bench.east[east + word][0][0] for word in range(2, 32)]
-            got = unpack_payload(words, 16)
-            for k in range(16):
+            got = unpack_payload(words, count)
+            width = sample_width(count)
+            for k in range(count):
                 a = stream.sample(frame, k)
                 b = stream.sample(frame + 1, k)
-                self.assertEqual(got[k], (interpolate(a[0], b[0], f, 15), interpolate(a[1], b[1], f, 15)))
+                self.assertEqual(got[k], (interpolate(a[0], b[0], f, width), interpolate(a[1], b[1], f, width)))
 
-    def test_closed_until_compensation_since_lock(self):
-        bench, stream, origin = basic_scenario(missing=(2,), bad_number=(4,))
+    def test_closed_until_compensation_since_lock(self, count):
+        bench, stream, origin = basic_scenario(count, missing=(2,), bad_number=(4,))
         bench.record = True
         model = bench.model
         bench.run_to(13400)
-        self.assertEqual(bench.read(port_register(0, OPEN)), 0xFFFF)
+        self.assertEqual(bench.read(port_register(0, OPEN)), open_mask(count))
 
         # lock lost at 19484: the frame at 19463 still carries its samples, and every
         # container is closed from 19495, the first frame start at 19484 + 9 or later
@@ -432,16 +467,16 @@ class ContainerTest(unittest.TestCase):
         bench.run_to(reopened + 32)
         for east in east_frame_starts(origin, 19484 + 64, reopened):
             self.assertEqual([bench.east[east + w][0] for w in range(2, 32)], [(0, 0)] * 30)
-        self.assertEqual(bench.read(port_register(0, OPEN)), 0xFFFF)
+        self.assertEqual(bench.read(port_register(0, OPEN)), open_mask(count))
         self.assertEqual(bench.read(port_register(0, PORT_STATUS)) & 0xF, 0b0111)
         self.assertEqual(model.ports[0].delay[0], 640)
-        self.assertTrue(all(bench.east[reopened + w][0] != (0, 0) for w in range(2, 32)))
+        self.assertTrue(all(bench.east[reopened + w][0] != (0, 0) for w in range(2, 2 + payload_words(count))))
 
-    def test_fill_after_mbist(self):
+    def test_fill_after_mbist(self, count):
         # receive frames start at 3100 + 32 j and east frames at 135 + 32 j; with X = 14109
         # the start at 14108 (X - 1) is the first counted one, with X = 14110 it is 14140
         for end, opening in ((14109, 16135), (14110, 16167)):
-            bench, stream, origin = basic_scenario()
+            bench, stream, origin = basic_scenario(count)
             bench.record = True
             bench.run_to(14000)
             bench.model.set_mbist_run(True)
@@ -454,35 +489,39 @@ class ContainerTest(unittest.TestCase):
             enable_all(bench, 0)
             bench.run_to(opening + 32)
             self.assertEqual(bench.read(port_register(0, COMP)) >> 31, 1)
-            self.assertEqual(bench.read(port_register(0, OPEN)), 0xFFFF)
+            self.assertEqual(bench.read(port_register(0, OPEN)), open_mask(count))
             self.assertEqual([bench.east[opening - 32 + w][0] for w in range(2, 32)], [(0, 0)] * 30)
             for word in range(2, 32):
                 self.assertEqual(bench.east[opening + word][0][0], stream.rx(opening - 331 + word)[0])
 
-    def test_mbist_entry_per_sample(self):
-        # frame 14023: container 5 has its first word (11) in 14034 and container 6 (13) in 14036
-        reference, stream, origin = basic_scenario()
+    def test_mbist_entry_per_sample(self, count):
+        # frame 14023: at 16 containers container 5 has its first word (11) in 14034 and container 6
+        # (13) in 14036; at 12 containers container 5 has word 12 in 14035
+        reference, stream, origin = basic_scenario(count)
         reference.record = True
         reference.run_to(14023 + 64)
-        expected = unpack_payload([reference.east[14023 + w][0][0] for w in range(2, 32)], 16)
-        for start, first_zero in ((14028, 5), (14029, 6), (14017, 0), (14048, 16)):
-            bench, stream, origin = basic_scenario()
+        expected = unpack_payload([reference.east[14023 + w][0][0] for w in range(2, 32)], count)
+        first_zeros = {12: ((14028, 5), (14029, 5), (14030, 6), (14017, 0), (14048, 12)),
+                       16: ((14028, 5), (14029, 6), (14030, 6), (14017, 0), (14048, 16))}[count]
+        for start, first_zero in first_zeros:
+            bench, stream, origin = basic_scenario(count)
             bench.record = True
             bench.run_to(start)
             bench.model.set_mbist_run(True)
             bench.run_to(14023 + 64)
-            got = unpack_payload([bench.east[14023 + w][0][0] for w in range(2, 32)], 16)
+            got = unpack_payload([bench.east[14023 + w][0][0] for w in range(2, 32)], count)
             self.assertEqual(got[:first_zero], expected[:first_zero], start)
-            self.assertEqual(got[first_zero:], [(0, 0)] * (16 - first_zero), start)
+            self.assertEqual(got[first_zero:], [(0, 0)] * (count - first_zero), start)
             if start < 14055 - 6:
                 self.assertEqual([bench.east[14055 + w][0] for w in range(2, 32)], [(0, 0)] * 30)
 
-    def test_east_stop_after_w_plus_7(self):
-        reference, stream, origin = basic_scenario()
+    def test_east_stop_after_w_plus_7(self, count):
+        reference, stream, origin = basic_scenario(count)
         reference.record = True
         reference.run_to(14023 + 64)
-        for stop in (14023 + 10, 14023 + 23):
-            bench, stream, origin = basic_scenario()
+        # the second stop zeroes the last payload word first (word 31, or 25 at 12 containers)
+        for stop in (14023 + 10, 14023 + 1 + payload_words(count) - 8):
+            bench, stream, origin = basic_scenario(count)
             bench.record = True
             bench.run_to(stop)
             access = bench.write(EAST_CTRL, 0)
@@ -495,8 +534,8 @@ class ContainerTest(unittest.TestCase):
                 self.assertEqual(bench.east[t], [(0, 0)] * 4, t)
             self.assertEqual(bench.read(port_register(0, OPEN)), 0)
 
-    def test_first_frame_after_east_start_never_opens(self):
-        bench, stream, origin = basic_scenario()
+    def test_first_frame_after_east_start_never_opens(self, count):
+        bench, stream, origin = basic_scenario(count)
         bench.record = True
         bench.run_to(14000)
         bench.write(EAST_CTRL, 0)
@@ -510,8 +549,8 @@ class ContainerTest(unittest.TestCase):
         for word in range(2, 32):
             self.assertEqual(bench.east[restart + 32 + word][0][0], stream.rx(restart + 32 - 331 + word)[0])
 
-    def test_tap_and_core_reset_on_mbist(self):
-        bench = Bench([])
+    def test_tap_and_core_reset_on_mbist(self, count):
+        bench = Bench([], release=RELEASE_OF_COUNT[count])
         bench.model.set_mbist_run(True)
         bench.rst_core_n = 0
         bench.run_to(3)
@@ -527,7 +566,7 @@ class ContainerTest(unittest.TestCase):
                 return words[:24] + [0xA5A5] * 6
 
         stream = FilledStream(n_containers=12, tx_origin=100, round_trip=3000, comma=5, phase=10, fill=3)
-        bench = Bench([stream], n_containers=12)
+        bench = Bench([stream], release="2.0")
         bench.write(RING_TARGET, delay_ring_target(stream, 640))
         enable_all(bench, 0)
         start_east(bench, 23)
@@ -540,9 +579,9 @@ class ContainerTest(unittest.TestCase):
             for word in range(26, 32):
                 self.assertEqual(bench.east[east + word][0], (0, 0))
 
-    def test_delay_clamped_at_both_ends(self):
+    def test_delay_clamped_at_both_ends(self, count):
         # COMP is 640, so the targets are 63 and 4029 before the clamp
-        bench, stream, origin = basic_scenario()
+        bench, stream, origin = basic_scenario(count)
         bench.write(map_address(0, 0), (1 << 16) | (-577 & 0xFFFF))
         bench.write(map_address(0, 1), (1 << 16) | 3389)
         bench.write(map_address(0, 2), (1 << 16) | (-576 & 0xFFFF))
@@ -551,17 +590,18 @@ class ContainerTest(unittest.TestCase):
         bench.run_to(13383 + 32)
         self.assertEqual(bench.model.ports[0].delay[:4], [64, 4028, 64, 4028])
         words = [bench.east[13383 + word][0][0] for word in range(2, 32)]
-        got = unpack_payload(words, 16)
+        got = unpack_payload(words, count)
+        width = sample_width(count)
         for k, delay in enumerate([64, 4028]):
             start, f = locate(13383, delay, 3100)
             self.assertGreaterEqual(start, 3100 + HYPERFRAME)
             frame = (start - 3100) // 32
             a = stream.sample(frame, k)
             b = stream.sample(frame + 1, k)
-            self.assertEqual(got[k], (interpolate(a[0], b[0], f, 15), interpolate(a[1], b[1], f, 15)))
+            self.assertEqual(got[k], (interpolate(a[0], b[0], f, width), interpolate(a[1], b[1], f, width)))
 
-    def test_stepping_toward_target(self):
-        bench, stream, origin = basic_scenario()
+    def test_stepping_toward_target(self, count):
+        bench, stream, origin = basic_scenario(count)
         bench.run_to(13400)
         port = bench.model.ports[0]
         bench.write(map_address(0, 2), (1 << 16) | (-5 & 0xFFFF))
@@ -571,8 +611,8 @@ class ContainerTest(unittest.TestCase):
             history.append(port.delay[2])
         self.assertEqual(history, [639, 638, 637, 636, 635, 635, 635, 635, 635, 635])
 
-    def test_direct_load_on_opening(self):
-        bench, stream, origin = basic_scenario()
+    def test_direct_load_on_opening(self, count):
+        bench, stream, origin = basic_scenario(count)
         bench.run_to(13400)
         port = bench.model.ports[0]
         bench.write(map_address(0, 3), 100)
@@ -584,9 +624,9 @@ class ContainerTest(unittest.TestCase):
         self.assertEqual(port.delay[3], 740)
 
 
-class SwapTest(unittest.TestCase):
-    def test_two_partial_updates(self):
-        bench, stream, origin = basic_scenario()
+class TestSwap(Case):
+    def test_two_partial_updates(self, count):
+        bench, stream, origin = basic_scenario(count)
         port = bench.model.ports[0]
         bench.run_to(14000)
         hyperframe_starts = [origin + n * HYPERFRAME for n in range(5)]
@@ -622,32 +662,32 @@ class SwapTest(unittest.TestCase):
             delays.append(list(port.delay))
         self.assertEqual(port.active, 0)
         self.assertEqual(port.delay[:6], [650, 650, 650, 650, 640, 660])
-        self.assertEqual(port.delay[6:], [640] * 10)
+        self.assertEqual(port.delay[6:], [640] * (count - 6))
         for previous, current in zip(delays, delays[1:]):
-            for k in range(16):
+            for k in range(count):
                 self.assertLessEqual(abs(current[k] - previous[k]), 1)
 
-    def test_swap_waits_for_east_timing(self):
-        stream = RemoteStream(tx_origin=100, round_trip=3000)
-        bench = Bench([stream])
+    def test_swap_waits_for_east_timing(self, count):
+        stream = RemoteStream(n_containers=count, tx_origin=100, round_trip=3000)
+        bench = Bench([stream], release=RELEASE_OF_COUNT[count])
         bench.write(SWAP, 0b0110)
         bench.run_to(3 * HYPERFRAME)
         self.assertEqual(bench.read(STATUS) >> 8 & 0xF, 0b0110)
         self.assertEqual(bench.read(port_register(1, PORT_STATUS)) >> 5 & 1, 1)
 
 
-class RegisterTest(unittest.TestCase):
-    def test_reset_values(self):
-        bench = Bench([])
-        self.assertEqual(bench.read(LDC_ID), 0x4C440101)
+class TestRegister(Case):
+    def test_reset_values(self, count):
+        bench = Bench([], release=RELEASE_OF_COUNT[count])
+        self.assertEqual(bench.read(LDC_ID), {12: 0x4C440200, 16: 0x4C441600}[count])
         for address in (EAST_CTRL, EAST_OFFSET, RING_TARGET, SWAP, STATUS):
             self.assertEqual(bench.read(address), 0, hex(address))
         for n in range(4):
             for index in range(7):
                 self.assertEqual(bench.read(port_register(n, index)), 0)
 
-    def test_fields_and_unmapped(self):
-        bench = Bench([])
+    def test_fields_and_unmapped(self, count):
+        bench = Bench([], release=RELEASE_OF_COUNT[count])
         masks = {EAST_CTRL: 0x31, EAST_OFFSET: 0x1FFF, RING_TARGET: 0x0FFFFFFF,
                  port_register(3, TOFFSET): 0xFFFFFF, port_register(3, ASYM): 0xFFFFFF,
                  map_address(3, 63): 0x1FFFF}
@@ -664,8 +704,8 @@ class RegisterTest(unittest.TestCase):
         first = bench.read(CYCLE)
         self.assertGreater(bench.read(CYCLE), first)
 
-    def test_core_reset(self):
-        bench, stream, origin = basic_scenario()
+    def test_core_reset(self, count):
+        bench, stream, origin = basic_scenario(count)
         bench.write(port_register(1, TOFFSET), 1234)
         bench.run_to(14000)
         bench.write(SWAP, 1)
@@ -687,8 +727,8 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(bench.read(map_address(0, 7)), (1 << 16))
         self.assertTrue(all(out == [(0, 0)] * 4 for out in bench.east.values()))
 
-    def test_register_reset_withdraws_access(self):
-        bench = Bench([])
+    def test_register_reset_withdraws_access(self, count):
+        bench = Bench([], release=RELEASE_OF_COUNT[count])
         bench.write(EAST_OFFSET, 5)
         pending = bench.model.write(EAST_OFFSET, 9)
         bench.model.reset_reg()
@@ -698,10 +738,10 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(bench.read(EAST_OFFSET), 5)
 
 
-class ResetTest(unittest.TestCase):
-    def test_core_reset_in_mid_traffic(self):
-        stream = RemoteStream(tx_origin=100, round_trip=20480, comma=11, phase=37, fill=6)
-        bench = Bench([stream])
+class TestReset(Case):
+    def test_core_reset_in_mid_traffic(self, count):
+        stream = RemoteStream(n_containers=count, tx_origin=100, round_trip=20480, comma=11, phase=37, fill=6)
+        bench = Bench([stream], release=RELEASE_OF_COUNT[count])
         expected = (20480 - 6) * 1280 + 11 * 64 + 37
         bench.run_to(100 + 20480 + HYPERFRAME + 2048 + 2)
         self.assertEqual(bench.read(port_register(0, T14)), expected | 1 << 31)
@@ -729,9 +769,9 @@ class ResetTest(unittest.TestCase):
         self.assertEqual(bench.read(port_register(0, PORT_STATUS)) & 0xF, 0b0111)
 
 
-class SlackTest(unittest.TestCase):
-    def test_latest_calculation_and_opening(self):
-        bench, stream, origin = basic_scenario(slack="latest")
+class TestSlack(Case):
+    def test_latest_calculation_and_opening(self, count):
+        bench, stream, origin = basic_scenario(count, slack="latest")
         bench.run_to(11292 + 73 * 32 - 1)
         self.assertEqual(bench.model.ports[0].comp_valid, False)
         bench.run_to(11292 + 73 * 32)
@@ -745,20 +785,20 @@ class SlackTest(unittest.TestCase):
         self.assertTrue(all(opened))
         self.assertEqual(bench.model.ports[0].delay[0], 640)
 
-    def test_lock_loss_exact_in_both_modes(self):
+    def test_lock_loss_exact_in_both_modes(self, count):
         # lock lost at 19484: the frames at and after 19484 + 9 close, earlier ones carry samples
         for offset, last_open, first_closed in ((23, 19463, 19495), (21, 19461, 19493), (20, 19492, 19524)):
             for slack in ("earliest", "latest"):
-                bench, stream, origin = basic_scenario(slack=slack, offset=offset, missing=(2,))
+                bench, stream, origin = basic_scenario(count, slack=slack, offset=offset, missing=(2,))
                 self.assertEqual(lock_loss_frame(origin, 19484), first_closed)
                 bench.record = True
                 bench.run_to(first_closed + 32)
-                payload = [bench.east[last_open + w][0][0] for w in range(2, 32)]
+                payload = [bench.east[last_open + w][0][0] for w in range(2, 2 + payload_words(count))]
                 self.assertTrue(all(payload), (offset, slack))
                 self.assertEqual([bench.east[first_closed + w][0] for w in range(2, 32)], [(0, 0)] * 30)
 
-    def test_latest_swap_copy(self):
-        bench, stream, origin = basic_scenario(slack="latest")
+    def test_latest_swap_copy(self, count):
+        bench, stream, origin = basic_scenario(count, slack="latest")
         bench.run_to(14000)
         bench.write(SWAP, 1)
         boundary = origin + 2 * HYPERFRAME
@@ -768,8 +808,8 @@ class SlackTest(unittest.TestCase):
         self.assertEqual(read.cycle, boundary + 128)
         self.assertEqual(bench.read(SWAP), 0)
 
-    def test_copy_across_east_stop(self):
-        bench, stream, origin = basic_scenario(slack="latest")
+    def test_copy_across_east_stop(self, count):
+        bench, stream, origin = basic_scenario(count, slack="latest")
         bench.run_to(14000)
         bench.write(map_address(0, 32), 0x1F660)
         bench.write(SWAP, 1)
@@ -788,10 +828,10 @@ class SlackTest(unittest.TestCase):
         self.assertEqual(bench.read(map_address(0, 32)), 0x1F660)
 
 
-class SpeedTest(unittest.TestCase):
-    def test_four_ports_40000_cycles(self):
-        streams = [RemoteStream(tx_origin=100 + 3 * n, round_trip=3000 + 5 * n, seed=n) for n in range(4)]
-        bench = Bench(streams)
+class TestSpeed(Case):
+    def test_four_ports_40000_cycles(self, count):
+        streams = [RemoteStream(n_containers=count, tx_origin=100 + 3 * n, round_trip=3000 + 5 * n, seed=n) for n in range(4)]
+        bench = Bench(streams, release=RELEASE_OF_COUNT[count])
         bench.write(RING_TARGET, delay_ring_target(streams[0], 640))
         for n in range(4):
             enable_all(bench, n, halves=(0,))
@@ -802,9 +842,6 @@ class SpeedTest(unittest.TestCase):
         self.assertEqual(bench.read(STATUS) & 0xFF, 0xFF)
         self.assertLess(elapsed, 60.0)
 
-
-if __name__ == "__main__":
-    unittest.main()
 
 
 # RELEASES
@@ -817,19 +854,32 @@ def lock_losses(bench, port):
     return bench.read(port_register(port, PORT_STATUS)) >> 8 & 0xFF
 
 
-class ReleaseTest(unittest.TestCase):
+class TestRelease(Case):
     def test_revision_and_idcode(self):
         self.assertEqual(ldc_id("1.2"), 0x4C440100)
         self.assertEqual(ldc_id("1.3"), 0x4C440101)
+        self.assertEqual(ldc_id("2.0"), 0x4C440200)
+        self.assertEqual(ldc_id("16"), 0x4C441600)
         self.assertEqual(idcode("1.2"), 0x14C44001)
         self.assertEqual(idcode("1.3"), 0x24C44001)
+        self.assertEqual(idcode("2.0"), 0x34C44001)
+        self.assertEqual(idcode("16"), 0x04C16001)
         self.assertEqual(idcode("1.3", manufacturer_id=0x7FF), 0x24C44FFF)
-        for release, value in (("1.2", 0x4C440100), ("1.3", 0x4C440101)):
+        self.assertEqual(idcode("16", manufacturer_id=0x7FF), 0x04C16FFF)
+        for release, value in (("1.2", 0x4C440100), ("1.3", 0x4C440101), ("2.0", 0x4C440200), ("16", 0x4C441600)):
             bench = Bench([], release=release)
             self.assertEqual(bench.read(LDC_ID), value)
             self.assertEqual(bench.model.idcode(), idcode(release))
             bench.write(LDC_ID, 0)
             self.assertEqual(bench.read(LDC_ID), value)
+
+    def test_count_from_the_release(self):
+        for release, containers in (("1.2", 12), ("1.3", 12), ("2.0", 12), ("16", 16)):
+            model = LdcModel(release)
+            self.assertEqual(model.n_containers, containers, release)
+            self.assertEqual(model.width, sample_width(containers), release)
+            self.assertEqual([len(port.open) for port in model.ports], [containers] * 4, release)
+        self.assertEqual(sorted({config.containers for config in RELEASES.values()}), sorted(RELEASE_OF_COUNT))
 
     def test_unknown_release(self):
         with self.assertRaises(ValueError):
