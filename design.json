@@ -91,7 +91,9 @@
     "defines": {
       "LDC_EXPECT_ID": "4C440200",
       "LDC_EXPECT_IDCODE_VERSION": "3",
-      "LDC_CHECK_LOSS_CLEAR": "1"
+      "LDC_CHECK_LOSS_CLEAR": "1",
+      "LDC_CONTAINERS": "12",
+      "LDC_EXPECT_IDCODE_PART": "4C44"
     }
   },
   "spec": "doc/interface.rst",

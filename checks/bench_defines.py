@@ -11,6 +11,17 @@ CASES = {
     "malformed": (True, {"bench_define"}, "bench_define", "LDC_EXPECT_IDCODE_VERSION is '2x'"),
     "wrong_id": (False, {"ldc_id", "ro_write", "first_access"}, "ldc_id", "expected 0x4c440201"),
     "clear_on_1_2": (False, {"lock_loss_clear"}, "lock_loss_clear", "clear by a PORT_STATUS write: 1"),
+    "count_missing": (True, {"bench_define"}, "bench_define", "LDC_CONTAINERS is not defined"),
+    "count_malformed": (True, {"bench_define"}, "bench_define", "LDC_CONTAINERS is '1x'"),
+    "count_range": (True, {"bench_define"}, "bench_define", "LDC_CONTAINERS is '17'"),
+    # 15-bit fields read as 16-bit ones decode to no sample pair
+    "count_12_on_16": (False, {"decode", "range", "coverage"}, "decode", "match no sample pair"),
+    # the 12-container design never opens containers 12 to 15, and its 16-bit fields do not decode
+    "count_16_on_12": (False, {"open_reg", "closed", "decode", "range", "coverage"}, "open_reg",
+                       "reads 0x0fff: container 12 closed while it must be open"),
+    "part_missing": (True, {"bench_define"}, "bench_define", "LDC_EXPECT_IDCODE_PART is not defined"),
+    "part_malformed": (True, {"bench_define"}, "bench_define", "LDC_EXPECT_IDCODE_PART is '4C1'"),
+    "part_4C44_on_16": (False, {"idcode", "trst", "tms_reset"}, "idcode", "expected 5a04c44001"),
 }
 
 FAIL_LINE = re.compile(r"^BENCH FAIL t=(\d+) cycle (-?\d+) (\w+): (.*)$")

@@ -5,10 +5,7 @@ module ldc_tb;
 
   // SIZES AND LIMITS
   localparam int PORTS = 4;
-  localparam int N_CONTAINERS = 12;         // this block's setting in the specification
-  localparam int W = (240 / N_CONTAINERS < 16) ? 240 / N_CONTAINERS : 16;
-  localparam int USED_BITS = 2 * W * N_CONTAINERS;
-  localparam longint SAMPLES = 64'sd1 <<< W;
+  localparam int MAX_CONTAINERS = 16;      // containers per port that the interface allows at most
   localparam longint HF = 8192;
   localparam longint BF = 32;
   localparam longint LAT = 11;
@@ -27,9 +24,9 @@ module ldc_tb;
   localparam longint REPEAT = 10000;       // clk_core and clk_reg edges repeat every 81.38 us
 
   // RELEASE
-  // The revision that the design must report and whether a PORT_STATUS write clears lock_losses
-  // come from the bench defines of the design description, so that the bench names no release.
-  // Each value is read as text and checked at time 0.
+  // The container count, the identification that the design must report and whether a PORT_STATUS
+  // write clears lock_losses come from the bench defines of the design description, so that the
+  // bench names no release. Each value is read as text and checked at time 0.
 `define LDC_DEFINE_TEXT(value) `"value`"
 `ifdef LDC_EXPECT_ID
   localparam bit ID_GIVEN = 1'b1;
@@ -45,6 +42,13 @@ module ldc_tb;
   localparam bit VERSION_GIVEN = 1'b0;
   localparam string VERSION_TEXT = "";
 `endif
+`ifdef LDC_EXPECT_IDCODE_PART
+  localparam bit PART_GIVEN = 1'b1;
+  localparam string PART_TEXT = `LDC_DEFINE_TEXT(`LDC_EXPECT_IDCODE_PART);
+`else
+  localparam bit PART_GIVEN = 1'b0;
+  localparam string PART_TEXT = "";
+`endif
 `ifdef LDC_CHECK_LOSS_CLEAR
   localparam bit CLEAR_GIVEN = 1'b1;
   localparam string CLEAR_TEXT = `LDC_DEFINE_TEXT(`LDC_CHECK_LOSS_CLEAR);
@@ -52,10 +56,28 @@ module ldc_tb;
   localparam bit CLEAR_GIVEN = 1'b0;
   localparam string CLEAR_TEXT = "";
 `endif
+`ifdef LDC_CONTAINERS
+  localparam bit COUNT_GIVEN = 1'b1;
+  localparam string COUNT_TEXT = `LDC_DEFINE_TEXT(`LDC_CONTAINERS);
+`else
+  localparam bit COUNT_GIVEN = 1'b0;
+  localparam string COUNT_TEXT = "";
+`endif
   logic [31:0] id_value = '0;                // LDC_ID
   logic [3:0] idcode_version = '0;
+  logic [15:0] idcode_part = '0;
   logic [31:0] idcode_value = '0;
   bit check_loss_clear = 1'b0;               // a PORT_STATUS write clears lock_losses
+
+  // CONTAINER GEOMETRY
+  // Container k carries I in payload bits 2Wk to 2Wk + W - 1 and Q in the next W bits, with the
+  // sample width W = min(16, 240 / N). At 16 containers a field spans up to three words, and a
+  // word can carry the end of one container and the start of the next.
+  int width = 16;
+  int used_bits = 0;                         // payload bits of all containers
+  longint samples = 64'sd1 <<< 16;           // sample values, 2 ** W
+  int first_word [MAX_CONTAINERS];
+  int last_word [MAX_CONTAINERS];
 
   // REGISTER ADDRESSES
   localparam logic [15:0] A_ID = 16'h0000;
@@ -140,7 +162,8 @@ module ldc_tb;
   // LOOP BOUNDS
   // Loop bounds are variables so that the simulator keeps one copy of each loop body.
   int np = PORTS;
-  int nc = N_CONTAINERS;
+  int nc = 0;                              // containers per port, from LDC_CONTAINERS
+  int nk = MAX_CONTAINERS;
   int nf = FIELDS;
   int ne = 64;
   int nh = 32;
@@ -153,7 +176,7 @@ module ldc_tb;
   int n_core_sweep = 30;
   int n_tap_noise = 80;
   int n_first = 4;
-  int n_spare = 32 - N_CONTAINERS;
+  int n_spare = 0;
 
   // RESULTS
   string test_name = "workload";
@@ -198,6 +221,29 @@ module ldc_tb;
     return 1'b0;
   endfunction
 
+  // Returns 1 and reports the define when it is missing or is not a container count the interface allows.
+  function automatic bit count_define(string name, bit given, string text, string meaning, output int value);
+    value = 0;
+    if (!given) begin
+      fail("bench_define", $sformatf("%s is not defined: it must hold %s", name, meaning));
+      return 1'b1;
+    end
+    for (int i = 0; i < text.len(); i++) begin
+      byte c;
+      c = text[i];
+      if (c < "0" || c > "9" || i >= 2) begin
+        value = 0;
+        break;
+      end
+      value = value * 10 + int'(c - "0");
+    end
+    if (value < 12 || value > MAX_CONTAINERS) begin
+      fail("bench_define", $sformatf("%s is '%s': it must hold %s", name, text, meaning));
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // ARITHMETIC
   function automatic longint fdiv(longint a, longint b);
     longint q;
@@ -231,8 +277,8 @@ module ldc_tb;
   function automatic longint interp(longint a, longint b, longint f);
     longint y;
     y = a + ((f * (b - a) + 32) >>> 6);
-    if (y > SAMPLES / 2 - 1) y = SAMPLES / 2 - 1;
-    if (y < -SAMPLES / 2) y = -SAMPLES / 2;
+    if (y > samples / 2 - 1) y = samples / 2 - 1;
+    if (y < -samples / 2) y = -samples / 2;
     return y;
   endfunction
 
@@ -286,7 +332,7 @@ module ldc_tb;
   int fr_id [PORTS];
   logic [479:0] fr_bits [PORTS];
   int next_id = 1;
-  longint c_i [PORTS][N_CONTAINERS];
+  longint c_i [PORTS][MAX_CONTAINERS];
 
   // TRANSMIT STROBES
   int tx_mode [PORTS];                     // 0 framer, 1 random, 2 none
@@ -344,37 +390,37 @@ module ldc_tb;
   longint swap_h [PORTS];
 
   // CONTAINER MODEL
-  bit ena_cur [PORTS][N_CONTAINERS];
-  bit ena_old [PORTS][N_CONTAINERS];
-  longint ena_until [PORTS][N_CONTAINERS];
-  longint tgt_cur [PORTS][N_CONTAINERS];
-  longint tgt_old [PORTS][N_CONTAINERS];
-  longint tgt_until [PORTS][N_CONTAINERS];
-  bit unk [PORTS][N_CONTAINERS];
-  longint last_may [PORTS][N_CONTAINERS];
-  longint must_since [PORTS][N_CONTAINERS];
-  longint soft_may [PORTS][N_CONTAINERS];
-  longint soft_since [PORTS][N_CONTAINERS];
-  bit st_open [PORTS][N_CONTAINERS];
-  bit st_skip [PORTS][N_CONTAINERS];
-  longint st_d [PORTS][N_CONTAINERS];
-  bit sn_open_ok [PORTS][N_CONTAINERS];
-  bit sn_closed_ok [PORTS][N_CONTAINERS];
-  bit sn_old_ok [PORTS][N_CONTAINERS];
-  bit sn_unk [PORTS][N_CONTAINERS];
-  longint sn_tc [PORTS][N_CONTAINERS];
-  longint sn_to [PORTS][N_CONTAINERS];
+  bit ena_cur [PORTS][MAX_CONTAINERS];
+  bit ena_old [PORTS][MAX_CONTAINERS];
+  longint ena_until [PORTS][MAX_CONTAINERS];
+  longint tgt_cur [PORTS][MAX_CONTAINERS];
+  longint tgt_old [PORTS][MAX_CONTAINERS];
+  longint tgt_until [PORTS][MAX_CONTAINERS];
+  bit unk [PORTS][MAX_CONTAINERS];
+  longint last_may [PORTS][MAX_CONTAINERS];
+  longint must_since [PORTS][MAX_CONTAINERS];
+  longint soft_may [PORTS][MAX_CONTAINERS];
+  longint soft_since [PORTS][MAX_CONTAINERS];
+  bit st_open [PORTS][MAX_CONTAINERS];
+  bit st_skip [PORTS][MAX_CONTAINERS];
+  longint st_d [PORTS][MAX_CONTAINERS];
+  bit sn_open_ok [PORTS][MAX_CONTAINERS];
+  bit sn_closed_ok [PORTS][MAX_CONTAINERS];
+  bit sn_old_ok [PORTS][MAX_CONTAINERS];
+  bit sn_unk [PORTS][MAX_CONTAINERS];
+  longint sn_tc [PORTS][MAX_CONTAINERS];
+  longint sn_to [PORTS][MAX_CONTAINERS];
   bit sn_junk [PORTS];
   bit bf_skip [PORTS];
   bit bf_bad [PORTS];
   logic [479:0] east_bits [PORTS];
-  longint dec_a [PORTS][N_CONTAINERS];
-  longint dec_f [PORTS][N_CONTAINERS];
+  longint dec_a [PORTS][MAX_CONTAINERS];
+  longint dec_f [PORTS][MAX_CONTAINERS];
 
   // ALIGNMENT OF EQUAL FIBRES
   bit align_on = 1'b0;
-  longint tau [PORTS][N_CONTAINERS];
-  longint tau_e [PORTS][N_CONTAINERS];
+  longint tau [PORTS][MAX_CONTAINERS];
+  longint tau_e [PORTS][MAX_CONTAINERS];
 
   // EAST TIMING MODEL
   bit e_on = 1'b0;
@@ -422,15 +468,15 @@ module ldc_tb;
 
   // FRAME SNAPSHOTS
   longint sv_e [4];
-  bit sv_open_ok [4][PORTS][N_CONTAINERS];
-  bit sv_closed_ok [4][PORTS][N_CONTAINERS];
-  bit sv_old_ok [4][PORTS][N_CONTAINERS];
-  bit sv_unk [4][PORTS][N_CONTAINERS];
-  bit sv_st_open [4][PORTS][N_CONTAINERS];
-  bit sv_st_skip [4][PORTS][N_CONTAINERS];
-  longint sv_st_d [4][PORTS][N_CONTAINERS];
-  longint sv_tc [4][PORTS][N_CONTAINERS];
-  longint sv_to [4][PORTS][N_CONTAINERS];
+  bit sv_open_ok [4][PORTS][MAX_CONTAINERS];
+  bit sv_closed_ok [4][PORTS][MAX_CONTAINERS];
+  bit sv_old_ok [4][PORTS][MAX_CONTAINERS];
+  bit sv_unk [4][PORTS][MAX_CONTAINERS];
+  bit sv_st_open [4][PORTS][MAX_CONTAINERS];
+  bit sv_st_skip [4][PORTS][MAX_CONTAINERS];
+  longint sv_st_d [4][PORTS][MAX_CONTAINERS];
+  longint sv_tc [4][PORTS][MAX_CONTAINERS];
+  longint sv_to [4][PORTS][MAX_CONTAINERS];
   bit sv_junk [4][PORTS];
   longint sv_last [4][PORTS];
   longint last_chk [PORTS];
@@ -492,13 +538,34 @@ module ldc_tb;
       fail(what, $sformatf("read 0x%0h, expected 0x%0h (before cycle %0d: 0x%0h)", v, tv_cur[id], tv_ts[id], tv_prev[id]));
   endfunction
 
+  // PAYLOAD FIELDS
+  function automatic void set_geometry(int count);
+    width = (240 / count < 16) ? 240 / count : 16;
+    used_bits = 2 * width * count;
+    samples = 64'sd1 <<< width;
+    for (int k = 0; k < count; k++) begin
+      first_word[k] = 2 + 2 * width * k / 16;
+      last_word[k] = 2 + (2 * width * k + 2 * width - 1) / 16;
+    end
+  endfunction
+
+  function automatic longint payload_field(logic [479:0] bits, int low, int size);
+    logic [479:0] shifted;
+    shifted = bits >> low;
+    return longint'(shifted[31:0]) & ((64'sd1 <<< size) - 1);
+  endfunction
+
+  function automatic bit in_word(int k, longint w);
+    return w >= first_word[k] && w <= last_word[k];
+  endfunction
+
   // SAMPLE CONTENT
   function automatic longint ival(int p, int k, longint a);
-    return sx(2 * a + c_i[p][k], W);
+    return sx(2 * a + c_i[p][k], width);
   endfunction
 
   function automatic longint qval(int p, int k, int id, longint a);
-    return sx(longint'(mix(a, p * N_CONTAINERS + k, id)), W);
+    return sx(longint'(mix(a, p * nc + k, id)), width);
   endfunction
 
   function automatic void build_frame(int p, longint a);
@@ -508,12 +575,14 @@ module ldc_tb;
       longint iv, qv;
       iv = ival(p, k, a);
       qv = qval(p, k, sg_id[p], a);
-      fr_bits[p][2 * W * k +: W] = iv[W - 1:0];
-      fr_bits[p][2 * W * k + W +: W] = qv[W - 1:0];
+      for (int b = 0; b < width; b++) begin
+        fr_bits[p][2 * width * k + b] = iv[b];
+        fr_bits[p][2 * width * k + width + b] = qv[b];
+      end
     end
 
     // Payload words that no container uses carry noise on the west side.
-    for (int j = USED_BITS / 16; j < nw; j++) fr_bits[p][16 * j +: 16] = 16'(mix(a, 1000 + j, sg_id[p]));
+    for (int j = used_bits / 16; j < nw; j++) fr_bits[p][16 * j +: 16] = 16'(mix(a, 1000 + j, sg_id[p]));
   endfunction
 
   // West word of port p in cycle n; kp marks a K28.5 word.
@@ -904,10 +973,10 @@ module ldc_tb;
         id = pv_id[p];
       end
       r = fmod(base, BF);
-      v = fmod(yi - c_i[p][k], SAMPLES);
+      v = fmod(yi - c_i[p][k], samples);
       f = fmod(v - 2 * r, 64);
-      a0 = fmod((v - f) / 2, SAMPLES / 2);
-      a = (e - LAT) - fmod((e - LAT) - a0, SAMPLES / 2);
+      a0 = fmod((v - f) / 2, samples / 2);
+      a = (e - LAT) - fmod((e - LAT) - a0, samples / 2);
       if (verify(p, k, id, a, f, yi, yq)) begin
         dly = 2 * (e - LAT - a) - f;
         dec_a[p][k] = a;
@@ -944,7 +1013,7 @@ module ldc_tb;
   endfunction
 
   // EAST BASIC FRAME CHECK
-  longint bad_frames [PORTS][N_CONTAINERS];
+  longint bad_frames [PORTS][MAX_CONTAINERS];
 
   function automatic longint low_delay(int p, int k);
     longint d;
@@ -959,16 +1028,16 @@ module ldc_tb;
     last_chk[p] = e;
     good = !bf_bad[p] && !bf_skip[p];
     all_open = 1'b1;
-    if (!bf_skip[p] && (east_bits[p] >> USED_BITS) != '0) begin
+    if (!bf_skip[p] && (east_bits[p] >> used_bits) != '0) begin
       good = 1'b0;
       fail("east_unused", $sformatf("port %0d east frame %0d: payload bits from %0d on read %h, expected zero",
-                                    p, e, USED_BITS, east_bits[p] >> USED_BITS));
+                                    p, e, used_bits, east_bits[p] >> used_bits));
     end
     for (int k = 0; k < nc; k++) begin
       longint yi, yq, dly, step;
       bit ok;
-      yi = sx(longint'(east_bits[p][2 * W * k +: W]), W);
-      yq = sx(longint'(east_bits[p][2 * W * k + W +: W]), W);
+      yi = sx(payload_field(east_bits[p], 2 * width * k, width), width);
+      yq = sx(payload_field(east_bits[p], 2 * width * k + width, width), width);
       if (bf_skip[p]) begin
         st_skip[p][k] = 1'b1;
         all_open = 1'b0;
@@ -977,14 +1046,14 @@ module ldc_tb;
       zero = (yi == 0 && yq == 0);
 
       // Reads from cycle S on are refused, also within the frame in which MBIST starts.
-      refused = (e + 2 + 2 * k - READ_LEAD >= mb_s) && (e - DECIDE < mb_fill[p]);
+      refused = (e + first_word[k] - READ_LEAD >= mb_s) && (e - DECIDE < mb_fill[p]);
       if (refused || !sn_open_ok[p][k]) begin
         if (!zero) begin
           good = 1'b0;
           bad_frames[p][k]++;
           if (refused && sn_open_ok[p][k])
             fail("mbist_entry", $sformatf("port %0d container %0d sends I %0d Q %0d at east frame %0d, first word in cycle %0d, read after S = %0d",
-                                          p, k, yi, yq, e, e + 2 + 2 * k, mb_s));
+                                          p, k, yi, yq, e, e + first_word[k], mb_s));
           else
             fail("open", $sformatf("port %0d container %0d sends I %0d Q %0d at east frame %0d while a condition has failed",
                                    p, k, yi, yq, e));
@@ -1004,7 +1073,7 @@ module ldc_tb;
       end
 
       // A frame started before the lock loss counts may read words that came after it.
-      if (e < lk_lost[p] + DECIDE + 2 && e - LAT - fdiv(low_delay(p, k) - 1, 2) + BF + 3 + 2 * k > lk_lost[p]) begin
+      if (e < lk_lost[p] + DECIDE + 2 && e - LAT - fdiv(low_delay(p, k) - 1, 2) + BF + last_word[k] > lk_lost[p]) begin
         st_open[p][k] = 1'b0;
         st_skip[p][k] = 1'b1;
         all_open = 1'b0;
@@ -1105,10 +1174,13 @@ module ldc_tb;
 
   // Normal east word of port p in cycle c as seen at the frame snapshots: any marks a word without a
   // reference, can_zero a word that may be zero, and match tells whether v is one of the values.
+  // Where a word carries bits of two containers, each container's bits are checked against its own
+  // values, and the bits of a container without a reference are left out.
   function automatic void normal_word(int p, longint c, logic [15:0] v, logic [1:0] kv,
                                       output bit any, output bit can_zero, output bit match);
-    longint rel, e, w, m;
-    int slot, k;
+    longint rel, e, w, m, low;
+    int slot;
+    bit unchecked;
     logic [15:0] ed;
     logic [1:0] ek;
     any = 1'b0;
@@ -1117,7 +1189,8 @@ module ldc_tb;
     rel = c - st_e0;
     w = rel % BF;
     e = c - w;
-    if (w < 2 || w >= 2 + 2 * N_CONTAINERS) begin
+    low = 16 * (w - 2);
+    if (w < 2 || low >= used_bits) begin
       control_word(rel, ed, ek);
       if (w >= 2) begin
         ed = 16'h0;
@@ -1128,37 +1201,53 @@ module ldc_tb;
       return;
     end
     slot = int'((rel / BF) % 4);
-    k = int'((w - 2) / 2);
-    if (sv_e[slot] != e || sv_unk[slot][p][k] || sv_st_skip[slot][p][k] || sv_junk[slot][p]) begin
+    unchecked = 1'b1;
+    for (int k = 0; k < nc; k++)
+      if (in_word(k, w) && !sv_unk[slot][p][k] && !sv_st_skip[slot][p][k]) unchecked = 1'b0;
+    if (sv_e[slot] != e || unchecked || sv_junk[slot][p]) begin
       any = 1'b1;
       return;
     end
     if (kv !== 2'b00) return;
-    if (sv_closed_ok[slot][p][k]) begin
-      can_zero = 1'b1;
-      if (v == 16'h0) match = 1'b1;
-    end
-    if (!sv_open_ok[slot][p][k]) return;
+    can_zero = 1'b1;
+    match = (low + 16 <= used_bits) || ((v >> (used_bits - low)) == 16'h0);
     m = (sv_last[slot][p] == NEVER) ? 1 : (e - sv_last[slot][p]) / BF;
-    for (int t = 0; t < 2; t++) begin
-      longint target, d0, d1;
-      if (t == 1 && !sv_old_ok[slot][p][k]) continue;
-      target = (t == 0) ? sv_tc[slot][p][k] : sv_to[slot][p][k];
-      if (sv_st_open[slot][p][k]) begin
-        d0 = sv_st_d[slot][p][k];
-        d1 = d0 + m * sgn(target - d0);
-        if ((d1 - target) * sgn(target - d0) > 0) d1 = target;
-      end else begin
-        d0 = target;
-        d1 = target;
+    for (int k = 0; k < nc; k++) begin
+      longint from, to, part, mask;
+      bit part_zero, part_match;
+      if (!in_word(k, w) || sv_unk[slot][p][k] || sv_st_skip[slot][p][k]) continue;
+
+      // bits from..to - 1 of the payload belong to both the word and container k
+      from = (low > 2 * width * k) ? low : 2 * width * k;
+      to = (low + 16 < 2 * width * (k + 1)) ? low + 16 : 2 * width * (k + 1);
+      mask = (64'sd1 <<< (to - from)) - 1;
+      part = (longint'(v) >>> (from - low)) & mask;
+      part_zero = sv_closed_ok[slot][p][k];
+      part_match = part_zero && part == 0;
+      if (sv_open_ok[slot][p][k]) begin
+        for (int t = 0; t < 2; t++) begin
+          longint target, d0, d1;
+          if (t == 1 && !sv_old_ok[slot][p][k]) continue;
+          target = (t == 0) ? sv_tc[slot][p][k] : sv_to[slot][p][k];
+          if (sv_st_open[slot][p][k]) begin
+            d0 = sv_st_d[slot][p][k];
+            d1 = d0 + m * sgn(target - d0);
+            if ((d1 - target) * sgn(target - d0) > 0) d1 = target;
+          end else begin
+            d0 = target;
+            d1 = target;
+          end
+          for (longint d = (d0 < d1 ? d0 : d1); d <= (d0 < d1 ? d1 : d0); d++) begin
+            longint ei, eq, x;
+            expect_at(p, k, e, d, ei, eq);
+            x = ((ei & (samples - 1)) | ((eq & (samples - 1)) <<< width)) >>> (from - 2 * width * k);
+            if ((x & mask) == 0) part_zero = 1'b1;
+            if ((x & mask) == part) part_match = 1'b1;
+          end
+        end
       end
-      for (longint d = (d0 < d1 ? d0 : d1); d <= (d0 < d1 ? d1 : d0); d++) begin
-        longint ei, eq, x;
-        expect_at(p, k, e, d, ei, eq);
-        x = (w % 2 == 0) ? ei : eq;
-        if (x[15:0] == 16'h0) can_zero = 1'b1;
-        if (v == x[15:0]) match = 1'b1;
-      end
+      can_zero &= part_zero;
+      match &= part_match;
     end
   endfunction
 
@@ -1559,7 +1648,7 @@ module ldc_tb;
     h = swap_h[p];
     mbist = (mb_on != NEVER && mb_off == NEVER);
     k = e % 32;
-    to_active = (e / 32 == act_m[p]) && k < N_CONTAINERS && !held && !mbist;
+    to_active = (e / 32 == act_m[p]) && k < nc && !held && !mbist;
     if (!held && !mbist) begin
       map_off[p][e] = sx(off, 16);
       map_en[p][e] = en;
@@ -1587,7 +1676,7 @@ module ldc_tb;
       map_off[p][e] = sx(off, 16);
       map_en[p][e] = en;
       map_known[p][e] = 1'b1;
-      if (e / 32 == act_m[p] && k < N_CONTAINERS) begin
+      if (e / 32 == act_m[p] && k < nc) begin
         set_target(p, k, clampd(comp_m[p] + sx(off, 16)), x_ack + 4);
         set_enable(p, k, en, x_ack + 4);
         unk[p][k] = 1'b0;
@@ -1648,7 +1737,7 @@ module ldc_tb;
     reg_rd(port_reg(p, 5), v);
     tv_check(id + F_COMP, v, $sformatf("p%0d_COMP", p));
     reg_rd(port_reg(p, 6), v);
-    if ((v >> N_CONTAINERS) != 0) fail("open_unused", $sformatf("OPEN of port %0d reads 0x%08h with %0d containers", p, v, N_CONTAINERS));
+    if ((v >> nc) != 0) fail("open_unused", $sformatf("OPEN of port %0d reads 0x%08h with %0d containers", p, v, nc));
     for (int k = 0; k < nc; k++) begin
       if (v[k] && last_may[p][k] < x_req - SLACK)
         fail("open_reg", $sformatf("OPEN of port %0d reads 0x%04h: container %0d open while it must be closed", p, v[15:0], k));
@@ -2047,7 +2136,7 @@ module ldc_tb;
     return comp;
   endfunction
 
-  task automatic do_write_maps(input longint off [PORTS][N_CONTAINERS], input bit en [PORTS][N_CONTAINERS], input bit both);
+  task automatic do_write_maps(input longint off [PORTS][MAX_CONTAINERS], input bit en [PORTS][MAX_CONTAINERS], input bit both);
     for (int p = 0; p < np; p++)
       for (int k = 0; k < nc; k++) begin
         do_map_wr(p, act_m[p] * 32 + k, off[p][k], en[p][k]);
@@ -2091,7 +2180,7 @@ module ldc_tb;
       pairs_bad[p] = 0;
       n_open[p] = 0;
       for (int i = 0; i < 4; i++) n_long[p][i] = 0;
-      for (int k = 0; k < nc; k++) bad_frames[p][k] = 0;
+      for (int k = 0; k < nk; k++) bad_frames[p][k] = 0;
       n_closed[p] = 0;
       rx_data[p] = 16'h0;
       rx_k[p] = 2'b00;
@@ -2102,7 +2191,7 @@ module ldc_tb;
       bf_skip[p] = 1'b1;
       bf_bad[p] = 1'b0;
       fm_reset(p);
-      for (int k = 0; k < nc; k++) begin
+      for (int k = 0; k < nk; k++) begin
         c_i[p][k] = (p * 7919 + k * 2731 + 1234) % 32768;
         ena_cur[p][k] = 1'b0;
         ena_old[p][k] = 1'b0;
@@ -2206,8 +2295,8 @@ module ldc_tb;
 
 
   // PLAN HELPERS
-  longint plan_off [PORTS][N_CONTAINERS];
-  bit plan_en [PORTS][N_CONTAINERS];
+  longint plan_off [PORTS][MAX_CONTAINERS];
+  bit plan_en [PORTS][MAX_CONTAINERS];
   longint plan_delta [PORTS];
 
   task automatic plan_targets(input int p, input longint first, input longint step);
@@ -2357,7 +2446,7 @@ module ldc_tb;
       wait_cycle(cyc + 2500);
     end
     wait_cycle(meas_to + BF + 8);
-    expect_checks(N_CONTAINERS * 2 * 256);
+    expect_checks(nc * 2 * 256);
     if (words_meas != 4 * (meas_to - meas_from))
       fail("throughput", $sformatf("%0d words seen in a window of %0d cycles", words_meas, meas_to - meas_from));
     $display("FIGURE throughput_pct %0.2f", 100.0 * real'(words_good) / real'(4 * (meas_to - meas_from)));
@@ -2408,7 +2497,7 @@ module ldc_tb;
     check_all();
     wait_cycle(19000);
     check_all();
-    expect_checks(N_CONTAINERS * 150);
+    expect_checks(nc * 150);
   endtask
 
   // PRELOAD OF A LONG COUNTER
@@ -2505,7 +2594,7 @@ module ldc_tb;
     for (int k = 0; k < nc; k++) expect_open(3, k, "long_t14 after the long round trip");
     wait_cycle(47300);
     check_all();
-    expect_checks(N_CONTAINERS * 100);
+    expect_checks(nc * 100);
 `ifdef LDC_EAST_PRELOAD
     expect_long_counters();
 `endif
@@ -2558,19 +2647,19 @@ module ldc_tb;
     map_wr(2, 1, plan_off[2][1], 1'b0);
     map_wr(0, 10, plan_off[0][10] + 5, 1'b1);
     map_wr(0, 11, plan_off[0][11] - 40, 1'b1);
-    map_wr(3, N_CONTAINERS - 1, plan_off[3][N_CONTAINERS - 1] + 1000, 1'b1);
-    map_wr(3, N_CONTAINERS, 100, 1'b1);
+    map_wr(3, nc - 1, plan_off[3][nc - 1] + 1000, 1'b1);
+    map_wr(3, nc, 100, 1'b1);
     map_wr(1, 4, 4000 - c0 - 1, 1'b1);
     wait_cycle(12800);
     check_all();
     for (int k = 0; k < nc; k++) map_check(2, k);
-    map_check(3, N_CONTAINERS);
+    map_check(3, nc);
     wr_ring_target(28'hFFF_FFFF);
     wait_cycle(8292 + HF + 64 * 32 + CALC + 20);
     check_all();
     for (int p = 0; p < np; p++) reg_expect(port_reg(p, 5), 32'h8000_7FFF, "comp_saturation");
     wait_cycle(19000);
-    expect_checks(N_CONTAINERS * 100);
+    expect_checks(nc * 100);
     if (n_steps < 300) fail("coverage", $sformatf("only %0d single steps seen", n_steps));
   endtask
 
@@ -2600,7 +2689,7 @@ module ldc_tb;
       for (int k = 0; k < nc / 4; k++) map_wr(p, 32 + k, plan_off[p][k] + ((p % 2 == 1) ? 10 : -10) * (k + 1), 1'b1);
 
     // unused entries of the shadow, which the copy after the swap must carry over as well
-    for (int i = 0; i < n_spare; i++) map_wr(0, 32 + N_CONTAINERS + i, spare_off(0, i), 1'(i % 2));
+    for (int i = 0; i < n_spare; i++) map_wr(0, 32 + nc + i, spare_off(0, i), 1'(i % 2));
     for (int p = 1; p < np; p++) map_wr(p, 63 - p, spare_off(p, p), 1'(p % 2));
     check_all();
     swap(4'hF);
@@ -2617,7 +2706,7 @@ module ldc_tb;
       map_check(0, 32 + k);
       map_check(1, k);
     end
-    for (int i = 0; i < n_spare; i++) map_check(0, N_CONTAINERS + i);
+    for (int i = 0; i < n_spare; i++) map_check(0, nc + i);
     for (int p = 1; p < np; p++) map_check(p, 31 - p);
     h2 = hf_after(cyc + 200);
     for (int p = 1; p < np; p++)
@@ -2641,7 +2730,7 @@ module ldc_tb;
           fail("second_update", $sformatf("port %0d container %0d delay %0d, expected %0d after both updates",
                                           p, k, st_d[p][k], clampd(comp_m[p] + map_off[p][k])));
     check_all();
-    expect_checks(N_CONTAINERS * 300);
+    expect_checks(nc * 300);
     if (n_steps < 100) fail("coverage", $sformatf("only %0d single steps seen during the swaps", n_steps));
 
     // east timing stopped during the copy, at the swap and early and late in its first basic frame
@@ -2734,7 +2823,7 @@ module ldc_tb;
     wait_cycle(23300);
     check_all();
     // Port 1 never pairs after the reset, so it has no open frames to count.
-    expect_checks(N_CONTAINERS * 10, 4'b1101);
+    expect_checks(nc * 10, 4'b1101);
   endtask
 
   // REGISTER PORT RESET
@@ -3073,7 +3162,7 @@ module ldc_tb;
     tap_idle(1);
     tap_dr(40, 160'hC3, dout);
     if (dout[31:0] !== idcode_value || dout[39:32] !== 8'hC3)
-      fail("idcode", $sformatf("IDCODE after all resets reads %h", dout[39:0]));
+      fail("idcode", $sformatf("IDCODE after all resets reads %h, expected %h", dout[39:0], {8'hC3, idcode_value}));
     config_links(2, 4321, toff, asym, 3, 2000, 300);
     for (int p = 0; p < np; p++) plan_targets(p, 250 + 10 * p, 230);
     write_maps(1'b1);
@@ -3082,7 +3171,7 @@ module ldc_tb;
     check_all();
     wait_cycle(tr + 11800);
     check_all();
-    expect_checks(N_CONTAINERS * 20);
+    expect_checks(nc * 20);
   endtask
 
   // RE-LOCK WITH K28.5 MOVED
@@ -3124,7 +3213,7 @@ module ldc_tb;
     if (v[0] !== 1'b0 || v[15:8] !== 8'd1) fail("lock_loss", $sformatf("port 3 PORT_STATUS 0x%08h after a missing K28.5", v));
     wait_cycle(25400);
     check_all();
-    expect_checks(N_CONTAINERS * 100);
+    expect_checks(nc * 100);
 
     // LOCK LOSS CLEAR
     // With +saturate, port 3 now loses lock every HF + 1 cycles, and its count passes 255 in cycle
@@ -3186,7 +3275,7 @@ module ldc_tb;
     logic [31:0] v;
     longint start;
     logic [159:0] dout;
-    int entry_word [3] = '{2, 13, 24};
+    int entry_word [3];
     wd_cycles = 36000;
     plan_delta = '{1200, 2500, 700, 4000};
     link(0, 8308, plan_delta[0], 3, 7, 33);
@@ -3206,6 +3295,8 @@ module ldc_tb;
 
     // Short entries, cleared at once: S on the read of container 0, between the reads of containers
     // 5 and 6, and on the read of container 11.
+    entry_word = '{first_word[0], first_word[5] + 1, first_word[11]};
+    if (entry_word[1] >= first_word[6]) fail("bench_plan", "containers 5 and 6 have no word between their reads");
     tap_idle(2);
     for (int i = 0; i < 3; i++) begin
       mbist_run(1'b1, entry_word[i]);
@@ -3215,7 +3306,7 @@ module ldc_tb;
 
     // the full run, entered on the read of container 6
     tap_idle(2);
-    mbist_run(1'b1, 14);
+    mbist_run(1'b1, first_word[6]);
     start = tap_upd;
     wait_cycle(start + 200);
     check_all();
@@ -3251,7 +3342,7 @@ module ldc_tb;
     tap_dr(1, 160'h0, dout);
     if (dout[0] !== 1'b1) fail("scan_mode", "SCAN_MODE does not read back 1 in traffic");
     wait_cycle(cyc + 400);
-    expect_checks(N_CONTAINERS * 100);
+    expect_checks(nc * 100);
   endtask
 
   // TEST ACCESS PORT
@@ -3265,7 +3356,7 @@ module ldc_tb;
     tap_idle(2);
     tap_dr(40, 160'h5A, dout);
     if (dout[31:0] !== idcode_value || dout[39:32] !== 8'h5A)
-      fail("idcode", $sformatf("IDCODE after trst_n reads %h", dout[39:0]));
+      fail("idcode", $sformatf("IDCODE after trst_n reads %h, expected %h", dout[39:0], {8'h5A, idcode_value}));
     tap_ir(4'b1111);
     tap_dr(9, 160'h1B5, dout);
     if (dout[8:0] !== 9'h16A) fail("bypass", $sformatf("BYPASS shifts %b for 110110101", dout[8:0]));
@@ -3277,7 +3368,8 @@ module ldc_tb;
     end
     tap_ir(4'b0001);
     tap_dr(36, 160'h9, dout);
-    if (dout[31:0] !== idcode_value || dout[35:32] !== 4'h9) fail("idcode", $sformatf("IDCODE reads %h", dout[35:0]));
+    if (dout[31:0] !== idcode_value || dout[35:32] !== 4'h9)
+      fail("idcode", $sformatf("IDCODE reads %h, expected %h", dout[35:0], {4'h9, idcode_value}));
 
     // SCAN_MODE and MBIST_CTRL read back
     tap_ir(4'b1010);
@@ -3369,11 +3461,18 @@ module ldc_tb;
 
   initial begin : main
     logic [31:0] value;
+    int count;
+    string words;
     if (!hex_define("LDC_EXPECT_ID", ID_GIVEN, ID_TEXT, 8, "the expected LDC_ID as eight hex digits", value))
       id_value = value;
     if (!hex_define("LDC_EXPECT_IDCODE_VERSION", VERSION_GIVEN, VERSION_TEXT, 1,
                     "the expected IDCODE version as one hex digit", value))
       idcode_version = value[3:0];
+    if (!hex_define("LDC_EXPECT_IDCODE_PART", PART_GIVEN, PART_TEXT, 4,
+                    "the expected IDCODE part number as four hex digits", value))
+      idcode_part = value[15:0];
+    if (!count_define("LDC_CONTAINERS", COUNT_GIVEN, COUNT_TEXT, "the containers per port, 12 to 16", count))
+      nc = count;
     if (!CLEAR_GIVEN)
       fail("bench_define", "LDC_CHECK_LOSS_CLEAR is not defined: it must be 1 where a PORT_STATUS write clears lock_losses, else 0");
     else if (CLEAR_TEXT != "0" && CLEAR_TEXT != "1")
@@ -3385,9 +3484,14 @@ module ldc_tb;
       report();
       $finish;
     end
-    idcode_value = {idcode_version, 16'h4C44, 11'h000, 1'b1};
-    $display("bench defines: LDC_ID 0x%08h, IDCODE version 0x%0h, lock_losses cleared by a PORT_STATUS write: %0d",
-             id_value, idcode_version, check_loss_clear);
+    idcode_value = {idcode_version, idcode_part, 11'h000, 1'b1};
+    set_geometry(nc);
+    n_spare = 32 - nc;
+    $display("bench defines: LDC_ID 0x%08h, IDCODE part 0x%04h version 0x%0h, %0d containers, lock_losses cleared by a PORT_STATUS write: %0d",
+             id_value, idcode_part, idcode_version, nc, check_loss_clear);
+    words = "";
+    for (int k = 0; k < nc; k++) words = {words, $sformatf(" %0d..%0d", first_word[k], last_word[k])};
+    $display("containers: %0d-bit samples in words%s", width, words);
     #2;
     power_up();
     case (test_name)

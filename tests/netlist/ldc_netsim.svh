@@ -156,27 +156,51 @@ localparam logic [3:0] IR_BYPASS = 4'b1111;
 localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
 // RELEASE
-// The IDCODE version comes from the bench define LDC_EXPECT_IDCODE_VERSION of the design description,
-// one hex digit, read as text.
+// The IDCODE version and part number come from the bench defines LDC_EXPECT_IDCODE_VERSION and
+// LDC_EXPECT_IDCODE_PART of the design description, one and four hex digits, read as text.
 `define LDC_NETSIM_TEXT(value) `"value`"
 `ifdef LDC_EXPECT_IDCODE_VERSION
 localparam string IDCODE_VERSION_TEXT = `LDC_NETSIM_TEXT(`LDC_EXPECT_IDCODE_VERSION);
 `else
 localparam string IDCODE_VERSION_TEXT = "";
 `endif
+`ifdef LDC_EXPECT_IDCODE_PART
+localparam string IDCODE_PART_TEXT = `LDC_NETSIM_TEXT(`LDC_EXPECT_IDCODE_PART);
+`else
+localparam string IDCODE_PART_TEXT = "";
+`endif
 logic [3:0] idcode_version = '0;
+logic [15:0] idcode_part = '0;
 logic [31:0] idcode_value = '0;
 
-// A bench that expects the IDCODE stops here when the version is not given as one hex digit.
+// Fails, and gives 0, unless the text is exactly the given number of hex digits.
+task automatic hex_text(input string name, input string text, input int digits, input string meaning,
+                        output logic [31:0] value);
+  bit good;
+  value = '0;
+  good = (text.len() == digits);
+  for (int index = 0; index < text.len() && good; index++) begin
+    byte digit;
+    digit = text[index];
+    if (digit >= "0" && digit <= "9") value = {value[27:0], 4'(digit - "0")};
+    else if (digit >= "A" && digit <= "F") value = {value[27:0], 4'(digit - "A" + 10)};
+    else if (digit >= "a" && digit <= "f") value = {value[27:0], 4'(digit - "a" + 10)};
+    else good = 1'b0;
+  end
+  if (!good) begin
+    fail($sformatf("%s is %s: it must hold %s", name, (text == "") ? "not defined or empty" : {"'", text, "'"}, meaning));
+    value = '0;
+  end
+endtask
+
+// A bench that expects the IDCODE stops here when the version or the part number is not given.
 task automatic require_release(input string name);
-  byte digit;
-  digit = (IDCODE_VERSION_TEXT.len() == 1) ? IDCODE_VERSION_TEXT[0] : 8'h00;
-  if (digit >= "0" && digit <= "9") idcode_version = 4'(digit - "0");
-  else if (digit >= "A" && digit <= "F") idcode_version = 4'(digit - "A" + 10);
-  else if (digit >= "a" && digit <= "f") idcode_version = 4'(digit - "a" + 10);
-  else fail($sformatf("LDC_EXPECT_IDCODE_VERSION is %s: it must hold the expected IDCODE version as one hex digit",
-                      (IDCODE_VERSION_TEXT == "") ? "not defined or empty" : {"'", IDCODE_VERSION_TEXT, "'"}));
-  idcode_value = {idcode_version, 16'h4C44, 11'h000, 1'b1};
+  logic [31:0] value;
+  hex_text("LDC_EXPECT_IDCODE_VERSION", IDCODE_VERSION_TEXT, 1, "the expected IDCODE version as one hex digit", value);
+  idcode_version = value[3:0];
+  hex_text("LDC_EXPECT_IDCODE_PART", IDCODE_PART_TEXT, 4, "the expected IDCODE part number as four hex digits", value);
+  idcode_part = value[15:0];
+  idcode_value = {idcode_version, idcode_part, 11'h000, 1'b1};
   if (errors != 0) finish_test(name);
 endtask
 
