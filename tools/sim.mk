@@ -121,26 +121,40 @@ bench-long:
 	@echo "bench-long: PASS"
 
 # BENCH DEFINES
-# The bench stops at time 0 on a missing or malformed define, fails on a wrong expected LDC_ID, and fails
-# on the lock loss clear alone when the clear is switched on over release 1.2's RTL. Each case runs one
-# test of the bench in the simulator.
+# The bench stops at time 0 on a missing or malformed define, fails on a wrong expected LDC_ID, container
+# count or IDCODE part number, and fails on the lock loss clear alone when the clear is switched on over
+# release 1.2's RTL. Each case runs one test of the bench in the simulator, with the bench defines of a
+# design description and one of them changed or left out.
 BENCH_DEFINES_DIR ?= build/bench_defines
-DEFINES_2_0 = LDC_EXPECT_ID=4C440200 LDC_EXPECT_IDCODE_VERSION=3 LDC_CHECK_LOSS_CLEAR=1
-DEFINES_1_2 = LDC_EXPECT_ID=4C440100 LDC_EXPECT_IDCODE_VERSION=1 LDC_CHECK_LOSS_CLEAR=0
+design_defines = $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["bench"]["defines"]; \
+    print(" ".join(name + "=" + value for name, value in defines.items()))' $(1))
+DEFINES_2_0 = $(call design_defines,design.json)
+DEFINES_1_2 = $(call design_defines,design_1_2.json)
+DEFINES_16 = $(call design_defines,design_16.json)
 
 # $(1) case, $(2) RTL list, $(3) defines, $(4) test
 define bench_defines_case
 	$(POPPY) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(3)) -I . $(NETSIM_MODELS) -f $(2) tb/ldc_tb.sv \
-	    --top ldc_tb --seed 1 +test=$(4) +period_ns=8.138 > $(BENCH_DEFINES_DIR)/$(1).log 2>&1 < /dev/null; \
+	    --threads $(NETSIM_THREADS) --top ldc_tb --seed 1 +test=$(4) +period_ns=8.138 > $(BENCH_DEFINES_DIR)/$(1).log 2>&1 < /dev/null; \
 	    echo "simulator exit $$?" >> $(BENCH_DEFINES_DIR)/$(1).log
 endef
 
 .PHONY: bench-defines
 bench-defines:
+	@test -n "$(DEFINES_2_0)" && test -n "$(DEFINES_1_2)" && test -n "$(DEFINES_16)" \
+	    || { echo "bench-defines: the bench defines of a design description could not be read"; exit 1; }
 	rm -rf $(BENCH_DEFINES_DIR)
 	mkdir -p $(BENCH_DEFINES_DIR)
 	$(call bench_defines_case,missing,rtl/files.f,$(filter-out LDC_EXPECT_ID=%,$(DEFINES_2_0)),first_access)
 	$(call bench_defines_case,malformed,rtl/files.f,$(patsubst LDC_EXPECT_IDCODE_VERSION=%,LDC_EXPECT_IDCODE_VERSION=2x,$(DEFINES_2_0)),first_access)
 	$(call bench_defines_case,wrong_id,rtl/files.f,$(patsubst LDC_EXPECT_ID=%,LDC_EXPECT_ID=4C440201,$(DEFINES_2_0)),reg_reset)
 	$(call bench_defines_case,clear_on_1_2,rtl/release_1/files_1_2.f,$(patsubst LDC_CHECK_LOSS_CLEAR=%,LDC_CHECK_LOSS_CLEAR=1,$(DEFINES_1_2)),relock)
+	$(call bench_defines_case,count_missing,rtl/files.f,$(filter-out LDC_CONTAINERS=%,$(DEFINES_2_0)),first_access)
+	$(call bench_defines_case,count_malformed,rtl/files.f,$(patsubst LDC_CONTAINERS=%,LDC_CONTAINERS=1x,$(DEFINES_2_0)),first_access)
+	$(call bench_defines_case,count_range,rtl/files.f,$(patsubst LDC_CONTAINERS=%,LDC_CONTAINERS=17,$(DEFINES_2_0)),first_access)
+	$(call bench_defines_case,count_12_on_16,rtl/files_16.f,$(patsubst LDC_CONTAINERS=%,LDC_CONTAINERS=12,$(DEFINES_16)),all_resets)
+	$(call bench_defines_case,count_16_on_12,rtl/files.f,$(patsubst LDC_CONTAINERS=%,LDC_CONTAINERS=16,$(DEFINES_2_0)),all_resets)
+	$(call bench_defines_case,part_missing,rtl/files.f,$(filter-out LDC_EXPECT_IDCODE_PART=%,$(DEFINES_2_0)),first_access)
+	$(call bench_defines_case,part_malformed,rtl/files.f,$(patsubst LDC_EXPECT_IDCODE_PART=%,LDC_EXPECT_IDCODE_PART=4C1,$(DEFINES_2_0)),first_access)
+	$(call bench_defines_case,part_4C44_on_16,rtl/files_16.f,$(patsubst LDC_EXPECT_IDCODE_PART=%,LDC_EXPECT_IDCODE_PART=4C44,$(DEFINES_16)),tap)
 	python3 checks/bench_defines.py --dir $(BENCH_DEFINES_DIR)
