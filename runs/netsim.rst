@@ -228,6 +228,47 @@ The make target failed, as it must, on two of them:
   escape listed above. The target printed ``sram fault map_read_data_high:
   not caught`` and exited with an error.
 
+Map read data bits 17 to 63 under MBIST
+---------------------------------------
+
+The pin test above cannot see a map ``A_DOUT`` bit from 17 to 63 stuck at 0.
+MBIST writes and reads whole 64-bit words through the macros' BIST port, and
+the collar compares all 64 bits of the read capture register, so it should
+see one. We checked that on release 2.0's final netlist of the release build
+of commit 19ba7af (``/var/cache/pieris-ldc/rel20/flow_2_0/results/final.v``,
+sha256 ``1f176692``)::
+
+    make -f Makefile -f tools/system.mk map-dout-stuck \
+        SYSTEM_NETLIST=/var/cache/pieris-ldc/rel20/flow_2_0/results/final.v MAP_STUCK_CASES="0:16 0:17 0:40 0:63 3:40"
+
+Each case is one ``sim-mbist`` run. ``tests/netlist/ldc_map_stuck.sv`` is
+bound into the MBIST testbench and forces the macro's ``A_DOUT`` pin to 0
+while the bench runs its fault case, so the clean run before it stays clean.
+The bench's own cell fault and its bank case are off, and it expects the
+named map alone to fail, at address 0. Bit 16, which the pin test sees too,
+is the reference.
+
+=========================== ========== ==================================================
+stuck pin                   clean run  fault run
+=========================== ========== ==================================================
+port 0 map ``A_DOUT[16]``   pass 1     pass 0, failing macros: port 0 map at 0
+port 0 map ``A_DOUT[17]``   pass 1     pass 0, failing macros: port 0 map at 0
+port 0 map ``A_DOUT[40]``   pass 1     pass 0, failing macros: port 0 map at 0
+port 0 map ``A_DOUT[63]``   pass 1     pass 0, failing macros: port 0 map at 0
+port 3 map ``A_DOUT[40]``   pass 1     pass 0, failing macros: port 3 map at 0
+=========================== ========== ==================================================
+
+Every run showed done 5,756 ``clk_core`` cycles after run was set, and every
+case printed ``NETSIM PASS mbist``. Each stuck bit failed its map alone, at
+address 0, where ``⇑(r1, w0)`` first reads a 1. So the collar compares bits
+63 to 17, and MBIST covers the stuck-at-0 that escapes the pin test (the
+``map_read_data_high`` fault above). Once, with the force off
+(``+stuck_port=-1``) and the same expectations, the run failed with ``pass is
+1, expected 0``, so the failures come from the forced pin.
+
+Not run: a stuck-at-1 on these bits under MBIST (the pin test sees it), and
+the maps of ports 1 and 2.
+
 Not run
 -------
 

@@ -1,0 +1,159 @@
+Worst timing paths
+==================
+
+The sign-off timer writes, for every mode and corner, the five worst paths of
+each path group in ``setup.rpt`` and ``hold.rpt``. The groups are the three
+clocks, ``asynchronous`` (recovery and removal) and ``path delay`` (the
+exceptions' maximum delays). The worst path of a mode and check is the one
+with the least slack over all groups at the three corners. So the reports
+already hold every path below, and no timing session of our own was needed.
+
+Each excerpt keeps the launch clock edge, the start point's clock pin with its
+latency, the three largest stage delays after it, the end pin and the arrival.
+It then gives the capture edge, the capture clock pin, the adjustments, the
+required time and the slack. ``...`` marks rows left out. A stage's delay
+includes the wire into its pin, since the report lists output pins only.
+Times are in ns.
+
+Release 2.0
+-----------
+
+The release run of release 2.0, ``signoff run signoff/ldc_2_0.toml
+--release`` on the release build of commit 19ba7af, wrote the folder
+``/var/cache/pieris-ldc/rel20/signoff/ldc_2_0_release``. The tables and
+excerpts were made from its ``timing/<mode>/<corner>/`` reports with::
+
+    python3 checks/timing_excerpts.py --timing /var/cache/pieris-ldc/rel20/signoff/ldc_2_0_release/timing
+
+======= ===== =============== ================================== ================================== =========== ========
+mode    check corner          start                              end                                clock       slack ns
+======= ===== =============== ================================== ================================== =========== ========
+func    setup slow_1p08V_125C ``u_regif.core_addr[3]$_DFF_PP0_`` ``u_regs.core_rdata[4]$_DFF_PP0_`` clk_core    +0.8134
+func    hold  fast_1p32V_m40C ``tms``                            ``u_tap.tap_state[2]$_DFF_PN1_``   tck         +0.1112
+mbist   setup slow_1p08V_125C ``u_regif.core_addr[3]$_DFF_PP0_`` ``u_regs.core_rdata[4]$_DFF_PP0_`` clk_core    +0.8134
+mbist   hold  fast_1p32V_m40C ``tms``                            ``u_tap.tap_state[2]$_DFF_PN1_``   tck         +0.1112
+shift   setup slow_1p08V_125C ``u_tap.tdo_en$_DFF_NN0_``         ``tdo_en``                         tck' to tck +2.2830
+shift   hold  fast_1p32V_m40C ``tms``                            ``u_tap.tap_state[2]$_DFF_PN1_``   tck         +0.1112
+capture setup slow_1p08V_125C ``u_tap.tdo_en$_DFF_NN0_``         ``tdo_en``                         tck' to tck +2.2830
+capture hold  fast_1p32V_m40C ``tms``                            ``u_tap.tap_state[2]$_DFF_PN1_``   tck         +0.1112
+======= ===== =============== ================================== ================================== =========== ========
+
+The worst slack of each mode, check and corner:
+
+======= ===== =============== =============== =============
+mode    check slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+======= ===== =============== =============== =============
+func    setup +0.8134         +2.6058         +2.4782
+func    hold  +0.3692         +0.1112         +0.2107
+mbist   setup +0.8134         +2.6058         +2.4782
+mbist   hold  +0.3692         +0.1112         +0.2107
+shift   setup +2.2830         +2.6058         +2.4782
+shift   hold  +0.3691         +0.1112         +0.2107
+capture setup +2.2830         +2.6058         +2.4782
+capture hold  +0.3691         +0.1112         +0.2107
+======= ===== =============== =============== =============
+
+The setup figures match the run's ``setup_slack_ns=0.813`` and the capture
+mode's 2.283 ns, and the hold figure its ``hold_slack_ns=0.111``. The ``func``
+and ``mbist`` reports are byte for byte the same at every corner: the case
+analysis of the ``mbist`` mode changes none of the five paths kept per group.
+``shift`` and ``capture`` differ in other paths but share their worst ones.
+
+- The setup limit of ``func`` and ``mbist`` is the register read path, from
+  the core-side address of the register port to the read data register, both
+  clocked through clock gates of ``clk_core``. Its data path takes 6.26 ns of
+  the 8.138 ns period, 3.09 ns of it in three small cells
+  (``sg13g2_a22oi_1``, ``sg13g2_nand4_1``, ``sg13g2_o21ai_1``) that drive
+  63 to 84 fF each.
+- Every mode's worst hold is ``tms`` into the TAP state register at the fast
+  corner. The ports constraints give ``tms`` a minimum input delay of 0 at the
+  clock pin of a TAP data register bit, so the path only has to outlast the
+  clock skew between two TAP registers.
+- In ``shift`` and ``capture`` the worst setup is ``tdo_en``, launched on the
+  falling edge of ``tck`` (``tck'``) and due 16 ns, the 40% output budget,
+  before the next rising edge.
+
+The excerpts follow.
+
+func, setup, slow_1p08V_125C, path group clk_core (``func/slow_1p08V_125C/setup.rpt``, line 823)::
+
+                                  0.0000    0.0000   clock clk_core (rise edge)
+        ...
+                        0.0624    0.0042    3.9559 ^ u_regif.core_addr[3]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_2)
+        ...
+         1   84.3495    1.1216    1.1503    7.1654 ^ _25540_/Y (sg13g2_a22oi_1)
+        ...
+         1   62.6629    1.1471    1.1065    8.9038 v _25543_/Y (sg13g2_nand4_1)
+        ...
+         1   84.2190    0.8245    0.8319   10.1934 v _25564_/Y (sg13g2_o21ai_1)
+                        0.8250    0.0180   10.2114 v u_regs.core_rdata[4]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+                                           10.2114   data arrival time
+                                  8.1380    8.1380   clock clk_core (rise edge)
+        ...
+                        0.0402    0.0010   11.6398 ^ u_regs.core_rdata[4]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2450   11.3948   clock uncertainty
+                                  0.1852   11.5800   clock reconvergence pessimism
+                                 -0.5552   11.0248   library setup time
+                                           11.0248   data required time
+                                            0.8134   slack (MET)
+
+func, hold, fast_1p32V_m40C, path group tck (``func/fast_1p32V_m40C/hold.rpt``, line 1370)::
+
+                                  0.0000    0.0000   clock tck (rise edge)
+        ...
+                        0.0153    0.0017    1.5436 ^ u_tap.dr_shift[48]$_DFFE_PN0P_/CLK (sg13g2_dfrbpq_1)
+                                  0.0000    1.5436 ^ input external delay
+         1    7.3045    0.0171    0.0070    1.5506 ^ tms (in)
+         1    2.8599    0.0160    0.0775    1.6281 ^ hold13255/X (sg13g2_dlygate4sd1_1)
+         5   59.3946    0.1592    0.1262    1.7544 ^ input1215/X (sg13g2_buf_1)
+         1    2.4792    0.0222    0.0848    1.8391 v _39714_/Y (sg13g2_a221oi_1)
+                        0.0222    0.0001    1.8392 v u_tap.tap_state[2]$_DFF_PN1_/D (sg13g2_dfrbpq_1)
+                                            1.8392   data arrival time
+                                  0.0000    0.0000   clock tck (rise edge)
+        ...
+                        0.0152    0.0007    1.7014 ^ u_tap.tap_state[2]$_DFF_PN1_/CLK (sg13g2_dfrbpq_1)
+                                  0.0500    1.7514   clock uncertainty
+                                  0.0000    1.7514   clock reconvergence pessimism
+                                 -0.0234    1.7280   library hold time
+                                            1.7280   data required time
+                                            0.1112   slack (MET)
+
+mbist, setup, slow_1p08V_125C (``mbist/slow_1p08V_125C/setup.rpt``, line 823): the same path and figures as func setup.
+
+mbist, hold, fast_1p32V_m40C (``mbist/fast_1p32V_m40C/hold.rpt``, line 1370): the same path and figures as func hold.
+
+shift, setup, slow_1p08V_125C, path group tck (``shift/slow_1p08V_125C/setup.rpt``, line 1133)::
+
+                                 20.0000   20.0000   clock tck' (rise edge)
+        ...
+                        0.0213    0.0003   24.0131 ^ u_tap.tdo_en$_DFF_NN0_/CLK (sg13g2_dfrbpq_1)
+         1    4.1392    0.0438    0.2703   24.2834 ^ u_tap.tdo_en$_DFF_NN0_/Q (sg13g2_dfrbpq_1)
+         1   16.8339    0.0525    0.1507   24.4341 ^ output1327/X (sg13g2_buf_4)
+                        0.0525    0.0008   24.4349 ^ tdo_en (out)
+                                           24.4349   data arrival time
+                                 40.0000   40.0000   clock tck (rise edge)
+        ...
+                        0.0315    0.0012   43.9179 ^ u_tap.dr_shift[11]$_DFFE_PN0P_/CLK (sg13g2_dfrbpq_1)
+                                 -1.2000   42.7179   clock uncertainty
+                                  0.0000   42.7179   clock reconvergence pessimism
+                                -16.0000   26.7179   output external delay
+                                           26.7179   data required time
+                                            2.2830   slack (MET)
+
+shift, hold, fast_1p32V_m40C (``shift/fast_1p32V_m40C/hold.rpt``, line 871): the same path and figures as func hold.
+
+capture, setup, slow_1p08V_125C (``capture/slow_1p08V_125C/setup.rpt``, line 1266): the same path and figures as shift setup.
+
+capture, hold, fast_1p32V_m40C (``capture/fast_1p32V_m40C/hold.rpt``, line 871): the same path and figures as func hold.
+
+The script stops with a message and exit 1 when a report is missing or holds
+a line it cannot read. Each case was shown once on a copy of the timing
+folder. With ``mbist/typ_1p20V_25C/hold.rpt`` removed, it printed ``timing
+excerpts: .../mbist/typ_1p20V_25C/hold.rpt: no such report``. With one
+row of ``func/slow_1p08V_125C/setup.rpt`` changed to ``1.7280 data requird
+tme xx``, it printed ``.../setup.rpt:900: line not understood``.
+
+LDC16
+-----
+
+Not routed yet.
