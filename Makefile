@@ -54,9 +54,12 @@ DESIGN_1.2 = design_1_2.json
 DESIGN_1.3 = design_1_3.json
 RTL_LIST_2.0 = rtl/files.f
 RTL_LIST_16 = rtl/files_16.f
+CONTAINERS_2.0 = 12
+CONTAINERS_16 = 16
 RTL_LIST_1.2 = rtl/release_1/files_1_2.f
 RTL_LIST_1.3 = rtl/release_1/files_1_3.f
-# The benches take the release's revision and lock loss clear from its design description's bench defines.
+# The benches take the release's container count, revision, IDCODE part number and lock loss clear from its
+# design description's bench defines.
 BENCH_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["bench"]["defines"]; \
     print(" ".join(name + "=" + value for name, value in defines.items()))' $(DESIGN_$(RELEASE)))
 NETSIM_DEFINES = $(BENCH_DEFINES)
@@ -70,6 +73,7 @@ SATURATION_DIR = build/bench_saturation_$(RELEASE_TAG)
 include tools/tools.mk
 include tools/sim.mk
 include tools/plants.mk
+include tools/system.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/ir.mk
@@ -79,6 +83,8 @@ include mk/test_first.mk
 include mk/power_activity.mk
 include mk/power.mk
 include mk/revision.mk
+include mk/gates.mk
+include mk/netlist_flops.mk
 
 # RELEASE 1.3 NETLIST
 # The newest RTL, synthesized for the equivalence checks of the patched layout.
@@ -90,7 +96,7 @@ equivalence-1-3: synth-1-3
 	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_LIST=rtl/release_1/files_1_3.f
 
 # FUNCTION
-.PHONY: model-test bench test
+.PHONY: model-test bench bench-16 test
 model-test:
 	python3 -m pytest -q tests/model
 
@@ -101,7 +107,12 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-test: model-test bench bench-long bench-defines directed directed-plants assertion-plants
+# LDC16's bench at sixteen containers, from the same testbench
+bench-16:
+	signoff run $(SIGNOFF_CONFIG_16) --only lock,design,bench --out build/signoff/bench_16
+
+test: model-test bench bench-16 bench-long bench-defines directed directed-plants directed-plants-16 assertion-plants \
+    assertion-plants-16 system-plants
 
 .PHONY: mutants coverage
 mutants:
@@ -199,6 +210,9 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(MAKE) ir-mbist || own=1; \
 	$(if $(POWER_LIMIT_$(RELEASE)),$(MAKE) power-breakdown || own=1;) \
 	$(if $(BASE_2_0),$(MAKE) revision-trial || own=1;) \
+	$(if $(BASE_2_0),$(MAKE) netlist-flops COUNT=$(CONTAINERS_$(RELEASE)) || own=1;) \
+	$(if $(BASE_2_0),$(MAKE) gate-distance || own=1;) \
+	$(if $(BASE_2_0),$(MAKE) system-tests || own=1;) \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
 	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || own=1; \
 	if [ $$own -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
