@@ -13,3 +13,13 @@ export DIE_AREA = 0 0 2840.16 1776.60
 export LDC_CHANNEL_A = 383.92
 export LDC_WEST_COLUMN = 154.0
 export LDC_MAP_GAP = 224.0
+
+# PLACEMENT
+# Each clock gate gets a copy for every group of its registers that lies beyond 100 um of the rest, so
+# that no gated register sits far from its gate (runs/gates.rst).
+export LDC_GATE_SPLIT_RADIUS = 100
+
+# SCAN
+# Tiles of 40 um: on the first LDC16 placement, 36 um left one hop of 290 um from the delay calculator
+# to port 0's front end, and 30, 33, 40 and 42 um kept every hop at 170 um.
+export LDC_SCAN_TILE = 40

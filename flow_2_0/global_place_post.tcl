@@ -1,3 +1,7 @@
+# A derivative with widely spread gated registers splits its clock gates first (LDC_GATE_SPLIT_RADIUS).
+if {[info exists ::env(LDC_GATE_SPLIT_RADIUS)]} {
+    source [file join [file dirname [info script]] gate_split.tcl]
+}
 # Chains first, so that no spare flop joins one.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]

@@ -240,8 +240,10 @@ puts $handle [join $stone_places \n]
 close $handle
 # Tiles of 36 um: with the default 30 um, release 2.0's first placement left one walk that returned
 # 384 um along the channel from port 2's bank 0 collar to its front end; trials at 25, 30 and 36 um on
-# those flop positions kept every hop under 200 um only at 36 um (169 um at most).
-set log [exec python3 [file join [file dirname [info script]] .. flow scan_order.py] --flops $flops_file --tile 36 \
+# those flop positions kept every hop under 200 um only at 36 um (169 um at most). A derivative sets its
+# own (LDC_SCAN_TILE).
+set scan_tile [expr {[info exists ::env(LDC_SCAN_TILE)] ? $::env(LDC_SCAN_TILE) : 36}]
+set log [exec python3 [file join [file dirname [info script]] .. flow scan_order.py] --flops $flops_file --tile $scan_tile \
     --chains $chain_count --die-bottom [expr {[$die yMin] / double($dbu)}] --stones $stones_file \
     --out $order_file 2>@1]
 puts $log
