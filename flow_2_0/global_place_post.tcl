@@ -2,6 +2,10 @@
 if {[info exists ::env(LDC_GATE_SPLIT_RADIUS)]} {
     source [file join [file dirname [info script]] gate_split.tcl]
 }
+# A flop left far from every other moves beside its nearest before the chains are ordered (LDC_SCAN_STRAY).
+if {[info exists ::env(LDC_SCAN_STRAY)]} {
+    source [file join [file dirname [info script]] stray_flops.tcl]
+}
 # Chains first, so that no spare flop joins one.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]
