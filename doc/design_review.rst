@@ -8,7 +8,9 @@ for none, and the test or run that covers it. Rows P1 to P5 come from a
 second reading of the plan; rows D1 onwards from our own review while the
 specification was written. Rows R15 to R19 come from the review of release
 2.0's plan, rows R20 to R22 from our own review while its RTL was designed, and
-row R23 from a simulation of that RTL. Where a row names a bench run, the run
+row R23 from a simulation of that RTL. Rows R24 to R28 come from the review of
+LDC16's plan, and rows R29 and R30 from LDC16's first placement and from
+release 2.0's final layout. Where a row names a bench run, the run
 is one of the top-level testbench's plusargs entries. A plant is a planted
 fault of the RTL that the named check or run must catch.
 
@@ -257,8 +259,13 @@ fault of the RTL that the named check or run must catch.
      - corrupts the TAP data register in test
      - It keeps its enable multiplexer, at about 0.2 mW of TAP power at the
        workload.
-     - the gate-group check lists it among the ungated flops; no simulation
-       shifts the chains while it holds a value
+     - the gate-group check lists it among the ungated flops; the kept bench
+       ``tests/netlist/ldc_tap_hold_tb.sv`` (``make system-tests``) shifts
+       the eight chains while the register holds a pattern, with 0 wrong bits
+       on the RTL and on release 2.0's final netlist; its plant in
+       ``make system-plants`` clocks the register through a gate with the
+       common test enable and is caught on the RTL and on its synthesized
+       netlist (57 bits changed), where ``make sim-tap`` sees nothing
    * - R23
      - A core reset during an MBIST run that restarts after it (``run`` still
        1) lets the reload overlap the restart. ``mbist_clear`` comes while the
@@ -274,6 +281,109 @@ fault of the RTL that the named check or run must catch.
        container closed. The same fault showed when MBIST starts during a
        swap reload.
      - directed test mbist_swap (MBIST started during a swap reload), which
-       fails on plant reload_under_mbist; a scratch simulation with a core
-       reset forced into an MBIST run (not kept) showed the fault before the
-       fix. No kept test resets the core inside an MBIST run.
+       fails on plant reload_under_mbist; the kept bench
+       ``tests/system/ldc_mbist_reset_tb.sv`` (``make system-tests``) resets
+       the core 150 cycles into an MBIST run and finds every held entry 0,
+       ``OPEN`` 0 and the payload zero after MBIST, and with plant
+       reload_under_mbist (``make system-plants``) it fails with 44 of 48
+       held entries at ``17'h1FFFF``
+   * - R24
+     - Release 2.0's held-entry guard ``fixed_index_d3 < 4'(N_CONTAINERS)``
+       casts the count to the index's four bits, so at 16 it compares with 0
+       and each fixed slot takes a zero entry. All containers stay closed,
+       synthesis removes the held entries (8,281 flops, none of them held
+       entries), equivalence still passes because the netlist matches the
+       faulty RTL, and a placement from that netlist would size the die too
+       small.
+     - blocks function; corrupts the outline
+     - The guard compares as an integer. A search of all casts and widths in
+       the RTL found no other that fails at 16.
+     - bench workload at 16, which fails on plant guard_cast_4_bits (the
+       directed test running_swap catches it too); ``make netlist-flops`` on
+       the synthesized netlist counts 1,088 held-entry flops at 16 (816 at
+       12) and fails on the plant's netlist
+   * - R25
+     - At 16 containers, a swap with the east timing running brings container
+       3's new entry into the map capture register in cycle 4 after the swap,
+       the cycle in which container 3 forms its target. The held entry loads
+       the word only at the end of that cycle, so container 3 would use the
+       old half for one frame.
+     - blocks function at a swap
+     - The target takes the capture register's word when the reload returns
+       the entry of the container forming its target (0 under MBIST). The
+       forwarding is generated only where the RTL's reload margin is -1, so
+       release 2.0's netlist stays byte-identical, and elaboration stops at a
+       margin below -1.
+     - directed tests running_swap and stopped_swap at 12 and 16 (plants
+       no_reload_forward and forward_any_entry at 16); the RTL's reload
+       check, with plant no_reload_forward at 16. Before the fix,
+       running_swap, stopped_swap, reset_write and copy failed on container 3
+       at 16.
+   * - R26
+     - The top-level testbench took each container as two aligned words. At
+       16, where a word can carry the bits of two containers, its
+       checks of the east words, its MBIST entry points, the refusal check,
+       the lock-loss window and the unused payload no longer fitted the
+       stream.
+     - blocks the sign-off bench
+     - The bench takes the count from ``LDC_CONTAINERS`` and the geometry
+       from the count, as the model does. A word shared by two containers is
+       checked bit by bit against their packed expected payload.
+     - every bench test at 16 and at 12 (sign-off function runs: 12 of 12
+       pass at each count, throughput 100%, latency 11 cycles); at 12 the
+       figures and logs equal release 2.0's recorded run apart from the
+       defines and a geometry line
+   * - R27
+     - The IDCODE part number was the literal ``16'h4C44`` in the TAP, the
+       netlist benches and the model, and ``ldc_top`` defaulted to 12
+       containers.
+     - minor
+     - The part number and the count come from the release package
+       (``16'h4C16`` and 16 for LDC16). The benches take the part number from
+       ``LDC_EXPECT_IDCODE_PART``.
+     - the TAP netlist simulation (``make sim-tap``) at 16, which reads
+       ``32'h04C16001`` and fails when the bench expects ``4C44``;
+       ``make bench-defines`` (part number or count missing, malformed or
+       wrong for the RTL)
+   * - R28
+     - The plan said that half of the containers span three words at 16 (it
+       is 12 of 16) and that the reload after a core reset takes 16 cycles
+       (at 16 it takes about 20). After a swap, the RTL's held-entry check,
+       which started 20 cycles after a reset or swap, had one cycle of margin
+       at 16. Under the 5.2 mm2 cap, the usable utilization at 0.97 mm2 of
+       cells is about 50.3 to 54%, not 50 to 54%.
+     - minor
+     - The plan is corrected, the interface gives the reload per count
+       (access from cycle ``N + 4``), and the check starts ``N + 8`` cycles
+       after a reset or swap, five cycles after the reload's last entry is
+       ready.
+     - directed test reset_write at 16 (the write acknowledged 21 cycles
+       after its request, 17 at 12); the floorplan check's utilization
+       limits
+   * - R29
+     - Stitched in release 2.0's tiles of 36 um, the first LDC16 placement
+       left a scan hop of 290 um from the delay calculator to port 0's front
+       end, above the 200 um limit.
+     - breaks the scan hop limit
+     - LDC16 stitches in tiles of 40 um (``LDC_SCAN_TILE``), and release 2.0
+       keeps 36 um. On the first placement's flop positions, tiles of 30, 33,
+       40 and 42 um kept the longest hop at 170 um.
+     - the floorplan check's hop limit at each placement. A later placement
+       with the split clock gates of R30 and 40 um tiles still reported hops
+       of 216 and 230 um in the scan stitch log, so the row stays open until
+       a placement passes.
+   * - R30
+     - Release 2.0's clock gates sit a median 8.4 um from the centroid of
+       their registers, but the registers are placed with their data, up to
+       1,153.6 um from their gate in the final layout, and 3,360 of the 7,392
+       gated registers lie beyond 100 um.
+     - minor
+     - LDC16 splits each gate whose registers spread beyond 100 um into a
+       copy per group of its registers, placed at the group's centroid after
+       global placement (``LDC_GATE_SPLIT_RADIUS``). Release 2.0's layout is
+       unchanged.
+     - the gate-distance check on the final layout (``make gate-distance``,
+       release 2.0 at 1,153.6 um worst). On release 2.0's final DEF a 100 um
+       radius needs 612 gates, and a placement with the split reported 210 of
+       319 gates split into 441 copies. Not yet measured on a routed LDC16
+       layout.

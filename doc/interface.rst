@@ -22,9 +22,10 @@ step       1/64 sample = 10 UI = 640 tu      applied delay, container offsets
 sample     one basic frame, 32 cycles        buffer depth
 ========== ================================= ===================================
 
-One cycle is two steps. ``N`` is the parameter ``N_CONTAINERS`` (12 in this
-block, legal from 12 to 16) and ``W = min(16, 240 / N)`` is the sample width
-(integer division; 16 at 12 containers, 15 at 16).
+One cycle is two steps. ``N`` is the parameter ``N_CONTAINERS`` (12 in
+release 2.0 and 16 in LDC16, legal from 12 to 16) and ``W = min(16, 240 / N)``
+is the sample width (integer division; 16 at 12 containers, 15 at 16). The
+figures that depend on the count are listed under Container count.
 
 Ports
 -----
@@ -284,6 +285,65 @@ the new active half on its own, whether the east timing runs or not. So
 hyperframe start, and the containers follow the new half from the same frame
 as in releases 1.x.
 
+Container count
+---------------
+
+Release 2.0 has 12 containers per port and LDC16 has 16. These figures
+depend on the count:
+
+=============================================== ======================= =======================
+figure                                          12 (release 2.0)        16 (LDC16)
+=============================================== ======================= =======================
+sample width ``W``                              16 bits                 15 bits
+payload bits used                               0 to 383                0 to 479
+payload words used                              2 to 25                 2 to 31
+containers that span three words                none                    12 (1 to 6, 9 to 14)
+``OPEN`` bits used                              0 to 11                 0 to 15
+map entries used                                0 to 11 and 32 to 43    0 to 15 and 32 to 47
+first cycle of a map access after a core reset  16                      20
+applied delay of each container (steps)         64 to 4,028             64 to 4,028
+=============================================== ======================= =======================
+
+``OPEN`` bits 12 to 15 read 0 at 12 containers. Container ``k`` occupies
+these words, from its first to its last:
+
+========= ========== ==========
+container at 12      at 16
+========= ========== ==========
+0         2 to 3     2 to 3
+1         4 to 5     3 to 5
+2         6 to 7     5 to 7
+3         8 to 9     7 to 9
+4         10 to 11   9 to 11
+5         12 to 13   11 to 13
+6         14 to 15   13 to 15
+7         16 to 17   15 to 16
+8         18 to 19   17 to 18
+9         20 to 21   18 to 20
+10        22 to 23   20 to 22
+11        24 to 25   22 to 24
+12                   24 to 26
+13                   26 to 28
+14                   28 to 30
+15                   30 to 31
+========= ========== ==========
+
+At 16 a word can carry bits of two containers (word 3 ends container 0 and
+starts container 1, for example). The usable delay of Applied delay and
+latency holds for all containers at both counts, because a container's last
+word follows its first by one word at 12 and by one or two words at 16.
+
+After a core reset the block reads the ``N`` entries of the active half, one
+a cycle, from the first ``clk_core`` cycle in which the core is out of reset
+(cycle 0, after the reset synchronizer). A map register access waits for this
+reload and starts no earlier than cycle ``N + 4``, which is cycle 16 at 12
+containers and cycle 20 at 16. In the directed map bench, which drives the
+map block's reset directly, a map write requested in cycle 1 after the
+release was acknowledged 17 cycles later at 12 containers and 21 cycles later
+at 16.
+
+The identification of LDC16 is given under Releases.
+
 East timing
 -----------
 
@@ -323,8 +383,9 @@ Addresses count 32-bit registers. The registers of port ``n`` sit at
 =========== ================ ==== ====================================================
 address     name             type fields
 =========== ================ ==== ====================================================
-0x0000      ``LDC_ID``       RO   [31:8] ``24'h4C44_01`` in releases 1.x and
-                                  ``24'h4C44_02`` in release 2.0, [7:0] revision
+0x0000      ``LDC_ID``       RO   [31:8] ``24'h4C44_01`` in releases 1.x,
+                                  ``24'h4C44_02`` in release 2.0 and
+                                  ``24'h4C44_16`` in LDC16, [7:0] revision
                                   (see Releases)
 0x0001      ``EAST_CTRL``    RW   [0] enable, [5:4] source port
 0x0002      ``EAST_OFFSET``  RW   [12:0] cycles
@@ -386,8 +447,9 @@ MBIST and functional traffic                    MBIST owns all twelve macros whi
 register access and a core reset                the access completes after the core leaves reset, on the
                                                 reset register values
 map access and a core reset (from release 2.0)  the block reloads the active entries from the map after
-                                                the release, and a map access completes only after the
-                                                reload, about 16 ``clk_core`` cycles after the release
+                                                the release, and a map access starts only after the
+                                                reload, ``N + 4`` ``clk_core`` cycles after the release
+                                                (see Container count)
 lock loss clear and a lock loss in its cycle    the clear wins: a loss at the west pins in cycle ``W - 2``
                                                 is not counted and ``lock_losses`` reads 0; losses from
                                                 ``W - 1`` on are counted from 0 (from release 1.3)
@@ -437,7 +499,7 @@ significant bit first; ``tdo`` changes on the falling edge of ``tck``, and
 =========== ================ ======= =====================================================
 instruction name             length  data register
 =========== ================ ======= =====================================================
-``0001``    IDCODE           32      ``{VERSION, 16'h4C44, MANUFACTURER_ID[10:0], 1'b1}``
+``0001``    IDCODE           32      ``{VERSION, PART, MANUFACTURER_ID[10:0], 1'b1}``
 ``1000``    MBIST_CTRL       1       [0] run, applied at Update-DR
 ``1001``    MBIST_STATUS     110     captured at Capture-DR, read only
 ``1010``    SCAN_MODE        1       [0] ``test_mode``, applied at Update-DR
@@ -446,11 +508,12 @@ others      BYPASS           1
 =========== ================ ======= =====================================================
 
 ``MANUFACTURER_ID`` is a parameter of ``ldc_top`` set by chip integration
-(default 0), and ``VERSION`` is given under Releases. MBIST_STATUS holds, from
-bit 0: done, pass (done and no macro failed), then for each delay bank (port 0
-bank 0, port 0 bank 1, port 1 bank 0 and so on) a fail bit and its 9-bit first
-failing address, then for each map SRAM (port 0 to 3) a fail bit and its 6-bit
-first failing address. The fields other than done read 0 until done is 1.
+(default 0), and ``VERSION`` and the part number ``PART`` are given under
+Releases. MBIST_STATUS holds, from bit 0: done, pass (done and no macro
+failed), then for each delay bank (port 0 bank 0, port 0 bank 1, port 1 bank
+0 and so on) a fail bit and its 9-bit first failing address, then for each
+map SRAM (port 0 to 3) a fail bit and its 6-bit first failing address. The
+fields other than done read 0 until done is 1.
 
 MBIST
 -----
@@ -507,12 +570,18 @@ The revision (the low byte of ``LDC_ID``) and the IDCODE ``VERSION`` identify
 the release. Both come from metal-programmable constants, with one tie-high
 and tie-low pair per bit, so a later metal-only change can set them. Release
 2.0 is a new base layout, so the byte above the revision changes with it and
-the revision starts again at 0.
+the revision starts again at 0. LDC16, the 16-container derivative, is a
+separate part. Its byte above the revision is ``8'h16``, its revision and
+``VERSION`` start at 0, and its IDCODE part number ``PART`` is ``16'h4C16``.
 
-======== ================== ========== ======================================
-release  ``LDC_ID``         VERSION    write to ``PORT_STATUS``
-======== ================== ========== ======================================
-1.2      ``32'h4C44_0100``  ``4'h1``   ignored
-1.3      ``32'h4C44_0101``  ``4'h2``   clears that port's ``lock_losses``
-2.0      ``32'h4C44_0200``  ``4'h3``   clears that port's ``lock_losses``
-======== ================== ========== ======================================
+======== ================== ========== ============= ======================================
+release  ``LDC_ID``         VERSION    PART          write to ``PORT_STATUS``
+======== ================== ========== ============= ======================================
+1.2      ``32'h4C44_0100``  ``4'h1``   ``16'h4C44``  ignored
+1.3      ``32'h4C44_0101``  ``4'h2``   ``16'h4C44``  clears that port's ``lock_losses``
+2.0      ``32'h4C44_0200``  ``4'h3``   ``16'h4C44``  clears that port's ``lock_losses``
+LDC16    ``32'h4C44_1600``  ``4'h0``   ``16'h4C16``  clears that port's ``lock_losses``
+======== ================== ========== ============= ======================================
+
+With ``MANUFACTURER_ID`` at 0, IDCODE reads ``32'h34C44001`` in release 2.0
+and ``32'h04C16001`` in LDC16.

@@ -343,7 +343,8 @@ tie cells (mostly macro mask and test pins)          2,329
 other logic                                          6,622
 ==================================================== ======
 
-The sizing run record gives the first synthesis figures.
+The sizing run record gives the first synthesis figures. LDC16 is built from
+the same RTL at the planned 16 containers (see LDC16).
 
 Release 2.0
 -----------
@@ -590,10 +591,11 @@ in the bench test named beside it:
 =================================================== ================================== ==============
 check                                               planted fault                      bench test
 =================================================== ================================== ==============
-from 20 cycles after a core reset or a swap, every  ``no_reset_reload``,               core_reset,
-held entry equals its word of the active half, in   ``no_write_through``               swap
-a model of the map's functional writes (words that
-MBIST wrote are not compared until written again)
+from ``N + 8`` cycles after a core reset or a       ``no_reset_reload``,               core_reset,
+swap (20 at 12 containers), every held entry        ``no_write_through``               swap
+equals its word of the active half, in a model of
+the map's functional writes (words that MBIST
+wrote are not compared until written again)
 a target formed during a swap reload comes from the ``reload_from_zero``               swap
 new half, unless its fixed slot came before the
 swap
@@ -626,3 +628,243 @@ revision change moves one Via2 a bit and changes the Via2 mask alone. The
 wiring is drawn as special wiring of the two tie nets, which the router
 leaves alone, and the ECO stage checks every cluster against the netlist
 before it writes its database.
+
+LDC16
+-----
+
+LDC16 is a derivative of release 2.0 with 16 antenna-carrier containers per
+port, the count that the block implementation specification plans and the
+most that the delay buffer holds (see Sizing). Each container still gets 64
+samples of buffer, the required 16 us. LDC16 is built from release 2.0's RTL
+with ``N_CONTAINERS`` at 16 and keeps its function, pins and pin order,
+clocks, modes, register map, macros, power measures and test structures.
+Entries 12 to 15 of each map half and ``OPEN`` bits 12 to 15 serve the four
+added containers. The layout has a larger outline.
+
+The count and the identification come from the release package, from which
+``ldc_top`` takes its ``N_CONTAINERS`` default and the TAP its IDCODE part
+number. LDC16's ``LDC_ID`` reads 32'h4C44_1600, and its IDCODE carries part
+number 16'h4C16 and version 4'h0 (Pieris-LDC interface, Releases). Release
+2.0's package sets 12 containers and part number 16'h4C44, and its
+synthesized netlist stays byte-identical to the release build's.
+
+Stream format at 16
+~~~~~~~~~~~~~~~~~~~
+
+At 16 containers a sample is 240 / 16 = 15 bits wide and the containers fill
+all 480 payload bits. Container ``k`` takes payload bits ``30k`` to
+``30k + 29``, with I in the lower 15 bits and Q in the upper 15. Its first
+word is ``2 + floor(30k / 16)`` and its last word ``2 + floor((30k + 29) /
+16)``. Twelve of the 16 containers span three words, and only containers 0,
+7, 8 and 15 fit in two.
+
+========= ============ ========== ========= =====
+container payload bits first word last word words
+========= ============ ========== ========= =====
+0         0 to 29      2          3         2
+1         30 to 59     3          5         3
+2         60 to 89     5          7         3
+3         90 to 119    7          9         3
+4         120 to 149   9          11        3
+5         150 to 179   11         13        3
+6         180 to 209   13         15        3
+7         210 to 239   15         16        2
+8         240 to 269   17         18        2
+9         270 to 299   18         20        3
+10        300 to 329   20         22        3
+11        330 to 359   22         24        3
+12        360 to 389   24         26        3
+13        390 to 419   26         28        3
+14        420 to 449   28         30        3
+15        450 to 479   30         31        2
+========= ============ ========== ========= =====
+
+Read schedule and bank rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read schedule is that of release 2.0. Each container reads its two
+adjacent samples once per basic frame, one from each bank in the same cycle,
+issued in read-frame cycle ``first(k)``. The first words stay distinct at 16,
+so each container keeps a separate read issue slot. All samples of one
+receive basic frame go to the bank of that frame's index bit, so each bank
+takes the writes of every second frame.
+
+===================================== ====== ======
+per port                              12     16
+===================================== ====== ======
+reads per 32-cycle basic frame        24     32
+reads per cycle and bank              0.375  0.5
+writes per cycle and bank, on average 0.1875 0.25
+read issue slots per basic frame      12     16
+===================================== ====== ======
+
+The latency stays at 11 cycles beyond the programmed delay, against a limit
+of 12. The pipeline already waits two cycles for the last word of a
+three-word container (see Pipeline and latency), so the added three-word
+containers need no further stage. The usable delay of 64 to 4,028 steps
+holds as well, because ``last(k) - first(k)`` is 1 or 2 for all 16 containers.
+
+Held entries at 16
+~~~~~~~~~~~~~~~~~~
+
+Each port holds 16 entries of 17 bits, 1,088 flops for the four ports
+against 816 at 12. The fixed slot of container ``k`` stays at east word
+``first(k) - 6``, four cycles before its pointer stage 0. At 16 the slots are
+east words 28, 29, 31, 1, 3 and so on up to 24 (listed below). Containers 0
+and 1, and 8 and 9, have slots one cycle apart, where at 12 the slots are two
+cycles apart throughout.
+
+A swap reload keeps the order of release 2.0. It starts at container 3, the
+first whose fixed slot follows the swap cycle, and wraps round to containers
+0 to 2. The entry in place ``p`` of that order is read in cycle ``p + 1``
+and is ready (holds the new word) from cycle ``p + 5``. Container ``k``
+forms its first target after the swap three cycles after its fixed slot, and
+the margin is that cycle less the ready cycle. With the east timing running
+and cycles counted from the swap cycle, the 16 entries go as follows:
+
+========= ==== ===== ========== ====== ======
+container read ready fixed slot target margin
+========= ==== ===== ========== ====== ======
+3         1    5     1          4      -1
+4         2    6     3          6      0
+5         3    7     5          8      1
+6         4    8     7          10     2
+7         5    9     9          12     3
+8         6    10    11         14     4
+9         7    11    12         15     4
+10        8    12    14         17     5
+11        9    13    16         19     6
+12        10   14    18         21     7
+13        11   15    20         23     8
+14        12   16    22         25     9
+15        13   17    24         27     10
+0         14   18    28         31     13
+1         15   19    29         32     13
+2         16   20    31         34     14
+========= ==== ===== ========== ====== ======
+
+At 12 containers the same rules give:
+
+========= ==== ===== ========== ====== ======
+container read ready fixed slot target margin
+========= ==== ===== ========== ====== ======
+3         1    5     2          5      0
+4         2    6     4          7      1
+5         3    7     6          9      2
+6         4    8     8          11     3
+7         5    9     10         13     4
+8         6    10    12         15     5
+9         7    11    14         17     6
+10        8    12    16         19     7
+11        9    13    18         21     8
+0         10   14    28         31     17
+1         11   15    30         33     18
+2         12   16    32         35     19
+========= ==== ===== ========== ====== ======
+
+Container 2's fixed slot at 12 falls on the swap cycle itself, so it takes
+the new half at its slot of the next frame (cycle 32). Containers 0 to 2
+take the new half from the next frame at either count, as in release 1.x.
+
+At 16, container 3 forms its target in cycle 4, while its new entry is still
+in the map capture register. The held entry loads it at the end of that
+cycle, so container 3 would use the old half for one frame (design review,
+R25). The target therefore takes the capture register's word whenever the
+reload returns the entry of the container that forms its target in the same
+cycle. Under MBIST (``mbist_clear`` or ``mbist_block``) the forwarded word is
+0, as the held entry loads 0. The RTL derives the tightest margin from the
+count and generates the forwarding only where it is -1. At 12 the tightest
+margin is 0 and release 2.0's netlist is unchanged. Elaboration stops if a
+count would give a margin below -1, which no count from 12 to 16 does.
+
+When the swap was requested while the east timing was stopped, the swap comes
+in the east start cycle and the reload runs in the same cycles. Containers 3
+to 15 form a target for frame 0 (container 3 through the forwarding), but the
+first frame after a start never opens, so their first open target comes 32
+cycles later, with 32 cycles more margin. Containers 0 to 2 go as in the
+running case.
+
+After a core reset the reload reads entry by entry from cycle 0 after the
+release, in the same order, and the entry in place ``p`` is ready from cycle
+``p + 4``. The reload ends in cycle ``N + 3`` and map accesses start in cycle
+``N + 4``, which is cycle 16 at 12 containers and cycle 20 at 16. The east
+timing is stopped after a core reset, so no target is formed during this
+reload.
+
+The RTL's held-entry check (see Simulation checks) starts ``N + 8`` cycles
+after a core reset or a swap, 24 at 16, five cycles after the reload's last
+entry is ready at either count. Its earlier fixed start of 20 cycles left a
+single cycle at 16. At 16 the plant ``no_reload_forward`` is caught by the
+reload check in the bench's swap test, and ``guard_cast_4_bits`` (design
+review, R24) by the bench's workload test.
+
+Size, outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout figures of this subsection are from the first placement at 16,
+made with the layout scripts of 6edd3e8 from a netlist that did not yet hold
+the R25 forwarding. The final layout's utilization and placed instance count
+are given in the targets table of the project README.
+
+Synthesis of the RTL with the forwarding gives 33,328 cells and 9,369 flops
+at 16, against 29,259 and 8,721 at 12. The count adds 272 held-entry flops (1,088 against 816) and 256
+pointer flops (1,024 against 768).
+
+We size the core from the placed cell area, as for release 2.0. At about
+0.97 mm2 of standard cells beside the 1.407 mm2 of macros, 52% utilization
+needs a core of about 4.57 mm2. The die must be 1.57 to 1.63 times as wide as
+it is tall and at most 5.2 mm2, at 50 to 54% utilization. With release 2.0's
+ring margins a 5.2 mm2 die holds a core of about 4.72 mm2, where 0.97 mm2 of
+cells come to 50.3%, so the usable range under the cap is about 50.3 to 54%.
+
+======== ============================== ===========
+outline  size (um)                      area (mm2)
+======== ============================== ===========
+core     2,789.28 x 1,640.52            4.576
+die      2,840.16 x 1,776.60 (1.599:1)  5.046
+======== ============================== ===========
+
+The core is 5,811 sites by 434 rows. We keep release 2.0's ring margins
+(25.44 um west and east, 68.04 um south and north), its rows, macro
+orientations and pin edges, and its settings for the south band (56 um),
+channel B (200 um) and the bank gap (70 um). The 14 added rows go to channel
+A, where the port logic that grows with the count is placed. The 82 um of
+added width goes to the west column, the bank1-to-map gap and the east column.
+The floorplan rounds each setting to the row grid, the strap clearance and
+the gcell grid as before, and its report at the first placement gave these
+sizes:
+
+===================== ==================== ====================
+space (um)            release 2.0          LDC16
+===================== ==================== ====================
+channel A             332.11 (set to 331)  385.03 (set to 383.92)
+north band            109.09               109.09
+west column           132.48 (set to 130)  154.08 (set to 154)
+bank gap              74.35 (set to 70)    72.43 (set to 70)
+bank1-to-map gap      196.75 (set to 195)  234.67 (set to 224)
+east column           148.16               172.64
+===================== ==================== ====================
+
+The first placement and its routed layout gave these figures, all from the
+layout flow's reports:
+
+======================================= ==========================================
+figure                                  first placement at 16
+======================================= ==========================================
+design area after global placement      2,225,574 um2 (48.6%)
+utilization of the first routed layout  52.2% (0.980 mm2 of cells and 1.407 mm2 of
+                                        macros over 4.576 mm2)
+global-route overflow                   0 (Metal2 20.7%, Metal3 26.9%, Metal4
+                                        12.9%, Metal5 14.9%, tightest gcell 86%)
+setup after global-route repair         +0.970 ns
+routed layout                           0 DRC violations, func setup +0.809 ns
+                                        (slow), hold +0.098 ns (fast)
+longest scan hop                        290 um with 36 um tiles
+======================================= ==========================================
+
+Two settings of LDC16's layout differ from release 2.0's and came after this
+placement. The scan chains are stitched in tiles of 40 um, which kept the
+longest hop at 170 um on the first placement's flop positions (design review, R29).
+Each clock gate whose registers spread beyond 100 um is split after global
+placement into a copy per group of its registers, placed at the group's
+centroid (design review, R30).
