@@ -9,8 +9,8 @@ set stray [expr {int($::env(LDC_SCAN_STRAY) * $dbu)}]
 
 set flops {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master getType] ne "CORE"} continue
+    # Scan flops alone: a clock gate copy placed on a lone flop must not count as its neighbour.
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
