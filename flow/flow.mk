@@ -10,7 +10,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_SETTINGS) FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/place.sha: $(call flow_script,global_place_post.tcl) $(call flow_script,scan_stitch.tcl) $(call flow_script,spares.tcl) $(call flow_script,detail_place_post.tcl) $(call flow_script,scan_order.py) \
-    $(wildcard $(FLOW_HOOKS)/revision_ties.tcl $(FLOW_HOOKS)/gate_split.tcl $(FLOW_HOOKS)/stray_flops.tcl) FORCE
+    $(wildcard $(FLOW_HOOKS)/revision_ties.tcl $(FLOW_HOOKS)/gate_split.tcl $(FLOW_HOOKS)/stray_flops.tcl $(FLOW_HOOKS)/stray_flops.py) FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/cts.sha: $(call flow_script,cts_pre.tcl) $(call flow_script,cts_post.tcl) FORCE
 	$(content_stamp)

@@ -21,8 +21,9 @@ export LDC_GATE_SPLIT_RADIUS = 100
 
 # SCAN
 # Tiles of 40 um: on the first LDC16 placement, 36 um left one hop of 290 um from the delay calculator
-# to port 0's front end, and 30, 33, 40 and 42 um kept every hop at 170 um. The second placement left
-# one flop 223 um from any other, in the bank1-to-map gap of rows 1 and 2; a flop farther than 150 um
-# from every other now moves beside its nearest before the chains are ordered.
+# to port 0's front end, and 30, 33, 40 and 42 um kept every hop at 170 um. Later placements left one
+# flop 223 um from any other in the bank1-to-map gap of rows 1 and 2, and two 206 um from the rest in
+# the bank0-to-bank1 gap; a group of up to 20 flops farther than 150 um from every other flop now moves
+# onto its nearest outside flop before the chains are ordered.
 export LDC_SCAN_TILE = 40
 export LDC_SCAN_STRAY = 150

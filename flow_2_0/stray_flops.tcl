@@ -1,58 +1,37 @@
 # STRAY FLOPS
-# A flop that global placement leaves farther than LDC_SCAN_STRAY from every other flop cannot join a
-# chain within the 200 um hop limit, so it moves beside its nearest flop before the chains are ordered.
-# On LDC16's second placement one such flop stood alone in the bank1-to-map gap of rows 1 and 2, 223 um
-# from the next.
+# A small group of flops that global placement leaves farther than LDC_SCAN_STRAY from every other flop
+# cannot join a chain within the 200 um hop limit, so it moves onto its nearest outside flop before the
+# chains are ordered. On LDC16's second placement one flop stood alone in the bank1-to-map gap of rows
+# 1 and 2, 223 um from the next, and on its third two flops of port 2's front end sat 206 um from the
+# rest in the bank0-to-bank1 gap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stray [expr {int($::env(LDC_SCAN_STRAY) * $dbu)}]
+set stray_dir [file join $::env(WORK_HOME) scan]
+file mkdir $stray_dir
+set flops_file [file join $stray_dir stray_flops.txt]
+set moves_file [file join $stray_dir stray_moves.txt]
 
-set flops {}
+# Scan flops alone, so that a clock gate copy placed on a lone flop does not count as its neighbour.
+set handle [open $flops_file w]
 foreach inst [$block getInsts] {
-    # Scan flops alone: a clock gate copy placed on a lone flop must not count as its neighbour.
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts $handle [format "%s %.3f %.3f" [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+close $handle
 
-# Buckets of the stray distance, so that a flop with a neighbour within it finds one in the 3 x 3
-# buckets round its own.
-set buckets [dict create]
-foreach flop $flops {
-    lassign $flop inst x y
-    dict lappend buckets [list [expr {$x / $stray}] [expr {$y / $stray}]] $flop
+puts [exec python3 [file join [file dirname [info script]] stray_flops.py] --flops $flops_file \
+    --reach $::env(LDC_SCAN_STRAY) --out $moves_file 2>@1]
+
+set handle [open $moves_file]
+while {[gets $handle line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] != 4 || [lindex $words 0] ne "move"} { utl::error FLW 963 "Unparsed stray move: $line" }
+    set inst [$block findInst [lindex $words 1]]
+    if {$inst eq "NULL"} { utl::error FLW 964 "Stray move names [lindex $words 1], which is not in the design." }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([lindex $words 2] * $dbu - [$master getWidth] / 2.0)}] \
+        [expr {round([lindex $words 3] * $dbu - [$master getHeight] / 2.0)}]
 }
-
-set moved 0
-foreach flop $flops {
-    lassign $flop inst x y
-    set bx [expr {$x / $stray}]
-    set by [expr {$y / $stray}]
-    set alone 1
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
-            if {!$alone || ![dict exists $buckets $key]} continue
-            foreach other [dict get $buckets $key] {
-                if {[lindex $other 0] eq $inst} continue
-                if {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y) <= $stray} { set alone 0; break }
-            }
-        }
-    }
-    if {!$alone} continue
-
-    set nearest {}
-    set best -1
-    foreach other $flops {
-        if {[lindex $other 0] eq $inst} continue
-        set distance [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
-        if {$best < 0 || $distance < $best} { set best $distance; set nearest $other }
-    }
-    lassign $nearest near_inst near_x near_y
-    lassign [$near_inst getLocation] lx ly
-    $inst setLocation $lx [expr {$ly + [[$inst getMaster] getHeight]}]
-    utl::info FLW 961 [format "Stray flop %s moved %.0f um to %s." [$inst getName] [expr {$best / double($dbu)}] \
-        [$near_inst getName]]
-    incr moved
-}
-utl::info FLW 962 [format "Stray flops beyond %.0f um of any other: %d moved." [expr {$stray / double($dbu)}] $moved]
+close $handle
