@@ -1,6 +1,7 @@
 # CLOCK GATE SPLIT
 # A gate whose registers spread over a port row gets a copy for each group of them that fits within
-# LDC_GATE_SPLIT_RADIUS (Manhattan, cell centres), placed at the group's centroid. Each copy takes the
+# LDC_GATE_SPLIT_RADIUS (Manhattan, cell centres), and each gate or copy is placed at its group's
+# centroid. Each copy takes the
 # gate's clock, enable and test enable, so every register keeps the same gated clock. The placer
 # already puts a gate at its registers' centroid; the spread of the registers, not the gate, set the
 # distances of release 2.0 (runs/gates.rst).
@@ -80,10 +81,9 @@ foreach gate $gates {
         }
         set rest $remaining
     }
-    if {[llength $groups] == 1} continue
-
-    # The gate serves the first group, and a copy each of the others.
-    incr split_gates
+    # The gate serves the first group, and a copy each of the others. A gate with one group still moves
+    # to its registers' centroid, since the placer may have left it by its enable driver.
+    if {[llength $groups] > 1} { incr split_gates }
     set clock [[$gate findITerm CLK] getNet]
     set enable [[$gate findITerm GATE] getNet]
     set test_enable [[$gate findITerm SCE] getNet]

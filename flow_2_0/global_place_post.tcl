@@ -1,10 +1,10 @@
-# A derivative with widely spread gated registers splits its clock gates first (LDC_GATE_SPLIT_RADIUS).
-if {[info exists ::env(LDC_GATE_SPLIT_RADIUS)]} {
-    source [file join [file dirname [info script]] gate_split.tcl]
-}
 # A flop left far from every other moves beside its nearest before the chains are ordered (LDC_SCAN_STRAY).
 if {[info exists ::env(LDC_SCAN_STRAY)]} {
     source [file join [file dirname [info script]] stray_flops.tcl]
+}
+# A derivative with widely spread gated registers then splits its clock gates (LDC_GATE_SPLIT_RADIUS).
+if {[info exists ::env(LDC_GATE_SPLIT_RADIUS)]} {
+    source [file join [file dirname [info script]] gate_split.tcl]
 }
 # Chains first, so that no spare flop joins one.
 source [file join [file dirname [info script]] scan_stitch.tcl]
