@@ -3,7 +3,7 @@
 # of the release at hand, the flow settings, the hand-off clock insertion file and the IR and tap reports. The
 # layout files are only read, so this target never starts a layout stage. INTEGRATION_CONFIG_REV reads
 # the settings of an earlier commit, for a layout of an earlier floorplan.
-INTEGRATION_DOC ?= doc/integration.rst
+INTEGRATION_DOC ?= $(or $(INTEGRATION_DOC_$(RELEASE)),doc/integration.rst)
 INTEGRATION_LAYOUT ?= final
 INTEGRATION_CONFIG_REV ?=
 HANDOFF_DIR ?= build/handoff

@@ -7,6 +7,9 @@
 MUTANT_LIST ?= $(firstword $(wildcard $(SIGNOFF_OUT)/mutants/mutants.csv build/signoff/mutants/mutants/mutants.csv))
 MUTANT_CLAIMS_2.0 = realign_2_0
 MUTANT_RTL_2.0 = rtl
+# LDC16's draw holds the same realign mutant; the front end does not depend on the container count.
+MUTANT_CLAIMS_16 = realign_2_0
+MUTANT_RTL_16 = rtl
 MUTANT_RTL_1.2 = rtl/release_1
 MUTANT_RTL_1.3 = rtl/release_1
 
