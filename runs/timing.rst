@@ -156,4 +156,124 @@ tme xx``, it printed ``.../setup.rpt:900: line not understood``.
 LDC16
 -----
 
-Not routed yet.
+The recording sign-off run of LDC16, ``make signoff RELEASE=16
+SIGNOFF_ARGS=--record`` from a fresh clone of commit bc3d65b, wrote the folder
+``build/signoff/ldc_16`` of that clone. The tables and excerpts were made
+from its ``timing/<mode>/<corner>/`` reports with::
+
+    python3 checks/timing_excerpts.py --timing build/signoff/ldc_16/timing
+
+The worst setup path of func and mbist is the target of a container map: from
+the held entry's index through the 16-entry select and the forwarding of R25
+to the clamped sum. The worst hold paths are a scan lockup latch fed from
+the register interface, and a map collar's result captured by the TAP's data
+register, as in release 2.0.
+
+======= ===== =============== ============================================================ ================================================== =============== ========
+mode    check corner          start                                                        end                                                clock           slack ns
+======= ===== =============== ============================================================ ================================================== =============== ========
+func    setup slow_1p08V_125C ``u_port[1].u_lane.u_hitless.fixed_index_d3[1]$_DFF_PP0_``   ``u_port[1].u_lane.u_hitless.target[0]$_DFF_PP0_`` clk_core        +0.9868
+func    hold  fast_1p32V_m40C ``u_regif.core_wdata[1]$_DFF_PP0_``                          ``scan_lockup_3_0``                                clk_core        +0.1251
+mbist   setup slow_1p08V_125C ``u_port[1].u_lane.u_hitless.fixed_index_d3[1]$_DFF_PP0_``   ``u_port[1].u_lane.u_hitless.target[0]$_DFF_PP0_`` clk_core        +0.9868
+mbist   hold  fast_1p32V_m40C ``u_regif.core_wdata[1]$_DFF_PP0_``                          ``scan_lockup_3_0``                                clk_core        +0.1251
+shift   setup slow_1p08V_125C ``u_tap.tdo$_DFF_NN0_``                                      ``tdo``                                            tck' to tck     +2.2772
+shift   hold  fast_1p32V_m40C ``u_port[1].u_lane.u_hitless.u_map.u_collar.fail$_DFF_PP0_`` ``u_tap.dr_shift[89]$_DFFE_PN0P_``                 clk_core to tck +0.1124
+capture setup slow_1p08V_125C ``u_tap.tdo$_DFF_NN0_``                                      ``tdo``                                            tck' to tck     +2.2772
+capture hold  fast_1p32V_m40C ``u_port[1].u_lane.u_hitless.u_map.u_collar.fail$_DFF_PP0_`` ``u_tap.dr_shift[89]$_DFFE_PN0P_``                 clk_core to tck +0.1124
+======= ===== =============== ============================================================ ================================================== =============== ========
+
+======= ===== =============== =============== =============
+mode    check slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+======= ===== =============== =============== =============
+func    setup +0.9868         +2.5995         +2.4747
+func    hold  +0.3754         +0.1251         +0.2141
+mbist   setup +0.9868         +2.5995         +2.4747
+mbist   hold  +0.3754         +0.1251         +0.2141
+shift   setup +2.2772         +2.5995         +2.4747
+shift   hold  +0.3754         +0.1124         +0.2140
+capture setup +2.2772         +2.5995         +2.4747
+capture hold  +0.3754         +0.1124         +0.2140
+======= ===== =============== =============== =============
+
+func, setup, slow_1p08V_125C, path group clk_core (``func/slow_1p08V_125C/setup.rpt``, line 963)::
+
+                                  0.0000    0.0000   clock clk_core (rise edge)
+        ...
+                        0.0509    0.0026    3.9674 ^ u_port[1].u_lane.u_hitless.fixed_index_d3[1]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_2)
+         6   27.8797    0.1145    0.4365    4.4039 v u_port[1].u_lane.u_hitless.fixed_index_d3[1]$_DFF_PP0_/Q (sg13g2_sdfrbpq_2)
+        ...
+         2   38.7167    0.5614    0.5302    6.3643 ^ _45061_/Y (sg13g2_xnor2_1)
+         2   10.0933    0.0951    0.3740    6.7383 ^ _45063_/X (sg13g2_a21o_1)
+        ...
+                        0.0892    0.0002   10.4012 ^ u_port[1].u_lane.u_hitless.target[0]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+                                           10.4012   data arrival time
+                                  8.1380    8.1380   clock clk_core (rise edge)
+        ...
+                        0.0666    0.0006   11.8080 ^ u_port[1].u_lane.u_hitless.target[0]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2450   11.5630   clock uncertainty
+                                  0.1579   11.7209   clock reconvergence pessimism
+                                 -0.3329   11.3880   library setup time
+                                           11.3880   data required time
+                                            0.9868   slack (MET)
+
+func, hold, fast_1p32V_m40C, path group clk_core (``func/fast_1p32V_m40C/hold.rpt``, line 551)::
+
+                                  0.0000    0.0000   clock clk_core (rise edge)
+        ...
+                        0.0242    0.0007    1.4751 ^ u_regif.core_wdata[1]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+         2    6.8464    0.0314    0.1266    1.6017 ^ u_regif.core_wdata[1]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                        0.0314    0.0002    1.6019 ^ scan_lockup_3_0/D (sg13g2_dllrq_1)
+                                            1.6019   data arrival time
+                                  0.0000    0.0000   clock clk_core (rise edge)
+        ...
+                        0.0178    0.0001    1.6252 ^ scan_lockup_3_0/GATE_N (sg13g2_dllrq_1)
+                                  0.0500    1.6752   clock uncertainty
+                                 -0.1521    1.5231   clock reconvergence pessimism
+                                 -0.0463    1.4767   library hold time
+                                            1.4767   data required time
+                                            0.1251   slack (MET)
+
+mbist, setup, slow_1p08V_125C (``mbist/slow_1p08V_125C/setup.rpt``, line 963): the same path and figures as func setup.
+
+mbist, hold, fast_1p32V_m40C (``mbist/fast_1p32V_m40C/hold.rpt``, line 551): the same path and figures as func hold.
+
+shift, setup, slow_1p08V_125C, path group tck (``shift/slow_1p08V_125C/setup.rpt``, line 1269)::
+
+                                 20.0000   20.0000   clock tck' (rise edge)
+        ...
+                        0.0198    0.0003   24.2373 ^ u_tap.tdo$_DFF_NN0_/CLK (sg13g2_dfrbpq_1)
+         1    3.9292    0.0427    0.2685   24.5058 ^ u_tap.tdo$_DFF_NN0_/Q (sg13g2_dfrbpq_1)
+         1   17.3447    0.0531    0.1503   24.6561 ^ output1487/X (sg13g2_buf_4)
+                        0.0532    0.0013   24.6574 ^ tdo (out)
+                                           24.6574   data arrival time
+                                 40.0000   40.0000   clock tck (rise edge)
+        ...
+                        0.0371    0.0017   44.1346 ^ u_tap.dr_shift[63]$_DFFE_PN0P_/CLK (sg13g2_dfrbpq_1)
+                                 -1.2000   42.9346   clock uncertainty
+                                  0.0000   42.9346   clock reconvergence pessimism
+                                -16.0000   26.9346   output external delay
+                                           26.9346   data required time
+                                            2.2772   slack (MET)
+
+shift, hold, fast_1p32V_m40C, path group tck (``shift/fast_1p32V_m40C/hold.rpt``, line 899)::
+
+                                  0.0000    0.0000   clock clk_core (rise edge)
+        ...
+                        0.0289    0.0008    1.4617 ^ u_port[1].u_lane.u_hitless.u_map.u_collar.fail$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+         3  108.6488    0.2354    0.2705    1.7322 v u_port[1].u_lane.u_hitless.u_map.u_collar.fail$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+         2   28.6799    0.1236    0.1404    1.8726 ^ _27723_/Y (sg13g2_inv_1)
+         1    1.6616    0.0217    0.0562    1.9289 v _47164_/Y (sg13g2_o21ai_1)
+                        0.0217    0.0001    1.9289 v u_tap.dr_shift[89]$_DFFE_PN0P_/D (sg13g2_dfrbpq_1)
+                                            1.9289   data arrival time
+                                  0.0000    0.0000   clock tck (rise edge)
+        ...
+                        0.0140    0.0015    1.7900 ^ u_tap.dr_shift[89]$_DFFE_PN0P_/CLK (sg13g2_dfrbpq_1)
+                                  0.0500    1.8400   clock uncertainty
+                                  0.0000    1.8400   clock reconvergence pessimism
+                                 -0.0235    1.8165   library hold time
+                                            1.8165   data required time
+                                            0.1124   slack (MET)
+
+capture, setup, slow_1p08V_125C (``capture/slow_1p08V_125C/setup.rpt``, line 1496): the same path and figures as shift setup.
+
+capture, hold, fast_1p32V_m40C (``capture/fast_1p32V_m40C/hold.rpt``, line 899): the same path and figures as shift hold.
