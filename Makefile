@@ -60,7 +60,8 @@ CONTAINERS_16 = 16
 # registers after the split, and its placed layout kept every register within 378 um of its gate, so
 # the check holds it to 400 um. Release 2.0 keeps the check's default.
 GATE_LIMIT_16 = GATE_LIMIT_UM=400
-# LDC16's integration notes are a document of their own.
+# Names in generated text, and LDC16's integration notes, a document of their own.
+RELEASE_NAME = $(if $(filter 16,$(RELEASE)),LDC16,release $(RELEASE))
 INTEGRATION_DOC_16 = doc/integration_16.rst
 RTL_LIST_1.2 = rtl/release_1/files_1_2.f
 RTL_LIST_1.3 = rtl/release_1/files_1_3.f
@@ -169,7 +170,7 @@ spares-check: $(FINAL_DEF)
 # The spare table of the integration notes, from the final layout
 .PHONY: spares-table
 spares-table: $(FINAL_DEF)
-	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) --update $(INTEGRATION_DOC) --label "release $(RELEASE)'s final DEF" \
+	python3 checks/spares.py --def $(FINAL_DEF) --lef $(SPARES_LEFS) --update $(INTEGRATION_DOC) --label "$(RELEASE_NAME)'s final DEF" \
 	    $(SPARES_OPTIONS)
 
 .PHONY: layout-limits signoff

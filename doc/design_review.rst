@@ -367,11 +367,13 @@ fault of the RTL that the named check or run must catch.
      - breaks the scan hop limit
      - LDC16 stitches in tiles of 40 um (``LDC_SCAN_TILE``), and release 2.0
        keeps 36 um. On the first placement's flop positions, tiles of 30, 33,
-       40 and 42 um kept the longest hop at 170 um.
-     - the floorplan check's hop limit at each placement. A later placement
-       with the split clock gates of R30 and 40 um tiles still reported hops
-       of 216 and 230 um in the scan stitch log, so the row stays open until
-       a placement passes.
+       40 and 42 um kept the longest hop at 170 um. Later placements left one
+       flop 221 um and a pair 163 um from every other flop, in the gaps
+       between macros, which no tile size mends; a group of up to 20 flops
+       farther than 150 um from the rest now moves onto its nearest outside
+       flop before the chains are ordered (``LDC_SCAN_STRAY``).
+     - the floorplan check's hop limit: the release build of commit bc3d65b
+       has its longest hop at 181 um (``runs/ldc16.rst``).
    * - R30
      - Release 2.0's clock gates sit a median 8.4 um from the centroid of
        their registers, but the registers are placed with their data, up to

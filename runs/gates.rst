@@ -23,7 +23,7 @@ to the cells on their D and Q nets than to their gate.
 The default limit is 1,200 um. Release 2.0's signed-off layout has its
 farthest gated register 1,153.6 um from its gate, so the default holds a
 derivative to what was signed off and fails a gate left across the die. A
-tighter limit only makes sense once the gates are split as proposed below.
+tighter limit only makes sense once the gates are split, as in LDC16 (below).
 
 Release 2.0
 -----------
@@ -95,28 +95,89 @@ their data cells, and ``meas_comma[2]`` sits 807 um away on the other side.
 The 2,133 buffers and inverters below the gates are the tree builder's answer
 to these distances, not their cause.
 
-Proposal for LDC16
-------------------
+Gate split in LDC16
+-------------------
 
-Split a gate whose registers spread, rather than move it. After global
-placement, and before the clock tree is built, the layout flow would:
+LDC16's layout splits the gates after global placement and before the clock
+tree (``flow_2_0/gate_split.tcl``, with ``LDC_GATE_SPLIT_RADIUS`` of 100 um in
+``flow_16/config.mk``). Each gate's registers are grouped from the outermost
+one inwards so that each group lies within 100 um of its centroid. Every
+further group gets a copy of the gate with the same clock, enable and test
+enable, and each gate or copy is placed at its group's centroid, which also
+moves a gate with a single group. Stray flops are moved before the split. In
+LDC16's release build the global placement log reads::
 
-- group each gate's registers into clusters that one gate can reach within
-  the radius, starting from the outermost register;
-- make one copy of the gate for each further cluster (``make_instance``),
-  with the same ``CLK``, ``GATE`` and ``SCE`` nets and a new ``GCLK`` net
-  (``make_net``, ``disconnect_pin`` and ``connect_pin`` on the registers'
-  clock pins);
-- place each copy at its cluster's best spot through odb (``setLocation`` and
-  ``setPlacementStatus``), then run ``detailed_placement`` and
-  ``check_placement``.
+   [INFO FLW-0960] Clock gates split: 210 of 319 gates, 441 copies, radius 100 um.
 
-The check counts the copies with ``--split-radius``. On release 2.0's DEF a
-100 um radius needs 612 gates, 325 more than today, with 147 gates split. At
-150 um it needs 444, 157 more, with 103 split. At 30.8 um² a gate, 325 copies
-add about 10,000 um², 1.1% of the 889,851 um² cell area. The enable nets gain
-fanout, which the flow's repair buffers. The copies change the netlist after
-synthesis, so the placed equivalence check must cover them.
+The copies carry the suffix ``_split1``, ``_split2`` and so on. Release 2.0
+keeps its layout and the default limit of 1,200 um.
+
+LDC16
+-----
+
+Run on LDC16's release build (a clone of commit bc3d65b), read-only on its
+final DEF, in 10 s::
+
+    make gate-distance RELEASE=16 GATE_DIR=build/gates_16_record GATE_LIMIT_UM=400
+
+It passed (``gate distance: pass, every register within 400 um of its
+gate``), and its ``gates.tsv`` is the same as that of the own check in the
+recording sign-off run. The limit of 400 um is ``GATE_LIMIT_16`` in the
+Makefile. It was set from LDC16's placed layout, whose farthest register lay
+378 um from its gate, and the final layout's worst is 377.5 um. The
+count of registers beyond 100, 200 and 300 um is not printed by the check; it
+was taken from the check's own DEF reader and clock tracing in a scratch
+script, which gives release 2.0's 3,360, 1,705 and 823 again.
+
+=================================================== ======================== ========================
+figure                                              release 2.0              LDC16
+=================================================== ======================== ========================
+gates, registers below them                         287, 7,392               760, 8,022
+buffers and inverters between                       2,133                    2,180
+register to its gate, median, 90%, worst            86.7, 314.2, 1,153.6 um  34.9, 64.5, 377.5 um
+registers farther than 100, 200, 300 um             3,360, 1,705, 823        29, 4, 2
+farthest register of a gate, median                 118.4 um                 64.7 um
+gates beyond 50, 100, 150, 200, 300 um              270, 166, 115, 99, 73    513, 17, 2, 1, 1
+gate to its registers' centroid, median             8.4 um                   6.9 um
+gate to the driver of its enable, median            158.0 um                 180.8 um
+farthest register, gate at the centroid             118.2, 1,190.1 um        62.0, 278.8 um
+(median, worst)
+farthest register, gate at its best spot            101.3, 901.5 um          56.1, 212.6 um
+(median, worst)
+gates needed for 100 um, gates split                612, 147                 765, 4
+registers nearer their D and Q cells than the gate  5,911 of 7,392           5,007 of 8,022
+=================================================== ======================== ========================
+
+The ten worst gates of LDC16 (columns as for release 2.0, full instance
+names):
+
+============================================================================ ========= ======= ===== ====== ======== ===== ====== ======
+gate                                                                         registers buffers worst median centroid best  enable copies
+============================================================================ ========= ======= ===== ====== ======== ===== ====== ======
+``u_port[3].u_lane.u_remap.u_control_gate.u_cell``                           17        8       377.5 48.4   98.7     212.6 974.6  3
+``u_regs.g_port[2].u_asym_gate.u_cell_split1``                               15        3       155.5 46.9   9.9      111.8 216.2  2
+``u_port[0].u_lane.u_interp.u_stage1_gate.u_cell_split1``                    13        3       148.0 45.1   14.4     107.7 266.0  2
+``u_regs.u_rdata_gate.u_cell_split1``                                        7         2       144.8 48.3   34.3     84.2  679.3  1
+``u_regs.u_rdata_gate.u_cell_split2``                                        18        4       140.1 42.7   19.7     104.5 611.7  2
+``u_regif.u_core_gate.u_cell``                                               22        8       135.7 40.8   5.4      99.8  191.8  1
+``u_port[0].u_lane.u_dbuf.u_bank1.u_collar.u_pipeline_gate.u_cell_split2``   15        3       132.6 35.2   7.5      97.4  13.9   1
+``u_port[3].u_lane.u_rdseq.u_stage2_gate.u_cell``                            35        7       127.3 41.0   26.0     75.4  40.8   1
+``u_port[2].u_lane.u_dbuf.u_bank1.u_collar.u_pipeline_gate.u_cell_split1``   29        5       117.6 37.0   5.1      86.8  22.3   1
+``u_regif.u_rdata_gate.u_cell_split1``                                       22        6       117.2 32.5   13.7     76.3  91.9   1
+============================================================================ ========= ======= ===== ====== ======== ===== ====== ======
+
+The median register now sits 34.9 um from its gate instead of 86.7 um, and
+only 17 gates have a register beyond 100 um. The worst gate,
+``u_port[3].u_lane.u_remap.u_control_gate``, was not split, and it sits
+98.7 um from its registers' centroid. Seven of its 17 registers, bits 8 to 13
+and 15 of port 3's remapper ``control_data``, lie 171 to 378 um south of it.
+The scan step moved these bits 119.8 to 263.7 um south as chain ends,
+after the split (the ``FLW-0956`` lines of the same log). The median distance to the enable driver
+grew from 158.0 to 180.8 um, since each copy takes the enable net to its own
+group. The copies' cost in timing and power is judged only by the sign-off's
+timing checks and by the power record, where the gates' own clock rises from
+0.71 to 1.95 mW at the workload (Where release 1.4's power goes, section
+LDC16).
 
 Bad inputs
 ----------
@@ -135,5 +196,5 @@ Not checked
 - The timing and power cost of the distances. The release met timing with
   them, and the gate enables and test enables are timed by the sign-off and
   the scan enable check.
-- The split. It was not tried in the layout flow. The counts ignore the moves
-  of legalisation and the timing of the longer enable nets.
+- A split of release 2.0's own layout. Its counts above ignore the moves of
+  legalisation and the timing of the longer enable nets.

@@ -346,3 +346,163 @@ of each, and the chain file. The sessions took 635 s together
 entries inside and change nothing at the pins. The clock insertion that the
 chip balances to, ``clk_core`` at the slow corner, is 3.612 ns (release 1.4:
 3.171 ns), with 8,527 sinks behind the root.
+
+LDC16
+-----
+
+``make handoff RELEASE=16`` ran on LDC16's release build
+(``/var/cache/pieris-ldc/rel16``, the layout ``build/flow_16`` of commit
+bc3d65b) while its recording sign-off ran, and passed all 26 checks: the
+abstract against the final DEF, the timing model of each mode and corner
+against the block, the clock tree of each, and the chain file. Every check
+wrote its ``.ok`` file and the run ended with ``EXIT 0``. The layout sessions
+ran at four threads each, and the sessions took 830 s together
+(``logs/times.txt``, 45 steps).
+
+================================== =============================================================
+file                               contents
+================================== =============================================================
+``ldc_top.gds``                    the final GDS, equal to ``build/flow_16/results/final.gds``
+                                   byte for byte
+``ldc_top.lef``                    abstract with 320 pins, obstructions on Metal1 to TopMetal1,
+                                   four TopMetal1 taps each on the north and south edges, no
+                                   TopMetal2
+``ldc_top_{mode}_{corner}.lib``    twelve models, func, mbist, shift and capture at slow, typ
+                                   and fast, with the ideal-clock reset arcs
+``ldc_top_{slow,typ,fast}.spef``   extraction of the final DEF, one per corner
+``ldc_top_{mode}.sdc``             the four modes with the port budgets against fixed reference
+                                   pins
+``ldc_top.v``                      the final netlist, equal to ``build/flow_16/results/final.v``
+``ldc_top.chains``                 the eight chains in shift order with clocks and lockup
+                                   latches
+``clock_insertion.txt``            register mean and the functional models' tree delays
+================================== =============================================================
+
+================================ ======= ===========================================
+check                            result  report line
+================================ ======= ===========================================
+abstract (``lef``)               pass    ``PASS: 0 misses``
+chain file (``chains``)          pass    ``PASS: 0 misses in the chain file``
+model arcs, 4 modes x 3 corners  pass    ``PASS: 0 arc misses`` in all twelve
+clock trees, 4 modes x 3 corners pass    ``PASS: 0 clock tree misses`` in all twelve
+================================ ======= ===========================================
+
+The model check compares 54 ports: 8 west inputs, 8 east outputs, 8 register
+inputs, 6 register outputs, ``tms`` and ``tdi``, ``tdo`` and ``tdo_en``,
+``scan_en``, the 16 chain pins and the three resets. The tolerances are 3 ps
+towards optimism and 12 ps towards pessimism. In func, mbist and shift
+``scan_en`` is held by case analysis, and its two arcs found no path in
+either view, as the check expects. The worst differences (ps):
+
+======= ====== ============= ============ ============== ==============
+mode    corner inputs, worst outputs,     outputs,       reset arcs,
+                             optimistic   pessimistic    pessimistic
+======= ====== ============= ============ ============== ==============
+func    slow   0.1           1.3          5.2            1.4-3.9
+func    typ    0.1           1.0          2.2            0.5-1.8
+func    fast   0.1           0.2          1.8            0.3-1.0
+mbist   slow   0.1           1.3          5.2            1.4-3.9
+mbist   typ    0.1           1.0          2.2            0.5-1.8
+mbist   fast   0.1           0.2          1.8            0.3-1.0
+shift   slow   0.1           1.3          5.2            1.0-5.7
+shift   typ    0.1           1.0          2.2            0.5-2.9
+shift   fast   0.1           0.2          1.8            0.4-1.3
+capture slow   0.1           1.3          5.2            1.0-5.7
+capture typ    0.1           1.0          2.2            0.5-2.9
+capture fast   0.1           0.2          1.8            0.4-1.3
+======= ====== ============= ============ ============== ==============
+
+The largest pessimism of a port arc is the late clock-to-output of
+``scan_out[6]`` at the slow corner (5.0904 ns on the block, 5.0956 ns on the
+model in func), and of a reset arc ``rst_core_n`` in shift and capture at the
+slow corner (8.1885 ns against 8.1942 ns). The capture models' ``scan_en``
+arcs match the block to 0.1 ps:
+
+====== =========== =========== ========== ==========
+corner block setup model setup block hold model hold
+====== =========== =========== ========== ==========
+slow   5.2738      5.2739      2.8736     2.8737
+typ    3.0338      3.0338      1.7885     1.7885
+fast   1.7807      1.7807      1.1775     1.1775
+====== =========== =========== ========== ==========
+
+The models' clock tree delays equal the routed tree's earliest and latest
+sink to the fourth decimal of a nanosecond in all twelve sessions, and the
+register mean lies in the model's range.
+
+The chain check passed with 9,243 scan flops, all in the eight chains, and
+the 36 spare flops left off:
+
+===== ===== ======= ==================================================
+chain flops lockups lockup latches (after flop, launch to capture)
+===== ===== ======= ==================================================
+0     1,155 2       ``scan_lockup_0_0`` after 20, clk_core to tck,
+                    ``scan_lockup_0_1`` after 22, tck to clk_core
+1     1,155 0
+2     1,155 0
+3     1,156 2       ``scan_lockup_3_0`` after 341, clk_core to clk_reg,
+                    ``scan_lockup_3_1`` after 427, clk_reg to clk_core
+4     1,156 2       ``scan_lockup_4_0`` after 76, clk_core to clk_reg,
+                    ``scan_lockup_4_1`` after 78, clk_reg to clk_core
+5     1,156 0
+6     1,155 0
+7     1,155 2       ``scan_lockup_7_0`` after 1,047, clk_core to tck,
+                    ``scan_lockup_7_1`` after 1,049, tck to clk_core
+===== ===== ======= ==================================================
+
+Every lockup latch is open while its clock is low.
+
+The clock insertion of ``clock_insertion.txt`` (ns), written from
+``build/flow_16`` at commit bc3d65b:
+
+====== ======== ============= ========= ========= =====
+corner clock    register mean model min model max sinks
+====== ======== ============= ========= ========= =====
+slow   clk_core 3.752         2.373     3.895     9,175
+slow   clk_reg  3.877         3.855     3.890     90
+slow   tck      3.872         3.855     3.894     130
+typ    clk_core 2.330         1.494     2.415     9,175
+typ    clk_reg  2.452         2.431     2.461     90
+typ    tck      2.455         2.439     2.470     130
+fast   clk_core 1.544         1.017     1.606     9,175
+fast   clk_reg  1.686         1.664     1.696     90
+fast   tck      1.688         1.672     1.702     130
+====== ======== ============= ========= ========= =====
+
+The clock insertion that the chip balances to, ``clk_core`` at the slow
+corner, is 3.752 ns (release 2.0: 3.612 ns, 8,527 sinks). The earliest
+``clk_core`` sink is still an SRAM clock pin. The falling-edge ``tdo`` and
+``tdo_en`` flops see ``tck`` at 3.856 to 3.857 ns at the slow corner.
+
+=========================== ============ =========================== ============
+step                        time (s)     step                        time (s)
+=========================== ============ =========================== ============
+abstract                    0.9          timing model, each          13.5-19.3
+chain file                  4.3          block timing, each          20.5-32.0
+SPEF, each corner           58.5-85.2    model timing, each          0.21-0.38
+reference pins, each mode   17.2-19.6
+=========================== ============ =========================== ============
+
+The TAP and MBIST netlist benches had not yet run on LDC16's final netlist
+in the recording sign-off's own checks, so we ran them with ``make sim-tap
+sim-mbist NETLIST=build/flow_16/results/final.v RELEASE=16
+NETSIM_DIR=build/netsim_16_handoff NETSIM_THREADS=2`` in the release build.
+Both passed (``NETSIM PASS tap``, ``NETSIM PASS mbist``). The benches took
+LDC16's defines from its design description (``LDC_EXPECT_IDCODE_PART=4C16``,
+``LDC_EXPECT_IDCODE_VERSION=0``), so the IDCODE they read and accepted is
+``0x04C16001``, in the TAP bench after ``trst_n``, after the IDCODE
+instruction, after five TMS clocks and after ``trst_n`` in Shift-DR. The
+MBIST bench's clean run saw done 5,756 ``clk_core`` cycles after the run bit
+was set (status polled every 115 ``tck``), with pass set and no failing
+macro. Its planted faults were both reported, port 1 bank 0 stuck at 0 at
+address 301 bit 17 and port 2 map stuck at 1 at address 45 bit 40.
+
+Not checked:
+
+- The models were compared on a sample of 54 ports, at the SDC's loads and an
+  ideal input edge only.
+- The GDS and netlist copies equal the release build's final files, but they,
+  the SPEF files and the flattened SDC were not compared with sign-off's own
+  files.
+- The chain check reads the same netlist and cell library as the chain
+  writer.

@@ -288,3 +288,97 @@ Not checked:
   layout tool's.
 - The sign-off's own ``ir`` check still takes the macros by duty. It judges
   only the workload, where the two counts differ by 0.013 mW.
+
+LDC16
+-----
+
+``make ir-mbist`` ran as an own check of ``make signoff RELEASE=16
+SIGNOFF_ARGS=--record`` on LDC16's release build (a clone of commit bc3d65b),
+with the macros counted edge by edge. Release 2.0's figures are from its
+release build's ``ir_mbist.txt`` and ``ir_taps.txt``.
+
+============================ ================= =================
+figure                       release 2.0       LDC16
+============================ ================= =================
+MBIST load                   82.68 mW          84.86 mW
+VDD at 1.25x MBIST           0.739%            0.807%
+VSS at 1.25x MBIST           0.727%            0.777%
+traffic load (workload)      48.14 mW          62.94 mW
+VDD at 1.25x traffic         0.561%            0.794%
+VSS at 1.25x traffic         0.554%            0.761%
+margin to 2%, MBIST          1.261 points      1.193 points
+margin to 2%, traffic        1.439 points      1.206 points
+sign-off ``ir``, VDD         0.271%            0.427%
+sign-off ``ir``, VSS         0.265%            0.396%
+margin to 1.6%, sign-off     1.330 points      1.173 points
+============================ ================= =================
+
+MBIST still sets the check, but only just: 0.807% on VDD at 1.25 times the
+MBIST load against 0.794% at 1.25 times the traffic load. The MBIST load rose
+by 2.18 mW only, since its macros draw what they drew in release 2.0, while
+the traffic load rose by 14.81 mW with the 16 open containers (Where release
+1.4's power goes, section LDC16). The worst VDD pin lies at y 1,009 um in
+both loads, under MBIST at a macro clock branch cell (x 1,324 um) and in
+traffic at a clock buffer (x 1,306 um), between the feed columns at x 711 and
+2,111 um, as in the earlier releases. The report's lines::
+
+   mbist: 84.86 mW at the load, 106.08 mW scaled
+     VDD: 7.74 mV (0.645%) at the load, 0.807% scaled, 4 feeds, worst at (1324, 1009) um, macro_clock_path1_1_2
+     VSS: 7.46 mV (0.622%) at the load, 0.777% scaled, 4 feeds, worst at (1362, 1013) um, macro_clock_row1
+   traffic: 62.94 mW at the load, 78.68 mW scaled
+     VDD: 7.62 mV (0.635%) at the load, 0.794% scaled, 4 feeds, worst at (1306, 1009) um, clkbuf_9_0_0_clk_core
+     VSS: 7.30 mV (0.608%) at the load, 0.761% scaled, 4 feeds, worst at (1311, 1006) um, macro_clock_path1_1_3
+   Worst: 0.807% on VDD at the mbist load.
+   IR LOADS PASS
+
+The sign-off's ``ir`` check judges its own workload at the load itself,
+against 1.6% (``signoff/ldc16.limits.toml``, 2% at 1.25 times). It read
+0.42658% (5.12 mV at ``macro_clock_1_1``, (1284.92, 1008.81) um) on VDD and
+0.39617% (4.75 mV) on VSS. It takes the macros from independent pin duties,
+12.45 mW of banks against the 28.93 mW counted access by access, and its
+total is 52.42 mW against our 62.94 mW. Its drop is below our traffic figure
+at the load (0.635%). We did not compare the two grid solutions.
+
+Tap currents
+~~~~~~~~~~~~
+
+LDC16's die is 2,840.16 by 1,776.60 um (release 2.0: 2,758.08 by 1,723.68),
+so the northern and eastern taps and the western VSS taps have moved (release
+2.0: x 711.44 and 2,071.44 um on VDD, 691.44 and 2,051.44 um on VSS). The
+currents at 1.25 times each load, from ``ir_taps.txt``, with release 2.0's
+tap at the same edge and side:
+
+==== ===== ======== =========== =========== ============= =============
+rail edge  x (um)   MBIST, 2.0  MBIST,      traffic, 2.0  traffic,
+                    (mA)        LDC16 (mA)  (mA)          LDC16 (mA)
+==== ===== ======== =========== =========== ============= =============
+VDD  north 711.44   21.34       21.98       14.91         21.28
+VDD  north 2,111.44 20.71       21.13       9.86          11.14
+VDD  south 711.44   22.67       23.24       15.77         22.08
+VDD  south 2,111.44 21.41       22.05       9.61          11.06
+VSS  north 731.44   21.14       22.21       14.79         21.57
+VSS  north 2,131.44 20.95       20.93       9.99          10.88
+VSS  south 731.44   22.51       23.48       15.68         22.38
+VSS  south 2,131.44 21.54       21.78       9.68          10.74
+==== ===== ======== =========== =========== ============= =============
+
+Each rail's taps add up to the load's current within 0.002% (70.719 mA at the
+MBIST load, 52.454 mA in traffic), and the report ends ``IR TAPS PASS``.
+
+Under MBIST the four taps of a rail carry 23.7 to 26.6% of its current each.
+In traffic the two western taps carry 32.5 to 34.1% each and the eastern ones
+16.4 to 17.0% (release 2.0: 29.5 to 31.4% and 19.2 to 19.9%), so most of the
+added traffic current enters through the western taps. The largest tap
+current is 23.48 mA at 1.25 times the MBIST load (VSS, south, x 731.44 um;
+release 2.0: 22.67 mA). The densities stay low: at most 2.935 mA/um on the
+TopMetal1 strap (19.6% of 15 mA/um) and a mean of 0.324 mA/um2 over a TopVia1
+array (23.1% of 1.4 mA/um2).
+
+Not checked
+~~~~~~~~~~~
+
+- No other traffic pattern was solved. The margin between the two loads is now 0.013 points, so a heavier
+  traffic pattern than the bench's workload could set the check instead of
+  MBIST.
+- As for the earlier releases, the drop is static and glitch power is left
+  out.

@@ -535,8 +535,8 @@ group (mW, own analysis)                     workload 1.4 workload 2.0 MBIST 1.4
 clock network (buffers, inverters, gates)    17.51        11.89        17.43        12.21
 flops and latches                            23.93        10.28        18.92        6.44
 logic, repair, hold and port buffers         5.00         4.27         1.13         0.77
-macros: delay buffer banks                   23.18        21.70        42.21        40.21
-macros: container maps                       7.35         0.00         22.36        23.06
+macros: delay buffer banks                   23.18        21.70        42.21        41.03
+macros: container maps                       7.35         0.00         22.36        22.24
 leakage (in the rows above)                  0.013        0.014        0.013        0.014
 total                                        76.97        48.14        101.65       82.68
 ============================================ ============ ============ ============ ============
@@ -638,3 +638,125 @@ Not checked
 - The unit split of logic shared by two units, and of the clock tree by sink
   count, are estimates, as for release 1.4.
 - Candidates 5 and 7 were not tried on release 2.0.
+
+LDC16
+-----
+
+LDC16 has no power target. Its figures are from LDC16's release build (a
+clone of commit bc3d65b): ``make power-breakdown RELEASE=16`` on the dumps
+that ``ir-mbist`` left as an own check of ``make signoff RELEASE=16
+SIGNOFF_ARGS=--record``, and that run's sign-off power check. The workload
+is the bench's ``workload`` run over the same window as before (89,742.8 to
+223,075.8 ns), now with all 16 containers of every port open, and the MBIST
+load is the same 640 cycles of March C- on all twelve macros. Our figure
+counts the macros access by access, as for release 2.0. The sign-off check
+judges only the workload, so it gives no MBIST figure. Release 2.0's figures
+are those of its own ``power_breakdown.txt`` and sign-off run.
+
+By group
+~~~~~~~~
+
+========================================= ========= ========= ========= ========= ========= =========
+group (mW)                                workload, own       workload, sign-off  MBIST, own
+----------------------------------------- ------------------- ------------------- -------------------
+\                                         2.0       LDC16     2.0       LDC16     2.0       LDC16
+========================================= ========= ========= ========= ========= ========= =========
+clock network (buffers, inverters, gates) 11.89     14.33     11.95     14.52     12.21     13.95
+flops and latches                         10.28     12.28     15.21     18.02     6.44      6.60
+logic, repair, hold and port buffers      4.26      7.41      4.29      7.43      0.77      1.04
+macros: delay buffer banks                21.70     28.93     7.22      12.45     41.03     41.03
+macros: container maps                    0.00      0.00      0.00      0.00      22.24     22.24
+leakage (in the rows above)               0.014     0.015     0.014     0.015     0.014     0.015
+total                                     48.14     62.94     38.66     52.42     82.68     84.86
+========================================= ========= ========= ========= ========= ========= =========
+
+Release 2.0's MBIST macros are split here as its ``mbist.macros`` counts them
+(5.128 mW a bank, 5.559 mW a map). The Release 2.0 section's table had split
+the same 63.27 mW as 40.21 and 23.06 mW; it now gives the figures of its
+``power_breakdown.txt`` (41.03 and 22.24 mW).
+
+At the workload LDC16 draws 14.81 mW more than release 2.0 on our figure
+(+30.8%) and 13.75 mW more on the sign-off's. The banks give 7.22 mW of it.
+Each bank now takes 0.5 reads and 0.25 writes a cycle, where release 2.0's
+took 0.375 and 0.1875 (``traffic.macro_power.txt``: 8,192 read and 4,096
+write edges a bank in the 16,384 cycles, against 6,144 and 3,072), which is
+the 16 to 12 ratio of the containers. The clock network gives 2.44 mW, the
+flops 2.00 mW and the logic 3.14 mW. The final netlist has 9,405 flops
+against 8,754 (spares included), of which the held map entries give 272 (1,088 against 816) and the
+read pointers 256 (1,024 against 768). Its 760 clock gates (287 in release
+2.0) are the 319 of the netlist and the 441 copies that the layout's gate
+split adds, and the gates' own clock rises from 0.71 to 1.95 mW. The clock
+network has 4,178 cells for 9,433 sinks (3,496 for 8,782).
+
+Under MBIST the macros draw the same 63.26 mW as in release 2.0, since
+March C- does not depend on the container count. The 2.18 mW rise is the
+clock network (1.75 mW), the logic (0.27 mW) and the flops (0.16 mW).
+
+By unit
+~~~~~~~
+
+The sign-off's instance table was split among units with the rules of
+``checks/power_breakdown.py`` (a scratch script outside the repository, which
+reproduces our own unit tables for both releases).
+
+============================== ========= ========= ========= ========= ========= =========
+unit (mW, with its clock tree) workload, own       workload, sign-off  MBIST, own
+------------------------------ ------------------- ------------------- -------------------
+\                              2.0       LDC16     2.0       LDC16     2.0       LDC16
+============================== ========= ========= ========= ========= ========= =========
+front end                      3.81      4.77      4.53      5.49      2.72      3.35
+demapper                       2.35      3.08      2.84      3.65      1.43      1.70
+delay buffer                   25.25     33.22     11.06     17.15     45.17     45.19
+read sequencer                 4.14      5.70      5.10      7.03      1.71      2.30
+interpolator                   2.93      3.75      3.48      4.46      0.40      0.43
+remapper                       3.11      4.60      3.81      5.49      1.88      1.98
+hitless controller and map     4.16      4.67      4.96      5.50      27.17     27.25
+other port logic               0.03      0.03      0.04      0.04      0.03      0.03
+delay calculator               0.64      0.85      0.74      0.95      0.52      0.77
+register port                  0.48      0.52      0.54      0.58      0.40      0.48
+east timing                    0.18      0.17      0.21      0.20      0.32      0.31
+cycle counter                  0.21      0.23      0.27      0.30      0.21      0.23
+MBIST                          0.30      0.35      0.43      0.48      0.44      0.51
+TAP                            0.24      0.28      0.34      0.38      0.24      0.28
+reset and test control         0.04      0.04      0.04      0.05      0.04      0.04
+top level                      0.28      0.67      0.28      0.68      0.02      0.02
+total                          48.14     62.94     38.66     52.42     82.68     84.86
+============================== ========= ========= ========= ========= ========= =========
+
+- The delay buffer rises by 7.98 mW at the workload, most of it the bank
+  accesses above.
+- The read sequencer rises by 1.56 mW with its 256 more pointer flops and
+  16 more open flags, and its clock tree share goes from 1.87 to 2.57 mW.
+- The sample path (demapper, interpolator, remapper) rises by 3.04 mW
+  together, since it carries the samples of 16 open containers a frame
+  instead of 12. The remapper also has 112 more flops.
+- The front end keeps its 2,244 flops, but its 60 gates became 198 in the
+  split, and its clock tree share goes from 1.86 to 2.48 mW.
+- The hitless controller rises by 0.51 mW with its 272 more held entries.
+  Its maps still take no access at the workload.
+
+The delay buffer of each port is within 1% of the others at both loads. The
+smaller units differ more between ports, up to 25% for the hitless controller
+at the workload (1.06 to 1.32 mW, per-port tables in ``power_breakdown.txt``).
+
+Two figures
+~~~~~~~~~~~
+
+The two figures differ by 10.53 mW at the workload (9.47 mW for release
+2.0), for the same two reasons as in release 2.0. The sign-off's timer prices
+the banks from independent pin duties, 12.45 mW against 28.93 mW counted
+access by access (-16.47 mW), and it adds the flop Liberty's tables without
+a ``when`` condition at full weight (+5.74 mW, most of it in
+``sg13g2_sdfrbpq_1``). The clock gates add 0.18 mW. Our figure is the one to
+budget with.
+
+Not checked
+~~~~~~~~~~~
+
+- ``power-activity`` was not run on LDC16, so there are no register-cycle or
+  access-need tables for it. The access rates above are read from
+  ``traffic.macro_power.txt``, and the flop counts from the instance table.
+- The sample path's rise is put down to the 16 open containers from the
+  bank write rate. It was not traced register by register.
+- Glitches, and the unit split of shared logic and of the clock tree, as for
+  release 2.0.

@@ -63,3 +63,44 @@ pin either.
 Not checked: the kit's DRC and LVS of the release layout's changed GDS (the
 sign-off runs them on the release GDS only), and a change of the IDCODE
 version alone.
+
+LDC16
+-----
+
+LDC16 uses the same ties and ECO stage. Its own checks in ``make signoff
+RELEASE=16 SIGNOFF_ARGS=--record`` ran ``make revision-trial`` on LDC16's
+final database (release build, a clone of commit bc3d65b), whose revision is
+0x00 and IDCODE version 0x0. The trial sets 0x5A and 0x9, so six bits
+change. ``build/flow_16/revision_trial/eco_report.txt`` gives each move, all
+3.84 um to the west::
+
+   revision: u_regs.u_revision bit 1 to 1, Via2 from (1903.680, 1116.360) to (1899.840, 1116.360) um
+   revision: u_regs.u_revision bit 3 to 1, Via2 from (1926.240, 1161.720) to (1922.400, 1161.720) um
+   revision: u_regs.u_revision bit 4 to 1, Via2 from (1925.280, 1144.080) to (1921.440, 1144.080) um
+   revision: u_regs.u_revision bit 6 to 1, Via2 from (1941.600, 1151.640) to (1937.760, 1151.640) um
+   revision: u_tap.u_version bit 0 to 1, Via2 from (585.120, 1093.680) to (581.280, 1093.680) um
+   revision: u_tap.u_version bit 3 to 1, Via2 from (741.600, 1048.320) to (737.760, 1048.320) um
+   revision: 6 bits changed
+   ECO: 0 instances added, 0 removed, 0 resized, 0 moved; 0 nets rerouted
+   ECO routing: 0 router violations
+
+=========================== ============================== ==============================
+item                        release 2.0 build              LDC16 build
+=========================== ============================== ==============================
+bits changed                6 (0x00/3 to 0x5A/9)           6 (0x00/0 to 0x5A/9)
+layers that differ          29/0 only: 12 shapes,          29/0 only: 12 shapes,
+                            0.4332 um2                     0.4332 um2
+clock nets                  3,499 (3,398 ``USE CLOCK``),   4,181 (4,080 ``USE CLOCK``),
+                            85,844 segments, all the same  89,718 segments, all the same
+ECO stage                   0 instances added, 0 nets      0 instances added, 0 nets
+                            rerouted, 0 router violations  rerouted, 0 router violations
+=========================== ============================== ==============================
+
+The XOR compared 36 layers and found no cell below the top changed
+(``PASS: only allowed layers differ``), and the clock route check printed
+``PASS: every clock net has the same pins and wires``. The worst setup and
+hold slack of all eight scenes are the same before and after the change
+(func slow: setup 0.986 ns, hold 0.375 ns). The rest of the own checks was
+still running when these lines were read, so the run's own-check verdict
+was not seen. The kit's DRC and LVS of the changed GDS were not run, as for
+release 2.0.

@@ -36,6 +36,8 @@ rel20-a      global route, release 2.0     +0.966    0         +0.120    2 on 2 
 rel20-b      routed, Metal2 kept 60%       +1.247    0         +0.120    0           0        45888 0.906 cells
 rel20-c      routed, revision clusters     +1.022    0         +0.114    0           0
 rel20        release 2.0                   +0.813 so 0         +0.111 so 0           0        44813 0.890 cells
+ldc16-a      routed, LDC16 first layout    +0.807 so 0         +0.124 so 0           0        50726 0.980 cells
+ldc16        LDC16                         +0.987 so 0         +0.112 so 0           0        49950 0.981 cells
 ============ ============================= ========= ========= ========= =========== ======== ===== =============
 
 WNS, TNS and hold are at the slow corner in ``func``; "est" is synthesis's own
@@ -96,3 +98,19 @@ of their release builds (release 1.2: DEF d22cffa17531, netlist f53bb4b79c6f;
 release 1.3's layout: DEF de57fdab2407, netlist 03527dccc577, first twelve
 digits of sha256). Their RTL, flow scripts and settings have not changed
 since, but for the place stamp's list, which adds no file for them.
+
+Ldc16-a is LDC16's first layout: release 2.0's scripts at 16 containers in
+its own outline, before the R25 forwarding, the clock gate split and the scan
+changes (a scratch build at commit 6edd3e8; ``runs/ldc16.rst``). Its
+figures are from a partial sign-off run (timing, layout and logic groups,
+all passed); its own floorplan check failed on a 293 um scan hop. Ldc16 is
+LDC16's release build: ``make signoff RELEASE=16 SIGNOFF_ARGS=--record`` from
+a fresh clone of commit bc3d65b with an empty build folder (SIGNOFF PASS).
+Release 2.0 was built again from a fresh clone of commit 7a0adc9 (new bench,
+layout scripts read from ``flow/``) with ``make signoff``: SIGNOFF PASS with
+30 checks and OWN CHECKS PASS, its final DEF and netlist equal byte for byte
+to those of its release build (DEF 5a6ff1af712d, netlist 1f1766925ece).
+Releases 1.4 and 1.2 were built again at commit bc3d65b with ``make final
+RELEASE=1.4`` and ``make final RELEASE=1.2`` (8 threads): DEFs de57fdab2407 and
+d22cffa17531, netlists 03527dccc577 and f53bb4b79c6f, equal to their release
+builds.
