@@ -32,7 +32,7 @@ rel12-base   routed, release 1.2 base      +1.160    0         +0.123    5      
 rel13-eco    metal-only ECO of rel12-base  +0.555    0         +0.123    incr.       0        45637 0.836 cells
 rel14        re-sign-off of rel13-eco      +0.557 so 0         +0.123 so same        0        45637 0.836 cells
 synth-20     synthesis, release 2.0 RTL    +0.25 est                                          29259 2.032
-rel20-a      global route, release 2.0     +0.966    0         +0.120    2 on 2 edges
+rel20-a      global route, release 2.0     +0.966    0         +0.120    2 (2 edges)
 rel20-b      routed, Metal2 kept 60%       +1.247    0         +0.120    0           0        45888 0.906 cells
 rel20-c      routed, revision clusters     +1.022    0         +0.114    0           0
 rel20        release 2.0                   +0.813 so 0         +0.111 so 0           0        44813 0.890 cells

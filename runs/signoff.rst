@@ -438,3 +438,70 @@ scan and capture (4 rounds, 9,025 gated flops held against a different D,
 six planted stuck pins caught in its own macro alone). Every own check of
 release 2.0 has so passed on its release build; the own checks were not run
 again as a whole.
+
+LDC16 and release 2.0 with the count-following bench
+----------------------------------------------------
+
+LDC16 was signed off from a fresh clone of commit bc3d65b with an empty build
+folder (``/var/cache/pieris-ldc/rel16``), and release 2.0 was run again from
+a fresh clone of commit 7a0adc9, whose bench follows the container count and
+whose layout scripts release 2.0 reads from ``flow/`` (``.../rel20b``).
+
+========================================== ==========================================
+run                                        verdict
+========================================== ==========================================
+LDC16, ``make signoff RELEASE=16``         SIGNOFF PASS: 29 passed; frozen, rebuilt,
+with ``SIGNOFF_ARGS=--record``             levels, faults and record not applicable.
+                                           OWN CHECKS PASS
+LDC16, ``signoff run signoff/ldc16.toml``  SIGNOFF PASS: 30 passed (record among
+with ``--release`` on the same build       them: 20 of 20 figures within 2%); frozen,
+                                           rebuilt, levels and faults not applicable
+release 2.0, ``make signoff`` at 7a0adc9   SIGNOFF PASS: 30 passed (record among
+                                           them). OWN CHECKS PASS. Final DEF and
+                                           netlist equal to the release build's
+========================================== ==========================================
+
+LDC16's recording run gave setup +0.987 ns (func and mbist, slow), hold
++0.112 ns (shift and capture, fast), 33,316 synthesized cells, a die of
+5.046 mm2 at 1.599:1 (goals at most 5.2 mm2 and 1.57 to 1.63), 0.981 mm2 of
+cells, power 52.42 mW at the workload, IR 0.427% VDD and 0.396% VSS (limit
+1.6%), coverage 99.14% of lines and 98.25% of branches, mutants 26 of 30 and
+18 of 20. DRC ran the kit's 590 rules with nothing found, and LVS compared
+619,209 instances, 50,890 nets and 320 ports.
+
+Its own checks:
+
+=================== ================================================================
+check               LDC16
+=================== ================================================================
+layout limits       pass: hold buffers 2.92%; macro advance 1.088 to 1.260 ns slow,
+                    0.413 to 0.477 ns fast
+floorplan, chains   pass: utilization 52.2% (50 to 54%), 9,243 scan flops on 8
+                    chains of 1,155 and 1,156, 8 lockups, longest hop 181 um
+spares              pass: 1,407 cells, 1.56%, every flop within 85.7 um of a free
+                    spare (median 34.8, 99% 72.2)
+saturation bench    pass
+long-counter bench  pass
+bench defines       pass (12 cases)
+mutant proofs       pass: realign, on the run's mutant list
+scan enable paths   pass: 9,243 of 9,243 scan flop enables, setup +14.039 ns slow,
+                    hold +0.396 ns fast; 760 of 760 clock gate test enables,
+                    +13.370 ns and +1.506 ns
+IR at both loads    pass: 0.807% VDD, 0.777% VSS at 1.25 times MBIST (84.86 mW);
+                    0.794%, 0.761% at 1.25 times traffic (62.94 mW)
+revision trial      pass: 6 bits changed, Via2 alone differs, 4,181 clock nets keep
+                    their wires
+netlist flops       pass: every count-dependent register group matches 16 containers
+gate distance       pass: every register within 400 um of its gate (worst 377.5 um)
+R22, R23 benches    pass: core reset inside MBIST on the RTL; TAP data register held
+                    through scan shift on the RTL and the final netlist
+netlist simulations xprop, TAP (IDCODE 0x04C16001), MBIST, scan, capture pass; SRAM
+                    pins pass, each of six planted stuck pins caught in its own macro
+verdict             OWN CHECKS PASS
+=================== ================================================================
+
+Release 2.0's own checks at 7a0adc9 passed the same list, on a layout equal
+byte for byte to the release build's, and the new ones:
+netlist flops at 12 containers, gate distance within the default 1,200 um
+(worst 1,153.6 um), and the R22 and R23 benches. This closes the own checks
+of release 2.0 that were not run again as a whole after its release run.
