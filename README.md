@@ -104,9 +104,10 @@ for byte. Releases 1.4 and 1.2 rebuild byte for byte (commit bc3d65b,
   stuck-at-0 on map output bits 63 to 17, but MBIST on the final netlist
   catches bits 17, 40 and 63 stuck at 0 (`runs/netsim.rst`). Our own
   equivalence job on LDC16's placement (`make equivalence-placed RELEASE=16`)
-  ended inconclusive, finding no relation between the registers, where it
-  proves release 2.0's; not diagnosed. The sign-off's own equivalence and RTL
-  checks pass on LDC16's final netlist.
+  ended inconclusive: its diagnosis lists 485 registers without a partner in
+  the RTL, the split clock gates' copies among them, where it proves release
+  2.0's placement. The sign-off's own equivalence and RTL checks pass on
+  LDC16's final netlist.
 
 ## Layout of the repository
 
