@@ -21,8 +21,12 @@ count to 4 bits, and a netlist synthesized with it at 16 has no held entries
 (8,281 flops, ``make netlist-flops COUNT=16`` fails on it). With the integer
 guard the netlist at 16 holds 9,369 flops (8,721 at 12), with 1,088 held-entry
 flops (4 x 17 x 16) and 1,024 pointer flops, and synthesis gives 33,125
-cells against 29,259 at 12 (33,328 after the R25 forwarding). The bench's
-workload run passed on that RTL before the first placement.
+cells against 29,259 at 12 (33,328 after the R25 forwarding). The first
+placement below was made from that netlist before the count-following bench
+existed. Run later on a copy of that RTL, the new bench passed every test but
+swap, where the RTL's own reload check flagged container 3 (design review
+R25). The outline was therefore confirmed on the release build, whose bench
+passes at 16 and whose layout in the same outline is at 52.2%.
 
 Outline
 -------
