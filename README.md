@@ -28,7 +28,8 @@ release 2.0's function, pins, clocks, modes, register map, macros, power
 measures and test structures, in an outline of its own (`LDC_ID`
 32'h4C44_1600, IDCODE part number 16'h4C16, version 4'h0). The design
 specification (section LDC16) and the design review (rows R24 to R30)
-describe it, and `runs/ldc16.rst` how its outline was set.
+describe it, and `runs/ldc16.rst` how its outline was set, with a picture of
+its routed layout (`runs/ldc16_layout.png`).
 
 | target | specification or release 2.0 plan | release 2.0 | LDC16 | release 1.4 (release 1.3's layout) |
 |---|---|---|---|---|
@@ -59,8 +60,9 @@ describe it, and `runs/ldc16.rst` how its outline was set.
 LDC16's figures are from its release runs: a fresh clone of commit bc3d65b
 with an empty build folder, `make signoff RELEASE=16 SIGNOFF_ARGS=--record`
 and the own checks of the same make, then `signoff run signoff/ldc16.toml
---release` on the same build; its own power and IR figures are from `make
-power-breakdown RELEASE=16` on that build (`runs/power.rst`). Release 2.0's
+--release` on the same build; its own power figures are from `make
+power-breakdown RELEASE=16` on that build (`runs/power.rst`), and its own IR
+figures from the own checks' `make ir-mbist` (`runs/ir.rst`). Release 2.0's
 figures are from its release run: a fresh clone of commit
 19ba7af (layout scripts of 2999d7a) with an empty build folder, `make signoff
 SIGNOFF_ARGS=--record`, and, where the target is an own check, the own checks
@@ -76,8 +78,9 @@ runs at commit 82a5de2 (see `runs/signoff.rst`).
 with an empty build folder, `make signoff RELEASE=16 SIGNOFF_ARGS=--record`
 ended SIGNOFF PASS (29 passed; frozen, rebuilt, levels, faults and record had
 nothing to judge) and OWN CHECKS PASS, and `signoff run signoff/ldc16.toml
---release` on the same build ended SIGNOFF PASS (30 passed, record among them: every figure within 2% of the recorded run). Its hand-off views
-were built from that build (`runs/handoff.rst`), and `runs/signoff.rst` has
+--release` on the same build ended SIGNOFF PASS (30 passed, record among
+them: every figure within 2% of the recorded run). Its hand-off views were
+built from that build (`runs/handoff.rst`), and `runs/signoff.rst` has
 the runs.
 
 **Release 2.0 stays signed off**, with its layout unchanged: from a fresh
