@@ -97,8 +97,8 @@ for byte. Releases 1.4 and 1.2 rebuild byte for byte (commit bc3d65b,
 - Function: the testbench follows the container count (design review R26);
   at 12 containers it gives release 2.0's recorded results. Coverage and
   mutants pass at both counts with the same survivors (`runs/function.rst`).
-- CI (`.ci/run`) passed on a fresh clone of 351b1bc with an empty HOME in 22
-  minutes, with two sign-off runs beside it.
+- CI (`.ci/run`) passed on a fresh clone of f9b6cf6 with an empty HOME in 19
+  minutes; later commits change only this README.
 - Open: the kit's macros are black boxes to the block's DRC
   (`doc/integration.rst`); release 1.4 and 1.2's mutant bars stay open as
   `tool:` rows; control mutant 92 (a collar's result not loaded on the MBIST
