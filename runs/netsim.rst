@@ -422,3 +422,162 @@ models):
 - capture: pass, gated pointer registers hold while their enable is low.
 
 Not run: any simulation with delays or timing checks.
+
+MBIST clear of every collar
+---------------------------
+
+A collar loads its result register (``fail``, ``fail_addr``) on the MBIST
+clear at the start of a run and on its first read mismatch. The sign-off's
+control mutant 92 drops the clear from that load in port 2 bank 0's collar
+(``result_load``), and it survives at 12 and 16 containers. Such a collar
+keeps the failure of one run through every later run until reset. No pin of
+the sign-off bench can make a macro fail, so only a bench with a memory fault
+can see it. Until now ``sim-mbist`` checked the clear of one collar, port 1
+bank 0's, in its map run (design review R21).
+
+``sim-mbist`` now runs two more MBIST runs after its three runs, whose checks
+are unchanged:
+
+- **every macro stuck**: one stuck cell in each of the twelve macros at once,
+  at the addresses, bits and values below. Every macro must fail at exactly
+  its own address.
+- **clean run after every macro**: no stuck cell. Every macro must pass with
+  address 0.
+
+When a macro's result is wrong and still equals what it showed after the run
+before, the message ends with ``the result of the run before was not
+cleared``. ``+every_macro=0`` leaves the two runs out. ``map-dout-stuck``
+gives it, because its forced pin would fail that map at address 0 in the run
+with every macro stuck.
+
+===== =============== ======= === =====
+macro name            address bit stuck
+===== =============== ======= === =====
+0     port 0 bank 0   40      5   0
+1     port 0 bank 1   99      12  1
+2     port 1 bank 0   158     19  0
+3     port 1 bank 1   217     26  1
+4     port 2 bank 0   276     1   0
+5     port 2 bank 1   335     8   1
+6     port 3 bank 0   394     15  0
+7     port 3 bank 1   453     22  1
+8     port 0 map      3       61  0
+9     port 1 map      20      4   1
+10    port 2 map      37      11  0
+11    port 3 map      54      18  1
+===== =============== ======= === =====
+
+The addresses differ from those of the single faults (301 and 45), so a
+result left from an earlier run cannot pass for the expected one.
+
+Results
+~~~~~~~
+
+We ran ``make sim-mbist NETLIST=<netlist> NETSIM_DIR=build/m92/<run>
+NETSIM_THREADS=4``, with ``RELEASE=16`` for LDC16, on four netlists. The
+synthesized ones came from ``make synth SYNTH_DIR=build/m92/synth12
+RTL_LIST=rtl/files.f`` and ``make synth RELEASE=16
+SYNTH_DIR=build/m92/synth16 RTL_LIST=rtl/files_16.f``, and both are byte for
+byte the release builds' synthesized netlists.
+
+======================== ======================================================== ======== ====== =====
+netlist                  file                                                     sha256   result wall
+======================== ======================================================== ======== ====== =====
+release 2.0, synthesized ``build/m92/synth12/ldc_top.v``                          fecb2092 pass   2.8 s
+LDC16, synthesized       ``build/m92/synth16/ldc_top.v``                          ffbd6777 pass   2.6 s
+release 2.0, final       ``/var/cache/pieris-ldc/rel20/flow_2_0/results/final.v`` 1f176692 pass   4.3 s
+LDC16, final             ``/var/cache/pieris-ldc/rel16/flow_16/results/final.v``  75a7e499 pass   4.8 s
+======================== ======================================================== ======== ====== =====
+
+All five runs on every netlist showed done 5,756 ``clk_core`` cycles after run
+was set. The two new runs printed the same lines on all four::
+
+    every macro stuck: pass 0, failing macros: port 0 bank 0 at 40 port 0 bank 1 at 99
+        port 1 bank 0 at 158 port 1 bank 1 at 217 port 2 bank 0 at 276 port 2 bank 1 at 335
+        port 3 bank 0 at 394 port 3 bank 1 at 453 port 0 map at 3 port 1 map at 20
+        port 2 map at 37 port 3 map at 54
+    clean run after every macro: pass 1, failing macros: none
+
+(The first line is wrapped here.) ``make map-dout-stuck`` on release 2.0's
+final netlist still gave each of its four cases that map alone at address 0.
+
+Planted fault
+~~~~~~~~~~~~~
+
+``make mbist-clear-plant`` (``RELEASE=16`` for LDC16) judges two plants, after
+a control run of the bench on the synthesized netlist of the unplanted RTL. We
+ran it with ``MBIST_CLEAR_DIR=build/m92/plant12`` (``plant16``) and
+``SYSTEM_THREADS=4``:
+
+- a copy of ``rtl/`` with ``result_load`` of the collar module reduced to
+  ``mismatch && !fail``, synthesized from the release's file list. This
+  changes every collar, where the sign-off's mutant changes port 2 bank 0's
+  alone. The clean run after every macro must name all twelve macros as not
+  cleared.
+- the mutant in port 2 bank 0's collar alone, forced on the unplanted netlist
+  by ``tests/system/ldc_collar_clear_force.sv``. It masks the clear at the
+  latch input of the collar's result gate cell. The clean run after every
+  macro must name port 2 bank 0 alone as not cleared.
+
+Both releases gave the same results:
+
+============================================ =================================================
+run                                          result
+============================================ =================================================
+control, unplanted netlist                   pass
+every collar planted                         caught, 16 errors, 12 of 12 macros not cleared
+port 2 bank 0 collar forced                  caught, 2 errors, port 2 bank 0 alone not cleared
+============================================ =================================================
+
+With every collar planted, the map run already found port 1 bank 0 not
+cleared, the run with every macro stuck found port 1 bank 0 and port 2 map
+still at 301 and 45, and the clean run after it printed::
+
+    clean run after every macro: pass is 0, expected 1
+    clean run after every macro: port 0 bank 0 fail 1 address 40, expected fail 0 address 0,
+        the result of the run before was not cleared
+    ...
+    clean run after every macro: port 3 map fail 1 address 54, expected fail 0 address 0,
+        the result of the run before was not cleared
+
+With the port 2 bank 0 collar forced, the only errors were::
+
+    clean run after every macro: pass is 0, expected 1
+    clean run after every macro: port 2 bank 0 fail 1 address 276, expected fail 0 address 0,
+        the result of the run before was not cleared
+
+The same force with ``+every_macro=0`` passed at both counts, as the mutant
+did against the three earlier runs. The target took 46 s for release 2.0 and
+58 s for LDC16 with ``SYSTEM_THREADS=4``, on a machine at a load of 14 to 17 on
+15 cores. Two syntheses take about 30 s of that.
+
+Bad inputs
+~~~~~~~~~~
+
+Each of these failed once, with make exiting non-zero:
+
+- ``sim-mbist`` with ``NETSIM_ARGS="+inject=0 +bank_fault=-1 +map_fault=-1"``
+  on the synthesized netlist of release 2.0. The run with every macro stuck
+  reported ``pass is 1, expected 0`` and a missing failure for each macro
+  (``port 0 bank 0 fail 0 address 0, expected fail 1 address 40`` and so on,
+  13 errors). The clean runs passed.
+- ``mbist-clear-plant`` with ``MBIST_CLEAR_PLANT`` set to a substitution that
+  matches nothing: ``the plant changed nothing``.
+- ``mbist-clear-plant`` with ``NETSIM_ARGS=+every_macro=0``, which is the bench
+  as it was: the planted netlist failed in the map run alone (1 error), and the
+  target reported ``0 of 12 macros not cleared``.
+- ``mbist-clear-plant`` with ``MBIST_CLEAR_FORCE`` naming a missing file: the
+  forced run was ``NOT caught`` and the target reported ``not cleared: none``.
+- ``mbist-clear-plant`` with ``NETSIM_ARGS=+inject=0``: the control failed,
+  and no plant was judged.
+
+Not run
+~~~~~~~
+
+- The planted RTL on a final netlist. The plant was synthesized only, and the
+  force ran on the synthesized netlists.
+- The sign-off's mutant run itself. The force matches the mutant except in a
+  cycle where a read mismatch meets the clear, and it relies on the name of a
+  net inside the kit's model of the gate cell.
+- A second failing run in a row at the same addresses, which would hide a
+  collar that is not cleared.

@@ -1,4 +1,4 @@
-// MBIST through the TAP pins, clean and with a stuck cell in one macro.
+// MBIST through the TAP pins, clean, with a stuck cell in one macro and with one in every macro.
 `timescale 1ns / 1ps
 
 module ldc_mbist_tb;
@@ -12,13 +12,14 @@ module ldc_mbist_tb;
   localparam int STATUS_BITS = 110;
   localparam int RUN_LIMIT = 8000;
 
-  int          fault_macro = -1;
-  int          fault_address = 0;
-  int          fault_bit = 0;
-  logic        fault_value = 1'b0;
+  int          stuck_address [MACROS] = '{default: -1};  // -1 for a good array
+  int          stuck_bit [MACROS] = '{default: 0};
+  logic        stuck_value [MACROS] = '{default: 1'b0};
   bit          fault_on = 1'b0;
   bit          inject = 1'b1;
   int          core_cycles = 0;
+  logic        previous_fail [MACROS] = '{default: 1'b0};
+  int          previous_address [MACROS] = '{default: 0};
 
   always @(posedge clk_core) core_cycles++;
 
@@ -27,8 +28,8 @@ module ldc_mbist_tb;
   // read them, so the bench forces the cell itself. Rewriting it after every falling edge holds it
   // against writes, and the next rising edge reads the stuck value.
   `define LDC_STUCK_BANK(INDEX, ARRAY) \
-    always @(negedge clk_core) if (fault_on && inject && fault_macro == INDEX) \
-      ARRAY[fault_address][fault_bit] = fault_value;
+    always @(negedge clk_core) if (fault_on && inject && stuck_address[INDEX] >= 0) \
+      ARRAY[stuck_address[INDEX]][stuck_bit[INDEX]] = stuck_value[INDEX];
 
   `LDC_STUCK_BANK(0, dut.\u_port[0].u_lane.u_dbuf.u_bank0.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
   `LDC_STUCK_BANK(1, dut.\u_port[0].u_lane.u_dbuf.u_bank1.u_ram .i_SRAM_2P_behavioral_bm_bist.mem_arr)
@@ -70,18 +71,35 @@ module ldc_mbist_tb;
     if (data_out[0] !== run) fail($sformatf("MBIST_CTRL reads %b after writing %b", data_out[0], run));
   endtask
 
+  task automatic clear_faults();
+    for (int macro = 0; macro < MACROS; macro++) stuck_address[macro] = -1;
+  endtask
+
+  task automatic stick_cell(input int macro, input int address, input int bit_index, input logic value);
+    stuck_address[macro] = address;
+    stuck_bit[macro] = bit_index;
+    stuck_value[macro] = value;
+  endtask
+
   // ONE MBIST RUN
-  // Every macro must pass but the faulty one, which must fail at exactly the injected address:
+  // Every macro with a stuck cell must fail at exactly that address, and every other macro must pass:
   // March C- first reads a stuck-at-1 cell wrong in its r0 of element 1 and a stuck-at-0 cell in its
-  // r1 of element 2, and every address below it reads right before that.
+  // r1 of element 2, and every address below it reads right before that. A macro that still shows the
+  // failure of the run before was not cleared at the start of this run, which the message says.
   task automatic mbist_run(input string name, input int faulty, input int address);
+    int fail_address [MACROS] = '{default: -1};
+    if (faulty >= 0 && faulty < MACROS) fail_address[faulty] = address;
+    mbist_run_expect(name, fail_address, faulty >= 0);
+  endtask
+
+  task automatic mbist_run_expect(input string name, input int fail_address [MACROS], input bit faults);
     logic [STATUS_BITS-1:0] status;
     logic [127:0] data_out;
     int started;
     bit expect_pass;
 
     write_run(1'b0);
-    fault_on = (faulty >= 0);
+    fault_on = faults;
     tap_dr(1, 128'd1, data_out);
     started = core_cycles;
     tap_instruction(IR_MBIST_STATUS);
@@ -95,17 +113,23 @@ module ldc_mbist_tb;
       return;
     end
 
-    expect_pass = (faulty < 0);
+    expect_pass = !faults;
     if (status[1] !== expect_pass) fail($sformatf("%s: pass is %b, expected %b", name, status[1], expect_pass));
     for (int macro = 0; macro < MACROS; macro++) begin
       logic expected_fail;
       int expected_address;
-      expected_fail = (macro == faulty);
-      expected_address = expected_fail ? address : 0;
+      bit kept;
+      expected_fail = (fail_address[macro] >= 0);
+      expected_address = expected_fail ? fail_address[macro] : 0;
       if (macro_fail(status, macro) !== expected_fail || macro_address(status, macro) != expected_address) begin
-        fail($sformatf("%s: %s fail %b address %0d, expected fail %b address %0d", name, macro_name(macro),
-            macro_fail(status, macro), macro_address(status, macro), expected_fail, expected_address));
+        kept = previous_fail[macro] === 1'b1 && macro_fail(status, macro) === 1'b1
+            && macro_address(status, macro) == previous_address[macro];
+        fail($sformatf("%s: %s fail %b address %0d, expected fail %b address %0d%s", name, macro_name(macro),
+            macro_fail(status, macro), macro_address(status, macro), expected_fail, expected_address,
+            kept ? ", the result of the run before was not cleared" : ""));
       end
+      previous_fail[macro] = macro_fail(status, macro);
+      previous_address[macro] = macro_address(status, macro);
     end
     $display("%s: pass %b, failing macros:%s", name, status[1], failing_list(status));
   endtask
@@ -128,6 +152,18 @@ module ldc_mbist_tb;
   int map_address = 45;
   int map_bit = 40;
   int map_value = 1;
+  int every_macro = 1;
+
+  // STUCK CELL OF EVERY MACRO
+  // Addresses, bits and values differ from macro to macro and from the single faults above, so a
+  // result left from an earlier run cannot match the expected one.
+  function automatic int every_address(input int macro);
+    return macro < 8 ? 40 + 59 * macro : 3 + 17 * (macro - 8);
+  endfunction
+
+  function automatic int every_bit(input int macro);
+    return (5 + 7 * macro) % (macro < 8 ? 32 : 64);
+  endfunction
 
   initial begin
     logic [127:0] data_out;
@@ -145,6 +181,7 @@ module ldc_mbist_tb;
     void'($value$plusargs("map_address=%d", map_address));
     void'($value$plusargs("map_bit=%d", map_bit));
     void'($value$plusargs("map_value=%d", map_value));
+    void'($value$plusargs("every_macro=%d", every_macro));
 
     reset_all();
     tap_reset_tms();
@@ -161,22 +198,33 @@ module ldc_mbist_tb;
 
     // STUCK CELL IN A DELAY BANK
     if (bank_fault >= 0) begin
-      fault_macro = bank_fault;
-      fault_address = bank_address;
-      fault_bit = bank_bit;
-      fault_value = bank_value[0];
+      clear_faults();
+      stick_cell(bank_fault, bank_address, bank_bit, bank_value[0]);
       mbist_run($sformatf("%s stuck at %0d, address %0d bit %0d", macro_name(bank_fault), bank_value,
           bank_address, bank_bit), bank_fault, bank_address);
     end
 
     // STUCK CELL IN A MAP SRAM
     if (map_fault >= 0) begin
-      fault_macro = map_fault;
-      fault_address = map_address;
-      fault_bit = map_bit;
-      fault_value = map_value[0];
+      clear_faults();
+      stick_cell(map_fault, map_address, map_bit, map_value[0]);
       mbist_run($sformatf("%s stuck at %0d, address %0d bit %0d", macro_name(map_fault), map_value,
           map_address, map_bit), map_fault, map_address);
+    end
+
+    // STUCK CELL IN EVERY MACRO, THEN CLEAN
+    // Each collar must drop the failure of the run before at the clear and fail at its own address,
+    // and then pass with address 0 in the clean run that follows.
+    if (every_macro != 0) begin
+      int fail_address [MACROS];
+      clear_faults();
+      for (int macro = 0; macro < MACROS; macro++) begin
+        stick_cell(macro, every_address(macro), every_bit(macro), 1'(macro % 2));
+        fail_address[macro] = every_address(macro);
+      end
+      mbist_run_expect("every macro stuck", fail_address, 1'b1);
+      clear_faults();
+      mbist_run("clean run after every macro", -1, 0);
     end
 
     // MBIST OFF
