@@ -35,7 +35,7 @@ endef
 SYSTEM_R23_BENCH = tests/system/ldc_mbist_reset_tb.sv
 SYSTEM_R22_BENCH = tests/netlist/ldc_tap_hold_tb.sv
 
-.PHONY: system-tests system-plants map-dout-stuck
+.PHONY: system-tests system-plants mbist-clear-plant map-dout-stuck
 
 system-tests:
 	@test -f $(SYSTEM_NETLIST) || { echo "system-tests: no netlist $(SYSTEM_NETLIST)"; exit 1; }
@@ -92,9 +92,56 @@ system-plants:
 	$(call system_caught,$(SYSTEM_PLANTS)/r22/tap_hold_synth.log,tap_hold,plant R22 on its synthesized netlist,the data register changed during scan shift); \
 	exit $$status
 
+# MBIST CLEAR
+# The collar's result load without the MBIST clear, the sign-off's control mutant 92 in every collar at
+# once, so each keeps its first failure until reset. On the synthesized netlist of the planted RTL, the
+# clean MBIST run after the run with a stuck cell in every macro must name all twelve macros as not
+# cleared. The second plant is the mutant where the sign-off puts it, in port 2 bank 0's collar alone,
+# forced on the unplanted netlist, and that run must name this macro alone. The unplanted netlist of the
+# same release runs the bench first and must pass.
+MBIST_CLEAR_DIR ?= $(SYSTEM_DIR)/mbist_clear
+MBIST_CLEAR_PLANT = s/^  assign result_load = clear || (mismatch \&\& !fail);$$/  assign result_load = mismatch \&\& !fail;/
+MBIST_CLEAR_FORCE = tests/system/ldc_collar_clear_force.sv
+MBIST_CLEAR_MESSAGE = the result of the run before was not cleared
+MBIST_CLEAR_LAST_RUN = clean run after every macro
+
+mbist-clear-plant:
+	rm -rf $(MBIST_CLEAR_DIR)
+	mkdir -p $(MBIST_CLEAR_DIR)/plant
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(MBIST_CLEAR_DIR)/synth RTL_LIST=$(SYSTEM_RTL) > $(MBIST_CLEAR_DIR)/synth.log 2>&1 \
+	    || { tail -5 $(MBIST_CLEAR_DIR)/synth.log; exit 1; }
+	cp -r rtl $(MBIST_CLEAR_DIR)/plant/rtl
+	sed -i -e '$(MBIST_CLEAR_PLANT)' $(MBIST_CLEAR_DIR)/plant/rtl/ldc_mbist_collar.sv
+	@! cmp -s rtl/ldc_mbist_collar.sv $(MBIST_CLEAR_DIR)/plant/rtl/ldc_mbist_collar.sv \
+	    || { echo "mbist-clear-plant: the plant changed nothing"; exit 1; }
+	sed -e 's|^rtl/|$(MBIST_CLEAR_DIR)/plant/rtl/|' $(SYSTEM_RTL) > $(MBIST_CLEAR_DIR)/plant/files.f
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(MBIST_CLEAR_DIR)/plant/synth RTL_LIST=$(MBIST_CLEAR_DIR)/plant/files.f \
+	    > $(MBIST_CLEAR_DIR)/plant/synth.log 2>&1 || { tail -5 $(MBIST_CLEAR_DIR)/plant/synth.log; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory sim-mbist NETLIST=$(MBIST_CLEAR_DIR)/synth/ldc_top.v NETSIM_DIR=$(MBIST_CLEAR_DIR)/clean \
+	    NETSIM_THREADS=$(SYSTEM_THREADS) > $(MBIST_CLEAR_DIR)/clean.log 2>&1 < /dev/null; \
+	$(call system_judge,$(MBIST_CLEAR_DIR)/clean/mbist.log,mbist,control MBIST on the synthesized netlist); \
+	if [ $$status -ne 0 ]; then echo "mbist-clear-plant: the control failed, so the plant is not judged"; exit 1; fi; \
+	$(MAKE) --no-print-directory sim-mbist NETLIST=$(MBIST_CLEAR_DIR)/plant/synth/ldc_top.v NETSIM_DIR=$(MBIST_CLEAR_DIR)/plant/sim \
+	    NETSIM_THREADS=$(SYSTEM_THREADS) > $(MBIST_CLEAR_DIR)/plant/sim.log 2>&1 < /dev/null; \
+	$(call system_caught,$(MBIST_CLEAR_DIR)/plant/sim/mbist.log,mbist,plant MBIST clear on its synthesized netlist,$(MBIST_CLEAR_MESSAGE)); \
+	kept=$$(grep -c '^ERROR: .*: $(MBIST_CLEAR_LAST_RUN): .*, $(MBIST_CLEAR_MESSAGE)$$' $(MBIST_CLEAR_DIR)/plant/sim/mbist.log); \
+	echo "$(MBIST_CLEAR_LAST_RUN): $$kept of 12 macros not cleared"; \
+	if [ "$$kept" -ne 12 ]; then echo "mbist-clear-plant: expected all 12 macros not cleared"; status=1; fi; \
+	grep -h 'failing macros' $(MBIST_CLEAR_DIR)/plant/sim/mbist.log; \
+	$(MAKE) --no-print-directory sim-mbist NETLIST=$(MBIST_CLEAR_DIR)/synth/ldc_top.v NETSIM_DIR=$(MBIST_CLEAR_DIR)/one_collar \
+	    NETSIM_THREADS=$(SYSTEM_THREADS) NETSIM_ARGS=$(MBIST_CLEAR_FORCE) > $(MBIST_CLEAR_DIR)/one_collar.log 2>&1 < /dev/null; \
+	$(call system_caught,$(MBIST_CLEAR_DIR)/one_collar/mbist.log,mbist,plant MBIST clear in the port 2 bank 0 collar alone,$(MBIST_CLEAR_MESSAGE)); \
+	kept=$$(grep '^ERROR: .*: $(MBIST_CLEAR_LAST_RUN): .*, $(MBIST_CLEAR_MESSAGE)$$' $(MBIST_CLEAR_DIR)/one_collar/mbist.log \
+	    | sed -e 's/^ERROR: .*: $(MBIST_CLEAR_LAST_RUN): \(.*\) fail 1 address .*/\1/' | paste -s -d ,); \
+	echo "$(MBIST_CLEAR_LAST_RUN): not cleared: $${kept:-none}"; \
+	if [ "$$kept" != "port 2 bank 0" ]; then echo "mbist-clear-plant: expected port 2 bank 0 alone not cleared"; status=1; fi; \
+	exit $$status
+
 # MAP READ DATA PINS THAT THE PIN PATTERNS CANNOT SEE
 # One map A_DOUT bit above 16 held at 0 during the MBIST bench's fault run, each case PORT:BIT. The case
-# passes when MBIST names that map alone, at address 0, where March C- first reads a 1.
+# passes when MBIST names that map alone, at address 0, where March C- first reads a 1. The bench's run
+# with a stuck cell in every macro is left out, because the pin would fail that map at address 0 there.
 MAP_STUCK_CASES ?= 0:17 0:40 0:63 3:40
 
 map-dout-stuck:
@@ -103,7 +150,7 @@ map-dout-stuck:
 	@status=0; for case in $(MAP_STUCK_CASES); do \
 	    port=$${case%%:*}; bit=$${case##*:}; dir=$(SYSTEM_DIR)/map_stuck_$${port}_$${bit}; \
 	    $(MAKE) --no-print-directory sim-mbist NETLIST=$(SYSTEM_NETLIST) NETSIM_DIR=$$dir NETSIM_THREADS=$(SYSTEM_THREADS) \
-	        NETSIM_ARGS="tests/netlist/ldc_map_stuck.sv +inject=0 +bank_fault=-1 +map_fault=$$((8 + port)) +map_address=0 \
+	        NETSIM_ARGS="tests/netlist/ldc_map_stuck.sv +inject=0 +bank_fault=-1 +every_macro=0 +map_fault=$$((8 + port)) +map_address=0 \
 	        +map_bit=$$bit +map_value=0 +stuck_port=$$port +stuck_bit=$$bit +stuck_value=0" > $$dir.make.log 2>&1; \
 	    if [ $$? -eq 0 ]; then echo "port $$port map A_DOUT[$$bit] at 0: $$(grep -h 'stuck at 0.*failing macros' $$dir/mbist.log)"; \
 	    else echo "port $$port map A_DOUT[$$bit] at 0: FAIL, see $$dir/mbist.log"; grep -h -m4 -e '^ERROR' -e 'failing macros' $$dir/mbist.log; status=1; fi; \
