@@ -118,8 +118,13 @@ bench:
 bench-16:
 	signoff run $(SIGNOFF_CONFIG_16) --only lock,design,bench --out build/signoff/bench_16
 
+# The MBIST clear plant (the sign-off's surviving control mutant 92) at either count
+.PHONY: mbist-clear-plant-16
+mbist-clear-plant-16:
+	$(MAKE) --no-print-directory mbist-clear-plant RELEASE=16
+
 test: model-test bench bench-16 bench-long bench-defines directed directed-plants directed-plants-16 assertion-plants \
-    assertion-plants-16 system-plants
+    assertion-plants-16 system-plants mbist-clear-plant mbist-clear-plant-16
 
 .PHONY: mutants coverage
 mutants:
