@@ -68,14 +68,16 @@ equivalence: $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v
 # PLACED EQUIVALENCE
 # The job takes no synthesis stages, since repair has resized and added cells, and it proves without them.
 # The stitched chains drive the scan outputs, so these leave the reference, and in a copy of the netlist
-# they become plain wires that nothing reads; a form that the edit misses stops the target. The placement is read as it stands and never
-# remade, because a stale flow file would start the whole layout again.
+# they become plain wires that nothing reads; a form that the edit misses stops the target. The copies of split
+# clock gates (LDC16) have no partner in the RTL, so checks/gate_merge.py folds each into its gate after checking
+# that both take the same nets; without the fold the check ends inconclusive. The placement is read as it
+# stands and never remade, because a stale flow file would start the whole layout again.
 EQ_PLACED_DIR = $(realpath $(FLOW_WORK))/eq_placed
 EQ_PLACED_REMOVE_PORTS ?= scan_out
 EQ_PLACED_BUDGET_S ?= 600
 EQ_PLACED_PORTS = ($(subst $(eval) ,|,$(strip $(EQ_PLACED_REMOVE_PORTS))))
 
-.PHONY: equivalence-placed
+.PHONY: equivalence-placed equivalence-placed-plants
 equivalence-placed:
 	test -s $(FLOW_RESULTS)/3_place.odb || (echo "no placement in $(FLOW_RESULTS)"; exit 1)
 	rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/in
@@ -86,10 +88,35 @@ equivalence-placed:
 	    $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)) > $(EQ_PLACED_DIR)/reference.log 2>&1 \
 	    || (tail -20 $(EQ_PLACED_DIR)/reference.log; exit 1)
 	sed -E -e '/^\s*$(EQ_PLACED_PORTS),$$/d' -e 's/^(\s*)output(\s+(\[[0-9]+:[0-9]+\]\s+)?$(EQ_PLACED_PORTS);)$$/\1wire\2/' \
-	    $(EQ_PLACED_DIR)/placed.v > $(EQ_PLACED_DIR)/in/netlist.v
+	    $(EQ_PLACED_DIR)/placed.v > $(EQ_PLACED_DIR)/ported.v
+	python3 checks/gate_merge.py --netlist $(EQ_PLACED_DIR)/ported.v --out $(EQ_PLACED_DIR)/in/netlist.v \
+	    --report $(EQ_PLACED_DIR)/gate_merge.txt
 	test $$(grep -c -E '^\s*wire\s+(\[[0-9]+:[0-9]+\]\s+)?$(EQ_PLACED_PORTS);$$' $(EQ_PLACED_DIR)/in/netlist.v) \
 	    -eq $(words $(EQ_PLACED_REMOVE_PORTS)) || (echo "$(EQ_PLACED_REMOVE_PORTS) not all turned into wires"; exit 1)
 	grep -n -E '^\s*$(EQ_PLACED_PORTS)[,)]' $(EQ_PLACED_DIR)/in/netlist.v; test $$? -eq 1
 	sed $(EQ_JOB_EDITS) -e '/^hints:/d' -e 's|^budget_wall_s:.*|budget_wall_s: $(EQ_PLACED_BUDGET_S)|' \
 	    tools/eqcheck.yaml.in > $(EQ_PLACED_DIR)/job.yaml
 	cd $(EQ_PLACED_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; exit $$status
+
+# PLACED EQUIVALENCE PLANTS
+# On the netlist of the last equivalence-placed run: a gate copy given another gate's enable must stop the fold,
+# and a register moved to another gate's clock must fail the check: exit 1 (a difference) or 2 (no proof), never
+# 0, and not a refused input (3 and above).
+EQ_PLANT_DIR = $(EQ_PLACED_DIR)_plants
+
+equivalence-placed-plants:
+	test -s $(EQ_PLACED_DIR)/ported.v || (echo "no netlist of an equivalence-placed run in $(EQ_PLACED_DIR)"; exit 1)
+	rm -rf $(EQ_PLANT_DIR) && mkdir -p $(EQ_PLANT_DIR)/register/in
+	python3 checks/gate_merge_plant.py enable --netlist $(EQ_PLACED_DIR)/ported.v --out $(EQ_PLANT_DIR)/enable.v
+	python3 checks/gate_merge.py --netlist $(EQ_PLANT_DIR)/enable.v --out $(EQ_PLANT_DIR)/enable_merged.v \
+	    --report $(EQ_PLANT_DIR)/enable.txt > $(EQ_PLANT_DIR)/enable.log 2>&1; status=$$?; cat $(EQ_PLANT_DIR)/enable.log; \
+	    if [ $$status -eq 1 ] && grep -q '^gate merge FAIL: GATE of' $(EQ_PLANT_DIR)/enable.log; then echo "plant enable: caught by the fold"; \
+	    else echo "plant enable: NOT caught (exit $$status)"; exit 1; fi
+	python3 checks/gate_merge_plant.py register --netlist $(EQ_PLACED_DIR)/ported.v --out $(EQ_PLANT_DIR)/register.v
+	python3 checks/gate_merge.py --netlist $(EQ_PLANT_DIR)/register.v --out $(EQ_PLANT_DIR)/register/in/netlist.v \
+	    --report $(EQ_PLANT_DIR)/register.txt
+	cp $(EQ_PLACED_DIR)/in/reference.v $(EQ_PLACED_DIR)/in/reference.v.boxes $(EQ_PLANT_DIR)/register/in/
+	cp $(EQ_PLACED_DIR)/job.yaml $(EQ_PLANT_DIR)/register/job.yaml
+	cd $(EQ_PLANT_DIR)/register && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; \
+	    if [ $$status -eq 1 ] || [ $$status -eq 2 ]; then echo "plant register: the job fails (exit $$status)"; \
+	    else echo "plant register: NOT caught (exit $$status)"; exit 1; fi
