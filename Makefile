@@ -225,6 +225,8 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(if $(BASE_2_0),$(MAKE) netlist-flops COUNT=$(CONTAINERS_$(RELEASE)) || own=1;) \
 	$(if $(BASE_2_0),$(MAKE) gate-distance $(GATE_LIMIT_$(RELEASE)) || own=1;) \
 	$(if $(BASE_2_0),$(MAKE) system-tests || own=1;) \
+	$(if $(BASE_2_0),$(MAKE) equivalence-placed || own=1;) \
+	$(if $(filter 16,$(RELEASE)),$(MAKE) equivalence-placed-plants || own=1;) \
 	$(MAKE) netsim NETLIST=$(FINAL_NETLIST) || own=1; \
 	$(MAKE) sim-sram-pins NETLIST=$(FINAL_NETLIST) || own=1; \
 	if [ $$own -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
