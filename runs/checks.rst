@@ -57,6 +57,9 @@ placed equivalence          in copies of the placed database, the output buffer 
                             of cmb0_data[0] fed from that of cmb0_data[1], and    copies; without the constant a difference on
                             one NAND2 with its A net on pin B too; scan_en not    cmb0_k[1] (exit 1)
                             held in the job of the good netlist
+placed equivalence, gate    in LDC16's placed netlist, one split gate copy given  "gate merge FAIL: GATE of ... reaches _02354_, its
+fold                        another gate's enable; one register moved from a      gate's reaches _02353_"; the moved register passes
+                            copy's clock to another gate's                        the fold and the proof ends with exit 2
 IR loads                    the limit set to 0.5%                                 "MISS mbist: VDD 0.917% over 0.5%" and three more,
                                                                                   "IR LOADS FAIL", make exits 2
 IR loads, feeds             a scratch copy of the load script that keeps one      "MISS mbist: VDD fed at 1 points, not 4",

@@ -117,3 +117,28 @@ scan                            8 chains of 1,155 and 1,156 flops, longest
 
 The sign-off figures of the same build are in ``runs/signoff.rst`` and the
 README.
+
+Placed equivalence
+------------------
+
+Our proof of the placed netlist against the RTL (``make equivalence-placed
+RELEASE=16``) first ended with no answer on LDC16: the 441 copies that the
+clock gate split adds have no partner in the RTL, and 485 registers were left
+unpaired. The job now folds each copy back into its gate before the proof,
+after checking that the copy is the same cell and takes the gate's clock,
+enable and test enable through plain buffers alone. On the placement of the
+release build of bc3d65b, at commit 4872297:
+
+================== ======================= ===========================
+placement          without the fold        with the fold
+================== ======================= ===========================
+LDC16              INCONCLUSIVE (exit 2),  EQUIVALENT (exit 0), 441
+                   143 s                   copies folded, 7.4 s
+release 2.0        EQUIVALENT              EQUIVALENT, nothing folded
+                                           (netlist unchanged), 11.2 s
+================== ======================= ===========================
+
+A copy given another gate's enable stops the fold, and a register moved onto
+another gate's clock fails the proof (exit 2). Both plants and the proof run
+in LDC16's own checks, and the proof in release 2.0's. Tools, section
+Equivalence, has the log lines.
