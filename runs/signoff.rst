@@ -358,6 +358,37 @@ parasitics,slack,sdc,constrained,exceptions`` on its final DEF (commit
 read +12.493 ns setup and +0.173 ns hold (``runs/scan_enable.rst``), so its
 row in ``signoff/pending`` names only the mutant bar.
 
+Release 1.4's column of the targets table, as it stood in the README before
+the table kept release 2.0 and LDC16 alone:
+
+=============================================== ===========================================
+target                                          release 1.4 (release 1.3's layout)
+=============================================== ===========================================
+sign-off verdict                                SIGNOFF OPEN (29 passed, open: mutants,
+                                                ``tool:`` row)
+power, sign-off check at the workload           94.14 mW
+power, own analysis at the workload             76.97 mW
+power under MBIST, own analysis                 101.65 mW (macros access by access,
+                                                commit 08fe6aa)
+throughput, latency                             100%, 11 cycles
+setup, hold                                     +0.557 ns, +0.123 ns
+scan enable in capture mode                     setup +12.491 ns, hold +0.171 ns
+outline, utilization                            2,758.08 x 1,723.68 um, 52.2%
+static IR drop, sign-off at the workload        0.564%
+static IR drop at 1.25 times the MBIST and      MBIST 0.888% VDD, 0.883% VSS; traffic
+traffic loads, own check                        0.721%, 0.714% (commit 08fe6aa)
+hold buffers                                    2.21%
+scan                                            953 and 954 flops, longest hop 183 um
+spares                                          996 cells, 1.57%, worst 111 um
+revision change                                 Metal1 to Metal3, Via1, Via2
+revision (``LDC_ID``, IDCODE)                   4C44_0101, 0x24C44001
+global-route overflow before detailed routing   5 tracks on 5 edges
+DRC and LVS                                     clean
+placed instances                                45,637
+coverage, lines and branches                    98.50% / 98.13%
+mutants, all modules and control                25 of 30 (open), 20 of 20
+=============================================== ===========================================
+
 Release 2.0
 -----------
 
