@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import os
 import re
 import shutil
@@ -93,6 +94,66 @@ module proof (
 endmodule
 """
 
+RECEIVE_STAMP_HARNESS = """
+module proof (
+  input clk, input rst_n, input test_enable, input [31:0] cycle_count,
+  input [15:0] rx_data, input [1:0] rx_k, input [4:0] rx_comma, input [5:0] rx_phase, input [3:0] rx_fill,
+  input txhf, input mbist_active, input lock_losses_clear
+);
+  wire [50:0] original;
+  wire [50:0] mutant;
+  wire [47:0] original_held;   // meas_found, meas_delta, meas_comma, meas_phase, meas_fill
+  wire [47:0] mutant_held;
+
+  ldc_front_end u_original (.clk(clk), .rst_n(rst_n), .test_enable(test_enable), .cycle_count(cycle_count),
+    .rx_data(rx_data), .rx_k(rx_k), .rx_comma(rx_comma), .rx_phase(rx_phase), .rx_fill(rx_fill),
+    .txhf(txhf), .mbist_active(mbist_active), .lock_losses_clear(lock_losses_clear),
+    .word_data(original[15:0]), .word_position(original[30:16]), .locked(original[31]),
+    .filled(original[32]), .tx_synced(original[33]), .lock_losses(original[41:34]),
+    .rx_hfn(original[49:42]), .meas_valid(original[50]),
+    .meas_found(original_held[0]), .meas_delta(original_held[32:1]), .meas_comma(original_held[37:33]),
+    .meas_phase(original_held[43:38]), .meas_fill(original_held[47:44]));
+  ldc_front_end_mutant u_mutant (.clk(clk), .rst_n(rst_n), .test_enable(test_enable), .cycle_count(cycle_count),
+    .rx_data(rx_data), .rx_k(rx_k), .rx_comma(rx_comma), .rx_phase(rx_phase), .rx_fill(rx_fill),
+    .txhf(txhf), .mbist_active(mbist_active), .lock_losses_clear(lock_losses_clear),
+    .word_data(mutant[15:0]), .word_position(mutant[30:16]), .locked(mutant[31]),
+    .filled(mutant[32]), .tx_synced(mutant[33]), .lock_losses(mutant[41:34]),
+    .rx_hfn(mutant[49:42]), .meas_valid(mutant[50]),
+    .meas_found(mutant_held[0]), .meas_delta(mutant_held[32:1]), .meas_comma(mutant_held[37:33]),
+    .meas_phase(mutant_held[43:38]), .meas_fill(mutant_held[47:44]));
+
+  // Internal signals, driven by the script
+  (* keep *) wire [STATE_MSB:0] original_state;
+  (* keep *) wire [STATE_MSB:0] mutant_state;
+  (* keep *) wire [31:0] original_rx_time;
+  (* keep *) wire [31:0] mutant_rx_time;
+  (* keep *) wire original_candidate;
+  (* keep *) wire original_hfn_strobe;
+  (* keep *) wire original_pair_strobe;
+
+  reg started = 0;
+  reg held_read;
+
+  always @($global_clock) started <= 1;
+
+  always @* begin
+    if (!started) assume(!rst_n);
+    held_read = 1;
+    // ASSUMPTION held_reader
+    held_read = original[31] && original[50];
+    if (started) assert(original == mutant && (!held_read || original_held == mutant_held));
+    // LEMMAS
+    if (started) assert(original_state == mutant_state);
+    if (started) assert(!original[31] || original_rx_time == mutant_rx_time
+      && original_held[47:33] == mutant_held[47:33]);
+    if (started) assert(!original_hfn_strobe || original_rx_time == mutant_rx_time
+      && (original[31] || original_candidate));
+    if (started) assert(!original_pair_strobe || original_rx_time == mutant_rx_time);
+    if (started) assert(!original[50] || original_held[32:0] == mutant_held[32:0]);
+  end
+endmodule
+"""
+
 SCOPES = {
     "register port": {
         "files": ["ldc_sync.sv", "ldc_reset_sync.sv", "ldc_reg_if.sv"],
@@ -134,6 +195,35 @@ SCOPES = {
                 "cycle by induction, so equal from any common start, a common reset included",
         "assumptions": {},
     },
+    "receive stamp": {
+        "files": ["ldc_pkg.sv", "ldc_clock_gate.sv", "sg13g2_slgcp_1.v", "ldc_front_end.sv"],
+        "top": "ldc_front_end",
+        "extra_tops": [],
+        "method": "sby",
+        "harness": RECEIVE_STAMP_HARNESS,
+        # PDR did not converge on the two copies in 900 s. The lemmas make the miter inductive, so
+        # k-induction proves it, over 8 steps where 4 were enough. A lemma is proved, never assumed.
+        "engine": "smtbmc yices",
+        "depth": 8,
+        "cone": ["rx_time", "meas_comma", "meas_phase", "meas_fill", "meas_delta", "meas_found"],
+        "probes": {"original_rx_time": "u_original.rx_time", "mutant_rx_time": "u_mutant.rx_time",
+                   "original_candidate": "u_original.candidate",
+                   "original_hfn_strobe": "u_original.hfn_strobe",
+                   "original_pair_strobe": "u_original.pair_strobe"},
+        "text": "ldc_front_end with its clock gates (the kit cell by its function), every input free, the "
+                "clock and the reset modelled on a global step; every output compared at every step except "
+                "meas_found, meas_delta, meas_comma, meas_phase and meas_fill; k-induction over 8 steps with "
+                "five lemmas, each proved: the registers outside the stamp's cone are equal in both copies, "
+                "locked gives equal stamps, hfn_strobe gives an equal rx_time and locked or candidate, "
+                "pair_strobe gives an equal rx_time, and meas_valid gives equal meas_delta and meas_found",
+        "assumptions": {
+            "start": "both copies start with rst_n low at the first step (same reset)",
+            "held_reader": "the five measurement outputs are compared only while locked and meas_valid are "
+                           "both high, because their only reader, ldc_delay_calc's held registers, loads "
+                           "them through a clock gate enabled by locked && meas_valid of the port; in scan "
+                           "shift, where test_enable opens that gate, the held registers take scan data",
+        },
+    },
 }
 
 # MUTANTS
@@ -170,6 +260,11 @@ def patch_core_we(text):
     return replace_once(text, "        core_we <= hold_we;\n", "        core_we <= 1'b0;\n")
 
 
+def patch_rx_stamp(text):
+    return replace_once(text, "  assign rx_stamp = is_comma && hyperframe_start && (locked || candidate);\n",
+                        "  assign rx_stamp = is_comma && hyperframe_start && 1'b1;\n")
+
+
 MUTANTS = {
     "hold_addr": {
         "change": "rtl/ldc_reg_if.sv:79: u_regif.req_pin stuck at 1 as the condition of 'if (req_pin) begin', "
@@ -199,6 +294,13 @@ MUTANTS = {
         "patch": patch_core_we,
         "claimed": False,
     },
+    "rx_stamp_2_0": {
+        "change": "rtl/ldc_front_end.sv:155: 'locked || candidate' stuck at 1 in 'is_comma && hyperframe_start "
+                  "&& (locked || candidate)', in the logic of u_port[1].u_lane.u_front.rx_stamp",
+        "scope": "receive stamp",
+        "patch": patch_rx_stamp,
+        "claimed": False,
+    },
 }
 
 
@@ -217,6 +319,33 @@ def mutant_row(rows, change):
 
 # PROOF RUNS
 
+def state_registers(work, scope):
+    # Registers of one copy by name. Latches are left out because a latch keeps its start value while the
+    # clock stays high, and so is the cone, where the copies differ.
+    sources = " ".join(scope["files"])
+    subprocess.run(["yosys", "-q", "-p", "read_slang %s --top %s; proc; opt_clean; write_json state.json"
+                    % (sources, scope["top"])], cwd=work, check=True, capture_output=True,
+                   env=dict(os.environ, TMPDIR="/tmp"))
+    module = json.load(open(os.path.join(work, "state.json")))["modules"][scope["top"]]
+    names = {}
+    for name, net in module["netnames"].items():
+        if not net.get("hide_name"):
+            names.setdefault(tuple(net["bits"]), []).append(name)
+    registers = []
+    for cell in module["cells"].values():
+        if cell["type"] in ("$dlatch", "$adlatch"):
+            continue
+        if "Q" not in cell["connections"]:
+            continue
+        bits = tuple(cell["connections"]["Q"])
+        found = sorted(names.get(bits, []))
+        if not found:
+            raise ValueError("register without a name in %s" % scope["top"])
+        if not set(found) & set(scope["cone"]):
+            registers.append((found[0], len(bits)))
+    return sorted(registers)
+
+
 def write_sby(work, scope, dropped):
     harness = scope["harness"]
     for name in dropped:
@@ -224,17 +353,33 @@ def write_sby(work, scope, dropped):
         if marker not in harness:
             raise ValueError("no assumption named %s in this scope" % name)
         start = harness.index(marker) + len(marker)
-        end = harness.index("    //", start) if "    //" in harness[start:] else harness.index("    if (started) assert")
+        ends = [harness.find(pattern, start) for pattern in ("\n    //", "\n    if (started) assert")]
+        end = min(index for index in ends if index >= 0) + 1
         harness = harness[:start] + harness[end:]
+
+    connections = []
+    if "cone" in scope:
+        low = 0
+        for name, width in state_registers(work, scope):
+            for copy in ("original", "mutant"):
+                connections.append("connect -set %s_state[%d:%d] u_%s.%s" % (copy, low + width - 1, low, copy, name))
+            low += width
+        harness = harness.replace("STATE_MSB", str(low - 1))
+        connections += ["connect -set %s %s" % item for item in scope["probes"].items()]
     with open(os.path.join(work, "harness.v"), "w") as out:
         out.write(harness)
+
     tops = " ".join("--top %s" % top for top in [scope["top"], scope["top"] + "_mutant"] + scope["extra_tops"])
     files = scope["files"] + ["mutant.sv", "harness.v"]
     with open(os.path.join(work, "proof.sby"), "w") as out:
-        out.write("[options]\nmode prove\nmulticlock on\ntimeout %d\n\n" % TIMEOUT_S)
-        out.write("[engines]\nabc pdr\n\n")
+        out.write("[options]\nmode prove\nmulticlock on\ntimeout %d\n" % TIMEOUT_S)
+        out.write("depth %d\n\n" % scope["depth"] if "depth" in scope else "\n")
+        out.write("[engines]\n%s\n\n" % scope.get("engine", "abc pdr"))
         out.write("[script]\nread_slang %s %s\n" % (" ".join(scope["files"] + ["mutant.sv"]), tops))
-        out.write("read_verilog -formal harness.v\nprep -top proof\n\n")
+        out.write("read_verilog -formal harness.v\n")
+        if connections:
+            out.write("hierarchy -top proof\nproc\nflatten\ncd proof\n%s\ncd ..\n" % "\n".join(connections))
+        out.write("prep -top proof\n\n")
         out.write("[files]\n%s\n" % "\n".join(files))
 
 
@@ -283,16 +428,16 @@ def prove(name, mutant, rows, build, dropped):
 
     work = os.path.join(build, "_without_".join([name] + dropped))
     os.makedirs(work, exist_ok=True)
-    for file in scope["files"]:
-        if file == "sg13g2_slgcp_1.v":
-            with open(os.path.join(work, file), "w") as out:
-                out.write(CLOCK_GATE_MODEL)
-        else:
-            shutil.copy(os.path.join(RTL, file), work)
-    source = open(os.path.join(RTL, scope["files"][-1])).read()
     try:
+        for file in scope["files"]:
+            if file == "sg13g2_slgcp_1.v":
+                with open(os.path.join(work, file), "w") as out:
+                    out.write(CLOCK_GATE_MODEL)
+            else:
+                shutil.copy(os.path.join(RTL, file), work)
+        source = open(os.path.join(RTL, scope["files"][-1])).read()
         changed = mutant["patch"](source)
-    except ValueError as error:
+    except (ValueError, OSError) as error:
         print("  FAIL: %s" % error)
         return False
     changed = replace_once(changed, "module %s" % scope["top"], "module %s_mutant" % scope["top"])
@@ -300,10 +445,14 @@ def prove(name, mutant, rows, build, dropped):
         out.write(changed)
 
     began = time.time()
-    if scope["method"] == "sby":
-        passed, detail = run_sby(work, scope, dropped)
-    else:
-        passed, detail = run_equiv(work, scope)
+    try:
+        if scope["method"] == "sby":
+            passed, detail = run_sby(work, scope, dropped)
+        else:
+            passed, detail = run_equiv(work, scope)
+    except (ValueError, KeyError, OSError, subprocess.CalledProcessError) as error:
+        print("  FAIL: the proof could not be set up: %s" % error)
+        return False
     for line in detail:
         print("  %s" % line)
     print("  %s: outputs %s in %.0f s (%s)" % ("PASS" if passed else "FAIL",
@@ -329,6 +478,9 @@ def main():
     unknown = [name for name in names if name not in MUTANTS]
     if unknown:
         print("FAIL: unknown mutant %s" % ", ".join(unknown))
+        return 1
+    if not os.path.isfile(args.mutants):
+        print("FAIL: no mutant list %s" % args.mutants)
         return 1
     with open(args.mutants) as handle:
         rows = list(csv.DictReader(handle))
