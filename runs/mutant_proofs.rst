@@ -86,3 +86,30 @@ Caught mutant 110 (``core_we`` stuck at 0 at the core's start) was given to the
 same register port proof with all assumptions kept. It failed in 10 s with a
 counterexample at step 17, and the script printed
 ``MUTANT PROOFS FAIL: core_we`` and exited 1.
+
+Release 2.0 and LDC16
+---------------------
+
+Release 2.0's draw, and LDC16's, hold the realign change as mutant 27
+(``realign_2_0``, line 75, front end with its clock gates, by induction) and
+control survivor 90 (``rx_stamp_2_0``): the receive stamp also taken while
+the port is neither locked nor a candidate. The second is proved on two front
+ends with their gates, every input free, by k-induction with five lemmas that
+are proved with it, under one assumption (``held_reader``: the measurement
+outputs count only while ``locked && meas_valid``, the load condition of
+their one reader). ``runs/function.rst``, section Proof of control survivor
+90, gives the scope, the lemmas and the runs that fail it.
+
+On the mutant lists of the release runs at 906fa86, at commit bd82205:
+
+========= ============== ======== ========
+release   mutant         result   time
+========= ============== ======== ========
+2.0       27 realign     proved   2 s
+2.0       90 rx stamp    proved   13 s
+LDC16     27 realign     proved   1 s
+LDC16     90 rx stamp    proved   14 s
+========= ============== ======== ========
+
+With ``--drop held_reader`` the proof of 90 fails in 5 s (``MUTANT PROOFS
+FAIL: rx_stamp_2_0``, exit 1).
