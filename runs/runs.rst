@@ -114,3 +114,11 @@ Releases 1.4 and 1.2 were built again at commit bc3d65b with ``make final
 RELEASE=1.4`` and ``make final RELEASE=1.2`` (8 threads): DEFs de57fdab2407 and
 d22cffa17531, netlists 03527dccc577 and f53bb4b79c6f, equal to their release
 builds.
+
+At commit 906fa86 both releases were built and signed off again from fresh
+clones (``make signoff`` with ``--record``, own checks, then ``--release``;
+signoff.rst, section Release 2.0 and LDC16 at one commit). Rel20's final DEF
+and netlist (5a6ff1af712d, 1f1766925ece) and ldc16's (4ead973837d1,
+75a7e499c452) came out equal byte for byte, so the rows above stand for them.
+Releases 1.4 and 1.2 were built again at commit ef77137, whose inputs for them
+are those of 906fa86, with the same DEFs and netlists as above.

@@ -536,3 +536,60 @@ byte for byte to the release build's, and the new ones:
 netlist flops at 12 containers, gate distance within the default 1,200 um
 (worst 1,153.6 um), and the R22 and R23 benches. This closes the own checks
 of release 2.0 that were not run again as a whole after its release run.
+
+Release 2.0 and LDC16 at one commit
+-----------------------------------
+
+Both releases were signed off again from fresh clones of commit 906fa86, each
+with an empty build folder (``/var/cache/pieris-ldc/fin20`` and ``.../fin16``),
+running side by side: ``make signoff SIGNOFF_ARGS=--record`` (``RELEASE=16``
+for LDC16) with its own checks, then ``signoff run CONFIG --release`` on the
+same build, on its own ``--out``. The commit holds the MBIST bench's run with
+every macro failing, the placed-equivalence fold and its plants in the own
+checks, and no change to the RTL or the layout.
+
+========================================== ===================================== =====================================
+run                                        release 2.0                           LDC16
+========================================== ===================================== =====================================
+``make signoff ... SIGNOFF_ARGS=--record`` SIGNOFF PASS: 29 passed; frozen,      SIGNOFF PASS: 29 passed; frozen,
+                                           rebuilt, levels, faults and record    rebuilt, levels, faults and record
+                                           not applicable                        not applicable
+own checks (same make)                     OWN CHECKS PASS                       OWN CHECKS PASS
+``signoff run ... --release``              SIGNOFF PASS: 30 passed, record 20    SIGNOFF PASS: 30 passed, record 20
+                                           of 20 within 2%                       of 20 within 2%
+final DEF, sha256                          5a6ff1af712d, equal to the release    4ead973837d1, equal to the release
+                                           build's                               build's
+final netlist, sha256                      1f1766925ece, equal                   75a7e499c452, equal
+========================================== ===================================== =====================================
+
+Figures of the recording runs, equal to those of the release builds but for
+the RTL simulation time::
+
+    release 2.0: setup_slack_ns=0.813 hold_slack_ns=0.111 power_mw=38.66 ir_drop_pct=0.271
+      utilisation_pct=53.44 placed_cells=44813 lines_percent=99.14 branches_percent=98.23
+      mutants_percent=86.67 (26 of 30) control_mutants_percent=90 (18 of 20)
+    LDC16: setup_slack_ns=0.987 hold_slack_ns=0.112 power_mw=52.42 ir_drop_pct=0.427
+      utilisation_pct=52.20 placed_cells=49950 lines_percent=99.14 branches_percent=98.25
+      mutants_percent=86.67 (26 of 30) control_mutants_percent=90 (18 of 20)
+
+The own checks gave the figures of the release builds' runs (tables above),
+and the new ones passed: the MBIST netlist bench with a stuck cell in every
+macro and then a clean run (every collar cleared), and the placed equivalence
+(release 2.0: nothing to fold, EQUIVALENT; LDC16: 441 copies folded,
+EQUIVALENT, and both plants failing it).
+
+Releases 1.4 and 1.2 were built again from a fresh clone of commit ef77137,
+whose RTL, constraints and layout scripts for them are those of 906fa86, with
+``make final RELEASE=1.4`` then ``make final RELEASE=1.2`` (8 threads, 13
+minutes together): DEFs de57fdab2407 and d22cffa17531, netlists
+03527dccc577 and f53bb4b79c6f, equal to their release builds.
+
+CI (``.ci/run``) passed on a fresh clone of 906fa86 with an empty HOME in
+1,310 s (21.8 minutes), beside the two sign-off runs.
+
+The README's figures come from these runs: the sign-off figures from the
+recording runs, the power at the workload and under MBIST and the IR drop at
+1.25 times each load from ``make ir-mbist`` in the own checks (release 2.0's
+48.14 mW also passed ``make power-breakdown`` against 53.9 mW), and the
+hold-buffer, scan, spare and scan-enable figures from the layout limits,
+floorplan, spare and scan-enable checks of the same runs.
