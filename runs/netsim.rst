@@ -16,8 +16,9 @@ target              testbench         what it checks
                                       SCAN_MODE, MBIST_CTRL, MBIST start and MBIST_STATUS polled to
                                       done and pass, the five-TMS reset and ``trst_n``, all through
                                       ``tck``, ``tms`` and ``tdi``
-``sim-mbist``       ldc_mbist_tb      March C- on all twelve macros in parallel, clean and with a
-                                      stuck cell in one bank and in one map
+``sim-mbist``       ldc_mbist_tb      March C- on all twelve macros in parallel, clean, with a stuck
+                                      cell in one bank and in one map, with one in every macro, and
+                                      clean again with every collar cleared
 ``sim-scan``        ldc_scan_tb       three flushes of all eight chains: clocks aligned, ``clk_core``
                                       6 ns early and 6 ns late
 ``sim-capture``     ldc_capture_tb    gated registers hold in capture while their enable is low
