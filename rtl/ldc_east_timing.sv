@@ -16,20 +16,21 @@ module ldc_east_timing (
 
   // STROBE EDGE
   logic [3:0] txhf_pin;
-  logic       strobe_last;
+  logic [3:0] strobe_last;
   logic       strobe_edge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       txhf_pin <= '0;
-      strobe_last <= 1'b0;
+      strobe_last <= '0;
     end else begin
       txhf_pin <= txhf;
-      strobe_last <= txhf_pin[source];
+      strobe_last <= txhf_pin;
     end
   end
 
-  assign strobe_edge = txhf_pin[source] && !strobe_last;
+  // Each pin keeps its own last level, so that a source written while its strobe is high shows no edge.
+  assign strobe_edge = txhf_pin[source] && !strobe_last[source];
 
   // START DELAY
   // The edge is seen one cycle after the pins and the ports take 7 cycles to the east pins, so the

@@ -40,6 +40,9 @@ module ldc_reg_if (
   assign rst_side_n = rst_reg_n & rst_core_reg_n;
 
   // REGISTER PORT HANDSHAKE
+  // A register port reset drops reg_ack and the host's request, but an access already passed to the core
+  // is carried out: the handshake with the core runs to its end without an acknowledge, and only then is
+  // the next request taken. The handshake and the held request therefore clear on a core reset alone.
   typedef enum logic [1:0] {
     R_WAIT_IDLE,
     R_IDLE,
@@ -54,6 +57,7 @@ module ldc_reg_if (
   logic        req_pin;
   logic        req_level;
   logic        ack_synced;
+  logic        withdrawn;      // the host has reset the port since the access was taken
   logic        hold_we;
   logic [15:0] hold_addr;
   logic [27:0] hold_wdata;
@@ -64,16 +68,13 @@ module ldc_reg_if (
   logic        rdata_clk;
 
   assign hold_load = (reg_state == R_IDLE) && req_pin;
-  assign rdata_load = (reg_state == R_BUSY) && ack_synced;
+  assign rdata_load = (reg_state == R_BUSY) && ack_synced && !withdrawn;
 
-  always_ff @(posedge clk_reg or negedge rst_side_n) begin
-    if (!rst_side_n) begin
+  always_ff @(posedge clk_reg or negedge rst_core_reg_n) begin
+    if (!rst_core_reg_n) begin
       reg_state <= R_WAIT_IDLE;
-      req_pin <= 1'b0;
       req_level <= 1'b0;
-      reg_ack <= 1'b0;
     end else begin
-      req_pin <= reg_req;
       case (reg_state)
         R_WAIT_IDLE: begin
           if (!ack_synced) begin
@@ -88,18 +89,34 @@ module ldc_reg_if (
         end
         R_BUSY: begin
           if (ack_synced) begin
-            reg_ack <= 1'b1;
             reg_state <= R_ACK;
           end
         end
         default: begin
-          if (!req_pin) begin
-            reg_ack <= 1'b0;
+          if (!req_pin || withdrawn) begin
             req_level <= 1'b0;
             reg_state <= R_WAIT_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge rst_side_n) begin
+    if (!rst_side_n) begin
+      req_pin <= 1'b0;
+      reg_ack <= 1'b0;
+      withdrawn <= 1'b1;
+    end else begin
+      req_pin <= reg_req;
+      if (hold_load) begin
+        withdrawn <= 1'b0;
+      end
+      if (rdata_load) begin
+        reg_ack <= 1'b1;
+      end else if ((reg_state == R_ACK) && !req_pin) begin
+        reg_ack <= 1'b0;
+      end
     end
   end
 
@@ -110,8 +127,8 @@ module ldc_reg_if (
     .gclk(hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_side_n) begin
-    if (!rst_side_n) begin
+  always_ff @(posedge hold_clk or negedge rst_core_reg_n) begin
+    if (!rst_core_reg_n) begin
       hold_we <= 1'b0;
       hold_addr <= '0;
       hold_wdata <= '0;
@@ -137,11 +154,9 @@ module ldc_reg_if (
     end
   end
 
-  // A register port reset withdraws the request, and the core drops its acknowledge within four core
-  // cycles, well inside the minimum reset length. The acknowledge synchroniser can start from 0 for that reason.
   ldc_sync u_ack_sync (
     .clk(clk_reg),
-    .rst_n(rst_side_n),
+    .rst_n(rst_core_reg_n),
     .d(core_ack),
     .q(ack_synced)
   );
@@ -196,5 +211,28 @@ module ldc_reg_if (
       end
     end
   end
+
+  // HELD REQUEST CHECK
+  // The held request must be stable from its load until the core takes it, and a new request must not
+  // be loaded while the core still holds the last one.
+`ifndef SYNTHESIS
+  logic [44:0] loaded_request;
+
+  always @(posedge clk_reg) begin
+    if (hold_load) begin
+      loaded_request <= {reg_we, reg_addr, reg_wdata};
+      if (rst_core_n && (req_synced || core_busy || core_ack)) begin
+        $error("register port %m: a request was loaded while the core still holds the last one");
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && core_load && ({hold_we, hold_addr, hold_wdata} !== loaded_request)) begin
+      $error("register port %m: the core took held request %h, the port loaded %h",
+             {hold_we, hold_addr, hold_wdata}, loaded_request);
+    end
+  end
+`endif
 
 endmodule

@@ -71,14 +71,16 @@ module ldc_remapper
   assign run = run_delay[DELAY-1];
 
   // CONTROL WORD
-  // Loaded at word 0 and used five cycles later, it holds for the whole basic frame.
+  // Loaded at word 0 and used five cycles later, it holds for the whole basic frame. It loads only while
+  // the timing runs: a stopped timing holds word and frame at 0, which would turn the control word of a
+  // frame still in the word pipeline into a K28.5.
   logic [15:0] control_data;
   logic        control_comma;
   logic        control_clk;
 
   ldc_clock_gate u_control_gate (
     .clk(clk),
-    .enable(east_word == '0),
+    .enable(east_run && (east_word == '0)),
     .test_enable(test_enable),
     .gclk(control_clk)
   );
