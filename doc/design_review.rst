@@ -46,7 +46,8 @@ fault of the RTL that the named check or run must catch.
        2.5 us.
      - blocks long rings
      - Timestamps paired by hyperframe number; eight transmit timestamps
-       kept, T14 up to eight hyperframes.
+       kept, so a round trip of up to about 63,488 cycles (7.75 hyperframes)
+       pairs, since the pairing comes at basic frame 64.
      - bench long_t14 against the reference model
    * - R4
      - Above 16 containers the slot field halves the buffer to 8.3 us.

@@ -43,7 +43,7 @@ port                      dir   width  clock   meaning
 ``txhf``                  in    4      core    transmit hyperframe strobe per port
 ``cmbN_data``             out   16     core    east word of port N
 ``cmbN_k``                out   2      core    east K-character flags
-``clk_reg``               in    1              register port clock, 50 MHz
+``clk_reg``               in    1              register port clock, at most 50 MHz
 ``rst_reg_n``             in    1      async   register port reset, active low
 ``reg_req``               in    1      reg     request, four-phase
 ``reg_we``                in    1      reg     1 for a write
@@ -51,7 +51,7 @@ port                      dir   width  clock   meaning
 ``reg_wdata``             in    32     reg     write data
 ``reg_ack``               out   1      reg     acknowledge, four-phase
 ``reg_rdata``             out   32     reg     read data, valid while ``reg_ack`` is 1
-``tck``                   in    1              test clock, 25 MHz
+``tck``                   in    1              test clock, at most 25 MHz
 ``trst_n``                in    1      async   TAP reset, active low
 ``tms``, ``tdi``          in    1      tck     IEEE 1149.1
 ``tdo``, ``tdo_en``       out   1      tck     changed on the falling edge of ``tck``
@@ -62,7 +62,10 @@ port                      dir   width  clock   meaning
 
 Inputs on the core clock are sampled on the rising edge of ``clk_core`` at the
 pins; outputs change after the rising edge. Every input cycle carries a word:
-the stream has no valid flag.
+the stream has no valid flag. ``clk_reg`` and ``tck`` may run at any lower
+frequency than their maximum and at any phase to ``clk_core``, since every
+transfer between the clocks is a level handshake through two-flop
+synchronizers.
 
 Stream format
 -------------
@@ -150,7 +153,11 @@ transmit timestamp of the same number. With ``rx``, ``comma``, ``phase`` and
 
 The pairing fails when no kept transmit timestamp has the number (the newest
 is taken if two have it), when the received number is above 149, or when
-``delta`` is 65,536 or more (eight hyperframes). A failed pairing sets
+``delta`` is 65,536 or more. Only the last eight transmit timestamps are kept
+when basic frame 64 arrives, 2,048 cycles after the receive timestamp, so with
+a transmit hyperframe every 8,192 cycles the pairing fails from a round trip
+(``rx - tx``) of about 63,488 cycles, that is from ``delta`` of about 63,488
+cycles less the fill. A failed pairing sets
 ``PORT_STATUS.pair_error`` and leaves T14, CABLE and COMP as they were. A
 successful one clears ``pair_error``, updates all three and sets
 ``comp_valid`` and the valid bits of T14 and CABLE. The valid bits of T14
@@ -348,9 +355,15 @@ East timing
 -----------
 
 The east timing starts at the first rising edge of ``txhf[EAST_CTRL.source]``
-after ``EAST_CTRL.enable`` is set. The first east hyperframe starts at the
-east pins ``EAST_OFFSET + 12`` cycles after that edge is at the west pins, and
-hyperframes then follow every 8,192 cycles; later strobes do not move them.
+after ``EAST_CTRL.enable`` is set. A strobe that is already high when the
+write takes effect, of the same source or of a newly written one, does not
+count: the start waits for its next rising edge. The first east hyperframe
+starts at the east pins ``EAST_OFFSET + 12`` cycles after that edge is at the
+west pins, and hyperframes then follow every 8,192 cycles; later strobes do
+not move them. ``EAST_OFFSET`` is read in the cycle after the starting edge
+is at the west pins, and a later write counts from the next start. Until the
+first east hyperframe reaches the east pins, every east word is 0 with
+``cmbN_k`` at ``00``.
 Clearing ``enable`` stops the east timing at once, and the next start counts
 the east HFN and BFN from 0 again. While it is stopped, every east word is 0
 with ``cmbN_k`` at ``00``, and every container is closed. If the write takes
@@ -397,21 +410,27 @@ address     name             type fields
 +0x0        ``PORT_STATUS``  RO   [0] locked, [1] comp_valid, [2] tx_synced,
                              WC   [3] pair_error, [4] active, [5] swap_pending,
                                   [15:8] lock_losses (saturates at 255),
-                                  [20:16] PHASE, [31:24] last received HFN;
+                                  [20:16] PHASE, [31:24] last received HFN, from
+                                  every Z.64.0 of a locked hyperframe, also
+                                  above 149;
                                   a write clears lock_losses (from release 1.3)
 +0x1        ``TOFFSET``      RW   [23:0] tu, unsigned
 +0x2        ``ASYM``         RW   [23:0] tu, two's complement (T12 - T34)
 +0x3        ``T14``          RO   [26:0] tu, [31] valid
 +0x4        ``CABLE``        RO   [27:0] T12 in tu, two's complement, [31] valid
 +0x5        ``COMP``         RO   [15:0] steps, two's complement, [31] comp_valid
-+0x6        ``OPEN``         RO   [15:0] open containers, bit k for container k
++0x6        ``OPEN``         RO   [15:0] open containers, bit k for container k,
+                                  which changes in container k's own slot, so
+                                  one read can show the decisions of two
+                                  consecutive frames
 0x1000 +    ``MAP``          RW   [15:0] OFFSET in steps, two's complement,
 64 n + e                          [16] enable; entry e of port n
 =========== ================ ==== ====================================================
 
-All RW registers reset to 0. ``STATUS`` bit 16 is set from the ``txhf`` edge
-that starts the east timing until ``enable`` is cleared, and bit 17 follows
-MBIST_CTRL.run as seen by the core. ``SWAP``
+All RW registers reset to 0. ``STATUS`` bit 16 is set from ``EAST_OFFSET +
+5`` cycles after the starting ``txhf`` edge is at the west pins (7 cycles
+before the first east hyperframe reaches the east pins) until ``enable`` is
+cleared, and bit 17 follows MBIST_CTRL.run as seen by the core. ``SWAP``
 bits written 0 have no effect.
 
 From release 1.3 a write of any data to a port's ``PORT_STATUS`` (WC) sets that
@@ -436,16 +455,31 @@ register map access and the hitless controller  in releases 1.x the controller h
                                                 access takes the next free cycle and is never refused
 register map access and the copy after a swap   the access waits until the copy is done
 map write and a pending swap                    the write waits until ``swap_pending`` clears
-swap and stepping                               the targets change at the hyperframe start; each delay
-                                                keeps stepping from where it is, with no pointer reload
+swap and stepping                               in releases 1.x the targets change at the hyperframe
+                                                start. From release 2.0, at 12 and at 16 containers, the
+                                                delays of containers 3 to N-1 follow the new half from
+                                                basic frame 1 of the hyperframe that starts at the swap,
+                                                and those of containers 0 to 2 from basic frame 2. Each
+                                                delay keeps stepping from where it is, with no pointer
+                                                reload
 read of a register that the core updates        all fields of one register come from one cycle
 two swap requests before the boundary           one swap
 MBIST and functional traffic                    MBIST owns all twelve macros while it runs: containers
-                                                close, map reads return 0 and map writes are ignored;
-                                                afterwards the map contents are undefined and the host
-                                                writes both halves again (see MBIST for release 2.0)
+                                                close, map reads return 0 and map writes are ignored.
+                                                While MBIST runs every map access is acknowledged at once,
+                                                a write also while ``swap_pending`` is set. Afterwards the
+                                                map contents are undefined and the host writes both halves
+                                                again (see MBIST for release 2.0)
 register access and a core reset                the access completes after the core leaves reset, on the
                                                 reset register values
+register access and a register port reset       see Resets: an access that the port has taken is carried
+                                                out before the next one
+copy after a swap and a core reset              the copy stops, and each shadow entry holds its old or its
+                                                new word, so the host writes the shadow half again before
+                                                its next swap
+calibration register write and a calculation    the calculation reads ``TOFFSET``, ``ASYM`` and
+                                                ``RING_TARGET`` once each, at its own step, so a write of
+                                                one of them counts in this calculation or in the next one
 map access and a core reset (from release 2.0)  the block reloads the active entries from the map after
                                                 the release, and a map access starts only after the
                                                 reload, ``N + 4`` ``clk_core`` cycles after the release
@@ -474,10 +508,13 @@ reset            what it does alone                                             
                  east words 0, MBIST stopped and its results cleared,
                  ``reg_ack`` low. A transfer in progress waits and completes
                  after the release.
-``rst_reg_n``    ``reg_ack`` low and the request to the core withdrawn (an      2 ``clk_reg``
-                 access the core has carried out stays done); after the         cycles
-                 release the port takes a new request once the core's side
-                 is idle. Core registers are kept.
+``rst_reg_n``    ``reg_ack`` low and the host's request dropped. An access      2 ``clk_reg``
+                 that the port has already taken is carried out, without an     cycles
+                 acknowledge, and after the release the port takes the next
+                 request only once the core has finished that access, so
+                 writes still take effect in the order issued. A withdrawn
+                 write may therefore take effect or not, and the host
+                 writes it again. Core registers are kept.
 ``trst_n``       TAP to Test-Logic-Reset, instruction IDCODE, MBIST ``run``     2 ``tck`` cycles
                  cleared (MBIST stops), ``test_mode`` 0.
 ================ ============================================================== ==================
@@ -486,13 +523,20 @@ The minimum lengths cover every register, because each is reset
 asynchronously, and every handshake, because each side of a crossing returns
 to idle on its own once the other side's reset is seen. While ``rst_core_n``
 is low, ``reg_ack`` is held low and the east streams carry zero words. The
-first access after a reset's release is served normally.
+first access after a reset's release is served normally. After the release
+of ``rst_core_n``, the first west words and ``txhf`` levels that the core
+takes are those at the pins in the cycle that begins at the second rising
+edge of ``clk_core`` after the release, or one cycle later if the release is
+within a setup time of an edge.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-``0101``. Test-Logic-Reset loads IDCODE. Data registers shift least
+The TAP follows IEEE 1149.1 with two exceptions. It has no boundary-scan
+register, so SAMPLE/PRELOAD and EXTEST are not implemented and their codes
+select BYPASS. Every update takes effect on the rising ``tck`` edge that
+leaves Update-IR or Update-DR, half a cycle after the standard's falling
+edge. The instruction register is 4 bits long and captures ``0101``. Test-Logic-Reset loads IDCODE. Data registers shift least
 significant bit first; ``tdo`` changes on the falling edge of ``tck``, and
 ``tdo_en`` is high in Shift-IR and Shift-DR.
 
@@ -513,7 +557,8 @@ Releases. MBIST_STATUS holds, from bit 0: done, pass (done and no macro
 failed), then for each delay bank (port 0 bank 0, port 0 bank 1, port 1 bank
 0 and so on) a fail bit and its 9-bit first failing address, then for each
 map SRAM (port 0 to 3) a fail bit and its 6-bit first failing address. The
-fields other than done read 0 until done is 1.
+fields other than done read 0 until done is 1. A run stopped before it
+finishes leaves done at 0, so every field reads 0.
 
 MBIST
 -----
@@ -585,3 +630,22 @@ LDC16    ``32'h4C44_1600``  ``4'h0``   ``16'h4C16``  clears that port's ``lock_l
 
 With ``MANUFACTURER_ID`` at 0, IDCODE reads ``32'h34C44001`` in release 2.0
 and ``32'h04C16001`` in LDC16.
+
+Releases 1.2 and 1.3 keep their frozen RTL, which differs from this
+description in four cases:
+
+- A stop write that takes effect in cycle ``W``, when a basic frame other
+  than 0 starts at the east pins in one of the cycles ``W + 1`` to ``W + 7``,
+  sends that frame's word 0 as ``16'h50BC`` with ``cmbN_k`` at ``01`` on all
+  four ports.
+- Enabling the east timing with a new source whose ``txhf`` is high starts
+  it at once, as if that level were a rising edge.
+- ``rst_reg_n`` while the core holds a waiting map access lets the port take
+  the next request at once, and the waiting access's completion then
+  acknowledges it: a write is lost or a read returns the old access's data.
+- ``rst_reg_n`` clears the held request while the core may still be taking
+  it, so a write can become a read of address 0.
+
+Their layouts were signed off with the MBIST enable held at 1 in the
+``mbist`` mode, so its paths to the macro enables were timed only in the
+``capture`` mode, at 40 ns.
