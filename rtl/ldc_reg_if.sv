@@ -40,9 +40,10 @@ module ldc_reg_if (
   assign rst_side_n = rst_reg_n & rst_core_reg_n;
 
   // REGISTER PORT HANDSHAKE
-  // A register port reset drops reg_ack and the host's request, but an access already passed to the core
-  // is carried out: the handshake with the core runs to its end without an acknowledge, and only then is
-  // the next request taken. The handshake and the held request therefore clear on a core reset alone.
+  // A register port reset withdraws the request, but an access that the core has already taken runs to
+  // its end. The port therefore leaves R_WAIT_IDLE only once the core's side is seen idle through a
+  // synchroniser that this reset leaves alone, and the held request is kept so that the core never takes
+  // a bus that the reset is clearing.
   typedef enum logic [1:0] {
     R_WAIT_IDLE,
     R_IDLE,
@@ -54,10 +55,11 @@ module ldc_reg_if (
   logic        req_synced;
   logic        core_busy;
   logic        core_ack;
+  logic        core_engaged;   // the core holds or is taking an access
   logic        req_pin;
   logic        req_level;
   logic        ack_synced;
-  logic        withdrawn;      // the host has reset the port since the access was taken
+  logic        engaged_synced;
   logic        hold_we;
   logic [15:0] hold_addr;
   logic [27:0] hold_wdata;
@@ -68,16 +70,19 @@ module ldc_reg_if (
   logic        rdata_clk;
 
   assign hold_load = (reg_state == R_IDLE) && req_pin;
-  assign rdata_load = (reg_state == R_BUSY) && ack_synced && !withdrawn;
+  assign rdata_load = (reg_state == R_BUSY) && ack_synced;
 
-  always_ff @(posedge clk_reg or negedge rst_core_reg_n) begin
-    if (!rst_core_reg_n) begin
+  always_ff @(posedge clk_reg or negedge rst_side_n) begin
+    if (!rst_side_n) begin
       reg_state <= R_WAIT_IDLE;
+      req_pin <= 1'b0;
       req_level <= 1'b0;
+      reg_ack <= 1'b0;
     end else begin
+      req_pin <= reg_req;
       case (reg_state)
         R_WAIT_IDLE: begin
-          if (!ack_synced) begin
+          if (!ack_synced && !engaged_synced) begin
             reg_state <= R_IDLE;
           end
         end
@@ -89,34 +94,18 @@ module ldc_reg_if (
         end
         R_BUSY: begin
           if (ack_synced) begin
+            reg_ack <= 1'b1;
             reg_state <= R_ACK;
           end
         end
         default: begin
-          if (!req_pin || withdrawn) begin
+          if (!req_pin) begin
+            reg_ack <= 1'b0;
             req_level <= 1'b0;
             reg_state <= R_WAIT_IDLE;
           end
         end
       endcase
-    end
-  end
-
-  always_ff @(posedge clk_reg or negedge rst_side_n) begin
-    if (!rst_side_n) begin
-      req_pin <= 1'b0;
-      reg_ack <= 1'b0;
-      withdrawn <= 1'b1;
-    end else begin
-      req_pin <= reg_req;
-      if (hold_load) begin
-        withdrawn <= 1'b0;
-      end
-      if (rdata_load) begin
-        reg_ack <= 1'b1;
-      end else if ((reg_state == R_ACK) && !req_pin) begin
-        reg_ack <= 1'b0;
-      end
     end
   end
 
@@ -156,9 +145,18 @@ module ldc_reg_if (
 
   ldc_sync u_ack_sync (
     .clk(clk_reg),
-    .rst_n(rst_core_reg_n),
+    .rst_n(rst_side_n),
     .d(core_ack),
     .q(ack_synced)
+  );
+
+  // After a register port reset the core registers a request still on its way within three core
+  // cycles, which the reset's two clk_reg cycles and its release cover with clk_reg at 50 MHz or less.
+  ldc_sync u_engaged_sync (
+    .clk(clk_reg),
+    .rst_n(rst_core_reg_n),
+    .d(core_engaged),
+    .q(engaged_synced)
   );
 
   // CORE HANDSHAKE
@@ -190,6 +188,14 @@ module ldc_reg_if (
       core_we <= hold_we;
       core_addr <= hold_addr;
       core_wdata <= hold_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_engaged <= 1'b0;
+    end else begin
+      core_engaged <= req_synced || core_busy || core_ack;
     end
   end
 
