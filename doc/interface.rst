@@ -65,7 +65,9 @@ pins; outputs change after the rising edge. Every input cycle carries a word:
 the stream has no valid flag. ``clk_reg`` and ``tck`` may run at any lower
 frequency than their maximum and at any phase to ``clk_core``, since every
 transfer between the clocks is a level handshake through two-flop
-synchronizers.
+synchronizers. The register port's reset needs ``clk_reg`` at 50 MHz or
+less: its two cycles and the two of its release must cover the three
+``clk_core`` cycles in which the core registers a request still on its way.
 
 Stream format
 -------------
@@ -472,7 +474,7 @@ MBIST and functional traffic                    MBIST owns all twelve macros whi
                                                 again (see MBIST for release 2.0)
 register access and a core reset                the access completes after the core leaves reset, on the
                                                 reset register values
-register access and a register port reset       see Resets: an access that the port has taken is carried
+register access and a register port reset       see Resets: an access that the core has taken is carried
                                                 out before the next one
 copy after a swap and a core reset              the copy stops, and each shadow entry holds its old or its
                                                 new word, so the host writes the shadow half again before
@@ -508,13 +510,13 @@ reset            what it does alone                                             
                  east words 0, MBIST stopped and its results cleared,
                  ``reg_ack`` low. A transfer in progress waits and completes
                  after the release.
-``rst_reg_n``    ``reg_ack`` low and the host's request dropped. An access      2 ``clk_reg``
-                 that the port has already taken is carried out, without an     cycles
-                 acknowledge, and after the release the port takes the next
-                 request only once the core has finished that access, so
-                 writes still take effect in the order issued. A withdrawn
-                 write may therefore take effect or not, and the host
-                 writes it again. Core registers are kept.
+``rst_reg_n``    ``reg_ack`` low and the request to the core withdrawn. An      2 ``clk_reg``
+                 access that the core has already taken is carried out,         cycles
+                 without an acknowledge, and after the release the port
+                 takes the next request only once the core has finished it,
+                 so writes still take effect in the order issued. A
+                 withdrawn write may therefore take effect or not, and the
+                 host writes it again. Core registers are kept.
 ``trst_n``       TAP to Test-Logic-Reset, instruction IDCODE, MBIST ``run``     2 ``tck`` cycles
                  cleared (MBIST stops), ``test_mode`` 0.
 ================ ============================================================== ==================

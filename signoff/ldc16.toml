@@ -13,3 +13,9 @@ gds = "build/flow_16/results/final.gds"
 
 [vars]
 def = "build/flow_16/results/final.def"
+
+# REGISTER PORT
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regif.core_engaged"]
+reason = "the core's busy level into clk_reg through two flops, which the register port waits on after a register port reset"

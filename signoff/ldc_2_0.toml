@@ -22,3 +22,9 @@ extra_rules = false
 [[goal]]
 figure = "power_mw"
 max = 65.9
+
+# REGISTER PORT
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regif.core_engaged"]
+reason = "the core's busy level into clk_reg through two flops, which the register port waits on after a register port reset"
