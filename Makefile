@@ -206,6 +206,22 @@ scan-en-paths: $(FINAL_DEF) parasitics checks/scan_en_paths.tcl constraints/ldc_
 	    grep -h "reached from scan_en" $(SCAN_EN_DIR)/$$corner.rpt; \
 	done
 
+# The mbist mode leaves the MBIST enable free; the paths through its buffer to the macro enables, the
+# hitless controllers, the map decode and the read sequencers are reported at the slow corner (setup) and
+# the fast corner (hold), one session a corner.
+MBIST_EN_DIR = build/mbist_en_$(RELEASE_TAG)
+MBIST_EN_SDC ?= constraints/ldc_mbist.sdc
+.PHONY: mbist-enable-paths
+mbist-enable-paths: $(FINAL_DEF) parasitics checks/mbist_enable_paths.tcl $(MBIST_EN_SDC)
+	mkdir -p $(MBIST_EN_DIR)
+	for corner in slow fast; do \
+	    FLOW_DB=$(FINAL_DB) MBIST_EN_CORNER=$$corner MBIST_EN_SPEF=$(FLOW_PARASITICS)/$$corner.spef \
+	    MBIST_EN_SDC=$(MBIST_EN_SDC) MBIST_EN_REPORT=$(MBIST_EN_DIR)/$$corner.rpt \
+	    $(LAYOUT_RUN) checks/mbist_enable_paths.tcl > $(MBIST_EN_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(MBIST_EN_DIR)/$$corner.log; exit 1; }; \
+	    grep -h "reached through\|macro pins among" $(MBIST_EN_DIR)/$$corner.rpt; \
+	done
+
 # The project's own checks of the final layout of the release at hand
 .PHONY: own-checks
 own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics
@@ -218,6 +234,7 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(MAKE) bench-defines || own=1; \
 	$(MAKE) mutant-proofs MUTANT_LIST=$(SIGNOFF_OUT)/mutants/mutants.csv || own=1; \
 	$(MAKE) scan-en-paths || own=1; \
+	$(if $(BASE_2_0),$(MAKE) mbist-enable-paths || own=1;) \
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
 	$(MAKE) ir-mbist || own=1; \
 	$(if $(POWER_LIMIT_$(RELEASE)),$(MAKE) power-breakdown || own=1;) \
