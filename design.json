@@ -81,12 +81,12 @@
       "+test=limits",
       "+test=swap",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset +then=reg_withdraw",
       "+test=all_resets",
       "+test=relock",
       "+test=mbist",
       "+test=tap",
-      "+test=first_access"
+      "+test=first_access +then=east_edges"
     ],
     "defines": {
       "LDC_EXPECT_ID": "4C440200",

@@ -176,10 +176,14 @@ module ldc_tb;
   int n_core_sweep = 30;
   int n_tap_noise = 80;
   int n_first = 4;
+  int n_stop_phases = 10;
+  int n_reload_sweep = 16;
+  int n_load_sweep = 31;
   int n_spare = 0;
 
   // RESULTS
   string test_name = "workload";
+  string then_name = "";                   // a test that follows in the same run
   int errors = 0;
   int fail_count [string];
   longint wd_cycles = 40000;
@@ -2232,6 +2236,7 @@ module ldc_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) half_core = period_ns / 2.0;
     else half_core = 4.069;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
   end
 
   initial begin
@@ -3084,6 +3089,261 @@ module ldc_tb;
     end
   endtask
 
+  // EAST TIMING EDGES
+  localparam longint EDGE_OFFSET = 40;     // EAST_OFFSET of the start and stop tests
+  localparam longint STOP_SYNC = 3;        // cycles from the core's first sample of a taken request to W
+
+  // The next pulse of port p's strobe rises in cycle at and is len cycles long; one-cycle pulses
+  // follow every hyperframe.
+  task automatic strobe_at(input int p, input longint at, input int len);
+    if (at < cyc + 2) fail("bench_plan", $sformatf("strobe of port %0d placed in cycle %0d, now %0d", p, at, cyc));
+    tx_mode[p] = 0;
+    tx_t0[p] = at;
+    tx_len0[p] = len;
+    tx_wrap[p] = 1'b0;
+    tx_from[p] = at;
+  endtask
+
+  // Cycle W of a write whose request rises at time t while the register port is idle. The port takes
+  // the request at the second rising edge of clk_reg after t (clk_reg rises at 13 + 20 j ns), and the
+  // core first samples it at the next rising edge of clk_core. The stops at a K28.5 confirm STOP_SYNC.
+  function automatic longint write_cycle(realtime t);
+    realtime taken;
+    taken = 13.0 + 20.0 * ($floor((t - 13.0) / 20.0) + 2.0);
+    return longint'($floor((taken - 1.0 - half_core) / period_ns)) + 2 + STOP_SYNC;
+  endfunction
+
+  // EAST_CTRL holds source from_src with enable 0, and the write of enable 1 with source src takes
+  // effect while txhf[src] is high. The start must wait for the next rising edge.
+  task automatic start_on_high(input int from_src, input int src);
+    logic [31:0] v;
+    longint t0, edge_cycle;
+    reg_wr(A_EAST_CTRL, 32'(from_src << 4));
+    t0 = cyc + 20;
+    strobe_at(src, t0, 300);
+    wait_cycle(t0 + 1);
+    east_enable(src, EDGE_OFFSET);
+    if (x_ack > t0 + 200) fail("bench_plan", "the EAST_CTRL write returned late in the strobe pulse");
+    wait_cycle(t0 + 250);
+    reg_rd(A_STATUS, v);
+    if (v[16] !== 1'b0)
+      fail("east_start", $sformatf("STATUS reads 0x%08h with txhf[%0d] high since cycle %0d: the east timing runs before the next rising edge",
+                                   v, src, t0));
+
+    // the next rising edge starts it
+    wait_cycle(t0 + 310);
+    edge_cycle = t0 + 400;
+    strobe_at(src, edge_cycle, 2);
+    wait_cycle(edge_cycle + EDGE_OFFSET + 12 + 2 * BF);
+    if (e0 != edge_cycle + EDGE_OFFSET + 12)
+      fail("bench_plan", $sformatf("east timing started at %0d, not from the edge in cycle %0d", e0, edge_cycle));
+    reg_rd(A_STATUS, v);
+    if (v[16] !== 1'b1)
+      fail("east_start", $sformatf("STATUS reads 0x%08h after the rising edge of txhf[%0d] in cycle %0d", v, src, edge_cycle));
+    $display("east start: enable written with txhf[%0d] high (source %0d before), first hyperframe at %0d from the edge in cycle %0d",
+             src, from_src, e0, edge_cycle);
+    east_disable();
+  endtask
+
+  // East stop in the cycle W that puts word 0 of basic frame f of the first east hyperframe at the east
+  // pins in cycle W + d. The stop request rises 1 ns after a falling edge of clk_reg (3 + 20 j ns), the
+  // first one that leaves room for the strobe after the start write, and the strobe is placed to suit it.
+  task automatic stop_at_phase(input int src, input longint f, input longint d, inout int hits);
+    realtime t;
+    longint w, strobe_cycle;
+    bit in_stop;
+    east_enable(src, EDGE_OFFSET);
+    t = 3.0 + 20.0 * $ceil(($realtime - 3.0) / 20.0) + 1.0;
+    do begin
+      t += 20.0;
+      w = write_cycle(t);
+      strobe_cycle = w + d - f * BF - EDGE_OFFSET - 12;
+    end while (strobe_cycle < cyc + 20);
+    strobe_at(src, strobe_cycle, 1);
+    wait_cycle(strobe_cycle + 1);
+    if (e0 != strobe_cycle + EDGE_OFFSET + 12)
+      fail("bench_plan", $sformatf("east timing started at %0d, not %0d", e0, strobe_cycle + EDGE_OFFSET + 12));
+    while ($realtime < t - 5.0 * period_ns) @(negedge clk_core);
+    req_at = t;
+    east_disable();
+    in_stop = f != 0 && d >= 1 && d < STOP_LAT;
+    if (w + STOP_LAT < st_cut_lo || w + STOP_LAT > st_cut_hi)
+      fail("bench_plan", $sformatf("stop expected in cycle W = %0d, the east pins put W + 8 within %0d..%0d", w, st_cut_lo, st_cut_hi));
+    else if (in_stop)
+      hits++;
+    if (in_stop)
+      $display("east stop: word 0 of basic frame %0d at W + %0d (W %0d, request %0d, acknowledge %0d), a frame other than 0 inside the stop",
+               f, d, w, st_req, st_ack);
+    else
+      $display("east stop: word 0 of basic frame %0d at W + %0d (W %0d, request %0d, acknowledge %0d)", f, d, w, st_req, st_ack);
+  endtask
+
+  task automatic test_east_edges();
+    int hits, planned;
+    int frames [10] = '{0, 0, 1, 2, 3, 7, 1, 2, 3, 1};
+    int words [10] = '{8, 7, 1, 2, 3, 4, 5, 6, 7, 8};
+    wd_cycles = cyc + 5000;
+
+    // start on a strobe that is already high, of a new source and of the same one
+    start_on_high(1, 2);
+    start_on_high(2, 2);
+
+    // stops with the K28.5 at W + 8 and W + 7, then word 0 of frames 1 to 7 at W + 1 to W + 8
+    hits = 0;
+    planned = 0;
+    for (int i = 0; i < n_stop_phases; i++) begin
+      if (frames[i] != 0 && words[i] >= 1 && words[i] < STOP_LAT) planned++;
+      stop_at_phase(3, frames[i], words[i], hits);
+    end
+    if (hits != planned)
+      fail("coverage", $sformatf("%0d of %0d stops put word 0 of a basic frame other than 0 inside the stop", hits, planned));
+  endtask
+
+  // REGISTER PORT RESET DURING AN ACCESS
+  localparam real LOAD_NS = 29.0;          // request to the clk_reg edge that loads it, from a falling edge + 1 ns
+
+  // The host raises a request, resets the register port delay_ns later and drops the request with it.
+  task automatic withdraw(input bit we, input logic [15:0] addr, input logic [31:0] wdata, input realtime delay_ns,
+                          input bit now = 1'b0);
+    reg_quiet = 1'b1;
+    reg_addr = addr;
+    reg_we = we;
+    reg_wdata = wdata;
+    if (!now) @(negedge clk_reg);
+    #1;
+    reg_req = 1'b1;
+    #(delay_ns);
+    if (reg_ack !== 1'b0) fail("bench_plan", $sformatf("access to 0x%04h acknowledged before the register port reset", addr));
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (2) @(negedge clk_reg);
+    #1;
+    rst_reg_n = 1'b1;
+    reg_quiet = 1'b0;
+  endtask
+
+  // Map entry e of port p after a withdrawn write of data: the old value or the withdrawn one.
+  task automatic withdrawn_entry(input int p, input int e, input logic [31:0] data);
+    logic [31:0] v, old_value;
+    old_value = {15'h0, map_en[p][e], 16'(map_off[p][e])};
+    reg_rd(map_addr(p, e), v);
+    if (v !== old_value && v !== data)
+      fail("withdrawn_write", $sformatf("map entry %0d of port %0d reads 0x%08h after a withdrawn write, neither 0x%08h nor 0x%08h",
+                                        e, p, v, old_value, data));
+    map_off[p][e] = sx(v[15:0], 16);
+    map_en[p][e] = v[16];
+  endtask
+
+  // A write to map entry 34 of port p, held by a pending swap, is withdrawn delay cycles after its
+  // request. The next access is (0) a write to the same entry, (1) a write to entry 35 or (2) a read of
+  // LDC_ID. The swap comes at the first east hyperframe, delay + 72 cycles after the strobe.
+  task automatic withdraw_held_write(input int p, input int next, input longint delay);
+    longint strobe_cycle;
+    logic [31:0] data;
+    data = {15'h0, 1'b1, 16'(16'h0A00 + delay)};
+    east_enable(3, delay + 60);
+    strobe_cycle = cyc + 20;
+    strobe_at(3, strobe_cycle, 1);
+    wait_cycle(strobe_cycle + 1);
+    swap(4'(1 << p));
+    withdraw(1'b1, map_addr(p, 34), data, delay * period_ns);
+    case (next)
+      0: begin
+        map_wr(p, 34, 16'h0B00 + delay, 1'b0);
+        map_check(p, 34);
+      end
+      1: begin
+        map_wr(p, 35, 16'h0C00 + delay, 1'b1);
+        map_check(p, 35);
+        withdrawn_entry(p, 34, data);
+      end
+      default: begin
+        reg_expect(A_ID, id_value, "withdrawn_read");
+        withdrawn_entry(p, 34, data);
+      end
+    endcase
+    $display("register port reset %0d cycles into a map write held by a swap, next access %s acknowledged in cycle %0d (swap at %0d)",
+             delay, next == 0 ? "a write to the same entry" : next == 1 ? "a write to another entry" : "a read of LDC_ID", x_ack, e0);
+    east_disable();
+  endtask
+
+  // A map read of port p issued at the hyperframe start of a swap waits for the copy, and is
+  // withdrawn delay cycles after its request. The next access reads LDC_ID.
+  task automatic withdraw_copy_read(input int p, input longint delay);
+    longint strobe_cycle, h;
+    east_enable(3, 100);
+    strobe_cycle = cyc + 20;
+    strobe_at(3, strobe_cycle, 1);
+    wait_cycle(strobe_cycle + 1);
+    swap(4'(1 << p));
+    h = swap_h[p];
+    wait_cycle(h - 2);
+    withdraw(1'b0, map_addr(p, 5), 32'h0, delay * period_ns);
+    reg_expect(A_ID, id_value, "withdrawn_read");
+    $display("register port reset %0d cycles into a map read at the swap in cycle %0d, LDC_ID read acknowledged in cycle %0d",
+             delay, h, x_ack);
+    east_disable();
+  endtask
+
+  // A map read requested as a core reset ends waits for the reload. Try i withdraws it 88 + 2 i ns
+  // after its request, and the next access reads LDC_ID.
+  task automatic withdraw_reload_read(input int i);
+    logic [31:0] v;
+    reg_quiet = 1'b1;
+    reg_addr = map_addr(0, 2);
+    reg_we = 1'b0;
+    core_reset_pulse(2);
+    withdraw(1'b0, map_addr(0, 2), 32'h0, 88.0 + 2.0 * i, 1'b1);
+    reg_rd(A_ID, v);
+    if (v !== id_value)
+      fail("withdrawn_reload", $sformatf("LDC_ID reads 0x%08h after a map read withdrawn %0d ns after its request", v, 88 + 2 * i));
+  endtask
+
+  // A write to RING_TARGET with the register port reset s ns after the clk_reg edge that loads it, so
+  // also while the core takes the held request. RING_TARGET then holds its old value or the new one.
+  task automatic withdraw_held_load(input int s);
+    logic [31:0] v, old_value, data;
+    old_value = 32'(rt_m);
+    data = 32'h0300000 + s * 32'h1111;
+    repeat (3) @(negedge clk_reg);
+    withdraw(1'b1, A_RING_TARGET, data, LOAD_NS + s);
+    reg_rd(A_RING_TARGET, v);
+    if (v !== old_value && v !== data)
+      fail("withdrawn_write", $sformatf("register port reset %0d ns after the load of a write: RING_TARGET reads 0x%08h, neither 0x%08h nor 0x%08h",
+                                        s, v, old_value, data));
+    rt_m = v;
+  endtask
+
+  task automatic test_reg_withdraw();
+    wd_cycles = cyc + 7000;
+
+    // map writes held by a swap, entries 34 and 35 known beforehand
+    for (int p = 0; p < 3; p++) begin
+      if (act_m[p] != 0) fail("bench_plan", $sformatf("port %0d does not start on map half 0", p));
+      map_wr(p, 34, 16'h0100 * (p + 1), 1'b1);
+      map_wr(p, 35, 16'h0110 * (p + 1), 1'b0);
+    end
+    withdraw_held_write(0, 0, 20);
+    withdraw_held_write(1, 1, 100);
+    withdraw_held_write(2, 2, 200);
+
+    // map reads waiting for the copy and for the reload after a core reset
+    withdraw_copy_read(3, 12);
+    withdraw_copy_read(3, 40);
+    for (int i = 0; i < n_reload_sweep; i++) withdraw_reload_read(i);
+
+    // writes reset around the load of the held request; no other register may change
+    reg_wr(A_EAST_OFFSET, 32'h0ABC);
+    for (int p = 0; p < np; p++) wr_port_cal(p, 32'h10000 * (p + 1) + 32'h1234, -(p + 1) * 32'h111);
+    for (int s = 0; s < n_load_sweep; s++) withdraw_held_load(s);
+    reg_expect(A_EAST_OFFSET, 32'h0ABC, "withdrawn_write");
+    reg_expect(A_EAST_CTRL, 32'h0, "withdrawn_write");
+    for (int p = 0; p < np; p++) begin
+      reg_expect(port_reg(p, 1), 32'(toff_m[p]), "withdrawn_write");
+      reg_expect(port_reg(p, 2), 32'(asym_m[p] & 64'hFF_FFFF), "withdrawn_write");
+    end
+  endtask
+
   // ALL RESETS FROM A RANDOM STATE
   task automatic test_all_resets();
     longint toff [PORTS] = '{1000000, 2000000, 1500000, 900000};
@@ -3494,7 +3754,20 @@ module ldc_tb;
     $display("containers: %0d-bit samples in words%s", width, words);
     #2;
     power_up();
-    case (test_name)
+    run_test(test_name);
+
+    // The sign-off takes twelve runs at most, so a short test can follow another in the same run.
+    if (then_name != "") begin
+      $display("test %s follows %s", then_name, test_name);
+      run_test(then_name);
+      test_name = {test_name, " then ", then_name};
+    end
+    report();
+    $finish;
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "phases": test_phases();
       "long_t14": test_long_t14();
@@ -3507,10 +3780,10 @@ module ldc_tb;
       "mbist": test_mbist();
       "tap": test_tap();
       "first_access": test_first_access();
-      default: fail("test", $sformatf("unknown test %s", test_name));
+      "east_edges": test_east_edges();
+      "reg_withdraw": test_reg_withdraw();
+      default: fail("test", $sformatf("unknown test %s", name));
     endcase
-    report();
-    $finish;
-  end
+  endtask
 
 endmodule
