@@ -637,7 +637,7 @@ Releases 1.2 and 1.3 keep their frozen RTL, which differs from this
 description in four cases:
 
 - A stop write that takes effect in cycle ``W``, when a basic frame other
-  than 0 starts at the east pins in one of the cycles ``W + 1`` to ``W + 7``,
+  than 0 starts at the east pins in one of the cycles ``W + 4`` to ``W + 7``,
   sends that frame's word 0 as ``16'h50BC`` with ``cmbN_k`` at ``01`` on all
   four ports.
 - Enabling the east timing with a new source whose ``txhf`` is high starts
