@@ -39,7 +39,7 @@ foreach path $paths {
     set slack [get_property $path slack]
     incr reached
     if {$worst eq "" || $slack < $worst} { set worst $slack }
-    if {[string match RM_IHPSG13_* [get_property [get_property $pin cell] ref_name]]} {
+    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
         incr macro_pins
         if {$worst_macro eq "" || $slack < $worst_macro} { set worst_macro $slack }
     }
