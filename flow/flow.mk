@@ -197,10 +197,30 @@ FINAL_DB = $(FINAL_VARIANT)/6_final.odb
 
 # Release 2.0's revision ties are drawn as special wiring of their signal nets, which extraction reads only
 # under NETS, so the final DEF lists that wiring there (the shapes are the same).
-$(FINAL_WORK)/results/final.def: $(FINAL_VARIANT)/6_final.gds
+# Extraction from a DEF builds each net's resistor network path by path, and a path that the router lists
+# before the one it branches from is left out (LDC16's layout of 0ac437a: one spare tie net of nine pins,
+# which sign-off's parasitics check failed). From release 2.0 on, the final DEF is extracted once, every
+# net with a pin outside its network is written again in touching order, and a second extraction must
+# find none.
+DEF_WIRE_ORDER = $(if $(wildcard $(FLOW_HOOKS)/def_signal_wiring.py),yes)
+OPEN_NETS = $(FINAL_WORK)/open_nets
+$(FINAL_WORK)/results/final.def: $(FINAL_VARIANT)/6_final.gds $(if $(DEF_WIRE_ORDER),flow/def_open_nets.tcl flow/def_wire_order.py)
 	mkdir -p $(@D)
 	$(if $(wildcard $(FLOW_HOOKS)/def_signal_wiring.py),python3 $(FLOW_HOOKS)/def_signal_wiring.py $(FINAL_VARIANT)/6_final.def $@ \
 	    --layer-width Metal3=200 --expect 24,cp $(FINAL_VARIANT)/6_final.def $@)
+	@if [ -n "$(DEF_WIRE_ORDER)" ]; then \
+	    FLOW_DEF=$@ FLOW_OPEN_NETS=$(OPEN_NETS).txt PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/def_open_nets.tcl \
+	        > $(OPEN_NETS).log 2>&1 || { tail -20 $(OPEN_NETS).log; rm -f $@; exit 1; }; \
+	    tail -1 $(OPEN_NETS).log; \
+	    if [ -s $(OPEN_NETS).txt ]; then \
+	        python3 flow/def_wire_order.py $@ $@.ordered --nets $(OPEN_NETS).txt || { rm -f $@; exit 1; }; \
+	        mv $@.ordered $@; \
+	        FLOW_DEF=$@ FLOW_OPEN_NETS=$(OPEN_NETS)_after.txt PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/def_open_nets.tcl \
+	            > $(OPEN_NETS)_after.log 2>&1 || { tail -20 $(OPEN_NETS)_after.log; rm -f $@; exit 1; }; \
+	        tail -1 $(OPEN_NETS)_after.log; \
+	        if [ -s $(OPEN_NETS)_after.txt ]; then echo "final DEF: nets still open after the reorder"; rm -f $@; exit 1; fi; \
+	    fi; \
+	fi
 
 $(FINAL_WORK)/results/final.gds: $(FINAL_VARIANT)/6_final.gds
 	mkdir -p $(@D)
