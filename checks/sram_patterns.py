@@ -244,6 +244,9 @@ class Design:
             seen.add(current)
             for name, pin in self.graph.loads.get(current, []):
                 cell = self.graph.cells[name][0]
+                if cell.startswith("sg13g2_antenna"):
+                    # An antenna diode loads the net but drives nothing.
+                    continue
                 if chains.BUFFER.fullmatch(cell) and pin == "A":
                     pending.append((self.graph.single_output(name), inverted))
                 elif chains.INVERTER.fullmatch(cell):
@@ -701,7 +704,10 @@ def run(design, args):
         others = sorted({load.lstrip(chr(92)) + " " + load_pin
                          for load, load_pin, _ in design.buffered_loads(design.net_of(net))
                          if load != macro.name and load not in capture_flops})
-        entries.append((name, macro, pin, bit, value, net, in_shift, others))
+        # A net that reaches the same pin of another macro fails that macro too.
+        sharing = [other.label for other in macros
+                   if other is macro or any(other_net == net for bits in other.pins.values() for other_net in bits)]
+        entries.append((name, macro, pin, bit, value, net, in_shift, others, sharing))
 
     lines = [f"// SRAM functional pin patterns for {args.netlist}, written by checks/sram_patterns.py.",
              f"localparam int SRAM_PATTERNS = {count};",
@@ -725,11 +731,12 @@ def run(design, args):
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(args.out, "sram_faults.txt"), "w") as handle:
         for number, entry in enumerate(entries, 1):
-            handle.write(f"{number} {entry[0]} {entry[1].label}\n")
+            handle.write(f"{number} {entry[0]} {' '.join(entry[8])}\n")
     fault_notes = [f"fault {name}: {macro.label} {pin}[{bit}] stuck at {value} on net {net.lstrip(chr(92))}, "
                    + ("forced throughout" if in_shift else "forced at each capture")
                    + (f", also reaching {', '.join(others)}" if others else "")
-                   for name, macro, pin, bit, value, net, in_shift, others in entries]
+                   + (f", expected to fail {' '.join(sharing)}" if len(sharing) > 1 else "")
+                   for name, macro, pin, bit, value, net, in_shift, others, sharing in entries]
 
     # ENABLES IN SHIFT
     design.hold(args.scan_enable, 1)
