@@ -33,7 +33,9 @@ set slow_libs [lmap lib [get_libs *slow*] {get_name $lib}]
 set fast_libs [lmap lib [get_libs *fast*] {get_name $lib}]
 foreach mode {func mbist shift capture} {
     set_mode $mode
-    read_sdc -mode $mode [file join $sdc_dir ldc_$mode.sdc]
+    # Releases 1.2 and 1.3 keep the mbist mode that they were laid out with.
+    set mode_sdc [expr {$mode eq "mbist" ? "release_1/ldc_mbist.sdc" : "ldc_$mode.sdc"}]
+    read_sdc -mode $mode [file join $sdc_dir $mode_sdc]
     if {$mode eq "capture"} { source [file join $flow_dir capture_as_built.tcl] }
     set_mode $mode
     set_propagated_clock [all_clocks]

@@ -13,7 +13,9 @@ foreach mode {shift capture mbist} {
     set_mode $mode
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-    read_sdc -mode $mode [file join $sdc_dir ldc_$mode.sdc]
+    # Releases 1.2 and 1.3 keep the mbist mode that they were laid out with.
+    set mode_sdc [expr {$mode eq "mbist" ? "release_1/ldc_mbist.sdc" : "ldc_$mode.sdc"}]
+    read_sdc -mode $mode [file join $sdc_dir $mode_sdc]
     if {$mode eq "capture"} { source [file join [file dirname $::ldc_modes_script] capture_as_built.tcl] }
     set_mode $mode
     set_propagated_clock [all_clocks]

@@ -10,6 +10,8 @@ def = "$def"
 gds = "build/flow/release_1_3/results/final.gds"
 
 [vars]
+# The mbist mode of these releases holds the MBIST enable at 1, as they were signed off.
+mbist_sdc = "constraints/release_1/ldc_mbist.sdc"
 def = "build/flow/release_1_3/results/final.def"
 
 # The patch changes wiring alone: every cell of release 1.2, fill included, keeps its master and place,

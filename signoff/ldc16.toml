@@ -12,6 +12,7 @@ def = "$def"
 gds = "build/flow_16/results/final.gds"
 
 [vars]
+mbist_sdc = "constraints/ldc_mbist.sdc"
 def = "build/flow_16/results/final.def"
 
 # REGISTER PORT

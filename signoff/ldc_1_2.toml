@@ -12,4 +12,6 @@ def = "$def"
 gds = "build/flow/results/final.gds"
 
 [vars]
+# The mbist mode of these releases holds the MBIST enable at 1, as they were signed off.
+mbist_sdc = "constraints/release_1/ldc_mbist.sdc"
 def = "build/flow/results/final.def"

@@ -11,6 +11,7 @@ def = "$def"
 gds = "build/flow_2_0/results/final.gds"
 
 [vars]
+mbist_sdc = "constraints/ldc_mbist.sdc"
 def = "build/flow_2_0/results/final.def"
 # The block is well over 10,000 cells, so its DRC runs the kit's main rules as a release does.
 [decks]

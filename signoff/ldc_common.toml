@@ -21,9 +21,10 @@ to_ns = "traffic_to_ns"
 name = "func"
 sdc = ["constraints/ldc_func.sdc"]
 
+# Each configuration gives its mbist SDC: releases 1.2 and 1.3 keep the one they were signed off with.
 [[mode]]
 name = "mbist"
-sdc = ["constraints/ldc_mbist.sdc"]
+sdc = ["$mbist_sdc"]
 
 [[mode]]
 name = "shift"
