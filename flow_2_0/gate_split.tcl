@@ -46,11 +46,13 @@ foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
 
-    # Register clock pins on the gated net; a gate that drives another gate keeps that load.
+    # Register and scan lockup clock pins on the gated net; a gate that drives another gate keeps that
+    # load. A lockup left on the gate's net far from the group the gate serves would pull the gate there
+    # when the tree is built.
     set points {}
     foreach iterm [$gated getITerms] {
         set inst [$iterm getInst]
-        if {$inst eq $gate || [[$iterm getMTerm] getName] ne "CLK" || [$inst getMaster] eq $gate_master} continue
+        if {$inst eq $gate || [[$iterm getMTerm] getName] ni {CLK GATE_N} || [$inst getMaster] eq $gate_master} continue
         lappend points [concat [list $iterm] [cell_centre $inst]]
     }
     if {[llength $points] < 2} continue
