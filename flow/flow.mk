@@ -16,7 +16,8 @@ $(FLOW_STAMPS)/cts.sha: $(call flow_script,cts_pre.tcl) $(call flow_script,cts_p
 	$(content_stamp)
 $(FLOW_STAMPS)/grt.sha: $(call flow_script,fastroute.tcl) $(call flow_script,grt_pre.tcl) $(call flow_script,grt_post.tcl) $(call flow_script,grt_fresh.tcl) $(call flow_script,modes.tcl) $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )$(call flow_script,cut_resistance.tcl) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl $(call flow_script,modes.tcl) $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )$(call flow_script,cut_resistance.tcl) FORCE
+# The routed repair reads flow/'s modes, capture and cut scripts for every release.
+$(FLOW_STAMPS)/route.sha: tools/drt_post.tcl flow/modes.tcl flow/capture_as_built.tcl flow/cut_resistance.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/eco.sha: $(call flow_script,eco.tcl) $(if $(filter flow,$(FLOW_SRC)),flow/capture_as_built.tcl )flow/extract.tcl $(call flow_script,cut_resistance.tcl) $(wildcard constraints/*.sdc) FORCE
 	$(content_stamp)
