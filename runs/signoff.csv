@@ -57,17 +57,17 @@ ldc_2_0,bench_latency_cycles,11
 ldc_2_0,bench_throughput_pct,100
 ldc_2_0,bench_traffic_from_ns,89742.8
 ldc_2_0,bench_traffic_to_ns,223076
-ldc_2_0,cell_area_um2,889851
+ldc_2_0,cell_area_um2,901356
 ldc_2_0,core_area_um2,4.29795e+06
 ldc_2_0,die_area_um2,4.75405e+06
 ldc_2_0,die_aspect,1.60011
-ldc_2_0,excepted_endpoints,36228
-ldc_2_0,exceptions,19
-ldc_2_0,hold_slack_ns,0.111216
+ldc_2_0,excepted_endpoints,36256
+ldc_2_0,exceptions,18
+ldc_2_0,hold_slack_ns,0.121709
 ldc_2_0,max_delays_ns,68.138
 ldc_2_0,period_ns,8.138
-ldc_2_0,power_mw,38.6627
-ldc_2_0,setup_slack_ns,0.813404
-ldc_2_0,synth_cells,29247
-ldc_2_0,timed_endpoints,117530
-ldc_2_0,wire_length_um,3.3103e+06
+ldc_2_0,power_mw,37.9052
+ldc_2_0,setup_slack_ns,0.606947
+ldc_2_0,synth_cells,29212
+ldc_2_0,timed_endpoints,119084
+ldc_2_0,wire_length_um,3.44304e+06
