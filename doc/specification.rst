@@ -112,7 +112,10 @@ change clock only through a lockup latch. A capture cycle pulses one clock
 port at a time.
 
 ``func`` holds the MBIST enable inactive by case analysis, ``mbist`` times
-the MBIST paths at 8.138 ns, ``shift`` holds ``scan_en`` at 1 and
+the MBIST paths at 8.138 ns with the enable free, so that its own paths to
+the macro enables and the functional side are timed as MBIST starts and
+stops at speed (from release 2.0; up to release 1.3 ``mbist`` held it
+active), ``shift`` holds ``scan_en`` at 1 and
 ``capture`` leaves it free, so that its path from the pin to every scan
 enable is timed within one scan cycle (from release 1.4; up to release 1.3
 capture held it at 0), both with ``test_mode`` at 1.
