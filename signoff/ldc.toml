@@ -1,8 +1,8 @@
-# Release 1.3: the metal-only ECO of release 1.2, against the newest RTL.
+# Release 1.3: the metal-only ECO of release 1.2, with release 1.3's frozen RTL.
 include = ["signoff/ldc.limits.toml", "signoff/ldc_common.toml"]
 # About 45,000 instances and twelve macros: the proofs of mutants 3 and 7 ended on the default time-out.
 patience = 5
-design = "design.json"
+design = "design_1_3.json"
 
 [files]
 synth = "build/synth_1_3/ldc_top.v"
