@@ -21,20 +21,20 @@ ldc16,bench_latency_cycles,11
 ldc16,bench_throughput_pct,100
 ldc16,bench_traffic_from_ns,89742.8
 ldc16,bench_traffic_to_ns,223076
-ldc16,cell_area_um2,981411
+ldc16,cell_area_um2,988565
 ldc16,core_area_um2,4.57587e+06
 ldc16,die_area_um2,5.04583e+06
 ldc16,die_aspect,1.59865
-ldc16,excepted_endpoints,38820
-ldc16,exceptions,19
-ldc16,hold_slack_ns,0.112398
+ldc16,excepted_endpoints,38840
+ldc16,exceptions,18
+ldc16,hold_slack_ns,0.090107
 ldc16,max_delays_ns,68.138
 ldc16,period_ns,8.138
-ldc16,power_mw,52.416
-ldc16,setup_slack_ns,0.986784
-ldc16,synth_cells,33316
-ldc16,timed_endpoints,128047
-ldc16,wire_length_um,3.63538e+06
+ldc16,power_mw,52.7161
+ldc16,setup_slack_ns,0.523201
+ldc16,synth_cells,33299
+ldc16,timed_endpoints,130335
+ldc16,wire_length_um,3.70552e+06
 ldc_1_2,bench_latency_cycles,11
 ldc_1_2,bench_throughput_pct,100
 ldc_1_2,bench_traffic_from_ns,89742.8
