@@ -232,8 +232,8 @@ fault of the RTL that the named check or run must catch.
        analysis and 51.0 mW by the sign-off check at the workload, against
        targets of 53.9 and 65.9 mW. The MBIST load falls by 17 to 21 mW.
      - ``make power-breakdown`` and the sign-off power check on release 2.0's
-       release layout: 48.14 mW and 38.66 mW at the workload, and 82.68 mW
-       under MBIST, 18.97 mW below release 1.4 counted alike
+       release layout: 47.36 mW and 37.91 mW at the workload, and 81.35 mW
+       under MBIST, 20.30 mW below release 1.4 counted alike
    * - R20
      - A reload in index order after a running swap would have formed the
        first-frame targets of containers 3 to 5 from the old half, one frame
