@@ -198,3 +198,31 @@ Not checked
   the scan enable check.
 - A split of release 2.0's own layout. Its counts above ignore the moves of
   legalisation and the timing of the longer enable nets.
+
+LDC16 with the split after the chains
+-------------------------------------
+
+LDC16's layout of commit c9383a0 failed the check: port 2's front-end gate
+``u_hfn_gate`` clocked ``rx_hfn[5]`` and ``rx_hfn[6]`` 657.8 um away. The
+scan step had moved both, as the lowest clk_core flops in the gap column of
+row 3, to the chain-end pair 120 um and 245 um above the die edge, about
+900 um south, after the split, and the tree builder then moved the gate
+between its two groups. The split now runs after the chain stitching
+(``flow_2_0/global_place_post.tcl``, commit 38c2271), so moved chain-end and
+bridge flops get a copy of their gate beside them.
+
+The next layout (38c2271) failed on two other gates, ``u_regif.u_core_gate``
+(543.5 um) and ``u_regs.u_rdata_gate`` (406.8 um): the stitching had hung a
+lockup latch on each gate's net, the split grouped only ``CLK`` pins, so the
+latch stayed on the original gate, which then served a register 800 um away,
+and the tree builder again moved the gate between them. The split now groups
+lockup clock pins (``GATE_N``) with the registers (commit cdfe926).
+
+On the layout of commit 276ff59 the global placement log reads::
+
+   [INFO FLW-0960] Clock gates split: 219 of 319 gates, 535 copies, radius 100 um.
+
+and the check passed with every register within 400 um of its gate, the
+worst 110.2 um (``u_port[0].u_lane.u_front.u_meas_gate``, 25 registers),
+against 377.5 um before the repairs. Release 2.0 splits no gates and keeps
+the default limit; its worst is 838.0 um.

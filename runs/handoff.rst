@@ -506,3 +506,23 @@ Not checked:
   files.
 - The chain check reads the same netlist and cell library as the chain
   writer.
+
+Release 2.0 and LDC16, new layouts
+----------------------------------
+
+The hand-off views were written again for the layouts signed off after the
+east, register port and MBIST enable repairs, each on a fresh build equal to
+the signed-off one byte for byte (release 2.0: a clone of commit 276ff59,
+``make final`` then ``make handoff``; LDC16: a clone of 9e26fcd, ``make
+final RELEASE=16`` then ``make handoff RELEASE=16``). Both runs passed all 26
+checks, each writing its ``.ok`` file and ending with ``EXIT 0``; the
+sessions took 524 s and 542 s (``logs/times.txt``). The ``mbist`` views now
+come from the ``mbist`` SDC with the MBIST enable free. The integration notes'
+generated tables were written from these views, the final DEFs and the IR
+reports of the layouts' own checks.
+
+========================================= =============== ===============
+figure (``clock_insertion.txt``, slow)    release 2.0     LDC16
+========================================= =============== ===============
+``clk_core`` register mean, sinks         3.187 ns, 8,531 4.291 ns, 9,178
+========================================= =============== ===============

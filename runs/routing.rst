@@ -187,3 +187,23 @@ front of detailed routing now lets up to 10 tracks through when the router
 reports a free track beside every edge that is over, and stops on anything
 else. Detailed routing of that base ended with 0 router violations and the
 ECO stage with none either.
+
+Release 2.0 after the east, register port and MBIST enable repairs
+------------------------------------------------------------------
+
+The repaired RTL (three strobe levels, a synchroniser and a busy flop more)
+and the ``mbist`` mode with the MBIST enable free moved release 2.0's
+placement a little. Its first global route (commit c5772cf, clone
+``/work/t20``) stopped the flow on one Metal3 edge one track over, at the
+south-west corner of port 2's map, where horizontal wires to the map's
+bottom-edge pins meet the channel from bank 1::
+
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   comment: capacity:19 usage:20 congestion:1
+   bbox = (1792.8000, 540.0000) - (1800.0000, 547.2000) on Layer -
+
+Metal3 averaged 28% there. Global routing now keeps 45% of Metal3 back in
+place of the placer's 50% (``flow_2_0/grt_pre.tcl``, commit 847a162), and
+the next layouts of both releases routed with no edge over (release 2.0:
+Metal3 at 25.8%, 0 of every layer). Detailed routing ended with 0 router
+violations in both, and the ECO stage found nothing to change.

@@ -38,6 +38,9 @@ rel20-c      routed, revision clusters     +1.022    0         +0.114    0      
 rel20        release 2.0                   +0.813 so 0         +0.111 so 0           0        44813 0.890 cells
 ldc16-a      routed, LDC16 first layout    +0.807 so 0         +0.124 so 0           0        50726 0.980 cells
 ldc16        LDC16                         +0.987 so 0         +0.112 so 0           0        49950 0.981 cells
+rel20-d      global route, repaired RTL    +0.986    0         +0.120    1 (1 edge)
+rel20-e      release 2.0, repaired RTL     +0.907 so 0         +0.122 so 0           0        45582 0.901 cells
+ldc16-b      LDC16, repaired RTL           +0.544 so 0         +0.090 so 0           0        50555 0.989 cells
 ============ ============================= ========= ========= ========= =========== ======== ===== =============
 
 WNS, TNS and hold are at the slow corner in ``func``; "est" is synthesis's own
@@ -122,3 +125,16 @@ and netlist (5a6ff1af712d, 1f1766925ece) and ldc16's (4ead973837d1,
 75a7e499c452) came out equal byte for byte, so the rows above stand for them.
 Releases 1.4 and 1.2 were built again at commit ef77137, whose inputs for them
 are those of 906fa86, with the same DEFs and netlists as above.
+
+Rel20-d and rel20-e are release 2.0 with the east timing, remapper and
+register port repairs and the ``mbist`` mode with the MBIST enable free:
+rel20-d (commit c5772cf, with the first form of the register port repair,
+replaced before any sign-off) stopped at the gate before detailed routing on
+one Metal3 edge one track over (routing.rst, section Release 2.0 after the east, register port and
+MBIST enable repairs), rel20-e is its layout with Metal3 kept 45% back in
+global routing (commit 0ac437a, signed off; signoff.rst, section of the same
+name). Their worst setup of all modes is now the ``mbist`` mode's, through
+the MBIST enable: +0.723 ns at rel20-d's global route and +0.607 ns at
+sign-off for rel20-e. Ldc16-b is LDC16 with the same repairs, the final DEF's
+open-net pass and the gate split after the chain stitching (commit 276ff59).
+

@@ -593,3 +593,95 @@ recording runs, the power at the workload and under MBIST and the IR drop at
 48.14 mW also passed ``make power-breakdown`` against 53.9 mW), and the
 hold-buffer, scan, spare and scan-enable figures from the layout limits,
 floorplan, spare and scan-enable checks of the same runs.
+
+Release 2.0 and LDC16 after the east, register port and MBIST enable repairs
+-----------------------------------------------------------------------------
+
+Both releases were laid out again with the repaired RTL (east stop and start,
+register port reset), the ``mbist`` mode with the MBIST enable free, and the
+flow changes that their layouts needed. Each ran in a clone of its own
+(``/work/t20``, ``/work/t16``, build folders under ``/var/cache/pieris-ldc``),
+with the runs below in order. A run marked failed was stopped or mended, and
+the next one names the change.
+
+================================ ================================================ ================================================
+run                              release 2.0                                      LDC16
+================================ ================================================ ================================================
+first layout (c5772cf)           global route stopped: one Metal3 edge one track  not judged (relaid after the flow changes)
+                                 over (``runs/routing.rst``); Metal3 kept 45%
+                                 back from 847a162
+layout                           0ac437a: 0 overflow, 0 router violations, ECO    0ac437a, then 8883912 for the record
+                                 found nothing to change
+``make signoff ... --record``    8883912: SIGNOFF PASS, 29 passed                 8883912: parasitics failed on one spare tie net
+                                                                                  (pins outside its resistor network), stopped;
+                                                                                  final DEF written in touching order from
+                                                                                  c9383a0, where the run gave SIGNOFF PASS, 29
+                                                                                  passed
+own checks (same make)           OWN CHECKS FAIL: SRAM pin patterns stopped on an c9383a0: OWN CHECKS FAIL, gate distance 657.8
+                                 antenna diode and on a data net shared by both   um (limit 400): two chain-end flops moved from
+                                 banks; generator mended (3428dc6)                their gate; split after the stitching (38c2271,
+                                                                                  whose layout failed on two gates with lockup
+                                                                                  latches), lockups grouped (cdfe926), routed
+                                                                                  repair's mode (276ff59); runs/gates.rst
+``make own-checks``              8e95d77, same build: OWN CHECKS PASS
+``make signoff ... --record``                                                     276ff59 (placement of cdfe926, routed at 276ff59):
+                                                                                  SIGNOFF PASS, 29 passed, and OWN CHECKS PASS
+``signoff run ... --release``    ddf6b39, same build: SIGNOFF PASS, 30 passed,    f98d2bd, same build: SIGNOFF PASS, 30 passed,
+                                 record 20 of 20                                  record 20 of 20
+final DEF, netlist (sha256)      998d057270f1, ccdf4fb0d543; the same from a      28032798ae41, 2979638a3c2c; the same from a
+                                 fresh clone of 276ff59 (``make final``)          fresh clone of 9e26fcd (``make final RELEASE=16``)
+================================ ================================================ ================================================
+
+Figures of the recording runs::
+
+    release 2.0: setup_slack_ns=0.607 (mbist mode; func 0.907) hold_slack_ns=0.122 power_mw=37.91
+      ir_drop_pct=0.281 utilisation_pct=53.71 placed_cells=45582 synth_cells=29212
+      lines_percent=99.15 branches_percent=98.43 mutants_percent=86.67 (26 of 30)
+      control_mutants_percent=90 (18 of 20), survivors 1, 8, 17, 27; control 90, 92
+    LDC16: setup_slack_ns=0.523 (mbist mode; func 0.544) hold_slack_ns=0.090 power_mw=52.72
+      ir_drop_pct=0.359 utilisation_pct=52.36 placed_cells=50555 synth_cells=33299
+      lines_percent=99.15 branches_percent=98.44 mutants_percent=86.67 (26 of 30)
+      control_mutants_percent=90 (18 of 20), survivors 1, 8, 18, 27; control 90, 92
+
+The sign-off's equivalence check of the final netlist against the
+synthesized one passed in both with a note that 128 (release 2.0) and 120
+(LDC16) of its compare points, the interpolators' sample registers, rest on
+20,000 random cycles; the own checks' proof of each placement against the RTL
+ended EQUIVALENT.
+
+Release 2.0's own checks at 8e95d77 gave: layout limits pass (hold buffers
+4.03% of cell area), utilization 53.7%, eight chains of 1,075 or 1,076 flops
+with the longest hop 187 um, spares 1.54% with every flop within 86.6 um of
+a free spare, the bench's saturation, long-counter and define checks, the
+mutant proofs (``realign_2_0``, ``rx_stamp_2_0``) on the recording run's
+mutant list, scan enable paths (setup +14.204 ns, hold +0.144 ns), MBIST
+enable paths (1,096 endpoints, 44 macro pins, setup +0.609 ns, hold +0.454
+ns), IR at 1.25 times each load (MBIST 81.35 mW at the load, 0.746% on VDD;
+traffic 47.36 mW, 0.564%), the power breakdown against 53.9 mW (47.36 mW),
+the revision trial (six bits on Via2 alone), 12-container flop counts, gate
+distance (worst 838.0 um, limit 1,200 um), the R22 and R23 benches, the
+placed equivalence and the netlist simulations (scan, capture, MBIST with
+every macro failing and the clean run after it, TAP, x-propagation, SRAM
+pins with six faults).
+
+LDC16's own checks at 276ff59 gave: layout limits pass (hold buffers 3.15%),
+utilization 52.4%, eight chains of 1,156 or 1,157 flops with the longest hop
+181 um, spares 1.56% with every flop within 83.6 um, the mutant proofs, scan
+enable paths (setup +12.198 ns, hold +0.257 ns), MBIST enable paths (1,455
+endpoints, 44 macro pins, setup +0.525 ns, hold +0.435 ns), IR at 1.25 times
+each load (MBIST 85.25 mW at the load, 0.777% on VDD; traffic 63.21 mW), the
+revision trial (six bits on Via2 alone), 16-container flop counts, gate
+distance (every register within 400 um, the worst 110.2 um), the R22 and R23
+benches, the placed equivalence with its two plants, and the netlist
+simulations.
+
+Releases 1.4 and 1.2 keep their ``mbist`` mode in
+``constraints/release_1/ldc_mbist.sdc``. Built with the free enable (tree of
+3f897b0), release 1.2 came out different (DEF 315b92ff5107, netlist
+c46adbd3b107); with the kept mode, ``make final RELEASE=1.4`` then
+``RELEASE=1.2`` from a fresh clone of 9e26fcd gave DEFs de57fdab2407 and
+d22cffa17531 and netlists 03527dccc577 and f53bb4b79c6f, equal to their
+release builds; commit c0f43ae gave release 1.2's the same on this machine.
+
+CI (``.ci/run``) passed on a fresh clone of 9e26fcd with an empty HOME in
+1,238 s (20.6 minutes), beside the LDC16 and release 2.0 runs.

@@ -277,3 +277,83 @@ shift, hold, fast_1p32V_m40C, path group tck (``shift/fast_1p32V_m40C/hold.rpt``
 capture, setup, slow_1p08V_125C (``capture/slow_1p08V_125C/setup.rpt``, line 1496): the same path and figures as shift setup.
 
 capture, hold, fast_1p32V_m40C (``capture/fast_1p32V_m40C/hold.rpt``, line 899): the same path and figures as shift hold.
+
+MBIST enable at speed
+---------------------
+
+MBIST starts and stops while ``clk_core`` runs at 122.88 MHz, so the paths
+from ``u_mbist.active`` through ``u_mbist.u_active_buf`` to the twelve
+macros' ``MEN`` and ``BIST_MEN``, the hitless controllers, the map decode and
+the read sequencers are single-cycle paths at 8.138 ns. The ``func`` mode
+holds the buffer's output at 0 and the ``mbist`` mode held it at 1, so only
+``capture`` timed them, at 40 ns. From commit c5772cf the ``mbist`` mode
+leaves it free (``constraints/ldc_mbist.sdc``), and both layouts are repaired
+and signed off with it. Releases 1.2 and 1.3 keep the earlier mode
+(``constraints/release_1/ldc_mbist.sdc``).
+
+``make mbist-enable-paths`` (own checks) reports every endpoint reached
+through the buffer's output in the ``mbist`` mode, at the slow corner for
+setup and the fast corner for hold, each in a session of its own. It failed
+on a bad input: with the ``mbist`` SDC of commit c0f43ae on release 2.0's
+layout it found no endpoint (``FAIL no timed path through the MBIST enable
+reaches an endpoint``).
+
+============================================ ============================ ============================
+figure (own check, final layout)             release 2.0                  LDC16
+============================================ ============================ ============================
+endpoints through the enable, macro pins     1,096, 44                    1,455, 44
+worst setup slack, all endpoints             +0.609 ns                    +0.525 ns
+worst setup slack, macro pins                +0.609 ns                    +0.525 ns
+worst hold slack, all endpoints              +0.454 ns                    +0.435 ns
+worst hold slack, macro pins                 +1.091 ns                    +1.016 ns
+============================================ ============================ ============================
+
+In release 2.0 the enable path is now the worst setup path of the ``mbist``
+mode and of the block. The sign-off timer (recording run of commit 8883912,
+``mbist/slow_1p08V_125C/setup.rpt``) reads it as +0.6069 ns, from
+``u_mbist.active`` to ``B_MEN`` of port 1's bank 0, against +0.9074 ns for
+the worst ``func`` path::
+
+                        0.0508    0.0017    3.4710 ^ u_mbist.active$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_2)
+        ...
+         6  164.3879    0.8452    0.9195    5.5352 v rebuffer628/Y (sg13g2_inv_1)
+         6  194.6728    0.5288    0.8991    6.4343 v _21356_/X (sg13g2_or2_2)
+        ...
+         3  173.4201    1.0943    0.9155    8.4163 ^ rebuffer5003/X (sg13g2_buf_1)
+        ...
+                        0.1628    0.0008    8.8853 ^ u_port[1].u_lane.u_dbuf.u_bank0.u_ram/B_MEN (RM_IHPSG13_2P_512x32_c2_bm_bist)
+                                            8.8853   data arrival time
+                                  8.1380    8.1380   clock clk_core (rise edge)
+        ...
+                                 -0.4248    9.4923   library setup time
+                                            9.4923   data required time
+                                            0.6069   slack (MET)
+
+The path takes 5.4 ns from the enable's clock pin to the macro pin, through
+small cells driving 160 to 195 fF with slews up to 1.09 ns: the repair
+stopped once it met. In LDC16 (recording run of commit 276ff59) it is also the
+block's worst setup path, +0.5232 ns to ``B_MEN`` of port 2's bank 0, against
++0.5442 ns for the worst ``func`` path; it takes 5.2 ns, with slews up to
+1.00 ns. It is met, with no exception, in both layouts. The own check's
+figures are 2 to 3 ps apart from the sign-off timer's, which extracts the
+layout itself.
+
+The worst slack of each mode, check and corner in the recording runs
+(``checks/timing_excerpts.py`` on their ``timing`` folders):
+
+======= ===== =========================== ===========================
+mode    check release 2.0 (slow / fast)   LDC16 (slow / fast)
+======= ===== =========================== ===========================
+func    setup +0.9074 / +2.5841           +0.5442 / +2.5788
+func    hold  +0.3654 / +0.1217           +0.3148 / +0.0901
+mbist   setup +0.6069 / +2.5841           +0.5232 / +2.5788
+mbist   hold  +0.3654 / +0.1217           +0.3148 / +0.0901
+shift   setup +2.2776 / +2.5841           +2.2169 / +2.5788
+shift   hold  +0.3653 / +0.1217           +0.3148 / +0.0901
+capture setup +2.2776 / +2.5841           +2.2169 / +2.5788
+capture hold  +0.2205 / +0.1217           +0.3148 / +0.0901
+======= ===== =========================== ===========================
+
+LDC16's worst hold, +0.0901 ns in every mode at the fast corner, is the
+transmit strobe ``txhf[0]`` into port 0's ``word_txhf`` register, an input
+with a minimum input delay of 0.
