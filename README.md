@@ -21,57 +21,69 @@ and `flow/`, and still build byte for byte; their figures are in
 | target | specification or release 2.0 plan | release 2.0 | LDC16 |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| power, sign-off check at the workload | at most 65.9 mW (70% of 1.4) | 38.66 mW | 52.42 mW (no target) |
-| power, own analysis at the workload | at most 53.9 mW (70% of 1.4) | 48.14 mW | 62.94 mW (no target) |
-| power under MBIST, own analysis | reported | 82.68 mW | 84.86 mW |
+| power, sign-off check at the workload | at most 65.9 mW (70% of 1.4) | 37.91 mW | 52.72 mW (no target) |
+| power, own analysis at the workload | at most 53.9 mW (70% of 1.4) | 47.36 mW | 63.21 mW (no target) |
+| power under MBIST, own analysis | reported | 81.35 mW | 85.25 mW |
 | throughput, latency beyond the programmed delay | 100%, at most 12 cycles | 100%, 11 cycles | 100%, 11 cycles |
-| setup, all modes and corners, OCV | no negative slack | +0.813 ns | +0.987 ns |
-| hold, all modes and corners | no negative slack | +0.111 ns | +0.112 ns |
-| scan enable within one scan cycle (capture mode) | no negative slack | +11.767 / +0.232 ns | +13.370 / +0.396 ns |
-| outline, utilization | 1.4's outline, 50 to 54% | 2,758.08 x 1,723.68 um, 53.4% | 2,840.16 x 1,776.60 um (5.046 mm2, 1.599:1), 52.2% |
-| static IR drop, sign-off at the workload | 1.6% | 0.271% | 0.427% |
-| static IR drop at 1.25 times MBIST, own check | 2% | 0.739% | 0.807% |
-| hold buffers | under 8% of cell area | 3.20% | 2.92% |
-| scan | 8 chains within one flop, hops at most 200 um | 1,074/1,075, 184 um | 1,155/1,156, 181 um |
-| spares | about 1.5%, every flop within 100 um | 1.55%, 87.7 um | 1.56%, 85.7 um |
+| setup, all four modes and three corners, OCV | no negative slack | +0.607 ns | +0.523 ns |
+| MBIST enable at speed (worst setup through it, mbist mode) | no negative slack | +0.607 ns | +0.523 ns |
+| hold, all modes and corners | no negative slack | +0.122 ns | +0.090 ns |
+| scan enable within one scan cycle (capture mode) | no negative slack | +14.204 / +0.144 ns | +12.198 / +0.257 ns |
+| outline, utilization | 1.4's outline, 50 to 54% | 2,758.08 x 1,723.68 um, 53.7% | 2,840.16 x 1,776.60 um (5.046 mm2, 1.599:1), 52.4% |
+| static IR drop, sign-off at the workload | 1.6% | 0.281% | 0.359% |
+| static IR drop at 1.25 times MBIST, own check | 2% | 0.746% | 0.777% |
+| hold buffers | under 8% of cell area | 4.03% | 3.15% |
+| scan | 8 chains within one flop, hops at most 200 um | 1,075/1,076, 187 um | 1,156/1,157, 181 um |
+| spares | about 1.5%, every flop within 100 um | 1.54%, 86.6 um | 1.56%, 83.6 um |
+| clock gate to register, own check | own limit 1,200 um, LDC16 400 um | 838.0 um (limit 1,200) | 110.2 um (limit 400) |
 | revision change | one mask layer | Via2 alone | Via2 alone |
 | `LDC_ID`, IDCODE | 4C44_0200, version 3 | 4C44_0200, 0x34C44001 | 4C44_1600, 0x04C16001 |
 | global-route overflow, DRC, LVS | none, clean | 0, clean | 0, clean |
-| placed instances | about 33,000 (an estimate) | 44,813 | 49,950 |
-| coverage, lines and branches | 90% | 99.14% / 98.23% | 99.14% / 98.25% |
+| placed instances | about 33,000 (an estimate) | 45,582 | 50,555 |
+| coverage, lines and branches | 90% | 99.15% / 98.43% | 99.15% / 98.44% |
 | mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 
-Every figure is from the release runs at commit 906fa86: for each release, a
-fresh clone with an empty build folder, `make signoff SIGNOFF_ARGS=--record`
-(`RELEASE=16` for LDC16) with its own checks, then `signoff run CONFIG
---release` on the same build. `runs/signoff.rst` has the runs and the source
-of each figure.
+Release 2.0's figures are from its new layout (built at commit 0ac437a, the
+same byte for byte when built again at 276ff59): `make signoff
+SIGNOFF_ARGS=--record` at 8883912, its own checks at 8e95d77 and `signoff run
+signoff/ldc_2_0.toml --release` at ddf6b39 on that build. LDC16's are from its
+new layout (built at 276ff59, the same byte for byte from a fresh clone of
+9e26fcd): `make signoff RELEASE=16 SIGNOFF_ARGS=--record` with its own checks
+at 276ff59, and `signoff run signoff/ldc16.toml --release` at f98d2bd on that
+build. `runs/signoff.rst` has the runs and the source of each figure.
 
 ## Status
 
-- **Release 2.0 and LDC16 are signed off at commit 906fa86**: SIGNOFF PASS
-  from both runs of each, and OWN CHECKS PASS. Their final DEFs and netlists
-  equal those of their release builds byte for byte, and releases 1.4 and
-  1.2 rebuild byte for byte.
-- The control draw's two survivors, at both counts: mutant 92 (a collar's
-  result not loaded on the MBIST clear) is caught by the MBIST netlist bench,
-  which now fails every macro and then expects each collar cleared (`make
-  test` and CI); mutant 90 (a receive timestamp also taken while unlocked)
-  is proved to change no output that is read (`make mutant-proofs`, commit
-  bd82205, run on the release runs' mutant lists; `runs/function.rst`).
-- Our proof of LDC16's placement against the RTL passes: the split clock
-  gates' copies are folded into their gates first (`tools/README.rst`).
-- CI (`.ci/run`, now with the MBIST clear plant at both counts) passed on
-  fresh clones with an empty HOME: at 906fa86 in 22 minutes beside the two
-  sign-off runs, and at 9fc28b0, after the proof of mutant 90, in 19
-  minutes; later commits change records and this README only.
+- **Release 2.0 and LDC16 are signed off again on new layouts** with the
+  repairs below: SIGNOFF PASS from the recording and the release run of each,
+  and OWN CHECKS PASS. LDC16's clock gates are now split after the scan chain
+  stitching, so every register lies within 110.2 um of its gate.
+- Repaired in the RTL of both: a stop no longer sends a false K28.5 when a
+  basic frame other than 0 starts at the east pins in its last cycles; an
+  enable with a newly selected source whose strobe is high waits for its next
+  rising edge; after `rst_reg_n` the register port waits until the core has
+  finished an access that it had already taken, so that access no longer
+  answers the next one, and the held request is no longer cleared while the
+  core takes it (`doc/interface.rst`, Resets). The bench's new tests
+  `east_edges` and `reg_withdraw`, and planted faults that put each cause
+  back, show them (`runs/function.rst`).
+- The `mbist` mode now leaves the MBIST enable free, so its paths to the
+  macro enables are timed at 8.138 ns; in both layouts they are the worst
+  setup paths of the block (`runs/timing.rst`).
+- The hand-off views and the integration notes' tables were written again
+  from builds equal to the signed-off layouts (`runs/handoff.rst`).
+- Releases 1.4 and 1.2 keep their frozen RTL, flow and `mbist` mode, and
+  carry these defects (`doc/interface.rst`, Releases); both rebuild byte for
+  byte at commit 9e26fcd.
+- CI (`.ci/run`) passed on a fresh clone of 9e26fcd with an empty HOME in 21
+  minutes, beside the sign-off runs; later commits change records, documents,
+  this README and release 1.4's sign-off configuration (which named release
+  2.0's design description).
 - Open: the kit's macros are black boxes to the block's DRC
   (`doc/integration.rst`); releases 1.4 and 1.2's mutant bars stay open as
   `tool:` rows in `signoff/pending`, with our proofs and the long-counter
   bench standing in; the sign-off's own mutant runs still count survivors 90
-  and 92 (its bench has no memory fault, and its proof of 90 does not
-  settle), above its bars. The proof of 90 came after the release runs, so
-  their own checks proved mutant 27 alone.
+  and 92, above its bars (`runs/function.rst`).
 
 ## Tests and tools
 
