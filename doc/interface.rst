@@ -537,10 +537,11 @@ Test access port
 The TAP follows IEEE 1149.1 with two exceptions. It has no boundary-scan
 register, so SAMPLE/PRELOAD and EXTEST are not implemented and their codes
 select BYPASS. Every update takes effect on the rising ``tck`` edge that
-leaves Update-IR or Update-DR, half a cycle after the standard's falling
-edge. The instruction register is 4 bits long and captures ``0101``. Test-Logic-Reset loads IDCODE. Data registers shift least
-significant bit first; ``tdo`` changes on the falling edge of ``tck``, and
-``tdo_en`` is high in Shift-IR and Shift-DR.
+leaves Update-IR or Update-DR, half a cycle after the standard's falling edge.
+The instruction register is 4 bits long and captures ``0101``.
+Test-Logic-Reset loads IDCODE. Data registers shift least significant bit
+first; ``tdo`` changes on the falling edge of ``tck``, and ``tdo_en`` is high
+in Shift-IR and Shift-DR.
 
 =========== ================ ======= =====================================================
 instruction name             length  data register
