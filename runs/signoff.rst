@@ -684,4 +684,5 @@ d22cffa17531 and netlists 03527dccc577 and f53bb4b79c6f, equal to their
 release builds; commit c0f43ae gave release 1.2's the same on this machine.
 
 CI (``.ci/run``) passed on a fresh clone of 9e26fcd with an empty HOME in
-1,238 s (20.6 minutes), beside the LDC16 and release 2.0 runs.
+1,238 s (20.6 minutes), beside the LDC16 and release 2.0 runs, and on a fresh
+clone of d3f939a, with these records and the README, in 1,182 s.

@@ -75,10 +75,9 @@ build. `runs/signoff.rst` has the runs and the source of each figure.
 - Releases 1.4 and 1.2 keep their frozen RTL, flow and `mbist` mode, and
   carry these defects (`doc/interface.rst`, Releases); both rebuild byte for
   byte at commit 9e26fcd.
-- CI (`.ci/run`) passed on a fresh clone of 9e26fcd with an empty HOME in 21
-  minutes, beside the sign-off runs; later commits change records, documents,
-  this README and release 1.4's sign-off configuration (which named release
-  2.0's design description).
+- CI (`.ci/run`) passed on fresh clones with an empty HOME: at 9e26fcd in 21
+  minutes beside the sign-off runs, and at d3f939a, with the records and this
+  README, in 20 minutes.
 - Open: the kit's macros are black boxes to the block's DRC
   (`doc/integration.rst`); releases 1.4 and 1.2's mutant bars stay open as
   `tool:` rows in `signoff/pending`, with our proofs and the long-counter
