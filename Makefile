@@ -16,7 +16,8 @@ endef
 # Release 2.0 is a new base layout from its own RTL and flow. LDC16 (RELEASE=16) is its derivative with
 # sixteen containers per port, from the same RTL and layout scripts in an outline of its own. Release 1.2
 # is the first base layout, and release 1.3 a metal-only ECO of it from the newest RTL of that base,
-# signed off as release 1.4; both build from frozen copies (rtl/release_1 and flow/). RELEASE picks the
+# signed off as release 1.4; both build from frozen copies (rtl/release_1 and flow/). Release 1.5 is an ECO
+# revision of release 1.4's database, whose RTL is release 1.3's with the patch in eco/. RELEASE picks the
 # one that the layout, the sign-off, the own checks and the hand-off read. FLOW_SRC holds the release's
 # layout settings and FLOW_HOOKS its own scripts; the others come from flow/.
 RELEASE ?= 2.0
@@ -43,15 +44,19 @@ endif
 # Release 2.0 and LDC16 share a base: clock gates, held map entries, spares and revision on one layer.
 BASE_2_0 = $(filter 2.0 16,$(RELEASE))
 SYNTH_1_3_DIR = build/synth_1_3
+RTL_1_5_DIR = build/rtl_1_5
+SYNTH_1_5_DIR = build/synth_1_5
 SIGNOFF_CONFIG_2.0 = signoff/ldc_2_0.toml
 SIGNOFF_CONFIG_16 = signoff/ldc16.toml
 SIGNOFF_CONFIG_1.2 = signoff/ldc_1_2.toml
 SIGNOFF_CONFIG_1.3 = signoff/ldc.toml
+SIGNOFF_CONFIG_1.5 = signoff/ldc_1_5.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
 DESIGN_2.0 = design.json
 DESIGN_16 = design_16.json
 DESIGN_1.2 = design_1_2.json
 DESIGN_1.3 = design_1_3.json
+DESIGN_1.5 = design_1_5.json
 RTL_LIST_2.0 = rtl/files.f
 RTL_LIST_16 = rtl/files_16.f
 CONTAINERS_2.0 = 12
@@ -65,6 +70,7 @@ RELEASE_NAME = $(if $(filter 16,$(RELEASE)),LDC16,release $(RELEASE))
 INTEGRATION_DOC_16 = doc/integration_16.rst
 RTL_LIST_1.2 = rtl/release_1/files_1_2.f
 RTL_LIST_1.3 = rtl/release_1/files_1_3.f
+RTL_LIST_1.5 = build/rtl_1_5/files.f
 # The benches take the release's container count, revision, IDCODE part number and lock loss clear from its
 # design description's bench defines.
 BENCH_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["bench"]["defines"]; \
@@ -80,6 +86,7 @@ SATURATION_DIR = build/bench_saturation_$(RELEASE_TAG)
 include tools/tools.mk
 include tools/sim.mk
 include tools/plants.mk
+include tools/release_1_5.mk
 include tools/system.mk
 include flow/flow.mk
 include flow/handoff.mk
@@ -102,6 +109,27 @@ synth-1-3:
 equivalence-1-3: synth-1-3
 	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_LIST=rtl/release_1/files_1_3.f
 
+# RELEASE 1.5 RTL AND NETLIST
+# The patch applies to a copy of the frozen RTL, and the copy's file list names its own release package.
+.PHONY: rtl-1-5 synth-1-5 equivalence-1-5
+$(RTL_1_5_DIR)/files.f: eco/release_1_5.patch rtl/release_1/files_1_3.f $(wildcard rtl/release_1/*.sv)
+	rm -rf $(RTL_1_5_DIR)
+	mkdir -p $(RTL_1_5_DIR)
+	cp rtl/release_1/*.sv $(RTL_1_5_DIR)/
+	patch -p1 -s -d $(RTL_1_5_DIR) < eco/release_1_5.patch
+	sed -e 's|^rtl/release_1/|$(RTL_1_5_DIR)/|' -e 's|/ldc_release_1_3\.sv$$|/ldc_release_1_5.sv|' \
+	    rtl/release_1/files_1_3.f > $@.tmp
+	grep -q '^$(RTL_1_5_DIR)/ldc_release_1_5.sv$$' $@.tmp
+	mv $@.tmp $@
+
+rtl-1-5: $(RTL_1_5_DIR)/files.f
+
+synth-1-5: rtl-1-5
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SYNTH_1_5_DIR) RTL_LIST=$(RTL_1_5_DIR)/files.f
+
+equivalence-1-5: synth-1-5
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(SYNTH_1_5_DIR) RTL_LIST=$(RTL_1_5_DIR)/files.f
+
 # FUNCTION
 .PHONY: model-test bench bench-16 test
 model-test:
@@ -110,7 +138,8 @@ model-test:
 # The long-counter bench (bench-long, in the simulator's make include) preloads the east HFN and BFN, which
 # the sign-off bench may not reach inside the design to do. bench-defines shows the bench failing on bad
 # or wrong bench defines. The directed map bench covers the held-entry cases that the bench does not reach,
-# and the planted faults show it and the RTL's own checks failing.
+# and the planted faults show it and the RTL's own checks failing. The release 1.5 tests show each repair of
+# release 1.5 against release 1.3's frozen RTL.
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -124,7 +153,7 @@ mbist-clear-plant-16:
 	$(MAKE) --no-print-directory mbist-clear-plant RELEASE=16
 
 test: model-test bench bench-16 bench-long bench-defines directed directed-plants directed-plants-16 assertion-plants \
-    assertion-plants-16 system-plants mbist-clear-plant mbist-clear-plant-16
+    assertion-plants-16 system-plants mbist-clear-plant mbist-clear-plant-16 release-1-5-tests
 
 .PHONY: mutants coverage
 mutants:
@@ -154,11 +183,12 @@ $(FINAL_WORK)/final_report_%.txt: $(FINAL_DEF) flow/stage_report.tcl constraints
 	    $(LAYOUT_RUN) flow/stage_report.tcl > $(FINAL_WORK)/final_report_$*.log 2>&1 \
 	    || (tail -20 $(FINAL_WORK)/final_report_$*.log; exit 1)
 
-# Spares and revision ties of the final layout; release 1.3's own patch may use spares.
+# Spares and revision ties of the final layout; the patches of releases 1.3 and 1.5 use spares.
 SPARES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 SPARES_USED_1.2 =
 SPARES_USED_1.3 = $(ECO_1_3_DIR)/used_spares.txt
+SPARES_USED_1.5 = $(ECO_1_5_DIR)/used_spares_all.txt
 # Release 2.0 must keep every flop within 100 um of a spare (the check's default); releases 1.2 and 1.3
 # were built to a reach of about 120 um (worst 110.5 um).
 # Release 2.0's utilization target is 50 to 54% in release 1.4's outline, and LDC16's the same in its own;
@@ -166,6 +196,7 @@ SPARES_USED_1.3 = $(ECO_1_3_DIR)/used_spares.txt
 FLOORPLAN_OPTIONS = $(if $(BASE_2_0),--utilization 50 54)
 SPARES_REACH_1.2 = 120
 SPARES_REACH_1.3 = 120
+SPARES_REACH_1.5 = 120
 SPARES_OPTIONS = $(if $(SPARES_USED_$(RELEASE)),--used $(SPARES_USED_$(RELEASE))) \
     $(if $(SPARES_REACH_$(RELEASE)),--reach-limit $(SPARES_REACH_$(RELEASE)))
 .PHONY: spares-check
@@ -184,7 +215,8 @@ layout-limits: $(FINAL_WORK)/final_report_func.txt
 
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT = build/signoff/ldc_$(RELEASE_TAG)
-signoff: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics $(if $(filter 1.3,$(RELEASE)),synth-1-3)
+signoff: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasitics $(if $(filter 1.3,$(RELEASE)),synth-1-3) \
+    $(if $(filter 1.5,$(RELEASE)),synth-1-5)
 	verdict=0; own=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || verdict=1; \
 	$(MAKE) own-checks || own=1; \
@@ -234,8 +266,9 @@ own-checks: $(FINAL_DEF) $(FINAL_WORK)/results/final.gds $(FINAL_NETLIST) parasi
 	$(MAKE) bench-defines || own=1; \
 	$(MAKE) mutant-proofs MUTANT_LIST=$(SIGNOFF_OUT)/mutants/mutants.csv || own=1; \
 	$(MAKE) scan-en-paths || own=1; \
-	$(if $(BASE_2_0),$(MAKE) mbist-enable-paths || own=1;) \
+	$(if $(filter 2.0 16 1.5,$(RELEASE)),$(MAKE) mbist-enable-paths || own=1;) \
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-record || own=1;) \
+	$(if $(filter 1.5,$(RELEASE)),$(MAKE) eco-record-1-5 || own=1;) \
 	$(MAKE) ir-mbist || own=1; \
 	$(if $(POWER_LIMIT_$(RELEASE)),$(MAKE) power-breakdown || own=1;) \
 	$(if $(BASE_2_0),$(MAKE) revision-trial || own=1;) \

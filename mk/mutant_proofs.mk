@@ -14,6 +14,7 @@ MUTANT_CLAIMS_16 = realign_2_0 rx_stamp_2_0
 MUTANT_RTL_16 = rtl
 MUTANT_RTL_1.2 = rtl/release_1
 MUTANT_RTL_1.3 = rtl/release_1
+MUTANT_RTL_1.5 = build/rtl_1_5
 MUTANT_BUILD ?= build/mutant_proofs
 
 .PHONY: mutant-proofs
