@@ -98,7 +98,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 # let through with at most a few gcell edges one track over, each with a free track beside it (GRT-9010
 # says so): it left 5 such edges at the map corner of channel A, which the detailed router cleared
 # (runs/routing.rst).
-GRT_OVERFLOW_TRACKS = $(if $(filter 1.2 1.3,$(RELEASE)),10,0)
+GRT_OVERFLOW_TRACKS = $(if $(filter 1.2 1.3 1.5,$(RELEASE)),10,0)
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_1_grt.odb
@@ -182,17 +182,64 @@ eco-record: $(FLOW_ECO_1_3)/6_final.gds
 	    || (tail -20 $(ECO_1_3_DIR)/eco_image.log; exit 1)
 	test -s $(ECO_1_3_DIR)/eco.png && test -s $(ECO_1_3_DIR)/eco_zoom.png
 
+# RELEASE 1.5
+# A metal-only ECO on release 1.4's final database (release 1.3's layout) from release 1.3's RTL with the
+# patch in eco/. The plan is worked out on that database's netlist: repeaters and pins move, new gates and
+# flops go onto spare cells, the revision moves onto its other ties, and only the touched nets are routed
+# again. Its database starts a flow variant of its own, whose finish writes the final views of release 1.5.
+FLOW_ECO_1_5 = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/eco_1_5
+ECO_1_5_DIR = $(FLOW_WORK)/eco_1_5
+ECO_1_5_RELEASE = $(RTL_1_5_DIR)/ldc_release_1_5.sv
+
+$(FLOW_STAMPS)/eco_1_5.sha: flow/eco_1_5.tcl flow/eco_1_5_plan.py flow/eco_nets.py flow/capture_as_built.tcl flow/extract.tcl \
+    flow/cut_resistance.tcl eco/release_1_5.patch $(wildcard constraints/*.sdc) FORCE
+	$(content_stamp)
+
+$(FLOW_ECO_1_5)/6_1_fill.odb: $(FLOW_ECO_1_3)/6_final.gds $(FLOW_STAMPS)/eco_1_5.sha $(RTL_1_5_DIR)/files.f
+	rm -rf $(FLOW_ECO_1_5) $(ECO_1_5_DIR)
+	mkdir -p $(FLOW_ECO_1_5) $(ECO_1_5_DIR)
+	$(ECO_ENV) ECO_INPUT=$(FLOW_ECO_1_3)/6_final.odb ECO_OUTPUT=$@.tmp ECO_DIR=$(ECO_1_5_DIR) \
+	    ECO_REPORT=$(ECO_1_5_DIR)/eco_report.txt ECO_RELEASE=$(ECO_1_5_RELEASE) \
+	    $(LAYOUT_RUN) flow/eco_1_5.tcl > $(ECO_1_5_DIR)/eco.log 2>&1 || (tail -20 $(ECO_1_5_DIR)/eco.log; exit 1)
+	cp $(FLOW_ECO_1_3)/6_final.sdc $(FLOW_ECO_1_5)/6_1_fill.sdc
+	cp $(FLOW_ECO_1_3)/6_final.sdc $(FLOW_ECO_1_5)/6_final.sdc
+	cat $(ECO_1_3_DIR)/used_spares.txt $(ECO_1_5_DIR)/used_spares.txt > $(ECO_1_5_DIR)/used_spares_all.txt
+	mv $@.tmp $@
+	grep -E '^(revision|plan|patch|ECO|after)' $(ECO_1_5_DIR)/eco_report.txt
+
+$(FLOW_ECO_1_5)/6_final.gds: $(FLOW_ECO_1_5)/6_1_fill.odb
+	$(ORFS_MAKE) FLOW_VARIANT=eco_1_5 do-6_report do-gds
+
+.PHONY: eco-1-5 eco-record-1-5
+eco-1-5: $(FLOW_ECO_1_5)/6_final.gds
+
+# The record: release 1.5's final DEF against release 1.4's, and pictures with the rerouted nets and the
+# used spares highlighted.
+eco-record-1-5: $(FLOW_ECO_1_5)/6_final.gds
+	python3 checks/eco_compare.py --start $(FLOW_ECO_1_3)/6_final.def --final $(FLOW_ECO_1_5)/6_final.def \
+	    --report $(ECO_1_5_DIR)/compare.txt
+	awk -F' [|] ' '/^net [|]/ { table = 1; next } table && NF >= 3 { print $$1 }' $(ECO_1_5_DIR)/compare.txt \
+	    > $(ECO_1_5_DIR)/rerouted.txt
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_ECO_1_5)/6_final.def ECO_NETS=$(ECO_1_5_DIR)/rerouted.txt \
+	    ECO_SPARES=$(ECO_1_5_DIR)/used_spares.txt FLOW_IMAGE=$(ECO_1_5_DIR)/eco.png FLOW_IMAGE_ZOOM=$(ECO_1_5_DIR)/eco_zoom.png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -exit flow/eco_image.tcl > $(ECO_1_5_DIR)/eco_image.log 2>&1 \
+	    || (tail -20 $(ECO_1_5_DIR)/eco_image.log; exit 1)
+	test -s $(ECO_1_5_DIR)/eco.png && test -s $(ECO_1_5_DIR)/eco_zoom.png
+
 # RELEASE VIEWS
-# Releases 1.2 and 2.0 and LDC16 are each their base flow's own layout; release 1.3's views stand in a
-# folder of their own.
+# Releases 1.2 and 2.0 and LDC16 are each their base flow's own layout; the views of releases 1.3 and 1.5
+# stand in folders of their own.
 ifneq ($(filter 1.2 2.0 16,$(RELEASE)),)
 FINAL_WORK = $(FLOW_WORK)
 FINAL_VARIANT = $(FLOW_FINAL)
 else ifeq ($(RELEASE),1.3)
 FINAL_WORK = $(FLOW_WORK)/release_1_3
 FINAL_VARIANT = $(FLOW_ECO_1_3)
+else ifeq ($(RELEASE),1.5)
+FINAL_WORK = $(FLOW_WORK)/release_1_5
+FINAL_VARIANT = $(FLOW_ECO_1_5)
 else
-$(error RELEASE is 2.0, 16 (LDC16), 1.4 (1.3's layout) or 1.2, not '$(RELEASE)')
+$(error RELEASE is 2.0, 16 (LDC16), 1.5, 1.4 (1.3's layout) or 1.2, not '$(RELEASE)')
 endif
 FINAL_DB = $(FINAL_VARIANT)/6_final.odb
 
