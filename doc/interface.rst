@@ -627,15 +627,17 @@ release  ``LDC_ID``         VERSION    PART          write to ``PORT_STATUS``
 ======== ================== ========== ============= ======================================
 1.2      ``32'h4C44_0100``  ``4'h1``   ``16'h4C44``  ignored
 1.3      ``32'h4C44_0101``  ``4'h2``   ``16'h4C44``  clears that port's ``lock_losses``
+1.5      ``32'h4C44_0102``  ``4'h4``   ``16'h4C44``  clears that port's ``lock_losses``
 2.0      ``32'h4C44_0200``  ``4'h3``   ``16'h4C44``  clears that port's ``lock_losses``
 LDC16    ``32'h4C44_1600``  ``4'h0``   ``16'h4C16``  clears that port's ``lock_losses``
 ======== ================== ========== ============= ======================================
 
-With ``MANUFACTURER_ID`` at 0, IDCODE reads ``32'h34C44001`` in release 2.0
-and ``32'h04C16001`` in LDC16.
+With ``MANUFACTURER_ID`` at 0, IDCODE reads ``32'h44C44001`` in release 1.5,
+``32'h34C44001`` in release 2.0 and ``32'h04C16001`` in LDC16.
 
-Releases 1.2 and 1.3 keep their frozen RTL, which differs from this
-description in four cases:
+Release 1.5 is a metal-only revision of release 1.3's layout (signed off as
+release 1.4). It follows this description. Releases 1.2 and 1.3 keep their
+frozen RTL, which differs from it in four cases:
 
 - A stop write that takes effect in cycle ``W``, when a basic frame other
   than 0 starts at the east pins in one of the cycles ``W + 4`` to ``W + 7``,
@@ -651,4 +653,5 @@ description in four cases:
 
 Their layouts were signed off with the MBIST enable held at 1 in the
 ``mbist`` mode, so its paths to the macro enables were timed only in the
-``capture`` mode, at 40 ns.
+``capture`` mode, at 40 ns. Release 1.5 is signed off with the enable free,
+as release 2.0 is.

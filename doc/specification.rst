@@ -114,7 +114,7 @@ port at a time.
 ``func`` holds the MBIST enable inactive by case analysis, ``mbist`` times
 the MBIST paths at 8.138 ns with the enable free, so that its own paths to
 the macro enables and the functional side are timed as MBIST starts and
-stops at speed (from release 2.0; up to release 1.3 ``mbist`` held it
+stops at speed (in releases 1.5 and 2.0; releases 1.2 and 1.3 held it
 active), ``shift`` holds ``scan_en`` at 1 and
 ``capture`` leaves it free, so that its path from the pin to every scan
 enable is timed within one scan cycle (from release 1.4; up to release 1.3
@@ -348,6 +348,53 @@ other logic                                          6,622
 
 The sizing run record gives the first synthesis figures. LDC16 is built from
 the same RTL at the planned 16 containers (see LDC16).
+
+Release 1.5
+-----------
+
+Release 1.5 mends four defects of release 1.3's RTL (interface, Releases) on
+release 1.4's layout, in metal alone. Release 1.3's RTL and scripts stay
+frozen, so that make still rebuilds release 1.2's database and release 1.4's
+ECO of it. The RTL change is a patch in ``eco/``, applied to a copy of
+``rtl/release_1``, and the patched RTL is synthesized for the equivalence
+checks only. ``flow/eco_1_5_plan.py`` finds, on release 1.4's netlist, the
+nets that each change starts from and the nearest free spares, and
+``flow/eco_1_5.tcl`` makes the change on the database and routes the touched
+nets again.
+
+======================= ============================== ==================================================
+change                  RTL                            layout
+======================= ============================== ==================================================
+east stop               the control word registers     the decode of ``east_word == 0`` feeds the 68
+                        load only while ``east_run``   control registers and the read sequencers through
+                                                       one tree of repeaters; the two branches that serve
+                                                       the control registers take ``east_run`` at their
+                                                       input (a spare NAND2 and a spare multiplexer), and
+                                                       the three read-sequencer loads inside a branch move
+                                                       to an ungated copy (a spare inverter)
+east start              one last level per ``txhf``    the old register keeps pin 0, three spare flops
+                        pin                            take pins 1 to 3, and three spare multiplexers
+                                                       select the level of the source
+register port wait      ``R_WAIT_IDLE`` also waits on  three spare gates and a spare flop make
+                        ``core_engaged`` through a     ``core_engaged`` in ``clk_core``, two spare flops
+                        synchronizer                   synchronize it into ``clk_reg`` behind eight spare
+                                                       inverters, and a NOR2 and three multiplexers hold
+                                                       ``reg_state`` at ``R_WAIT_IDLE``
+held request reset      ``hold_*`` cleared by the core the four repeaters of the register port's reset
+                        reset alone                    tree that serve held-request flops alone take the
+                                                       core reset at their input, and three reset pins
+                                                       change nets
+revision                ``LDC_ID`` 32'h4C44_0102,      four bits move to the other tie of their pair
+                        IDCODE version 4'h4
+======================= ============================== ==================================================
+
+The test modes time the new crossing from ``core_engaged`` into ``clk_reg``,
+and ``clk_reg`` reaches the synchronizer about 0.3 ns after ``clk_core``
+reaches ``core_engaged`` at the fast corner, so the eight inverters are there
+for hold. The new flops stay off the scan chains, with their scan inputs tied
+low as spares, so the chains are those of release 1.4. The ``mbist`` mode
+leaves the MBIST enable free, as release 2.0's does, and release 1.4's layout
+already meets it. The run record is ``runs/eco_1_5.rst``.
 
 Release 2.0
 -----------
