@@ -87,11 +87,14 @@ class Netlist:
         return best
 
     def distance(self, net, near):
-        driver = self.driver.get(net)
-        if driver is None or driver[0] not in self.place or near not in self.place:
+        """From an instance to the nearest pin of a net, driver or load."""
+        pins = [self.driver[net][0]] if net in self.driver else []
+        pins += [name for name, _pin in self.loads.get(net, [])]
+        places = [self.place[name] for name in pins if name in self.place]
+        if not places or near not in self.place:
             return 0
-        (x1, y1), (x2, y2) = self.place[driver[0]], self.place[near]
-        return abs(x1 - x2) + abs(y1 - y2)
+        x, y = self.place[near]
+        return min(abs(x - px) + abs(y - py) for px, py in places)
 
     def is_repeater(self, name):
         return self.master(name).startswith(REPEATERS)
@@ -423,11 +426,10 @@ def register_wait(netlist, plan, core_reg_resets):
         plan.gate(f"engaged_delay{index}", "sg13g2_inv_1", [("A", level)], delayed, [engaged])
         level = delayed
 
-    # both stages on one leaf, so that the hop between them sees no skew
+    # each stage on the clk_reg leaf nearest to it, which keeps the leaves' clock slew within the limit
     first = plan.flop("engaged_stage1", level, clock_leaves(netlist, "clk_reg"), core_reg_resets,
                       "u_regif.u_engaged_sync.sync_stage1", [ack_sync])
-    clock = plan.steps[-1][3].split("CLK {")[1].split("}")[0]
-    plan.flop("engaged_stage2", "u_regif.u_engaged_sync.sync_stage1", [clock], core_reg_resets,
+    plan.flop("engaged_stage2", "u_regif.u_engaged_sync.sync_stage1", clock_leaves(netlist, "clk_reg"), core_reg_resets,
               "u_regif.u_engaged_sync.sync_stage2", [first])
 
     state_q = [netlist.pins(name)["Q"] for name in state]
