@@ -9,9 +9,11 @@ file mkdir $work_dir
 # DESIGN
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach master $macro_masters {
     read_liberty $sram/lib/${master}_slow_1p08V_125C.lib
     read_liberty $sram/lib/${master}_fast_1p32V_m55C.lib
+    read_liberty $sram/lib/${master}_typ_1p20V_25C.lib
 }
 read_db $::env(ECO_INPUT)
 source $platform/setRC.tcl
@@ -300,8 +302,6 @@ set limits [::limit_misses after]
 # The spare flops join existing leaves, whose added wire slows the leaf's edges. The sign-off holds the
 # slew at every register's clock pin to 150 ps at the typical corner, so the patched leaves are judged
 # there, in a mode of their own that carries the limit.
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master $macro_masters { read_liberty $sram/lib/${master}_typ_1p20V_25C.lib }
 set typ_libs [lmap lib [get_libs *typ*] {get_name $lib}]
 set_mode clock_slew
 read_sdc -mode clock_slew [file join $sdc_dir ldc_func.sdc]
