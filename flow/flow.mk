@@ -191,8 +191,8 @@ FLOW_ECO_1_5 = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/ldc/eco_1_5
 ECO_1_5_DIR = $(FLOW_WORK)/eco_1_5
 ECO_1_5_RELEASE = $(RTL_1_5_DIR)/ldc_release_1_5.sv
 
-$(FLOW_STAMPS)/eco_1_5.sha: flow/eco_1_5.tcl flow/eco_1_5_plan.py flow/eco_nets.py flow/capture_as_built.tcl flow/extract.tcl \
-    flow/cut_resistance.tcl eco/release_1_5.patch $(wildcard constraints/*.sdc) FORCE
+$(FLOW_STAMPS)/eco_1_5.sha: flow/eco_1_5.tcl flow/eco_1_5_plan.py flow/eco_nets.py flow/clock_slew.tcl flow/capture_as_built.tcl \
+    flow/extract.tcl flow/cut_resistance.tcl eco/release_1_5.patch $(wildcard constraints/*.sdc) FORCE
 	$(content_stamp)
 
 $(FLOW_ECO_1_5)/6_1_fill.odb: $(FLOW_ECO_1_3)/6_final.gds $(FLOW_STAMPS)/eco_1_5.sha $(RTL_1_5_DIR)/files.f
@@ -201,6 +201,9 @@ $(FLOW_ECO_1_5)/6_1_fill.odb: $(FLOW_ECO_1_3)/6_final.gds $(FLOW_STAMPS)/eco_1_5
 	$(ECO_ENV) ECO_INPUT=$(FLOW_ECO_1_3)/6_final.odb ECO_OUTPUT=$@.tmp ECO_DIR=$(ECO_1_5_DIR) \
 	    ECO_REPORT=$(ECO_1_5_DIR)/eco_report.txt ECO_RELEASE=$(ECO_1_5_RELEASE) \
 	    $(LAYOUT_RUN) flow/eco_1_5.tcl > $(ECO_1_5_DIR)/eco.log 2>&1 || (tail -20 $(ECO_1_5_DIR)/eco.log; exit 1)
+	FLOW_DB=$@.tmp FLOW_SPEF=$(ECO_1_5_DIR)/after.spef FLOW_REPORT=$(ECO_1_5_DIR)/clock_slew.rpt \
+	    $(LAYOUT_RUN) flow/clock_slew.tcl > $(ECO_1_5_DIR)/clock_slew.log 2>&1 || (tail -20 $(ECO_1_5_DIR)/clock_slew.log; exit 1)
+	head -1 $(ECO_1_5_DIR)/clock_slew.rpt
 	cp $(FLOW_ECO_1_3)/6_final.sdc $(FLOW_ECO_1_5)/6_1_fill.sdc
 	cp $(FLOW_ECO_1_3)/6_final.sdc $(FLOW_ECO_1_5)/6_final.sdc
 	cat $(ECO_1_3_DIR)/used_spares.txt $(ECO_1_5_DIR)/used_spares.txt > $(ECO_1_5_DIR)/used_spares_all.txt
