@@ -53,6 +53,24 @@ ldc_1_2,setup_slack_ns,1.16064
 ldc_1_2,synth_cells,32607
 ldc_1_2,timed_endpoints,97024
 ldc_1_2,wire_length_um,3.28562e+06
+ldc_1_5,bench_latency_cycles,11
+ldc_1_5,bench_throughput_pct,100
+ldc_1_5,bench_traffic_from_ns,89742.8
+ldc_1_5,bench_traffic_to_ns,223076
+ldc_1_5,cell_area_um2,835941
+ldc_1_5,core_area_um2,4.29795e+06
+ldc_1_5,die_area_um2,4.75405e+06
+ldc_1_5,die_aspect,1.60011
+ldc_1_5,excepted_endpoints,32392
+ldc_1_5,exceptions,18
+ldc_1_5,hold_slack_ns,0.111695
+ldc_1_5,max_delays_ns,68.138
+ldc_1_5,period_ns,8.138
+ldc_1_5,power_mw,94.1926
+ldc_1_5,setup_slack_ns,0.204153
+ldc_1_5,synth_cells,32648
+ldc_1_5,timed_endpoints,105311
+ldc_1_5,wire_length_um,3.31882e+06
 ldc_2_0,bench_latency_cycles,11
 ldc_2_0,bench_throughput_pct,100
 ldc_2_0,bench_traffic_from_ns,89742.8
