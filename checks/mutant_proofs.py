@@ -310,9 +310,16 @@ def replace_once(text, old, new):
     return text.replace(old, new)
 
 
+def same_change(listed, wanted):
+    # The list names a file by the path that the sign-off read it from, which for a patched copy lies in
+    # the build folder, so the folders are left out of the comparison.
+    strip = lambda text: re.sub(r"^\S*/(ldc_\w+\.sv:)", r"\1", text)
+    return strip(listed) == strip(wanted)
+
+
 def mutant_row(rows, change):
     for row in rows:
-        if row["change"] == change:
+        if same_change(row["change"], change):
             return row
     return None
 

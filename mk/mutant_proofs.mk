@@ -15,6 +15,9 @@ MUTANT_RTL_16 = rtl
 MUTANT_RTL_1.2 = rtl/release_1
 MUTANT_RTL_1.3 = rtl/release_1
 MUTANT_RTL_1.5 = build/rtl_1_5
+# Release 1.5 passes its mutant bar; its draw holds the realign change of release 1.x (survivor 6), which is
+# proved as release 2.0's is.
+MUTANT_CLAIMS_1.5 = realign
 MUTANT_BUILD ?= build/mutant_proofs
 
 .PHONY: mutant-proofs
