@@ -41,6 +41,7 @@ ldc16        LDC16                         +0.987 so 0         +0.112 so 0      
 rel20-d      global route, repaired RTL    +0.986    0         +0.120    1 (1 edge)
 rel20-e      release 2.0, repaired RTL     +0.907 so 0         +0.122 so 0           0        45582 0.901 cells
 ldc16-b      LDC16, repaired RTL           +0.544 so 0         +0.090 so 0           0        50555 0.989 cells
+rel15-eco    metal-only ECO of rel14       +0.204 so 0         +0.112 so incr.       0        45637 0.836 cells
 ============ ============================= ========= ========= ========= =========== ======== ===== =============
 
 WNS, TNS and hold are at the slow corner in ``func``; "est" is synthesis's own
@@ -138,3 +139,12 @@ the MBIST enable: +0.723 ns at rel20-d's global route and +0.607 ns at
 sign-off for rel20-e. Ldc16-b is LDC16 with the same repairs, the final DEF's
 open-net pass and the gate split after the chain stitching (commit 276ff59).
 
+Rel15-eco is release 1.5: release 1.3's RTL with the east stop, east start and
+register port repairs as a patch, carried onto rel14's final database in
+metal alone (27 spares, 16 existing pins moved, four of them reset repeaters'
+inputs, 102 nets routed again incrementally with 0 router violations;
+eco_1_5.rst). Its worst
+setup is the ``mbist`` mode's path through the MBIST enable, now timed with
+the enable free (+0.562 ns in ``func``). It was built at commit b445813 in two
+fresh clones with the same final DEF (6ae18f9378ef) and netlist
+(b80c19e8df7f), and signed off there (signoff.rst, section Release 1.5).
