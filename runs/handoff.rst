@@ -526,3 +526,19 @@ figure (``clock_insertion.txt``, slow)    release 2.0     LDC16
 ========================================= =============== ===============
 ``clk_core`` register mean, sinks         3.187 ns, 8,531 4.291 ns, 9,178
 ========================================= =============== ===============
+
+Release 1.5
+-----------
+
+Release 1.5's views were written on a fresh clone of commit b445813 (``make
+RELEASE=1.5`` to the final views, then ``make handoff RELEASE=1.5`` into
+``build/handoff_1_5``), whose final DEF and netlist equal those of the signed
+off build byte for byte. All 26 checks passed and the run ended with status
+0; the sessions took 630 s. The ``mbist`` views come from the ``mbist`` SDC
+with the MBIST enable free, as release 1.5 is signed off. The pins and outline
+are release 1.4's (the sign-off's ``frozen`` check). In
+``clock_insertion.txt`` at the slow corner, the ``clk_core`` register mean is
+3.172 ns over 7,564 sinks and the ``clk_reg`` mean 3.445 ns over 94 sinks,
+the latest of them a spare flop of the new synchronizer
+(``spare_15_8_extra0_8_sdfrbpq_1``). The integration notes' generated tables
+were not written again for release 1.5; they describe release 2.0.
