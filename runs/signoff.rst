@@ -686,3 +686,47 @@ release builds; commit c0f43ae gave release 1.2's the same on this machine.
 CI (``.ci/run``) passed on a fresh clone of 9e26fcd with an empty HOME in
 1,238 s (20.6 minutes), beside the LDC16 and release 2.0 runs, and on a fresh
 clone of d3f939a, with these records and the README, in 1,182 s.
+
+Release 1.5
+-----------
+
+Release 1.5 is signed off from ``signoff/ldc_1_5.toml``: release 1.4's limits,
+the four modes of release 2.0 (``mbist`` with the MBIST enable free), a
+``[[crossing]]`` for ``u_regif.core_engaged`` and a ``[frozen]`` table against
+release 1.4's final DEF (``runs/eco_1_5.rst``).
+
+=================== ============================================================
+run                 release 1.5
+=================== ============================================================
+first layout        ``make signoff RELEASE=1.5 SIGNOFF_ARGS=--record`` on the
+                    plan of 06234cd in the working tree: 29 passed, ``clocks``
+                    failed (191.35 ps at the typical corner on the clock pins of
+                    one ``clk_reg`` leaf, over 150)
+recording run       ``make signoff RELEASE=1.5 SIGNOFF_ARGS=--record`` in a
+                    fresh clone of b445813: SIGNOFF PASS, 30 passed
+release run         ``signoff run signoff/ldc_1_5.toml --release`` at 4edb67b,
+                    on a second fresh build of b445813 with the same DEF and
+                    netlist: SIGNOFF PASS, 31 passed, record 20 of 20
+final DEF, netlist  6ae18f9378ef, b80c19e8df7f (sha256), the same in both clones
+=================== ============================================================
+
+Figures of the recording run::
+
+    release 1.5: setup_slack_ns=0.204 (mbist mode; func 0.562) hold_slack_ns=0.112 power_mw=94.19
+      ir_drop_pct=0.564 utilisation_pct=52.19 placed_cells=45637 synth_cells=32648
+      clock_slew_ps=138.7 cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=102
+      lines_percent=98.51 branches_percent=98.36 mutants_percent=86.67 (26 of 30)
+      control_mutants_percent=100, survivors 6, 7, 19, 21
+
+Release 1.5's own checks (``make own-checks RELEASE=1.5`` at 7a26bb8, on the
+second fresh build of b445813, with the recording run's mutant list) gave
+OWN CHECKS PASS: layout limits pass (hold buffers 2.21% of cell area),
+utilization 52.2%, release 1.2's eight chains of 953 or 954 flops with the
+longest hop 183 um, spares 1.57% with every flop within 114.1 um of a free
+spare (68 used), the bench's saturation, long-counter and define checks, the
+mutant proof of ``realign`` (survivor 6), scan enable paths (setup +12.49 ns,
+hold +0.171 ns), MBIST enable paths (286 endpoints, 20 macro pins, setup
++0.205 ns, hold +0.362 ns), the ECO record against release 1.4 (base layers,
+pins and outline unchanged), IR at 1.25 times each load (MBIST 101.68 mW at
+the load, 0.888% on VDD; traffic 77.00 mW, 0.721%) and the netlist
+simulations (x-propagation, TAP, MBIST, scan, capture, SRAM pins).

@@ -16,7 +16,8 @@ its derivative with sixteen containers per port, the same RTL in an outline
 of its own (section LDC16, picture in `runs/ldc16_layout.png`). Releases 1.2
 and 1.3 (signed off as 1.4) keep their frozen RTL and flow in `rtl/release_1/`
 and `flow/`, and still build byte for byte; their figures are in
-`runs/signoff.rst`.
+`runs/signoff.rst`. Release 1.5 is a metal-only ECO of release 1.4 that mends
+four defects of its RTL (section Release 1.5 below).
 
 | target | specification or release 2.0 plan | release 2.0 | LDC16 |
 |---|---|---|---|
@@ -52,6 +53,46 @@ new layout (built at 276ff59, the same byte for byte from a fresh clone of
 at 276ff59, and `signoff run signoff/ldc16.toml --release` at f98d2bd on that
 build. `runs/signoff.rst` has the runs and the source of each figure.
 
+## Release 1.5
+
+Release 1.5 is a metal-only ECO of release 1.4's layout that mends four
+defects of release 1.3's RTL: the false K28.5 in the last basic frame before
+an east stop, the east start on a strobe that is already high, and the two
+register port reset cases (`doc/interface.rst`, Releases). Release 1.3's RTL
+and scripts stay frozen. The RTL change is `eco/release_1_5.patch`, which
+make applies to a copy, and the layout change is planned on release 1.4's
+netlist and made on its database by `flow/eco_1_5.tcl` (design specification,
+section Release 1.5; `runs/eco_1_5.rst`). `make signoff RELEASE=1.5` builds
+release 1.2, release 1.4's ECO of it and then release 1.5's, and signs off
+`signoff/ldc_1_5.toml`, which has the same limits and a `[frozen]` table
+against release 1.4.
+
+| target | specification or frozen table | release 1.5 |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
+| layout change | metal only | 0 cells added, removed, moved or resized; 27 spare cells used, 102 nets routed again |
+| setup, all four modes and three corners, OCV | no negative slack | +0.204 ns (MBIST enable, now timed free; func +0.562 ns) |
+| hold, all modes and corners | no negative slack | +0.112 ns |
+| clock slew at register clock pins, typical corner | at most 150 ps (sign-off) | 138.7 ps |
+| throughput, latency beyond the programmed delay | 100%, at most 12 cycles | 100%, 11 cycles |
+| static IR drop, sign-off at the workload | 1.6% | 0.564% |
+| static IR drop at 1.25 times MBIST, own check | 2% | 0.888% |
+| hold buffers | under 8% of cell area | 2.21% |
+| power, sign-off check at the workload | reported | 94.19 mW (release 1.4: 94.14 mW) |
+| utilization | release 1.4's layout | 52.2% |
+| scan | 8 chains within one flop, hops at most 200 um | release 1.4's chains, 953/954, 183 um; the six new flops are off the chains |
+| spares | about 1.5% | 68 of 996 in use after releases 1.3 and 1.5; every flop within 114.1 um of a free spare |
+| `LDC_ID`, IDCODE | new revision | 4C44_0102, 0x44C44001 |
+| DRC, LVS, router violations | clean | clean, 0 |
+| coverage, lines and branches | 90% | 98.51% / 98.36% |
+| mutants, all modules and control | 85%, 70% (sign-off bars) | 26 of 30, 100% |
+
+The figures are from `make signoff RELEASE=1.5 SIGNOFF_ARGS=--record` in a
+fresh clone of b445813 and `signoff run signoff/ldc_1_5.toml --release` at
+4edb67b on a second fresh build of b445813 with the same final DEF and
+netlist, with `make own-checks RELEASE=1.5` at 7a26bb8 on that build
+(`runs/signoff.rst`, section Release 1.5).
+
 ## Status
 
 - **Release 2.0 and LDC16 are signed off again on new layouts** with the
@@ -72,17 +113,29 @@ build. `runs/signoff.rst` has the runs and the source of each figure.
   setup paths of the block (`runs/timing.rst`).
 - The hand-off views and the integration notes' tables were written again
   from builds equal to the signed-off layouts (`runs/handoff.rst`).
+- **Release 1.5 is signed off**: the four repairs on release 1.4's layout in
+  metal alone, SIGNOFF PASS from the recording run and the release run, and
+  OWN CHECKS PASS. `make release-1-5-tests` (in `make test`) shows each
+  repair failing on release 1.3's RTL and on a plant, and passing on release
+  1.5 (`runs/function.rst`).
 - Releases 1.4 and 1.2 keep their frozen RTL, flow and `mbist` mode, and
-  carry these defects (`doc/interface.rst`, Releases); both rebuild byte for
-  byte at commit 9e26fcd.
-- CI (`.ci/run`) passed on fresh clones with an empty HOME: at 9e26fcd in 21
-  minutes beside the sign-off runs, and at d3f939a, with the records and this
-  README, in 20 minutes.
+  still carry these four defects (`doc/interface.rst`, Releases); release 1.5
+  is the revision of the 1.x line that has the repairs. Releases 1.4 and 1.2
+  rebuild byte for byte (at commit 9e26fcd, and again in fresh clones of
+  b445813, where release 1.5's build starts from them).
+- No script or patch of an earlier ECO or metal change is left outside the
+  build: release 1.3's ECO (`flow/eco_functional.tcl`) is the base of release
+  1.5, and every ECO script in the tree runs in `make signoff` of its
+  release.
+- CI (`.ci/run`) passed on a fresh clone of 7a26bb8 with an empty HOME in
+  1,275 s (21 minutes), beside release 1.5's sign-off runs.
 - Open: the kit's macros are black boxes to the block's DRC
   (`doc/integration.rst`); releases 1.4 and 1.2's mutant bars stay open as
   `tool:` rows in `signoff/pending`, with our proofs and the long-counter
   bench standing in; the sign-off's own mutant runs still count survivors 90
-  and 92, above its bars (`runs/function.rst`).
+  and 92, above its bars (`runs/function.rst`); release 1.5's six new flops
+  are on no scan chain, so scan test does not reach them or the spare gates
+  around them (`doc/scan_chains.rst`).
 
 ## Tests and tools
 
