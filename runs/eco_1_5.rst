@@ -156,7 +156,12 @@ capture fast   +2.572        +2.572        +0.123       +0.097
 
 Paths through the patch: setup +4.047 ns (slow), hold +0.474 ns (fast). No
 slew or capacitance limit is broken, and the incremental route ended with 0
-router violations. The ``mbist`` mode's worst setup path runs from
+router violations. The stage counts slew and capacitance violators in each
+scene after the patch alone: the session's total on the first try also took
+in the scenes before the patch, whose parasitics lack the new nets, and read
+10. On this layout, in a session with the same scenes, a slew limit of 0.3 ns
+set in the ``shift`` mode made that count read 22,361 violators in the
+``shift`` slow scene and none in ``func``. The ``mbist`` mode's worst setup path runs from
 ``u_mbist.active`` through ``u_mbist.u_active_buf`` to a bank's ``B_MEN``,
 as in release 1.4's layout, where it was not timed at speed.
 
