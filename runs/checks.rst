@@ -256,3 +256,20 @@ of release 2.0 and copies, the runner and the plants on the release 2.0 RTL,
 the XOR and clock routes on the small revision trial and on release 1.2 and
 1.3's release GDS and DEF, the IR cases on copies of release 1.4's IR run, and
 the power limit on release 1.4's power tables.
+
+Release 1.5 added these, each seen to fail at commits 65bfd47 to fec24d5:
+
+======================================= =============================================== ==============================================
+check                                   bad input                                       what it printed
+======================================= =============================================== ==============================================
+release 1.5 directed tests              a sed that changes nothing, a message that no   MISSED for the item, make exits 2
+                                        run prints, a time-out of 0.2 s
+held request monitor                    release 1.3's frozen RTL in ``reg_withdraw``    "the core took held request 000000000000, the
+                                                                                        port loaded 100030301111", 20 times
+clock slew at the typical corner        release 1.5's layout with the extraction's      "20 clock path pins are over 150 ps at the
+(``flow/clock_slew.tcl``)               capacitance 1.6 times over                      typical corner", exit 1
+ECO stage, slew and capacitance count   release 1.5's layout with a slew limit of       22,361 violators in the ``shift`` slow scene,
+                                        0.3 ns in the ``shift`` mode                    none in ``func``
+mutant proofs, folder-free match        release 1.x's ``hold_addr`` claim on release    "change not in the mutant list", "MUTANT
+                                        1.5's mutant list, which has no such change     PROOFS FAIL", exit 1
+======================================= =============================================== ==============================================
