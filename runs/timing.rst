@@ -338,6 +338,18 @@ block's worst setup path, +0.5232 ns to ``B_MEN`` of port 2's bank 0, against
 figures are 2 to 3 ps apart from the sign-off timer's, which extracts the
 layout itself.
 
+Release 1.5 is timed the same way on release 1.4's layout, whose repair never
+saw the enable free. The own check (``make own-checks RELEASE=1.5`` at
+7a26bb8) finds 286 endpoints through the enable, 20 of them macro pins, with
+the worst setup +0.205 ns at a macro pin and the worst hold +0.362 ns
+(+0.935 ns at the macro pins). The sign-off's worst setup of the block,
++0.204 ns in the ``mbist`` mode at the slow corner (recording run of
+b445813, ``mbist/slow_1p08V_125C/setup.rpt``, +0.2042 ns), is this path,
+from ``u_mbist.active`` to ``B_MEN`` of port 0's bank 0; the worst ``func``
+path has +0.562 ns. Release 1.4's
+layout before the ECO read +0.209 ns on the same check, so the enable path
+was met there too, though release 1.4 was never signed off with it.
+
 The worst slack of each mode, check and corner in the recording runs
 (``checks/timing_excerpts.py`` on their ``timing`` folders):
 
