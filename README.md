@@ -127,8 +127,9 @@ netlist, with `make own-checks RELEASE=1.5` at 7a26bb8 on that build
   build: release 1.3's ECO (`flow/eco_functional.tcl`) is the base of release
   1.5, and every ECO script in the tree runs in `make signoff` of its
   release.
-- CI (`.ci/run`) passed on a fresh clone of 7a26bb8 with an empty HOME in
-  1,275 s (21 minutes), beside release 1.5's sign-off runs.
+- CI (`.ci/run`) passed on fresh clones with an empty HOME: at 7a26bb8 in
+  1,275 s (21 minutes), beside release 1.5's sign-off runs, and at 04515e0,
+  with this README and the records, in 1,213 s.
 - Open: the kit's macros are black boxes to the block's DRC
   (`doc/integration.rst`); releases 1.4 and 1.2's mutant bars stay open as
   `tool:` rows in `signoff/pending`, with our proofs and the long-counter
