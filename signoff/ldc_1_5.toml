@@ -25,6 +25,24 @@ keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", 
 except = ["spare_14_8_extra0_8_sdfrbpq_1", "spare_15_8_extra0_8_sdfrbpq_1", "spare_15_9_extra0_8_sdfrbpq_1",
           "spare_16_8_extra0_8_sdfrbpq_1", "spare_16_9_extra0_8_sdfrbpq_1", "spare_17_9_extra0_8_sdfrbpq_1"]
 reason = "release 1.5 is a metal-only ECO of release 1.4, whose base masks stay; the spare flops that it clocks are new sinks of the tree's leaves"
+# REVISION TARGETS
+# The revision is a change of metal alone: no cell of release 1.4 is added, removed, moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # The block is well over 10,000 cells, so its DRC runs the kit's main rules as a release does.
 [decks]
 extra_rules = false
