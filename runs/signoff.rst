@@ -707,6 +707,10 @@ recording run       ``make signoff RELEASE=1.5 SIGNOFF_ARGS=--record`` in a
 release run         ``signoff run signoff/ldc_1_5.toml --release`` at 4edb67b,
                     on a second fresh build of b445813 with the same DEF and
                     netlist: SIGNOFF PASS, 31 passed, record 20 of 20
+release run with    the same at abeded6, whose configuration adds the
+the revision's      revision's own targets (``cells_added``, ``cells_removed``,
+targets             ``cells_moved``, ``cells_resized`` at most 0): SIGNOFF
+                    PASS, 31 passed, goals 9 of 9, record 20 of 20
 final DEF, netlist  6ae18f9378ef, b80c19e8df7f (sha256), the same in both clones
 =================== ============================================================
 

@@ -89,8 +89,9 @@ against release 1.4.
 
 The figures are from `make signoff RELEASE=1.5 SIGNOFF_ARGS=--record` in a
 fresh clone of b445813 and `signoff run signoff/ldc_1_5.toml --release` at
-4edb67b on a second fresh build of b445813 with the same final DEF and
-netlist, with `make own-checks RELEASE=1.5` at 7a26bb8 on that build
+abeded6, with the revision's own targets (no cell added, removed, moved or
+resized), on a second fresh build of b445813 with the same final DEF and
+netlist, and `make own-checks RELEASE=1.5` at 7a26bb8 on that build
 (`runs/signoff.rst`, section Release 1.5).
 
 ## Status
