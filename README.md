@@ -129,8 +129,9 @@ netlist, and `make own-checks RELEASE=1.5` at 7a26bb8 on that build
   1.5, and every ECO script in the tree runs in `make signoff` of its
   release.
 - CI (`.ci/run`) passed on fresh clones with an empty HOME: at 7a26bb8 in
-  1,275 s (21 minutes), beside release 1.5's sign-off runs, and at 04515e0,
-  with this README and the records, in 1,213 s.
+  1,275 s (21 minutes), beside release 1.5's sign-off runs, at 04515e0 in
+  1,213 s, and at 0d3304d, with release 1.5's targets and this README's
+  figures, in 1,050 s.
 - Open: the kit's macros are black boxes to the block's DRC
   (`doc/integration.rst`); releases 1.4 and 1.2's mutant bars stay open as
   `tool:` rows in `signoff/pending`, with our proofs and the long-counter
